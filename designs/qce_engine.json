@@ -1,0 +1,74 @@
+{
+  "top": "qce_engine",
+  "files": [
+    "rtl/qce_clock_gate.sv",
+    "rtl/qce_sram_256x128.sv",
+    "rtl/qce_sram_256x64.sv",
+    "rtl/qce_eng_imp.sv",
+    "rtl/qce_eng_win.sv",
+    "rtl/qce_eng_ack.sv",
+    "rtl/qce_eng_ctx.sv",
+    "rtl/qce_eng_inq.sv",
+    "rtl/qce_eng_tx.sv",
+    "rtl/qce_eng_out.sv",
+    "rtl/qce_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "qce_tb",
+    "files": [
+      "rtl/qce_sync.sv",
+      "rtl/qce_rst_sync.sv",
+      "rtl/qce_ev_dist.sv",
+      "rtl/qce_res_merge.sv",
+      "rtl/qce_cph_if.sv",
+      "rtl/qce_regs.sv",
+      "rtl/qce_top.sv",
+      "tb/qce_ref_pkg.sv",
+      "tb/qce_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ],
+    "instance": "dut.u_engine0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/qce_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/qce_engine.mk",
+    "sdc": [
+      "flow/qce_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Generator of pseudorandom binary sets of a given weight (thesis, Kyiv Polytechnic Institute, 2019)"
+    ]
+  }
+}

@@ -1,0 +1,137 @@
+Engine internals
+================
+
+An engine (``qce_engine``) is built from an input side, the context pipeline, and an output side. The input queue
+(``qce_eng_inq``), the transmit unit (``qce_eng_tx``) and the result output (``qce_eng_out``) own every partition port
+but ``clk``, ``rst_n`` and the scan ports. The context pipeline (``qce_eng_ctx``) holds the six SRAMs, the valid bits and
+the forwarding register, and instantiates the window update (``qce_eng_win``), the impairment generator
+(``qce_eng_imp``) and the ACK encoder (``qce_eng_ack``). The sizing parameter ``ACK_RANGES_PER_CYCLE`` is a
+``localparam`` of ``qce_engine`` passed down to the encoder.
+
+All signals below are in the ``clk`` domain and active high. ``rst`` is the engine's synchronous reset.
+
+Issue: queue to pipeline
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - width
+     - description
+   * - ``issue_valid``
+     - inq
+     - 1
+     - an event is at the head of the queue
+   * - ``issue_event``
+     - inq
+     - 128
+     - the event as accepted at the west port
+   * - ``issue_take``
+     - ctx
+     - 1
+     - the pipeline takes the head event in this cycle; the queue pops it and returns a credit
+
+``issue_take`` may depend on ``issue_valid`` and ``issue_event`` but never the other way round.
+
+Transmit: pipeline to transmit unit
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - width
+     - description
+   * - ``tx_free``
+     - tx
+     - 5
+     - free pending entries, 0 to 20; counts an entry as used from the cycle ``txp_valid`` is seen
+   * - ``txp_valid``
+     - ctx
+     - 1
+     - an admitted TX leaves the update stage
+   * - ``txp_beat``
+     - ctx
+     - 128
+     - its TX_PACKET beat before protection, which is also the sample
+
+The pipeline counts admitted TX events that it has issued but not yet delivered on ``txp_valid`` and issues a TX only
+while ``tx_free`` is larger than that count, so ``txp_valid`` always finds a free entry. ``txp_valid`` is driven from
+the update stage's register, and the transmit unit writes the pending entry and the sample register in that cycle.
+
+Ordered results: pipeline to output
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - width
+     - description
+   * - ``ord_valid``
+     - ctx
+     - 1
+     - a beat of an ordered result (every kind but TX_PACKET) is offered
+   * - ``ord_data``
+     - ctx
+     - 128
+     - the beat
+   * - ``ord_kind``
+     - ctx
+     - 3
+     - its kind
+   * - ``ord_last``
+     - ctx
+     - 1
+     - the last beat of the result
+   * - ``ord_ready``
+     - out
+     - 1
+     - the output takes the beat into its result register at the end of this cycle
+
+The beat is computed in the encoder's second stage and is captured directly by the output's result register, which is
+the partition port register, so the ordered path adds no stage of its own. ``ord_ready`` never depends on
+``ord_valid``.
+
+Configuration and state
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - width
+     - description
+   * - ``cfg_impair_k``
+     - engine ports
+     - 5
+     - withheld packets in every 16
+   * - ``cfg_impair_restart``
+     - engine ports
+     - 1
+     - one-cycle pulse: restart the impairment generator with ``cfg_impair_k``
+   * - ``cfg_ack_every``
+     - engine ports
+     - 4
+     - received packets per ACK frame
+   * - ``cfg_range_limit``
+     - engine ports
+     - 6
+     - ranges per ACK frame
+   * - ``cfg_init_cwnd``
+     - engine ports
+     - 24
+     - initial congestion window
+   * - ``cfg_valid_clear``
+     - engine ports
+     - 1
+     - one-cycle pulse: clear every valid bit
+   * - ``ctx_idle``
+     - ctx
+     - 1
+     - no event in the pipeline, the encoder and its snapshot registers
