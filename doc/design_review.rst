@@ -1,0 +1,160 @@
+Design review
+=============
+
+Before design work the plan was reviewed by engineers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it and recomputed its budgets, and each finding below comes with the case
+that fails. The fixes are in ``doc/plan.rst`` and ``doc/interface.rst``. A second review of the fixed plan settled four
+more cases (S1 to S4).
+
+Testbench runs are named by their plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Channel 0 accepts A for a congested engine and then B for engine 4. In the next cycle channel 1 accepts C for
+       engine 4 on B's connection. C issues first and takes packet number n, B takes n+1, the reverse of the model.
+       A fixed channel-0-first queue write swaps same-cycle events the same way.
+     - high
+     - Issue in acceptance order for each engine: skid entries carry their age, a younger event waits for an older one
+       on the other channel bound for the same engine, credits go to the oldest waiter, and an age bit on the event
+       bus orders same-cycle queue writes. Cost in the queue model: under one event per 1,000 cycles.
+     - ``test=order`` (both channels on the same connections, one engine starved of credits), ``test=random``
+   * - R2
+     - Packet 300 (withheld) slides the window and clears ring position 44. Packet 301 on the same connection reads the
+       banks before 300's write, sees position 44 still set and writes the whole word back, so 300's update is lost.
+     - high
+     - Forward the 256-bit window with the context (512 bits) under the same slot compare.
+     - ``test=window`` (back-to-back received packets on one connection, with and without slides and withheld bits),
+       the Murphi model of the context pipeline (``make model``)
+   * - R3
+     - Masks return in any order, so the engine could only request the row bus after its mask arrived. Request, grant
+       and the grant's return add two spine crossings (13 cycles), and a fixed read phase adds one more for half the
+       events.
+     - high
+     - The east input register passes the mask's engine index to the result merge as it captures the mask, and the
+       row-bus slot is reserved, with a grant register beside each engine's tap. An idle engine reads on any edge that
+       is not a pending write. Transmit takes 11 of 12 cycles.
+     - ``test=latency`` (both cycle parities, every engine)
+   * - R4
+     - The SRAMs were never initialised. From an all-ones start the first transmit on a slot reads all-ones packet
+       numbers and windows. In Icarus the fakeram starts unknown and control outputs go unknown. A core reset in
+       mid-traffic keeps old contexts.
+     - high
+     - A 256-bit valid vector per engine, cleared by the core reset and by a seed write. A slot that is not valid reads
+       as the initial context and an empty window. The SRAM wrappers carry an overwriting model.
+     - ``test=reset_core`` (traffic on the same connections after the reset), the bench on the netlist in the signoff
+       run, the four-state Icarus run
+   * - R5
+     - A sample with tag {2, 0} leaves, the core is reset for 16 cycles and the first transmit after it takes entry 0
+       again. The cipher block, which is not reset, returns the old mask 32 cycles after its sample, and it lands on the
+       new header.
+     - high
+     - ``rst_n`` lasts at least 48 ``clk`` cycles, derived in the plan, and the mask input register stays in reset
+       throughout. A mask whose entry is not pending is dropped and counted.
+     - ``test=reset_core`` (reset at its minimum length with masks outstanding, returned at the maximum turnaround)
+   * - R6
+     - One engine transmits every two cycles with masks at 32 cycles. An entry lives about 36 cycles, so the 17th
+       transmit finds none of 16 entries free. The engine either overwrites a live header or falls to 0.44 events a
+       cycle.
+     - medium
+     - 20 pending entries, transmit issue stalls while none is free, and the tag grows to 8 bits.
+     - ``test=masks`` (transmits on one engine at full rate, masks at 32 cycles, one event every two cycles checked)
+   * - R7
+     - The seed changes while idle and handle 0x028 moves from engine 0, slot 5 to engine 1, slot 5, where it finds
+       handle 0x029's context. A change of k under traffic takes effect at a word boundary that the crossing's timing
+       chooses, which the model cannot predict.
+     - medium
+     - Registers that change results are written only while the block is stopped and drained. A seed write clears every
+       valid bit.
+     - ``test=apb`` (writes while running give an error and no effect, writes while stopped act from the next event,
+       traffic on the same handles after a seed change)
+   * - R8
+     - Write k = 5 and reset only the APB domain: reads show the default k while the engines withhold 5 of 16. Reset
+       only the core: the engines run with the default while reads show 5.
+     - medium
+     - After either reset the ``pclk`` side pushes the whole register file to the core, and no event is accepted until
+       the core has taken it. The ``pclk`` copy of the core's reset status starts as "in reset".
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both`` (each in mid-traffic, an access in the first cycle
+       after the reset ends, every register read back against the engines' behaviour)
+   * - R9
+     - With k = 8 the first four packets of a connection are withheld, and an ACK is due with an empty window, for
+       which QUIC has no frame. With probability k/16 the newest packet is withheld, and an encoder anchored on the
+       largest received packet acknowledges it.
+     - medium
+     - Largest Acknowledged and the first range start at the highest set bit. An empty window gives no frame and the
+       ACK stays due.
+     - ``test=impair`` (several k including 16, frames checked against the model)
+   * - R10
+     - The SRAM allowance alone is about 1.2 W/mm2 over the partitions. With one source point a bump on a 50 um grid
+       the top's drop is about 2.2%, so a 2% share for the top fails, while a partition uses about 0.2% of its 1%.
+     - medium
+     - 2.5% for the top and 0.5% for a partition, with each bump modelled as points across its 16 um pad. The source
+       model is in the plan (Power and IR drop).
+     - signoff run (check ir), both levels
+   * - R11
+     - A side column of one 256x128 and two 256x64 SRAMs is 168 um without halos against a 161 um core. With 5,500
+       padded scan flops at 0.39 um2 and 20,500 other cells at 0.095 um2 the cells need about 4,100 um2, not 3,400.
+     - medium
+     - One context SRAM and one window bank on each side edge, the other two banks back to back at the centre of the
+       far edge. The core becomes about 18,800 um2 (112 x 168 um), and the first synthesis sets the outline.
+     - first floorplan and placement (runs/), with macro placement and utilization held by the floorplan check in CI
+   * - R12
+     - Smaller items:
+
+       - the LFSR form was not the thesis's (constant 1, start state, lock-up state), the former's wrap was a
+         combinational loop, and a zero control word was undefined
+       - a flop with a synchronous reset behind a clock gate saw no edge during reset
+       - scan chain length and shift-mode hold between partitions were open
+       - about 600 partition pins on one edge
+       - more than four ranges a cycle overflow a beat
+       - the throughput workload was not stated in full, and with k of 3 or more and 32 ranges a frame the result
+         channels saturate
+     - low
+     - - the thesis's LFSR form, the wrap as a select of the previous active cell, a zero control word changes nothing
+       - the synchronized reset is ORed into such gate enables
+       - four chains of about 1,500 flops a partition, views in both modes and flat timing in shift mode
+       - pins on M5 and M3 in alternate slots
+       - a byte packer carries the excess into the next beat
+       - the workload is stated in the plan, and the saturation is stated as a limit of the block
+     - - ``test=impair`` from the start state (LFSR and former)
+       - the four-state Icarus run (gated flops in reset)
+       - the scan shift simulation and flat timing in both modes (chains)
+       - first floorplan and placement, runs/ (pins)
+       - ``test=impair`` at the chosen ``ACK_RANGES_PER_CYCLE`` (byte packer)
+       - ``test=workload`` (throughput)
+   * - S1
+     - Masks keep returning (they have no ready) while ``res0_ready`` is low. A reserved bus slot meets a full west
+       output register and the masked beat is lost.
+     - high
+     - The bus slot is reserved only when storage at the west edge is guaranteed. Otherwise the masked header stays in
+       its pending entry and requests the bus like any other result, and the entry is freed only when the result is
+       accepted.
+     - ``test=backpressure`` (masks returning while a result channel is stalled)
+   * - S2
+     - A masked transmit result is reserved a slot on a channel that is in the middle of a multi-beat ACK frame, and
+       cuts into it.
+     - high
+     - A channel carries one result at a time until its last beat. A masked result that meets an open frame waits in
+       its pending entry. The latency target excludes this contention.
+     - ``test=backpressure`` (masked results meeting ACK frames of several beats on the same channel)
+   * - S3
+     - ``presetn`` alone returns the seed and k to their reset values. The core takes them while events are in flight,
+       so those events see a configuration that they were not accepted under.
+     - medium
+     - Every transfer to the core stops acceptance, drains under the old configuration and then applies. A transfer
+       after either reset counts as writing both the seed and k (valid bits cleared, generators restarted).
+     - ``test=reset_apb`` (``presetn`` alone in mid-traffic, results checked against the model)
+   * - S4
+     - k is written after five packets of a 16-packet word. The rest of the word follows the new k, so that word does
+       not hold exactly k withheld packets.
+     - medium
+     - A transfer that carries a k write restarts the generator: the LFSR, the intermediate register, the former (k
+       ones in bits 0 to k-1) and the bit position (0). The next received packet starts a new word.
+     - ``test=impair`` (k written in the middle of a word)
