@@ -22,24 +22,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "qce_tb",
-    "files": ["tb/qce_ref_pkg.sv", "tb/qce_tb.sv"],
+    "files": [
+      "tb/qce_ref_pkg.sv",
+      "tb/qce_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=order +seed=3",
+      "+test=window +seed=4",
+      "+test=impairment +seed=5",
+      "+test=cipher +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=registers +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=apb_reset +seed=10",
+      "+test=reset_sweep +seed=11",
+      "+test=random_start +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/qce_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "qce_engine"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/qce_top.mk", "sdc": ["flow/qce_top.sdc"]},
-  "goal": {"figure": "bench_events_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Generator of pseudorandom binary sets of a given weight (thesis, Kyiv Polytechnic Institute, 2019)"]}
+  "flow": {
+    "config": "flow/qce_top.mk",
+    "sdc": [
+      "flow/qce_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Generator of pseudorandom binary sets of a given weight (thesis, Kyiv Polytechnic Institute, 2019)"
+    ]
+  }
 }

@@ -1,0 +1,214 @@
+// Cipher interface: sample bus from the engines, east output registers, mask input register and mask broadcast.
+module qce_cph_if (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic [7:0]   engine_request,
+  output logic [7:0]   engine_grant,
+  input  logic [7:0]   engine_valid,
+  input  logic [127:0] engine_data [8],
+  input  logic [4:0]   engine_tag [8],
+
+  output logic         cph_sample_valid,
+  input  logic         cph_sample_ready,
+  output logic [127:0] cph_sample_data,
+  output logic [7:0]   cph_sample_tag,
+
+  input  logic         cph_mask_valid,
+  input  logic [39:0]  cph_mask_data,
+  input  logic [7:0]   cph_mask_tag,
+
+  output logic [7:0]   msk_valid,
+  output logic [39:0]  msk_data,
+  output logic [4:0]   msk_entry,
+  output logic         mask_valid,
+  output logic [2:0]   mask_engine,
+  output logic         mask_drop,
+
+  output logic         idle
+);
+
+  localparam int STORE = 3;
+  localparam int ENTRIES = 20;
+
+  // REQUESTS
+  // One request per sample. Engines learn of a grant a cycle after their slot, so an engine never
+  // gets two slots in a row.
+  logic [4:0] pending [8];
+  logic [7:0] has_request;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      has_request[e] = pending[e] != 5'd0 || engine_request[e];
+    end
+  end
+
+  // ARBITER
+  logic [1:0] stored;
+  logic       room;
+  logic [7:0] eligible;
+  logic [7:0] winner;
+  logic [2:0] winner_index;
+  logic       any_winner;
+  logic [2:0] pointer;
+
+  // Storage is counted as if nothing leaves before the granted beat arrives.
+  assign room = 3'(stored) + 3'(|engine_grant) < 3'(STORE);
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      eligible[e] = has_request[e] && !engine_grant[e] && room;
+    end
+  end
+
+  always_comb begin
+    winner = '0;
+    winner_index = '0;
+    any_winner = 1'b0;
+    for (int k = 7; k >= 0; k--) begin
+      if (eligible[3'(pointer + 3'(k))]) begin
+        winner = '0;
+        winner[3'(pointer + 3'(k))] = 1'b1;
+        winner_index = 3'(pointer + 3'(k));
+        any_winner = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_grant <= '0;
+      pointer <= '0;
+    end else begin
+      engine_grant <= winner;
+      if (any_winner) begin
+        pointer <= winner_index + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      if (rst) begin
+        pending[e] <= '0;
+      end else begin
+        pending[e] <= pending[e] + 5'(engine_request[e]) - 5'(winner[e]);
+      end
+    end
+  end
+
+  // BUS
+  logic         bus_valid;
+  logic [127:0] bus_data;
+  logic [7:0]   bus_tag;
+
+  always_comb begin
+    bus_valid = 1'b0;
+    bus_data = '0;
+    bus_tag = '0;
+    for (int e = 0; e < 8; e++) begin
+      if (engine_grant[e]) begin
+        bus_valid = bus_valid | engine_valid[e];
+        bus_data = bus_data | engine_data[e];
+        bus_tag = bus_tag | {3'(e), engine_tag[e]};
+      end
+    end
+  end
+
+  // EAST OUTPUT REGISTERS
+  // Entry 0 drives the port.
+  logic         store_valid [STORE];
+  logic [127:0] store_data [STORE];
+  logic [7:0]   store_tag [STORE];
+  logic         pop;
+  logic [1:0]   after_pop;
+
+  assign pop = cph_sample_valid && cph_sample_ready;
+  assign after_pop = stored - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < STORE; j++) begin
+      if (rst) begin
+        store_valid[j] <= 1'b0;
+      end else if (bus_valid && after_pop == 2'(j)) begin
+        store_valid[j] <= 1'b1;
+        store_data[j] <= bus_data;
+        store_tag[j] <= bus_tag;
+      end else if (pop && j < STORE - 1) begin
+        store_valid[j] <= store_valid[j + 1];
+        store_data[j] <= store_data[j + 1];
+        store_tag[j] <= store_tag[j + 1];
+      end else if (pop) begin
+        store_valid[j] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stored <= '0;
+    end else begin
+      stored <= after_pop + 2'(bus_valid);
+    end
+  end
+
+  assign cph_sample_valid = store_valid[0];
+  assign cph_sample_data = store_data[0];
+  assign cph_sample_tag = store_tag[0];
+
+  // MASK INPUT REGISTER
+  // Held in reset, so a mask for a sample sent before the reset never reaches an engine.
+  logic        mask_in_valid;
+  logic [39:0] mask_in_data;
+  logic [7:0]  mask_in_tag;
+  logic        entry_ok;
+  logic        drop_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_in_valid <= 1'b0;
+    end else begin
+      mask_in_valid <= cph_mask_valid;
+    end
+    mask_in_data <= cph_mask_data;
+    mask_in_tag <= cph_mask_tag;
+  end
+
+  assign entry_ok = mask_in_tag[4:0] < 5'(ENTRIES);
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      msk_valid[e] = mask_in_valid && entry_ok && mask_in_tag[7:5] == 3'(e);
+    end
+  end
+
+  assign msk_data = mask_in_data;
+  assign msk_entry = mask_in_tag[4:0];
+  assign mask_valid = mask_in_valid && entry_ok;
+  assign mask_engine = mask_in_tag[7:5];
+
+  // A bad entry is dropped here, two cycles before an engine would drop the same mask, so the drop is
+  // delayed to match and two drops never fall in one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_delay <= 1'b0;
+      mask_drop <= 1'b0;
+    end else begin
+      drop_delay <= mask_in_valid && !entry_ok;
+      mask_drop <= drop_delay;
+    end
+  end
+
+  // STATUS
+  logic no_requests;
+
+  always_comb begin
+    no_requests = 1'b1;
+    for (int e = 0; e < 8; e++) begin
+      if (pending[e] != 5'd0) no_requests = 1'b0;
+    end
+  end
+
+  assign idle = stored == '0 && no_requests && engine_grant == '0 && !mask_in_valid;
+
+endmodule

@@ -1,0 +1,447 @@
+// ACK frame encoder and ordered result queue of one engine.
+module qce_eng_ack #(
+  parameter int ACK_RANGES_PER_CYCLE = 4
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic         in_frame,          // ACK snapshot, else a status beat
+  input  logic [2:0]   in_kind,
+  input  logic [127:0] in_beat,
+  input  logic [255:0] in_window,         // ring, bit pn[7:0]
+  input  logic [31:0]  in_rx_largest,
+  input  logic [10:0]  in_handle,
+
+  input  logic [5:0]   cfg_range_limit,
+
+  output logic         ord_valid,
+  output logic [127:0] ord_data,
+  output logic [2:0]   ord_kind,
+  output logic         ord_last,
+  input  logic         ord_ready,
+
+  output logic [1:0]   occupancy,
+  output logic         idle
+);
+
+  localparam int EDGES = 2 * ACK_RANGES_PER_CYCLE;          // transitions found a cycle
+  localparam int GROUP_BYTES = 4 * ACK_RANGES_PER_CYCLE;
+  localparam int BUFFER_BYTES = 16 + GROUP_BYTES;
+  localparam int OCTETS = 33;                              // octet 32 holds position 256 alone
+
+  localparam logic [2:0] KIND_ACK_HEADER = 3'd2;
+  localparam logic [2:0] KIND_ACK_RANGES = 3'd3;
+
+  // Scan order: position d holds packet rx_largest - d. Edge d is set where the bit at d
+  // differs from the bit at d - 1, with zeros above position 0 and below position 255.
+  // Edges 0, 2, 4 ... open ranges and edges 1, 3, 5 ... close them.
+
+  // SNAPSHOT REGISTER
+  logic         snap_valid;
+  logic         snap_frame;
+  logic [2:0]   snap_kind;
+  logic [256:0] snap_edges;                // status beat in bits 127:0
+  logic [31:0]  snap_rx_largest;
+  logic [10:0]  snap_handle;
+
+  // SCAN REGISTER
+  logic         scan_valid;
+  logic         scan_frame;
+  logic [2:0]   scan_kind;
+  logic [256:0] scan_edges;
+  logic [6:0]   scan_prefix [OCTETS+1];    // edges below each octet, saturated at 64
+  logic [31:0]  scan_rx_largest;
+  logic [10:0]  scan_handle;
+
+  logic         scan_done;
+  logic         scan_accept;
+  logic         snap_move;
+
+  assign scan_accept = !scan_valid || scan_done;
+  assign snap_move = snap_valid && scan_accept;
+  assign in_ready = !snap_valid || snap_move;
+
+  // ROTATION
+  logic [255:0] reversed;
+  logic [255:0] scan_bits;
+  logic [256:0] edges;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      reversed[i] = in_window[255-i];
+    end
+  end
+
+  // Rotate right by ~rx_largest[7:0], so that scan_bits[d] = in_window[rx_largest - d].
+  always_comb begin
+    scan_bits = reversed;
+    for (int level = 0; level < 8; level++) begin
+      if (!in_rx_largest[level]) begin
+        scan_bits = (scan_bits >> (1 << level)) | (scan_bits << (256 - (1 << level)));
+      end
+    end
+  end
+
+  always_comb begin
+    edges[0] = scan_bits[0];
+    for (int d = 1; d < 256; d++) begin
+      edges[d] = scan_bits[d] ^ scan_bits[d-1];
+    end
+    edges[256] = scan_bits[255];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) snap_valid <= 1'b0;
+    else if (in_valid && in_ready) snap_valid <= 1'b1;
+    else if (snap_move) snap_valid <= 1'b0;
+  end
+
+  // The wide snapshot and scan registers load once a result, so they sit behind clock gates.
+  logic snap_clk;
+
+  qce_clock_gate u_snap_gate (
+    .clk       (clk),
+    .enable    ((in_valid && in_ready) || rst),
+    .scan_en   (scan_en),
+    .gated_clk (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_frame <= in_frame;
+    snap_kind <= in_kind;
+    snap_edges <= in_frame ? edges : {129'd0, in_beat};
+    snap_rx_largest <= in_rx_largest;
+    snap_handle <= in_handle;
+  end
+
+  // OCTET PREFIX COUNTS
+  logic [8:0] octet_sum [OCTETS];
+  logic [6:0] prefix [OCTETS+1];
+
+  always_comb begin
+    for (int o = 0; o < 32; o++) begin
+      octet_sum[o] = 9'($countones(snap_edges[8*o +: 8]));
+    end
+    octet_sum[32] = 9'(snap_edges[256]);
+    // Inclusive sums by doubling distance, log depth.
+    for (int step = 1; step < OCTETS; step = step * 2) begin
+      for (int o = OCTETS - 1; o >= step; o--) begin
+        octet_sum[o] = octet_sum[o] + octet_sum[o-step];
+      end
+    end
+    prefix[0] = '0;
+    for (int o = 0; o < OCTETS; o++) begin
+      prefix[o+1] = octet_sum[o] > 9'd64 ? 7'd64 : octet_sum[o][6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) scan_valid <= 1'b0;
+    else if (snap_move) scan_valid <= 1'b1;
+    else if (scan_done) scan_valid <= 1'b0;
+  end
+
+  logic scan_clk;
+
+  qce_clock_gate u_scan_gate (
+    .clk       (clk),
+    .enable    (snap_move || rst),
+    .scan_en   (scan_en),
+    .gated_clk (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    scan_frame <= snap_frame;
+    scan_kind <= snap_kind;
+    scan_edges <= snap_edges;
+    scan_prefix <= prefix;
+    scan_rx_largest <= snap_rx_largest;
+    scan_handle <= snap_handle;
+  end
+
+  // FRAME SIZE
+  logic [5:0] limit;
+  logic [5:0] ranges;                      // ranges in the frame, first included
+  logic [6:0] edge_end;                    // 2 x ranges
+
+  always_comb begin
+    if (cfg_range_limit == '0) limit = 6'd1;
+    else if (cfg_range_limit > 6'd32) limit = 6'd32;
+    else limit = cfg_range_limit;
+    ranges = 6'(scan_prefix[OCTETS] >> 1) < limit ? 6'(scan_prefix[OCTETS] >> 1) : limit;
+  end
+
+  assign edge_end = {ranges, 1'b0};
+
+  // FRAME STATE
+  logic       header_sent;
+  logic [4:0] size_group;
+  logic [7:0] size_bytes;
+  logic [7:0] size_last;                   // low bits of the previous group's last edge
+  logic [8:0] head_position;
+  logic [7:0] head_first;
+  logic [4:0] emit_group;
+  logic       emit_done;
+  logic [7:0] emit_last;
+
+  // EDGE SEARCH
+  // Edge number j lies in the octet whose prefix count is at most j and whose successor's
+  // is above j. Inside that octet it is the (j - prefix)th set bit.
+  logic [4:0] group;
+  logic [7:0] group_last;
+  logic [8:0] position [EDGES];
+  logic [7:0] rank [EDGES];
+
+  assign group = header_sent ? emit_group : size_group;
+  assign group_last = header_sent ? emit_last : size_last;
+
+  always_comb begin
+    logic       above [OCTETS+1];
+    logic       chosen;
+    logic [7:0] bits;
+    logic [2:0] base;
+    logic [5:0] octet;
+    logic [2:0] wanted;
+    logic [2:0] count;
+    logic [2:0] offset;
+    for (int k = 0; k < EDGES; k++) begin
+      rank[k] = 8'(group) * 8'(EDGES) + 8'(k);
+      for (int o = 0; o <= OCTETS; o++) begin
+        above[o] = rank[k] >= {1'b0, scan_prefix[o]};
+      end
+      bits = '0;
+      base = '0;
+      octet = '0;
+      for (int o = 0; o < OCTETS; o++) begin
+        chosen = above[o] && !above[o+1];
+        if (chosen) begin
+          bits = bits | (o < 32 ? scan_edges[8*o +: 8] : {7'd0, scan_edges[256]});
+          base = base | scan_prefix[o][2:0];
+          octet = octet | 6'(o);
+        end
+      end
+      wanted = rank[k][2:0] - base;
+      offset = '0;
+      for (int i = 0; i < 8; i++) begin
+        count = 3'($countones(bits & 8'((1 << i) - 1)));
+        if (bits[i] && count == wanted) offset = offset | 3'(i);
+      end
+      position[k] = {octet, offset};
+    end
+  end
+
+  // RANGE VALUES
+  logic [7:0] value [EDGES];
+  logic       wide [EDGES];                // two-byte integer
+  logic       counted [EDGES];             // a gap or range length of this frame
+  logic [7:0] group_bytes;
+  logic       group_final;
+
+  always_comb begin
+    logic [7:0] distance;
+    group_bytes = '0;
+    for (int k = 0; k < EDGES; k++) begin
+      // Gaps and lengths are below 256, so eight bits of the difference are enough.
+      distance = position[k][7:0] - (k == 0 ? group_last : position[k-1][7:0]) - 8'd1;
+      value[k] = distance;
+      wide[k] = distance[7:6] != 2'b00;
+      counted[k] = rank[k] >= 8'd2 && rank[k] < {1'b0, edge_end};
+      if (counted[k]) group_bytes = group_bytes + (wide[k] ? 8'd2 : 8'd1);
+    end
+  end
+
+  assign group_final = 8'(group) * 8'(EDGES) + 8'(EDGES) >= {1'b0, edge_end};
+
+  // HEADER
+  logic [8:0]   header_position;
+  logic [7:0]   header_first;
+  logic [7:0]   header_bytes;
+  logic [127:0] header_beat;
+  logic         header_valid;
+
+  assign header_position = size_group == '0 ? position[0] : head_position;
+  assign header_first = size_group == '0 ? value[1] : head_first;
+  assign header_bytes = size_bytes + group_bytes;
+  assign header_valid = scan_valid && scan_frame && !header_sent && group_final;
+
+  always_comb begin
+    header_beat = '0;
+    header_beat[127:117] = scan_handle;
+    header_beat[116:115] = 2'd2;
+    header_beat[114:83] = scan_rx_largest - {23'd0, header_position};
+    header_beat[82:75] = header_first;
+    header_beat[74:69] = ranges - 6'd1;
+    header_beat[68:61] = header_bytes;
+    header_beat[60:29] = scan_rx_largest;
+  end
+
+  // RANGE REGISTER
+  logic       range_valid;
+  logic [7:0] range_value [EDGES];
+  logic       range_wide [EDGES];
+  logic       range_counted [EDGES];
+  logic       range_final;
+  logic       range_load;
+  logic       range_absorb;
+
+  assign range_load = scan_valid && scan_frame && !emit_done && (header_sent || size_group == emit_group)
+                      && (!range_valid || range_absorb);
+
+  always_ff @(posedge clk) begin
+    if (rst) range_valid <= 1'b0;
+    else if (range_load) range_valid <= 1'b1;
+    else if (range_absorb) range_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (range_load) begin
+      range_value <= value;
+      range_wide <= wide;
+      range_counted <= counted;
+      range_final <= group_final;
+    end
+  end
+
+  // BYTE PACKER
+  // Range integers collect in a buffer, first byte at byte 0. The buffer takes a group while
+  // it holds less than a beat, so it never overflows and an offered beat never changes.
+  logic [8*BUFFER_BYTES-1:0] pack_buffer;
+  logic [5:0]                pack_count;
+  logic                      pack_final;
+
+  logic [8*GROUP_BYTES-1:0]  incoming;
+  logic [5:0]                incoming_count;
+  logic [8*BUFFER_BYTES-1:0] combined;
+  logic [5:0]                combined_count;
+  logic                      combined_final;
+  logic                      beat_valid;
+  logic                      beat_last;
+  logic [127:0]              range_beat;
+
+  assign range_absorb = range_valid && pack_count < 6'd16;
+
+  always_comb begin
+    logic [5:0] offset;
+    incoming = '0;
+    offset = '0;
+    for (int k = 0; k < EDGES; k++) begin
+      if (range_counted[k]) begin
+        if (range_wide[k]) begin
+          incoming[8*offset +: 8] = 8'h40;
+          incoming[8*(offset+1) +: 8] = range_value[k];
+          offset = offset + 6'd2;
+        end else begin
+          incoming[8*offset +: 8] = range_value[k];
+          offset = offset + 6'd1;
+        end
+      end
+    end
+    incoming_count = offset;
+  end
+
+  always_comb begin
+    combined = pack_buffer;
+    combined_count = pack_count;
+    combined_final = pack_final;
+    if (range_absorb) begin
+      combined = pack_buffer | ({{(8*16){1'b0}}, incoming} << (8 * pack_count));
+      combined_count = pack_count + incoming_count;
+      combined_final = pack_final || range_final;
+    end
+  end
+
+  assign beat_valid = header_sent && (combined_count >= 6'd16 || (combined_final && combined_count != '0));
+  assign beat_last = combined_final && combined_count <= 6'd16;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      range_beat[127 - 8*b -: 8] = combined[8*b +: 8];
+    end
+  end
+
+  // ORDERED OUTPUT
+  logic header_taken;
+  logic beat_taken;
+
+  always_comb begin
+    ord_valid = 1'b0;
+    ord_data = scan_edges[127:0];
+    ord_kind = scan_kind;
+    ord_last = 1'b1;
+    if (scan_valid && !scan_frame) begin
+      ord_valid = 1'b1;
+    end else if (scan_valid && !header_sent) begin
+      ord_valid = header_valid;
+      ord_data = header_beat;
+      ord_kind = KIND_ACK_HEADER;
+      ord_last = ranges == 6'd1;
+    end else if (scan_valid) begin
+      ord_valid = beat_valid;
+      ord_data = range_beat;
+      ord_kind = KIND_ACK_RANGES;
+      ord_last = beat_last;
+    end
+  end
+
+  assign header_taken = header_valid && ord_ready;
+  assign beat_taken = scan_valid && scan_frame && header_sent && beat_valid && ord_ready;
+
+  always_comb begin
+    if (!scan_valid) scan_done = 1'b0;
+    else if (!scan_frame) scan_done = ord_ready;
+    else if (!header_sent) scan_done = header_taken && ranges == 6'd1;
+    else scan_done = beat_taken && beat_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || snap_move) begin
+      header_sent <= 1'b0;
+      size_group <= '0;
+      size_bytes <= '0;
+      size_last <= '0;
+      emit_group <= '0;
+      emit_done <= snap_move && !snap_frame;
+      emit_last <= '0;
+      pack_count <= '0;
+      pack_final <= 1'b0;
+      pack_buffer <= '0;
+    end else if (scan_valid && scan_frame) begin
+      if (!header_sent) begin
+        if (group_final) begin
+          if (header_taken) header_sent <= 1'b1;
+        end else begin
+          size_group <= size_group + 5'd1;
+          size_bytes <= header_bytes;
+          size_last <= position[EDGES-1][7:0];
+        end
+        if (size_group == '0) begin
+          head_position <= position[0];
+          head_first <= value[1];
+        end
+      end
+      if (range_load) begin
+        emit_group <= emit_group + 5'd1;
+        emit_last <= position[EDGES-1][7:0];
+        emit_done <= group_final;
+      end
+      if (!header_sent && ranges == 6'd1) begin
+        emit_done <= 1'b1;
+      end
+      if (beat_taken) begin
+        pack_buffer <= combined >> 128;
+        pack_count <= combined_count > 6'd16 ? combined_count - 6'd16 : 6'd0;
+      end else begin
+        pack_buffer <= combined;
+        pack_count <= combined_count;
+      end
+      pack_final <= combined_final;
+    end
+  end
+
+  assign occupancy = 2'(snap_valid) + 2'(scan_valid);
+  assign idle = !snap_valid && !scan_valid;
+
+endmodule

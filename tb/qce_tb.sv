@@ -1,0 +1,2004 @@
+module qce_tb;
+
+  import qce_ref_pkg::*;
+
+  // REGISTER ADDRESSES
+  localparam bit [11:0] ADDR_ID           = 12'h000;
+  localparam bit [11:0] ADDR_CTRL         = 12'h004;
+  localparam bit [11:0] ADDR_STATUS       = 12'h008;
+  localparam bit [11:0] ADDR_HASH_SEED    = 12'h00C;
+  localparam bit [11:0] ADDR_IMPAIR_K     = 12'h010;
+  localparam bit [11:0] ADDR_ACK_EVERY    = 12'h014;
+  localparam bit [11:0] ADDR_RANGE_LIMIT  = 12'h018;
+  localparam bit [11:0] ADDR_INIT_CWND    = 12'h01C;
+  localparam bit [11:0] ADDR_EVENTS       = 12'h020;
+  localparam bit [11:0] ADDR_RESULTS      = 12'h024;
+  localparam bit [11:0] ADDR_MASKS_DROPPED = 12'h028;
+  localparam bit [31:0] BLOCK_ID          = 32'h51434531;
+
+  localparam int RESET_GRACE = 4;        // edges for a raw reset to reach the logic through its synchronizer
+  localparam int SWITCH_GAP = 8;         // acceptance gap that marks a transfer after presetn
+  localparam int MAX_ERRORS = 20;
+
+  // PLUSARGS
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // DUT PORTS
+  logic         rst_n;
+  logic         presetn;
+  logic         ev_valid [2];
+  logic [127:0] ev_data [2];
+  wire          ev_ready [2];
+  wire          res_valid [2];
+  logic         res_ready_policy [2];
+  wire          res_ready [2];
+  wire  [127:0] res_data [2];
+  wire  [2:0]   res_kind [2];
+  wire          res_last [2];
+  wire          cph_sample_valid;
+  logic         cph_sample_ready;
+  wire  [127:0] cph_sample_data;
+  wire  [7:0]   cph_sample_tag;
+  logic         cph_mask_valid;
+  logic [39:0]  cph_mask_data;
+  logic [7:0]   cph_mask_tag;
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [11:0]  paddr;
+  logic [31:0]  pwdata;
+  wire  [31:0]  prdata;
+  wire          pready;
+  wire          pslverr;
+  logic         scan_en;
+  logic [35:0]  scan_in;
+  wire  [35:0]  scan_out;
+
+  // The result channels are never ready while the core reset is asserted.
+  assign res_ready[0] = res_ready_policy[0] & rst_n;
+  assign res_ready[1] = res_ready_policy[1] & rst_n;
+
+  qce_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ev0_valid        (ev_valid[0]),
+    .ev0_ready        (ev_ready[0]),
+    .ev0_data         (ev_data[0]),
+    .ev1_valid        (ev_valid[1]),
+    .ev1_ready        (ev_ready[1]),
+    .ev1_data         (ev_data[1]),
+    .res0_valid       (res_valid[0]),
+    .res0_ready       (res_ready[0]),
+    .res0_data        (res_data[0]),
+    .res0_kind        (res_kind[0]),
+    .res0_last        (res_last[0]),
+    .res1_valid       (res_valid[1]),
+    .res1_ready       (res_ready[1]),
+    .res1_data        (res_data[1]),
+    .res1_kind        (res_kind[1]),
+    .res1_last        (res_last[1]),
+    .cph_sample_valid (cph_sample_valid),
+    .cph_sample_ready (cph_sample_ready),
+    .cph_sample_data  (cph_sample_data),
+    .cph_sample_tag   (cph_sample_tag),
+    .cph_mask_valid   (cph_mask_valid),
+    .cph_mask_data    (cph_mask_data),
+    .cph_mask_tag     (cph_mask_tag),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .psel             (psel),
+    .penable          (penable),
+    .pwrite           (pwrite),
+    .paddr            (paddr),
+    .pwdata           (pwdata),
+    .prdata           (prdata),
+    .pready           (pready),
+    .pslverr          (pslverr),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // RANDOM NUMBERS
+  bit [63:0] rng_state;
+
+  function automatic bit [31:0] rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int unsigned below(int unsigned n);
+    return (n == 0) ? 0 : rnd() % n;
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return below(100) < percent;
+  endfunction
+
+  // ERRORS
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL [%0t] %s", $time, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL too many errors, stopping");
+      $finish;
+    end
+  endfunction
+
+  // MODEL AND SCOREBOARD STATE
+  qce_model model;
+
+  typedef struct packed {
+    beat_t      beat;
+    bit [31:0]  accept_cycle;
+  } expected_beat_t;
+
+  typedef struct packed {
+    bit [127:0] data;
+    bit [31:0]  accept_cycle;
+  } expected_sample_t;
+
+  typedef struct packed {
+    bit [127:0] data;
+    bit [31:0]  accept_cycle;
+    bit [31:0]  excluded;
+  } expected_packet_t;
+
+  expected_beat_t   exp_ord [8][$];
+  expected_sample_t exp_smp [8][$];
+  expected_packet_t exp_tx [8][$];
+
+  int unsigned cyc;
+  int unsigned outstanding_now;         // outstanding() as of the last clk edge
+  int unsigned busy_tags_now;
+  int unsigned rst_low;                 // edges with rst_n low so far, 0 when high
+  int unsigned rst_rise_cycle;
+  int unsigned first_accept_after_reset;
+  bit          measure_first_accept;
+  int unsigned events_since_reset;
+  int unsigned beats_since_reset;
+  int unsigned events_total;
+  int unsigned stall_run;               // cycles with an offer and no acceptance
+  int unsigned last_accept_cycle;
+  realtime     last_accept_time;
+
+  // presetn switch to the register file's reset values
+  bit          switch_armed;
+  int unsigned switch_count;
+
+  // per channel frame state
+  bit          in_frame [2];
+  int unsigned frame_engine [2];
+  bit          prev_res_stall [2];
+  bit [127:0]  prev_res_data [2];
+  bit [2:0]    prev_res_kind [2];
+  bit          prev_res_last [2];
+
+  // latency bookkeeping
+  bit          measure_latency;
+  int unsigned latency_worst;
+  int unsigned latency_last;
+  int unsigned latency_seen;
+
+  // per result kind counts for the summary
+  int unsigned kind_count [8];
+  int unsigned tx_results;
+
+  // EVENT SOURCES
+  bit [127:0]  ev_q [2][$];
+  int unsigned ev_not_before [2][$];
+  bit          traffic_on;
+  int unsigned traffic_rate;
+  int unsigned mix_rx;
+  int unsigned mix_tx;
+  int unsigned mix_ackrx;
+  int unsigned ack_now_pct;
+  int unsigned pn_style;
+  int unsigned tx_len_max;
+  bit [10:0]   pool [$];
+  bit [31:0]   rx_next [2048];
+  bit          random_inputs;
+  bit [1:0]    tx_space_force;           // 0 random, else force space - 1
+  bit          tx_only_spaces_valid;
+
+  // RESULT CHANNEL POLICY
+  int unsigned res_ready_pct [2];
+  int unsigned res_stall_left [2];
+
+  // CIPHER MODEL
+  bit          tag_busy [256];
+  bit          tag_stale [256];
+  bit [127:0]  tag_sample [256];
+  int unsigned tag_accept_cycle [256];
+  int unsigned tag_sample_cycle [256];
+  bit          sched_valid [64];
+  bit [7:0]    sched_tag [64];
+  int unsigned mask_mode;                // 0 fixed delay, 1 random delay, 2 held for late delivery
+  int unsigned mask_delay;
+  int unsigned mask_min;
+  int unsigned sample_ready_pct;
+  bit [7:0]    inject_q [$];
+  bit [7:0]    late_q [$];
+  int unsigned masks_injected;
+  int unsigned masks_sent;
+  int unsigned samples_seen;
+  bit          prev_smp_stall;
+  bit [127:0]  prev_smp_data;
+  bit [7:0]    prev_smp_tag;
+  int unsigned max_tags_busy [8];
+  int unsigned max_mask_delay;
+
+  // SHADOW REGISTER FILE
+  bit [31:0] reg_ctrl;
+  bit [10:0] reg_seed;
+  bit [4:0]  reg_k;
+  bit [3:0]  reg_every;
+  bit [5:0]  reg_limit;
+  bit [23:0] reg_cwnd;
+
+  function automatic void shadow_reset();
+    reg_ctrl = 32'h1;
+    reg_seed = RESET_HASH_SEED;
+    reg_k = RESET_IMPAIR_K;
+    reg_every = RESET_ACK_EVERY;
+    reg_limit = RESET_RANGE_LIMIT;
+    reg_cwnd = RESET_INIT_CWND;
+  endfunction
+
+  function automatic void model_from_shadow_reset();
+    model.core_reset(reg_seed, reg_k, reg_every, reg_limit, reg_cwnd);
+  endfunction
+
+  function automatic bit [39:0] mask_of(bit [127:0] sample);
+    bit [63:0] x = sample[127:64] ^ {sample[31:0], sample[63:32]} ^ 64'h9E37_79B9_7F4A_7C15;
+    for (int round = 0; round < 3; round++) begin
+      x = {x[50:0], x[63:51]} ^ (x >> 7) ^ 64'hD1B5_4A32_D192_ED03;
+      x = x ^ {x[31:0], x[63:32]};
+    end
+    return x[39:0];
+  endfunction
+
+  function automatic int unsigned tags_busy_count();
+    int unsigned n = 0;
+    for (int t = 0; t < 256; t++) n += tag_busy[t];
+    return n;
+  endfunction
+
+  function automatic int unsigned outstanding();
+    int unsigned n = 0;
+    for (int e = 0; e < 8; e++) n += exp_ord[e].size() + exp_smp[e].size() + exp_tx[e].size();
+    n += tags_busy_count() + in_frame[0] + in_frame[1] + ev_q[0].size() + ev_q[1].size();
+    return n;
+  endfunction
+
+  // The transfer after presetn waits for the block to drain, so nothing is expected at its switch point.
+  function automatic bit expectations_empty();
+    for (int e = 0; e < 8; e++)
+      if (exp_ord[e].size() + exp_smp[e].size() + exp_tx[e].size() != 0) return 1'b0;
+    return tags_busy_count() == 0 && !in_frame[0] && !in_frame[1];
+  endfunction
+
+  // CORE RESET: drop every expectation, the outstanding masks become stale
+  function automatic void scoreboard_flush();
+    for (int e = 0; e < 8; e++) begin
+      exp_ord[e].delete();
+      exp_smp[e].delete();
+      exp_tx[e].delete();
+    end
+    for (int t = 0; t < 256; t++)
+      if (tag_busy[t]) tag_stale[t] = 1'b1;
+    in_frame[0] = 1'b0;
+    in_frame[1] = 1'b0;
+    model_from_shadow_reset();
+  endfunction
+
+  // EVENT GENERATION
+  function automatic bit [31:0] next_rx_pn(bit [10:0] handle);
+    bit [31:0] base = rx_next[handle];
+    bit [31:0] pn;
+    int unsigned r = below(100);
+    case (pn_style)
+      0: begin
+        if (r < 70) pn = base;
+        else if (r < 90) pn = base + 1 + below(2);
+        else pn = base - 1 - below(6);
+      end
+      1: begin
+        if (r < 50) pn = base + 1;
+        else if (r < 80) pn = base + 2 + below(3);
+        else if (r < 90) pn = base - 1 - below(30);
+        else pn = base - 1;
+      end
+      2: begin
+        if (r < 35) pn = base;
+        else if (r < 55) pn = base + 1 + below(5);
+        else if (r < 70) pn = base - 2 - below(20);
+        else if (r < 78) pn = base - 1;
+        else if (r < 84) pn = base + 64 + below(200);
+        else if (r < 88) pn = base + 250 + below(300);
+        else if (r < 93) pn = base - 200 - below(100);
+        else pn = base - 256 - below(2000);
+      end
+      3: begin
+        if (r < 93) pn = base;
+        else if (r < 97) pn = base + 64 + below(40);
+        else pn = base + 1 + below(3);
+      end
+      default: pn = base;
+    endcase
+    if (pn >= base) rx_next[handle] = pn + 1;
+    return pn;
+  endfunction
+
+  function automatic bit [127:0] gen_event();
+    bit [10:0] handle = (pool.size() != 0) ? pool[below(pool.size())] : 11'(rnd());
+    int unsigned r = below(100);
+    bit [1:0] space;
+    if (tx_space_force != 0) space = tx_space_force - 1;
+    else space = chance(70) ? 2'(2 + below(2)) : 2'(below(2));
+    if (r < mix_rx) begin
+      return make_rx(handle, next_rx_pn(handle), chance(ack_now_pct));
+    end else if (r < mix_rx + mix_tx) begin
+      return make_tx(handle, space, 16'(1 + below(tx_len_max)), rnd() % 2 == 0, 14'(rnd()), rnd() % 2 == 0);
+    end else if (r < mix_rx + mix_tx + mix_ackrx) begin
+      return make_ackrx(handle, space, chance(50) ? 32'(below(300)) : rnd(), 16'(below(3000)),
+                        chance(15) ? 16'(below(2000)) : 16'd0, chance(5));
+    end else begin
+      return make_open(handle, chance(50) ? 24'd0 : 24'(2400 + below(200000)));
+    end
+  endfunction
+
+  function automatic void set_pool_engines(int unsigned engine_mask, int unsigned per_engine);
+    pool.delete();
+    for (int e = 0; e < 8; e++)
+      if (engine_mask[e])
+        for (int i = 0; i < per_engine; i++) pool.push_back(model.handle_of(e, below(256)));
+  endfunction
+
+  function automatic void push_event(int unsigned channel, bit [127:0] ev, int unsigned not_before);
+    ev_q[channel].push_back(ev);
+    ev_not_before[channel].push_back(not_before);
+  endfunction
+
+  // MONITORS AND DRIVERS ON clk
+  always @(posedge clk) begin
+    bit [127:0] ev;
+    int unsigned engine;
+    beat_t beats [$];
+    bit has_sample;
+    bit [127:0] sample;
+    bit accepted [2];
+    expected_beat_t rec;
+    bit found;
+
+    // RESET TRACKING
+    if (!rst_n) begin
+      if (rst_low == 0) scoreboard_flush();
+      rst_low = rst_low + 1;
+    end else if (rst_low != 0) begin
+      rst_low = 0;
+      rst_rise_cycle = cyc;
+      events_since_reset = 0;
+      beats_since_reset = 0;
+      first_accept_after_reset = 0;
+      measure_first_accept = 1'b1;
+    end
+
+    if (rst_low > RESET_GRACE && !random_inputs) begin
+      if (ev_ready[0] || ev_ready[1]) fail("ev_ready high while the core is in reset");
+      if (res_valid[0] || res_valid[1]) fail("res_valid high while the core is in reset");
+      if (cph_sample_valid) fail("cph_sample_valid high while the core is in reset");
+    end
+
+    // EVENTS IN ACCEPTANCE ORDER
+    for (int ch = 0; ch < 2; ch++) begin
+      accepted[ch] = ev_valid[ch] && ev_ready[ch] && !random_inputs;
+      if (!accepted[ch]) continue;
+      ev = ev_data[ch];
+      if (ev_q[ch].size() != 0) begin
+        void'(ev_q[ch].pop_front());
+        void'(ev_not_before[ch].pop_front());
+      end
+      events_total++;
+      if (!rst_n) begin
+        if (rst_low > RESET_GRACE) fail($sformatf("event accepted on channel %0d during core reset", ch));
+        continue;
+      end
+      if (measure_first_accept) begin
+        first_accept_after_reset = cyc - rst_rise_cycle;
+        measure_first_accept = 1'b0;
+      end
+      events_since_reset++;
+      if (switch_armed && stall_run >= SWITCH_GAP && expectations_empty()) begin
+        shadow_reset();
+        model_from_shadow_reset();
+        switch_armed = 1'b0;
+        switch_count++;
+      end
+      model.process(ev, engine, beats, has_sample, sample);
+      foreach (beats[i]) begin
+        rec.beat = beats[i];
+        rec.accept_cycle = cyc;
+        exp_ord[engine].push_back(rec);
+      end
+      if (has_sample) exp_smp[engine].push_back({sample, 32'(cyc)});
+      last_accept_cycle = cyc;
+      last_accept_time = $realtime;
+    end
+    if ((ev_valid[0] || ev_valid[1]) && !accepted[0] && !accepted[1]) stall_run++;
+    else if (accepted[0] || accepted[1]) stall_run = 0;
+
+    // RESULTS
+    for (int ch = 0; ch < 2; ch++) begin
+      if (random_inputs || !rst_n) begin
+        prev_res_stall[ch] = 1'b0;
+        continue;
+      end
+      if (prev_res_stall[ch]) begin
+        if (!res_valid[ch]) fail($sformatf("res%0d_valid dropped before the beat was accepted", ch));
+        else if (res_data[ch] !== prev_res_data[ch] || res_kind[ch] !== prev_res_kind[ch] || res_last[ch] !== prev_res_last[ch])
+          fail($sformatf("res%0d beat changed while stalled", ch));
+      end
+      prev_res_stall[ch] = res_valid[ch] && !res_ready[ch];
+      prev_res_data[ch] = res_data[ch];
+      prev_res_kind[ch] = res_kind[ch];
+      prev_res_last[ch] = res_last[ch];
+      if (res_valid[ch] && res_ready[ch]) check_beat(ch, res_data[ch], res_kind[ch], res_last[ch]);
+    end
+
+    // SAMPLES TO THE CIPHER
+    if (!random_inputs) begin
+      if (prev_smp_stall && rst_low <= RESET_GRACE && rst_n) begin
+        if (!cph_sample_valid) fail("cph_sample_valid dropped before the sample was accepted");
+        else if (cph_sample_data !== prev_smp_data || cph_sample_tag !== prev_smp_tag) fail("sample changed while stalled");
+      end
+      prev_smp_stall = cph_sample_valid && !cph_sample_ready;
+      prev_smp_data = cph_sample_data;
+      prev_smp_tag = cph_sample_tag;
+      if (cph_sample_valid && cph_sample_ready) take_sample(cph_sample_data, cph_sample_tag);
+    end
+
+    // NEXT CYCLE: EVENTS
+    for (int ch = 0; ch < 2; ch++) begin
+      if (random_inputs) begin
+        ev_valid[ch] <= rnd() % 2 == 0;
+        ev_data[ch] <= {rnd(), rnd(), rnd(), rnd()};
+        continue;
+      end
+      if (traffic_on && ev_q[ch].size() == 0 && chance(traffic_rate)) push_event(ch, gen_event(), 0);
+      if (ev_q[ch].size() != 0 && ev_not_before[ch][0] <= cyc + 1) begin
+        ev_valid[ch] <= 1'b1;
+        ev_data[ch] <= ev_q[ch][0];
+      end else begin
+        ev_valid[ch] <= 1'b0;
+        ev_data[ch] <= {rnd(), rnd(), rnd(), rnd()};
+      end
+    end
+
+    // NEXT CYCLE: RESULT READY
+    for (int ch = 0; ch < 2; ch++) begin
+      if (random_inputs) begin
+        res_ready_policy[ch] <= rnd() % 2 == 0;
+      end else if (res_stall_left[ch] != 0) begin
+        res_stall_left[ch]--;
+        res_ready_policy[ch] <= 1'b0;
+      end else begin
+        res_ready_policy[ch] <= chance(res_ready_pct[ch]);
+      end
+    end
+
+    // NEXT CYCLE: CIPHER
+    drive_cipher();
+
+    outstanding_now = outstanding();
+    busy_tags_now = tags_busy_count();
+    cyc = cyc + 1;
+  end
+
+  function automatic void check_beat(int unsigned ch, bit [127:0] data, bit [2:0] kind, bit last);
+    int unsigned engine;
+    expected_beat_t rec;
+    bit found;
+
+    beats_since_reset++;
+    kind_count[kind]++;
+
+    if (in_frame[ch]) begin
+      engine = frame_engine[ch];
+      if (exp_ord[engine].size() == 0 || exp_ord[engine][0].beat.kind != KIND_ACK_RANGES) begin
+        fail($sformatf("res%0d: frame of engine %0d cut by a beat of kind %0d (%h)", ch, engine, kind, data));
+        in_frame[ch] = 1'b0;
+        return;
+      end
+      rec = exp_ord[engine].pop_front();
+      if (kind != rec.beat.kind || last != rec.beat.last || data != rec.beat.data)
+        fail($sformatf("res%0d engine %0d: ACK_RANGES beat\n  got  kind %0d last %0d %h\n  want kind %0d last %0d %h",
+                       ch, engine, kind, last, data, rec.beat.kind, rec.beat.last, rec.beat.data));
+      if (last) in_frame[ch] = 1'b0;
+      return;
+    end
+
+    if (kind == KIND_ACK_RANGES || kind > KIND_OPENED) begin
+      fail($sformatf("res%0d: beat of kind %0d outside a frame (%h)", ch, kind, data));
+      return;
+    end
+    engine = model.engine_of(data[127:117]);
+    if (engine / 4 != ch) fail($sformatf("res%0d: result of engine %0d on the wrong channel (%h)", ch, engine, data));
+
+    if (kind == KIND_TX_PACKET) begin
+      found = 1'b0;
+      foreach (exp_tx[engine][i]) begin
+        if (exp_tx[engine][i].data == data) begin
+          note_latency(exp_tx[engine][i].accept_cycle, exp_tx[engine][i].excluded);
+          exp_tx[engine].delete(i);
+          found = 1'b1;
+          tx_results++;
+          break;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("res%0d: TX_PACKET matches no returned mask of engine %0d: %h", ch, engine, data));
+        foreach (exp_tx[engine][i]) $display("  awaited %h", exp_tx[engine][i].data);
+      end
+      if (!last) fail($sformatf("res%0d: TX_PACKET without last", ch));
+      return;
+    end
+
+    if (exp_ord[engine].size() == 0) begin
+      fail($sformatf("res%0d: extra result of engine %0d kind %0d last %0d %h", ch, engine, kind, last, data));
+      return;
+    end
+    rec = exp_ord[engine].pop_front();
+    if (kind != rec.beat.kind || last != rec.beat.last || data != rec.beat.data) begin
+      fail($sformatf("res%0d engine %0d: result mismatch\n  got  kind %0d last %0d %h\n  want kind %0d last %0d %h",
+                     ch, engine, kind, last, data, rec.beat.kind, rec.beat.last, rec.beat.data));
+    end
+    note_latency(rec.accept_cycle, 0);
+    if (!last) begin
+      in_frame[ch] = 1'b1;
+      frame_engine[ch] = engine;
+    end
+  endfunction
+
+  function automatic void note_latency(int unsigned accept_cycle, int unsigned excluded);
+    int unsigned latency = cyc - accept_cycle - excluded;
+    if (!measure_latency) return;
+    latency_last = latency;
+    latency_seen++;
+    if (latency > latency_worst) latency_worst = latency;
+  endfunction
+
+  function automatic void take_sample(bit [127:0] data, bit [7:0] tag);
+    int unsigned engine = tag[7:5];
+    bit found = 1'b0;
+    bit stale = !rst_n || rst_low != 0;
+    samples_seen++;
+    if (tag[4:0] >= 20) fail($sformatf("sample tag %h names entry %0d", tag, tag[4:0]));
+    if (tag_busy[tag]) fail($sformatf("sample tag %h reused while its mask is outstanding", tag));
+    if (!stale) begin
+      foreach (exp_smp[engine][i]) begin
+        if (exp_smp[engine][i].data == data) begin
+          tag_accept_cycle[tag] = exp_smp[engine][i].accept_cycle;
+          exp_smp[engine].delete(i);
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) fail($sformatf("sample with tag %h matches no admitted TX of engine %0d: %h", tag, engine, data));
+    end
+    tag_busy[tag] = 1'b1;
+    tag_stale[tag] = stale || !found;
+    tag_sample[tag] = data;
+    tag_sample_cycle[tag] = cyc;
+    if (tags_in_engine(engine) > max_tags_busy[engine]) max_tags_busy[engine] = tags_in_engine(engine);
+    schedule_mask(tag);
+  endfunction
+
+  function automatic int unsigned tags_in_engine(int unsigned engine);
+    int unsigned n = 0;
+    for (int i = 0; i < 32; i++) n += tag_busy[engine * 32 + i];
+    return n;
+  endfunction
+
+  // A slot in cycles cyc+1 to cyc+32 is always free, since at most one sample is taken a cycle.
+  function automatic void schedule_mask(bit [7:0] tag);
+    int unsigned delay;
+    if (mask_mode == 2) begin
+      late_q.push_back(tag);
+      return;
+    end
+    delay = (mask_mode == 0) ? mask_delay : mask_min + below(33 - mask_min);
+    for (int d = delay; d <= 32; d++) begin
+      if (!sched_valid[(cyc + d) % 64]) begin
+        sched_valid[(cyc + d) % 64] = 1'b1;
+        sched_tag[(cyc + d) % 64] = tag;
+        return;
+      end
+    end
+    for (int d = delay - 1; d >= 1; d--) begin
+      if (!sched_valid[(cyc + d) % 64]) begin
+        sched_valid[(cyc + d) % 64] = 1'b1;
+        sched_tag[(cyc + d) % 64] = tag;
+        return;
+      end
+    end
+    fail("cipher model found no free mask slot");
+  endfunction
+
+  function automatic void drive_cipher();
+    int unsigned slot = (cyc + 1) % 64;
+    bit [7:0] tag;
+    bit [39:0] mask;
+    int unsigned engine;
+
+    if (random_inputs) begin
+      cph_sample_ready <= rnd() % 2 == 0;
+      cph_mask_valid <= rnd() % 4 == 0;
+      cph_mask_data <= 40'({rnd(), rnd()});
+      cph_mask_tag <= 8'(rnd());
+      return;
+    end
+
+    cph_sample_ready <= chance(sample_ready_pct);
+    if (sched_valid[slot]) begin
+      sched_valid[slot] = 1'b0;
+      tag = sched_tag[slot];
+      mask = mask_of(tag_sample[tag]);
+      cph_mask_valid <= 1'b1;
+      cph_mask_tag <= tag;
+      cph_mask_data <= mask;
+      masks_sent++;
+      if (cyc + 1 - tag_sample_cycle[tag] > max_mask_delay) max_mask_delay = cyc + 1 - tag_sample_cycle[tag];
+      tag_busy[tag] = 1'b0;
+      if (!tag_stale[tag]) begin
+        engine = tag[7:5];
+        exp_tx[engine].push_back({protect(tag_sample[tag], mask), 32'(tag_accept_cycle[tag]),
+                                  32'(cyc + 1 - tag_sample_cycle[tag])});
+      end
+    end else if (inject_q.size() != 0) begin
+      tag = inject_q.pop_front();
+      cph_mask_valid <= 1'b1;
+      cph_mask_tag <= tag;
+      cph_mask_data <= 40'({rnd(), rnd()});
+      masks_injected++;
+    end else begin
+      cph_mask_valid <= 1'b0;
+      cph_mask_tag <= 8'(rnd());
+      cph_mask_data <= 40'({rnd(), rnd()});
+    end
+  endfunction
+
+  // pready must be low while presetn is asserted, after its synchronizer
+  int unsigned prst_low;
+  bit          arm_on_release;
+  realtime     presetn_release_time;
+
+  always @(negedge pclk) begin
+    if (!presetn) begin
+      prst_low = prst_low + 1;
+    end else if (prst_low != 0) begin
+      prst_low = 0;
+      presetn_release_time = $realtime;
+      if (arm_on_release) switch_armed = 1'b1;
+      arm_on_release = 1'b0;
+    end
+    if (prst_low > RESET_GRACE && pready && !random_inputs) fail("pready high while presetn is asserted");
+  end
+
+  // WAITING
+  task automatic clk_cycles(int unsigned n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic pclk_cycles(int unsigned n);
+    repeat (n) @(negedge pclk);
+  endtask
+
+  function automatic void drain_failed();
+    fail($sformatf("drain timed out, %0d items outstanding", outstanding()));
+    for (int e = 0; e < 8; e++) begin
+      if (exp_ord[e].size() != 0)
+        $display("  engine %0d awaits %0d ordered beats, first kind %0d %h", e, exp_ord[e].size(),
+                 exp_ord[e][0].beat.kind, exp_ord[e][0].beat.data);
+      if (exp_smp[e].size() != 0) $display("  engine %0d awaits %0d samples", e, exp_smp[e].size());
+      if (exp_tx[e].size() != 0) $display("  engine %0d awaits %0d TX_PACKET results", e, exp_tx[e].size());
+    end
+    $display("  masks outstanding %0d, events queued %0d %0d", tags_busy_count(), ev_q[0].size(), ev_q[1].size());
+    finish_run();
+  endfunction
+
+  task automatic drain(int unsigned timeout = 30000);
+    int unsigned waited = 0;
+    traffic_on = 1'b0;
+    @(negedge clk);
+    while (outstanding_now != 0 || ev_valid[0] || ev_valid[1]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) drain_failed();
+    end
+    clk_cycles(4);
+  endtask
+
+  task automatic run_traffic(int unsigned cycles);
+    traffic_on = 1'b1;
+    clk_cycles(cycles);
+    traffic_on = 1'b0;
+  endtask
+
+  // APB SEQUENCER
+  // Tests queue commands here, so each call site stays small when Verilator inlines tasks into processes.
+  localparam int APB_IDLE = 0;
+  localparam int APB_SETUP = 1;
+  localparam int APB_ACCESS = 2;
+  localparam int APB_DONE = 3;
+  localparam int APB_RESET = 4;
+
+  typedef struct packed {
+    bit [1:0]  op;                       // 0 read, 1 write, 2 presetn pulse
+    bit        now;                      // start in the cycle the previous command ends
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [15:0] cycles;
+  } apb_command_t;
+
+  apb_command_t apb_queue [$];
+  apb_command_t apb_current;
+  int          apb_state;
+  int unsigned apb_wait;
+  int unsigned apb_issued;
+  int unsigned apb_completed;
+  bit [31:0]   apb_data;
+  bit          apb_err;
+
+  function automatic void apb_start();
+    apb_current = apb_queue.pop_front();
+    apb_wait = 0;
+    if (apb_current.op == 2'd2) begin
+      presetn = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+      apb_state = APB_RESET;
+    end else begin
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = apb_current.op == 2'd1;
+      paddr = apb_current.addr;
+      pwdata = apb_current.data;
+      apb_state = APB_SETUP;
+    end
+  endfunction
+
+  always @(negedge pclk) begin
+    case (apb_state)
+      APB_SETUP: begin
+        penable = 1'b1;
+        apb_state = APB_ACCESS;
+      end
+      APB_ACCESS: begin
+        apb_wait++;
+        if (apb_wait > 200) begin
+          fail($sformatf("APB access to %h never completed", apb_current.addr));
+          apb_err = 1'b1;
+          apb_state = APB_DONE;
+        end
+      end
+      APB_DONE: begin
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'b0;
+        paddr = 12'(rnd());
+        pwdata = rnd();
+        apb_completed++;
+        apb_state = APB_IDLE;
+      end
+      APB_RESET: begin
+        apb_wait++;
+        if (apb_wait >= apb_current.cycles) begin
+          presetn = 1'b1;
+          apb_completed++;
+          apb_state = APB_IDLE;
+          if (apb_queue.size() != 0 && apb_queue[0].now) apb_start();
+        end
+      end
+      default: if (apb_queue.size() != 0) apb_start();
+    endcase
+  end
+
+  always @(posedge pclk) begin
+    if (apb_state == APB_ACCESS && pready === 1'b1) begin
+      apb_data = prdata;
+      apb_err = pslverr;
+      apb_state = APB_DONE;
+    end
+  end
+
+  task automatic apb_command(bit [1:0] op, bit now, bit [11:0] addr, bit [31:0] data, bit [15:0] cycles);
+    int unsigned id = apb_issued;
+    apb_issued++;
+    apb_queue.push_back({op, now, addr, data, cycles});
+    while (apb_completed <= id) @(posedge pclk);
+  endtask
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit now,
+                            output bit [31:0] rdata, output bit err);
+    apb_command(write ? 2'd1 : 2'd0, now, addr, wdata, 16'd0);
+    rdata = apb_data;
+    err = apb_err;
+  endtask
+
+  task automatic exec_apb_read(input bit [11:0] addr, output bit [31:0] data, output bit err);
+    apb_access(1'b0, addr, 32'd0, 1'b0, data, err);
+  endtask
+
+  task automatic exec_apb_write(input bit [11:0] addr, input bit [31:0] data, output bit err);
+    bit [31:0] unused;
+    apb_access(1'b1, addr, data, 1'b0, unused, err);
+  endtask
+
+  function automatic bit [31:0] shadow_value(bit [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      ADDR_ID:          return BLOCK_ID;
+      ADDR_CTRL:        return reg_ctrl & 32'h1;
+      ADDR_HASH_SEED:   return 32'(reg_seed);
+      ADDR_IMPAIR_K:    return 32'(reg_k);
+      ADDR_ACK_EVERY:   return 32'(reg_every);
+      ADDR_RANGE_LIMIT: return 32'(reg_limit);
+      ADDR_INIT_CWND:   return 32'(reg_cwnd);
+      default:          return 32'd0;
+    endcase
+  endfunction
+
+  task automatic exec_read_expect(bit [11:0] addr, bit [31:0] expected, bit expect_err, string what);
+    bit [31:0] data;
+    bit err;
+    exec_apb_read(addr, data, err);
+    if (err !== expect_err) fail($sformatf("%s: read of %h answered pslverr %0d, expected %0d", what, addr, err, expect_err));
+    else if (!err && data !== expected) fail($sformatf("%s: read of %h gave %h, expected %h", what, addr, data, expected));
+  endtask
+
+  // A write that is answered without error updates the shadow and, for the configuration, the model.
+  task automatic exec_write_expect(bit [11:0] addr, bit [31:0] data, bit expect_err, string what);
+    bit err;
+    exec_apb_write(addr, data, err);
+    if (err !== expect_err) fail($sformatf("%s: write of %h to %h answered pslverr %0d, expected %0d", what, data, addr, err, expect_err));
+    if (err) return;
+    case ({addr[11:2], 2'b00})
+      ADDR_CTRL:        reg_ctrl = data & 32'h1;
+      ADDR_HASH_SEED:   reg_seed = data[10:0];
+      ADDR_IMPAIR_K:    reg_k = data[4:0];
+      ADDR_ACK_EVERY:   reg_every = data[3:0];
+      ADDR_RANGE_LIMIT: reg_limit = data[5:0];
+      ADDR_INIT_CWND:   reg_cwnd = data[23:0];
+      default: ;
+    endcase
+    model.apply_transfer(reg_seed, reg_k, reg_every, reg_limit, reg_cwnd,
+                         {addr[11:2], 2'b00} == ADDR_HASH_SEED, {addr[11:2], 2'b00} == ADDR_IMPAIR_K);
+  endtask
+
+  task automatic exec_read_status(output bit [31:0] status);
+    bit err;
+    exec_apb_read(ADDR_STATUS, status, err);
+    if (err) fail("STATUS answered pslverr");
+  endtask
+
+  // Waits for the core out of reset and no transfer under way.
+  task automatic exec_wait_settled(int unsigned timeout = 400);
+    bit [31:0] status;
+    for (int i = 0; i < timeout; i++) begin
+      exec_read_status(status);
+      if (status[2:0] == 3'b000 || status[2:0] == 3'b010) return;
+    end
+    fail($sformatf("STATUS stays at %h", status));
+  endtask
+
+  task automatic exec_stop_block();
+    bit [31:0] status;
+    exec_wait_settled();
+    exec_write_expect(ADDR_CTRL, 32'h0, 1'b0, "stop");
+    for (int i = 0; i < 2000; i++) begin
+      exec_read_status(status);
+      if (status[2:0] == 3'b010) return;
+    end
+    fail($sformatf("block never stopped, STATUS %h", status));
+  endtask
+
+  task automatic exec_start_block();
+    exec_wait_settled();
+    exec_write_expect(ADDR_CTRL, 32'h1, 1'b0, "start");
+    exec_wait_settled();
+  endtask
+
+  // Writes a configuration register with the block stopped, as the specification requires.
+  task automatic exec_configure(bit [11:0] addr, bit [31:0] data);
+    exec_write_expect(addr, data, 1'b0, "configure");
+    exec_wait_settled();
+  endtask
+
+  task automatic exec_configure_all(bit [10:0] seed_value, bit [4:0] k, bit [3:0] every, bit [5:0] limit, bit [23:0] cwnd_init);
+    exec_stop_block();
+    exec_configure(ADDR_HASH_SEED, 32'(seed_value));
+    exec_configure(ADDR_IMPAIR_K, 32'(k));
+    exec_configure(ADDR_ACK_EVERY, 32'(every));
+    exec_configure(ADDR_RANGE_LIMIT, 32'(limit));
+    exec_configure(ADDR_INIT_CWND, 32'(cwnd_init));
+    exec_start_block();
+  endtask
+
+  task automatic exec_read_all_registers(string what);
+    exec_read_expect(ADDR_ID, BLOCK_ID, 1'b0, what);
+    exec_read_expect(ADDR_CTRL, shadow_value(ADDR_CTRL), 1'b0, what);
+    exec_read_expect(ADDR_HASH_SEED, shadow_value(ADDR_HASH_SEED), 1'b0, what);
+    exec_read_expect(ADDR_IMPAIR_K, shadow_value(ADDR_IMPAIR_K), 1'b0, what);
+    exec_read_expect(ADDR_ACK_EVERY, shadow_value(ADDR_ACK_EVERY), 1'b0, what);
+    exec_read_expect(ADDR_RANGE_LIMIT, shadow_value(ADDR_RANGE_LIMIT), 1'b0, what);
+    exec_read_expect(ADDR_INIT_CWND, shadow_value(ADDR_INIT_CWND), 1'b0, what);
+  endtask
+
+  // Counters are copied to pclk continuously, so they are read after a quiet spell.
+  task automatic exec_check_counters(string what, int unsigned dropped);
+    clk_cycles(100);
+    pclk_cycles(10);
+    exec_read_expect(ADDR_EVENTS, events_since_reset, 1'b0, {what, " EVENTS_ACCEPTED"});
+    exec_read_expect(ADDR_RESULTS, beats_since_reset, 1'b0, {what, " RESULTS_SENT"});
+    exec_read_expect(ADDR_MASKS_DROPPED, dropped, 1'b0, {what, " MASKS_DROPPED"});
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(int unsigned cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic exec_apb_reset_pulse(int unsigned cycles);
+    apb_command(2'd2, 1'b0, 12'd0, 32'd0, 16'(cycles));
+  endtask
+
+  // presetn pulse, then a read that starts in the first cycle after it
+  task automatic exec_apb_reset_then_read(int unsigned cycles, bit [11:0] addr, output bit [31:0] data, output bit err);
+    int unsigned id = apb_issued;
+    apb_issued += 2;
+    apb_queue.push_back({2'd2, 1'b0, 12'd0, 32'd0, 16'(cycles)});
+    apb_queue.push_back({2'd0, 1'b1, addr, 32'd0, 16'd0});
+    while (apb_completed <= id + 1) @(posedge pclk);
+    data = apb_data;
+    err = apb_err;
+  endtask
+
+  // REGISTER OPERATIONS
+  // Each operation runs in one process, so that its APB sequence is inlined once.
+  localparam int OP_READ = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ_EXPECT = 2;
+  localparam int OP_WRITE_EXPECT = 3;
+  localparam int OP_STATUS = 4;
+  localparam int OP_SETTLE = 5;
+  localparam int OP_STOP = 6;
+  localparam int OP_START = 7;
+  localparam int OP_CONFIGURE = 8;
+  localparam int OP_CONFIGURE_ALL = 9;
+  localparam int OP_READ_ALL = 10;
+  localparam int OP_COUNTERS = 11;
+  localparam int OP_PRESETN = 12;
+  localparam int OP_PRESETN_READ = 13;
+
+  typedef struct packed {
+    bit [3:0]  op;
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [31:0] extra;
+    bit        expect_err;
+  } register_op_t;
+
+  register_op_t register_ops [$];
+  string       register_whats [$];
+  int unsigned register_issued;
+  int unsigned register_done;
+  bit [31:0]   register_data;
+  bit          register_err;
+
+  initial begin
+    register_op_t command;
+    string what;
+    register_issued = 0;
+    register_done = 0;
+    forever begin
+      @(posedge pclk);
+      while (register_ops.size() != 0) begin
+        command = register_ops.pop_front();
+        what = register_whats.pop_front();
+        case (int'(command.op))
+          OP_READ:          exec_apb_read(command.addr, register_data, register_err);
+          OP_WRITE:         exec_apb_write(command.addr, command.data, register_err);
+          OP_READ_EXPECT:   exec_read_expect(command.addr, command.data, command.expect_err, what);
+          OP_WRITE_EXPECT:  exec_write_expect(command.addr, command.data, command.expect_err, what);
+          OP_STATUS:        exec_read_status(register_data);
+          OP_SETTLE:        exec_wait_settled();
+          OP_STOP:          exec_stop_block();
+          OP_START:         exec_start_block();
+          OP_CONFIGURE:     exec_configure(command.addr, command.data);
+          OP_CONFIGURE_ALL: exec_configure_all(command.data[10:0], command.data[15:11], command.data[19:16],
+                                               command.data[25:20], command.extra[23:0]);
+          OP_READ_ALL:      exec_read_all_registers(what);
+          OP_COUNTERS:      exec_check_counters(what, command.data);
+          OP_PRESETN:       exec_apb_reset_pulse(command.data);
+          default:          exec_apb_reset_then_read(command.data, command.addr, register_data, register_err);
+        endcase
+        register_done++;
+      end
+    end
+  end
+
+  task automatic register_op(int op, bit [11:0] addr, bit [31:0] data, bit [31:0] extra, bit expect_err, string what);
+    int unsigned id = register_issued;
+    register_issued++;
+    register_ops.push_back({4'(op), addr, data, extra, expect_err});
+    register_whats.push_back(what);
+    while (register_done <= id) @(negedge pclk);
+  endtask
+
+  task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, output bit err);
+    register_op(OP_READ, addr, 32'd0, 32'd0, 1'b0, "");
+    data = register_data;
+    err = register_err;
+  endtask
+
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, output bit err);
+    register_op(OP_WRITE, addr, data, 32'd0, 1'b0, "");
+    err = register_err;
+  endtask
+
+  task automatic read_expect(bit [11:0] addr, bit [31:0] expected, bit expect_err, string what);
+    register_op(OP_READ_EXPECT, addr, expected, 32'd0, expect_err, what);
+  endtask
+
+  task automatic write_expect(bit [11:0] addr, bit [31:0] data, bit expect_err, string what);
+    register_op(OP_WRITE_EXPECT, addr, data, 32'd0, expect_err, what);
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    register_op(OP_STATUS, 12'd0, 32'd0, 32'd0, 1'b0, "");
+    status = register_data;
+  endtask
+
+  task automatic wait_settled();
+    register_op(OP_SETTLE, 12'd0, 32'd0, 32'd0, 1'b0, "");
+  endtask
+
+  task automatic stop_block();
+    register_op(OP_STOP, 12'd0, 32'd0, 32'd0, 1'b0, "");
+  endtask
+
+  task automatic start_block();
+    register_op(OP_START, 12'd0, 32'd0, 32'd0, 1'b0, "");
+  endtask
+
+  task automatic configure(bit [11:0] addr, bit [31:0] data);
+    register_op(OP_CONFIGURE, addr, data, 32'd0, 1'b0, "");
+  endtask
+
+  task automatic configure_all(bit [10:0] seed_value, bit [4:0] k, bit [3:0] every, bit [5:0] limit, bit [23:0] cwnd_init);
+    register_op(OP_CONFIGURE_ALL, 12'd0, {6'd0, limit, every, k, seed_value}, 32'(cwnd_init), 1'b0, "");
+  endtask
+
+  task automatic read_all_registers(string what);
+    register_op(OP_READ_ALL, 12'd0, 32'd0, 32'd0, 1'b0, what);
+  endtask
+
+  task automatic check_counters(string what, int unsigned dropped);
+    register_op(OP_COUNTERS, 12'd0, dropped, 32'd0, 1'b0, what);
+  endtask
+
+  task automatic apb_reset_pulse(int unsigned cycles);
+    register_op(OP_PRESETN, 12'd0, cycles, 32'd0, 1'b0, "");
+  endtask
+
+  task automatic apb_reset_then_read(int unsigned cycles, bit [11:0] addr, output bit [31:0] data, output bit err);
+    register_op(OP_PRESETN_READ, addr, cycles, 32'd0, 1'b0, "");
+    data = register_data;
+    err = register_err;
+  endtask
+
+  // Both resets at their minimum lengths from one instant, then the transfer that follows.
+  task automatic reset_both();
+    fork
+      core_reset_pulse(48);
+      apb_reset_pulse(4);
+    join
+    shadow_reset();
+    model_from_shadow_reset();
+    wait_settled();
+  endtask
+
+  task automatic random_start(int unsigned cycles);
+    random_inputs = 1'b1;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk);
+      psel = rnd() % 2 == 0;
+      penable = rnd() % 2 == 0;
+      pwrite = rnd() % 2 == 0;
+      paddr = 12'(rnd() % 64);
+      pwdata = rnd();
+      if (rnd() % 64 == 0) rst_n = ~rst_n;
+      if (rnd() % 64 == 0) presetn = ~presetn;
+    end
+    @(negedge clk);
+    psel = 1'b0;
+    penable = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    random_inputs = 1'b0;
+    ev_q[0].delete();
+    ev_q[1].delete();
+    ev_not_before[0].delete();
+    ev_not_before[1].delete();
+  endtask
+
+  // RUN END
+  function automatic void finish_run();
+    $display("summary: events %0d, beats by kind TX_PACKET %0d TX_BLOCKED %0d ACK_HEADER %0d ACK_RANGES %0d ACK_RECEIVED %0d OPENED %0d",
+             events_total, kind_count[0], kind_count[1], kind_count[2], kind_count[3], kind_count[4], kind_count[5]);
+    $display("summary: frames %0d, most ranges %0d, withheld %0d, due with empty window %0d, blocked %0d",
+             model.frames, model.max_ranges, model.withheld_count, model.empty_due_count, model.blocked_count);
+    $display("summary: samples %0d, masks %0d, injected masks %0d, longest mask turnaround %0d",
+             samples_seen, masks_sent, masks_injected, max_mask_delay);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endfunction
+
+  // TRAFFIC PRESETS
+  task automatic traffic_defaults();
+    traffic_rate = 100;
+    mix_rx = 40;
+    mix_tx = 30;
+    mix_ackrx = 28;
+    ack_now_pct = 10;
+    pn_style = 0;
+    tx_len_max = 1200;
+    tx_space_force = 0;
+    pool.delete();
+    res_ready_pct[0] = 100;
+    res_ready_pct[1] = 100;
+    mask_mode = 0;
+    mask_delay = 20;
+    mask_min = 1;
+    sample_ready_pct = 100;
+  endtask
+
+  // TESTS
+  task automatic run_test();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "order":        test_order();
+      "window":       test_window();
+      "impairment":   test_impairment();
+      "cipher":       test_cipher();
+      "backpressure": test_backpressure();
+      "registers":    test_registers();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "reset_sweep":  test_reset_sweep();
+      "random_start": test_random_start();
+      default:        fail({"unknown test ", test_name});
+    endcase
+    drain();
+    clk_cycles(300);
+    if (outstanding_now != 0) fail("results outstanding at the end");
+  endtask
+
+  // Waits for the first acceptance after release_time and checks the bound of 16 pclk cycles.
+  task automatic check_first_accept(realtime release_time, string what);
+    int unsigned seen = events_total;
+    int unsigned waited = 0;
+    while (events_total == seen || last_accept_time < release_time) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail({what, ": no event accepted after the reset"});
+        return;
+      end
+    end
+    $display("%s: first event accepted %0.1f ns after the reset ended", what, last_accept_time - release_time);
+    if (last_accept_time - release_time > 160.0 + 2.0 * period_ns)
+      fail($sformatf("%s: first event accepted %0.1f ns after the reset, over 16 pclk cycles", what, last_accept_time - release_time));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int unsigned start_events;
+    int unsigned start_cycle;
+    int unsigned rate;
+    reset_both();
+    configure_all(11'h2A5, 5'd1, 4'd4, 6'd8, RESET_INIT_CWND);
+    mix_rx = 40;
+    mix_tx = 30;
+    mix_ackrx = 30;
+    ack_now_pct = 0;
+    traffic_on = 1'b1;
+    clk_cycles(2000);
+    start_events = events_since_reset;
+    start_cycle = cyc;
+    clk_cycles(16000);
+    rate = (events_since_reset - start_events) * 10000 / (cyc - start_cycle);
+    $display("FIGURE events_per_kcycle %0d.%0d", rate / 10, rate % 10);
+    drain();
+    check_counters("workload", 0);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    string names [8] = '{"OPEN", "RX ack_now", "TX Initial", "TX Handshake", "TX Application", "TX space 3",
+                         "TX blocked", "ACKRX"};
+    int unsigned worst [8];
+    bit [10:0] handle;
+    bit [127:0] ev;
+    int unsigned expected = 0;
+    reset_both();
+    mask_mode = 0;
+    mask_delay = 20;
+    measure_latency = 1'b1;
+    for (int kind = 0; kind < 8; kind++) worst[kind] = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int engine = 0; engine < 8; engine++) begin
+        for (int kind = 0; kind < 8; kind++) begin
+          handle = model.handle_of(engine, 16 * parity + kind);
+          case (kind)
+            0: ev = make_open(handle, 24'd0);
+            1: ev = make_rx(handle, 32'(100 + engine), 1'b1);
+            2: ev = make_tx(handle, 2'd0, 16'd100, 1'b0, 14'd0, 1'b0);
+            3: ev = make_tx(handle, 2'd1, 16'd200, 1'b0, 14'd0, 1'b0);
+            4: ev = make_tx(handle, 2'd2, 16'd300, 1'b1, 14'd5, 1'b1);
+            5: ev = make_tx(handle, 2'd3, 16'd400, 1'b0, 14'd9, 1'b0);
+            6: ev = make_tx(handle, 2'd2, 16'd60000, 1'b0, 14'd1, 1'b0);
+            default: ev = make_ackrx(handle, 2'(kind % 3), 32'd7, 16'd10, 16'd0, 1'b0);
+          endcase
+          drain();
+          clk_cycles(6);
+          if ((cyc + 1) % 2 != parity) @(negedge clk);
+          latency_seen = 0;
+          push_event((engine + kind) % 2, ev, cyc + 1);
+          drain();
+          if (latency_seen != 1) fail($sformatf("latency: %s on engine %0d gave %0d results", names[kind], engine, latency_seen));
+          else if (latency_last > worst[kind]) worst[kind] = latency_last;
+          expected++;
+        end
+      end
+    end
+    for (int kind = 0; kind < 8; kind++) $display("latency: %-15s worst %0d cycles", names[kind], worst[kind]);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (latency_worst > 12) fail($sformatf("latency %0d cycles is over 12", latency_worst));
+    measure_latency = 1'b0;
+  endtask
+
+  // ISSUE ORDER AND SAME-CONNECTION HAZARDS
+  task automatic test_order();
+    reset_both();
+    configure_all(11'h155, 5'd3, 4'd2, 6'd32, 24'd20000);
+    mix_rx = 40;
+    mix_tx = 30;
+    mix_ackrx = 25;
+    ack_now_pct = 20;
+    pn_style = 2;
+    mask_mode = 1;
+    mask_min = 1;
+    sample_ready_pct = 80;
+
+    // Both channels on the same few connections while engines 0 to 3 run out of credits
+    pool.delete();
+    for (int i = 0; i < 2; i++) begin
+      pool.push_back(model.handle_of(0, 10 + i));
+      pool.push_back(model.handle_of(4, 20 + i));
+    end
+    pool.push_back(model.handle_of(1, 30));
+    pool.push_back(model.handle_of(5, 40));
+    traffic_on = 1'b1;
+    for (int round = 0; round < 10; round++) begin
+      res_stall_left[0] = 120 + below(100);
+      clk_cycles(300);
+    end
+    drain();
+
+    // One connection on both channels in every cycle
+    pool.delete();
+    pool.push_back(model.handle_of(2, 99));
+    traffic_on = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      res_stall_left[0] = below(60);
+      clk_cycles(250);
+    end
+    drain();
+
+    // One slot number in every engine, back to back
+    pool.delete();
+    for (int e = 0; e < 8; e++) pool.push_back(model.handle_of(e, 77));
+    traffic_on = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      res_stall_left[1] = 100 + below(60);
+      clk_cycles(250);
+    end
+    drain();
+    check_counters("order", 0);
+  endtask
+
+  // WINDOW SLIDES AND ACK FRAMES
+  task automatic test_window();
+    int unsigned limits [5] = '{1, 4, 5, 9, 32};
+    reset_both();
+    configure_all(11'h3C1, 5'd5, 4'd1, 6'd32, RESET_INIT_CWND);
+    mix_rx = 100;
+    mix_tx = 0;
+    mix_ackrx = 0;
+
+    // Back-to-back packets on one connection with slides, old packets and withheld bits
+    pool.delete();
+    pool.push_back(model.handle_of(3, 200));
+    pn_style = 2;
+    ack_now_pct = 30;
+    run_traffic(1500);
+    drain();
+
+    // Sparse windows that need many ranges, a few connections
+    configure_all(11'h3C1, 5'd0, 4'd3, 6'd32, RESET_INIT_CWND);
+    set_pool_engines(8'h21, 6);
+    pn_style = 1;
+    mix_rx = 90;
+    mix_tx = 5;
+    mix_ackrx = 5;
+    ack_now_pct = 20;
+    run_traffic(2500);
+    drain();
+
+    // Long runs and gaps for two-byte integers
+    configure_all(11'h3C1, 5'd2, 4'd4, 6'd32, RESET_INIT_CWND);
+    set_pool_engines(8'h0C, 3);
+    pn_style = 3;
+    run_traffic(2000);
+    drain();
+
+    // Range limits
+    foreach (limits[i]) begin
+      configure_all(11'h3C1, 5'd6, 4'd2, 6'(limits[i]), RESET_INIT_CWND);
+      set_pool_engines(8'hFF, 2);
+      pn_style = 1;
+      run_traffic(600);
+      drain();
+    end
+    if (model.max_ranges < 32) fail($sformatf("window: frames reached only %0d ranges", model.max_ranges));
+    if (model.frames_below_largest == 0) fail("window: no frame with the newest packet withheld");
+    check_counters("window", 0);
+  endtask
+
+  // IMPAIRMENT PATTERNS
+  task automatic test_impairment();
+    int unsigned ks [4] = '{0, 1, 8, 16};
+    qce_model probe;
+    bit [10:0] handle;
+    int unsigned count_before;
+    string pattern;
+
+    // The generator keeps weight k and never locks up
+    probe = new();
+    for (int k = 0; k <= 16; k++) begin
+      probe.apply_transfer(11'd0, 5'(k), 4'd2, 6'd32, 24'd12000, 1'b0, 1'b1);
+      for (int step = 0; step < 2000; step++) begin
+        probe.impair_step(0);
+        if ($countones(probe.imp_word[0]) != k || probe.imp_lfsr[0] == 16'hFFFF) begin
+          fail($sformatf("model generator broke at k %0d step %0d", k, step));
+          break;
+        end
+      end
+    end
+    probe.apply_transfer(11'd0, 5'd8, 4'd2, 6'd32, 24'd12000, 1'b0, 1'b1);
+    pattern = "";
+    for (int i = 0; i < 48; i++) pattern = {pattern, probe.impair_next(0) ? "1" : "0"};
+    $display("impairment: k 8 withholds %s", pattern);
+
+    reset_both();
+    mix_rx = 100;
+    mix_tx = 0;
+    mix_ackrx = 0;
+    ack_now_pct = 100;
+    pn_style = 4;
+    foreach (ks[i]) begin
+      configure_all(11'h011, 5'(ks[i]), 4'd15, 6'd32, RESET_INIT_CWND);
+      set_pool_engines(8'hFF, 2);
+      count_before = model.withheld_count;
+      run_traffic(16 * 8 * 6);
+      drain();
+      $display("impairment: k %0d withheld %0d packets", ks[i], model.withheld_count - count_before);
+    end
+
+    // k = 16 leaves every window empty and the ACK due; k = 0 then sends it without ack_now
+    if (model.empty_due_count == 0) fail("impairment: no ACK was left due with an empty window");
+    stop_block();
+    configure(ADDR_IMPAIR_K, 32'd0);
+    start_block();
+    ack_now_pct = 0;
+    count_before = model.frames;
+    run_traffic(200);
+    drain();
+    if (model.frames == count_before) fail("impairment: no frame followed the due ACKs");
+
+    // A write of k after 5 packets of a word starts a new word
+    configure_all(11'h011, 5'd8, 4'd1, 6'd32, RESET_INIT_CWND);
+    handle = model.handle_of(6, 3);
+    for (int i = 0; i < 5; i++) push_event(0, make_rx(handle, 32'(1000 + i), 1'b1), 0);
+    drain();
+    stop_block();
+    configure(ADDR_IMPAIR_K, 32'd8);
+    start_block();
+    for (int i = 5; i < 40; i++) push_event(i % 2, make_rx(handle, 32'(1000 + i), 1'b1), 0);
+    drain();
+    stop_block();
+    configure(ADDR_IMPAIR_K, 32'd3);
+    start_block();
+    for (int i = 40; i < 80; i++) push_event(i % 2, make_rx(handle, 32'(1000 + i), 1'b0), 0);
+    drain();
+    check_counters("impairment", 0);
+  endtask
+
+  // CIPHER INTERFACE
+  task automatic test_cipher();
+    int unsigned start_events;
+    int unsigned start_cycle;
+    int unsigned dropped = 0;
+    reset_both();
+    configure_all(11'h0F0, 5'd2, 4'd2, 6'd8, 24'hFFFFFF);
+    mix_rx = 25;
+    mix_tx = 60;
+    mix_ackrx = 15;
+
+    // Masks in random order, cipher back-pressure, tags that were never pending
+    mask_mode = 1;
+    mask_min = 1;
+    sample_ready_pct = 70;
+    traffic_on = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      clk_cycles(250);
+      inject_q.push_back({3'(below(8)), 5'(20 + below(12))});
+      dropped++;
+    end
+    drain();
+
+    // Every mask at the longest turnaround
+    mask_mode = 0;
+    mask_delay = 32;
+    sample_ready_pct = 100;
+    run_traffic(2000);
+    drain();
+
+    // Masks for entries that are not pending on an idle block
+    for (int i = 0; i < 10; i++) begin
+      inject_q.push_back({3'(below(8)), 5'(below(20))});
+      dropped++;
+    end
+    clk_cycles(40);
+
+    // One engine at full rate with transmit only and masks at 32 cycles
+    set_pool_engines(8'h20, 64);
+    mix_rx = 0;
+    mix_tx = 100;
+    mix_ackrx = 0;
+    tx_len_max = 64;
+    traffic_on = 1'b1;
+    clk_cycles(300);
+    start_events = events_since_reset;
+    start_cycle = cyc;
+    clk_cycles(2000);
+    $display("cipher: one engine took %0d transmit events in %0d cycles, at most %0d masks outstanding",
+             events_since_reset - start_events, cyc - start_cycle, max_tags_busy[5]);
+    if ((events_since_reset - start_events) * 100 < (cyc - start_cycle) * 49)
+      fail("cipher: an engine with masks at 32 cycles took fewer than one transmit every two cycles");
+    drain();
+    check_counters("cipher", dropped);
+  endtask
+
+  // RESULT BACK-PRESSURE
+  task automatic test_backpressure();
+    int unsigned stalled_masks = 0;
+    reset_both();
+    configure_all(11'h1E7, 5'd3, 4'd1, 6'd32, RESET_INIT_CWND);
+    set_pool_engines(8'hFF, 8);
+    mix_rx = 50;
+    mix_tx = 40;
+    mix_ackrx = 10;
+    pn_style = 1;
+    mask_mode = 1;
+    mask_min = 1;
+    res_ready_pct[0] = 60;
+    res_ready_pct[1] = 80;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      int unsigned which = below(3);
+      if (which != 1) res_stall_left[0] = 100 + below(150);
+      if (which != 0) res_stall_left[1] = 100 + below(150);
+      for (int i = 0; i < 350; i++) begin
+        @(negedge clk);
+        if (cph_mask_valid && res_stall_left[cph_mask_tag[7:5] / 4] != 0) stalled_masks++;
+      end
+    end
+    drain();
+    $display("backpressure: %0d masks returned while their result channel was stalled", stalled_masks);
+    if (stalled_masks == 0) fail("backpressure: no mask returned during a stall");
+    if (kind_count[KIND_ACK_RANGES] == 0) fail("backpressure: no multi-beat frame");
+    check_counters("backpressure", 0);
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    bit [11:0] unlisted [5] = '{12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+    bit [31:0] status;
+    int unsigned count_before;
+    reset_both();
+    read_all_registers("after reset");
+    read_expect(ADDR_STATUS, 32'h0, 1'b0, "after reset");
+    check_counters("after reset", 0);
+
+    // Unlisted addresses, read-only registers, ignored address bits
+    foreach (unlisted[i]) begin
+      read_expect(unlisted[i], 32'h0, 1'b1, "unlisted");
+      write_expect(unlisted[i], 32'hFFFF_FFFF, 1'b1, "unlisted");
+    end
+    write_expect(ADDR_ID, 32'h0, 1'b1, "RO");
+    write_expect(ADDR_STATUS, 32'h7, 1'b1, "RO");
+    write_expect(ADDR_EVENTS, 32'h55, 1'b1, "RO");
+    write_expect(ADDR_RESULTS, 32'h55, 1'b1, "RO");
+    write_expect(ADDR_MASKS_DROPPED, 32'h55, 1'b1, "RO");
+    read_expect(ADDR_ID + 12'h3, BLOCK_ID, 1'b0, "address bits 1:0");
+    read_expect(ADDR_ACK_EVERY + 12'h1, 32'd2, 1'b0, "address bits 1:0");
+    read_expect(ADDR_RANGE_LIMIT + 12'h2, 32'd32, 1'b0, "address bits 1:0");
+    check_counters("RO writes", 0);
+
+    // Writes while running answer with an error and change nothing
+    set_pool_engines(8'hFF, 4);
+    traffic_on = 1'b1;
+    clk_cycles(200);
+    write_expect(ADDR_HASH_SEED, 32'h123, 1'b1, "running");
+    write_expect(ADDR_IMPAIR_K, 32'd4, 1'b1, "running");
+    write_expect(ADDR_ACK_EVERY, 32'd7, 1'b1, "running");
+    write_expect(ADDR_RANGE_LIMIT, 32'd3, 1'b1, "running");
+    write_expect(ADDR_INIT_CWND, 32'd5000, 1'b1, "running");
+    clk_cycles(200);
+    read_all_registers("after refused writes");
+    drain();
+
+    // A stalled result channel holds a transfer
+    traffic_on = 1'b1;
+    clk_cycles(100);
+    res_stall_left[0] = 600;
+    clk_cycles(60);
+    traffic_on = 1'b0;
+    write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL while running");
+    pclk_cycles(5);
+    read_status(status);
+    if (!status[2]) fail($sformatf("registers: STATUS %h is not busy while a result channel is stalled", status));
+    count_before = events_total;
+    push_event(0, make_open(pool[0], 24'd0), 0);
+    push_event(1, make_open(pool[1], 24'd0), 0);
+    clk_cycles(100);
+    if (events_total != count_before) fail("registers: an event was accepted during a transfer");
+    drain();
+    wait_settled();
+
+    // Stop, then values out of range, then boundary values
+    stop_block();
+    count_before = events_total;
+    push_event(0, make_open(pool[0], 24'd0), 0);
+    clk_cycles(200);
+    if (events_total != count_before) fail("registers: an event was accepted while stopped");
+    write_expect(ADDR_IMPAIR_K, 32'd17, 1'b1, "range");
+    wait_settled();
+    write_expect(ADDR_IMPAIR_K, 32'd31, 1'b1, "range");
+    wait_settled();
+    write_expect(ADDR_ACK_EVERY, 32'd0, 1'b1, "range");
+    wait_settled();
+    write_expect(ADDR_RANGE_LIMIT, 32'd0, 1'b1, "range");
+    wait_settled();
+    write_expect(ADDR_RANGE_LIMIT, 32'd33, 1'b1, "range");
+    wait_settled();
+    write_expect(ADDR_INIT_CWND, 32'd0, 1'b1, "range");
+    wait_settled();
+    read_all_registers("after refused values");
+
+    // A second write during the transfer of the first
+    write_expect(ADDR_CTRL, 32'h0, 1'b0, "first write");
+    write_expect(ADDR_ACK_EVERY, 32'd9, 1'b1, "write while busy");
+    wait_settled();
+    read_all_registers("after busy write");
+
+    configure(ADDR_IMPAIR_K, 32'd16);
+    configure(ADDR_ACK_EVERY, 32'd15);
+    configure(ADDR_RANGE_LIMIT, 32'd1);
+    configure(ADDR_INIT_CWND, 32'hFFFFFF);
+    configure(ADDR_HASH_SEED, 32'h7FF);
+    read_all_registers("boundary values");
+    start_block();
+    set_pool_engines(8'hFF, 4);
+    mix_rx = 40;
+    mix_tx = 30;
+    mix_ackrx = 25;
+    run_traffic(500);
+    drain();
+
+    // Each setting changed alone, with traffic on the same handles before and after
+    stop_block();
+    configure(ADDR_IMPAIR_K, 32'd2);
+    configure(ADDR_ACK_EVERY, 32'd1);
+    configure(ADDR_RANGE_LIMIT, 32'd6);
+    start_block();
+    run_traffic(500);
+    drain();
+    stop_block();
+    configure(ADDR_HASH_SEED, 32'h2D3);
+    start_block();
+    run_traffic(500);
+    drain();
+    stop_block();
+    configure(ADDR_INIT_CWND, 32'd3000);
+    start_block();
+    run_traffic(500);
+    drain();
+    stop_block();
+    configure(ADDR_ACK_EVERY, 32'd4);
+    start_block();
+    run_traffic(500);
+    drain();
+    stop_block();
+    configure(ADDR_HASH_SEED, 32'h2D3);
+    start_block();
+    run_traffic(500);
+    drain();
+    read_all_registers("end");
+    check_counters("registers", 0);
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    bit [31:0] data;
+    bit err;
+    int unsigned late;
+    int unsigned tries;
+    realtime release_time;
+    reset_both();
+    configure_all(11'h5A3, 5'd5, 4'd3, 6'd6, 24'd30000);
+    mix_rx = 35;
+    mix_tx = 45;
+    mix_ackrx = 15;
+    pn_style = 2;
+    ack_now_pct = 15;
+    set_pool_engines(8'hFF, 12);
+
+    // Mid-traffic reset at its minimum length with masks outstanding at 32 cycles
+    mask_mode = 0;
+    mask_delay = 32;
+    traffic_on = 1'b1;
+    clk_cycles(800);
+    if (busy_tags_now == 0) fail("core_reset: no mask outstanding when the reset began");
+    core_reset_pulse(48);
+    release_time = $realtime;
+    check_first_accept(release_time, "core_reset");
+    clk_cycles(800);
+    drain();
+    read_all_registers("after core reset");
+    check_counters("after core reset", 0);
+
+    // A long reset: STATUS, refused accesses, then an access in the first cycle after it
+    traffic_on = 1'b1;
+    clk_cycles(300);
+    fork
+      core_reset_pulse(400);
+      begin
+        pclk_cycles(15);
+        read_status(data);
+        if (!data[0]) fail($sformatf("core_reset: STATUS %h does not show the core in reset", data));
+        read_expect(ADDR_IMPAIR_K, 32'd0, 1'b1, "during core reset");
+        read_expect(ADDR_EVENTS, 32'd0, 1'b1, "during core reset");
+        write_expect(ADDR_CTRL, 32'h1, 1'b1, "during core reset");
+        read_expect(ADDR_ID, BLOCK_ID, 1'b0, "during core reset");
+      end
+    join
+    release_time = $realtime;
+    apb_read(ADDR_IMPAIR_K, data, err);
+    if (!err && data != 32'(reg_k)) fail($sformatf("core_reset: first read after the reset gave %h", data));
+    tries = 0;
+    while (err && tries < 40) begin
+      apb_read(ADDR_IMPAIR_K, data, err);
+      tries++;
+    end
+    if (err || data != 32'(reg_k)) fail("core_reset: IMPAIR_K unreadable or changed after the core reset");
+    check_first_accept(release_time, "core_reset long");
+    clk_cycles(500);
+    drain();
+    check_counters("after long core reset", 0);
+
+    // Masks held past the reset are dropped and counted, and never reach new headers
+    mask_mode = 2;
+    traffic_on = 1'b1;
+    clk_cycles(60);
+    traffic_on = 1'b0;
+    clk_cycles(2);
+    core_reset_pulse(48);
+    clk_cycles(12);
+    late = late_q.size();
+    if (late == 0) fail("core_reset: no sample was outstanding at the reset");
+    while (late_q.size() != 0) begin
+      bit [7:0] tag = late_q.pop_front();
+      tag_busy[tag] = 1'b0;
+      inject_q.push_back(tag);
+    end
+    clk_cycles(late + 5);
+    mask_mode = 0;
+    mask_delay = 32;
+    run_traffic(800);
+    drain();
+    check_counters("after late masks", late);
+  endtask
+
+  // APB RESET
+  task automatic test_apb_reset();
+    bit [31:0] data;
+    bit err;
+    int unsigned refused;
+    realtime release_time;
+    reset_both();
+    configure_all(11'h2B7, 5'd7, 4'd5, 6'd3, 24'd9000);
+    mix_rx = 40;
+    mix_tx = 35;
+    mix_ackrx = 25;
+    pn_style = 2;
+    ack_now_pct = 10;
+    traffic_rate = 70;
+    mask_mode = 1;
+    mask_min = 1;
+    set_pool_engines(8'hFF, 16);
+    for (int h = 0; h < 2048; h += 8) pool.push_back(11'(h));
+
+    // Mid-traffic presetn at 4 pclk cycles with results held back around it
+    traffic_on = 1'b1;
+    clk_cycles(600);
+    res_stall_left[0] = 50;
+    res_stall_left[1] = 30;
+    arm_on_release = 1'b1;
+    apb_reset_then_read(4, ADDR_ID, data, err);
+    release_time = presetn_release_time;
+    if (err || data != BLOCK_ID) fail($sformatf("apb_reset: ID read in the first cycle gave %h, pslverr %0d", data, err));
+    refused = 0;
+    forever begin
+      apb_read(ADDR_HASH_SEED, data, err);
+      if (!err) break;
+      refused++;
+      if ($realtime - release_time > 8 * 10.0 + 40.0) begin
+        fail("apb_reset: registers still answer pslverr 8 pclk cycles after presetn");
+        break;
+      end
+    end
+    $display("apb_reset: %0d refused reads, first good one ends %0.1f ns after presetn", refused, $realtime - release_time);
+    if (data != 32'(RESET_HASH_SEED)) fail($sformatf("apb_reset: HASH_SEED reads %h after presetn", data));
+    clk_cycles(1500);
+    drain();
+    if (switch_count != 1) fail("apb_reset: the transfer after presetn was not seen");
+    shadow_reset();
+    read_all_registers("after presetn");
+    check_counters("after presetn", 0);
+
+    // presetn while the block is stopped and idle, then traffic with the reset values
+    configure_all(11'h6C1, 5'd9, 4'd6, 6'd4, 24'd7000);
+    stop_block();
+    apb_reset_pulse(4);
+    shadow_reset();
+    model_from_shadow_reset();
+    wait_settled();
+    read_all_registers("after idle presetn");
+    traffic_rate = 100;
+    run_traffic(600);
+    drain();
+    check_counters("after idle presetn", 0);
+  endtask
+
+  // RESETS DURING TRANSFERS
+  task automatic reset_during_transfer(bit core, int unsigned offset, bit [4:0] k);
+    stop_block();
+    write_expect(ADDR_IMPAIR_K, 32'(k), 1'b0, "sweep");
+    if (core) clk_cycles(offset);
+    else pclk_cycles(offset);
+    if (core) begin
+      core_reset_pulse(48);
+    end else begin
+      apb_reset_pulse(4);
+      shadow_reset();
+    end
+    model_from_shadow_reset();
+    wait_settled();
+    read_all_registers($sformatf("sweep %s offset %0d", core ? "rst_n" : "presetn", offset));
+    if (reg_ctrl[0] == 1'b0) start_block();
+    run_traffic(150);
+    drain();
+  endtask
+
+  task automatic reset_pair(int unsigned core_cycles, int unsigned apb_cycles, int unsigned apb_delay);
+    realtime release_time;
+    fork
+      core_reset_pulse(core_cycles);
+      begin
+        pclk_cycles(apb_delay);
+        apb_reset_pulse(apb_cycles);
+      end
+    join
+    release_time = $realtime;
+    shadow_reset();
+    model_from_shadow_reset();
+    check_first_accept(release_time, $sformatf("resets %0d clk and %0d pclk after %0d", core_cycles, apb_cycles, apb_delay));
+    wait_settled();
+    read_all_registers("after both resets");
+  endtask
+
+  task automatic test_reset_sweep();
+    reset_both();
+    mix_rx = 60;
+    mix_tx = 20;
+    mix_ackrx = 20;
+    ack_now_pct = 50;
+    set_pool_engines(8'hFF, 2);
+    for (int offset = 0; offset <= 120; offset += 4) reset_during_transfer(1'b1, offset, 5'(1 + offset % 16));
+    for (int offset = 0; offset <= 14; offset++) reset_during_transfer(1'b0, offset, 5'(2 + offset));
+
+    // Both resets, from one instant and overlapping both ways, with events offered throughout
+    configure_all(11'h4E2, 5'd4, 4'd3, 6'd5, 24'd8000);
+    traffic_on = 1'b1;
+    reset_pair(48, 4, 0);
+    clk_cycles(300);
+    configure_all(11'h4E2, 5'd4, 4'd3, 6'd5, 24'd8000);
+    traffic_on = 1'b1;
+    reset_pair(48, 12, 3);
+    clk_cycles(300);
+    configure_all(11'h4E2, 5'd4, 4'd3, 6'd5, 24'd8000);
+    traffic_on = 1'b1;
+    reset_pair(200, 4, 1);
+    clk_cycles(300);
+    drain();
+    check_counters("reset sweep", 0);
+  endtask
+
+  // RANDOM START
+  task automatic test_random_start();
+    for (int round = 0; round < 3; round++) begin
+      random_start(200 + 100 * round);
+      traffic_on = 1'b1;
+      case (round)
+        0: reset_pair(48, 4, 0);
+        1: reset_pair(48, 9, 2);
+        default: reset_pair(120, 4, 0);
+      endcase
+      read_expect(ADDR_STATUS, 32'h0, 1'b0, "random start");
+      run_traffic(600);
+      drain();
+      check_counters("random start", 0);
+    end
+  endtask
+
+  // START
+  initial begin
+    rng_state = 64'h2545_F491_4F6C_DD1D;
+    errors = 0;
+    cyc = 0;
+    outstanding_now = 0;
+    busy_tags_now = 0;
+    rst_low = 0;
+    rst_rise_cycle = 0;
+    measure_first_accept = 1'b0;
+    first_accept_after_reset = 0;
+    events_since_reset = 0;
+    beats_since_reset = 0;
+    events_total = 0;
+    stall_run = 0;
+    last_accept_cycle = 0;
+    last_accept_time = 0;
+    switch_armed = 1'b0;
+    switch_count = 0;
+    measure_latency = 1'b0;
+    latency_worst = 0;
+    latency_last = 0;
+    latency_seen = 0;
+    tx_results = 0;
+    samples_seen = 0;
+    masks_sent = 0;
+    masks_injected = 0;
+    max_mask_delay = 0;
+    prst_low = 0;
+    arm_on_release = 1'b0;
+    presetn_release_time = 0;
+    apb_state = APB_IDLE;
+    apb_wait = 0;
+    apb_issued = 0;
+    apb_completed = 0;
+    apb_data = '0;
+    apb_err = 1'b0;
+    prev_smp_stall = 1'b0;
+    traffic_on = 1'b0;
+    random_inputs = 1'b0;
+    tx_only_spaces_valid = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      kind_count[i] = 0;
+      max_tags_busy[i] = 0;
+    end
+    for (int ch = 0; ch < 2; ch++) begin
+      in_frame[ch] = 1'b0;
+      frame_engine[ch] = 0;
+      prev_res_stall[ch] = 1'b0;
+      res_stall_left[ch] = 0;
+      ev_valid[ch] = 1'b0;
+      ev_data[ch] = '0;
+      res_ready_policy[ch] = 1'b0;
+    end
+    for (int t = 0; t < 256; t++) begin
+      tag_busy[t] = 1'b0;
+      tag_stale[t] = 1'b0;
+      tag_sample[t] = '0;
+      tag_accept_cycle[t] = 0;
+      tag_sample_cycle[t] = 0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      sched_valid[i] = 1'b0;
+      sched_tag[i] = '0;
+    end
+    for (int h = 0; h < 2048; h++) rx_next[h] = 32'(h * 7);
+    cph_sample_ready = 1'b0;
+    cph_mask_valid = 1'b0;
+    cph_mask_data = '0;
+    cph_mask_tag = '0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    shadow_reset();
+    model = new();
+    traffic_defaults();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_state = rng_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    void'(rnd());
+    $display("qce_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    run_test();
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #2ms;
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+endmodule
