@@ -116,7 +116,8 @@ asynchronous to ``clk``.
    * - ``pready``
      - out
      - 1
-     - high in every access phase, low while ``presetn`` is asserted
+     - high in every access phase, low while the ``pclk`` domain is in reset (from the second ``pclk`` edge after
+       ``presetn`` falls to the second edge after it rises)
    * - ``pslverr``
      - out
      - 1
@@ -502,7 +503,10 @@ most ``ACK_RANGES_PER_CYCLE`` ranges (4); the header gives the range count, so e
 Registers
 ---------
 
-The register file is in the ``pclk`` domain. Addresses not listed read 0 and answer with ``pslverr``.
+The register file is in the ``pclk`` domain. Addresses not listed read 0 and answer with ``pslverr``. Bits outside
+a register's fields read 0 and are ignored on writes, so the range of a value is checked on its field alone (an
+``IMPAIR_K`` write of 0x21 writes 1). An access that answers with ``pslverr`` reads 0. ``STATUS`` reads 0x5 (core in
+reset, busy) right after ``presetn`` ends, because the transfer that follows a reset is due.
 
 .. list-table::
    :header-rows: 1
