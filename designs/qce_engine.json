@@ -43,8 +43,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=order +seed=3",
+      "+test=window +seed=4",
+      "+test=impairment +seed=5",
+      "+test=cipher +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=registers +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=apb_reset +seed=10",
+      "+test=reset_sweep +seed=11",
+      "+test=random_start +seed=12"
     ],
     "instance": "dut.u_engine0"
   },

@@ -308,7 +308,7 @@ RX with packet number ``pn``:
 
 TX in space ``s`` with length ``L``:
 
-1. If ``bytes_in_flight + L > cwnd`` (compared in 25 bits), the request is blocked: the context does not change and a
+1. If ``bytes_in_flight + L > cwnd`` (compared in 25 bits), the request is blocked: the context keeps its values and a
    TX_BLOCKED result is produced.
 2. Otherwise ``pn = next_pn[s]``. The packet-number length follows RFC 9000 appendix A.2 with
    ``num_unacked = acked_valid[s] ? pn - largest_acked[s] : pn + 1`` in 32-bit unsigned arithmetic: 1 byte up to 128,
@@ -329,6 +329,9 @@ ACKRX in space ``s`` with Largest Acknowledged ``P``, acknowledged bytes ``A`` a
 
 OPEN sets the whole context and window to their initial values, with ``cwnd`` taken from the event (or ``INIT_CWND`` if
 the event gives 0), and produces an OPENED result.
+
+Every event writes its context and window back and marks its slot valid, a blocked TX included. A slot that was not
+valid therefore keeps the ``INIT_CWND`` of its first event, whatever is written to ``INIT_CWND`` later.
 
 ACK frames
 ----------
@@ -426,7 +429,7 @@ packet number (``i`` from 0) with mask byte ``m[31-8i:24-8i]``, for the packet n
    * - ``[127:117]``
      - handle
    * - ``[116:115]``
-     - space
+     - space, as the event gives it
    * - ``[114:91]``
      - ``cwnd``
    * - ``[90:67]``
@@ -442,7 +445,7 @@ packet number (``i`` from 0) with mask byte ``m[31-8i:24-8i]``, for the packet n
    * - ``[127:117]``
      - handle
    * - ``[116:115]``
-     - space (0 for OPENED)
+     - space as the event gives it (0 for OPENED)
    * - ``[114:91]``
      - ``cwnd`` after the event
    * - ``[90:67]``
@@ -627,7 +630,8 @@ A step computes all three registers from their old values:
 Resets
 ------
 
-The core reset ``rst_n`` enters through a two-flop synchronizer and is then used synchronously. While the core is in
+The core reset ``rst_n`` enters through a two-flop synchronizer and is then used synchronously, so the core enters
+reset within four ``clk`` edges after ``rst_n`` falls and leaves it within four edges after ``rst_n`` rises. While the core is in
 reset ``ev0_ready``, ``ev1_ready``, ``res0_valid``, ``res1_valid`` and ``cph_sample_valid`` are 0 and masks are
 ignored. The reset clears every valid bit, pending entry, queue, counter and impairment generator and returns the core's
 copy of the configuration to the reset values. It must last at least 48 ``clk`` cycles, so that no mask for a sample

@@ -420,6 +420,7 @@ package qce_ref_pkg;
         beat.data[66:51] = length;
         beats.push_back(beat);
         blocked_count++;
+        slot_valid[e][s] = 1'b1;
         return;
       end
 
