@@ -108,23 +108,23 @@ module qce_regs (
   );
 
   // PCLK: REGISTER FILE
-  logic       reg_run;
+  logic reg_run;
   logic [10:0] reg_hash_seed;
   logic [4:0] reg_impair_k;
   logic [3:0] reg_ack_every;
   logic [5:0] reg_range_limit;
   logic [23:0] reg_init_cwnd;
 
-  logic       access;
+  logic access;
   logic [9:0] word;
-  logic       known_address;
-  logic       read_only;
-  logic       range_checked;
-  logic       value_in_range;
-  logic       status_in_reset;
-  logic       busy;
-  logic       access_error;
-  logic       write_accept;
+  logic known_address;
+  logic read_only;
+  logic range_checked;
+  logic value_in_range;
+  logic status_in_reset;
+  logic busy;
+  logic access_error;
+  logic write_accept;
   logic [31:0] read_value;
 
   logic [31:0] events_copy;
@@ -245,19 +245,19 @@ module qce_regs (
   // PCLK: TRANSFER REQUEST
   // A core reset seen here cancels any request and schedules a fresh transfer
   // with both effects, because the core has lost its copy.
-  logic       transfer_due;
-  logic       due_seed;
-  logic       due_k;
-  logic       load_hold;
+  logic transfer_due;
+  logic due_seed;
+  logic due_k;
+  logic load_hold;
 
-  logic       hold_run;
+  logic hold_run;
   logic [10:0] hold_hash_seed;
   logic [4:0] hold_impair_k;
   logic [3:0] hold_ack_every;
   logic [5:0] hold_range_limit;
   logic [23:0] hold_init_cwnd;
-  logic       hold_seed_written;
-  logic       hold_k_written;
+  logic hold_seed_written;
+  logic hold_k_written;
 
   assign busy = transfer_due | config_request | config_ack_seen;
   assign load_hold = ~preset & core_up_seen & transfer_due & ~config_request & ~config_ack_seen;
@@ -300,8 +300,8 @@ module qce_regs (
   // PCLK: COUNTER SNAPSHOTS
   // STATUS keeps showing the core in reset until a snapshot taken after the
   // reset has arrived, so a counter read never returns a stale copy.
-  logic       snapshot_capture;
-  logic       counts_fresh;
+  logic snapshot_capture;
+  logic counts_fresh;
 
   logic [31:0] events_hold;
   logic [31:0] results_hold;
@@ -341,8 +341,8 @@ module qce_regs (
   // CLK: CONFIGURATION TRANSFER
   // The drain is judged from the second cycle of xfer_pending, so an event
   // accepted in the cycle before it rose is already counted as in flight.
-  logic       transfer_settled;
-  logic       transfer_apply;
+  logic transfer_settled;
+  logic transfer_apply;
 
   assign transfer_apply = xfer_pending & transfer_settled & config_request_seen & core_drained;
 
@@ -376,11 +376,12 @@ module qce_regs (
     end
   end
 
-  // The first transfer after a core reset always carries both effects, even
-  // when it answers a request made before the reset.
-  logic       applied_seed;
-  logic       applied_k;
-  logic       first_apply;
+  // The first transfer after a core reset always carries both effects. It can
+  // answer a request raised before the reset if rst_n was shorter than the
+  // pclk side needs to see it (about four pclk cycles).
+  logic applied_seed;
+  logic applied_k;
+  logic first_apply;
 
   always_ff @(posedge clk) begin
     if (transfer_apply) begin

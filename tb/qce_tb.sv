@@ -172,14 +172,10 @@ module qce_tb;
   int unsigned outstanding_now;         // outstanding() as of the last clk edge
   int unsigned busy_tags_now;
   int unsigned rst_low;                 // edges with rst_n low so far, 0 when high
-  int unsigned rst_rise_cycle;
-  int unsigned first_accept_after_reset;
-  bit          measure_first_accept;
   int unsigned events_since_reset;
   int unsigned beats_since_reset;
   int unsigned events_total;
   int unsigned stall_run;               // cycles with an offer and no acceptance
-  int unsigned last_accept_cycle;
   realtime     last_accept_time;
 
   // presetn switch to the register file's reset values
@@ -202,7 +198,6 @@ module qce_tb;
 
   // per result kind counts for the summary
   int unsigned kind_count [8];
-  int unsigned tx_results;
 
   // EVENT SOURCES
   bit [127:0]  ev_q [2][$];
@@ -219,7 +214,6 @@ module qce_tb;
   bit [31:0]   rx_next [2048];
   bit          random_inputs;
   bit [1:0]    tx_space_force;           // 0 random, else force space - 1
-  bit          tx_only_spaces_valid;
 
   // RESULT CHANNEL POLICY
   int unsigned res_ready_pct [2];
@@ -389,7 +383,6 @@ module qce_tb;
     bit [127:0] sample;
     bit accepted [2];
     expected_beat_t rec;
-    bit found;
 
     // RESET TRACKING
     if (!rst_n) begin
@@ -397,11 +390,8 @@ module qce_tb;
       rst_low = rst_low + 1;
     end else if (rst_low != 0) begin
       rst_low = 0;
-      rst_rise_cycle = cyc;
       events_since_reset = 0;
       beats_since_reset = 0;
-      first_accept_after_reset = 0;
-      measure_first_accept = 1'b1;
     end
 
     if (rst_low > RESET_GRACE && !random_inputs) begin
@@ -424,10 +414,6 @@ module qce_tb;
         if (rst_low > RESET_GRACE) fail($sformatf("event accepted on channel %0d during core reset", ch));
         continue;
       end
-      if (measure_first_accept) begin
-        first_accept_after_reset = cyc - rst_rise_cycle;
-        measure_first_accept = 1'b0;
-      end
       events_since_reset++;
       if (switch_armed && stall_run >= SWITCH_GAP && expectations_empty()) begin
         shadow_reset();
@@ -442,7 +428,6 @@ module qce_tb;
         exp_ord[engine].push_back(rec);
       end
       if (has_sample) exp_smp[engine].push_back({sample, 32'(cyc)});
-      last_accept_cycle = cyc;
       last_accept_time = $realtime;
     end
     if ((ev_valid[0] || ev_valid[1]) && !accepted[0] && !accepted[1]) stall_run++;
@@ -552,7 +537,6 @@ module qce_tb;
           note_latency(exp_tx[engine][i].accept_cycle, exp_tx[engine][i].excluded);
           exp_tx[engine].delete(i);
           found = 1'b1;
-          tx_results++;
           break;
         end
       end
@@ -1433,6 +1417,20 @@ module qce_tb;
       $display("impairment: k %0d withheld %0d packets", ks[i], model.withheld_count - count_before);
     end
 
+    // A long run, so that the LFSR's upper bits reach the control word
+    configure_all(11'h011, 5'd8, 4'd4, 6'd32, RESET_INIT_CWND);
+    set_pool_engines(8'hFF, 4);
+    ack_now_pct = 10;
+    pn_style = 0;
+    run_traffic(8000);
+    drain();
+    configure_all(11'h011, 5'd16, 4'd15, 6'd32, RESET_INIT_CWND);
+    set_pool_engines(8'hFF, 2);
+    ack_now_pct = 100;
+    pn_style = 4;
+    run_traffic(300);
+    drain();
+
     // k = 16 leaves every window empty and the ACK due; k = 0 then sends it without ack_now
     if (model.empty_due_count == 0) fail("impairment: no ACK was left due with an empty window");
     stop_block();
@@ -1909,14 +1907,10 @@ module qce_tb;
     outstanding_now = 0;
     busy_tags_now = 0;
     rst_low = 0;
-    rst_rise_cycle = 0;
-    measure_first_accept = 1'b0;
-    first_accept_after_reset = 0;
     events_since_reset = 0;
     beats_since_reset = 0;
     events_total = 0;
     stall_run = 0;
-    last_accept_cycle = 0;
     last_accept_time = 0;
     switch_armed = 1'b0;
     switch_count = 0;
@@ -1924,7 +1918,6 @@ module qce_tb;
     latency_worst = 0;
     latency_last = 0;
     latency_seen = 0;
-    tx_results = 0;
     samples_seen = 0;
     masks_sent = 0;
     masks_injected = 0;
@@ -1941,7 +1934,6 @@ module qce_tb;
     prev_smp_stall = 1'b0;
     traffic_on = 1'b0;
     random_inputs = 1'b0;
-    tx_only_spaces_valid = 1'b0;
     for (int i = 0; i < 8; i++) begin
       kind_count[i] = 0;
       max_tags_busy[i] = 0;
