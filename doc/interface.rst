@@ -491,7 +491,8 @@ engine. The cipher block must return exactly one mask for each sample, at most 3
 cycle, in any order. A mask whose tag is not pending (never sent, already answered, or sent before a core reset) is
 dropped and counted in ``MASKS_DROPPED``. A mask that arrives while the result channel is stalled is kept in its pending
 entry until the result is accepted. An engine with no free pending entry stops issuing TX events, and the other event
-types behind them wait.
+types behind them wait. ``cph_sample_ready`` may be held low for any number of cycles: samples then wait in their
+pending entries, which fill and stop TX issue in the same way.
 
 Latency
 -------
