@@ -52,7 +52,7 @@ module qce_eng_ack #(
   logic         scan_frame;
   logic [2:0]   scan_kind;
   logic [256:0] scan_edges;
-  logic [6:0]   scan_prefix [OCTETS+1];    // edges below each octet, saturated at 64
+  logic [OCTETS:0][6:0] scan_prefix;      // edges below each octet, saturated at 64
   logic [31:0]  scan_rx_largest;
   logic [10:0]  scan_handle;
 
@@ -119,7 +119,7 @@ module qce_eng_ack #(
 
   // OCTET PREFIX COUNTS
   logic [8:0] octet_sum [OCTETS];
-  logic [6:0] prefix [OCTETS+1];
+  logic [OCTETS:0][6:0] prefix;
 
   always_comb begin
     for (int o = 0; o < 32; o++) begin
@@ -127,9 +127,9 @@ module qce_eng_ack #(
     end
     octet_sum[32] = 9'(snap_edges[256]);
     // Inclusive sums by doubling distance, log depth.
-    for (int step = 1; step < OCTETS; step = step * 2) begin
-      for (int o = OCTETS - 1; o >= step; o--) begin
-        octet_sum[o] = octet_sum[o] + octet_sum[o-step];
+    for (int level = 0; level < 6; level++) begin
+      for (int o = OCTETS - 1; o >= 0; o--) begin
+        if (o >= (1 << level)) octet_sum[o] = octet_sum[o] + octet_sum[o-(1 << level)];
       end
     end
     prefix[0] = '0;
@@ -219,7 +219,7 @@ module qce_eng_ack #(
         chosen = above[o] && !above[o+1];
         if (chosen) begin
           bits = bits | (o < 32 ? scan_edges[8*o +: 8] : {7'd0, scan_edges[256]});
-          base = base | scan_prefix[o][2:0];
+          base = base | 3'(scan_prefix[o]);
           octet = octet | 6'(o);
         end
       end
@@ -234,9 +234,9 @@ module qce_eng_ack #(
   end
 
   // RANGE VALUES
-  logic [7:0] value [EDGES];
-  logic       wide [EDGES];                // two-byte integer
-  logic       counted [EDGES];             // a gap or range length of this frame
+  logic [EDGES-1:0][7:0] value;
+  logic [EDGES-1:0] wide;                  // two-byte integer
+  logic [EDGES-1:0] counted;               // a gap or range length of this frame
   logic [7:0] group_bytes;
   logic       group_final;
 
@@ -280,9 +280,9 @@ module qce_eng_ack #(
 
   // RANGE REGISTER
   logic       range_valid;
-  logic [7:0] range_value [EDGES];
-  logic       range_wide [EDGES];
-  logic       range_counted [EDGES];
+  logic [EDGES-1:0][7:0] range_value;
+  logic [EDGES-1:0] range_wide;
+  logic [EDGES-1:0] range_counted;
   logic       range_final;
   logic       range_load;
   logic       range_absorb;
@@ -291,7 +291,7 @@ module qce_eng_ack #(
                       && (!range_valid || range_absorb);
 
   always_ff @(posedge clk) begin
-    if (rst) range_valid <= 1'b0;
+    if (rst || scan_done) range_valid <= 1'b0;
     else if (range_load) range_valid <= 1'b1;
     else if (range_absorb) range_valid <= 1'b0;
   end
@@ -323,23 +323,22 @@ module qce_eng_ack #(
 
   assign range_absorb = range_valid && pack_count < 6'd16;
 
+  // Byte offsets are carried by incoming_count itself: a loop-local offset with indexed writes
+  // is read differently by the synthesis front end than by the simulator.
   always_comb begin
-    logic [5:0] offset;
     incoming = '0;
-    offset = '0;
+    incoming_count = '0;
     for (int k = 0; k < EDGES; k++) begin
       if (range_counted[k]) begin
         if (range_wide[k]) begin
-          incoming[8*offset +: 8] = 8'h40;
-          incoming[8*(offset+1) +: 8] = range_value[k];
-          offset = offset + 6'd2;
+          incoming = incoming | ((8*GROUP_BYTES)'({range_value[k], 8'h40}) << (8 * incoming_count));
+          incoming_count = incoming_count + 6'd2;
         end else begin
-          incoming[8*offset +: 8] = range_value[k];
-          offset = offset + 6'd1;
+          incoming = incoming | ((8*GROUP_BYTES)'(range_value[k]) << (8 * incoming_count));
+          incoming_count = incoming_count + 6'd1;
         end
       end
     end
-    incoming_count = offset;
   end
 
   always_comb begin

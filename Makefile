@@ -1,0 +1,109 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+ENGINE := $(BUILD)/qce_engine
+TOP := $(BUILD)/qce_top
+
+# Thread count is fixed so that runs repeat exactly.
+NUM_CORES := 4
+export NUM_CORES
+export QCE_ROOT := $(CURDIR)
+export FLOW_HOME
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: all synth engine top ci ci-flow ci-signoff clean-engine clean-top FORCE
+all: engine top
+
+# SYNTHESIS
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on the
+# command line. DFFHQx4 has no scan twin and is kept out.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+orfs = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+  RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/orfs/results \
+  LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/orfs/logs \
+  REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/orfs/reports \
+  OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/orfs/objects \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  $(CURDIR)/$(BUILD)/$(1)/orfs/results/1_2_yosys.v
+
+rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+# Yosys writes the parameter values of the black-boxed engine onto its
+# instances, which OpenROAD's Verilog reader rejects, so they are dropped.
+# The netlist is copied only when it changed, so later stages keep their stamps.
+define synthesis
+$(BUILD)/$(1)/synth.v: $(call rtl_files,$(2)) flow/$(1).mk flow/$(1).sdc
+	@mkdir -p $$(@D)
+	TMPDIR=/tmp $$(call orfs,$(1))
+	perl -0pe 's/\bqce_engine\s+#\(\n(?:\s*\.\w+\([^\n]*\),?\n)*\s*\)\s*(u_engine\d+)/qce_engine $$$$1/g' \
+	  $(BUILD)/$(1)/orfs/results/1_2_yosys.v > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	python3 scripts/cell_count.py $$@ > $(BUILD)/$(1)/synth_cells.txt
+	cat $(BUILD)/$(1)/synth_cells.txt
+endef
+
+$(eval $(call synthesis,qce_engine,designs/qce_engine.json))
+$(eval $(call synthesis,qce_top,design.json))
+
+synth: $(ENGINE)/synth.v $(TOP)/synth.v
+
+# ENGINE STAGES
+# Each stage reads the previous database and writes its own. A stage reruns
+# when the checksum of its inputs changes, not when a date does.
+RULES := flow/rules/padding.tcl flow/rules/reserved_tracks.tcl flow/rules/clock_layers.tcl
+COMMON := flow/load.tcl flow/qce_engine.sdc $(RULES)
+
+define stage
+$(ENGINE)/$(1).sum: $(3) $(COMMON) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) $(COMMON) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ENGINE)/$(2): $(ENGINE)/$(1).sum
+	cd $(ENGINE) && QCE_BUILD=$(CURDIR)/$(ENGINE) \
+	  $(OPENROAD) -log $(1).log $(CURDIR)/flow/engine_$(1).tcl
+endef
+
+$(eval $(call stage,floorplan,floorplan.odb,flow/engine_floorplan.tcl $(ENGINE)/synth.v))
+$(eval $(call stage,scan,scan.odb,flow/engine_scan.tcl $(ENGINE)/floorplan.odb))
+$(eval $(call stage,taps,taps.odb,flow/engine_taps.tcl $(ENGINE)/scan.odb))
+$(eval $(call stage,grid,grid.odb,flow/engine_grid.tcl $(ENGINE)/taps.odb))
+$(eval $(call stage,place,placed.odb,flow/engine_place.tcl $(ENGINE)/grid.odb))
+
+engine: $(ENGINE)/placed.odb
+
+# TOP STAGES
+$(TOP)/floorplan.sum: flow/top_floorplan.tcl flow/load.tcl $(ENGINE)/floorplan.odb $(TOP)/synth.v FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sum
+	cd $(TOP) && QCE_BUILD=$(CURDIR)/$(TOP) QCE_ENGINE=$(CURDIR)/$(ENGINE) \
+	  $(OPENROAD) -log floorplan.log $(CURDIR)/flow/top_floorplan.tcl
+
+top: $(TOP)/floorplan.odb
+
+# CONTINUOUS INTEGRATION
+ci: ci-signoff ci-flow
+
+ci-signoff:
+	signoff run signoff/qce_engine.toml --only lock,design,bench
+	signoff run signoff/qce_top.toml --only lock,design,bench
+
+# The flow fails here on an unconstrained endpoint, an illegal macro or an
+# unconnected supply. A constraint that matches nothing stops every stage.
+ci-flow: $(ENGINE)/placed.odb $(TOP)/synth.v
+	QCE_BUILD=$(CURDIR)/$(ENGINE) $(OPENROAD) flow/engine_checks.tcl
+	QCE_BUILD=$(CURDIR)/$(ENGINE) $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/qce_engine.toml --early $(ENGINE)/placed.odb
+	signoff run signoff/qce_top.toml --early $(TOP)/synth.v
+
+clean-engine:
+	rm -rf $(ENGINE)
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,39 @@
+set build $::env(QCE_BUILD)
+set stage_input $build/grid.odb
+source $::env(QCE_ROOT)/flow/load.tcl
+source $platform/setRC.tcl
+source $::env(QCE_ROOT)/flow/rules/padding.tcl
+source $::env(QCE_ROOT)/flow/rules/clock_layers.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# GLOBAL PLACEMENT
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+
+# REPAIR
+# Only slew, capacitance and wire length here. Setup repair waits for the
+# tree, since it took minutes and moved the worst paths little at this stage.
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement
+
+# New buffers and resized cells join the supplies.
+global_connect
+
+# TIMING AT PLACEMENT
+estimate_parasitics -placement
+report_wns > $build/placed_timing.txt
+report_tns >> $build/placed_timing.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $build/placed_timing.txt
+report_design_area
+report_wns
+report_tns
+
+write_db $build/placed.odb
+
+# PICTURE
+save_image -width 1600 $build/placed.png

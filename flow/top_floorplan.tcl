@@ -1,0 +1,74 @@
+set build $::env(QCE_BUILD)
+source $::env(QCE_ROOT)/flow/load.tcl
+read_lef $::env(QCE_ENGINE)/qce_engine_outline.lef
+
+read_verilog $build/synth.v
+link_design qce_top
+set block [ord::get_db_block]
+
+# OUTLINE
+# Eight engines in two rows of four around the spine. With engine width w
+# and height h, channels c, end columns e and edge margin m, the top is
+# W = 4w + 3c + 2e wide and 0.75 W high.
+set engine [[ord::get_db] findMaster qce_engine]
+set dbu [$block getDefUnits]
+set engine_width [expr {[$engine getWidth] / double($dbu)}]
+set engine_height [expr {[$engine getHeight] / double($dbu)}]
+set channel 10.0
+set end_column 25.0
+set margin 5.0
+set site_width 0.054
+set row_height 0.27
+set width [expr {4 * $engine_width + 3 * $channel + 2 * $end_column}]
+set height [expr {0.75 * $width}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+set spine [expr {$height - 2 * $engine_height - 2 * $margin_y}]
+puts [format "top: %.3f x %.3f um, engines %.3f x %.3f um, spine %.2f um" \
+  $width $height $engine_width $engine_height $spine]
+if {$spine < 2 * $channel} {
+  error "the spine is only $spine um high"
+}
+
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# ENGINES
+set pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
+# Engines 0 to 3 form the north row, mirrored (MX) so that their pin edge
+# faces the spine, and engines 4 to 7 the south row, west to east.
+for {set index 0} {$index < 8} {incr index} {
+  set column [expr {$index % 4}]
+  set x [expr {$end_column + $column * ($engine_width + $channel)}]
+  if {$index < 4} {
+    set y [expr {floor(($height - $margin_y - $engine_height) / $pitch) * $pitch}]
+    set orientation MX
+  } else {
+    set y [expr {ceil($margin_y / $pitch) * $pitch}]
+    set orientation R0
+  }
+  place_macro -macro_name u_engine$index -location [list $x $y] -orientation $orientation
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+cut_rows -halo_width_x 2 -halo_width_y 2
+
+# PINS
+# Events and results on the west edge, the cipher on the east edge, and the
+# clocks, resets, APB and scan at the centre of the south edge.
+set centre [expr {$width / 2}]
+set_io_pin_constraint -pin_names [get_ports {ev0_* ev1_* res0_* res1_*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {cph_*}] -region right:*
+set_io_pin_constraint \
+  -pin_names [get_ports {clk rst_n pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}] \
+  -region bottom:[expr {$centre - 25}]-[expr {$centre + 25}]
+place_pins -hor_layers M4 -ver_layers M5
+
+write_db $build/floorplan.odb

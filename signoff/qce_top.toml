@@ -1,0 +1,70 @@
+include = "signoff/qce_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/qce_top/synth.v"
+odb = "build/qce_top/final.odb"
+gds = "build/qce_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/qce_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/qce_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# the hardened engine, as its own flow writes it
+[[macro]]
+name = "qce_engine"
+lef = "build/qce_engine/qce_engine.lef"
+gds = "build/qce_engine/final.gds"
+lib = { slow = "build/qce_engine/qce_engine_slow.lib", typical = "build/qce_engine/qce_engine_typical.lib", fast = "build/qce_engine/qce_engine_fast.lib" }
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "raw resets from outside the block, each into a two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer stages take their scan input, and the resets are held inactive by the tester"
+
+# REGISTER FILE HANDSHAKES
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request", "u_regs.snapshot_request"]
+reason = "request levels of the four-phase handshakes from pclk into qce_sync stages in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_ack", "u_regs.snapshot_ack", "u_regs.core_up", "u_regs.core_stopped"]
+reason = "acknowledge levels and core status from clk into qce_sync stages in the pclk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*"]
+reason = "configuration held in pclk while the request is up and taken in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.events_hold", "u_regs.results_hold", "u_regs.drops_hold"]
+reason = "counter snapshots held in clk while the acknowledge is up and copied in pclk only after the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after synthesis and the chains are stitched in the layout"
