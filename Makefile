@@ -12,7 +12,7 @@ export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: all synth engine top ci ci-flow ci-signoff clean-engine clean-top FORCE
+.PHONY: all synth engine top model ci ci-flow ci-signoff clean-engine clean-top FORCE
 all: engine top
 
 # SYNTHESIS
@@ -35,8 +35,12 @@ rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)
 # instances, which OpenROAD's Verilog reader rejects, so they are dropped.
 # The netlist is copied only when it changed, so later stages keep their stamps.
 define synthesis
-$(BUILD)/$(1)/synth.v: $(call rtl_files,$(2)) flow/$(1).mk flow/$(1).sdc
+$(BUILD)/$(1)/synth.sum: $(call rtl_files,$(2)) $(2) flow/$(1).mk flow/$(1).sdc FORCE
 	@mkdir -p $$(@D)
+	@sha256sum $(call rtl_files,$(2)) $(2) flow/$(1).mk flow/$(1).sdc > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	TMPDIR=/tmp $$(call orfs,$(1))
 	perl -0pe 's/\bqce_engine\s+#\(\n(?:\s*\.\w+\([^\n]*\),?\n)*\s*\)\s*(u_engine\d+)/qce_engine $$$$1/g' \
 	  $(BUILD)/$(1)/orfs/results/1_2_yosys.v > $$@.new
@@ -72,8 +76,9 @@ $(eval $(call stage,scan,scan.odb,flow/engine_scan.tcl $(ENGINE)/floorplan.odb))
 $(eval $(call stage,taps,taps.odb,flow/engine_taps.tcl $(ENGINE)/scan.odb))
 $(eval $(call stage,grid,grid.odb,flow/engine_grid.tcl $(ENGINE)/taps.odb))
 $(eval $(call stage,place,placed.odb,flow/engine_place.tcl $(ENGINE)/grid.odb))
+$(eval $(call stage,resize,resized.odb,flow/engine_resize.tcl $(ENGINE)/placed.odb))
 
-engine: $(ENGINE)/placed.odb
+engine: $(ENGINE)/resized.odb
 
 # TOP STAGES
 $(TOP)/floorplan.sum: flow/top_floorplan.tcl flow/load.tcl $(ENGINE)/floorplan.odb $(TOP)/synth.v FORCE
@@ -87,20 +92,31 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 
 top: $(TOP)/floorplan.odb
 
+# MODELS
+# The Murphi models run outside CI. rumur comes from the distribution.
+model:
+	command -v rumur >/dev/null || (apt-get update -q && apt-get install -y -q rumur)
+	$(MAKE) -C model model
+
 # CONTINUOUS INTEGRATION
-ci: ci-signoff ci-flow
+# The bench, coverage and mutants run beside the flow. Each sign-off run
+# has its own folder, since a run empties it.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+ci:
+	$(MAKE) -j2 ci-signoff ci-flow
 
 ci-signoff:
-	signoff run signoff/qce_engine.toml --only lock,design,bench
-	signoff run signoff/qce_top.toml --only lock,design,bench
+	signoff run signoff/qce_engine.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci_engine
+	signoff run signoff/qce_top.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_top
 
 # The flow fails here on an unconstrained endpoint, an illegal macro or an
 # unconnected supply. A constraint that matches nothing stops every stage.
 ci-flow: $(ENGINE)/placed.odb $(TOP)/synth.v
 	QCE_BUILD=$(CURDIR)/$(ENGINE) $(OPENROAD) flow/engine_checks.tcl
 	QCE_BUILD=$(CURDIR)/$(ENGINE) $(OPENROAD) scripts/check_floorplan.tcl
-	signoff run signoff/qce_engine.toml --early $(ENGINE)/placed.odb
-	signoff run signoff/qce_top.toml --early $(TOP)/synth.v
+	signoff run signoff/qce_engine.toml --early $(ENGINE)/placed.odb -j 4 --out $(SIGNOFF_OUT)/early_engine
+	signoff run signoff/qce_top.toml --early $(TOP)/synth.v -j 4 --out $(SIGNOFF_OUT)/early_top
 
 clean-engine:
 	rm -rf $(ENGINE)
