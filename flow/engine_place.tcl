@@ -36,4 +36,4 @@ report_tns
 write_db $build/placed.odb
 
 # PICTURE
-save_image -width 1600 $build/placed.png
+save_image -width 640 $build/placed.png

@@ -46,8 +46,8 @@ module qce_eng_imp (
     for (int i = 0; i < 16; i++) begin
       below_bit = 1'b0;
       below_found = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        if (control[j]) begin
+      for (int j = 0; j < 16; j++) begin
+        if (j < i && control[j]) begin
           below_bit = word[j];
           below_found = 1'b1;
         end
