@@ -85,13 +85,15 @@ Levels, clocks, modes and names
    * - scan
      - ``scan_en``, ``scan_in[N-1:0]``, ``scan_out[N-1:0]`` at both levels
    * - sizing parameter of the ACK encoder
-     - ``ACK_RANGES_PER_CYCLE`` (2 to 6, planned 4), a ``localparam`` of ``qce_engine``
+     - ``ACK_RANGES_PER_CYCLE`` (2 to 6, set to 2), a ``localparam`` of ``qce_engine``
    * - signoff configurations
      - ``signoff/qce_top.toml``, ``signoff/qce_engine.toml``
 
 Engines hold no index parameter and are instantiated without parameter overrides. The top adds the engine index where
 it is needed (sample tags, mask decode, counters). ``ACK_RANGES_PER_CYCLE`` is set once after the first synthesis to
-bring the engine nearest 26,000 cells.
+bring the engine nearest 26,000 cells. The first synthesis gave 52,534 engine cells at 4 (ORFS, run ``engine-synth-1``
+in ``runs/``), and the context pipeline alone mapped to 22,044, 25,759 and 30,349 cells at 2, 4 and 6 (Yosys and ABC
+against the slow corner's Liberty). Every setting leaves the engine above 26,000, so we set 2, the nearest.
 
 Formats and the context layout
 ------------------------------

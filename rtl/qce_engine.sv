@@ -46,7 +46,7 @@ module qce_engine (
   output logic [3:0]   scan_out
 );
 
-  localparam int ACK_RANGES_PER_CYCLE = 4;
+  localparam int ACK_RANGES_PER_CYCLE = 2;  // of 2 to 6, the nearest to 26,000 engine cells
   localparam int INQ_DEPTH = 6;              // equals the credits that qce_ev_dist starts with
 
   logic rst;
