@@ -1,0 +1,47 @@
+Bench and mutants on the first whole RTL
+========================================
+
+Runs ``bench-1``, ``mutants-1`` and ``mutants-2``: ``signoff run signoff/qce_top.toml`` with ``--only
+lock,design,bench``, then ``--only mutants,coverage`` and ``--only mutants``, on the RTL of the commit that first
+passed the bench.
+
+The bench passed at once, with every one of its twelve runs, in 20.1 s of simulation::
+
+    PASS  bench        16 of 16 items passed, 69 s
+    figures: bench_events_per_kcycle=1990.5 bench_latency_cycles=11
+
+Coverage passed (90% of lines and branches or more). The first mutant run stopped before drawing a mutant, because the
+bench failed on the RTL as Yosys reads it::
+
+    ERROR mutants      0 of 1 items passed, 602 s
+            error run: with no mutant on, run test=workload,seed=1 of qce_tb does not pass on the RTL as Yosys reads
+            it: BENCH FAIL [2208000] res0 engine 2: ACK_RANGES beat
+
+Every ACK_RANGES beat with more than one range in an encoder cycle lost its later ranges (``got 03 00 00 00``, ``want
+03 00 02 00``). The byte packer of ``qce_eng_ack`` wrote each integer at a running offset held in a variable local to
+its ``always_comb`` block, with indexed part-select writes in a loop. Verilator and Yosys's read of that block differ.
+We rewrote the packer so that each integer is shifted into place by the running byte count and ORed in, and checked the
+fix by building the bench around the Yosys-read top (``read_slang`` and the same passes as the mutant check, then
+``write_verilog``): all twelve runs passed on it.
+
+The second mutant run passed::
+
+    PASS  mutants      2 of 2 items passed, 1151 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+   * - 30 over all modules
+     - 26 (86.7%)
+     - 85%
+   * - 20 in control logic
+     - 18 (90.0%)
+     - 70%
+
+The six survivors are in the ACK byte packer (one bit of the shifted word), the window slide mask (one ring position),
+the second entry of a west input buffer, a pending entry's mask-register clock gate, one control bit of the impairment
+former, and the transmit unit's compare of a returning mask against the sample register. Each gets a sharper bench
+check. The design was not changed for any of them.
