@@ -174,7 +174,24 @@ module qce_cph_if (
     mask_in_tag <= cph_mask_tag;
   end
 
-  assign entry_ok = mask_in_tag[4:0] < 5'(ENTRIES);
+  // HANDED-OVER TAGS
+  // A tag is live from its sample's handshake at the port until its mask passes. A mask for any other
+  // tag was never handed over or is already answered, so it is dropped here.
+  logic [255:0] handed_over;
+  logic         mask_live;
+
+  assign mask_live = handed_over[mask_in_tag];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      handed_over <= '0;
+    end else begin
+      if (mask_in_valid && mask_live) handed_over[mask_in_tag] <= 1'b0;
+      if (pop) handed_over[cph_sample_tag] <= 1'b1;
+    end
+  end
+
+  assign entry_ok = mask_in_tag[4:0] < 5'(ENTRIES) && mask_live;
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
@@ -187,8 +204,8 @@ module qce_cph_if (
   assign mask_valid = mask_in_valid && entry_ok;
   assign mask_engine = mask_in_tag[7:5];
 
-  // A bad entry is dropped here, two cycles before an engine would drop the same mask, so the drop is
-  // delayed to match and two drops never fall in one cycle.
+  // A mask dropped here is counted two cycles later, when an engine would have dropped it, so two
+  // drops never fall in one cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_delay <= 1'b0;
