@@ -81,7 +81,23 @@ $(eval $(call stage,resize,resized.odb,flow/engine_resize.tcl $(ENGINE)/placed.o
 engine: $(ENGINE)/resized.odb
 
 # TOP STAGES
-$(TOP)/floorplan.sum: flow/top_floorplan.tcl flow/load.tcl $(ENGINE)/floorplan.odb $(TOP)/synth.v FORCE
+# The engine's views for the top come from its placed database, each corner
+# in an OpenROAD session of its own. The abstract is written with the slow one.
+ENGINE_VIEWS := $(ENGINE)/qce_engine.lef $(ENGINE)/qce_engine_slow.lib $(ENGINE)/qce_engine_fast.lib
+
+$(ENGINE)/views.sum: flow/engine_views.tcl flow/qce_engine.sdc $(ENGINE)/placed.odb FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ENGINE_VIEWS) &: $(ENGINE)/views.sum
+	cd $(ENGINE) && QCE_BUILD=$(CURDIR)/$(ENGINE) QCE_CORNER=slow \
+	  $(OPENROAD) -log views_slow.log $(CURDIR)/flow/engine_views.tcl
+	cd $(ENGINE) && QCE_BUILD=$(CURDIR)/$(ENGINE) QCE_CORNER=fast \
+	  $(OPENROAD) -log views_fast.log $(CURDIR)/flow/engine_views.tcl
+
+$(TOP)/floorplan.sum: flow/top_floorplan.tcl flow/top_reserved_tracks.tcl flow/load.tcl \
+  $(ENGINE)/qce_engine.lef $(TOP)/synth.v FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -90,7 +106,28 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	cd $(TOP) && QCE_BUILD=$(CURDIR)/$(TOP) QCE_ENGINE=$(CURDIR)/$(ENGINE) \
 	  $(OPENROAD) -log floorplan.log $(CURDIR)/flow/top_floorplan.tcl
 
-top: $(TOP)/floorplan.odb
+# Later stages time the top with the engine's slow view.
+TOP_COMMON := flow/top_load.tcl flow/qce_top.sdc $(ENGINE)/qce_engine_slow.lib
+
+define top_stage
+$(TOP)/$(1).sum: $(3) $(TOP_COMMON) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) $(TOP_COMMON) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(TOP)/$(2): $(TOP)/$(1).sum
+	cd $(TOP) && QCE_BUILD=$(CURDIR)/$(TOP) QCE_ENGINE=$(CURDIR)/$(ENGINE) \
+	  $(OPENROAD) -log $(1).log $(CURDIR)/flow/top_$(1).tcl
+endef
+
+$(eval $(call top_stage,taps,taps.odb,flow/top_taps.tcl $(TOP)/floorplan.odb))
+$(eval $(call top_stage,grid,grid.odb,flow/top_grid.tcl $(TOP)/taps.odb))
+$(eval $(call top_stage,place,placed.odb,flow/top_place.tcl flow/rules/padding.tcl $(TOP)/grid.odb))
+
+# The top fails here on an unconstrained endpoint, an illegal engine or an
+# unconnected supply. A constraint that matches nothing stops every stage.
+top: $(TOP)/placed.odb
+	QCE_BUILD=$(CURDIR)/$(TOP) QCE_ENGINE=$(CURDIR)/$(ENGINE) $(OPENROAD) flow/top_checks.tcl
 
 # MODELS
 # The Murphi models run outside CI. rumur comes from the distribution.

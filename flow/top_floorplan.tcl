@@ -1,6 +1,6 @@
 set build $::env(QCE_BUILD)
 source $::env(QCE_ROOT)/flow/load.tcl
-read_lef $::env(QCE_ENGINE)/qce_engine_outline.lef
+read_lef $::env(QCE_ENGINE)/qce_engine.lef
 
 read_verilog $build/synth.v
 link_design qce_top
@@ -36,6 +36,7 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+source $::env(QCE_ROOT)/flow/top_reserved_tracks.tcl
 
 # ENGINES
 set pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]

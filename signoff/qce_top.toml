@@ -22,12 +22,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# the hardened engine, as its own flow writes it
+# the hardened engine: its abstract and one timing view for each corner
 [[macro]]
 name = "qce_engine"
 lef = "build/qce_engine/qce_engine.lef"
 gds = "build/qce_engine/final.gds"
-lib = { slow = "build/qce_engine/qce_engine_slow.lib", typical = "build/qce_engine/qce_engine_typical.lib", fast = "build/qce_engine/qce_engine_fast.lib" }
+lib = { slow = "build/qce_engine/qce_engine_slow.lib", fast = "build/qce_engine/qce_engine_fast.lib" }
 
 # RESETS
 [[crossing]]

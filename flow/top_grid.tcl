@@ -1,0 +1,183 @@
+set build $::env(QCE_BUILD)
+set stage_input $build/taps.odb
+source $::env(QCE_ROOT)/flow/top_load.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 STRAP POSITIONS
+# Each M7 strap is a single wire of minimum width on the middle one of the
+# three free tracks between two reserved tracks. A wider M7 wire needs
+# 0.072 um spacing, which that gap can't give. VDD and VSS alternate every
+# fourth gap, as the engine's M6 straps do, so every channel row is crossed.
+set strap_layer [$tech findLayer M7]
+set reserved {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $strap_layer} {
+    lappend reserved [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set reserved [lsort -integer $reserved]
+set gap [expr {[lindex $reserved 1] - [lindex $reserved 0]}]
+set strap_width [$strap_layer getWidth]
+set core [$block getCoreArea]
+set index 0
+while {[lindex $reserved $index] + $gap / 2 - $strap_width / 2 < [$core xMin]} {
+  incr index 8
+}
+set strap_offset [expr {[lindex $reserved $index] + $gap / 2 - $strap_width / 2 - [$core xMin]}]
+set to_um [expr {1.0 / $dbu}]
+
+# CORE GRID
+# M1 and M2 rails for the top's own rows, M7 to reach them and the
+# engines, M8 and M9 for the supply itself.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width [expr {$strap_width * $to_um}] \
+  -pitch [expr {8 * $gap * $to_um}] -spacing [expr {(4 * $gap - $strap_width) * $to_um}] \
+  -offset [expr {$strap_offset * $to_um}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+
+# The default via arrays above M6 break the cut spacing. V7 cuts go at
+# their width plus the LEF spacing (0.078 um). V8 cuts go at 0.114 um,
+# wider than the LEF's 0.097 um, which the sign-off GDS wire check needs.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+# ENGINE SUPPLY VIAS
+# The engines' supply pins are M6 straps of minimum width. pdngen wants the
+# whole V6 enclosure inside a crossing, which two minimum-width straps can't
+# give, so the kit's VIA67 is drawn here at every crossing of an M7 strap
+# with an engine strap of the same net.
+set via [$tech findVia VIA67]
+set pin_layer [$tech findLayer M6]
+set via_half_length 0
+foreach via_box [$via getBoxes] {
+  if {[$via_box getTechLayer] eq $pin_layer} {
+    set via_half_length [expr {([$via_box xMax] - [$via_box xMin]) / 2}]
+  }
+}
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "qce_engine"} {
+    lappend engines $inst
+  }
+}
+set engine_vias 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set uprights {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $strap_layer} {
+        lappend uprights [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]
+      }
+    }
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach inst $engines {
+    set outline [$inst getBBox]
+    set mirrored [expr {[$inst getOrient] eq "MX"}]
+    foreach pin [[[$inst findITerm $net_name] getMTerm] getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[$shape getTechLayer] ne $pin_layer} continue
+        set left [expr {[$outline xMin] + [$shape xMin]}]
+        set right [expr {[$outline xMin] + [$shape xMax]}]
+        set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$mirrored} {
+          set y [expr {[$outline yMax] - $centre}]
+        } else {
+          set y [expr {[$outline yMin] + $centre}]
+        }
+        foreach {x bottom top} $uprights {
+          if {$x - $via_half_length >= $left && $x + $via_half_length <= $right &&
+              $y > $bottom && $y < $top} {
+            odb::dbSBox_create $wire $via $x $y STRIPE
+            incr engine_vias
+          }
+        }
+      }
+    }
+  }
+}
+puts "grid: $engine_vias M6 to M7 vias on the engines"
+
+# RESERVED TRACKS CLEAR
+# No M7 supply shape, strap or via landing, may come within spacing of a
+# reserved track. A via is measured by its whole outline.
+set half_width [expr {[$strap_layer getWidth] / 2}]
+set spacing [$strap_layer getSpacing]
+set straps 0
+set landings 0
+set touching 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via_def [$box getTechVia]
+        if {$via_def eq "NULL"} {
+          set via_def [$box getBlockVia]
+        }
+        if {[$via_def getTopLayer] ne $strap_layer && [$via_def getBottomLayer] ne $strap_layer} continue
+        incr landings
+      } elseif {[$box getTechLayer] eq $strap_layer} {
+        incr straps
+      } else {
+        continue
+      }
+      set left [$box xMin]
+      set right [$box xMax]
+      set position [lsearch -sorted -integer -bisect $reserved $right]
+      foreach track [lrange $reserved [expr {max(0, $position - 1)}] [expr {$position + 1}]] {
+        if {$left < $track + $half_width + $spacing && $track - $half_width - $spacing < $right} {
+          incr touching
+        }
+      }
+    }
+  }
+}
+puts "grid: $straps M7 straps and $landings M7 via landings, $touching too close to a reserved track"
+if {$touching || !$straps} {
+  error "grid: M7 supply shapes must keep spacing to the reserved tracks"
+}
+
+# SUPPLY PINS
+# The bumps land on the M9 straps, so those straps are the top's supply pins.
+set pin_layer [$tech findLayer M9]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set term [$block findBTerm $net_name]
+  if {$term eq "NULL"} {
+    set term [odb::dbBTerm_create $net $net_name]
+    $term setIoType INOUT
+    $term setSigType [$net getSigType]
+    $term setSpecial
+  }
+  set pin [odb::dbBPin_create $term]
+  set pin_straps 0
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $pin_layer} {
+        odb::dbBox_create $pin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr pin_straps
+      }
+    }
+  }
+  $pin setPlacementStatus FIRM
+  puts "grid: $net_name pin on $pin_straps M9 straps"
+}
+
+write_db $build/grid.odb

@@ -1,0 +1,95 @@
+set build $::env(QCE_BUILD)
+set stage_input $build/grid.odb
+source $::env(QCE_ROOT)/flow/top_load.tcl
+source $platform/setRC.tcl
+source $::env(QCE_ROOT)/flow/rules/padding.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Clock wires above the leaf buffers run on M6 and M7 at the top, so the
+# ideal clock's wires are estimated on M6 until the tree is built.
+set_wire_rc -clock -layer M6
+
+# EAST PORT REGISTERS
+# The sample output registers are kept in the east end column beside the
+# spine. Left free, they were pulled west toward the engines, and the wire
+# from cph_sample_ready took 75 ps of its 358 ps.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set east 0
+set spine_bottom [$core yMin]
+set spine_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set east [expr {max($east, [$box xMax])}]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  } else {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  }
+}
+set reach [expr {25 * $dbu}]
+set region [odb::dbRegion_create $block east_ports]
+odb::dbBox_create $region [expr {$east + 2 * $dbu}] [expr {$spine_bottom - $reach}] \
+  [$core xMax] [expr {$spine_top + $reach}]
+set group [odb::dbGroup_create $region east_ports]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match {u_cph_if.store*} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "place: $members east port registers in the east end column"
+
+# GLOBAL PLACEMENT
+# Timing-driven, so that the port registers and the skid entries are pulled
+# toward the ports and engine pins that their worst paths reach.
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# The region steers global placement only. The detailed placer crashed on
+# it (segmentation fault in its group pass), and cells move little later.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
+# REPAIR
+# Spine wires run up to 500 um from the west column to the far engines,
+# where a single driver gave 250 ps at the slow corner. Repeaters go at
+# most 100 um apart.
+estimate_parasitics -placement
+repair_design -max_wire_length 100
+
+# DETAILED PLACEMENT
+# A repeater on a wire over an engine can land up to half an engine's
+# height from the nearest row, beyond the default search.
+detailed_placement -max_displacement {100 100}
+optimize_mirroring
+check_placement
+
+# SETUP REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+detailed_placement -max_displacement {100 100}
+check_placement
+
+# New buffers and resized cells join the supplies.
+global_connect
+
+# TIMING AT PLACEMENT
+# Slow corner, the engines by their slow view with an ideal clock.
+estimate_parasitics -placement
+report_wns > $build/placed_timing.txt
+report_tns >> $build/placed_timing.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $build/placed_timing.txt
+report_design_area
+report_wns
+report_tns
+
+write_db $build/placed.odb
+
+# PICTURE
+# The supply straps cover the whole die, so they are left out of the picture.
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/placed.png
