@@ -58,3 +58,13 @@ setup uncertainty and ideal clocks; "n/r" means the stage was not reached. Areas
      - n/r
      - 47,350 cells
      - `ci-first.rst`
+   * - top-place-3
+     - qce_top
+     - placement with setup repair, engines as the engine-place-2 views
+     - +0.007
+     - 0
+     - not timed
+     - n/r
+     - n/r
+     - top cells 3,112 of 47,646 in the top's rows
+     - `top-first-placement.rst`
