@@ -25,7 +25,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - Issue in acceptance order for each engine: skid entries carry their age, a younger event waits for an older one
        on the other channel bound for the same engine, credits go to the oldest waiter, and an age bit on the event
        bus orders same-cycle queue writes. Cost in the queue model: under one event per 1,000 cycles.
-     - ``test=order`` (both channels on the same connections, one engine starved of credits), ``test=random``
+     - ``test=order`` (both channels on the same connections, one engine starved of credits), ``test=workload``
    * - R2
      - Packet 300 (withheld) slides the window and clears ring position 44. Packet 301 on the same connection reads the
        banks before 300's write, sees position 44 still set and writes the whole word back, so 300's update is lost.
@@ -49,7 +49,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - high
      - A 256-bit valid vector per engine, cleared by the core reset and by a seed write. A slot that is not valid reads
        as the initial context and an empty window. The SRAM wrappers carry an overwriting model.
-     - ``test=reset_core`` (traffic on the same connections after the reset), the bench on the netlist in the signoff
+     - ``test=core_reset`` (traffic on the same connections after the reset), the bench on the netlist in the signoff
        run, the four-state Icarus run
    * - R5
      - A sample with tag {2, 0} leaves, the core is reset for 16 cycles and the first transmit after it takes entry 0
@@ -58,14 +58,14 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - high
      - ``rst_n`` lasts at least 48 ``clk`` cycles, derived in the plan, and the mask input register stays in reset
        throughout. A mask whose entry is not pending is dropped and counted.
-     - ``test=reset_core`` (reset at its minimum length with masks outstanding, returned at the maximum turnaround)
+     - ``test=core_reset`` (reset at its minimum length with masks outstanding, returned at the maximum turnaround)
    * - R6
      - One engine transmits every two cycles with masks at 32 cycles. An entry lives about 36 cycles, so the 17th
        transmit finds none of 16 entries free. The engine either overwrites a live header or falls to 0.44 events a
        cycle.
      - medium
      - 20 pending entries, transmit issue stalls while none is free, and the tag grows to 8 bits.
-     - ``test=masks`` (transmits on one engine at full rate, masks at 32 cycles, one event every two cycles checked)
+     - ``test=cipher`` (transmits on one engine at full rate, masks at 32 cycles, one event every two cycles checked)
    * - R7
      - The seed changes while idle and handle 0x028 moves from engine 0, slot 5 to engine 1, slot 5, where it finds
        handle 0x029's context. A change of k under traffic takes effect at a word boundary that the crossing's timing
@@ -73,7 +73,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - medium
      - Registers that change results are written only while the block is stopped and drained. A seed write clears every
        valid bit.
-     - ``test=apb`` (writes while running give an error and no effect, writes while stopped act from the next event,
+     - ``test=registers`` (writes while running give an error and no effect, writes while stopped act from the next event,
        traffic on the same handles after a seed change)
    * - R8
      - Write k = 5 and reset only the APB domain: reads show the default k while the engines withhold 5 of 16. Reset
@@ -81,7 +81,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - medium
      - After either reset the ``pclk`` side pushes the whole register file to the core, and no event is accepted until
        the core has taken it. The ``pclk`` copy of the core's reset status starts as "in reset".
-     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both`` (each in mid-traffic, an access in the first cycle
+     - ``test=core_reset``, ``test=apb_reset``, ``test=reset_sweep`` (each in mid-traffic, an access in the first cycle
        after the reset ends, every register read back against the engines' behaviour)
    * - R9
      - With k = 8 the first four packets of a connection are withheld, and an ACK is due with an empty window, for
@@ -90,7 +90,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - medium
      - Largest Acknowledged and the first range start at the highest set bit. An empty window gives no frame and the
        ACK stays due.
-     - ``test=impair`` (several k including 16, frames checked against the model)
+     - ``test=impairment`` (several k including 16, frames checked against the model)
    * - R10
      - The SRAM allowance alone is about 1.2 W/mm2 over the partitions. With one source point a bump on a 50 um grid
        the top's drop is about 2.2%, so a 2% share for the top fails, while a partition uses about 0.2% of its 1%.
@@ -123,11 +123,11 @@ Testbench runs are named by their plusarg (``+test=NAME``).
        - pins on M5 and M3 in alternate slots
        - a byte packer carries the excess into the next beat
        - the workload is stated in the plan, and the saturation is stated as a limit of the block
-     - - ``test=impair`` from the start state (LFSR and former)
+     - - ``test=impairment`` from the start state (LFSR and former)
        - the four-state Icarus run (gated flops in reset)
        - the scan shift simulation and flat timing in both modes (chains)
        - first floorplan and placement, runs/ (pins)
-       - ``test=impair`` at the chosen ``ACK_RANGES_PER_CYCLE`` (byte packer)
+       - ``test=window`` at the chosen ``ACK_RANGES_PER_CYCLE`` (byte packer)
        - ``test=workload`` (throughput)
    * - S1
      - Masks keep returning (they have no ready) while ``res0_ready`` is low. A reserved bus slot meets a full west
@@ -150,11 +150,11 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - medium
      - Every transfer to the core stops acceptance, drains under the old configuration and then applies. A transfer
        after either reset counts as writing both the seed and k (valid bits cleared, generators restarted).
-     - ``test=reset_apb`` (``presetn`` alone in mid-traffic, results checked against the model)
+     - ``test=apb_reset`` (``presetn`` alone in mid-traffic, results checked against the model)
    * - S4
      - k is written after five packets of a 16-packet word. The rest of the word follows the new k, so that word does
        not hold exactly k withheld packets.
      - medium
      - A transfer that carries a k write restarts the generator: the LFSR, the intermediate register, the former (k
        ones in bits 0 to k-1) and the bit position (0). The next received packet starts a new word.
-     - ``test=impair`` (k written in the middle of a word)
+     - ``test=impairment`` (k written in the middle of a word)

@@ -490,8 +490,9 @@ Each admitted TX sends one sample with tag ``{engine, entry}``, where the entry 
 engine. The cipher block must return exactly one mask for each sample, at most 32 cycles after the sample's handshake
 cycle, in any order. A mask whose tag is not pending is dropped and counted in ``MASKS_DROPPED``. A tag is pending
 from its sample's handshake at the port until its mask arrives, so this covers a sample that is still waiting inside
-the block, a second mask for one sample, and a sample sent before a core reset. A mask that arrives while the result channel is stalled is kept in its pending
-entry until the result is accepted. An engine with no free pending entry stops issuing TX events, and the other event
+the block, a second mask for one sample, and a sample sent before a core reset. A mask that arrives while the result
+channel is stalled is kept in its pending entry until its masked result can move into the channel's west output
+storage, so no result is lost. An engine with no free pending entry stops issuing TX events, and the other event
 types behind them wait. ``cph_sample_ready`` may be held low for any number of cycles: samples then wait in their
 pending entries, which fill and stop TX issue in the same way.
 

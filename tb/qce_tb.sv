@@ -195,6 +195,7 @@ module qce_tb;
   int unsigned latency_worst;
   int unsigned latency_last;
   int unsigned latency_seen;
+  int unsigned latency_log [$];
 
   // per result kind counts for the summary
   int unsigned kind_count [8];
@@ -213,6 +214,8 @@ module qce_tb;
   bit [10:0]   pool [$];
   bit [31:0]   rx_next [2048];
   bit          random_inputs;
+  int unsigned accepted_on [2];          // events accepted on each channel
+  int unsigned accept_cycle_on [2];      // cycle of each channel's last acceptance
   bit [1:0]    tx_space_force;           // 0 random, else force space - 1
 
   // RESULT CHANNEL POLICY
@@ -241,6 +244,13 @@ module qce_tb;
   bit [7:0]    prev_smp_tag;
   int unsigned max_tags_busy [8];
   int unsigned max_mask_delay;
+  int unsigned ready_pulse_cycle;        // cph_sample_ready forced high in this one cycle
+  int unsigned stored_peak [8];          // most TX_PACKET results awaited at once after their masks
+
+  // An ordered result that must wait behind a stalled transmit
+  bit          marker_armed;
+  bit [10:0]   marker_handle;
+  int unsigned marker_cycle;
 
   // SHADOW REGISTER FILE
   bit [31:0] reg_ctrl;
@@ -410,6 +420,8 @@ module qce_tb;
         void'(ev_not_before[ch].pop_front());
       end
       events_total++;
+      accepted_on[ch]++;
+      accept_cycle_on[ch] = cyc;
       if (!rst_n) begin
         if (rst_low > RESET_GRACE) fail($sformatf("event accepted on channel %0d during core reset", ch));
         continue;
@@ -497,6 +509,8 @@ module qce_tb;
 
     outstanding_now = outstanding();
     busy_tags_now = tags_busy_count();
+    for (int e = 0; e < 8; e++)
+      if (exp_tx[e].size() > stored_peak[e]) stored_peak[e] = exp_tx[e].size();
     cyc = cyc + 1;
   end
 
@@ -553,6 +567,7 @@ module qce_tb;
       return;
     end
     rec = exp_ord[engine].pop_front();
+    if (marker_armed && kind == KIND_ACK_RECEIVED && data[127:117] == marker_handle) marker_cycle = cyc;
     if (kind != rec.beat.kind || last != rec.beat.last || data != rec.beat.data) begin
       fail($sformatf("res%0d engine %0d: result mismatch\n  got  kind %0d last %0d %h\n  want kind %0d last %0d %h",
                      ch, engine, kind, last, data, rec.beat.kind, rec.beat.last, rec.beat.data));
@@ -569,6 +584,7 @@ module qce_tb;
     if (!measure_latency) return;
     latency_last = latency;
     latency_seen++;
+    latency_log.push_back(latency);
     if (latency > latency_worst) latency_worst = latency;
   endfunction
 
@@ -643,7 +659,7 @@ module qce_tb;
       return;
     end
 
-    cph_sample_ready <= chance(sample_ready_pct);
+    cph_sample_ready <= chance(sample_ready_pct) || cyc + 1 == ready_pulse_cycle;
     if (sched_valid[slot]) begin
       sched_valid[slot] = 1'b0;
       tag = sched_tag[slot];
@@ -714,6 +730,10 @@ module qce_tb;
   task automatic drain(int unsigned timeout = 30000);
     int unsigned waited = 0;
     traffic_on = 1'b0;
+
+    // Events pushed from the pclk side can fall between a clk edge and the next falling edge, so a
+    // rising edge refreshes the count first.
+    @(posedge clk);
     @(negedge clk);
     while (outstanding_now != 0 || ev_valid[0] || ev_valid[1]) begin
       @(negedge clk);
@@ -1173,6 +1193,273 @@ module qce_tb;
     sample_ready_pct = 100;
   endtask
 
+  // DIRECTED CASES
+  task automatic wait_accepted(int unsigned ch, int unsigned target, string what);
+    int unsigned waited = 0;
+    while (accepted_on[ch] < target) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s: channel %0d stopped accepting", what, ch));
+        return;
+      end
+    end
+  endtask
+
+  // Events that an engine takes in while its result channel is stalled, seen at the ports: once the
+  // engine is full, the channel's input buffer keeps two more and then stops accepting.
+  task automatic measure_engine_depth(int unsigned engine, output int unsigned depth);
+    int unsigned start = accepted_on[0];
+    int unsigned quiet = 0;
+    int unsigned seen;
+    res_stall_left[engine / 4] = 1000000;
+    for (int i = 0; i < 40; i++)
+      push_event(0, make_ackrx(model.handle_of(engine, 60 + i), 2'd2, 32'(i), 16'd0, 16'd0, 1'b0), 0);
+    while (quiet < 60) begin
+      seen = accepted_on[0];
+      @(negedge clk);
+      quiet = (accepted_on[0] == seen) ? quiet + 1 : 0;
+    end
+    depth = accepted_on[0] - start - 2;
+    ev_q[0].delete();
+    ev_not_before[0].delete();
+    res_stall_left[engine / 4] = 0;
+    drain();
+    $display("order: engine %0d takes %0d events while its results are held", engine, depth);
+  endtask
+
+  // Engine 0 starved on one channel with its head waiting, the rest of the case follows.
+  task automatic starve_engine0(int unsigned ch, int unsigned depth, int unsigned slot_base);
+    int unsigned start = accepted_on[ch];
+    res_stall_left[0] = 1000000;
+    for (int i = 0; i < depth; i++)
+      push_event(ch, make_ackrx(model.handle_of(0, slot_base + i), 2'd1, 32'(i), 16'd0, 16'd0, 1'b0), 0);
+    wait_accepted(ch, start + depth, "starve");
+    clk_cycles(30);
+    push_event(ch, make_ackrx(model.handle_of(0, slot_base + depth), 2'd2, 32'd5, 16'd0, 16'd0, 1'b0), 0);
+    wait_accepted(ch, start + depth + 1, "starve");
+    clk_cycles(5);
+  endtask
+
+  // Engine 0 starved, channel 0 holds A for it, then B (channel 0) and C (channel 1) arrive in one
+  // cycle for one connection of engine 4. B must take packet number n and C n + 1.
+  task automatic case_channel_order(int unsigned depth);
+    bit [10:0] target = model.handle_of(4, 91);
+    int unsigned start0;
+    int unsigned start1;
+    int unsigned when;
+    starve_engine0(0, depth, 100);
+    start0 = accepted_on[0];
+    start1 = accepted_on[1];
+    when = cyc + 3;
+    push_event(0, make_tx(target, 2'd2, 16'd100, 1'b0, 14'd1, 1'b0), when);
+    push_event(1, make_tx(target, 2'd2, 16'd200, 1'b1, 14'd2, 1'b0), when);
+    wait_accepted(0, start0 + 1, "channel order");
+    wait_accepted(1, start1 + 1, "channel order");
+    if (accept_cycle_on[0] != accept_cycle_on[1]) fail("order: B and C were not accepted in one cycle");
+    clk_cycles(30);
+    res_stall_left[0] = 0;
+    drain();
+  endtask
+
+  // Channel 1 holds X for starved engine 0 and Y for engine 4 behind it, channel 0 takes Z for the
+  // same connection one cycle after Y. Both reach engine 4 in one cycle once the credit returns.
+  task automatic case_queue_write_order(int unsigned depth);
+    bit [10:0] target = model.handle_of(4, 92);
+    int unsigned start0;
+    int unsigned start1;
+    int unsigned when;
+    starve_engine0(1, depth, 130);
+    start0 = accepted_on[0];
+    start1 = accepted_on[1];
+    when = cyc + 3;
+    push_event(1, make_tx(target, 2'd3, 16'd300, 1'b0, 14'd3, 1'b1), when);
+    push_event(0, make_tx(target, 2'd3, 16'd400, 1'b1, 14'd4, 1'b0), when + 1);
+    wait_accepted(1, start1 + 1, "queue order");
+    wait_accepted(0, start0 + 1, "queue order");
+    if (accept_cycle_on[0] != accept_cycle_on[1] + 1) fail("order: Z was not accepted one cycle after Y");
+    clk_cycles(30);
+    res_stall_left[0] = 0;
+    drain();
+  endtask
+
+  // Two events on one connection that no event has written yet, in consecutive cycles on one channel
+  // and in one cycle on both channels.
+  task automatic case_new_connection_pairs(int unsigned slot_base);
+    bit [10:0] handle;
+    bit [127:0] first;
+    bit [127:0] second;
+    int unsigned when;
+    for (int pair = 0; pair < 12; pair++) begin
+      handle = model.handle_of(pair % 8, slot_base + pair);
+      case (pair % 6)
+        0: begin
+          first = make_tx(handle, 2'd2, 16'd500, 1'b0, 14'd7, 1'b0);
+          second = make_rx(handle, 32'd10, 1'b1);
+        end
+        1: begin
+          first = make_rx(handle, 32'd20, 1'b0);
+          second = make_rx(handle, 32'd21, 1'b1);
+        end
+        2: begin
+          first = make_rx(handle, 32'd30, 1'b0);
+          second = make_rx(handle, (pair < 6) ? 32'd200 : 32'd300, 1'b1);
+        end
+        3: begin
+          first = make_ackrx(handle, 2'd2, 32'd7, 16'd100, 16'd0, 1'b0);
+          second = make_tx(handle, 2'd2, 16'd300, 1'b1, 14'd9, 1'b1);
+        end
+        4: begin
+          first = make_open(handle, 24'd50000);
+          second = make_tx(handle, 2'd0, 16'd100, 1'b0, 14'd0, 1'b0);
+        end
+        default: begin
+          first = make_tx(handle, 2'd1, 16'd100, 1'b0, 14'd0, 1'b0);
+          second = make_tx(handle, 2'd1, 16'd200, 1'b0, 14'd0, 1'b0);
+        end
+      endcase
+      when = cyc + 3;
+      push_event(0, first, when);
+      if (pair < 6) push_event(0, second, when + 1);
+      else push_event(1, second, when);
+      clk_cycles(8);
+    end
+    drain();
+  endtask
+
+  // Two events for one idle engine a few cycles apart. The second may meet the first's write-back,
+  // which costs it at most one cycle.
+  task automatic case_spaced_pairs();
+    bit [10:0] handle;
+    int unsigned when;
+    measure_latency = 1'b1;
+    for (int gap = 1; gap <= 5; gap++) begin
+      handle = model.handle_of(6, 120 + gap);
+      drain();
+      clk_cycles(6);
+      latency_log.delete();
+      when = cyc + 2;
+      push_event(0, make_ackrx(handle, 2'd2, 32'd3, 16'd50, 16'd0, 1'b0), when);
+      push_event(gap % 2, make_ackrx(handle, 2'd2, 32'd4, 16'd60, 16'd0, 1'b0), when + gap);
+      drain();
+      if (latency_log.size() != 2) begin
+        fail($sformatf("order: %0d results for two events %0d cycles apart", latency_log.size(), gap));
+        continue;
+      end
+      $display("order: events %0d cycles apart, latencies %0d and %0d", gap, latency_log[0], latency_log[1]);
+      if (latency_log[0] > 12) fail($sformatf("order: latency %0d of an event on an idle engine", latency_log[0]));
+      if (latency_log[1] > latency_log[0] + 1)
+        fail($sformatf("order: second event %0d cycles behind took %0d cycles against %0d", gap, latency_log[1],
+                       latency_log[0]));
+    end
+    measure_latency = 1'b0;
+  endtask
+
+  // The last event before a seed change sits in the forwarding register. A TX that lands on the
+  // same engine and slot under the new seed must start from the initial context (packet number 0).
+  task automatic case_seed_after_forward(bit [10:0] new_seed);
+    bit [10:0] handle = model.handle_of(5, 33);
+    for (int i = 0; i < 3; i++) push_event(0, make_tx(handle, 2'd2, 16'd40, 1'b0, 14'd5, 1'b0), 0);
+    drain();
+    stop_block();
+    configure(ADDR_HASH_SEED, 32'(new_seed));
+    start_block();
+    handle = model.handle_of(5, 33);
+    push_event(1, make_tx(handle, 2'd2, 16'd40, 1'b0, 14'd6, 1'b0), 0);
+    drain();
+  endtask
+
+  // Every ring position r in turn: A sets r, B wraps below r, C slides past r without wrapping and
+  // asks for a frame. The bit at r then stands for A + 256, which was never received.
+  task automatic window_ring_sweep();
+    bit [10:0] handle [8];
+    bit [31:0] largest [8];
+    bit [31:0] a;
+    bit [31:0] b;
+    bit [31:0] c;
+    int unsigned back;
+    int unsigned ahead;
+    for (int e = 0; e < 8; e++) begin
+      handle[e] = model.handle_of(e, 180 + e);
+      largest[e] = 32'h0001_0000 * (e + 1) + 32'(below(256));
+      push_event(e % 2, make_rx(handle[e], largest[e], 1'b0), 0);
+    end
+    for (int r = 1; r < 256; r++) begin
+      for (int e = 0; e < 8; e++) begin
+        back = 1 + below(r);
+        ahead = below(256 - r);
+        a = largest[e] + 32'(8'(r - int'(largest[e][7:0])));
+        if (a == largest[e]) a = a + 256;
+        b = a + 256 - back;
+        c = a + 256 + ahead;
+        push_event(e % 2, make_rx(handle[e], a, 1'b0), 0);
+        push_event(e % 2, make_rx(handle[e], b, 1'b0), 0);
+        push_event(e % 2, make_rx(handle[e], c, 1'b1), 0);
+        largest[e] = c;
+      end
+    end
+    drain();
+  endtask
+
+  // One connection on each engine, one frame for every packet, from the generator's restart. A frame
+  // of one range shows whether its packet was withheld.
+  task automatic impairment_exact(bit [4:0] k, int unsigned packets);
+    bit [10:0] handle [8];
+    int unsigned count_before = model.withheld_count;
+    configure_all(11'h011, k, 4'd1, 6'd1, RESET_INIT_CWND);
+    for (int e = 0; e < 8; e++) handle[e] = model.handle_of(e, 40 + e);
+    for (int i = 0; i < packets; i++)
+      for (int e = 0; e < 8; e++) push_event(e % 2, make_rx(handle[e], 32'(5000 + i), 1'b0), 0);
+    drain();
+    $display("impairment: k %0d, %0d packets on each engine, %0d withheld", k, packets,
+             model.withheld_count - count_before);
+  endtask
+
+  // Frames of about 30 ranges with up to three two-byte integers at random places, so that wide
+  // integers fall on every byte offset of the packer and across beats.
+  task automatic window_wide_integers(int unsigned frames);
+    int unsigned values [$];
+    bit [31:0] received [$];
+    bit [31:0] top;
+    bit [31:0] pn;
+    int unsigned total;
+    int unsigned wide [3];
+    int unsigned first_run;
+    bit [10:0] handle;
+    for (int f = 0; f < frames; f++) begin
+      handle = model.handle_of(f % 8, 170 + f % 8);
+      top = 32'(100000 + 1000 * f);
+      values.delete();
+      received.delete();
+      for (int i = 0; i < 3; i++) wide[i] = below(60);
+      first_run = 1 + below(4);
+      total = first_run;
+      for (int i = 0; i < 60; i++) begin
+        int unsigned value = (i == wide[0] || i == wide[1] || i == wide[2]) ? 64 + below(3) : (below(4) == 0);
+        if (total + value + 1 > 256) break;
+        values.push_back(value);
+        total += value + 1;
+      end
+      if (values.size() % 2 == 1) void'(values.pop_back());
+
+      // Packet numbers from the top down, sent oldest first with a frame asked for by the last
+      pn = top;
+      for (int i = 0; i < first_run; i++) begin
+        received.push_front(pn);
+        pn--;
+      end
+      for (int i = 0; i < values.size(); i += 2) begin
+        pn -= values[i] + 1;
+        for (int j = 0; j <= int'(values[i + 1]); j++) begin
+          received.push_front(pn);
+          pn--;
+        end
+      end
+      foreach (received[i]) push_event(f % 2, make_rx(handle, received[i], i == received.size() - 1), 0);
+    end
+    drain();
+  endtask
+
   // TESTS
   task automatic run_test();
     case (test_name)
@@ -1230,6 +1517,7 @@ module qce_tb;
     clk_cycles(16000);
     rate = (events_since_reset - start_events) * 10000 / (cyc - start_cycle);
     $display("FIGURE events_per_kcycle %0d.%0d", rate / 10, rate % 10);
+    if (rate < 19800) fail("workload: fewer than 1,980 events per 1,000 cycles");
     drain();
     check_counters("workload", 0);
   endtask
@@ -1281,8 +1569,21 @@ module qce_tb;
 
   // ISSUE ORDER AND SAME-CONNECTION HAZARDS
   task automatic test_order();
+    int unsigned depth;
     reset_both();
+
+    // New connections right after the reset and right after a seed change
+    case_new_connection_pairs(140);
     configure_all(11'h155, 5'd3, 4'd2, 6'd32, 24'd20000);
+    case_new_connection_pairs(140);
+
+    // Starved engine, same-cycle arrivals, spaced pairs and the forwarding register
+    measure_engine_depth(0, depth);
+    case_channel_order(depth);
+    case_queue_write_order(depth);
+    case_spaced_pairs();
+    case_seed_after_forward(11'h2AA);
+
     mix_rx = 40;
     mix_tx = 30;
     mix_ackrx = 25;
@@ -1326,6 +1627,19 @@ module qce_tb;
       clk_cycles(250);
     end
     drain();
+
+    // One connection at full rate on both channels through a CTRL write and a stop
+    pool.delete();
+    pool.push_back(model.handle_of(2, 44));
+    traffic_on = 1'b1;
+    clk_cycles(100);
+    write_expect(ADDR_CTRL, 32'h1, 1'b0, "CTRL under traffic");
+    clk_cycles(100);
+    stop_block();
+    configure(ADDR_HASH_SEED, 32'h155);
+    start_block();
+    clk_cycles(150);
+    drain();
     check_counters("order", 0);
   endtask
 
@@ -1363,6 +1677,13 @@ module qce_tb;
     pn_style = 3;
     run_traffic(2000);
     drain();
+
+    // A slide past every ring position
+    configure_all(11'h3C1, 5'd0, 4'd15, 6'd32, RESET_INIT_CWND);
+    window_ring_sweep();
+
+    // Two-byte integers across beats
+    window_wide_integers(48);
 
     // Range limits
     foreach (limits[i]) begin
@@ -1417,12 +1738,14 @@ module qce_tb;
       $display("impairment: k %0d withheld %0d packets", ks[i], model.withheld_count - count_before);
     end
 
-    // A long run, so that the LFSR's upper bits reach the control word
+    // Long runs, so that the LFSR's upper bits reach the control word
+    impairment_exact(5'd3, 400);
+    impairment_exact(5'd8, 1000);
     configure_all(11'h011, 5'd8, 4'd4, 6'd32, RESET_INIT_CWND);
     set_pool_engines(8'hFF, 4);
     ack_now_pct = 10;
     pn_style = 0;
-    run_traffic(8000);
+    run_traffic(3000);
     drain();
     configure_all(11'h011, 5'd16, 4'd15, 6'd32, RESET_INIT_CWND);
     set_pool_engines(8'hFF, 2);
@@ -1497,6 +1820,55 @@ module qce_tb;
     end
     clk_cycles(40);
 
+    // Masks back one to three cycles after their samples
+    for (int delay = 1; delay <= 3; delay++) begin
+      mask_delay = delay;
+      run_traffic(250);
+    end
+    drain();
+
+    // Samples held back: three of another engine fill the east side and a fourth, of engine e, waits
+    // inside its engine. No sample of engine e has been sent, so masks for all its tags are dropped.
+    for (int e = 0; e < 8; e++) begin
+      sample_ready_pct = 0;
+      for (int i = 0; i < 3; i++)
+        push_event(0, make_tx(model.handle_of((e + 1) % 8, 190 + i), 2'd2, 16'(20 + i), 1'b0, 14'(i), 1'b0), 0);
+      clk_cycles(30);
+      push_event(1, make_tx(model.handle_of(e, 199), 2'd2, 16'd25, 1'b1, 14'd3, 1'b0), 0);
+      clk_cycles(30);
+      for (int entry = 0; entry < 20; entry++) begin
+        inject_q.push_back({3'(e), 5'(entry)});
+        dropped++;
+      end
+      while (inject_q.size() != 0) @(negedge clk);
+      clk_cycles(10);
+      sample_ready_pct = 100;
+      drain();
+    end
+
+    // Samples held back for a long stretch. The pending tables fill, transmit issue stops and the
+    // marker ACKRX behind 26 transmits on engine 2 waits.
+    sample_ready_pct = 0;
+    mask_delay = 20;
+    for (int i = 0; i < 26; i++)
+      push_event(0, make_tx(model.handle_of(2, 200 + i), 2'd2, 16'(30 + i), 1'b0, 14'(i), 1'b0), 0);
+    marker_handle = model.handle_of(2, 250);
+    marker_cycle = 0;
+    marker_armed = 1'b1;
+    push_event(0, make_ackrx(marker_handle, 2'd2, 32'd9, 16'd20, 16'd0, 1'b0), 0);
+    set_pool_engines(8'hFB, 6);
+    traffic_on = 1'b1;
+    clk_cycles(500);
+    if (marker_cycle != 0) fail("cipher: an event behind a waiting transmit finished while samples were held back");
+    start_cycle = cyc;
+    sample_ready_pct = 100;
+    clk_cycles(300);
+    traffic_on = 1'b0;
+    drain();
+    if (marker_cycle < start_cycle) fail("cipher: the marker ACKRX did not wait for the held samples");
+    marker_armed = 1'b0;
+    mask_delay = 32;
+
     // One engine at full rate with transmit only and masks at 32 cycles
     set_pool_engines(8'h20, 64);
     mix_rx = 0;
@@ -1513,12 +1885,30 @@ module qce_tb;
     if ((events_since_reset - start_events) * 100 < (cyc - start_cycle) * 49)
       fail("cipher: an engine with masks at 32 cycles took fewer than one transmit every two cycles");
     drain();
+
+    // Samples queued on the east side behind the one on offer at the port have not been sent either,
+    // so masks for every tag of their engine but the offered one are dropped
+    sample_ready_pct = 0;
+    for (int i = 0; i < 3; i++)
+      push_event(1, make_tx(model.handle_of(1, 194 + i), 2'd2, 16'(40 + i), 1'b0, 14'(i), 1'b1), 0);
+    clk_cycles(30);
+    for (int entry = 0; entry < 20; entry++) begin
+      if (!(cph_sample_valid && cph_sample_tag == {3'd1, 5'(entry)})) begin
+        inject_q.push_back({3'd1, 5'(entry)});
+        dropped++;
+      end
+    end
+    while (inject_q.size() != 0) @(negedge clk);
+    clk_cycles(10);
+    sample_ready_pct = 100;
+    drain(3000);
     check_counters("cipher", dropped);
   endtask
 
   // RESULT BACK-PRESSURE
   task automatic test_backpressure();
     int unsigned stalled_masks = 0;
+    int unsigned answered = 0;
     reset_both();
     configure_all(11'h1E7, 5'd3, 4'd1, 6'd32, RESET_INIT_CWND);
     set_pool_engines(8'hFF, 8);
@@ -1544,7 +1934,38 @@ module qce_tb;
     $display("backpressure: %0d masks returned while their result channel was stalled", stalled_masks);
     if (stalled_masks == 0) fail("backpressure: no mask returned during a stall");
     if (kind_count[KIND_ACK_RANGES] == 0) fail("backpressure: no multi-beat frame");
-    check_counters("backpressure", 0);
+
+    // Both result channels stalled until every pending entry of every engine holds a masked result,
+    // then released under more transmits with short turnarounds
+    configure_all(11'h1E7, 5'd3, 4'd1, 6'd32, 24'hFFFFFF);
+    res_stall_left[0] = 1000000;
+    res_stall_left[1] = 1000000;
+    for (int e = 0; e < 8; e++) stored_peak[e] = 0;
+    for (int i = 0; i < 24; i++)
+      for (int e = 0; e < 8; e++)
+        push_event(e % 2, make_tx(model.handle_of(e, 230 - i), 2'(i % 4), 16'(10 + i), 1'b0, 14'(e), 1'b1), 0);
+    clk_cycles(400);
+    for (int e = 0; e < 8; e++)
+      if (stored_peak[e] < 20) fail($sformatf("backpressure: engine %0d held only %0d masked results", e, stored_peak[e]));
+    for (int tag = 0; tag < 256; tag++) begin
+      if (tag[4:0] < 20 && !tag_busy[tag] && !cph_sample_valid) begin
+        inject_q.push_back(8'(tag));
+        answered++;
+      end
+    end
+    while (inject_q.size() != 0) @(negedge clk);
+    clk_cycles(10);
+    res_stall_left[0] = 0;
+    res_stall_left[1] = 0;
+    res_ready_pct[0] = 100;
+    res_ready_pct[1] = 100;
+    mix_rx = 20;
+    mix_tx = 70;
+    mix_ackrx = 10;
+    mask_min = 1;
+    run_traffic(300);
+    drain();
+    check_counters("backpressure", answered);
   endtask
 
   // REGISTERS
@@ -1671,6 +2092,23 @@ module qce_tb;
     start_block();
     run_traffic(500);
     drain();
+
+    // A blocked TX on a new slot marks it valid, so the slot keeps the INIT_CWND of that first event
+    stop_block();
+    configure(ADDR_INIT_CWND, 32'd5000);
+    configure(ADDR_HASH_SEED, 32'h1A6);
+    start_block();
+    push_event(0, make_tx(model.handle_of(3, 17), 2'd2, 16'd6000, 1'b0, 14'd1, 1'b0), 0);
+    drain();
+    stop_block();
+    configure(ADDR_INIT_CWND, 32'd9000);
+    start_block();
+    push_event(0, make_tx(model.handle_of(3, 17), 2'd2, 16'd6000, 1'b0, 14'd1, 1'b0), 0);
+    push_event(0, make_ackrx(model.handle_of(3, 17), 2'd2, 32'd0, 16'd0, 16'd0, 1'b0), 0);
+    push_event(1, make_tx(model.handle_of(3, 18), 2'd2, 16'd6000, 1'b0, 14'd2, 1'b0), 0);
+    drain();
+    if (model.cwnd[3][17] != 24'd5000)
+      fail("registers: the model lost the INIT_CWND of a blocked first event");
     read_all_registers("end");
     check_counters("registers", 0);
   endtask
@@ -1755,6 +2193,28 @@ module qce_tb;
     run_traffic(800);
     drain();
     check_counters("after late masks", late);
+
+    // A sample handshaken in the last cycles before the core reset, its mask 32 cycles later and the
+    // reset at its minimum length. The mask meets the core in reset and is ignored.
+    traffic_on = 1'b0;
+    for (int lead = 0; lead <= 5; lead++) begin
+      bit [10:0] handle = model.handle_of(3, 60 + lead);
+      int unsigned handshake;
+      sample_ready_pct = 0;
+      push_event(lead % 2, make_tx(handle, 2'd2, 16'd80, 1'b0, 14'(lead), 1'b0), 0);
+      while (!cph_sample_valid) @(negedge clk);
+      handshake = cyc + 6;
+      ready_pulse_cycle = handshake;
+      while (cyc < handshake - lead) @(negedge clk);
+      rst_n = 1'b0;
+      clk_cycles(48);
+      rst_n = 1'b1;
+      sample_ready_pct = 100;
+      wait_settled();
+      for (int i = 0; i < 4; i++) push_event(i % 2, make_tx(handle, 2'd2, 16'd90, 1'b1, 14'(i), 1'b1), 0);
+      drain();
+    end
+    check_counters("after resets next to a handshake", 0);
   endtask
 
   // APB RESET
@@ -1937,10 +2397,17 @@ module qce_tb;
     for (int i = 0; i < 8; i++) begin
       kind_count[i] = 0;
       max_tags_busy[i] = 0;
+      stored_peak[i] = 0;
     end
+    ready_pulse_cycle = 0;
+    marker_armed = 1'b0;
+    marker_handle = '0;
+    marker_cycle = 0;
     for (int ch = 0; ch < 2; ch++) begin
       in_frame[ch] = 1'b0;
       frame_engine[ch] = 0;
+      accepted_on[ch] = 0;
+      accept_cycle_on[ch] = 0;
       prev_res_stall[ch] = 1'b0;
       res_stall_left[ch] = 0;
       ev_valid[ch] = 1'b0;
