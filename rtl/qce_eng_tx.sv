@@ -124,6 +124,7 @@ module qce_eng_tx (
   // by comparing the requests still open with the samples not yet taken.
   logic       ahead_1;
   logic       ahead_2;
+  logic       ahead_3;
   logic [4:0] open_requests;
   logic [4:0] untaken;
   logic [4:0] open_next;
@@ -136,13 +137,15 @@ module qce_eng_tx (
     if (rst) begin
       ahead_1 <= 1'b0;
       ahead_2 <= 1'b0;
+      ahead_3 <= 1'b0;
       smp_request <= 1'b0;
       open_requests <= '0;
       untaken <= '0;
     end else begin
       ahead_1 <= tx_taken;
       ahead_2 <= ahead_1;
-      smp_request <= ahead_2 || untaken_next > open_next;
+      ahead_3 <= ahead_2;
+      smp_request <= ahead_3 || untaken_next > open_next;
       open_requests <= open_next;
       untaken <= untaken_next;
     end
