@@ -158,3 +158,28 @@ Testbench runs are named by their plusarg (``+test=NAME``).
      - A transfer that carries a k write restarts the generator: the LFSR, the intermediate register, the former (k
        ones in bits 0 to k-1) and the bit position (0). The next received packet starts a new word.
      - ``test=impairment`` (k written in the middle of a word)
+
+Changes after the review
+------------------------
+
+The change below alters the plan's pipeline. It is written in the same form, and it has not yet had a review by
+engineers outside its own work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The select, the window compare and slide, the ACK-due decision and the admission compare all followed the
+       SRAM's clock-to-output in one cycle. At placement with setup repair that cycle was 534 to 758 ps short.
+     - high
+     - A select register captures the chosen context and window in the SRAM's output cycle, and the update runs from
+       flops in the next cycle, which was idle before the write. The SRAM's read and write edges and the throughput
+       stay as they were; every result is one cycle later (12 cycles). The Murphi pipeline model still loads its
+       forwarding register at the old stage and needs the extra stage.
+     - ``test=latency``, ``test=order``, ``test=window``, the engine's placement (``runs/engine-update-stage.rst``)

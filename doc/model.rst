@@ -185,6 +185,10 @@ The models needed these choices, which the specification should state:
 Findings and test cases
 -----------------------
 
+The pipeline model describes the pipeline as planned, with the update in the SRAM's output cycle. The RTL now has a
+select register in that cycle and runs the update in the next one (``doc/design_review.rst``, A1). The read and write
+edges and the forwarding rule are the same, but the model has not been rerun with the extra stage.
+
 No error was found in either model with the plan's fixes in place. The counterexamples below come from the mutants, in
 which one of those fixes is undone, and each is a test case for the testbench. Cycle numbers are those of the model's
 trace.

@@ -27,7 +27,8 @@ An event takes this path through the block:
   older of two same-cycle events first. It returns one credit for each event that it pops. The round trip is at most
   three cycles.
 - The context pipeline (``qce_eng_ctx``) registers the slot as the SRAM address, reads the two context SRAMs and the
-  four window banks, updates context and window in one stage and writes them back. Received packets pass through the
+  four window banks, selects the data in a select stage, updates context and window in the next stage and writes them
+  back. Received packets pass through the
   impairment generator (``qce_eng_imp``) and the window update (``qce_eng_win``). An ACK frame is encoded from a
   snapshot of the new window in two stages (``qce_eng_ack``).
 - Ordered results (all kinds but TX_PACKET) go from the encoder's second stage into the engine's result register
@@ -44,14 +45,18 @@ The context and window SRAMs are single-port, so an event takes two SRAM cycles.
 three edges after their read. Back-to-back events alternate read and write edges, and an event that finds the engine
 idle reads on any edge that is not a pending write, so it never waits for a phase. The next event reads two edges after
 the previous one, one edge before that write, so it can see a stale context and a stale window of the same connection.
-The update stage therefore compares the slot with the previous event's slot and selects the previous event's new
+The select stage therefore compares the slot with the previous event's slot and selects the previous event's new
 context and window (512 bits) instead of the SRAM data, or the initial values for a slot that is not valid. Only the
 immediately preceding event can be in flight, so one forwarding register is enough.
 
-The slot compare uses registered slots and is ready early. The select, the bytes-in-flight update and the
-congestion-window admission compare follow the SRAM's clock-to-output in the same cycle. The fakeram view gives 0.218 ns
-at its only (typical) corner, which we derate by 10% to 0.24 ns, so about 750 ps are left for that logic. This figure
-rests on a typical-only SRAM view and is an estimate. It is the first path we check after placement.
+The plan first had the select, the bytes-in-flight update and the congestion-window admission compare in the SRAM's
+output cycle, after its clock-to-output (0.218 ns in the typical-only fakeram view, 0.24 ns with the 10% derate). At
+placement that cycle came out 534 ps short (``runs/engine-first-placement.rst``). The schedule has a free cycle between
+the update register and the write, so we use it: a select register captures the chosen context and window in the
+SRAM's output cycle, together with short pieces of the long sums (byte carries, borrows and flags), and the update runs
+from flops in the following cycle. The update register, which is also the forwarding register and the SRAM write data,
+is captured one edge before the write, as before. Reads and writes keep their edges, the throughput is unchanged, and
+every result leaves one cycle later (``runs/engine-update-stage.rst``).
 
 A 256-bit valid vector in flops marks the slots whose SRAM words are live. The core reset and a transfer that carries a
 seed write clear it. Nothing else initialises the SRAMs. A slot that is not valid reads as the initial context and an
@@ -383,18 +388,24 @@ slow corner.
      - register stages
      - cycles
    * - transmit, before the cipher
-     - west input register, engine queue, address register, SRAM read, update, sample register, east output register
-     - 7
+     - west input register, engine queue, address register, SRAM read, select, update, sample register, east output
+       register
+     - 8
    * - transmit, after the cipher
      - east input register, engine mask register, masked result register, west output register
      - 4
    * - transmit, total (cipher turnaround excluded)
      -
-     - 11 of 12
+     - 12 of 12
    * - ordered results (ACK frame of up to ``ACK_RANGES_PER_CYCLE`` ranges, ACK_RECEIVED, OPENED, TX_BLOCKED)
-     - west input register, engine queue, address register, SRAM read, update, encoder stage 1, encoder stage 2 and
-       result register, west output register
-     - 8 of 12
+     - west input register, engine queue, address register, SRAM read, select, update, encoder stage 1, encoder
+       stage 2 and result register, west output register
+     - 9 planned, 12 measured
+
+The measured figures come from the latency run. The select stage added one cycle to every result. The
+rest of the ordered results' difference comes from the result bus, whose grants are decided two cycles ahead because an engine learns
+of a grant only through its own port register, and from the encoder, which offers a beat two cycles after the update
+register. Every kind measures the same, within the specification's 12 cycles and with no margin.
 
 Nothing after the mask waits for a request and a grant across the spine. The east input register sends the mask's
 engine index to ``qce_res_merge`` in the cycle in which it captures the mask, and the row bus is reserved for the cycle

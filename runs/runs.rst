@@ -68,3 +68,23 @@ setup uncertainty and ideal clocks; "n/r" means the stage was not reached. Areas
      - n/r
      - top cells 3,112 of 47,646 in the top's rows
      - `top-first-placement.rst`
+   * - engine-place-3
+     - qce_engine
+     - placement and setup repair, RTL before the update-stage change
+     - -0.758
+     - -969.7
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `engine-update-stage.rst`
+   * - engine-place-4
+     - qce_engine
+     - placement and setup repair, select stage after the SRAM read
+     - -0.372
+     - -87.7
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `engine-update-stage.rst`
