@@ -37,3 +37,9 @@ Run ``ci-1``: ``bash .ci/run`` in a fresh clone with an empty home folder, on th
 
 The lock check reads "not applicable" in a clone that has no specification folder beside it. The setting of 2 saves
 5,184 cells against 4 (52,534), which still leaves the engine 82% over the estimate of 26,000.
+
+Run ``ci-2``, the same in a fresh clone on the commit that added the select stage and the sharper bench, passed (exit
+0) in 25 minutes: bench 1,990.5 events per 1,000 cycles and 12 cycles on both configurations, mutants 90.0% of 30 and
+95.0% of 20 in control logic, and both early runs PARTIAL with nothing failing. The survivors were a constant in the
+``ack_count`` saturation of ``qce_eng_ctx``, one pending entry's mask clock gate, the second entry of one west input
+buffer in ``qce_ev_dist``, and the transmit unit's compare of a mask against its sample register.
