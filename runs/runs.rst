@@ -88,3 +88,13 @@ setup uncertainty and ideal clocks; "n/r" means the stage was not reached. Areas
      - n/r
      - n/r
      - `engine-update-stage.rst`
+   * - top-place-4
+     - qce_top
+     - placement with setup repair, engines as views of the engine-place-4 RTL
+     - -0.0002
+     - -0.0004
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `top-first-placement.rst`

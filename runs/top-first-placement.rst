@@ -46,3 +46,8 @@ Left open by these runs:
   only once the chains are stitched, and the first stages of the two reset synchronizers, which the SDC bounds by
   ``set_max_delay`` alone. ``signoff --early`` on the top's netlist passes its constrained check.
 - The abstract LEF blocks M1 to M6 over each engine, so the routes to its pins are not shown yet.
+
+Run ``top-place-4`` repeated the stages with ``make top`` after the select stage went in, on views written from the
+engine's placed database of that RTL (outline 128.898 by 193.320 um). The top became 595.620 by 446.850 um, and its
+placement ended at WNS -0.24 ps and TNS -0.43 ps at the slow corner, within the 5% goal. The top's own checks still stop
+on the unconstrained endpoints listed above.

@@ -22,12 +22,12 @@ with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty, at placement w
 | sustained throughput, workload run | at least 1,980 events per 1,000 cycles | 1,990.5 | `ci-2` (bench) |
 | event-to-result latency, no contention | at most 12 cycles | 12 for every result kind | `ci-2` (bench) |
 | 900 MHz, engine setup slack at placement | within 5% of the period (-0.055 ns) on the way to 0 | -0.372 ns, TNS -87.7 ns | `engine-place-4` |
-| 900 MHz, top setup slack at placement | within 5% of the period on the way to 0 | +0.007 ns, on engine views with ideal clocks | `top-place-3` |
+| 900 MHz, top setup slack at placement | within 5% of the period on the way to 0 | -0.0002 ns, TNS -0.0004 ns, on engine views with ideal clocks | `top-place-4` |
 | SLVT share of cells | at most 35% | engine 13.9%, top 19.3% (synthesized netlists) | `engine-place-4`, `ci-1` |
 | engine size | about 26,000 cells (estimate) | 50,337 cells, 7,597 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-4` |
 | top's own logic | about 14,000 cells (estimate) | 14,590 cells | `ci-1` |
 | partition outline and start | 3:2, 52% utilization | 128.898 x 193.320 um, 52% by construction | `engine-place-4` |
-| top outline and channels | 4:3, channels within 12 um | 594.972 x 446.310 um, 10 um channels, 49.95 um spine | `top-place-3` |
+| top outline and channels | 4:3, channels within 12 um | 595.620 x 446.850 um, 10 um channels, 49.95 um spine | `top-place-4` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 90.0%, 95.0% | `ci-2` |
 | clock skew, insertion delay | 100 ps, 595 ps | not measured: no clock tree yet | |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | not measured | |
