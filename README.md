@@ -75,5 +75,5 @@ models.
 |---|---|
 | `make ci` | the test command: bench and mutants through `signoff`, the engine's flow through placement with its checks, and `signoff --early` on both levels |
 | `make engine` | the engine from synthesis through placement and setup repair (build/qce_engine/) |
-| `make top` | the top's synthesis and floorplan (build/qce_top/) |
+| `make top` | the engine's views, then the top's synthesis, floorplan, grid, taps, placement and checks (build/qce_top/); the checks stop on the unstitched scan outputs for now |
 | `make model` | the Murphi models (outside CI) |
