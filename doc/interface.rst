@@ -128,12 +128,12 @@ asynchronous to ``clk``.
      - scan shift enable; 0 in functional mode
    * - ``scan_in``
      - in
-     - 36
-     - scan chain inputs: chains 0 to 31 run through the engines (engine ``e`` holds chains ``4e`` to ``4e+3``),
-       chains 32 to 34 through the top's ``clk`` registers and chain 35 through its ``pclk`` registers
+     - 52
+     - scan chain inputs: chains 0 to 47 run through the engines (engine ``e`` holds chains ``6e`` to ``6e+5``),
+       chains 48 to 50 through the top's ``clk`` registers and chain 51 through its ``pclk`` registers
    * - ``scan_out``
      - out
-     - 36
+     - 52
      - scan chain outputs
 
 Connections and engines

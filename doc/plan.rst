@@ -494,10 +494,10 @@ cipher pins toward the east. ``clk`` sits at the middle of the edge. Signal port
      - 41
    * - status (drained, mask dropped)
      - 2
-   * - scan (``scan_en``, four inputs, four outputs)
-     - 9
+   * - scan (``scan_en``, six inputs, six outputs)
+     - 13
    * - total
-     - 630
+     - 634
 
 The pins share about 75 um of edge between the two context SRAMs (112 um less two 16.72 um columns and their halos),
 one pin every 0.12 um. They alternate between M3 and M5, so pins on the same layer are 0.24 um apart: 6.6 M3 tracks
@@ -545,7 +545,7 @@ narrow the spine. Only wider channels or end columns add to it. The outline free
   cells.
 
 The channels between partitions carry power and, in the central one, the vertical wires from the south pins. These are
-``clk``, ``rst_n``, ``pclk``, ``presetn``, 81 APB signals, ``scan_en`` and 72 scan wires, 158 in all. A 10 um channel
+``clk``, ``rst_n``, ``pclk``, ``presetn``, 81 APB signals, ``scan_en`` and 104 scan wires, 190 in all. A 10 um channel
 has 277 M3, 208 M5 and 117 free M7 tracks (a quarter of its 156 M7 tracks is reserved), 602 in all.
 
 The spine's densest point is just east or west of its centre. Counting the wires that cross it there:
@@ -571,13 +571,13 @@ The spine's densest point is just east or west of its centre. Counting the wires
      - 4
    * - configuration, and the drained and mask-dropped flags of four engines
      - 49
-   * - scan (16 chains in and out, ``scan_en``) and reset
-     - 34
+   * - scan (24 chains in and out, ``scan_en``) and reset
+     - 50
    * - total
-     - 819
+     - 835
 
 The spine runs horizontally on M4 (0.048 um pitch) and M6 (0.064 um pitch), which give 1,041 and 781 tracks across
-50 um, 1,822 in all. The wires take 45% of them, before power stacks and the spine's own cells. This is the margin
+50 um, 1,822 in all. The wires take 46% of them, before power stacks and the spine's own cells. This is the margin
 that the 10 um channels and 25 um end columns buy. We keep M2 for local wiring.
 
 Clocking
@@ -689,9 +689,10 @@ The design has full scan with ASAP7 scan flops and ICG cells whose test enable i
 a QN output, so each flop inverts and a chain inverts the data once for each flop. The shift simulation predicts the
 output from the chain's length.
 
-- Chains keep to one clock domain and are at most about 1,500 flops long. An engine of about 5,500 flops has four
-  chains, and the top stitches the 32 engine chains to top-level ports next to its three ``clk`` chains and its ``pclk``
-  chain. The chain numbering is in ``doc/interface.rst`` (Ports).
+- Chains keep to one clock domain and are at most about 1,500 flops long. The plan gave an engine of about 5,500
+  flops four chains. The synthesized engine has about 7,600 flops, so it has six chains of about 1,270, and the top
+  connects the 48 engine chains to top-level ports next to its three ``clk`` chains and its ``pclk`` chain. The chain
+  numbering is in ``doc/interface.rst`` (Ports).
 - In shift mode both clocks run at 10 ns and ``scan_en`` is 1. In functional mode ``scan_en`` is held at 0 by the
   constraints, so shift paths are timed only in shift mode.
 - Scan ports are budgeted at 40% of the shift period.

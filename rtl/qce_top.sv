@@ -42,9 +42,9 @@ module qce_top (
 
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [35:0]  scan_in,
+  input  logic [51:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [35:0]  scan_out
+  output logic [51:0]  scan_out
 );
 
   // RESETS
@@ -207,8 +207,8 @@ module qce_top (
     .sts_idle           (engine_idle[0]),
     .sts_mask_drop      (engine_mask_drop[0]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[3:0]),
-    .scan_out           (scan_out[3:0])
+    .scan_in            (scan_in[5:0]),
+    .scan_out           (scan_out[5:0])
   );
 
   qce_engine u_engine1 (
@@ -245,8 +245,8 @@ module qce_top (
     .sts_idle           (engine_idle[1]),
     .sts_mask_drop      (engine_mask_drop[1]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[7:4]),
-    .scan_out           (scan_out[7:4])
+    .scan_in            (scan_in[11:6]),
+    .scan_out           (scan_out[11:6])
   );
 
   qce_engine u_engine2 (
@@ -283,8 +283,8 @@ module qce_top (
     .sts_idle           (engine_idle[2]),
     .sts_mask_drop      (engine_mask_drop[2]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[11:8]),
-    .scan_out           (scan_out[11:8])
+    .scan_in            (scan_in[17:12]),
+    .scan_out           (scan_out[17:12])
   );
 
   qce_engine u_engine3 (
@@ -321,8 +321,8 @@ module qce_top (
     .sts_idle           (engine_idle[3]),
     .sts_mask_drop      (engine_mask_drop[3]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[15:12]),
-    .scan_out           (scan_out[15:12])
+    .scan_in            (scan_in[23:18]),
+    .scan_out           (scan_out[23:18])
   );
 
   qce_engine u_engine4 (
@@ -359,8 +359,8 @@ module qce_top (
     .sts_idle           (engine_idle[4]),
     .sts_mask_drop      (engine_mask_drop[4]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[19:16]),
-    .scan_out           (scan_out[19:16])
+    .scan_in            (scan_in[29:24]),
+    .scan_out           (scan_out[29:24])
   );
 
   qce_engine u_engine5 (
@@ -397,8 +397,8 @@ module qce_top (
     .sts_idle           (engine_idle[5]),
     .sts_mask_drop      (engine_mask_drop[5]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[23:20]),
-    .scan_out           (scan_out[23:20])
+    .scan_in            (scan_in[35:30]),
+    .scan_out           (scan_out[35:30])
   );
 
   qce_engine u_engine6 (
@@ -435,8 +435,8 @@ module qce_top (
     .sts_idle           (engine_idle[6]),
     .sts_mask_drop      (engine_mask_drop[6]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[27:24]),
-    .scan_out           (scan_out[27:24])
+    .scan_in            (scan_in[41:36]),
+    .scan_out           (scan_out[41:36])
   );
 
   qce_engine u_engine7 (
@@ -473,8 +473,8 @@ module qce_top (
     .sts_idle           (engine_idle[7]),
     .sts_mask_drop      (engine_mask_drop[7]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[31:28]),
-    .scan_out           (scan_out[31:28])
+    .scan_in            (scan_in[47:42]),
+    .scan_out           (scan_out[47:42])
   );
 
   // RESULT MERGE
@@ -570,6 +570,6 @@ module qce_top (
 
   // SCAN
   // Chains 32 to 35 belong to the top's own registers and are stitched by the flow.
-  assign scan_out[35:32] = '0;
+  assign scan_out[51:48] = '0;
 
 endmodule

@@ -67,8 +67,8 @@ module qce_tb;
   wire          pready;
   wire          pslverr;
   logic         scan_en;
-  logic [35:0]  scan_in;
-  wire  [35:0]  scan_out;
+  logic [51:0]  scan_in;
+  wire  [51:0]  scan_out;
 
   // The result channels are never ready while the core reset is asserted.
   assign res_ready[0] = res_ready_policy[0] & rst_n;
