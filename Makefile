@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-BUILD := build
+BUILD ?= build
 ENGINE := $(BUILD)/qce_engine
 TOP := $(BUILD)/qce_top
 
