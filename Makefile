@@ -1,7 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
-ENGINE := $(BUILD)/qce_engine
-TOP := $(BUILD)/qce_top
+BUILD_DIR := $(abspath $(BUILD))
+ENGINE := $(BUILD_DIR)/qce_engine
+TOP := $(BUILD_DIR)/qce_top
 
 # Thread count is fixed so that runs repeat exactly.
 NUM_CORES := 4
@@ -22,12 +23,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 orfs = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
-  RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/orfs/results \
-  LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/orfs/logs \
-  REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/orfs/reports \
-  OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/orfs/objects \
+  RESULTS_DIR=$(BUILD_DIR)/$(1)/orfs/results \
+  LOG_DIR=$(BUILD_DIR)/$(1)/orfs/logs \
+  REPORTS_DIR=$(BUILD_DIR)/$(1)/orfs/reports \
+  OBJECTS_DIR=$(BUILD_DIR)/$(1)/orfs/objects \
   DONT_USE_CELLS='$(DONT_USE)' \
-  $(CURDIR)/$(BUILD)/$(1)/orfs/results/1_2_yosys.v
+  $(BUILD_DIR)/$(1)/orfs/results/1_2_yosys.v
 
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
@@ -35,18 +36,18 @@ rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)
 # instances, which OpenROAD's Verilog reader rejects, so they are dropped.
 # The netlist is copied only when it changed, so later stages keep their stamps.
 define synthesis
-$(BUILD)/$(1)/synth.sum: $(call rtl_files,$(2)) $(2) flow/$(1).mk flow/$(1).sdc FORCE
+$(BUILD_DIR)/$(1)/synth.sum: $(call rtl_files,$(2)) $(2) flow/$(1).mk flow/$(1).sdc FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(call rtl_files,$(2)) $(2) flow/$(1).mk flow/$(1).sdc > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+$(BUILD_DIR)/$(1)/synth.v: $(BUILD_DIR)/$(1)/synth.sum
 	TMPDIR=/tmp $$(call orfs,$(1))
 	perl -0pe 's/\bqce_engine\s+#\(\n(?:\s*\.\w+\([^\n]*\),?\n)*\s*\)\s*(u_engine\d+)/qce_engine $$$$1/g' \
-	  $(BUILD)/$(1)/orfs/results/1_2_yosys.v > $$@.new
+	  $(BUILD_DIR)/$(1)/orfs/results/1_2_yosys.v > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-	python3 scripts/cell_count.py $$@ > $(BUILD)/$(1)/synth_cells.txt
-	cat $(BUILD)/$(1)/synth_cells.txt
+	python3 scripts/cell_count.py $$@ > $(BUILD_DIR)/$(1)/synth_cells.txt
+	cat $(BUILD_DIR)/$(1)/synth_cells.txt
 endef
 
 $(eval $(call synthesis,qce_engine,designs/qce_engine.json))
@@ -67,7 +68,7 @@ $(ENGINE)/$(1).sum: $(3) $(COMMON) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(ENGINE)/$(2): $(ENGINE)/$(1).sum
-	cd $(ENGINE) && QCE_BUILD=$(CURDIR)/$(ENGINE) \
+	cd $(ENGINE) && QCE_BUILD=$(ENGINE) \
 	  $(OPENROAD) -log $(1).log $(CURDIR)/flow/engine_$(1).tcl
 endef
 
@@ -91,9 +92,9 @@ $(ENGINE)/views.sum: flow/engine_views.tcl flow/qce_engine.sdc $(ENGINE)/placed.
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ENGINE_VIEWS) &: $(ENGINE)/views.sum
-	cd $(ENGINE) && QCE_BUILD=$(CURDIR)/$(ENGINE) QCE_CORNER=slow \
+	cd $(ENGINE) && QCE_BUILD=$(ENGINE) QCE_CORNER=slow \
 	  $(OPENROAD) -log views_slow.log $(CURDIR)/flow/engine_views.tcl
-	cd $(ENGINE) && QCE_BUILD=$(CURDIR)/$(ENGINE) QCE_CORNER=fast \
+	cd $(ENGINE) && QCE_BUILD=$(ENGINE) QCE_CORNER=fast \
 	  $(OPENROAD) -log views_fast.log $(CURDIR)/flow/engine_views.tcl
 
 $(TOP)/floorplan.sum: flow/top_floorplan.tcl flow/top_reserved_tracks.tcl flow/load.tcl \
@@ -103,7 +104,7 @@ $(TOP)/floorplan.sum: flow/top_floorplan.tcl flow/top_reserved_tracks.tcl flow/l
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
-	cd $(TOP) && QCE_BUILD=$(CURDIR)/$(TOP) QCE_ENGINE=$(CURDIR)/$(ENGINE) \
+	cd $(TOP) && QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) \
 	  $(OPENROAD) -log floorplan.log $(CURDIR)/flow/top_floorplan.tcl
 
 # Later stages time the top with the engine's slow view.
@@ -116,7 +117,7 @@ $(TOP)/$(1).sum: $(3) $(TOP_COMMON) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(TOP)/$(2): $(TOP)/$(1).sum
-	cd $(TOP) && QCE_BUILD=$(CURDIR)/$(TOP) QCE_ENGINE=$(CURDIR)/$(ENGINE) \
+	cd $(TOP) && QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) \
 	  $(OPENROAD) -log $(1).log $(CURDIR)/flow/top_$(1).tcl
 endef
 
@@ -127,7 +128,7 @@ $(eval $(call top_stage,place,placed.odb,flow/top_place.tcl flow/rules/padding.t
 # The top fails here on an unconstrained endpoint, an illegal engine or an
 # unconnected supply. A constraint that matches nothing stops every stage.
 top: $(TOP)/placed.odb
-	QCE_BUILD=$(CURDIR)/$(TOP) QCE_ENGINE=$(CURDIR)/$(ENGINE) $(OPENROAD) flow/top_checks.tcl
+	QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) $(OPENROAD) flow/top_checks.tcl
 
 # MODELS
 # The Murphi models run outside CI. rumur comes from the distribution.
@@ -150,8 +151,8 @@ ci-signoff:
 # The flow fails here on an unconstrained endpoint, an illegal macro or an
 # unconnected supply. A constraint that matches nothing stops every stage.
 ci-flow: $(ENGINE)/placed.odb $(TOP)/synth.v
-	QCE_BUILD=$(CURDIR)/$(ENGINE) $(OPENROAD) flow/engine_checks.tcl
-	QCE_BUILD=$(CURDIR)/$(ENGINE) $(OPENROAD) scripts/check_floorplan.tcl
+	QCE_BUILD=$(ENGINE) $(OPENROAD) flow/engine_checks.tcl
+	QCE_BUILD=$(ENGINE) $(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/qce_engine.toml --early $(ENGINE)/placed.odb -j 4 --out $(SIGNOFF_OUT)/early_engine
 	signoff run signoff/qce_top.toml --early $(TOP)/synth.v -j 4 --out $(SIGNOFF_OUT)/early_top
 
