@@ -92,10 +92,23 @@ Ordered results: pipeline to output
      - out
      - 1
      - the output takes the beat into its result register at the end of this cycle
+   * - ``ord_promise``
+     - ctx
+     - 1
+     - the header of a frame whose ranges fit the first group of edges will be offered in the next cycle
+   * - ``ord_promise_last``
+     - ctx
+     - 1
+     - that header is also the frame's last beat
 
-The beat is computed in the encoder's second stage and is captured directly by the output's result register, which is
-the partition port register, so the ordered path adds no stage of its own. ``ord_ready`` never depends on
-``ord_valid``.
+The encoder's scan stage chooses, a cycle ahead, the octet that holds each edge of the next group, so a frame's first
+beat is offered in the scan stage's second cycle, while a status beat is offered in the first. In a frame's first
+cycle the encoder promises the header. If the output's queue is sure to have room and no masked beat takes the head in
+that cycle, the output asks for the row bus at once and holds ``ord_ready`` high in the next cycle, when no mask may
+enter. The grant returns two cycles after the request at the earliest, so the beat is always queued by then, and the
+extra stage costs no latency. A refused promise leaves the beat to ask for the bus when it is queued, one cycle later.
+The beat is captured directly by the output's result register, which is the partition port register. ``ord_ready``
+never depends on ``ord_valid``.
 
 Configuration and state
 -----------------------

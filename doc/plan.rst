@@ -30,8 +30,8 @@ An event takes this path through the block:
   four window banks, selects the data in a select stage, updates context and window in the next stage and writes them
   back. Received packets pass through the
   impairment generator (``qce_eng_imp``) and the window update (``qce_eng_win``). An ACK frame is encoded from a
-  snapshot of the new window in two stages (``qce_eng_ack``).
-- Ordered results (all kinds but TX_PACKET) go from the encoder's second stage into the engine's result register
+  snapshot of the new window in three stages (``qce_eng_ack``).
+- Ordered results (all kinds but TX_PACKET) go from the encoder's last stage into the engine's result register
   (``qce_eng_out``), which is the partition port register. The row's result bus (``qce_res_merge``) carries them to the
   west output register of channel 0 (engines 0 to 3) or channel 1 (engines 4 to 7).
 - An admitted transmit builds its TX_PACKET beat in the update stage. The transmit unit (``qce_eng_tx``) stores it in a
@@ -223,6 +223,11 @@ The rules for when an ACK is due (``ack_now``, ``ACK_EVERY`` and a pending ACK) 
   further group.
 - A second snapshot register lets the next ACK wait while the encoder is busy. Issue stalls only when both are full,
   and the update register then holds its value.
+- The encoder has three stages after the update register: rotation and edges into the snapshot register, octet
+  counts and the first four doublings of their prefix sum into the scan register, then the scan stage. The scan
+  stage finishes the prefix, chooses the octet of each edge of the next group into a select register, and in the
+  cycle after that finds the edges, their values and the beat. Its first cycle only chooses, and the result queue
+  uses that cycle to ask for the result bus ahead of the first beat (``doc/engine.rst``, ordered results).
 
 Impairment generator
 --------------------
@@ -398,14 +403,17 @@ slow corner.
      -
      - 12 of 12
    * - ordered results (ACK frame of up to ``ACK_RANGES_PER_CYCLE`` ranges, ACK_RECEIVED, OPENED, TX_BLOCKED)
-     - west input register, engine queue, address register, SRAM read, select, update, encoder stage 1, encoder
-       stage 2 and result register, west output register
+     - west input register, engine queue, address register, SRAM read, select, update, encoder stages 1 to 3 and
+       result register, west output register
      - 9 planned, 12 measured
 
-The measured figures come from the latency run. The select stage added one cycle to every result. The
-rest of the ordered results' difference comes from the result bus, whose grants are decided two cycles ahead because an engine learns
-of a grant only through its own port register, and from the encoder, which offers a beat two cycles after the update
-register. Every kind measures the same, within the specification's 12 cycles and with no margin.
+The measured figures come from the latency run. The select stage added one cycle to every result. The rest of the
+ordered results' difference comes from the result bus, whose grants are decided two cycles ahead because an engine
+learns of a grant only through its own port register, and from the encoder, which offers a status beat two cycles
+after the update register. A frame's header is offered a cycle later than a status beat, because the scan stage first
+chooses the octets of its edges, but the result queue asks for the bus in that cycle on the encoder's promise, so the
+header leaves as early as a status beat. Every kind measures the same, within the specification's 12 cycles and with
+no margin.
 
 Nothing after the mask waits for a request and a grant across the spine. The east input register sends the mask's
 engine index to ``qce_res_merge`` in the cycle in which it captures the mask, and the row bus is reserved for the cycle

@@ -22,6 +22,8 @@ module qce_eng_ack #(
   output logic [2:0]   ord_kind,
   output logic         ord_last,
   input  logic         ord_ready,
+  output logic         ord_promise,       // a first beat will be offered in the next cycle
+  output logic         ord_promise_last,
 
   output logic [1:0]   occupancy,
   output logic         idle
@@ -52,7 +54,7 @@ module qce_eng_ack #(
   logic         scan_frame;
   logic [2:0]   scan_kind;
   logic [256:0] scan_edges;
-  logic [OCTETS:0][6:0] scan_prefix;      // edges below each octet, saturated at 64
+  logic [OCTETS-1:0][7:0] scan_partial;   // edges in each octet and the fifteen below it
   logic [31:0]  scan_rx_largest;
   logic [10:0]  scan_handle;
 
@@ -75,12 +77,20 @@ module qce_eng_ack #(
     end
   end
 
-  // Rotate right by ~rx_largest[7:0], so that scan_bits[d] = in_window[rx_largest - d].
+  // Rotate right by ~rx_largest[7:0], so that scan_bits[d] = in_window[rx_largest - d]. Four
+  // levels of 4:1 selects keep the path after the update register short.
   always_comb begin
+    logic [1:0]   amount;
+    logic [255:0] level_in;
     scan_bits = reversed;
-    for (int level = 0; level < 8; level++) begin
-      if (!in_rx_largest[level]) begin
-        scan_bits = (scan_bits >> (1 << level)) | (scan_bits << (256 - (1 << level)));
+    for (int level = 0; level < 4; level++) begin
+      amount = ~in_rx_largest[2*level +: 2];
+      level_in = scan_bits;
+      for (int i = 0; i < 256; i++) begin
+        scan_bits[i] = (amount == 2'd0 && level_in[i])
+                    || (amount == 2'd1 && level_in[(i + (1 << (2*level))) % 256])
+                    || (amount == 2'd2 && level_in[(i + (2 << (2*level))) % 256])
+                    || (amount == 2'd3 && level_in[(i + (3 << (2*level))) % 256]);
       end
     end
   end
@@ -118,23 +128,19 @@ module qce_eng_ack #(
   end
 
   // OCTET PREFIX COUNTS
-  logic [8:0] octet_sum [OCTETS];
-  logic [OCTETS:0][6:0] prefix;
+  // Inclusive sums by doubling distance. The first four doublings run ahead of the scan register
+  // and the last two after it, so that neither stage carries the whole adder tree.
+  logic [7:0] partial [OCTETS];
 
   always_comb begin
     for (int o = 0; o < 32; o++) begin
-      octet_sum[o] = 9'($countones(snap_edges[8*o +: 8]));
+      partial[o] = 8'($countones(snap_edges[8*o +: 8]));
     end
-    octet_sum[32] = 9'(snap_edges[256]);
-    // Inclusive sums by doubling distance, log depth.
-    for (int level = 0; level < 6; level++) begin
+    partial[32] = 8'(snap_edges[256]);
+    for (int level = 0; level < 4; level++) begin
       for (int o = OCTETS - 1; o >= 0; o--) begin
-        if (o >= (1 << level)) octet_sum[o] = octet_sum[o] + octet_sum[o-(1 << level)];
+        if (o >= (1 << level)) partial[o] = partial[o] + partial[o-(1 << level)];
       end
-    end
-    prefix[0] = '0;
-    for (int o = 0; o < OCTETS; o++) begin
-      prefix[o+1] = octet_sum[o] > 9'd64 ? 7'd64 : octet_sum[o][6:0];
     end
   end
 
@@ -157,9 +163,28 @@ module qce_eng_ack #(
     scan_frame <= snap_frame;
     scan_kind <= snap_kind;
     scan_edges <= snap_edges;
-    scan_prefix <= prefix;
+    for (int o = 0; o < OCTETS; o++) begin
+      scan_partial[o] <= partial[o];
+    end
     scan_rx_largest <= snap_rx_largest;
     scan_handle <= snap_handle;
+  end
+
+  // PREFIX COMPLETION
+  // prefix[o] counts the edges below octet o, saturated at 64.
+  logic [OCTETS:0][6:0] prefix;
+
+  always_comb begin
+    logic [8:0] total [OCTETS];
+    for (int o = 0; o < OCTETS; o++) begin
+      total[o] = 9'(scan_partial[o]);
+      if (o >= 16) total[o] = total[o] + 9'(scan_partial[o-16]);
+    end
+    total[32] = total[32] + total[0];
+    prefix[0] = '0;
+    for (int o = 0; o < OCTETS; o++) begin
+      prefix[o+1] = total[o] > 9'd64 ? 7'd64 : total[o][6:0];
+    end
   end
 
   // FRAME SIZE
@@ -171,12 +196,17 @@ module qce_eng_ack #(
     if (cfg_range_limit == '0) limit = 6'd1;
     else if (cfg_range_limit > 6'd32) limit = 6'd32;
     else limit = cfg_range_limit;
-    ranges = 6'(scan_prefix[OCTETS] >> 1) < limit ? 6'(scan_prefix[OCTETS] >> 1) : limit;
+    ranges = 6'(prefix[OCTETS] >> 1) < limit ? 6'(prefix[OCTETS] >> 1) : limit;
   end
 
   assign edge_end = {ranges, 1'b0};
 
   // FRAME STATE
+  // The scan stage works one group of edges a cycle. The octet that holds each edge of a group is
+  // chosen a cycle ahead into the select register, so a frame is worked on from the scan stage's
+  // second cycle on. A status beat needs no search and leaves in the first.
+  logic       select_ready;
+  logic       active;
   logic       header_sent;
   logic [4:0] size_group;
   logic [7:0] size_bytes;
@@ -187,49 +217,80 @@ module qce_eng_ack #(
   logic       emit_done;
   logic [7:0] emit_last;
 
-  // EDGE SEARCH
-  // Edge number j lies in the octet whose prefix count is at most j and whose successor's
-  // is above j. Inside that octet it is the (j - prefix)th set bit.
+  logic       header_sent_next;
+  logic [4:0] size_group_next;
+  logic [4:0] emit_group_next;
+
+  assign active = scan_valid && (select_ready || !scan_frame);
+
+  always_ff @(posedge clk) begin
+    if (rst || snap_move) select_ready <= 1'b0;
+    else select_ready <= scan_valid;
+  end
+
+  // OCTET SELECT
+  // Edge number j lies in the octet whose prefix count is at most j and whose successor's is
+  // above j.
   logic [4:0] group;
   logic [7:0] group_last;
-  logic [8:0] position [EDGES];
-  logic [7:0] rank [EDGES];
+  logic [4:0] next_group;
+  logic [EDGES-1:0][7:0] select_bits;
+  logic [EDGES-1:0][2:0] select_base;
+  logic [EDGES-1:0][5:0] select_octet;
 
   assign group = header_sent ? emit_group : size_group;
   assign group_last = header_sent ? emit_last : size_last;
+  assign next_group = header_sent_next ? emit_group_next : size_group_next;
+
+  logic [EDGES-1:0][7:0] chosen_bits;
+  logic [EDGES-1:0][2:0] chosen_base;
+  logic [EDGES-1:0][5:0] chosen_octet;
 
   always_comb begin
     logic       above [OCTETS+1];
-    logic       chosen;
-    logic [7:0] bits;
-    logic [2:0] base;
-    logic [5:0] octet;
+    logic [7:0] next_rank;
+    for (int k = 0; k < EDGES; k++) begin
+      next_rank = 8'(next_group) * 8'(EDGES) + 8'(k);
+      for (int o = 0; o <= OCTETS; o++) begin
+        above[o] = next_rank >= {1'b0, prefix[o]};
+      end
+      chosen_bits[k] = '0;
+      chosen_base[k] = '0;
+      chosen_octet[k] = '0;
+      for (int o = 0; o < OCTETS; o++) begin
+        if (above[o] && !above[o+1]) begin
+          chosen_bits[k] = chosen_bits[k] | (o < 32 ? scan_edges[8*o +: 8] : {7'd0, scan_edges[256]});
+          chosen_base[k] = chosen_base[k] | 3'(prefix[o]);
+          chosen_octet[k] = chosen_octet[k] | 6'(o);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_bits <= chosen_bits;
+    select_base <= chosen_base;
+    select_octet <= chosen_octet;
+  end
+
+  // EDGE SEARCH
+  // Inside its octet, edge j is the (j - prefix)th set bit.
+  logic [8:0] position [EDGES];
+  logic [7:0] rank [EDGES];
+
+  always_comb begin
     logic [2:0] wanted;
     logic [2:0] count;
     logic [2:0] offset;
     for (int k = 0; k < EDGES; k++) begin
       rank[k] = 8'(group) * 8'(EDGES) + 8'(k);
-      for (int o = 0; o <= OCTETS; o++) begin
-        above[o] = rank[k] >= {1'b0, scan_prefix[o]};
-      end
-      bits = '0;
-      base = '0;
-      octet = '0;
-      for (int o = 0; o < OCTETS; o++) begin
-        chosen = above[o] && !above[o+1];
-        if (chosen) begin
-          bits = bits | (o < 32 ? scan_edges[8*o +: 8] : {7'd0, scan_edges[256]});
-          base = base | 3'(scan_prefix[o]);
-          octet = octet | 6'(o);
-        end
-      end
-      wanted = rank[k][2:0] - base;
+      wanted = rank[k][2:0] - select_base[k];
       offset = '0;
       for (int i = 0; i < 8; i++) begin
-        count = 3'($countones(bits & 8'((1 << i) - 1)));
-        if (bits[i] && count == wanted) offset = offset | 3'(i);
+        count = 3'($countones(select_bits[k] & 8'((1 << i) - 1)));
+        if (select_bits[k][i] && count == wanted) offset = offset | 3'(i);
       end
-      position[k] = {octet, offset};
+      position[k] = {select_octet[k], offset};
     end
   end
 
@@ -265,7 +326,7 @@ module qce_eng_ack #(
   assign header_position = size_group == '0 ? position[0] : head_position;
   assign header_first = size_group == '0 ? value[1] : head_first;
   assign header_bytes = size_bytes + group_bytes;
-  assign header_valid = scan_valid && scan_frame && !header_sent && group_final;
+  assign header_valid = active && scan_frame && !header_sent && group_final;
 
   always_comb begin
     header_beat = '0;
@@ -278,6 +339,13 @@ module qce_eng_ack #(
     header_beat[60:29] = scan_rx_largest;
   end
 
+  // HEADER PROMISE
+  // In a frame's first scan cycle the output learns whether the header follows in the next one,
+  // which it does when the frame's ranges fit the first group. The output can then ask for the
+  // result bus a cycle before the header reaches its queue.
+  assign ord_promise = scan_valid && scan_frame && !select_ready && 7'(EDGES) >= edge_end;
+  assign ord_promise_last = ranges == 6'd1;
+
   // RANGE REGISTER
   logic       range_valid;
   logic [EDGES-1:0][7:0] range_value;
@@ -287,7 +355,7 @@ module qce_eng_ack #(
   logic       range_load;
   logic       range_absorb;
 
-  assign range_load = scan_valid && scan_frame && !emit_done && (header_sent || size_group == emit_group)
+  assign range_load = active && scan_frame && !emit_done && (header_sent || size_group == emit_group)
                       && (!range_valid || range_absorb);
 
   always_ff @(posedge clk) begin
@@ -370,14 +438,14 @@ module qce_eng_ack #(
     ord_data = scan_edges[127:0];
     ord_kind = scan_kind;
     ord_last = 1'b1;
-    if (scan_valid && !scan_frame) begin
+    if (active && !scan_frame) begin
       ord_valid = 1'b1;
-    end else if (scan_valid && !header_sent) begin
+    end else if (active && !header_sent) begin
       ord_valid = header_valid;
       ord_data = header_beat;
       ord_kind = KIND_ACK_HEADER;
       ord_last = ranges == 6'd1;
-    end else if (scan_valid) begin
+    end else if (active) begin
       ord_valid = beat_valid;
       ord_data = range_beat;
       ord_kind = KIND_ACK_RANGES;
@@ -386,43 +454,63 @@ module qce_eng_ack #(
   end
 
   assign header_taken = header_valid && ord_ready;
-  assign beat_taken = scan_valid && scan_frame && header_sent && beat_valid && ord_ready;
+  assign beat_taken = active && scan_frame && header_sent && beat_valid && ord_ready;
 
   always_comb begin
-    if (!scan_valid) scan_done = 1'b0;
+    if (!active) scan_done = 1'b0;
     else if (!scan_frame) scan_done = ord_ready;
     else if (!header_sent) scan_done = header_taken && ranges == 6'd1;
     else scan_done = beat_taken && beat_last;
   end
 
+  // NEXT GROUP
+  // The select register follows the group that the scan stage works on in the next cycle.
+  always_comb begin
+    header_sent_next = header_sent;
+    size_group_next = size_group;
+    emit_group_next = emit_group;
+    if (snap_move) begin
+      header_sent_next = 1'b0;
+      size_group_next = '0;
+      emit_group_next = '0;
+    end else if (active && scan_frame) begin
+      if (!header_sent && group_final && header_taken) header_sent_next = 1'b1;
+      if (!header_sent && !group_final) size_group_next = size_group + 5'd1;
+      if (range_load) emit_group_next = emit_group + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst || snap_move) begin
+    if (rst) begin
       header_sent <= 1'b0;
       size_group <= '0;
+      emit_group <= '0;
+    end else begin
+      header_sent <= header_sent_next;
+      size_group <= size_group_next;
+      emit_group <= emit_group_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || snap_move) begin
       size_bytes <= '0;
       size_last <= '0;
-      emit_group <= '0;
       emit_done <= snap_move && !snap_frame;
       emit_last <= '0;
       pack_count <= '0;
       pack_final <= 1'b0;
       pack_buffer <= '0;
-    end else if (scan_valid && scan_frame) begin
-      if (!header_sent) begin
-        if (group_final) begin
-          if (header_taken) header_sent <= 1'b1;
-        end else begin
-          size_group <= size_group + 5'd1;
-          size_bytes <= header_bytes;
-          size_last <= position[EDGES-1][7:0];
-        end
-        if (size_group == '0) begin
-          head_position <= position[0];
-          head_first <= value[1];
-        end
+    end else if (active && scan_frame) begin
+      if (!header_sent && !group_final) begin
+        size_bytes <= header_bytes;
+        size_last <= position[EDGES-1][7:0];
+      end
+      if (!header_sent && size_group == '0) begin
+        head_position <= position[0];
+        head_first <= value[1];
       end
       if (range_load) begin
-        emit_group <= emit_group + 5'd1;
         emit_last <= position[EDGES-1][7:0];
         emit_done <= group_final;
       end

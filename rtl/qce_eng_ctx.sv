@@ -19,6 +19,8 @@ module qce_eng_ctx #(
   output logic [2:0]   ord_kind,
   output logic         ord_last,
   input  logic         ord_ready,
+  output logic         ord_promise,
+  output logic         ord_promise_last,
 
   input  logic [4:0]   cfg_impair_k,
   input  logic         cfg_impair_restart,
@@ -767,6 +769,8 @@ module qce_eng_ctx #(
     .ord_kind        (ord_kind),
     .ord_last        (ord_last),
     .ord_ready       (ord_ready),
+    .ord_promise     (ord_promise),
+    .ord_promise_last (ord_promise_last),
     .occupancy       (encoder_occupancy),
     .idle            (encoder_idle)
   );

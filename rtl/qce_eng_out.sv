@@ -8,6 +8,8 @@ module qce_eng_out (
   input  logic [2:0]   ord_kind,
   input  logic         ord_last,
   output logic         ord_ready,
+  input  logic         ord_promise,
+  input  logic         ord_promise_last,
 
   input  logic         mask_seen,
   input  logic         direct_valid,
@@ -37,12 +39,14 @@ module qce_eng_out (
   logic         grant_q;
   logic         direct_held;                 // head is a masked beat that has not requested the bus
   logic         frame_open;                  // an ordered result has beats still to come
+  logic         promised;                    // this cycle's ordered beat already asked for the bus
 
   logic         pop;
   logic [1:0]   remaining;
   logic         declined;
   logic         ord_take;
   logic         push;
+  logic         promise_taken;
   logic [127:0] push_data;
   logic [2:0]   push_kind;
   logic         push_last;
@@ -68,11 +72,18 @@ module qce_eng_out (
   // ENQUEUE
   // A mask takes the head only when the queue is empty and no result is half written, so masked
   // beats never split a frame.
-  assign direct_take = direct_valid && remaining == 2'd0 && !frame_open;
-  assign wait_take = wait_valid && remaining != 2'(DEPTH) && !frame_open && !declined;
-  assign ord_ready = remaining != 2'(DEPTH) && !declined && !direct_take && !wait_take;
+  assign direct_take = direct_valid && remaining == 2'd0 && !frame_open && !promised;
+  assign wait_take = wait_valid && remaining != 2'(DEPTH) && !frame_open && !declined && !promised
+                     && !promise_taken;
+  assign ord_ready = promised || (remaining != 2'(DEPTH) && !declined && !direct_take && !wait_take);
   assign ord_take = ord_valid && ord_ready;
   assign push = direct_take || wait_take || ord_take;
+
+  // A promised first beat asks for the bus now and enters the queue in the next cycle, ahead of any
+  // mask. Its grant comes two cycles after the request at the earliest, so it always finds the beat
+  // queued. The promise is refused in a cycle in which a masked beat takes the head, because that
+  // beat may ask for the bus in the next cycle and requests must follow the queue's order.
+  assign promise_taken = ord_promise && !declined && !direct_take && remaining != 2'(DEPTH);
 
   always_comb begin
     if (ord_take) begin
@@ -105,6 +116,7 @@ module qce_eng_out (
     if (rst) begin
       count <= '0;
       direct_held <= 1'b0;
+      promised <= 1'b0;
       frame_open <= 1'b0;
       res_valid <= 1'b0;
       res_request <= 1'b0;
@@ -112,6 +124,7 @@ module qce_eng_out (
     end else begin
       count <= remaining + 2'(push);
       direct_held <= direct_take;
+      promised <= promise_taken;
       if (ord_take) begin
         frame_open <= !ord_last;
       end
@@ -120,8 +133,8 @@ module qce_eng_out (
       // is hidden from the bus for that one cycle.
       res_valid <= (remaining != 2'd0 || push) && (!mask_seen || direct_take);
 
-      res_request <= wait_take || ord_take || declined;
-      res_request_last <= ord_take ? ord_last : 1'b1;
+      res_request <= wait_take || (ord_take && !promised) || declined || promise_taken;
+      res_request_last <= promise_taken ? ord_promise_last : ord_take ? ord_last : 1'b1;
     end
   end
 

@@ -113,6 +113,8 @@ module qce_engine (
   logic [2:0]   ord_kind;
   logic         ord_last;
   logic         ord_ready;
+  logic         ord_promise;
+  logic         ord_promise_last;
   logic         ctx_idle;
 
   qce_eng_ctx #(
@@ -132,6 +134,8 @@ module qce_engine (
     .ord_kind           (ord_kind),
     .ord_last           (ord_last),
     .ord_ready          (ord_ready),
+    .ord_promise        (ord_promise),
+    .ord_promise_last   (ord_promise_last),
     .cfg_impair_k       (impair_k),
     .cfg_impair_restart (impair_restart),
     .cfg_ack_every      (ack_every),
@@ -187,6 +191,8 @@ module qce_engine (
     .ord_kind         (ord_kind),
     .ord_last         (ord_last),
     .ord_ready        (ord_ready),
+    .ord_promise      (ord_promise),
+    .ord_promise_last (ord_promise_last),
     .mask_seen        (mask_seen),
     .direct_valid     (direct_valid),
     .direct_take      (direct_take),
