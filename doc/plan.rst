@@ -668,7 +668,9 @@ The top is fed from bumps. We model them as follows, and the flow writes them as
   4 um along each strap
 - the M9 straps are laid so that each pad covers at least two straps of its rail
 
-On the 528 x 396 um outline, with pads kept inside the die, this gives 80 VDD and 70 VSS bumps. The design review
+On the 528 x 396 um outline of the plan, with pads kept inside the die, this gives 80 VDD and 70 VSS bumps, and on
+the 595.6 x 446.9 um outline of the design 108 and 88. ``scripts/bump_sources.tcl`` writes the points from the top's
+grid database into ``signoff/qce_top.bumps.toml``, which the top's sign-off configuration includes. The design review
 estimated about 2.2% at the top with a single source point a bump (R10 in ``doc/design_review.rst``), which is why the
 pad is modelled by many points and the top takes 2.5%.
 

@@ -1,4 +1,4 @@
-include = "signoff/qce_top.limits.toml"
+include = ["signoff/qce_top.limits.toml", "signoff/qce_top.bumps.toml"]
 design = "design.json"
 
 [files]
