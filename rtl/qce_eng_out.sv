@@ -85,22 +85,25 @@ module qce_eng_out (
   // beat may ask for the bus in the next cycle and requests must follow the queue's order.
   assign promise_taken = ord_promise && !declined && !direct_take && remaining != 2'(DEPTH);
 
+  // Masked beats are chosen from registered state, so the late ordered beat passes a single select.
   always_comb begin
-    if (ord_take) begin
-      push_data = ord_data;
-      push_kind = ord_kind;
-      push_last = ord_last;
-    end else begin
+    if (direct_take || wait_take) begin
       push_data = masked_beat;
       push_kind = KIND_TX_PACKET;
       push_last = 1'b1;
+    end else begin
+      push_data = ord_data;
+      push_kind = ord_kind;
+      push_last = ord_last;
     end
   end
 
   // QUEUE
+  // The first free entry takes the pushed beat in every cycle, pushed or not. Without a push that
+  // entry stays free, so the late push decision reaches only the count.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && remaining == 2'(i)) begin
+      if (remaining == 2'(i)) begin
         data[i] <= push_data;
         kind[i] <= push_kind;
         last[i] <= push_last;
