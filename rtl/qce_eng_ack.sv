@@ -171,8 +171,13 @@ module qce_eng_ack #(
   end
 
   // PREFIX COMPLETION
-  // prefix[o] counts the edges below octet o, saturated at 64.
+  // prefix[o] counts the edges below octet o, saturated at 64. It is complete only in the scan
+  // stage's first cycle, so the search uses its registered copy from the second cycle on, and the
+  // first cycle makes do with counts saturated at 4 (group 0) and a total saturated at 8.
   logic [OCTETS:0][6:0] prefix;
+  logic [OCTETS:0][6:0] prefix_q;
+  logic [OCTETS:0][2:0] first_prefix;
+  logic [3:0]           first_total;
 
   always_comb begin
     logic [8:0] total [OCTETS];
@@ -187,16 +192,52 @@ module qce_eng_ack #(
     end
   end
 
+  always_comb begin
+    logic [2:0] low;
+    logic [2:0] high;
+    logic [2:0] lowest;
+    logic [3:0] sum;
+    first_prefix[0] = '0;
+    for (int o = 0; o < OCTETS; o++) begin
+      low = scan_partial[o][7:2] != '0 ? 3'd4 : {1'b0, scan_partial[o][1:0]};
+      high = '0;
+      if (o >= 16) high = scan_partial[o-16][7:2] != '0 ? 3'd4 : {1'b0, scan_partial[o-16][1:0]};
+      lowest = '0;
+      if (o == 32) lowest = scan_partial[0][7:2] != '0 ? 3'd4 : {1'b0, scan_partial[0][1:0]};
+      sum = {1'b0, low} + {1'b0, high} + {1'b0, lowest};
+      first_prefix[o+1] = sum > 4'd4 ? 3'd4 : sum[2:0];
+    end
+  end
+
+  always_comb begin
+    logic [3:0] part [3];
+    logic [4:0] sum;
+    part[0] = scan_partial[32][7:3] != '0 ? 4'd8 : {1'b0, scan_partial[32][2:0]};
+    part[1] = scan_partial[16][7:3] != '0 ? 4'd8 : {1'b0, scan_partial[16][2:0]};
+    part[2] = scan_partial[0][7:3] != '0 ? 4'd8 : {1'b0, scan_partial[0][2:0]};
+    sum = 5'(part[0]) + 5'(part[1]) + 5'(part[2]);
+    first_total = sum > 5'd8 ? 4'd8 : sum[3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    prefix_q <= prefix;
+  end
+
   // FRAME SIZE
   logic [5:0] limit;
-  logic [5:0] ranges;                      // ranges in the frame, first included
+  logic [5:0] ranges;                      // ranges in the frame, first included, from the second cycle
   logic [6:0] edge_end;                    // 2 x ranges
+  logic [2:0] first_ranges;                // ranges, saturated at 4, in the first cycle
 
   always_comb begin
     if (cfg_range_limit == '0) limit = 6'd1;
     else if (cfg_range_limit > 6'd32) limit = 6'd32;
     else limit = cfg_range_limit;
-    ranges = 6'(prefix[OCTETS] >> 1) < limit ? 6'(prefix[OCTETS] >> 1) : limit;
+    first_ranges = 6'(first_total >> 1) < limit ? 3'(first_total >> 1) : 3'(limit > 6'd4 ? 6'd4 : limit);
+  end
+
+  always_ff @(posedge clk) begin
+    ranges <= 6'(prefix[OCTETS] >> 1) < limit ? 6'(prefix[OCTETS] >> 1) : limit;
   end
 
   assign edge_end = {ranges, 1'b0};
@@ -252,7 +293,8 @@ module qce_eng_ack #(
     for (int k = 0; k < EDGES; k++) begin
       next_rank = 8'(next_group) * 8'(EDGES) + 8'(k);
       for (int o = 0; o <= OCTETS; o++) begin
-        above[o] = next_rank >= {1'b0, prefix[o]};
+        if (select_ready) above[o] = next_rank >= {1'b0, prefix_q[o]};
+        else above[o] = 3'(k) >= first_prefix[o];
       end
       chosen_bits[k] = '0;
       chosen_base[k] = '0;
@@ -260,7 +302,7 @@ module qce_eng_ack #(
       for (int o = 0; o < OCTETS; o++) begin
         if (above[o] && !above[o+1]) begin
           chosen_bits[k] = chosen_bits[k] | (o < 32 ? scan_edges[8*o +: 8] : {7'd0, scan_edges[256]});
-          chosen_base[k] = chosen_base[k] | 3'(prefix[o]);
+          chosen_base[k] = chosen_base[k] | (select_ready ? 3'(prefix_q[o]) : first_prefix[o]);
           chosen_octet[k] = chosen_octet[k] | 6'(o);
         end
       end
@@ -343,8 +385,8 @@ module qce_eng_ack #(
   // In a frame's first scan cycle the output learns whether the header follows in the next one,
   // which it does when the frame's ranges fit the first group. The output can then ask for the
   // result bus a cycle before the header reaches its queue.
-  assign ord_promise = scan_valid && scan_frame && !select_ready && 7'(EDGES) >= edge_end;
-  assign ord_promise_last = ranges == 6'd1;
+  assign ord_promise = scan_valid && scan_frame && !select_ready && 4'(2 * first_ranges) <= 4'(EDGES);
+  assign ord_promise_last = first_ranges == 3'd1;
 
   // RANGE REGISTER
   logic       range_valid;
