@@ -54,7 +54,7 @@ module qce_eng_ack #(
   logic         scan_frame;
   logic [2:0]   scan_kind;
   logic [256:0] scan_edges;
-  logic [OCTETS-1:0][7:0] scan_partial;   // edges in each octet and the fifteen below it
+  logic [OCTETS-1:0][6:0] scan_partial;   // edges in each octet and the seven below it
   logic [31:0]  scan_rx_largest;
   logic [10:0]  scan_handle;
 
@@ -128,16 +128,16 @@ module qce_eng_ack #(
   end
 
   // OCTET PREFIX COUNTS
-  // Inclusive sums by doubling distance. The first four doublings run ahead of the scan register
-  // and the last two after it, so that neither stage carries the whole adder tree.
-  logic [7:0] partial [OCTETS];
+  // Inclusive sums by doubling distance. Three doublings run ahead of the scan register, so that
+  // partial[o] counts the edges of octet o and the seven below it, and the rest after it.
+  logic [6:0] partial [OCTETS];
 
   always_comb begin
     for (int o = 0; o < 32; o++) begin
-      partial[o] = 8'($countones(snap_edges[8*o +: 8]));
+      partial[o] = 7'($countones(snap_edges[8*o +: 8]));
     end
-    partial[32] = 8'(snap_edges[256]);
-    for (int level = 0; level < 4; level++) begin
+    partial[32] = 7'(snap_edges[256]);
+    for (int level = 0; level < 3; level++) begin
       for (int o = OCTETS - 1; o >= 0; o--) begin
         if (o >= (1 << level)) partial[o] = partial[o] + partial[o-(1 << level)];
       end
@@ -180,43 +180,35 @@ module qce_eng_ack #(
   logic [3:0]           first_total;
 
   always_comb begin
-    logic [8:0] total [OCTETS];
-    for (int o = 0; o < OCTETS; o++) begin
-      total[o] = 9'(scan_partial[o]);
-      if (o >= 16) total[o] = total[o] + 9'(scan_partial[o-16]);
-    end
-    total[32] = total[32] + total[0];
+    logic [8:0] total;
     prefix[0] = '0;
     for (int o = 0; o < OCTETS; o++) begin
-      prefix[o+1] = total[o] > 9'd64 ? 7'd64 : total[o][6:0];
+      total = '0;
+      for (int span = o; span >= 0; span -= 8) begin
+        total = total + 9'(scan_partial[span]);
+      end
+      prefix[o+1] = total > 9'd64 ? 7'd64 : total[6:0];
     end
   end
 
   always_comb begin
-    logic [2:0] low;
-    logic [2:0] high;
-    logic [2:0] lowest;
     logic [3:0] sum;
+    logic [4:0] whole;
     first_prefix[0] = '0;
     for (int o = 0; o < OCTETS; o++) begin
-      low = scan_partial[o][7:2] != '0 ? 3'd4 : {1'b0, scan_partial[o][1:0]};
-      high = '0;
-      if (o >= 16) high = scan_partial[o-16][7:2] != '0 ? 3'd4 : {1'b0, scan_partial[o-16][1:0]};
-      lowest = '0;
-      if (o == 32) lowest = scan_partial[0][7:2] != '0 ? 3'd4 : {1'b0, scan_partial[0][1:0]};
-      sum = {1'b0, low} + {1'b0, high} + {1'b0, lowest};
-      first_prefix[o+1] = sum > 4'd4 ? 3'd4 : sum[2:0];
+      sum = '0;
+      for (int span = o; span >= 0; span -= 8) begin
+        sum = sum + (scan_partial[span][6:2] != '0 ? 4'd4 : {2'b00, scan_partial[span][1:0]});
+        if (sum > 4'd4) sum = 4'd4;
+      end
+      first_prefix[o+1] = sum[2:0];
     end
-  end
-
-  always_comb begin
-    logic [3:0] part [3];
-    logic [4:0] sum;
-    part[0] = scan_partial[32][7:3] != '0 ? 4'd8 : {1'b0, scan_partial[32][2:0]};
-    part[1] = scan_partial[16][7:3] != '0 ? 4'd8 : {1'b0, scan_partial[16][2:0]};
-    part[2] = scan_partial[0][7:3] != '0 ? 4'd8 : {1'b0, scan_partial[0][2:0]};
-    sum = 5'(part[0]) + 5'(part[1]) + 5'(part[2]);
-    first_total = sum > 5'd8 ? 4'd8 : sum[3:0];
+    whole = '0;
+    for (int span = 32; span >= 0; span -= 8) begin
+      whole = whole + (scan_partial[span][6:3] != '0 ? 5'd8 : {2'b00, scan_partial[span][2:0]});
+      if (whole > 5'd8) whole = 5'd8;
+    end
+    first_total = whole[3:0];
   end
 
   always_ff @(posedge clk) begin
@@ -249,16 +241,23 @@ module qce_eng_ack #(
   logic       select_ready;
   logic       active;
   logic       header_sent;
+  logic       header_held;                 // the header is complete and waits for the output
+  logic       sizing;
   logic [4:0] size_group;
   logic [7:0] size_bytes;
   logic [7:0] size_last;                   // low bits of the previous group's last edge
   logic [8:0] head_position;
   logic [7:0] head_first;
+  logic [8:0] held_position;
+  logic [7:0] held_first;
+  logic [7:0] held_bytes;
   logic [4:0] emit_group;
   logic       emit_done;
   logic [7:0] emit_last;
 
   logic       header_sent_next;
+  logic       header_held_next;
+  logic       emission_next;
   logic [4:0] size_group_next;
   logic [4:0] emit_group_next;
 
@@ -279,9 +278,10 @@ module qce_eng_ack #(
   logic [EDGES-1:0][2:0] select_base;
   logic [EDGES-1:0][5:0] select_octet;
 
-  assign group = header_sent ? emit_group : size_group;
-  assign group_last = header_sent ? emit_last : size_last;
-  assign next_group = header_sent_next ? emit_group_next : size_group_next;
+  assign sizing = !header_sent && !header_held;
+  assign group = sizing ? size_group : emit_group;
+  assign group_last = sizing ? size_last : emit_last;
+  assign next_group = emission_next ? emit_group_next : size_group_next;
 
   logic [EDGES-1:0][7:0] chosen_bits;
   logic [EDGES-1:0][2:0] chosen_base;
@@ -365,10 +365,10 @@ module qce_eng_ack #(
   logic [127:0] header_beat;
   logic         header_valid;
 
-  assign header_position = size_group == '0 ? position[0] : head_position;
-  assign header_first = size_group == '0 ? value[1] : head_first;
-  assign header_bytes = size_bytes + group_bytes;
-  assign header_valid = active && scan_frame && !header_sent && group_final;
+  assign header_position = header_held ? held_position : size_group == '0 ? position[0] : head_position;
+  assign header_first = header_held ? held_first : size_group == '0 ? value[1] : head_first;
+  assign header_bytes = header_held ? held_bytes : size_bytes + group_bytes;
+  assign header_valid = active && scan_frame && !header_sent && (header_held || group_final);
 
   always_comb begin
     header_beat = '0;
@@ -397,7 +397,7 @@ module qce_eng_ack #(
   logic       range_load;
   logic       range_absorb;
 
-  assign range_load = active && scan_frame && !emit_done && (header_sent || size_group == emit_group)
+  assign range_load = active && scan_frame && !emit_done && (!sizing || size_group == emit_group)
                       && (!range_valid || range_absorb);
 
   always_ff @(posedge clk) begin
@@ -506,29 +506,38 @@ module qce_eng_ack #(
   end
 
   // NEXT GROUP
-  // The select register follows the group that the scan stage works on in the next cycle.
+  // The select register follows the group that the scan stage works on in the next cycle. Once the
+  // last group is sized the header is held, so the search moves on to the emission whether or not
+  // the output takes the header, and the choice never waits for the output's ready.
   always_comb begin
     header_sent_next = header_sent;
+    header_held_next = header_held;
     size_group_next = size_group;
     emit_group_next = emit_group;
     if (snap_move) begin
       header_sent_next = 1'b0;
+      header_held_next = 1'b0;
       size_group_next = '0;
       emit_group_next = '0;
     end else if (active && scan_frame) begin
-      if (!header_sent && group_final && header_taken) header_sent_next = 1'b1;
-      if (!header_sent && !group_final) size_group_next = size_group + 5'd1;
+      if (header_taken) header_sent_next = 1'b1;
+      if (sizing && group_final) header_held_next = 1'b1;
+      if (sizing && !group_final) size_group_next = size_group + 5'd1;
       if (range_load) emit_group_next = emit_group + 5'd1;
     end
   end
 
+  assign emission_next = !snap_move && (!sizing || (active && scan_frame && group_final));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       header_sent <= 1'b0;
+      header_held <= 1'b0;
       size_group <= '0;
       emit_group <= '0;
     end else begin
       header_sent <= header_sent_next;
+      header_held <= header_held_next;
       size_group <= size_group_next;
       emit_group <= emit_group_next;
     end
@@ -544,19 +553,24 @@ module qce_eng_ack #(
       pack_final <= 1'b0;
       pack_buffer <= '0;
     end else if (active && scan_frame) begin
-      if (!header_sent && !group_final) begin
+      if (sizing && !group_final) begin
         size_bytes <= header_bytes;
         size_last <= position[EDGES-1][7:0];
       end
-      if (!header_sent && size_group == '0) begin
+      if (sizing && size_group == '0) begin
         head_position <= position[0];
         head_first <= value[1];
+      end
+      if (sizing && group_final) begin
+        held_position <= header_position;
+        held_first <= header_first;
+        held_bytes <= header_bytes;
       end
       if (range_load) begin
         emit_last <= position[EDGES-1][7:0];
         emit_done <= group_final;
       end
-      if (!header_sent && ranges == 6'd1) begin
+      if (sizing && ranges == 6'd1) begin
         emit_done <= 1'b1;
       end
       if (beat_taken) begin
