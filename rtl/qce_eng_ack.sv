@@ -259,6 +259,8 @@ module qce_eng_ack #(
   logic       header_held_next;
   logic       emission_next;
   logic [4:0] size_group_next;
+  logic [4:0] size_group_search;
+  logic [4:0] emit_group_search;
   logic [4:0] emit_group_next;
 
   assign active = scan_valid && (select_ready || !scan_frame);
@@ -281,7 +283,7 @@ module qce_eng_ack #(
   assign sizing = !header_sent && !header_held;
   assign group = sizing ? size_group : emit_group;
   assign group_last = sizing ? size_last : emit_last;
-  assign next_group = emission_next ? emit_group_next : size_group_next;
+  assign next_group = emission_next ? emit_group_search : size_group_search;
 
   logic [EDGES-1:0][7:0] chosen_bits;
   logic [EDGES-1:0][2:0] chosen_base;
@@ -509,25 +511,28 @@ module qce_eng_ack #(
   // The select register follows the group that the scan stage works on in the next cycle. Once the
   // last group is sized the header is held, so the search moves on to the emission whether or not
   // the output takes the header, and the choice never waits for the output's ready.
+  assign size_group_search = active && scan_frame && sizing && !group_final ? size_group + 5'd1 : size_group;
+  assign emit_group_search = range_load ? emit_group + 5'd1 : emit_group;
+
   always_comb begin
     header_sent_next = header_sent;
     header_held_next = header_held;
-    size_group_next = size_group;
-    emit_group_next = emit_group;
     if (snap_move) begin
       header_sent_next = 1'b0;
       header_held_next = 1'b0;
       size_group_next = '0;
       emit_group_next = '0;
-    end else if (active && scan_frame) begin
+    end else begin
+      size_group_next = size_group_search;
+      emit_group_next = emit_group_search;
       if (header_taken) header_sent_next = 1'b1;
-      if (sizing && group_final) header_held_next = 1'b1;
-      if (sizing && !group_final) size_group_next = size_group + 5'd1;
-      if (range_load) emit_group_next = emit_group + 5'd1;
+      if (active && scan_frame && sizing && group_final) header_held_next = 1'b1;
     end
   end
 
-  assign emission_next = !snap_move && (!sizing || (active && scan_frame && group_final));
+  // A new snapshot's first cycle chooses group 0 from its own counts, so the select register loaded
+  // in a cycle with snap_move is never used, and next_group leaves snap_move out.
+  assign emission_next = !sizing || (active && scan_frame && group_final);
 
   always_ff @(posedge clk) begin
     if (rst) begin
