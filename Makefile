@@ -13,7 +13,7 @@ export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: all synth engine top model ci ci-flow ci-signoff clean-engine clean-top FORCE
+.PHONY: all synth engine engine-final top top-final model ci ci-flow ci-signoff clean-engine clean-top FORCE
 all: engine top
 
 # SYNTHESIS
@@ -78,24 +78,55 @@ $(eval $(call stage,taps,taps.odb,flow/engine_taps.tcl $(ENGINE)/scan.odb))
 $(eval $(call stage,grid,grid.odb,flow/engine_grid.tcl $(ENGINE)/taps.odb))
 $(eval $(call stage,place,placed.odb,flow/engine_place.tcl $(ENGINE)/grid.odb))
 $(eval $(call stage,resize,resized.odb,flow/engine_resize.tcl $(ENGINE)/placed.odb))
+$(eval $(call stage,stitch,stitched.odb,flow/engine_stitch.tcl $(ENGINE)/resized.odb))
+$(eval $(call stage,cts,cts.odb,flow/engine_cts.tcl $(ENGINE)/stitched.odb))
+$(eval $(call stage,route,routed.odb,flow/engine_route.tcl $(ENGINE)/cts.odb))
+$(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl $(ENGINE)/routed.odb))
+$(eval $(call stage,final,final.odb,flow/engine_final.tcl $(ENGINE)/eco.odb))
+
+# The final stage writes the DEF, netlist and SPEF beside its database.
+$(ENGINE)/final.def $(ENGINE)/final.v $(ENGINE)/final.spef: $(ENGINE)/final.odb
+
+# GDS
+# KLayout streams the final DEF and merges the kit's cell GDS. The kit has
+# no GDS for the fakeram macros, so their cells stay empty, as the
+# platform's own GDS_ALLOW_EMPTY allows.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The LEF paths in the layer file count from the DEF's folder.
+$(ENGINE)/final.gds: $(ENGINE)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(ENGINE)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(ENGINE)
+	cd $(ENGINE) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=qce_engine \
+	  -rd in_def=$(ENGINE)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$(ENGINE)/final.gds -rd tech_file=$(ENGINE)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/gds.log 2>&1 || (tail -20 $(ENGINE)/gds.log; exit 1)
 
 engine: $(ENGINE)/resized.odb
+engine-final: $(ENGINE)/final.gds $(ENGINE_VIEWS)
 
 # TOP STAGES
-# The engine's views for the top come from its placed database, each corner
-# in an OpenROAD session of its own. The abstract is written with the slow one.
-ENGINE_VIEWS := $(ENGINE)/qce_engine.lef $(ENGINE)/qce_engine_slow.lib $(ENGINE)/qce_engine_fast.lib
+# The engine's views for the top come from its final database, one OpenROAD
+# session for each corner and mode. The abstract is written in the slow
+# functional one. Shift-mode views carry a _shift suffix.
+VIEW_SESSIONS := slow-func fast-func slow-shift fast-shift
+ENGINE_VIEWS := $(ENGINE)/qce_engine.lef $(ENGINE)/qce_engine_slow.lib $(ENGINE)/qce_engine_fast.lib \
+  $(ENGINE)/qce_engine_slow_shift.lib $(ENGINE)/qce_engine_fast_shift.lib
 
-$(ENGINE)/views.sum: flow/engine_views.tcl flow/qce_engine.sdc $(ENGINE)/placed.odb FORCE
+$(ENGINE)/views.sum: flow/engine_views.tcl $(COMMON) $(ENGINE)/final.odb $(ENGINE)/final.spef FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ENGINE_VIEWS) &: $(ENGINE)/views.sum
-	cd $(ENGINE) && QCE_BUILD=$(ENGINE) QCE_CORNER=slow \
-	  $(OPENROAD) -log views_slow.log $(CURDIR)/flow/engine_views.tcl
-	cd $(ENGINE) && QCE_BUILD=$(ENGINE) QCE_CORNER=fast \
-	  $(OPENROAD) -log views_fast.log $(CURDIR)/flow/engine_views.tcl
+	for session in $(VIEW_SESSIONS); do \
+	  cd $(ENGINE) && QCE_BUILD=$(ENGINE) QCE_CORNER=$${session%-*} QCE_MODE=$${session#*-} \
+	    $(OPENROAD) -log views_$$session.log $(CURDIR)/flow/engine_views.tcl || exit 1; \
+	done
 
 $(TOP)/floorplan.sum: flow/top_floorplan.tcl flow/top_reserved_tracks.tcl flow/load.tcl \
   $(ENGINE)/qce_engine.lef $(TOP)/synth.v FORCE
@@ -124,6 +155,42 @@ endef
 $(eval $(call top_stage,taps,taps.odb,flow/top_taps.tcl $(TOP)/floorplan.odb))
 $(eval $(call top_stage,grid,grid.odb,flow/top_grid.tcl $(TOP)/taps.odb))
 $(eval $(call top_stage,place,placed.odb,flow/top_place.tcl flow/rules/padding.tcl $(TOP)/grid.odb))
+
+# From the scan stitch on, both corners are timed. The tree and the later
+# stages read copies of the engine views with the engine's clock latency,
+# which QCE_ENGINE_LATENCY (ps) overrides.
+TOP_LATE := flow/rules/padding.tcl $(ENGINE)/qce_engine_fast.lib
+$(eval $(call top_stage,stitch,stitched.odb,flow/top_stitch.tcl flow/rules/padding.tcl $(TOP)/placed.odb))
+$(eval $(call top_stage,cts,cts.odb,flow/top_cts.tcl $(TOP_LATE) $(TOP)/stitched.odb))
+$(eval $(call top_stage,route,routed.odb,flow/top_route.tcl $(TOP_LATE) $(TOP)/cts.odb))
+$(eval $(call top_stage,eco,eco.odb,flow/top_eco.tcl $(TOP_LATE) $(TOP)/routed.odb))
+$(eval $(call top_stage,final,final.odb,flow/top_final.tcl $(TOP_LATE) $(TOP)/eco.odb))
+
+# GDS
+# KLayout streams the final DEF with the kit's cell GDS and the engine's
+# GDS. Until the engine has a GDS of its own, its cell stays empty.
+ENGINE_GDS ?= $(ENGINE)/final.gds
+CELL_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+CELL_LEF := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(wildcard $(ENGINE_GDS))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(CELL_LEF) $(ENGINE)/qce_engine.lef \
+	  --reference-dir $(TOP)
+	@if [ -f $(ENGINE_GDS) ]; then echo "gds: engine from $(ENGINE_GDS)"; \
+	  else echo "gds: no engine GDS at $(ENGINE_GDS), qce_engine stays an empty cell"; fi
+	GDS_ALLOW_EMPTY=$(if $(wildcard $(ENGINE_GDS)),,qce_engine) QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -rd design_name=qce_top -rd in_def=$(TOP)/final.def \
+	  -rd in_files="$(CELL_GDS) $(wildcard $(ENGINE_GDS))" -rd seal_file= \
+	  -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1 || (cat $(TOP)/gds.log; exit 1)
+	tail -4 $(TOP)/gds.log
+
+top-final: $(TOP)/final.gds
+	QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) QCE_CHECK_INPUT=$(TOP)/final.odb \
+	  $(OPENROAD) flow/top_checks.tcl
 
 # The top fails here on an unconstrained endpoint, an illegal engine or an
 # unconnected supply. A constraint that matches nothing stops every stage.
@@ -161,3 +228,87 @@ clean-engine:
 
 clean-top:
 	rm -rf $(TOP)
+
+# SIGN-OFF
+# Both levels are built to GDS first, the engine's views for the top with
+# them. The command judges the engine and then the top, and the project's
+# scripts cover the targets that it does not measure. Flat timing reads the
+# netlists and parasitics that the two sign-off runs wrote, so it sees their
+# extraction. Every step runs even when an earlier one fails, and the
+# summary decides the verdict.
+SIGNOFF_INPUTS := $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE)/final.v $(ENGINE)/final.spef \
+  $(ENGINE_VIEWS) $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v \
+  $(TOP)/final_slow.spef $(TOP)/final_fast.spef
+# The top's final stage writes its netlist and SPEF beside its database.
+$(TOP)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef: $(TOP)/final.odb
+
+OWN := $(SIGNOFF_OUT)/own
+STA := sta -no_init -exit -threads $(NUM_CORES)
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+
+# A step's log and exit code go to OWN/NAME.log and OWN/NAME.rc, with the
+# pending key that a failure without a MISS line of its own stands under.
+own_step = ( $(3) ) > $(OWN)/$(1).log 2>&1; echo "$$? $(2)" > $(OWN)/$(1).rc
+
+.PHONY: signoff signoff-own signoff-summary
+signoff: $(SIGNOFF_INPUTS)
+	rm -rf $(OWN)
+	mkdir -p $(OWN)
+	$(call own_step,signoff_qce_engine,qce_engine,signoff run signoff/qce_engine.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/qce_engine)
+	$(call own_step,signoff_qce_top,qce_top,signoff run signoff/qce_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/qce_top)
+	$(MAKE) --no-print-directory signoff-own
+	$(MAKE) --no-print-directory signoff-summary
+
+# The project's own scripts, also on their own once both runs have written
+# their files.
+signoff-own:
+	mkdir -p $(OWN)
+	$(call own_step,slvt_qce_engine,slvt_share,python3 scripts/slvt_share.py $(ENGINE)/final.v)
+	$(call own_step,slvt_qce_top,slvt_share,python3 scripts/slvt_share.py $(TOP)/final.v)
+	$(call own_step,layout_qce_engine,check_layout,QCE_LEVEL=qce_engine QCE_CHECK_INPUT=$(ENGINE)/final.odb \
+	  $(OPENROAD) scripts/check_layout.tcl)
+	$(call own_step,layout_qce_top,check_layout,QCE_LEVEL=qce_top QCE_CHECK_INPUT=$(TOP)/final.odb \
+	  $(OPENROAD) scripts/check_layout.tcl)
+	for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%-*}; corner=$${session#*-}; \
+	  $(call own_step,flat_$$session,flat_timing,QCE_MODE=$$mode QCE_CORNER=$$corner QCE_SIGNOFF=$(SIGNOFF_OUT) \
+	    QCE_WORK=$(OWN)/flat_$$session $(STA) scripts/flat_timing.tcl); \
+	done
+	$(call own_step,scan_shift,scan_chains,python3 scripts/gatesim/scan_shift.py $(TOP)/final.v $(ENGINE)/final.v \
+	  --top qce_top --work $(OWN)/scan_shift --threads $(NUM_CORES))
+	$(call own_step,four_state,four_state_sim,python3 scripts/gatesim/four_state.py $(TOP)/final.v $(ENGINE)/final.v \
+	  --top qce_top --work $(OWN)/four_state)
+
+# SUMMARY
+# A sign-off run counts as open when it says SIGNOFF OPEN. A script's miss
+# counts as open when its key stands in signoff/pending, and a step that
+# failed without a MISS line stands under the key of the step.
+signoff-summary:
+	@ls $(OWN)/*.rc > /dev/null
+	@status=PASS; \
+	for rc in $(OWN)/*.rc; do \
+	  step=$$(basename $$rc .rc); log=$(OWN)/$$step.log; read code key < $$rc; \
+	  case $$step in \
+	  signoff_*) \
+	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$log | tail -1); \
+	    case "$$verdict" in \
+	    "SIGNOFF PASS") result=pass ;; \
+	    "SIGNOFF OPEN") result=open; [ $$status = PASS ] && status=OPEN ;; \
+	    *) result=fail; status=FAIL; verdict="$${verdict:-no verdict, exit $$code}" ;; \
+	    esac; \
+	    echo "$$step: $$result ($$verdict)" ;; \
+	  *) \
+	    grep -h '^FIGURE' $$log | sed "s/^/$$step: /"; \
+	    if [ $$code -eq 0 ]; then echo "$$step: pass"; continue; fi; \
+	    keys=$$(sed -n 's/^MISS \([a-z_]*\): .*/\1/p' $$log | sort -u); \
+	    for miss in $${keys:-$$key}; do \
+	      if grep -q "^$$miss[[:space:]]" signoff/pending; then result=open; [ $$status = PASS ] && status=OPEN; \
+	      else result=fail; status=FAIL; fi; \
+	      echo "$$step: $$result ($$miss)"; \
+	    done; \
+	    grep -h '^MISS' $$log | head -5 | sed "s/^/$$step:   /" ;; \
+	  esac; \
+	done > $(SIGNOFF_OUT)/summary.txt; \
+	echo "SIGN-OFF $$status" >> $(SIGNOFF_OUT)/summary.txt; \
+	cat $(SIGNOFF_OUT)/summary.txt; \
+	[ $$status != FAIL ]

@@ -10,21 +10,63 @@ set block [ord::get_db_block]
 set failures {}
 
 # UNCONSTRAINED ENDPOINTS
-# The top has no scan flops before its scan stage, so every endpoint that
+# An engine's scan_out pin has no timing arc in its view until the engine's
+# own chains are stitched, so a top scan_out port that an engine drives
+# through buffers alone is left out while that pin has no arc. The top's own
+# chain ends are timed from the stitch stage on. Every other endpoint that
 # check_setup lists fails the check.
+set file [open $::env(QCE_ENGINE)/qce_engine_slow.lib]
+set view [read $file]
+close $file
+set untimed_pins [regexp -all {pin\("scan_out\[[0-9]+\]"\) \{\s*direction : output;\s*capacitance : [0-9.]+;\s*\}} $view]
+
+proc engine_scan_source {port} {
+  set net [[ord::get_db_block] findBTerm $port]
+  set net [$net getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [[$driver getMTerm] getName]
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose
 set setup_messages [utl::teeStringEnd]
 set listed 0
+set waiting 0
 foreach line [split $setup_messages "\n"] {
   if {[regexp -nocase {warning} $line]} {
     set listed [regexp {unconstrained endpoints} $line]
-    lappend failures "check_setup: $line"
+    if {!$listed} {
+      lappend failures "check_setup: $line"
+    }
   } elseif {$listed && [regexp {^\s+(\S+)$} $line -> endpoint]} {
-    lappend failures "unconstrained endpoint $endpoint"
+    set source [expr {[string match scan_out* $endpoint] ? [engine_scan_source $endpoint] : ""}]
+    if {$untimed_pins && [string match scan_out* $source]} {
+      incr waiting
+    } else {
+      lappend failures "unconstrained endpoint $endpoint"
+    }
   }
 }
+puts "checks: $waiting scan outputs wait for the engine's chains ($untimed_pins untimed scan_out pins in its view)"
 
 # ENGINES
 # Eight engines inside the core, on the manufacturing grid and clear of each

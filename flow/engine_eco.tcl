@@ -1,0 +1,137 @@
+set build $::env(QCE_BUILD)
+set stage_input $build/routed.odb
+set corners {slow fast}
+set ::clock_tree_built 1
+source $::env(QCE_ROOT)/flow/load.tcl
+source $platform/setRC.tcl
+source $::env(QCE_ROOT)/flow/rules/padding.tcl
+source $::env(QCE_ROOT)/flow/rules/clock_layers.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_input.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_input.spef
+}
+puts "eco: routed database"
+puts [corner_summary]
+
+# WHAT IS LEFT
+# Hold and the design rules are repaired whenever they fail. Setup is
+# repaired only within setup_window of closure, since a larger miss comes
+# from the logic and a metal ECO will not recover it.
+set setup_window 50
+set setup_slack 1e9
+set hold_slack 1e9
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  set setup_slack [expr {min($setup_slack, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
+  set hold_slack [expr {min($hold_slack, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
+}
+set rule_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set repair_setup [expr {$setup_slack < 0 && $setup_slack > -$setup_window}]
+set repair_hold [expr {$hold_slack < 0}]
+set repair_rules [expr {$rule_violations > 0}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup_slack $hold_slack $rule_violations]
+
+if {!($repair_setup || $repair_hold || $repair_rules)} {
+  puts "eco: nothing to repair"
+  write_db $build/eco.odb
+  exit
+}
+
+# CELLS BEFORE THE ECO
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+# scan_en is free during repair, as in the earlier stages, so that shift
+# paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+global_route -start_incremental
+if {$repair_rules} {
+  repair_design
+}
+if {$repair_setup} {
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+}
+
+# Cells that the repair did not touch stay where they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [[$inst getMaster] getName] eq [lindex [dict get $before $name] 0]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# TOUCHED NETS
+# Every net on a new, resized or moved cell loses its wires, so that the
+# detailed router connects it again from the new guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets rerouted, $removed cells removed"
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+
+# DETAILED ROUTE
+utl::teeStringBegin
+detailed_route \
+  -output_drc $build/eco_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M6 \
+  -verbose 1
+set route_messages [utl::teeStringEnd]
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_messages]
+puts "eco: [lindex $counts end] violations after detailed routing"
+
+write_db $build/eco.odb
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco.spef
+}
+puts "eco: after repair"
+puts [corner_summary]

@@ -1,0 +1,163 @@
+set build $::env(QCE_BUILD)
+set stage_input $build/cts.odb
+set corners {slow fast}
+set ::clock_tree_built 1
+source $::env(QCE_ROOT)/flow/load.tcl
+source $platform/setRC.tcl
+source $::env(QCE_ROOT)/flow/rules/padding.tcl
+source $::env(QCE_ROOT)/flow/rules/clock_layers.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# RESERVED TRACKS
+# The floorplan took every fourth M6 track out of the grid and covered it
+# with a blockage. Both must still be there, or the router would use them.
+set m6 [$tech findLayer M6]
+set reserved 0
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $m6} {
+    incr reserved
+  }
+}
+set track_grid [$block findTrackGrid $m6]
+set free_tracks 0
+for {set index 0} {$index < [$track_grid getNumGridPatternsY]} {incr index} {
+  incr free_tracks [lindex [$track_grid getGridPatternY $index] 1]
+}
+if {$reserved == 0 || abs(4 * $reserved - ($free_tracks + $reserved)) > 4} {
+  error "route: $reserved M6 blockages against $free_tracks free M6 tracks, not one track in four"
+}
+puts "route: $reserved of [expr {$free_tracks + $reserved}] M6 tracks reserved"
+
+# ROUTING LAYERS
+# Signals use M2 to M6. Clock nets that drive no register, the trunk above
+# the leaf cluster buffers, are held to M5 and M6 by the global router.
+set_routing_layers -signal M2-M6 -clock [join [list [lindex $clock_trunk_layers 0] [lindex $clock_trunk_layers end]] -]
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# GLOBAL ROUTE
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $build/congestion.rpt -allow_congestion -verbose
+set route_messages [utl::teeStringEnd]
+
+estimate_parasitics -global_routing
+puts "route: before repair at global route"
+puts [corner_summary]
+
+# HOLD REPAIR AT GLOBAL ROUTE
+# As in the clock stage, scan_en is free here so that the stitches are
+# repaired for shift mode, and hold keeps its 10 ps for flat timing.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion -verbose
+append route_messages [utl::teeStringEnd]
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+check_placement
+global_connect
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+set report $build/grouted_timing.txt
+set file [open $report w]
+puts $file [corner_summary]
+close $file
+report_clock_skew >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
+puts [corner_summary]
+
+# CLOCK TRUNK LAYERS
+# The clock nets are found from the clk port through buffers and clock
+# gates. A trunk net drives no register. Its guides below the trunk layers
+# should be only those at the pins.
+set clock_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $clock_nets [$net getName]]} continue
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } else {
+      set trunk 0
+    }
+  }
+  dict set clock_nets [$net getName] [list $net $trunk]
+}
+set trunk_layers {}
+set trunk_count 0
+dict for {name entry} $clock_nets {
+  lassign $entry net trunk
+  if {!$trunk} continue
+  incr trunk_count
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr trunk_layers [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+  }
+}
+puts "route: [dict size $clock_nets] clock nets, $trunk_count of them trunk nets"
+foreach layer [lsort [dict keys $trunk_layers]] {
+  puts [format "route: trunk guides on %s %.1f um" $layer [expr {[dict get $trunk_layers $layer] / double([$block getDefUnits])}]]
+}
+
+write_db $build/grouted.odb
+
+# OVERFLOW
+# Detailed routing starts only from a global route without overflow. The
+# last total of the router's usage tables is the incremental route's.
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages]
+if {![llength $totals]} {
+  error "route: no overflow total in the global router's report"
+}
+set overflow [lindex $totals end]
+puts "route: global route overflow $overflow"
+if {$overflow > 0 || [regexp {GRT-0115|GRT-0116} $route_messages]} {
+  error "route: global route has overflow, see $build/congestion.rpt"
+}
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check is expected
+# to find nothing. A violation stops the stage, because the kit has no diode.
+set antenna_nets [check_antennas -report_file $build/antennas.rpt]
+if {$antenna_nets} {
+  error "route: $antenna_nets nets break antenna rules"
+}
+
+# DETAILED ROUTE
+utl::teeStringBegin
+detailed_route \
+  -output_drc $build/route_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M6 \
+  -verbose 1
+set route_messages [utl::teeStringEnd]
+
+# DRC COUNT
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_messages]
+if {![llength $counts]} {
+  error "route: no violation count in the detailed router's report"
+}
+puts "route: [lindex $counts end] violations after detailed routing"
+check_antennas
+report_design_area
+
+write_db $build/routed.odb

@@ -1,0 +1,101 @@
+set build $::env(QCE_BUILD)
+set stage_input $build/routed.odb
+set corners {slow fast}
+# The engine views as the tree was built against them (see top_cts.tcl).
+set engine_views [dict create slow $build/qce_engine_slow_cts.lib fast $build/qce_engine_fast_cts.lib]
+set ::clock_tree_built 1
+source $::env(QCE_ROOT)/flow/top_load.tcl
+source $platform/setRC.tcl
+source $::env(QCE_ROOT)/flow/rules/padding.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/routed.spef
+}
+source $::env(QCE_ROOT)/flow/qce_top.sdc
+report_corner_slack "eco before"
+
+set misses 0
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  foreach kind {max min} {
+    if {[sta::worst_slack_scene $scene $kind] < 0} {
+      incr misses
+    }
+  }
+}
+if {!$misses} {
+  puts "eco: setup and hold are met at both corners, nothing to change"
+  write_db $build/eco.odb
+  exit
+}
+if {![info exists ::env(QCE_ECO_REPAIR)]} {
+  puts "eco: $misses corner checks missed, left as routed (set QCE_ECO_REPAIR=1 to repair)"
+  write_db $build/eco.odb
+  exit
+}
+
+# REPAIR ROUND
+# Cells that exist now are locked, so only new and resized cells move in
+# the legalization. Nets whose pins changed lose their wires and are routed
+# again from the incremental global route.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    lappend fillers $inst
+  }
+}
+foreach inst $fillers {
+  odb::dbInst_destroy $inst
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {100 100}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+global_connect
+
+write_db $build/eco.odb

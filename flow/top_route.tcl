@@ -1,0 +1,96 @@
+set build $::env(QCE_BUILD)
+set stage_input $build/cts.odb
+set corners {slow fast}
+# The engine views as the tree was built against them (see top_cts.tcl).
+set engine_views [dict create slow $build/qce_engine_slow_cts.lib fast $build/qce_engine_fast_cts.lib]
+set ::clock_tree_built 1
+source $::env(QCE_ROOT)/flow/top_load.tcl
+source $platform/setRC.tcl
+source $::env(QCE_ROOT)/flow/rules/padding.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# RESERVED TRACKS
+# The floorplan took every fourth M7 track out of the grid and covered it
+# with a blockage of wire width. Both must still be in the database, or the
+# routers would use the tracks.
+set reserved_layer [$tech findLayer M7]
+set blockages 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $reserved_layer && [$box getDY] >= [[$block getDieArea] dy]} {
+    incr blockages
+  }
+}
+set grid [$block findTrackGrid $reserved_layer]
+set patterns [$grid getNumGridPatternsX]
+set pitch [$reserved_layer getPitch]
+set kept_steps 1
+for {set index 0} {$index < $patterns} {incr index} {
+  lassign [$grid getGridPatternX $index] origin count step
+  if {$step != 4 * $pitch} {
+    set kept_steps 0
+  }
+}
+puts "route: $blockages M7 blockages over reserved tracks, $patterns M7 track patterns"
+if {!$blockages || $patterns != 3 || !$kept_steps} {
+  error "route: the reserved M7 tracks are not in force"
+}
+
+# LAYERS
+# Signal wires start on M2, as in the kit's own flow, since M1 holds the
+# cells' pins and rails. Clock nets that drive no register, the trunk above
+# the leaf buffers, take M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_wire_rc -clock -layer M6
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $build/congestion.rpt -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+# The port budgets are measured again on the routed clock wires.
+source $::env(QCE_ROOT)/flow/qce_top.sdc
+report_corner_slack "global route before repair"
+
+# REPAIR AT GLOBAL ROUTE
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement -max_displacement {100 100}
+global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_corner_slack "global route"
+report_clock_skew -setup
+report_clock_latency
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build/global_route_timing.txt
+write_db $build/global_routed.odb
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check normally
+# finds nothing and no diode is placed.
+if {[check_antennas]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_antennas
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -verbose 1
+set file [open $build/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "route: $violations violations after detailed routing"
+check_antennas
+
+write_db $build/routed.odb
