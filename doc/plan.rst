@@ -23,9 +23,10 @@ An event takes this path through the block:
   acceptance order for each engine. Each skid entry carries its age, a younger event waits while the other channel
   holds an older one for the same engine, and a returned credit goes to the oldest waiter. The two event buses run
   along the spine and carry an age bit.
-- The engine's input queue (``qce_eng_inq``) has six entries and two write ports, one for each bus, and writes the
-  older of two same-cycle events first. It returns one credit for each event that it pops. The round trip is at most
-  three cycles.
+- The engine's input queue (``qce_eng_inq``) captures each bus in a port register with no logic ahead of it. Six
+  entries behind the port registers take both events in the next cycle, the older of two same-cycle events first. An
+  event can issue straight from its port register, so the queue remains a single stage. It returns one credit for
+  each event that it pops. The round trip is at most three cycles.
 - The context pipeline (``qce_eng_ctx``) registers the slot as the SRAM address, reads the two context SRAMs and the
   four window banks, selects the data in a select stage, updates context and window in the next stage and writes them
   back. Received packets pass through the

@@ -110,15 +110,15 @@ module qce_eng_ctx #(
   logic [31:0]   s_tx_pn;
   logic [12:0]   s_tx_pn_low;             // low 12 bits plus one
   logic [31:0]   s_tx_offset;
-  logic [12:0]   s_tx_offset_low;         // low 12 bits plus the length
-  logic [12:0]   s_tx_flight_low;
+  logic [8:0]    s_tx_offset_low;         // low byte plus the length's
+  logic [8:0]    s_tx_flight_low;
   logic [7:0]    s_unacked_borrow;        // nibble borrows of pn - largest acknowledged
   logic [7:0]    s_unacked_borrow_in;     // the same with a borrow in
   logic [31:0]   s_unacked;
   logic [31:0]   s_unacked_in;
-  logic [4:0]    s_settled_high;
-  logic [12:0]   s_remaining_low;
-  logic [12:0]   s_grown_low;
+  logic [8:0]    s_settled_high;
+  logic [8:0]    s_remaining_low;
+  logic [8:0]    s_grown_low;
   logic          s_loss;
   logic [7:0]    s_acked_greater;         // nibble compares of the event's largest with the space's
   logic [7:0]    s_acked_equal;
@@ -204,8 +204,11 @@ module qce_eng_ctx #(
     end
   end
 
+  // The event is loaded whenever the port is free, taken or not, because issue_take comes too late
+  // for an enable that fans out to 80 flops. An event that is not taken leaves a_valid low, and
+  // nothing reads a_event or a_withhold while a_valid is low.
   always_ff @(posedge clk) begin
-    if (issue_take) begin
+    if (port_free) begin
       a_event <= issue_event[127:48];
       a_withhold <= imp_withhold;
     end
@@ -335,8 +338,8 @@ module qce_eng_ctx #(
   // terms into two, and each byte of their sum gives its carry out with and without a carry in.
   logic [25:0]   admission_sum;
   logic [25:0]   admission_carry;
-  logic [2:0][8:0] admission_byte;
-  logic [2:0][8:0] admission_byte_in;
+  logic [2:0]    admission_carry_out;
+  logic [2:0]    admission_carry_out_in;
   logic [1:0][1:0] admission_top;
 
   always_comb begin
@@ -351,10 +354,24 @@ module qce_eng_ctx #(
                        | (length[24:0] & room[24:0]), 1'b0};
   end
 
+  // The byte carries are formed as generate and propagate over a three-level tree. Written as
+  // sums they mapped to an eight-stage ripple chain behind the source select.
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      admission_byte[b] = {1'b0, admission_sum[8*b +: 8]} + {1'b0, admission_carry[8*b +: 8]};
-      admission_byte_in[b] = {1'b0, admission_sum[8*b +: 8]} + {1'b0, admission_carry[8*b +: 8]} + 9'd1;
+      logic [7:0] generate_bits;
+      logic [7:0] propagate_bits;
+      generate_bits = admission_sum[8*b +: 8] & admission_carry[8*b +: 8];
+      propagate_bits = admission_sum[8*b +: 8] | admission_carry[8*b +: 8];
+      for (int level = 0; level < 3; level++) begin
+        for (int i = 7; i > 0; i--) begin
+          if (i >= (1 << level)) begin
+            generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-(1<<level)]);
+            propagate_bits[i] = propagate_bits[i] & propagate_bits[i-(1<<level)];
+          end
+        end
+      end
+      admission_carry_out[b] = generate_bits[7];
+      admission_carry_out_in[b] = generate_bits[7] | propagate_bits[7];
     end
     admission_top[0] = admission_sum[25:24] + admission_carry[25:24];
     admission_top[1] = admission_sum[25:24] + admission_carry[25:24] + 2'd1;
@@ -422,24 +439,24 @@ module qce_eng_ctx #(
       s_ackrx <= a_type == TYPE_ACKRX;
       s_open <= a_type == TYPE_OPEN;
       for (int b = 0; b < 3; b++) begin
-        s_admission_carry[b] <= admission_byte[b][8];
-        s_admission_carry_in[b] <= admission_byte_in[b][8];
+        s_admission_carry[b] <= admission_carry_out[b];
+        s_admission_carry_in[b] <= admission_carry_out_in[b];
       end
       s_admission_top <= {admission_top[1][1], admission_top[0][1]};
       s_tx_pn <= space_pn;
       s_tx_pn_low <= {1'b0, space_pn[11:0]} + 13'd1;
       s_tx_offset <= space_offset;
-      s_tx_offset_low <= {1'b0, space_offset[11:0]} + {1'b0, a_length[11:0]};
-      s_tx_flight_low <= {1'b0, old_context.bytes_in_flight[11:0]} + {1'b0, a_length[11:0]};
+      s_tx_offset_low <= {1'b0, space_offset[7:0]} + {1'b0, a_length[7:0]};
+      s_tx_flight_low <= {1'b0, old_context.bytes_in_flight[7:0]} + {1'b0, a_length[7:0]};
       for (int n = 0; n < 8; n++) begin
         s_unacked_borrow[n] <= unacked_nibble[n][4];
         s_unacked_borrow_in[n] <= unacked_nibble_in[n][4];
         s_unacked[4*n +: 4] <= unacked_nibble[n][3:0];
         s_unacked_in[4*n +: 4] <= unacked_nibble_in[n][3:0];
       end
-      s_settled_high <= a_settled[16:12];
-      s_remaining_low <= {1'b0, old_context.bytes_in_flight[11:0]} - {1'b0, a_settled[11:0]};
-      s_grown_low <= {1'b0, old_context.cwnd[11:0]} + {1'b0, a_event[75:64]};
+      s_settled_high <= a_settled[16:8];
+      s_remaining_low <= {1'b0, old_context.bytes_in_flight[7:0]} - {1'b0, a_settled[7:0]};
+      s_grown_low <= {1'b0, old_context.cwnd[7:0]} + {1'b0, a_event[71:64]};
       s_loss <= a_loss;
       s_acked_greater <= acked_greater;
       s_acked_equal <= acked_equal;
@@ -516,12 +533,20 @@ module qce_eng_ctx #(
   assign tx_blocked = admission_carry_into[3] ? s_admission_top[1] : s_admission_top[0];
 
   assign tx_pn_next = {s_tx_pn[31:12] + 20'(s_tx_pn_low[12]), s_tx_pn_low[11:0]};
-  assign tx_offset_next = {s_tx_offset[31:12] + {16'd0, s_length[15:12]} + 20'(s_tx_offset_low[12]),
-                           s_tx_offset_low[11:0]};
+  // The offset's top half is chosen between itself and its increment, both kept apart from the
+  // middle byte's carry chain, which synthesis otherwise runs on through all 24 bits.
+  logic [8:0]  tx_offset_middle;
+  (* keep *)
+  logic [15:0] tx_offset_up;
+
+  assign tx_offset_middle = {1'b0, s_tx_offset[15:8]} + {1'b0, s_length[15:8]} + 9'(s_tx_offset_low[8]);
+  assign tx_offset_up = s_tx_offset[31:16] + 16'd1;
+  assign tx_offset_next = {tx_offset_middle[8] ? tx_offset_up : s_tx_offset[31:16], tx_offset_middle[7:0],
+                           s_tx_offset_low[7:0]};
 
   // An admitted TX has bytes in flight + length <= cwnd < 2^24, so the sum never saturates.
-  assign tx_flight = {s_context.bytes_in_flight[23:12] + {8'd0, s_length[15:12]}
-                      + 12'(s_tx_flight_low[12]), s_tx_flight_low[11:0]};
+  assign tx_flight = {s_context.bytes_in_flight[23:8] + {8'd0, s_length[15:8]} + 16'(s_tx_flight_low[8]),
+                      s_tx_flight_low[7:0]};
 
   assign unacked_borrow[0] = 1'b0;
 
@@ -553,22 +578,22 @@ module qce_eng_ctx #(
   end
 
   // RECEIVED ACK
-  logic [12:0] ack_remaining_high;
+  logic [16:0] ack_remaining_high;
   logic [23:0] ack_flight;
   logic [23:0] ack_half;
-  logic [12:0] ack_grown_high;
+  logic [16:0] ack_grown_high;
   logic [23:0] ack_grown;
   logic        ack_larger;
   context_t    ack_context;
 
-  assign ack_remaining_high = {1'b0, s_context.bytes_in_flight[23:12]} - {8'd0, s_settled_high}
-                              - 13'(s_remaining_low[12]);
-  assign ack_flight = ack_remaining_high[12] ? 24'd0
-                      : {ack_remaining_high[11:0], s_remaining_low[11:0]};
+  assign ack_remaining_high = {1'b0, s_context.bytes_in_flight[23:8]} - {8'd0, s_settled_high}
+                              - 17'(s_remaining_low[8]);
+  assign ack_flight = ack_remaining_high[16] ? 24'd0
+                      : {ack_remaining_high[15:0], s_remaining_low[7:0]};
   assign ack_half = s_context.cwnd >> 1;
-  assign ack_grown_high = {1'b0, s_context.cwnd[23:12]} + {9'd0, s_acknowledged[15:12]}
-                          + 13'(s_grown_low[12]);
-  assign ack_grown = ack_grown_high[12] ? 24'hFFFFFF : {ack_grown_high[11:0], s_grown_low[11:0]};
+  assign ack_grown_high = {1'b0, s_context.cwnd[23:8]} + {9'd0, s_acknowledged[15:8]}
+                          + 17'(s_grown_low[8]);
+  assign ack_grown = ack_grown_high[16] ? 24'hFFFFFF : {ack_grown_high[15:0], s_grown_low[7:0]};
 
   always_comb begin
     ack_larger = 1'b0;

@@ -20,68 +20,131 @@ module qce_eng_inq #(
   output logic         idle
 );
 
-  localparam int PW = $clog2(DEPTH);
   localparam int CW = $clog2(DEPTH + 1);
 
-  logic [127:0] entry [DEPTH];
-  logic [PW-1:0] read_pointer;
-  logic [PW-1:0] write_pointer;
-  logic [PW-1:0] second_pointer;
-  logic [CW-1:0] count;
+  logic [127:0]     land_data [2];       // port registers, one for each bus
+  logic [1:0]       land_valid;
+  logic             land_first_zero;     // bus 0 holds the older or only event
 
-  logic          swap;
-  logic          write_first;
-  logic          write_second;
-  logic [127:0]  first_data;
-  logic [127:0]  second_data;
-  logic          pop;
+  logic [127:0]     entry [DEPTH];
+  logic [DEPTH-1:0] write_at;            // one-hot write pointer
+  logic [DEPTH-1:0] read_at;             // one-hot read pointer
+  logic [CW-1:0]    held;                // events in the entries, not counting the port registers
+  logic             held_any;
 
-  // WRITE ORDER
-  // The buses carry no order between cycles, so only a pair in one cycle needs the age bits.
+  logic [DEPTH-1:0] head_entry;          // one-hot head select
+  logic [1:0]       head_land;
+
+  logic             swap;
+  logic             pop;
+
+  // PORT REGISTERS
+  // The buses are captured with no logic ahead of the flops, because the partition keeps only 30% of
+  // the period from pin to flop. Ordering and pointer work move to the next cycle, and an event can be
+  // issued straight from its port register, so the queue adds no cycle.
   assign swap = ev0_valid && ev1_valid && ev1_age && !ev0_age;
-  assign write_first = ev0_valid || ev1_valid;
-  assign write_second = ev0_valid && ev1_valid;
-  assign first_data = (ev0_valid && !swap) ? ev0_data : ev1_data;
-  assign second_data = swap ? ev0_data : ev1_data;
-  assign second_pointer = (write_pointer == PW'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+
+  always_ff @(posedge clk) begin
+    land_data[0] <= ev0_data;
+    land_data[1] <= ev1_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      land_valid <= '0;
+      land_first_zero <= 1'b0;
+    end else begin
+      land_valid <= {ev1_valid, ev0_valid};
+      land_first_zero <= ev0_valid && !swap;
+    end
+  end
 
   // ENTRIES
-  // The credit scheme guarantees room, so writes never check the count.
+  // The credit scheme guarantees room, so writes never check the count. Both landing events move into
+  // the entries in the next cycle, also one that is popped straight from its port register.
+  logic             write_first;
+  logic             write_second;
+  logic [127:0]     first_data;
+  logic [127:0]     second_data;
+  logic [DEPTH-1:0] second_at;
+
+  assign write_first = |land_valid;
+  assign write_second = &land_valid;
+  assign first_data = land_first_zero ? land_data[0] : land_data[1];
+  assign second_data = land_first_zero ? land_data[1] : land_data[0];
+  assign second_at = {write_at[DEPTH-2:0], write_at[DEPTH-1]};
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (write_first && write_pointer == PW'(i)) begin
+      if (write_first && write_at[i]) begin
         entry[i] <= first_data;
-      end else if (write_second && second_pointer == PW'(i)) begin
+      end else if (write_second && second_at[i]) begin
         entry[i] <= second_data;
       end
     end
   end
 
-  // POINTERS
+  // POINTERS AND COUNT
+  // The count leaves out the port registers, so no input pin reaches it. Everything that depends on
+  // a pop is formed for both cases first, so the late issue_take only drives the final selects.
+  logic [CW-1:0]    held_total;
+  logic [CW-1:0]    held_popped;
+  logic             stored_kept;           // entries hold an event next cycle without a pop
+  logic             stored_popped;         // the same after a pop
+  logic [DEPTH-1:0] read_next;
+  logic             stored_next;
+
   assign pop = issue_valid && issue_take;
+  assign held_total = held + CW'(land_valid[0]) + CW'(land_valid[1]);
+  assign held_popped = held_total - CW'(1);
+  assign stored_kept = held_total != '0;
+  assign stored_popped = held_total > CW'(1);
+  assign read_next = pop ? {read_at[DEPTH-2:0], read_at[DEPTH-1]} : read_at;
+  assign stored_next = pop ? stored_popped : stored_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
-      count <= '0;
+      read_at <= DEPTH'(1);
+      write_at <= DEPTH'(1);
+      held <= '0;
+      held_any <= 1'b0;
     end else begin
-      if (pop) begin
-        read_pointer <= (read_pointer == PW'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
+      read_at <= read_next;
       if (write_second) begin
-        write_pointer <= (second_pointer == PW'(DEPTH - 1)) ? '0 : second_pointer + 1'b1;
+        write_at <= {write_at[DEPTH-3:0], write_at[DEPTH-1:DEPTH-2]};
       end else if (write_first) begin
-        write_pointer <= second_pointer;
+        write_at <= second_at;
       end
-      count <= count + CW'(ev0_valid) + CW'(ev1_valid) - CW'(pop);
+      held <= pop ? held_popped : held_total;
+      held_any <= stored_next;
     end
   end
 
-  // HEAD AND CREDIT
-  assign issue_valid = count != '0;
-  assign issue_event = entry[read_pointer];
-  assign idle = count == '0;
+  // HEAD SELECT
+  // The head is chosen a cycle ahead, so the 128-bit read mux runs from one-hot flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_entry <= '0;
+      head_land <= '0;
+    end else begin
+      head_entry <= pop ? (stored_popped ? {read_at[DEPTH-2:0], read_at[DEPTH-1]} : '0)
+                        : (stored_kept ? read_at : '0);
+      head_land[0] <= !stored_next && ev0_valid && !swap;
+      head_land[1] <= !stored_next && ev1_valid && (!ev0_valid || swap);
+    end
+  end
+
+  always_comb begin
+    issue_event = head_land[0] ? land_data[0] : 128'd0;
+    issue_event = issue_event | (head_land[1] ? land_data[1] : 128'd0);
+    for (int i = 0; i < DEPTH; i++) begin
+      issue_event = issue_event | (head_entry[i] ? entry[i] : 128'd0);
+    end
+  end
+
+  // CREDIT
+  assign issue_valid = held_any || (|land_valid);
+  assign idle = !issue_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -67,29 +67,85 @@ module qce_eng_tx (
   assign mask_seen = mask_valid_q;
 
   // ENTRY SEARCH
+  // Each search picks the lowest entry in its state as a one-hot vector, from a prefix OR tree whose
+  // levels are kept. Without the keep, synthesis folds such trees and the wide muxes below into
+  // 20-stage ripple chains, which its own delay target allows but placement does not.
+  localparam int LEVELS = $clog2(ENTRIES);
+  localparam int GROUP = 4;                // entries in each kept part of a mux
+  localparam int PARTS = ENTRIES / GROUP;
+
   logic [ENTRIES-1:0] is_free;
   logic [ENTRIES-1:0] is_sample;
   logic [ENTRIES-1:0] is_masked;
-  logic [4:0]         alloc_index;
-  logic [4:0]         sample_index;
-  logic [4:0]         wait_index;
+  logic [ENTRIES-1:0] is_wait;
+  logic [ENTRIES-1:0] sample_waiting;      // copy of state == SAMPLE for the sample search
+  logic [ENTRIES-1:0] mask_select;
+  logic [ENTRIES-1:0] search_set [3];      // free, sample, masked
+  logic [ENTRIES-1:0] search_first [3];
+  logic [2:0]         search_any;
+  logic [ENTRIES-1:0] alloc_select;
+  logic [ENTRIES-1:0] sample_select;
+  logic [ENTRIES-1:0] wait_select;
+  logic               any_sample;
+  logic               any_masked;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       is_free[i] = state[i] == FREE;
-      is_sample[i] = state[i] == SAMPLE;
+      is_sample[i] = sample_waiting[i];
       is_masked[i] = state[i] == MASKED;
+      is_wait[i] = state[i] == WAIT;
+      mask_select[i] = mask_entry_q == 5'(i);
     end
   end
+
+  assign search_set[0] = is_free;
+  assign search_set[1] = is_sample;
+  assign search_set[2] = is_masked;
+
+  for (genvar search = 0; search < 3; search++) begin : g_search
+    (* keep *)
+    logic [ENTRIES-1:0] below [LEVELS+1];
+
+    assign below[0] = {search_set[search][ENTRIES-2:0], 1'b0};
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      assign below[level+1] = below[level] | (below[level] << (1 << level));
+    end
+
+    assign search_first[search] = search_set[search] & ~below[LEVELS];
+    assign search_any[search] = search_set[search][ENTRIES-1] || below[LEVELS][ENTRIES-1];
+  end
+
+  assign alloc_select = search_first[0];
+  assign sample_select = search_first[1];
+  assign wait_select = search_first[2];
+  assign any_sample = search_any[1];
+  assign any_masked = search_any[2];
+
+  // Entry indices for the tag, two levels deep as well
+  logic [4:0] alloc_index;
+  logic [4:0] sample_index;
+
+  (* keep *)
+  logic [4:0] alloc_index_part [PARTS];
+  (* keep *)
+  logic [4:0] sample_index_part [PARTS];
 
   always_comb begin
     alloc_index = '0;
     sample_index = '0;
-    wait_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (is_free[i]) alloc_index = 5'(i);
-      if (is_sample[i]) sample_index = 5'(i);
-      if (is_masked[i]) wait_index = 5'(i);
+    for (int part = 0; part < PARTS; part++) begin
+      alloc_index_part[part] = '0;
+      sample_index_part[part] = '0;
+      for (int j = 0; j < GROUP; j++) begin
+        alloc_index_part[part] = alloc_index_part[part]
+                                 | (alloc_select[GROUP*part + j] ? 5'(GROUP*part + j) : 5'd0);
+        sample_index_part[part] = sample_index_part[part]
+                                  | (sample_select[GROUP*part + j] ? 5'(GROUP*part + j) : 5'd0);
+      end
+      alloc_index = alloc_index | alloc_index_part[part];
+      sample_index = sample_index | sample_index_part[part];
     end
   end
 
@@ -98,11 +154,12 @@ module qce_eng_tx (
   // its bus slot. The bus never grants an engine in two consecutive slots.
   logic sample_from_table;
   logic sample_from_txp;
+  logic table_waiting;
 
   assign known_taken = grant_q && presented;
   assign sample_free = !smp_valid || known_taken;
-  assign sample_from_table = sample_free && (|is_sample);
-  assign sample_from_txp = sample_free && !(|is_sample) && txp_valid;
+  assign sample_from_table = sample_free && table_waiting;
+  assign sample_from_txp = sample_free && !table_waiting && txp_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -151,10 +208,65 @@ module qce_eng_tx (
     end
   end
 
+  // SAMPLE CANDIDATES
+  // The lowest entry waiting for the sample register is looked up a cycle ahead from the state, and
+  // an entry that starts to wait in that cycle is held beside it. The register never loads in two
+  // consecutive cycles, so when it loads, the lower of the two is exactly the lowest waiting entry.
+  // The 20-way header mux then ends in flops next to the entries instead of at the port register.
+  logic [127:0]       sample_header;
+  logic               candidate_valid;
+  logic [ENTRIES-1:0] candidate_select;
+  logic [4:0]         candidate_index;
+  logic [127:0]       candidate_header;
+  logic               entered_valid;
+  logic [ENTRIES-1:0] entered_select;
+  logic [4:0]         entered_index;
+  logic [127:0]       entered_header;
+  logic               use_entered;
+  logic [ENTRIES-1:0] sample_pick;
+
+  (* keep *)
+  logic [127:0] sample_part [PARTS];
+
+  always_comb begin
+    sample_header = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      sample_part[part] = '0;
+      for (int j = 0; j < GROUP; j++) begin
+        sample_part[part] = sample_part[part]
+                            | (sample_select[GROUP*part + j] ? header[GROUP*part + j] : 128'd0);
+      end
+      sample_header = sample_header | sample_part[part];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= 1'b0;
+      entered_valid <= 1'b0;
+    end else begin
+      candidate_valid <= any_sample;
+      entered_valid <= txp_valid && !sample_from_txp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_select <= sample_select;
+    candidate_index <= sample_index;
+    candidate_header <= sample_header;
+    entered_select <= alloc_select;
+    entered_index <= alloc_index;
+    entered_header <= txp_beat;
+  end
+
+  assign table_waiting = candidate_valid || entered_valid;
+  assign use_entered = entered_valid && (!candidate_valid || entered_index < candidate_index);
+  assign sample_pick = use_entered ? entered_select : candidate_select;
+
   always_ff @(posedge clk) begin
     if (sample_from_table) begin
-      smp_data <= header[sample_index];
-      smp_tag <= sample_index;
+      smp_data <= use_entered ? entered_header : candidate_header;
+      smp_tag <= use_entered ? entered_index : candidate_index;
     end else if (sample_from_txp) begin
       smp_data <= txp_beat;
       smp_tag <= alloc_index;
@@ -162,15 +274,26 @@ module qce_eng_tx (
   end
 
   // MASK CHECK
-  logic in_range;
+  // A tag of 20 or more selects no entry, so it is never pending.
   logic in_sample_register;
+  logic waiting;
   logic pending;
 
-  assign in_range = mask_entry_q < 5'(ENTRIES);
+  (* keep *)
+  logic [PARTS-1:0] waiting_part;
+
+  always_comb begin
+    waiting = 1'b0;
+    for (int part = 0; part < PARTS; part++) begin
+      waiting_part[part] = |(mask_select[GROUP*part +: GROUP] & is_wait[GROUP*part +: GROUP]);
+      waiting = waiting || waiting_part[part];
+    end
+  end
+
   assign in_sample_register = smp_valid && !known_taken && smp_tag == mask_entry_q;
-  assign pending = in_range && state[mask_entry_q] == WAIT && !in_sample_register;
+  assign pending = waiting && !in_sample_register;
   assign direct_valid = mask_valid_q && pending;
-  assign wait_valid = !mask_valid_q && (|is_masked);
+  assign wait_valid = !mask_valid_q && any_masked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,15 +313,28 @@ module qce_eng_tx (
       if (rst) begin
         state[i] <= FREE;
       end else begin
-        if (txp_valid && alloc_index == 5'(i)) begin
+        if (txp_valid && alloc_select[i]) begin
           state[i] <= sample_from_txp ? WAIT : SAMPLE;
-        end else if (sample_from_table && sample_index == 5'(i)) begin
+        end else if (sample_from_table && sample_pick[i]) begin
           state[i] <= WAIT;
-        end else if (direct_valid && mask_entry_q == 5'(i)) begin
+        end else if (direct_valid && mask_select[i]) begin
           state[i] <= direct_take ? FREE : MASKED;
-        end else if (wait_take && wait_index == 5'(i)) begin
+        end else if (wait_take && wait_select[i]) begin
           state[i] <= FREE;
         end
+      end
+    end
+  end
+
+  // An entry leaves SAMPLE only by a load from the table, so the copy follows these two cases.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst) begin
+        sample_waiting[i] <= 1'b0;
+      end else if (txp_valid && alloc_select[i]) begin
+        sample_waiting[i] <= !sample_from_txp;
+      end else if (sample_from_table && sample_pick[i]) begin
+        sample_waiting[i] <= 1'b0;
       end
     end
   end
@@ -231,14 +367,14 @@ module qce_eng_tx (
 
     qce_clock_gate u_header_gate (
       .clk       (clk),
-      .enable    (rst || (txp_valid && alloc_index == 5'(i))),
+      .enable    (rst || (txp_valid && alloc_select[i])),
       .scan_en   (scan_en),
       .gated_clk (header_clk)
     );
 
     qce_clock_gate u_mask_gate (
       .clk       (clk),
-      .enable    (rst || (store_mask && mask_entry_q == 5'(i))),
+      .enable    (rst || (store_mask && mask_select[i])),
       .scan_en   (scan_en),
       .gated_clk (mask_clk)
     );
@@ -262,8 +398,34 @@ module qce_eng_tx (
   logic         short_header;
   logic [1:0]   pn_length;
 
-  assign plain = header[mask_valid_q ? mask_entry_q : wait_index];
-  assign read_mask = mask_valid_q ? mask_data_q : mask[wait_index];
+  logic [ENTRIES-1:0] plain_select;
+  logic [39:0]        wait_mask;
+
+  assign plain_select = mask_valid_q ? mask_select : wait_select;
+
+  (* keep *)
+  logic [127:0] plain_part [PARTS];
+  (* keep *)
+  logic [39:0]  wait_mask_part [PARTS];
+
+  always_comb begin
+    plain = '0;
+    wait_mask = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      plain_part[part] = '0;
+      wait_mask_part[part] = '0;
+      for (int j = 0; j < GROUP; j++) begin
+        plain_part[part] = plain_part[part]
+                           | (plain_select[GROUP*part + j] ? header[GROUP*part + j] : 128'd0);
+        wait_mask_part[part] = wait_mask_part[part]
+                               | (wait_select[GROUP*part + j] ? mask[GROUP*part + j] : 40'd0);
+      end
+      plain = plain | plain_part[part];
+      wait_mask = wait_mask | wait_mask_part[part];
+    end
+  end
+
+  assign read_mask = mask_valid_q ? mask_data_q : wait_mask;
   assign short_header = plain[116:115] == 2'd2;
   assign pn_length = plain[114:113];
 
