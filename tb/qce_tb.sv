@@ -246,6 +246,7 @@ module qce_tb;
   int unsigned max_mask_delay;
   int unsigned ready_pulse_cycle;        // cph_sample_ready forced high in this one cycle
   int unsigned stored_peak [8];          // most TX_PACKET results awaited at once after their masks
+  int unsigned pn_length_seen [4];       // samples by packet-number length
 
   // An ordered result that must wait behind a stalled transmit
   bit          marker_armed;
@@ -273,13 +274,14 @@ module qce_tb;
     model.core_reset(reg_seed, reg_k, reg_every, reg_limit, reg_cwnd);
   endfunction
 
+  // Every sample bit must reach the mask, so that a mask applied to the wrong entry or a stale mask
+  // register gives a wrong header. The multiply and shift rounds are those of splitmix64.
   function automatic bit [39:0] mask_of(bit [127:0] sample);
-    bit [63:0] x = sample[127:64] ^ {sample[31:0], sample[63:32]} ^ 64'h9E37_79B9_7F4A_7C15;
-    for (int round = 0; round < 3; round++) begin
-      x = {x[50:0], x[63:51]} ^ (x >> 7) ^ 64'hD1B5_4A32_D192_ED03;
-      x = x ^ {x[31:0], x[63:32]};
-    end
-    return x[39:0];
+    bit [63:0] x = sample[127:64] ^ {sample[30:0], sample[63:31]} ^ 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    x = x ^ (x >> 31);
+    return x[63:24];
   endfunction
 
   function automatic int unsigned tags_busy_count();
@@ -593,6 +595,7 @@ module qce_tb;
     bit found = 1'b0;
     bit stale = !rst_n || rst_low != 0;
     samples_seen++;
+    pn_length_seen[data[114:113]]++;
     if (tag[4:0] >= 20) fail($sformatf("sample tag %h names entry %0d", tag, tag[4:0]));
     if (tag_busy[tag]) fail($sformatf("sample tag %h reused while its mask is outstanding", tag));
     if (!stale) begin
@@ -1369,6 +1372,34 @@ module qce_tb;
     drain();
   endtask
 
+  // Engine 0 starved with an event for it at the head of one channel. Events for engine 4 or 5 on the
+  // other channel are younger than that head but must not wait for it, so the engine still takes one
+  // every two cycles and its results leave while engine 0 is held.
+  task automatic case_other_channel_starved(int unsigned ch, int unsigned depth, int unsigned slot_base);
+    int unsigned other = 1 - ch;
+    int unsigned engine = 4 + other;
+    int unsigned count = 24;
+    int unsigned start = accepted_on[other];
+    int unsigned start_cycle;
+    int unsigned taken_cycles;
+    starve_engine0(ch, depth, slot_base);
+    start_cycle = cyc;
+    for (int i = 0; i < count; i++)
+      push_event(other, make_ackrx(model.handle_of(engine, slot_base + i), 2'd2, 32'(i), 16'd10, 16'd0, 1'b0), 0);
+    wait_accepted(other, start + count, "other channel");
+    taken_cycles = cyc - start_cycle;
+    clk_cycles(60);
+    $display("order: channel %0d took %0d events for engine %0d in %0d cycles while engine 0 was held", other,
+             accepted_on[other] - start, engine, taken_cycles);
+    if (taken_cycles > 2 * count + 8)
+      fail($sformatf("order: engine %0d took %0d events in %0d cycles behind a starved head on channel %0d",
+                     engine, count, taken_cycles, ch));
+    if (exp_ord[engine].size() != 0)
+      fail($sformatf("order: %0d results of engine %0d wait behind engine 0", exp_ord[engine].size(), engine));
+    res_stall_left[0] = 0;
+    drain();
+  endtask
+
   // Every ring position r in turn: A sets r, B wraps below r, C slides past r without wrapping and
   // asks for a frame. The bit at r then stands for A + 256, which was never received.
   task automatic window_ring_sweep();
@@ -1399,6 +1430,31 @@ module qce_tb;
       end
     end
     drain();
+  endtask
+
+  // A received ACK with Largest Acknowledged 1 - b leaves b - 1, b and b + 1 packets unacknowledged
+  // for the first three transmits, at each packet-number length boundary b. A run of Initial
+  // transmits without an ACK crosses 128 and wraps next_pn[0] at 256.
+  task automatic case_pn_length_boundaries();
+    int unsigned boundaries [3] = '{128, 32768, 8388608};
+    bit [10:0] handle;
+    for (int i = 0; i < 4; i++) pn_length_seen[i] = 0;
+    foreach (boundaries[b]) begin
+      for (int space = 2; space < 4; space++) begin
+        handle = model.handle_of(3 + b, 100 + space);
+        push_event(space % 2, make_open(handle, 24'd0), 0);
+        push_event(space % 2, make_ackrx(handle, 2'(space), 32'd1 - 32'(boundaries[b]), 16'd0, 16'd0, 1'b0), 0);
+        for (int n = 0; n < 3; n++)
+          push_event(space % 2, make_tx(handle, 2'(space), 16'(1 + n), n == 2, 14'(b), 1'(n)), 0);
+      end
+    end
+    handle = model.handle_of(2, 111);
+    push_event(0, make_open(handle, 24'd0), 0);
+    for (int n = 0; n < 260; n++) push_event(n % 2, make_tx(handle, 2'd0, 16'd1, 1'b0, 14'd0, 1'b0), 0);
+    drain();
+    for (int i = 0; i < 4; i++)
+      if (pn_length_seen[i] == 0) fail($sformatf("cipher: no sample with a %0d-byte packet number", i + 1));
+    if (model.next_pn[2][111][0] != 32'd4) fail("cipher: Initial packet numbers did not wrap at 256");
   endtask
 
   // One connection on each engine, one frame for every packet, from the generator's restart. A frame
@@ -1583,6 +1639,8 @@ module qce_tb;
     case_queue_write_order(depth);
     case_spaced_pairs();
     case_seed_after_forward(11'h2AA);
+    case_other_channel_starved(1, depth, 40);
+    case_other_channel_starved(0, depth, 70);
 
     mix_rx = 40;
     mix_tx = 30;
@@ -1826,6 +1884,8 @@ module qce_tb;
       run_traffic(250);
     end
     drain();
+
+    case_pn_length_boundaries();
 
     // Samples held back: three of another engine fill the east side and a fourth, of engine e, waits
     // inside its engine. No sample of engine e has been sent, so masks for all its tags are dropped.
@@ -2399,6 +2459,7 @@ module qce_tb;
       max_tags_busy[i] = 0;
       stored_peak[i] = 0;
     end
+    for (int i = 0; i < 4; i++) pn_length_seen[i] = 0;
     ready_pulse_cycle = 0;
     marker_armed = 1'b0;
     marker_handle = '0;
