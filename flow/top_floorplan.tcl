@@ -59,17 +59,24 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
-cut_rows -halo_width_x 2 -halo_width_y 2
+# The channels between engines carry wires and supply only. Their rows are
+# cut, so that no cell of the top lands in a channel and pulls a wire across
+# an engine to another channel. The end columns keep rows 5 um clear of the
+# engines, the spine 2 um.
+cut_rows -halo_width_x [expr {$channel / 2 + 0.1}] -halo_width_y 2
 
 # PINS
 # Events and results on the west edge, the cipher on the east edge, and the
-# clocks, resets, APB and scan at the centre of the south edge.
+# clocks, resets, APB and scan at the centre of the south edge. The south
+# pins stay within the central channel, so that each of their wires runs
+# straight up the channel and no repeater lands over an engine. M3 and M5
+# both take pins there, since M5 alone has too few tracks in the channel.
 set centre [expr {$width / 2}]
 set_io_pin_constraint -pin_names [get_ports {ev0_* ev1_* res0_* res1_*}] -region left:*
 set_io_pin_constraint -pin_names [get_ports {cph_*}] -region right:*
 set_io_pin_constraint \
   -pin_names [get_ports {clk rst_n pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}] \
-  -region bottom:[expr {$centre - 25}]-[expr {$centre + 25}]
-place_pins -hor_layers M4 -ver_layers M5
+  -region bottom:[expr {$centre - $channel / 2 + 1}]-[expr {$centre + $channel / 2 - 1}]
+place_pins -hor_layers M4 -ver_layers {M3 M5}
 
 write_db $build/floorplan.odb

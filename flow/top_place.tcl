@@ -53,6 +53,93 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
+# CHANNEL REPEATERS
+# Every signal from a south pin runs up the central channel and then along
+# the spine. A repeater placed where the channel meets the spine splits each
+# such net in two straight parts, so that the repeaters that repair_design
+# adds stay in the channel or the spine. Left to itself, it placed them on
+# the straight line from the pin to a far engine, over the engines, and the
+# legalized repeaters then pulled wires across the engines (overflow on M2
+# and M4 over engines 5 and 6). The detailed placer legalizes them beside
+# the taps.
+set centre_x [expr {[[$block getDieArea] xMax] / 2}]
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set repeater_width [$repeater_master getWidth]
+set per_row [expr {int((8 * $dbu) / $repeater_width)}]
+set site [expr {round(0.054 * $dbu)}]
+set first_x [expr {$centre_x - ($per_row * $repeater_width) / 2}]
+set first_x [expr {$first_x - $first_x % $site}]
+set spine_rows {}
+foreach row [$block getRows] {
+  set origin [lindex [$row getOrigin] 1]
+  if {$origin >= $spine_bottom && [[$row getBBox] xMin] <= $first_x} {
+    dict set spine_rows $origin [$row getOrient]
+  }
+}
+set spine_rows [lsort -integer -stride 2 -index 0 $spine_rows]
+
+# Only nets that a south pin drives or loads. The top's own chain ports are
+# still unconnected or tied at this stage, and the stitch joins them later.
+set south {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk pclk}} continue
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set south_pin 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] <= [$core yMin]} {
+        set south_pin 1
+      }
+    }
+  }
+  if {!$south_pin} continue
+  set others 0
+  set tied 0
+  foreach iterm [$net getITerms] {
+    incr others
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$others && !$tied} {
+    lappend south $bterm
+  }
+}
+
+set repeaters 0
+foreach bterm $south {
+  set net [$bterm getNet]
+  set inst [odb::dbInst_create $block $repeater_master channel_repeater_$repeaters]
+  set split [odb::dbNet_create $block channel_repeater_net_$repeaters]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $split
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $split
+  } else {
+    $bterm disconnect
+    $bterm connect $split
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $split
+  }
+  set line [expr {$repeaters / $per_row}]
+  lassign [lrange $spine_rows [expr {2 * $line}] [expr {2 * $line + 1}]] y orientation
+  $inst setOrient $orientation
+  $inst setLocation [expr {$first_x + ($repeaters % $per_row) * $repeater_width}] $y
+  $inst setPlacementStatus PLACED
+  # The part in the channel has no rows to take a repeater, so it stays whole.
+  if {[$bterm getIoType] eq "INPUT"} {
+    $net setDoNotTouch 1
+  } else {
+    $split setDoNotTouch 1
+  }
+  incr repeaters
+}
+puts "place: $repeaters channel repeaters"
+
 # REPAIR
 # Spine wires run up to 500 um from the west column to the far engines,
 # where a single driver gave 250 ps at the slow corner. Repeaters go at
