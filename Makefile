@@ -5,7 +5,7 @@ ENGINE := $(BUILD_DIR)/qce_engine
 TOP := $(BUILD_DIR)/qce_top
 
 # Thread count is fixed so that runs repeat exactly.
-NUM_CORES := 4
+NUM_CORES := 8
 export NUM_CORES
 export QCE_ROOT := $(CURDIR)
 export FLOW_HOME
@@ -213,7 +213,7 @@ ci:
 
 ci-signoff:
 	signoff run signoff/qce_engine.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci_engine
-	signoff run signoff/qce_top.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_top
+	signoff run signoff/qce_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci_top
 
 # The flow fails here on an unconstrained endpoint, an illegal macro or an
 # unconnected supply. A constraint that matches nothing stops every stage.

@@ -723,6 +723,11 @@ A second review of the plan worked four cases through it. They are settled as fo
 - A result channel carries one result at a time until its last beat. A masked result that meets an open multi-beat ACK
   frame on its channel waits in its pending entry until that frame's last beat. The latency target excludes this
   contention.
+- An engine's result queue has one write port. An ordered beat takes it ahead of a masked beat in the same cycle, so
+  that the ordered path's ready never waits for the pending table's lookup (a clock-gate enable after the tree missed
+  setup by 133 ps through that lookup). The masked beat then waits in its pending entry and asks for the bus like any
+  other result, so it loses its reserved slot and a few cycles, which the latency target's uncontended case never
+  sees.
 - Every transfer to the core stops acceptance, drains under the old configuration and then applies. A transfer after
   either reset counts as writing both the seed and k, so the valid bits are cleared and the impairment generators
   restart. Events in flight when ``presetn`` alone is asserted therefore complete under the configuration they were

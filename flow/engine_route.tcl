@@ -35,7 +35,11 @@ puts "route: $reserved of [expr {$free_tracks + $reserved}] M6 tracks reserved"
 # Signals use M2 to M6. Clock nets that drive no register, the trunk above
 # the leaf cluster buffers, are held to M5 and M6 by the global router.
 set_routing_layers -signal M2-M6 -clock [join [list [lindex $clock_trunk_layers 0] [lindex $clock_trunk_layers end]] -]
-set_global_routing_layer_adjustment M2-M6 0.25
+# The reserved M6 tracks are already out of the track grid, so M6 takes no
+# further adjustment. With 0.25 on it as well, the router reached 313 of
+# overflow on M6 at 8% usage and did not converge in 50 iterations.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0
 
 # GLOBAL ROUTE
 pin_access

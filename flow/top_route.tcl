@@ -43,7 +43,10 @@ if {!$blockages || $patterns != 3 || !$kept_steps} {
 # cells' pins and rails. Clock nets that drive no register, the trunk above
 # the leaf buffers, take M6 and M7.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The reserved M7 tracks are already out of the track grid, so M7 takes no
+# further adjustment, as M6 in the engine.
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0
 set_wire_rc -clock -layer M6
 
 # GLOBAL ROUTE

@@ -225,7 +225,8 @@ module qce_eng_ack #(
     if (cfg_range_limit == '0) limit = 6'd1;
     else if (cfg_range_limit > 6'd32) limit = 6'd32;
     else limit = cfg_range_limit;
-    first_ranges = 6'(first_total >> 1) < limit ? 3'(first_total >> 1) : 3'(limit > 6'd4 ? 6'd4 : limit);
+    // The limit is taken only where it is below first_total / 2, so at most 4.
+    first_ranges = 6'(first_total >> 1) < limit ? 3'(first_total >> 1) : 3'(limit);
   end
 
   always_ff @(posedge clk) begin

@@ -70,13 +70,14 @@ module qce_eng_out (
   assign declined = direct_held && !pop;
 
   // ENQUEUE
-  // A mask takes the head only when the queue is empty and no result is half written, so masked
-  // beats never split a frame.
-  assign direct_take = direct_valid && remaining == 2'd0 && !frame_open && !promised;
-  assign wait_take = wait_valid && remaining != 2'(DEPTH) && !frame_open && !declined && !promised
-                     && !promise_taken;
-  assign ord_ready = promised || (remaining != 2'(DEPTH) && !declined && !direct_take && !wait_take);
+  // An ordered beat goes first, so its ready never waits for the mask logic. A mask takes the head
+  // only when the queue is empty and no result is half written, so masked beats never split a frame.
+  // A masked beat that loses its reserved slot to an ordered beat waits in its pending entry.
+  assign ord_ready = promised || (remaining != 2'(DEPTH) && !declined);
   assign ord_take = ord_valid && ord_ready;
+  assign direct_take = direct_valid && remaining == 2'd0 && !frame_open && !ord_take;
+  assign wait_take = wait_valid && remaining != 2'(DEPTH) && !frame_open && !declined && !promise_taken
+                     && !ord_take;
   assign push = direct_take || wait_take || ord_take;
 
   // A promised first beat asks for the bus now and enters the queue in the next cycle, ahead of any
@@ -85,16 +86,15 @@ module qce_eng_out (
   // beat may ask for the bus in the next cycle and requests must follow the queue's order.
   assign promise_taken = ord_promise && !declined && !direct_take && remaining != 2'(DEPTH);
 
-  // Masked beats are chosen from registered state, so the late ordered beat passes a single select.
   always_comb begin
-    if (direct_take || wait_take) begin
-      push_data = masked_beat;
-      push_kind = KIND_TX_PACKET;
-      push_last = 1'b1;
-    end else begin
+    if (ord_take) begin
       push_data = ord_data;
       push_kind = ord_kind;
       push_last = ord_last;
+    end else begin
+      push_data = masked_beat;
+      push_kind = KIND_TX_PACKET;
+      push_last = 1'b1;
     end
   end
 

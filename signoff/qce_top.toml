@@ -68,3 +68,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched in the layout"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "qce_eng_ack"
+text = ["else if (cfg_range_limit > 6'd32) limit = 6'd32;"]
+reason = "the engine's range limit is the core copy of ACK_RANGE_LIMIT, which resets to 32 and takes only written values that the register file has checked to be 1 to 32"
+
+[[coverage.exclude]]
+module = "qce_regs"
+text = ["default: ;"]
+reason = "write_accept needs a listed address that is not read-only, and each of the six read-write words has its own case item"
