@@ -118,8 +118,6 @@ set_case_analysis 0 [get_ports scan_en]
 utl::teeStringBegin
 detailed_route \
   -output_drc $build/eco_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M6 \
   -verbose 1
 set route_messages [utl::teeStringEnd]
 set counts [regexp -all -inline {Number of violations = (\d+)} $route_messages]

@@ -150,8 +150,6 @@ if {$antenna_nets} {
 utl::teeStringBegin
 detailed_route \
   -output_drc $build/route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M6 \
   -verbose 1
 set route_messages [utl::teeStringEnd]
 

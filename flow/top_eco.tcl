@@ -95,7 +95,7 @@ dict for {name net} $nets {
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -verbose 1
 global_connect
 
 write_db $build/eco.odb

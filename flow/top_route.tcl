@@ -88,7 +88,7 @@ if {[check_antennas]} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/route_drc.rpt \
   -verbose 1
 set file [open $build/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
