@@ -162,7 +162,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
 Changes after the review
 ------------------------
 
-The change below alters the plan's pipeline. It is written in the same form, and it has not yet had a review by
+The changes below alter the plan's pipeline. They are written in the same form, and none has yet had a review by
 engineers outside its own work.
 
 .. list-table::
@@ -183,3 +183,23 @@ engineers outside its own work.
        stay as they were; every result is one cycle later (12 cycles). The Murphi pipeline model still loads its
        forwarding register at the old stage and needs the extra stage.
      - ``test=latency``, ``test=order``, ``test=window``, the engine's placement (``runs/engine-update-stage.rst``)
+   * - A2
+     - The encoder's second stage chose an octet for each edge, found the edges, summed the frame's bytes and built
+       the header beat in one cycle, 372 ps short at placement. A stage more made a frame 13 cycles late.
+     - high
+     - The octets are chosen a cycle ahead into a select register. In the scan stage's first cycle the encoder
+       promises the header of a frame that fits one group, and the result queue asks for the row bus at once. The
+       grant returns two cycles after the request at the earliest, so the header is queued in time and the latency
+       stays 12. A promise is refused when a masked beat takes the head in that cycle, so requests keep the queue's
+       order.
+     - ``test=latency``, ``test=order``, ``test=window``, ``test=backpressure``, the engine's placement
+       (``runs/engine-encoder-and-queues.rst``)
+   * - A3
+     - The result queue's ready for ordered beats waited for the pending table's lookup of an arriving mask. After
+       the clock tree the encoder's scan-register clock gate, near the root, missed its enable by 133 ps through it.
+     - high
+     - An ordered beat takes the queue's single write port ahead of a masked beat. A masked beat that loses its
+       reserved slot waits in its pending entry and asks for the bus like any other result (the path of S1). The
+       uncontended latency is unchanged.
+     - ``test=cipher``, ``test=backpressure``, ``test=latency``, the engine's clock tree
+       (``runs/engine-encoder-and-queues.rst``)

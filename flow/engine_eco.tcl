@@ -23,8 +23,9 @@ puts [corner_summary]
 # WHAT IS LEFT
 # Hold and the design rules are repaired whenever they fail. Setup is
 # repaired only within setup_window of closure, since a larger miss comes
-# from the logic and a metal ECO will not recover it.
-set setup_window 50
+# from the logic. The window is wide because the global route's estimate
+# read up to 250 ps worse than the placement's on the same cells.
+set setup_window 250
 set setup_slack 1e9
 set hold_slack 1e9
 foreach corner $corners {
@@ -60,7 +61,7 @@ if {$repair_rules} {
   repair_design
 }
 if {$repair_setup} {
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 -skip_last_gasp
 }
 if {$repair_hold} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5

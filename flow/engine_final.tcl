@@ -54,3 +54,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clo
 report_design_area
 puts [corner_summary]
 puts [insertion_summary]
+
+# PICTURE
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/final.png

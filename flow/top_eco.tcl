@@ -34,11 +34,6 @@ if {!$misses} {
   write_db $build/eco.odb
   exit
 }
-if {![info exists ::env(QCE_ECO_REPAIR)]} {
-  puts "eco: $misses corner checks missed, left as routed (set QCE_ECO_REPAIR=1 to repair)"
-  write_db $build/eco.odb
-  exit
-}
 
 # REPAIR ROUND
 # Cells that exist now are locked, so only new and resized cells move in

@@ -46,3 +46,8 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
   -scenes fast -digits 1 >> $build/final_timing.txt
 report_design_area
+
+# PICTURE
+# The supply straps cover the whole die, so they are left out of the picture.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/final.png

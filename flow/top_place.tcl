@@ -79,7 +79,31 @@ foreach row [$block getRows] {
 set spine_rows [lsort -integer -stride 2 -index 0 $spine_rows]
 
 # Only nets that a south pin drives or loads. The top's own chain ports are
-# still unconnected or tied at this stage, and the stitch joins them later.
+# still unconnected, or tied low through a buffer, at this stage, and the
+# stitch joins them later.
+proc tied_low {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set south {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -94,15 +118,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$south_pin} continue
-  set others 0
-  set tied 0
-  foreach iterm [$net getITerms] {
-    incr others
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      set tied 1
-    }
-  }
-  if {$others && !$tied} {
+  if {[llength [$net getITerms]] && ![tied_low $net]} {
     lappend south $bterm
   }
 }
@@ -139,6 +155,42 @@ foreach bterm $south {
   incr repeaters
 }
 puts "place: $repeaters channel repeaters"
+
+# SYNCHRONIZER PAIRS
+# Each synchronizer's first stage goes beside its second stage, so that the
+# pair is one short flop-to-flop link. Left free, the core reset's first
+# stage sat near the south pin and its link took repeaters.
+set pairs 0
+foreach inst [$block getInsts] {
+  if {![regexp {sync\.stage1(\[[0-9]+\])?\$} [$inst getName]]} continue
+  set net [[$inst findITerm QN] getNet]
+  set partner NULL
+  for {set depth 0} {$depth < 6 && $partner eq "NULL"} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    if {[[$load getMaster] isSequential]} {
+      set partner $load
+    } else {
+      set net [[$load findITerm Y] getNet]
+    }
+  }
+  if {$partner eq "NULL"} {
+    set names {}
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    error "place: no second stage found after [$inst getName] (QN net: $names)"
+  }
+  $inst setLocation {*}[$partner getLocation]
+  incr pairs
+}
+puts "place: $pairs synchronizer first stages beside their second stage"
 
 # REPAIR
 # Spine wires run up to 500 um from the west column to the far engines,

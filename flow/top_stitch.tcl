@@ -9,11 +9,14 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # SCAN ENABLE NET
+# The pin reaches the spine through its channel repeater, whose output net
+# carries the enable to the engines and the flops.
 set port [$block findBTerm scan_en]
 set scan_enable [$port getNet]
-if {$scan_enable eq "NULL"} {
-  set scan_enable [odb::dbNet_create $block scan_en]
-  $port connect $scan_enable
+foreach iterm [$scan_enable getITerms] {
+  if {[string match channel_repeater_* [[$iterm getInst] getName]]} {
+    set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+  }
 }
 
 # FLOP SWAP
