@@ -247,6 +247,7 @@ module qce_tb;
   int unsigned ready_pulse_cycle;        // cph_sample_ready forced high in this one cycle
   int unsigned stored_peak [8];          // most TX_PACKET results awaited at once after their masks
   int unsigned pn_length_seen [4];       // samples by packet-number length
+  int unsigned last_sample_cycle [8];    // cycle of each engine's last sample handshake
 
   // An ordered result that must wait behind a stalled transmit
   bit          marker_armed;
@@ -613,6 +614,7 @@ module qce_tb;
     tag_stale[tag] = stale || !found;
     tag_sample[tag] = data;
     tag_sample_cycle[tag] = cyc;
+    last_sample_cycle[engine] = cyc;
     if (tags_in_engine(engine) > max_tags_busy[engine]) max_tags_busy[engine] = tags_in_engine(engine);
     schedule_mask(tag);
   endfunction
@@ -1229,6 +1231,40 @@ module qce_tb;
     res_stall_left[engine / 4] = 0;
     drain();
     $display("order: engine %0d takes %0d events while its results are held", engine, depth);
+  endtask
+
+  // Engine e holds one sample in its register and takes a second transmit while three samples of
+  // another engine fill the east side. From the rise of cph_sample_ready the arbiter serves engine e
+  // alone, so the second handshake must fall in the same cycle for every engine at every offset.
+  task automatic case_sample_release(int unsigned max_offset);
+    int unsigned handshake [8];
+    int unsigned start;
+    int unsigned saved_mode = mask_mode;
+    int unsigned saved_delay = mask_delay;
+    mask_mode = 0;
+    mask_delay = 2;
+    for (int offset = 0; offset <= int'(max_offset); offset++) begin
+      for (int e = 0; e < 8; e++) begin
+        sample_ready_pct = 0;
+        for (int i = 0; i < 3; i++)
+          push_event(0, make_tx(model.handle_of((e + 1) % 8, 180 + i), 2'd2, 16'(50 + i), 1'b0, 14'(i), 1'b0), 0);
+        clk_cycles(12);
+        start = accepted_on[1];
+        push_event(1, make_tx(model.handle_of(e, 184), 2'd2, 16'd60, 1'b0, 14'd5, 1'b0), 0);
+        push_event(1, make_tx(model.handle_of(e, 185), 2'd3, 16'd61, 1'b1, 14'd6, 1'b0), 0);
+        wait_accepted(1, start + 2, "sample release");
+        clk_cycles(offset);
+        sample_ready_pct = 100;
+        drain(2000);
+        handshake[e] = last_sample_cycle[e] - accept_cycle_on[1];
+        if (handshake[e] != handshake[0])
+          fail($sformatf("cipher: ready raised %0d cycles after the second transmit, engine %0d sent its sample %0d cycles after it, engine 0 %0d",
+                         offset, e, handshake[e], handshake[0]));
+      end
+      $display("cipher: ready raised %0d cycles after the second transmit, its sample %0d cycles after it", offset, handshake[0]);
+    end
+    mask_mode = saved_mode;
+    mask_delay = saved_delay;
   endtask
 
   // Engine 0 starved on one channel with its head waiting, the rest of the case follows.
@@ -1906,6 +1942,8 @@ module qce_tb;
       drain();
     end
 
+    case_sample_release(5);
+
     // Samples held back for a long stretch. The pending tables fill, transmit issue stops and the
     // marker ACKRX behind 26 transmits on engine 2 waits.
     sample_ready_pct = 0;
@@ -2025,6 +2063,19 @@ module qce_tb;
     mask_min = 1;
     run_traffic(300);
     drain();
+
+    // Engine 4 alone with its results held. Each transmit finds the sample register idle, so every
+    // entry up to the last takes its tag straight from the free search.
+    res_stall_left[1] = 1000000;
+    mask_mode = 0;
+    mask_delay = 2;
+    stored_peak[4] = 0;
+    for (int i = 0; i < 28; i++)
+      push_event(0, make_tx(model.handle_of(4, 160 + i), 2'(i % 4), 16'(20 + i), 1'b0, 14'(i), 1'b0), cyc + 8 * i);
+    clk_cycles(8 * 28 + 40);
+    if (stored_peak[4] < 20) fail($sformatf("backpressure: engine 4 held only %0d masked results", stored_peak[4]));
+    res_stall_left[1] = 0;
+    drain(3000);
     check_counters("backpressure", answered);
   endtask
 
