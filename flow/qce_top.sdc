@@ -88,6 +88,18 @@ port_budget {cph_*} $core $east $east
 # south: scan
 port_budget {scan_en scan_in* scan_out*} $core $scan $scan
 
+# SCAN LINKS OUTSIDE SHIFT
+# The scan ports reach only the chains, and a chain link is read only while
+# scan_en is 1. With scan_en held at 0 the stitched netlist equals the RTL,
+# in which scan_in is unread and the top's own scan_out is tied (the
+# equivalence check holds scan_en at 0), and the tester reads scan_out only
+# in shift mode. Their paths are therefore timed in shift mode alone. The
+# engines' views still list arcs for their scan pins.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
+
 # south: APB
 port_budget {psel penable pwrite paddr* pwdata* prdata* pready pslverr} $apb $bus $bus
 

@@ -43,6 +43,26 @@ foreach inst [$block getInsts] {
 }
 puts "place: $members east port registers in the east end column"
 
+# REGISTER FILE
+# The register file and the event, result and drop counts that feed it stay
+# in the middle of the spine, above the APB pins. Left free, the placer spread
+# some counter bits to the die's south corners, and their adders ran 300 ps
+# wires there and back (-449 ps after the tree).
+set centre_x [expr {[[$block getDieArea] xMax] / 2}]
+set reach_x [expr {120 * $dbu}]
+set register_region [odb::dbRegion_create $block register_file]
+odb::dbBox_create $register_region [expr {$centre_x - $reach_x}] $spine_bottom \
+  [expr {$centre_x + $reach_x}] $spine_top
+set register_group [odb::dbGroup_create $register_region register_file]
+set register_members 0
+foreach inst [$block getInsts] {
+  if {[string match {u_regs.*} [$inst getName]] || [string match {count_*} [$inst getName]]} {
+    $register_group addInst $inst
+    incr register_members
+  }
+}
+puts "place: $register_members register file cells in the middle of the spine"
+
 # GLOBAL PLACEMENT
 # Timing-driven, so that the port registers and the skid entries are pulled
 # toward the ports and engine pins that their worst paths reach.
@@ -52,6 +72,8 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # it (segmentation fault in its group pass), and cells move little later.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+odb::dbGroup_destroy $register_group
+odb::dbRegion_destroy $register_region
 
 # CHANNEL REPEATERS
 # Every signal from a south pin runs up the central channel and then along
@@ -62,7 +84,6 @@ odb::dbRegion_destroy $region
 # legalized repeaters then pulled wires across the engines (overflow on M2
 # and M4 over engines 5 and 6). The detailed placer legalizes them beside
 # the taps.
-set centre_x [expr {[[$block getDieArea] xMax] / 2}]
 set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set repeater_width [$repeater_master getWidth]
 set per_row [expr {int((8 * $dbu) / $repeater_width)}]
