@@ -178,14 +178,16 @@ foreach bterm $south {
 puts "place: $repeaters channel repeaters"
 
 # SYNCHRONIZER PAIRS
-# Each synchronizer's first stage goes beside its second stage, so that the
-# pair is one short flop-to-flop link. Left free, the core reset's first
-# stage sat near the south pin and its link took repeaters.
+# Each synchronizer's first stage, and the gate between the two stages, go
+# beside the second stage, so that the pair is one short flop-to-flop link.
+# Left free, the core reset's first stage sat near the south pin and its
+# link took repeaters.
 set pairs 0
 foreach inst [$block getInsts] {
   if {![regexp {sync\.stage1(\[[0-9]+\])?\$} [$inst getName]]} continue
   set net [[$inst findITerm QN] getNet]
   set partner NULL
+  set between {}
   for {set depth 0} {$depth < 6 && $partner eq "NULL"} {incr depth} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -198,6 +200,7 @@ foreach inst [$block getInsts] {
     if {[[$load getMaster] isSequential]} {
       set partner $load
     } else {
+      lappend between $load
       set net [[$load findITerm Y] getNet]
     }
   }
@@ -208,7 +211,9 @@ foreach inst [$block getInsts] {
     }
     error "place: no second stage found after [$inst getName] (QN net: $names)"
   }
-  $inst setLocation {*}[$partner getLocation]
+  foreach cell [concat [list $inst] $between] {
+    $cell setLocation {*}[$partner getLocation]
+  }
   incr pairs
 }
 puts "place: $pairs synchronizer first stages beside their second stage"
