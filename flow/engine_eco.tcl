@@ -45,6 +45,15 @@ if {!($repair_setup || $repair_hold || $repair_rules)} {
   exit
 }
 
+# The repair round is taken only on request for now. Its detailed route
+# after 2,937 rerouted nets reached 1.4 million violations in its first pass
+# and was stopped, so by default the routed database passes through.
+if {![info exists ::env(QCE_ECO_REPAIR)]} {
+  puts "eco: left as routed (set QCE_ECO_REPAIR=1 to repair)"
+  write_db $build/eco.odb
+  exit
+}
+
 # CELLS BEFORE THE ECO
 set before {}
 foreach inst [$block getInsts] {

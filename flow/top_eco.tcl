@@ -35,6 +35,14 @@ if {!$misses} {
   exit
 }
 
+# The repair round is taken only on request for now, as in the engine,
+# whose detailed route after the round did not converge.
+if {![info exists ::env(QCE_ECO_REPAIR)]} {
+  puts "eco: $misses corner checks missed, left as routed (set QCE_ECO_REPAIR=1 to repair)"
+  write_db $build/eco.odb
+  exit
+}
+
 # REPAIR ROUND
 # Cells that exist now are locked, so only new and resized cells move in
 # the legalization. Nets whose pins changed lose their wires and are routed
