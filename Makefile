@@ -107,7 +107,6 @@ $(ENGINE)/final.gds: $(ENGINE)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/gds.log 2>&1 || (tail -20 $(ENGINE)/gds.log; exit 1)
 
 engine: $(ENGINE)/resized.odb
-engine-final: $(ENGINE)/final.gds $(ENGINE_VIEWS)
 
 # TOP STAGES
 # The engine's views for the top come from its final database, one OpenROAD
@@ -127,6 +126,9 @@ $(ENGINE_VIEWS) &: $(ENGINE)/views.sum
 	  cd $(ENGINE) && QCE_BUILD=$(ENGINE) QCE_CORNER=$${session%-*} QCE_MODE=$${session#*-} \
 	    $(OPENROAD) -log views_$$session.log $(CURDIR)/flow/engine_views.tcl || exit 1; \
 	done
+
+# Prerequisites expand where a rule stands, so this rule follows the views.
+engine-final: $(ENGINE)/final.gds $(ENGINE_VIEWS)
 
 $(TOP)/floorplan.sum: flow/top_floorplan.tcl flow/top_reserved_tracks.tcl flow/load.tcl \
   $(ENGINE)/qce_engine.lef $(TOP)/synth.v FORCE

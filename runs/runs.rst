@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 33 ps
-setup uncertainty and ideal clocks; "n/r" means the stage was not reached. Areas are the placer's design area
+One row for each run that decided something. Setup is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps
+setup uncertainty, with ideal clocks up to placement and the built tree after it; hold is given at both corners where
+it was timed; "n/r" means the stage was not reached. Areas are the placer's design area
 (standard cells and macros). Each run has a record beside this file.
 
 .. list-table::
@@ -98,3 +99,173 @@ setup uncertainty and ideal clocks; "n/r" means the stage was not reached. Areas
      - n/r
      - n/r
      - `top-first-placement.rst`
+   * - engine-place-5
+     - qce_engine
+     - placement and setup repair, six scan chains, encoder as before
+     - -0.357
+     - -81.4
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `engine-encoder-and-queues.rst`
+   * - engine-place-6
+     - qce_engine
+     - placement and setup repair, encoder select register and header promise
+     - -0.063
+     - -13.3
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `engine-encoder-and-queues.rst`
+   * - engine-place-7
+     - qce_engine
+     - placement and setup repair, registered prefix
+     - -0.062
+     - -19.0
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `engine-encoder-and-queues.rst`
+   * - engine-place-8
+     - qce_engine
+     - placement and setup repair, header held
+     - -0.078
+     - -22.6
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `engine-encoder-and-queues.rst`
+   * - engine-place-9
+     - qce_engine
+     - placement and setup repair, queue, transmit and context changes (separate clone)
+     - -0.004
+     - -0.006
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `engine-encoder-and-queues.rst`
+   * - engine-place-10
+     - qce_engine
+     - placement and setup repair
+     - -0.004
+     - -0.005
+     - not timed
+     - n/r
+     - n/r
+     - 46,884 cells
+     - `engine-encoder-and-queues.rst`
+   * - engine-cts-1
+     - qce_engine
+     - clock tree and hold repair on engine-place-10
+     - -0.133
+     - -0.226
+     - +20 ps SS, +8 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `engine-encoder-and-queues.rst`
+   * - engine-place-11
+     - qce_engine
+     - placement and setup repair, frozen RTL
+     - -0.0018
+     - -0.005
+     - not timed
+     - n/r
+     - n/r
+     - 46,981 cells, 13,075
+     - `back-end-first-pass.rst`
+   * - engine-cts-2
+     - qce_engine
+     - clock tree and hold repair
+     - +0.0001
+     - 0
+     - +17 ps SS, +8 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `back-end-first-pass.rst`
+   * - engine-route-1
+     - qce_engine
+     - global and detailed route, extracted
+     - -0.229
+     - -34.4
+     - +9 ps SS, -15 ps FF
+     - 0
+     - 2
+     - n/r
+     - `back-end-first-pass.rst`
+   * - engine-eco-1
+     - qce_engine
+     - ECO repair round, stopped in its detailed route
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 1.4 million at 16 min
+     - n/r
+     - `back-end-first-pass.rst`
+   * - engine-final-1
+     - qce_engine
+     - fill, extraction, GDS, views
+     - -0.229
+     - -34.4
+     - +9 ps SS, -15 ps FF
+     - 0
+     - 2
+     - 13,664 (56%)
+     - `back-end-first-pass.rst`
+   * - top-place-5
+     - qce_top
+     - placement and global route on earlier engine views, channel repeaters
+     - n/r
+     - n/r
+     - n/r
+     - 9 (was 4,497)
+     - n/r
+     - n/r
+     - `back-end-first-pass.rst`
+   * - top-place-6
+     - qce_top
+     - placement, frozen RTL, engine views of engine-cts-2
+     - -1.381
+     - -303.8
+     - not timed
+     - n/r
+     - n/r
+     - 206,421 with engines
+     - `back-end-first-pass.rst`
+   * - top-cts-1
+     - qce_top
+     - clock tree and repair
+     - -1.257
+     - -380.5
+     - +11 ps SS, +5 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `back-end-first-pass.rst`
+   * - ci-3
+     - both
+     - make ci in a fresh clone, 22 min
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `back-end-first-pass.rst`
+   * - ci-4
+     - both
+     - make ci in a fresh clone, 22 min: bench 1,994 and 12, coverage 100%, mutants 96.7% and 90%
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `back-end-first-pass.rst`

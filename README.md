@@ -6,55 +6,63 @@ a hardened partition with six SRAMs each), and leave as results on two 128-bit c
 protected header, so the engines exchange header samples and masks with the chip's cipher block at the east edge.
 Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 C).
 
-![placed engine](runs/engine_placed.png)
+![routed engine](runs/engine_final.png)
 
-The picture is the engine after placement and setup repair (run `engine-place-4`): the context SRAM and window bank
-columns on the side edges, two window banks at the centre of the far edge, the pins on the north edge and the M6
-supply straps.
+The picture is the routed engine (run `engine-route-1`): the context SRAM and window bank columns on the side edges,
+two window banks at the centre of the far edge and the pins on the north edge. The routed top is described in
+[runs/back-end-first-pass.rst](runs/back-end-first-pass.rst).
 
 ## Targets and results
 
 Figures name the run that gave them; the runs are in [runs/runs.rst](runs/runs.rst). Timing is at the slow corner
-with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty, at placement with ideal clocks.
+with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty. The SRAMs have a typical view only, so every figure
+that passes through them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, workload run | at least 1,980 events per 1,000 cycles | 1,990.5 | `ci-2` (bench) |
-| event-to-result latency, no contention | at most 12 cycles | 12 for every result kind | `ci-2` (bench) |
-| 900 MHz, engine setup slack at placement | within 5% of the period (-0.055 ns) on the way to 0 | -0.372 ns, TNS -87.7 ns | `engine-place-4` |
-| 900 MHz, top setup slack at placement | within 5% of the period on the way to 0 | -0.0002 ns, TNS -0.0004 ns, on engine views with ideal clocks | `top-place-4` |
-| SLVT share of cells | at most 35% | engine 13.9%, top 19.3% (synthesized netlists) | `engine-place-4`, `ci-1` |
-| engine size | about 26,000 cells (estimate) | 50,337 cells, 7,597 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-4` |
-| top's own logic | about 14,000 cells (estimate) | 14,590 cells | `ci-1` |
-| partition outline and start | 3:2, 52% utilization | 128.898 x 193.320 um, 52% by construction | `engine-place-4` |
-| top outline and channels | 4:3, channels within 12 um | 595.620 x 446.850 um, 10 um channels, 49.95 um spine | `top-place-4` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 90.0%, 95.0% | `ci-2` |
-| clock skew, insertion delay | 100 ps, 595 ps | not measured: no clock tree yet | |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | not measured | |
-| clock trunk wire below the allowed layers | 0 um | not measured: not routed | |
-| block signal shapes on reserved tracks | 0 | not routed; no supply strap on a reserved track | `ci-2` (floorplan check) |
+| sustained throughput, workload run | at least 1,980 events per 1,000 cycles | 1,994 | `ci-4` (bench) |
+| event-to-result latency, no contention | at most 12 cycles | 12 for every result kind | `ci-4` (bench) |
+| coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-3` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% and 85% (`ci-3`); 29 of 30 and 18 of 20 with the current bench | `ci-3` |
+| engine setup at placement | within 5% of the period (-0.055 ns) | -0.0018 ns, TNS -0.005 ns | `engine-place-11` |
+| engine setup and hold after the clock tree | met | setup +0.0001 ns; hold +17 ps (SS), +8 ps (FF) | `engine-cts-2` |
+| engine setup and hold after routing, extracted | met | setup -0.229 ns (TNS -34.4 ns); hold -15 ps at FF | `engine-route-1` |
+| engine clock tree | skew within 100 ps, insertion within 595 ps | 241 to 297 ps at SS (spread 56 ps), placement parasitics | `engine-cts-2` |
+| engine routing | no overflow, no DRC | global route 0 overflow; 2 router violations left | `engine-route-1` |
+| top setup at placement | within 5% of the period | see the top's record | `top-place-6` |
+| SLVT share of cells | at most 35% | engine 15.4% (synthesis) | `engine-place-11` |
+| engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-11` |
+| outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-11`, `top-place-6` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | not measured yet | |
+| clock trunk wire below the allowed layers | 0 um | not measured on a final database yet | |
+| block signal shapes on reserved tracks | 0 | not measured on a final database yet | |
 
 ## Status
 
+The RTL is frozen as of this revision: both outlines above follow from it and are frozen with it. A later RTL change
+needs a reason from a report, a review or a failing test.
+
 The design is not signed off. What stands:
 
-- The whole RTL at full size, the reference model and a twelve-run self-checking testbench that passes, with mutants
-  and coverage through `signoff`, and two Murphi models that pass (`make model`).
-- Constraints for both levels and both modes, and the flow through placement of both levels: the engine's floorplan,
-  scan flop swap, taps, M6 supply straps off the reserved tracks, placement and setup repair; the top's floorplan,
-  engine views, M7 to M9 grid, taps and placement.
-- CI (`make ci`) runs the bench and mutants, the engine's flow through placement with its checks, and
+- The whole RTL at full size, the reference model and a twelve-run self-checking testbench that passes, with
+  coverage and mutants through `signoff`, and two Murphi models that pass (`make model`).
+- Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
+  clock tree, routing, extraction and GDS, with the engine's views written one corner and mode a session.
+- The project's own checks: the scan shift simulation through every chain, the four-state reset simulation, flat
+  timing of both modes and corners with flat skew and insertion, the SLVT share, and the layout check of
+  utilization, aspect ratios, channels, trunk wire and reserved tracks. `make signoff` runs them after both sign-off
+  runs.
+- CI (`make ci`) runs the bench, coverage and mutants, the engine's flow through placement with its checks, and
   `signoff --early` on both levels.
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The engine misses the placement goal by 317 ps. Its worst paths now run from the ACK encoder into the result queue
-  (`u_out.data`, -372 ps) and through the encoder itself (-360 ps). The context pipeline is at -57 ps on three
-  endpoints.
-- Clock trees, routing, GDS, hand-off views and every sign-off check after placement; scan stitching and the project's
-  own scripts for scan shift, four-state simulation, flat timing, SLVT, skew, insertion delay, trunk wire and reserved
-  tracks.
-- The RTL is not frozen, so neither outline is frozen.
+- The routed engine misses setup by 229 ps and fast-corner hold by 15 ps on extracted parasitics, although it met
+  both after the clock tree. The ECO stage's repair round is in the flow, but its detailed route did not converge in
+  this run, so it is taken only on request (`QCE_ECO_REPAIR=1`) and the routed database passes through.
+- The top's timing after its clock tree, and everything after it, is in the top's record.
+- The first whole sign-off runs, and the runs of the project's own scripts on the final databases, are listed in
+  [runs/back-end-first-pass.rst](runs/back-end-first-pass.rst) with what they found.
 
 ## Documents
 
@@ -68,12 +76,16 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 ## Tools and commands
 
 The project needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys with read_slang, Verilator,
-KLayout, and the machine's `signoff` command, which is the project's sign-off. `rumur` (Debian package) runs the Murphi
-models.
+Icarus Verilog, KLayout, and the machine's `signoff` command, which is the project's sign-off. `rumur` (Debian
+package) runs the Murphi models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the engine's flow through placement with its checks, and `signoff --early` on both levels |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the engine's flow through placement with its checks, and `signoff --early` on both levels |
 | `make engine` | the engine from synthesis through placement and setup repair (build/qce_engine/) |
-| `make top` | the engine's views, then the top's synthesis, floorplan, grid, taps, placement and checks (build/qce_top/); the checks stop on the unstitched scan outputs for now |
+| `make engine-final` | the engine through scan stitching, clock tree, routing, ECO, extraction, GDS and its views for the top |
+| `make top-final` | the top from synthesis to GDS on the engine's final views, with its checks |
+| `make signoff` | both levels to GDS, both sign-off runs, the project's own scripts and a summary (build/signoff/summary.txt); several hours |
 | `make model` | the Murphi models (outside CI) |
+
+Runs use eight threads, fixed in the Makefile, so that they repeat.
