@@ -100,6 +100,15 @@ if {$mode eq "func"} {
   set_false_path -to [get_ports scan_out*]
 }
 
+# The links between the top's own scan flops are read only while scan_en is
+# 1 as well, so their setup is judged in shift mode at 10 ns. The chains run
+# by location between the end columns and the spine, and a link can be
+# several hundred microns long. Hold stays timed in both modes.
+set scan_inputs [get_pins -quiet -hierarchical */SI]
+if {$mode eq "func" && [llength $scan_inputs]} {
+  set_false_path -setup -to $scan_inputs
+}
+
 # south: APB
 port_budget {psel penable pwrite paddr* pwdata* prdata* pready pslverr} $apb $bus $bus
 

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # FILL
 # Plain fillers only. Decap cells placed after routing can break the
 # spacing to wires that the router has already drawn.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 
@@ -20,7 +20,7 @@ global_connect
 # the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/final.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $build/final.v
 
 # EXTRACTION
 # The kit's rules hold one process corner, so both timing corners read the
