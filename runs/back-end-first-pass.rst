@@ -113,6 +113,32 @@ the scan links, which are now timed in shift mode only. The next pass should pla
 global route in view, or keep the west and east port logic in regions of its own as the east port registers are kept
 now.
 
+Sign-off of the engine
+----------------------
+
+``signoff-engine-1`` is the first whole ``signoff run signoff/qce_engine.toml`` on ``engine-final-1``, 45 minutes on
+eight threads. Its verdict was FAIL, but every check that failed did so only because a pending row still stood for it
+(``nothing fails under the pending row``), and those rows are gone::
+
+    PASS  bench        15 of 15 items passed       PASS  mutants      2 of 2 items passed
+    PASS  coverage     3 of 3 items passed         FAIL  gatesim      24 of 25 (the pending row alone)
+    FAIL  equiv        6 of 7 (the pending row)    FAIL  crossings    2 of 3 (the pending row)
+    OPEN  slack        31 of 36: setup -0.22901 ns at SS, 437 of 17501 endpoints; hold -0.015428 ns at FF
+    OPEN  electrical   7 of 13: 240 pins over the 0.32 ns slew limit at SS
+    OPEN  routing      5 of 18: 13,035 Min_Area on M2, 4,194 Corner_Spacing on M3 and more
+    OPEN  drc          2 of 7: 13,721 V1.M2.EN.2 and 1,130 M3.S.6 markers in 52 of 260 windows
+    OPEN  ir           0 of 2: 0.508% on VDD, 0.510% on VSS (at most 0.5)
+    figures: power_mw=53.679 cell_area_um2=7964.4 wire_length_um=4.5895e+05
+
+The routing and DRC markers are the router's min-area and end-of-line patches, which are missing from the final
+database (``note: no wire has a patch``), though the router ended with two violations. Which stage drops them is the
+first thing to find in the next pass. The engine-level mutant draw left two survivors that need better tests: the
+reset value of ``u_tx.grant_q`` and the frame condition of the encoder's packer registers.
+
+The project's own scripts on the same database: SLVT 18.27% of cells; utilization 56.3%, width to height 0.6665, no
+signal shape on the 759 reserved M6 tracks; 509.6 um of trunk wire below M5 and M6 beyond pin access on 121 of the
+388 trunk nets, which the detailed router leaves near the pins.
+
 Continuous integration
 ----------------------
 
@@ -123,5 +149,5 @@ the ``ack_count`` saturation constant, the sample-register tag compare in ``qce_
 ``u_stream_id``; each was shown to change no output (a probe over all twelve runs saw no difference), which the proof
 inside the check could not settle because it cuts out the SRAMs or runs out of time.
 
-Not run or not checked here: the ECO rounds, flat timing, the sign-off runs and the project's own scripts, whose
-results are in the rows of ``runs.rst`` that name them.
+Not run or not checked here: the ECO rounds, the top's routing and GDS, flat timing, the top's sign-off run, and the
+scan shift and four-state simulations, which need the top's final netlist.

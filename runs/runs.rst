@@ -269,3 +269,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `back-end-first-pass.rst`
+   * - signoff-engine-1
+     - qce_engine
+     - whole sign-off run on engine-final-1: open on structure, routing, ir, drc, lvs, slack, electrical, record
+     - -0.229
+     - -34.4
+     - -15 ps FF, -4 ps TT
+     - 0
+     - 13,035 Min_Area M2 and more
+     - cells 7,964
+     - `back-end-first-pass.rst`

@@ -28,14 +28,15 @@ that passes through them is an estimate.
 | engine setup and hold after the clock tree | met | setup +0.0001 ns; hold +17 ps (SS), +8 ps (FF) | `engine-cts-2` |
 | engine setup and hold after routing, extracted | met | setup -0.229 ns (TNS -34.4 ns); hold -15 ps at FF | `engine-route-1` |
 | engine clock tree | skew within 100 ps, insertion within 595 ps | 241 to 297 ps at SS (spread 56 ps), placement parasitics | `engine-cts-2` |
-| engine routing | no overflow, no DRC | global route 0 overflow; 2 router violations left | `engine-route-1` |
-| top setup at placement | within 5% of the period | see the top's record | `top-place-6` |
-| SLVT share of cells | at most 35% | engine 15.4% (synthesis) | `engine-place-11` |
+| engine routing | no overflow, no DRC | global route 0 overflow; 2 router violations left, but the router's patches are missing from the final database (13,035 Min_Area markers on M2 in sign-off) | `engine-route-1`, `signoff-engine-1` |
+| top setup after its clock tree | met | -1.257 ns (TNS -380.5 ns); the top's global route did not converge | `top-cts-1` |
+| SLVT share of cells | at most 35% | engine 18.27% (final netlist); top 16.9% (synthesis) | `engine-final-1` |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-11` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-11`, `top-place-6` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | not measured yet | |
-| clock trunk wire below the allowed layers | 0 um | not measured on a final database yet | |
-| block signal shapes on reserved tracks | 0 | not measured on a final database yet | |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.508% VDD, 0.510% VSS; top not measured | `signoff-engine-1` |
+| clock trunk wire below the allowed layers | 0 um | engine 509.6 um on 121 of 388 trunk nets; top not routed | `engine-final-1` |
+| block signal shapes on reserved tracks | 0 | engine 0 on 759 reserved M6 tracks; top not routed | `engine-final-1` |
+| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-1` |
 
 ## Status
 
@@ -60,9 +61,13 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 - The routed engine misses setup by 229 ps and fast-corner hold by 15 ps on extracted parasitics, although it met
   both after the clock tree. The ECO stage's repair round is in the flow, but its detailed route did not converge in
   this run, so it is taken only on request (`QCE_ECO_REPAIR=1`) and the routed database passes through.
-- The top's timing after its clock tree, and everything after it, is in the top's record.
-- The first whole sign-off runs, and the runs of the project's own scripts on the final databases, are listed in
-  [runs/back-end-first-pass.rst](runs/back-end-first-pass.rst) with what they found.
+- The engine's first whole sign-off run (`signoff-engine-1`) is open on structure (constant sample bits and unread
+  event bits to be listed with reasons), routing, DRC and LVS (the router's patches are missing from the final
+  database), IR (0.51% against 0.5%), slack and slew; bench, gate simulation, equivalence, crossings, coverage,
+  mutants, clocks and power pass.
+- The top reached its clock tree at -1.257 ns: repair buffers on the west result ports were legalized as far as the
+  east end column, and its global route then did not converge. The top has no route, GDS or sign-off run yet, so the
+  scan shift and four-state simulations and flat timing, which need its final netlist, have not run either.
 
 ## Documents
 
