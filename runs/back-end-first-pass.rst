@@ -130,7 +130,8 @@ eight threads. Its verdict was FAIL, but every check that failed did so only bec
     OPEN  ir           0 of 2: 0.508% on VDD, 0.510% on VSS (at most 0.5)
     figures: power_mw=53.679 cell_area_um2=7964.4 wire_length_um=4.5895e+05
 
-The routing and DRC markers are the router's min-area and end-of-line patches, which are missing from the final
+The structure check also listed 9 constant sample bits and 96 unread event bits, which are now named under
+``[[allow]]`` with their reasons; ``--only structure`` then passed. The routing and DRC markers are the router's min-area and end-of-line patches, which are missing from the final
 database (``note: no wire has a patch``), though the router ended with two violations. Which stage drops them is the
 first thing to find in the next pass. The engine-level mutant draw left two survivors that need better tests: the
 reset value of ``u_tx.grant_q`` and the frame condition of the encoder's packer registers.

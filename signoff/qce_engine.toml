@@ -46,3 +46,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched in the layout"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "ev0_data[0]", "ev0_data[1]", "ev0_data[2]", "ev0_data[3]", "ev0_data[4]", "ev0_data[5]", "ev0_data[6]",
+  "ev0_data[7]", "ev0_data[8]", "ev0_data[9]", "ev0_data[10]", "ev0_data[11]", "ev0_data[12]",
+  "ev0_data[13]", "ev0_data[14]", "ev0_data[15]", "ev0_data[16]", "ev0_data[17]", "ev0_data[18]",
+  "ev0_data[19]", "ev0_data[20]", "ev0_data[21]", "ev0_data[22]", "ev0_data[23]", "ev0_data[24]",
+  "ev0_data[25]", "ev0_data[26]", "ev0_data[27]", "ev0_data[28]", "ev0_data[29]", "ev0_data[30]",
+  "ev0_data[31]", "ev0_data[32]", "ev0_data[33]", "ev0_data[34]", "ev0_data[35]", "ev0_data[36]",
+  "ev0_data[37]", "ev0_data[38]", "ev0_data[39]", "ev0_data[40]", "ev0_data[41]", "ev0_data[42]",
+  "ev0_data[43]", "ev0_data[44]", "ev0_data[45]", "ev0_data[46]", "ev0_data[47]", "ev1_data[0]",
+  "ev1_data[1]", "ev1_data[2]", "ev1_data[3]", "ev1_data[4]", "ev1_data[5]", "ev1_data[6]", "ev1_data[7]",
+  "ev1_data[8]", "ev1_data[9]", "ev1_data[10]", "ev1_data[11]", "ev1_data[12]", "ev1_data[13]",
+  "ev1_data[14]", "ev1_data[15]", "ev1_data[16]", "ev1_data[17]", "ev1_data[18]", "ev1_data[19]",
+  "ev1_data[20]", "ev1_data[21]", "ev1_data[22]", "ev1_data[23]", "ev1_data[24]", "ev1_data[25]",
+  "ev1_data[26]", "ev1_data[27]", "ev1_data[28]", "ev1_data[29]", "ev1_data[30]", "ev1_data[31]",
+  "ev1_data[32]", "ev1_data[33]", "ev1_data[34]", "ev1_data[35]", "ev1_data[36]", "ev1_data[37]",
+  "ev1_data[38]", "ev1_data[39]", "ev1_data[40]", "ev1_data[41]", "ev1_data[42]", "ev1_data[43]",
+  "ev1_data[44]", "ev1_data[45]", "ev1_data[46]", "ev1_data[47]"
+]
+reason = "bits 47 to 0 of an event carry no field for any event type, so the engine reads none of them"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "smp_data[0]", "smp_data[1]", "smp_data[2]", "smp_data[69]", "smp_data[70]", "smp_data[71]",
+  "smp_data[72]", "smp_data[108]", "smp_data[109]"
+]
+reason = "fixed bits of the TX_PACKET beat that the sample carries: bits 2 to 0 are unused, bits 108 and 109 are bits 3 and 4 of the first header byte, 0 in every header form, and bits 72 to 69 are the upper half of the frame type, 0x0E or 0x06"

@@ -61,10 +61,10 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 - The routed engine misses setup by 229 ps and fast-corner hold by 15 ps on extracted parasitics, although it met
   both after the clock tree. The ECO stage's repair round is in the flow, but its detailed route did not converge in
   this run, so it is taken only on request (`QCE_ECO_REPAIR=1`) and the routed database passes through.
-- The engine's first whole sign-off run (`signoff-engine-1`) is open on structure (constant sample bits and unread
-  event bits to be listed with reasons), routing, DRC and LVS (the router's patches are missing from the final
-  database), IR (0.51% against 0.5%), slack and slew; bench, gate simulation, equivalence, crossings, coverage,
-  mutants, clocks and power pass.
+- The engine's first whole sign-off run (`signoff-engine-1`) is open on routing, DRC and LVS (the router's patches
+  are missing from the final database), IR (0.51% against 0.5%), slack and slew; bench, gate simulation,
+  equivalence, crossings, coverage, mutants, clocks and power pass. Its structure check passes since the constant
+  sample bits and the unread event bits are listed with their reasons.
 - The top reached its clock tree at -1.257 ns: repair buffers on the west result ports were legalized as far as the
   east end column, and its global route then did not converge. The top has no route, GDS or sign-off run yet, so the
   scan shift and four-state simulations and flat timing, which need its final netlist, have not run either.
