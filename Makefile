@@ -98,12 +98,16 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The LEF paths in the layer file count from the DEF's folder.
+# The stream runs in a folder of its own, because KLayout also reads the LEF
+# files beside the DEF, and the engine's own abstract lies in the build folder.
 $(ENGINE)/final.gds: $(ENGINE)/final.odb
+	mkdir -p $(ENGINE)/stream
+	cp $(ENGINE)/final.def $(ENGINE)/stream/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $(ENGINE)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(ENGINE)
-	cd $(ENGINE) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=qce_engine \
-	  -rd in_def=$(ENGINE)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
-	  -rd out_file=$(ENGINE)/final.gds -rd tech_file=$(ENGINE)/klayout.lyt -rd layer_map= \
+	  --output $(ENGINE)/stream/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(ENGINE)/stream
+	cd $(ENGINE)/stream && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=qce_engine \
+	  -rd in_def=$(ENGINE)/stream/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$(ENGINE)/final.gds -rd tech_file=$(ENGINE)/stream/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE)/gds.log 2>&1 || (tail -20 $(ENGINE)/gds.log; exit 1)
 
 engine: $(ENGINE)/resized.odb

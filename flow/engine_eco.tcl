@@ -10,6 +10,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# PASS-THROUGH COPY
+# The routed database is saved as it was read, ahead of extraction, which
+# drops the router's patches. A repair round writes it again.
+write_db $build/eco.odb
+
 # EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -41,7 +46,6 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance violatio
 
 if {!($repair_setup || $repair_hold || $repair_rules)} {
   puts "eco: nothing to repair"
-  write_db $build/eco.odb
   exit
 }
 
@@ -50,7 +54,6 @@ if {!($repair_setup || $repair_hold || $repair_rules)} {
 # and was stopped, so by default the routed database passes through.
 if {![info exists ::env(QCE_ECO_REPAIR)]} {
   puts "eco: left as routed (set QCE_ECO_REPAIR=1 to repair)"
-  write_db $build/eco.odb
   exit
 }
 

@@ -10,6 +10,11 @@ source $::env(QCE_ROOT)/flow/rules/padding.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set block [ord::get_db_block]
 
+# PASS-THROUGH COPY
+# The routed database is saved as it was read, ahead of extraction, which
+# drops the router's patches. A repair round writes it again.
+write_db $build/eco.odb
+
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -31,7 +36,6 @@ foreach corner $corners {
 }
 if {!$misses} {
   puts "eco: setup and hold are met at both corners, nothing to change"
-  write_db $build/eco.odb
   exit
 }
 
@@ -39,7 +43,6 @@ if {!$misses} {
 # whose detailed route after the round did not converge.
 if {![info exists ::env(QCE_ECO_REPAIR)]} {
   puts "eco: $misses corner checks missed, left as routed (set QCE_ECO_REPAIR=1 to repair)"
-  write_db $build/eco.odb
   exit
 }
 
