@@ -131,9 +131,12 @@ eight threads. Its verdict was FAIL, but every check that failed did so only bec
     figures: power_mw=53.679 cell_area_um2=7964.4 wire_length_um=4.5895e+05
 
 The structure check also listed 9 constant sample bits and 96 unread event bits, which are now named under
-``[[allow]]`` with their reasons; ``--only structure`` then passed. The routing and DRC markers are the router's min-area and end-of-line patches, which are missing from the final
-database (``note: no wire has a patch``), though the router ended with two violations. Which stage drops them is the
-first thing to find in the next pass. The engine-level mutant draw left two survivors that need better tests: the
+``[[allow]]`` with their reasons; ``--only structure`` then passed. The routing and DRC markers were the router's min-area and end-of-line patches, missing from the final database
+(``note: no wire has a patch``) though the router had ended with two violations. ``routed.odb`` held 94,380 patches
+(``RECT`` in its DEF) and ``final.def`` none: the ECO stage, passing the database through, wrote it after its own
+extraction, which drops them. It now saves the database before extracting. With the patches back,
+``signoff-engine-2`` (``--only routing,drc,lvs`` on the new GDS) passed DRC and LVS, and routing kept only the two M4
+markers beside the SRAM pins. The engine-level mutant draw left two survivors that need better tests: the
 reset value of ``u_tx.grant_q`` and the frame condition of the encoder's packer registers.
 
 The project's own scripts on the same database: SLVT 18.27% of cells; utilization 56.3%, width to height 0.6665, no

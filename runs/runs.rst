@@ -279,3 +279,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 13,035 Min_Area M2 and more
      - cells 7,964
      - `back-end-first-pass.rst`
+   * - signoff-engine-2
+     - qce_engine
+     - routing, DRC and LVS on the GDS with the router's patches kept: DRC and LVS pass
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 2 (M4 spacing beside two SRAM pins)
+     - n/r
+     - `back-end-first-pass.rst`

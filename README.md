@@ -28,7 +28,7 @@ that passes through them is an estimate.
 | engine setup and hold after the clock tree | met | setup +0.0001 ns; hold +17 ps (SS), +8 ps (FF) | `engine-cts-2` |
 | engine setup and hold after routing, extracted | met | setup -0.229 ns (TNS -34.4 ns); hold -15 ps at FF | `engine-route-1` |
 | engine clock tree | skew within 100 ps, insertion within 595 ps | 241 to 297 ps at SS (spread 56 ps), placement parasitics | `engine-cts-2` |
-| engine routing | no overflow, no DRC | global route 0 overflow; 2 router violations left, but the router's patches are missing from the final database (13,035 Min_Area markers on M2 in sign-off) | `engine-route-1`, `signoff-engine-1` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow; 2 M4 spacing markers beside two SRAM pins; DRC and LVS pass | `engine-route-1`, `signoff-engine-2` |
 | top setup after its clock tree | met | -1.257 ns (TNS -380.5 ns); the top's global route did not converge | `top-cts-1` |
 | SLVT share of cells | at most 35% | engine 18.27% (final netlist); top 16.9% (synthesis) | `engine-final-1` |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-11` |
@@ -61,10 +61,10 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 - The routed engine misses setup by 229 ps and fast-corner hold by 15 ps on extracted parasitics, although it met
   both after the clock tree. The ECO stage's repair round is in the flow, but its detailed route did not converge in
   this run, so it is taken only on request (`QCE_ECO_REPAIR=1`) and the routed database passes through.
-- The engine's first whole sign-off run (`signoff-engine-1`) is open on routing, DRC and LVS (the router's patches
-  are missing from the final database), IR (0.51% against 0.5%), slack and slew; bench, gate simulation,
-  equivalence, crossings, coverage, mutants, clocks and power pass. Its structure check passes since the constant
-  sample bits and the unread event bits are listed with their reasons.
+- The engine's first whole sign-off run (`signoff-engine-1`) is open on IR (0.51% against 0.5%), slack and slew, and
+  on two M4 spacing markers beside two SRAM pins; bench, gate simulation, equivalence, crossings, coverage, mutants,
+  clocks, power and structure pass, and DRC and LVS pass since the ECO stage keeps the router's patches
+  (`signoff-engine-2`).
 - The top reached its clock tree at -1.257 ns: repair buffers on the west result ports were legalized as far as the
   east end column, and its global route then did not converge. The top has no route, GDS or sign-off run yet, so the
   scan shift and four-state simulations and flat timing, which need its final netlist, have not run either.
