@@ -22,12 +22,12 @@ that passes through them is an estimate.
 |---|---|---|---|
 | sustained throughput, workload run | at least 1,980 events per 1,000 cycles | 1,994 | `ci-4` (bench) |
 | event-to-result latency, no contention | at most 12 cycles | 12 for every result kind | `ci-4` (bench) |
-| coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-3` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% and 85% (`ci-3`); 29 of 30 and 18 of 20 with the current bench | `ci-3` |
+| coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-4` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% and 90% (29 of 30, 18 of 20) | `ci-4` |
 | engine setup at placement | within 5% of the period (-0.055 ns) | -0.0018 ns, TNS -0.005 ns | `engine-place-11` |
 | engine setup and hold after the clock tree | met | setup +0.0001 ns; hold +17 ps (SS), +8 ps (FF) | `engine-cts-2` |
 | engine setup and hold after routing, extracted | met | setup -0.229 ns (TNS -34.4 ns); hold -15 ps at FF | `engine-route-1` |
-| engine clock tree | skew within 100 ps, insertion within 595 ps | 241 to 297 ps at SS (spread 56 ps), placement parasitics | `engine-cts-2` |
+| engine clock tree | skew within 100 ps, insertion within 595 ps (flat) | engine alone: 246 to 308 ps at SS (spread 62 ps) on extracted wires; flat not measured | `engine-final-1` |
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow; 2 M4 spacing markers beside two SRAM pins; DRC and LVS pass | `engine-route-1`, `signoff-engine-2` |
 | top setup after its clock tree | met | -1.257 ns (TNS -380.5 ns); the top's global route did not converge | `top-cts-1` |
 | SLVT share of cells | at most 35% | engine 18.27% (final netlist); top 16.9% (synthesis) | `engine-final-1` |
