@@ -88,8 +88,8 @@ Transfer
 The ``pclk`` side keeps the register file. An accepted write, or the end of either reset once the ``pclk`` side sees
 the core out of reset, starts a transfer. The ``pclk`` side holds the values and raises a request level, which crosses
 through ``qce_sync``. The ``clk`` side then raises ``xfer_pending``. ``qce_ev_dist`` stops accepting events while
-``xfer_pending`` is high or ``cfg_loaded`` is 0 or ``cfg_run`` is 0. Once ``core_drained`` has been seen high in a
-cycle after ``xfer_pending`` rose, the ``clk`` side captures the values, pulses ``cfg_apply`` and raises its
+``xfer_pending`` is high or ``cfg_loaded`` is 0 or ``cfg_run`` is 0. ``core_drained`` is registered once in
+``qce_regs``. Once that register shows it high for a cycle after ``xfer_pending`` rose, the ``clk`` side captures the values, pulses ``cfg_apply`` and raises its
 acknowledge level, which crosses back. The ``pclk`` side drops the request, the ``clk`` side drops the acknowledge, and
 the transfer ends when the ``pclk`` side sees the acknowledge low. The handshake is four-phase on levels, so a reset of
 either side alone returns both levels to 0 without a false transfer.

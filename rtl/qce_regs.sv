@@ -333,18 +333,26 @@ module qce_regs (
   end
 
   // CLK: CORE STATE
+  // core_drained gathers idle flags from every engine and both end columns,
+  // so it is registered here before it reaches the transfer logic and its
+  // fanout. Once xfer_pending is high nothing new is accepted, so a drain
+  // seen one cycle late is still a drain.
+  logic drained_q;
+
   always_ff @(posedge clk) begin
     core_up <= ~core_rst;
-    core_stopped <= ~core_rst & ~cfg_run & core_drained;
+    drained_q <= ~core_rst & core_drained;
+    core_stopped <= ~core_rst & ~cfg_run & drained_q;
   end
 
   // CLK: CONFIGURATION TRANSFER
-  // The drain is judged from the second cycle of xfer_pending, so an event
-  // accepted in the cycle before it rose is already counted as in flight.
+  // The drain is judged from the second cycle of xfer_pending, when drained_q
+  // shows the first one. An event accepted in the cycle before xfer_pending
+  // rose is then already counted as in flight.
   logic transfer_settled;
   logic transfer_apply;
 
-  assign transfer_apply = xfer_pending & transfer_settled & config_request_seen & core_drained;
+  assign transfer_apply = xfer_pending & transfer_settled & config_request_seen & drained_q;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
