@@ -145,7 +145,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	  $(OPENROAD) -log floorplan.log $(CURDIR)/flow/top_floorplan.tcl
 
 # Later stages time the top with the engine's slow view.
-TOP_COMMON := flow/top_load.tcl flow/qce_top.sdc $(ENGINE)/qce_engine_slow.lib
+TOP_COMMON := flow/top_load.tcl flow/engine_latency.tcl flow/qce_top.sdc $(ENGINE)/qce_engine_slow.lib
 
 define top_stage
 $(TOP)/$(1).sum: $(3) $(TOP_COMMON) FORCE

@@ -13,19 +13,14 @@ set stage_input $build/stitched.odb
 # pin's load (about 2 pF). Its clock then counts as ideal (0 ps), and the pin
 # is loaded as the input of one BUFx12 (1.16 fF), which is what the engine's
 # own tree presents. Left at 2 pF, the top's tree missed the engines by 5 ns.
+source $::env(QCE_ROOT)/flow/engine_latency.tcl
 set engine_views {}
 foreach corner {slow fast} {
-  set file [open $::env(QCE_ENGINE)/qce_engine_$corner.lib]
+  set view $::env(QCE_ENGINE)/qce_engine_$corner.lib
+  set paths [engine_view_paths $view]
+  set file [open $view]
   set text [read $file]
   close $file
-  set paths {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}]
-    if {![regexp $pattern $text -> value]} {
-      error "cts: no ${kind}_clock_tree_path on the engine's clk pin in the $corner view"
-    }
-    dict set paths $kind $value
-  }
   set untreed [expr {[dict get $paths min] == 0}]
   if {[info exists ::env(QCE_ENGINE_LATENCY)]} {
     set latency $::env(QCE_ENGINE_LATENCY)

@@ -9,19 +9,38 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # ideal clock's wires are estimated on M6 until the tree is built.
 set_wire_rc -clock -layer M6
 
-# EAST PORT REGISTERS
-# The sample output registers are kept in the east end column beside the
-# spine. Left free, they were pulled west toward the engines, and the wire
-# from cph_sample_ready took 75 ps of its 358 ps.
+# ENGINE CLOCK LATENCY
+# The engines' views carry their own trees, so an engine's outputs leave
+# about 400 ps after its clk pin, while the top's registers still see an
+# ideal clock. The tree stage balances the top's registers against the
+# engines' leaves. Until then the top's registers take that latency as an
+# ideal one, and the engines' clk pins none, so that the paths across the
+# engine boundary are judged as they will be after the tree.
+source $::env(QCE_ROOT)/flow/engine_latency.tcl
+set paths [engine_view_paths $::env(QCE_ENGINE)/qce_engine_slow.lib]
+set engine_latency [expr {([dict get $paths min] + [dict get $paths max]) / 2}]
+set_clock_latency $engine_latency [get_clocks clk]
+set_clock_latency 0 [get_pins u_engine*/clk]
+puts "place: ideal latency $engine_latency ps on the top's clk registers"
+
+# PORT REGISTERS
+# The event and result port registers are kept in the west end column and
+# the sample output registers in the east one, each beside the spine. Left
+# free, the sample registers were pulled west toward the engines, and the
+# wire from cph_sample_ready took 75 ps of its 358 ps. The result registers
+# were pulled as far as the east end column by their paths from the engines,
+# and their wires to the west ports then took over a nanosecond.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
+set west [$core xMax]
 set east 0
 set spine_bottom [$core yMin]
 set spine_top [$core yMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  set west [expr {min($west, [$box xMin])}]
   set east [expr {max($east, [$box xMax])}]
   if {[$inst getOrient] eq "MX"} {
     set spine_top [expr {min($spine_top, [$box yMin])}]
@@ -30,18 +49,31 @@ foreach inst [$block getInsts] {
   }
 }
 set reach [expr {25 * $dbu}]
-set region [odb::dbRegion_create $block east_ports]
-odb::dbBox_create $region [expr {$east + 2 * $dbu}] [expr {$spine_bottom - $reach}] \
-  [$core xMax] [expr {$spine_top + $reach}]
-set group [odb::dbGroup_create $region east_ports]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match {u_cph_if.store*} [$inst getName]]} {
-    $group addInst $inst
-    incr members
+
+proc port_region {name x_min x_max patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x_min [expr {$::spine_bottom - $::reach}] \
+    $x_max [expr {$::spine_top + $::reach}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
   }
+  puts "place: $members port registers in region $name"
+  return [list $region $group]
 }
-puts "place: $members east port registers in the east end column"
+
+set port_regions [list \
+  [port_region east_ports [expr {$east + 2 * $dbu}] [$core xMax] {u_cph_if.store*}] \
+  [port_region west_ports [$core xMin] [expr {$west - 2 * $dbu}] \
+    {u_ev_dist.entry* u_ev_dist.ready_q* u_res_merge*.store*}]]
 
 # REGISTER FILE
 # The register file and the event, result and drop counts that feed it stay
@@ -70,8 +102,11 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # The region steers global placement only. The detailed placer crashed on
 # it (segmentation fault in its group pass), and cells move little later.
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+foreach pair $port_regions {
+  lassign $pair region group
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 odb::dbGroup_destroy $register_group
 odb::dbRegion_destroy $register_region
 
@@ -181,7 +216,26 @@ puts "place: $repeaters channel repeaters"
 # Each synchronizer's first stage, and the gate between the two stages, go
 # beside the second stage, so that the pair is one short flop-to-flop link.
 # Left free, the core reset's first stage sat near the south pin and its
-# link took repeaters.
+# link took repeaters. An inverter or buffer that feeds the first stage
+# alone goes with it: the core reset's inverter was left in the die's
+# south-east corner, 300 um from both its pin and its flop (-142 ps).
+proc single_feeder {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]] || [string match channel_repeater_* [$driver getName]]} {
+    return NULL
+  }
+  return $driver
+}
+
 set pairs 0
 foreach inst [$block getInsts] {
   if {![regexp {sync\.stage1(\[[0-9]+\])?\$} [$inst getName]]} continue
@@ -211,7 +265,13 @@ foreach inst [$block getInsts] {
     }
     error "place: no second stage found after [$inst getName] (QN net: $names)"
   }
-  foreach cell [concat [list $inst] $between] {
+  set feeders {}
+  set feeder [single_feeder $inst D]
+  while {$feeder ne "NULL" && [llength $feeders] < 4} {
+    lappend feeders $feeder
+    set feeder [single_feeder $feeder A]
+  }
+  foreach cell [concat [list $inst] $between $feeders] {
     $cell setLocation {*}[$partner getLocation]
   }
   incr pairs
