@@ -52,8 +52,9 @@ module qce_res_merge (
   logic [2:0] stored;
   logic [2:0] committed;
   logic       room;
+  logic       granted;                      // any tap_grant bit, kept beside the arbiter
 
-  assign committed = stored + 3'(|decision) + 3'(|tap_grant);
+  assign committed = stored + 3'(|decision) + 3'(granted);
   assign room = committed < 3'(STORE);
 
   // ARBITER
@@ -97,6 +98,7 @@ module qce_res_merge (
     if (rst) begin
       decision <= '0;
       tap_grant <= '0;
+      granted <= 1'b0;
       locked <= 1'b0;
       lock_engine <= '0;
       pointer <= '0;
@@ -105,6 +107,7 @@ module qce_res_merge (
         decision[e] <= winner[e] || (reserve && mask_engine == 2'(e));
       end
       tap_grant <= decision;
+      granted <= |decision;
       if (any_winner) begin
         pointer <= winner_index + 2'd1;
         locked <= !head_last[winner_index];
