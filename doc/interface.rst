@@ -494,7 +494,8 @@ the block, a second mask for one sample, and a sample sent before a core reset. 
 channel is stalled is kept in its pending entry until its masked result can move into the channel's west output
 storage, so no result is lost. An engine with no free pending entry stops issuing TX events, and the other event
 types behind them wait. ``cph_sample_ready`` may be held low for any number of cycles: samples then wait in their
-pending entries, which fill and stop TX issue in the same way.
+pending entries, which fill and stop TX issue in the same way. While ``cph_sample_ready`` is high and samples wait in
+the engines, the port offers a sample in every cycle, so the sample path carries one sample a cycle.
 
 Latency
 -------

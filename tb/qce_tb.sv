@@ -1881,6 +1881,7 @@ module qce_tb;
   task automatic test_cipher();
     int unsigned start_events;
     int unsigned start_cycle;
+    int unsigned start_samples;
     int unsigned dropped = 0;
     reset_both();
     configure_all(11'h0F0, 5'd2, 4'd2, 6'd8, 24'hFFFFFF);
@@ -1982,6 +1983,29 @@ module qce_tb;
              events_since_reset - start_events, cyc - start_cycle, max_tags_busy[5]);
     if ((events_since_reset - start_events) * 100 < (cyc - start_cycle) * 49)
       fail("cipher: an engine with masks at 32 cycles took fewer than one transmit every two cycles");
+    drain();
+
+    // Engines 0 to 3 are kept full of transmits from channel 0, while engines 4 to 7 each take a
+    // lone transmit in turn from channel 1. The sample bus carries one sample a cycle and the first
+    // four engines always hold samples, so every cycle must see a handshake at the cipher port.
+    // Fresh contexts with the largest window block no transmit.
+    for (int e = 0; e < 8; e++)
+      for (int slot = 64; slot < 96; slot++) push_event(e % 2, make_open(model.handle_of(e, slot), 24'hFFFFFF), 0);
+    drain();
+    for (int i = 0; i < 2000; i++) begin
+      push_event(0, make_tx(model.handle_of(i % 4, 64 + (i / 4) % 32), 2'd2, 16'd40, 1'b0, 14'(i), 1'b0), 0);
+      if (i % 8 == 0)
+        push_event(1, make_tx(model.handle_of(4 + (i / 8) % 4, 64 + (i / 32) % 32), 2'd2, 16'd40, 1'b0, 14'(i), 1'b0), cyc + i);
+    end
+    clk_cycles(300);
+    start_samples = samples_seen;
+    start_cycle = cyc;
+    clk_cycles(1500);
+    $display("cipher: %0d samples in %0d cycles with four engines full of transmits", samples_seen - start_samples,
+             cyc - start_cycle);
+    if (samples_seen - start_samples != cyc - start_cycle)
+      fail($sformatf("cipher: %0d samples in %0d cycles, the sample bus left cycles unused while four engines held samples",
+                     samples_seen - start_samples, cyc - start_cycle));
     drain();
 
     // Samples queued on the east side behind the one on offer at the port have not been sent either,
