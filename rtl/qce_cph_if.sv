@@ -122,24 +122,34 @@ module qce_cph_if (
   logic [7:0]   store_tag [STORE];
   logic         pop;
   logic [1:0]   after_pop;
+  logic [1:0]   stored_less;
 
   assign pop = cph_sample_valid && cph_sample_ready;
   assign after_pop = stored - 2'(pop);
+  assign stored_less = stored - 2'd1;
 
+  // cph_sample_ready comes 720 ps into the cycle, so the next value of each entry is formed for a pop
+  // and for a hold, and pop selects between them last.
   always_ff @(posedge clk) begin
     for (int j = 0; j < STORE; j++) begin
       if (rst) begin
         store_valid[j] <= 1'b0;
-      end else if (bus_valid && after_pop == 2'(j)) begin
+      end else if (pop) begin
+        if (bus_valid && stored_less == 2'(j)) begin
+          store_valid[j] <= 1'b1;
+          store_data[j] <= bus_data;
+          store_tag[j] <= bus_tag;
+        end else if (j < STORE - 1) begin
+          store_valid[j] <= store_valid[j + 1];
+          store_data[j] <= store_data[j + 1];
+          store_tag[j] <= store_tag[j + 1];
+        end else begin
+          store_valid[j] <= 1'b0;
+        end
+      end else if (bus_valid && stored == 2'(j)) begin
         store_valid[j] <= 1'b1;
         store_data[j] <= bus_data;
         store_tag[j] <= bus_tag;
-      end else if (pop && j < STORE - 1) begin
-        store_valid[j] <= store_valid[j + 1];
-        store_data[j] <= store_data[j + 1];
-        store_tag[j] <= store_tag[j + 1];
-      end else if (pop) begin
-        store_valid[j] <= 1'b0;
       end
     end
   end
