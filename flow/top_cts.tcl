@@ -44,6 +44,7 @@ foreach corner {slow fast} {
   puts -nonewline $file $text
   close $file
   dict set engine_views $corner $copy
+  dict set engine_insertion $corner $latency
   puts "cts: engine clock latency $latency ps at the $corner corner (view: [dict get $paths min] to [dict get $paths max] ps[expr {$untreed ? ", no tree" : ""}])"
 }
 
@@ -54,14 +55,151 @@ source $::env(QCE_ROOT)/flow/rules/padding.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set block [ord::get_db_block]
 
-# CLOCK TREE
-# Clock nets above the leaf buffers route on M6 and M7, so the tree is
-# estimated on M6. The builder puts the eight engine clk pins on a macro
-# tree of their own and delays the register tree to match their latency.
-# LVT buffers, the flops' own threshold voltage, drive the tree.
+# CLOCK TRUNK
+# The engines' clk pins face the spine at four x positions, 139.4 um
+# apart, one north and one south pin at each. The trunk is an H-tree
+# built here from the spine's centre: one root, a branch buffer in the
+# middle of each half and a buffer between each north and south pin pair,
+# so every engine pin sees the same buffers and wire lengths. The tree
+# builder's own macro tree reached the end engines 120 ps after the middle
+# ones and 475 ps after the clk pin (top-cts-2), against the top's 250 ps.
+# A buffer at the mouth of the central channel feeds the trunk.
+set dbu [$block getDefUnits]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Placement's repair may have put buffers on the clk port's net. They are
+# taken out, so the trunk starts at the port.
+while {[llength [$clock_net getITerms]] == 1} {
+  set repeater [[lindex [$clock_net getITerms] 0] getInst]
+  if {![string match BUF* [[$repeater getMaster] getName]]} break
+  set output [[$repeater findITerm Y] getNet]
+  set loads [$output getITerms]
+  odb::dbInst_destroy $repeater
+  foreach iterm $loads {
+    if {[$iterm getInst] ne "NULL" && [$iterm getNet] eq $output} {
+      $iterm disconnect
+      $iterm connect $clock_net
+    }
+  }
+  odb::dbNet_destroy $output
+  puts "cts: repeater on the clk port's net removed"
+}
+
+set engine_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend engine_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+if {[llength $engine_pins] != 8} {
+  error "cts: [llength $engine_pins] engine clk pins on the clk net, expected 8"
+}
+
+set columns {}
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach iterm $engine_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  dict lappend columns $x $iterm
+  if {[[$iterm getInst] getOrient] eq "MX"} {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
+  } else {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  }
+}
+set columns [lsort -integer -stride 2 -index 0 $columns]
+if {[dict size $columns] != 4} {
+  error "cts: engine clk pins stand at [dict size $columns] x positions, expected 4"
+}
+set xs [dict keys $columns]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set centre [expr {([lindex $xs 0] + [lindex $xs 3]) / 2}]
+set west_branch [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+set east_branch [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]
+
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set channel_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+foreach iterm [concat $engine_pins $register_pins] {
+  $iterm disconnect
+}
+set trunk [trunk_buffer clock_channel BUFx16f_ASAP7_75t_L $channel_x [expr {$spine_bottom + $dbu}] $clock_net]
+set engine_root [trunk_buffer clock_engine_root BUFx16f_ASAP7_75t_L $centre $spine_middle $trunk]
+set west [trunk_buffer clock_engine_west BUFx16f_ASAP7_75t_L $west_branch $spine_middle $engine_root]
+set east [trunk_buffer clock_engine_east BUFx16f_ASAP7_75t_L $east_branch $spine_middle $engine_root]
+set column 0
+dict for {x iterms} $columns {
+  set side [expr {$column < 2 ? $west : $east}]
+  set pair [trunk_buffer clock_engine_pair_$column BUFx12_ASAP7_75t_L $x $spine_middle $side]
+  foreach iterm $iterms {
+    $iterm connect $pair
+  }
+  incr column
+}
+
+# REGISTER GROUPS
+# The top's registers are split by x into four groups, one for each pin
+# column, and each group's tree hangs from a tap buffer at the middle of
+# its registers, fed from its half's branch. One tree over the whole spine
+# (421 by 55 um) joined leaf clusters to branches 200 um away and spread
+# the registers' arrivals over 311 ps.
+set bounds [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] $centre [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]]
+set groups {}
+foreach iterm $register_pins {
+  set x [lindex [[$iterm getInst] getLocation] 0]
+  set group 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr group
+    }
+  }
+  dict lappend groups $group $iterm
+}
+set taps {}
+dict for {group iterms} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  set side [expr {$group < 2 ? $west : $east}]
+  set tap [trunk_buffer clock_register_tap_$group BUFx12_ASAP7_75t_L \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}] $side]
+  foreach iterm $iterms {
+    $iterm connect $tap
+  }
+  lappend taps [$tap getName]
+  puts "cts: register group $group, $count registers"
+}
+detailed_placement -max_displacement {20 20}
+puts "cts: engine trunk from x [format %.1f [expr {$centre / double($dbu)}]] um, branches at [format %.1f [expr {$west_branch / double($dbu)}]] and [format %.1f [expr {$east_branch / double($dbu)}]] um"
+
+# REGISTER TREES
+# Clock nets above the leaf buffers route on M6 and M7, so the trees are
+# estimated on M6. The builder makes each register group's tree and the
+# whole pclk tree. LVT buffers, the flops' own threshold voltage, drive them.
 set_wire_rc -clock -layer M6
 set_routing_layers -signal M1-M7 -clock M6-M7
 clock_tree_synthesis \
+  -clk_nets [concat $taps [[[$block findBTerm pclk] getNet] getName]] \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
@@ -72,6 +210,67 @@ detailed_placement -max_displacement {100 100}
 check_placement
 estimate_parasitics -placement
 report_corner_slack "cts before repair"
+report_clock_latency
+
+# ENGINE BALANCE
+# The engines' registers take their clock one engine insertion after their
+# pins. Buffers go ahead of each register group's tap until the group's
+# mean arrival at the slow corner is within 10 ps of the engines'
+# registers' mean.
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set total [expr {$total + [dict get $arrival clk slow]}]
+  }
+  return [expr {1e12 * $total / [llength $pins]}]
+}
+
+set engine_mean [expr {[mean_arrival [get_pins u_engine*/clk]] + [dict get $engine_insertion slow]}]
+set member {}
+dict for {group iterms} $groups {
+  foreach iterm $iterms {
+    dict set member [[$iterm getInst] getName] $group
+  }
+}
+set group_sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+  if {[dict exists $member $name]} {
+    dict lappend group_sinks [dict get $member $name] $pin
+  }
+}
+set delay_buffers 0
+dict for {group pins} $group_sinks {
+  set tap clock_register_tap_$group
+  set target $engine_mean
+  set gap [expr {$target - [mean_arrival $pins]}]
+  set step 25.0
+  set added 0
+  while {$gap > 10 && $added < 20} {
+    set count [expr {max(1, int($gap / $step))}]
+    lassign [[$block findInst $tap] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $tap/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
+      incr delay_buffers
+      incr added
+    }
+    estimate_parasitics -placement
+    set before $gap
+    set gap [expr {$target - [mean_arrival $pins]}]
+    set step [expr {max(5.0, ($before - $gap) / $count)}]
+  }
+  puts [format "cts: register group %d within %.1f ps of its target (%.1f ps) after %d delay buffers" $group $gap $target $added]
+  if {$gap > 10 || $gap < -25} {
+    error "cts: register group $group stays [format %.0f $gap] ps from its target"
+  }
+}
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+report_corner_slack "cts balanced"
 report_clock_latency
 write_db $build/cts_tree.odb
 

@@ -25,7 +25,11 @@ puts "place: ideal latency $engine_latency ps on the top's clk registers"
 
 # PORT REGISTERS
 # The event and result port registers are kept in the west end column and
-# the sample output registers in the east one, each beside the spine. Left
+# the first 40 um of the spine, and the sample output registers in the east
+# end column with the handed-over tags, which the same port handshake sets,
+# each beside the spine. Held inside the west end column alone,
+# its 1,608 registers and 530 pins overflowed the global route there by
+# 17,700 (top-route-2). Left
 # free, the sample registers were pulled west toward the engines, and the
 # wire from cph_sample_ready took 75 ps of its 358 ps. The result registers
 # were pulled as far as the east end column by their paths from the engines,
@@ -71,8 +75,8 @@ proc port_region {name x_min x_max patterns} {
 }
 
 set port_regions [list \
-  [port_region east_ports [expr {$east + 2 * $dbu}] [$core xMax] {u_cph_if.store*}] \
-  [port_region west_ports [$core xMin] [expr {$west - 2 * $dbu}] \
+  [port_region east_ports [expr {$east + 2 * $dbu}] [$core xMax] {u_cph_if.store* u_cph_if.handed_over*}] \
+  [port_region west_ports [$core xMin] [expr {$west + 40 * $dbu}] \
     {u_ev_dist.entry* u_ev_dist.ready_q* u_res_merge*.store*}]]
 
 # REGISTER FILE

@@ -51,23 +51,29 @@ set_wire_rc -clock -layer M6
 
 # GLOBAL ROUTE
 pin_access
-global_route -congestion_report_file $build/congestion.rpt -congestion_iterations 30 -verbose
+utl::teeStringBegin
+global_route -congestion_report_file $build/congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
+set route_messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 # The port budgets are measured again on the routed clock wires.
 source $::env(QCE_ROOT)/flow/qce_top.sdc
 report_corner_slack "global route before repair"
 
 # REPAIR AT GLOBAL ROUTE
-repair_design
 global_route -start_incremental
+repair_design
 detailed_placement -max_displacement {100 100}
-global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion
+append route_messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-global_route -start_incremental
 detailed_placement -max_displacement {100 100}
-global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt -allow_congestion
+append route_messages [utl::teeStringEnd]
 check_placement
 global_connect
 
@@ -78,6 +84,19 @@ report_clock_latency
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build/global_route_timing.txt
 write_db $build/global_routed.odb
+
+# OVERFLOW
+# Detailed routing starts only from a global route without overflow. The
+# last total of the router's usage tables is the last incremental route's.
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages]
+if {![llength $totals]} {
+  error "route: no overflow total in the global router's report"
+}
+set overflow [lindex $totals end]
+puts "route: global route overflow $overflow"
+if {$overflow > 0} {
+  error "route: global route has overflow, see $build/congestion.rpt"
+}
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the check normally
