@@ -102,11 +102,13 @@ puts [corner_summary]
 # timed flat inside the top reads 4 to 6 ps worse than alone. Setup repair
 # takes only the worst paths and skips the last-gasp pass, because the
 # misses left after placement come from the logic, and a full repair of
-# them ran for over 17 minutes, most of it in the last-gasp pass.
+# them ran for over 17 minutes, most of it in the last-gasp pass. It aims
+# 40 ps above zero, because routing took 170 ps from the encoder's paths
+# (engine-route-1) where placement's estimate had them met.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
+repair_timing -setup -setup_margin 40 -repair_tns 0 -max_passes 5 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]

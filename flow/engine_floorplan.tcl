@@ -68,7 +68,12 @@ lassign [master_size fakeram_256x64] window_width window_height
 # The SRAM pins are on M4, so macro rows sit on the M4 pitch and the pins on tracks.
 set pitch [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
 set upper [expr {floor(($core_top - $context_height) / $pitch) * $pitch}]
-set lower [expr {$upper - $window_height}]
+
+# A context SRAM's lowest pin (read_data[0]) sits 48 nm above its bottom
+# edge. With the window bank abutting below, the router's M4 access to it
+# broke spacing to the bank's outline, so the bank stands 1 um lower.
+set column_gap [expr {round(1.0 / $pitch) * $pitch}]
+set lower [expr {$upper - $column_gap - $window_height}]
 set bottom [expr {ceil($core_bottom / $pitch) * $pitch}]
 
 # side columns: context SRAM at the pin edge, one window bank below it

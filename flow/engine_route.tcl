@@ -51,13 +51,18 @@ estimate_parasitics -global_routing
 puts "route: before repair at global route"
 puts [corner_summary]
 
-# HOLD REPAIR AT GLOBAL ROUTE
+# REPAIR AT GLOBAL ROUTE
 # As in the clock stage, scan_en is free here so that the stitches are
 # repaired for shift mode, and hold keeps its 10 ps for flat timing.
+# Setup is repaired here first, on the routed wire lengths: with hold
+# repair alone, setup went from -170 to -246 ps at this stage and ended at
+# -229 ps on extracted wires (engine-route-1). Slew and capacitance keep
+# 20% in hand, because 240 pins broke the slew limit once extracted.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 5 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 utl::teeStringBegin
