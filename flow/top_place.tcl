@@ -6,22 +6,12 @@ source $::env(QCE_ROOT)/flow/rules/padding.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Clock wires above the leaf buffers run on M6 and M7 at the top, so the
-# ideal clock's wires are estimated on M6 until the tree is built.
+# ideal clock's wires are estimated on M6 until the tree is built. With the
+# clock ideal, the timer puts the engines' registers on the ideal edge as
+# well: each engine input's required time moves by the view's clock tree
+# path ("macro clock tree delay" in the reports), and each output leaves
+# that much before its arc, so the engines need no latency of their own.
 set_wire_rc -clock -layer M6
-
-# ENGINE CLOCK LATENCY
-# The engines' views carry their own trees, so an engine's outputs leave
-# about 400 ps after its clk pin, while the top's registers still see an
-# ideal clock. The tree stage balances the top's registers against the
-# engines' leaves. Until then the top's registers take that latency as an
-# ideal one, and the engines' clk pins none, so that the paths across the
-# engine boundary are judged as they will be after the tree.
-source $::env(QCE_ROOT)/flow/engine_latency.tcl
-set paths [engine_view_paths $::env(QCE_ENGINE)/qce_engine_slow.lib]
-set engine_latency [expr {([dict get $paths min] + [dict get $paths max]) / 2}]
-set_clock_latency $engine_latency [get_clocks clk]
-set_clock_latency 0 [get_pins u_engine*/clk]
-puts "place: ideal latency $engine_latency ps on the top's clk registers"
 
 # PORT REGISTERS
 # The event and result port registers are kept in the west end column and
