@@ -547,6 +547,9 @@ The spine's height does not depend on the partition's size, so a partition that 
 narrow the spine. Only wider channels or end columns add to it. The outline freezes at RTL freeze.
 
 - The west end column holds the event and result port registers, the east end column the cipher port registers.
+  The 528 west pins are spread over 250 um of the west edge, centred on the spine, on M4 and M6 in turn, and their
+  registers over the same span of the column. Packed into the 50 um beside the spine on M4 alone, they overflowed the
+  global route there (runs/second-pass.rst).
 - ``clk``, the APB group and the scan pins sit at the centre of the south edge and reach the spine through the central
   channel between engines 5 and 6.
 - The top's own logic (about 14,000 cells, about 2,500 um2 with about 4,000 flops at the sizes above, an estimate)
@@ -596,6 +599,13 @@ The core clock enters at the centre of the south edge, rises on M7 through the c
 and splits there in a balanced tree on M6 and M7 to the eight partition clock pins and the top's register groups.
 Inside a partition a trunk on M5 and M6 runs from the pin to the cluster buffers. The top's register groups are
 balanced against the partitions' mean leaf arrival, and the SRAM clock pins hang on the register tree.
+
+At the top the partition trunk is an H-tree built by the clock stage itself: a buffer where the central channel meets
+the spine, a root between the outer pin columns, one branch buffer in the middle of each half and one buffer between
+each north and south pin pair, so every partition pin sees the same buffers and wire lengths. The top's registers
+form four groups by x, one for each pin column. Each group's tap hangs from its half's branch, the tree builder makes
+the tree below it, and delay buffers ahead of the tap bring the group's mean arrival to the partitions' mean leaf
+arrival.
 
 .. list-table:: Clock budget (core clock, slow corner)
    :header-rows: 1

@@ -79,4 +79,33 @@ set_io_pin_constraint \
   -region bottom:[expr {$centre - $channel / 2 + 1}]-[expr {$centre + $channel / 2 - 1}]
 place_pins -hor_layers M4 -ver_layers {M3 M5}
 
+# The pin placer packed the 530 west pins into the 50 um beside the spine,
+# all on M4, and the global route overflowed there by 17,700 to 91,600
+# (top-route-2, top-route-3). They are spread in their order over 250 um
+# centred on the spine, on M4 and M6 in turn.
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ev0|ev1|res0|res1)_} [$bterm getName]]} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lappend west_pins [list [expr {([$box yMin] + [$box yMax]) / 2}] [$bterm getName]]
+}
+set west_pins [lsort -integer -index 0 $west_pins]
+set spread 250.0
+set middle [expr {$height / 2}]
+set step [expr {$spread / [llength $west_pins]}]
+set slot 0
+foreach entry $west_pins {
+  set name [lindex $entry 1]
+  set layer [expr {$slot % 2 ? "M6" : "M4"}]
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  lassign [[$block findTrackGrid $tech_layer] getGridPatternY 0] origin count track
+  set y [expr {($middle - $spread / 2 + ($slot + 0.5) * $step) * $dbu}]
+  set y [expr {($origin + round(($y - $origin) / double($track)) * $track) / double($dbu)}]
+  set width [expr {[$tech_layer getWidth] / double($dbu)}]
+  place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list 0.4 $width] \
+    -force_to_die_boundary -placed_status
+  incr slot
+}
+puts "top: $slot west pins from [format %.1f [expr {$middle - $spread / 2}]] to [format %.1f [expr {$middle + $spread / 2}]] um"
+
 write_db $build/floorplan.odb

@@ -45,3 +45,26 @@ The six survivors are in the ACK byte packer (one bit of the shifted word), the 
 the second entry of a west input buffer, a pending entry's mask-register clock gate, one control bit of the impairment
 former, and the transmit unit's compare of a returning mask against the sample register. Each gets a sharper bench
 check. The design was not changed for any of them.
+
+Engine draw survivors
+---------------------
+
+The engine's own draw in ``signoff-engine-1`` left two survivors. The reset value of ``u_tx.grant_q`` in
+``qce_eng_tx`` matters only in the first cycle after a reset: with it inverted, the open-request count of the sample
+bus holds 31 from then on, and after each burst of transmits the engine asks for one slot more than it has samples.
+Results, samples and the uncontended latency stay the same, so the cipher run now checks the sample rate itself:
+with engines 0 to 3 kept full of transmits from channel 0 and engines 4 to 7 taking a lone transmit in turn from
+channel 1, every one of 1,500 cycles must see a sample handshake. The unchanged RTL gives 1,500 of 1,500 (seeds 1, 6
+and 11); the mutant applied by hand gives 1,313 and fails the run.
+
+The other survivor, the condition ``active && scan_frame`` of ``pack_buffer`` in ``qce_eng_ack`` stuck at 1, changes no
+output. It differs only when ``range_absorb`` is true while that condition is false, and whenever ``range_valid`` is
+set, ``scan_valid``, ``scan_frame`` and ``select_ready`` are set too, from one cycle to the next. The invariant and the
+equality of the mutated and real registers were proved by k-induction (depth 4, z3 and yices, about 30 s each) on a
+copy of ``qce_eng_ack`` with its two clock gates replaced by enable flops, which matches functional mode only; a wrong
+variant of the copy failed the bounded check. A probe over all twelve runs (1.48 million engine cycles) saw
+``range_absorb`` true 54,365 times, never while the condition was false. The proof and the probe were run outside the
+repository and are not in CI.
+
+The engine's whole mutant check on the new bench passed (30 of 30 over all modules with 2 more proved equivalent and
+one set aside; 19 of 20 in control logic, the survivor above).

@@ -289,3 +289,133 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 2 (M4 spacing beside two SRAM pins)
      - n/r
      - `back-end-first-pass.rst`
+   * - engine-place-12
+     - qce_engine
+     - placement and setup repair, window banks 1 um lower, M5 supply pairs 4.32 um apart
+     - -0.002
+     - -0.014
+     - not timed
+     - n/r
+     - n/r
+     - 12,739 (53%)
+     - `second-pass.rst`
+   * - engine-cts-3
+     - qce_engine
+     - clock tree, repair with 40 ps setup margin
+     - -0.017
+     - -0.121
+     - +17.8 ps SS, +7.8 ps FF
+     - n/r
+     - n/r
+     - 13,625 (56%)
+     - `second-pass.rst`
+   * - engine-route-2
+     - qce_engine
+     - global route with setup, slew and hold repair, detailed route
+     - -0.110 (global route)
+     - -0.798 (global route)
+     - +25.9 ps SS, +1.9 ps FF (global route)
+     - 0
+     - 0
+     - 13,730 (57%)
+     - `second-pass.rst`
+   * - engine-final-2
+     - qce_engine
+     - extraction, GDS and views; insertion 234 to 269 ps at SS
+     - -0.028
+     - -0.204
+     - +18.5 ps SS, -7.2 ps FF
+     - 0
+     - 0
+     - 13,730 (57%)
+     - `second-pass.rst`
+   * - top-place-7
+     - qce_top
+     - placement with engine latency (wrong, see record), registered drain, west port registers
+     - -0.142
+     - -0.583
+     - not timed
+     - n/r
+     - n/r
+     - 204,737 with engines
+     - `second-pass.rst`
+   * - top-place-8
+     - qce_top
+     - synchronizer input inverter moved with its first stage
+     - -0.034
+     - -0.441
+     - not timed
+     - n/r
+     - n/r
+     - 204,737 with engines
+     - `second-pass.rst`
+   * - top-cts-2
+     - qce_top
+     - stock clock tree on top-place-8
+     - -0.120
+     - -97.2
+     - +19.8 ps SS, +4.9 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-route-2
+     - qce_top
+     - global route of top-cts-2, three iterations, congestion allowed
+     - n/r
+     - n/r
+     - n/r
+     - 17,746 (west end column)
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-cts-3
+     - qce_top
+     - engine H-tree and four register groups on top-place-8
+     - -0.159
+     - -68.5
+     - +19.5 ps SS, +5.0 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-place-9
+     - qce_top
+     - copy of the tap grants beside the arbiter, west region into the spine
+     - -0.006
+     - -0.081
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-cts-4
+     - qce_top
+     - clock tree with the end groups 50 and 30 ps late (taken out again)
+     - -0.258
+     - -99.4
+     - +25.0 ps SS, +5.2 ps FF
+     - n/r
+     - n/r
+     - 205,324 with engines
+     - `second-pass.rst`
+   * - top-place-10
+     - qce_top
+     - sample register select, views of engine-final-2, engine latency still set
+     - -0.097
+     - -0.257
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - ci-7
+     - both
+     - make ci in a fresh clone, 21 min: bench 1,994 and 12, coverage 100%, mutants 96.7% and 90%
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
