@@ -14,16 +14,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_wire_rc -clock -layer M6
 
 # PORT REGISTERS
-# The event and result port registers are kept in the west end column and
-# the first 40 um of the spine, and the sample output registers in the east
-# end column with the handed-over tags, which the same port handshake sets,
-# each beside the spine. Held inside the west end column alone,
-# its 1,608 registers and 530 pins overflowed the global route there by
-# 17,700 (top-route-2). Left
-# free, the sample registers were pulled west toward the engines, and the
-# wire from cph_sample_ready took 75 ps of its 358 ps. The result registers
-# were pulled as far as the east end column by their paths from the engines,
-# and their wires to the west ports then took over a nanosecond.
+# The event and result port registers are kept in the west end column, over
+# the 250 um that the west pins take, and the sample output registers in the
+# east end column beside the spine, with the handed-over tags, which the
+# same port handshake sets. Left free, the sample registers were pulled west
+# toward the engines, and the wire from cph_sample_ready took 75 ps of its
+# 358 ps. Held beside the spine, the west registers and their pins
+# overflowed the global route at the west end (top-route-2, top-route-3),
+# and with the region reaching 40 um into the spine as well, the placer
+# diverged (GPL-0307) once the pins were spread.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -42,13 +41,12 @@ foreach inst [$block getInsts] {
     set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
   }
 }
-set reach [expr {25 * $dbu}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
-proc port_region {name x_min x_max patterns} {
+proc port_region {name x_min x_max reach patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $x_min [expr {$::spine_bottom - $::reach}] \
-    $x_max [expr {$::spine_top + $::reach}]
+  odb::dbBox_create $region $x_min [expr {$::spine_middle - $reach}] $x_max [expr {$::spine_middle + $reach}]
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -65,8 +63,9 @@ proc port_region {name x_min x_max patterns} {
 }
 
 set port_regions [list \
-  [port_region east_ports [expr {$east + 2 * $dbu}] [$core xMax] {u_cph_if.store* u_cph_if.handed_over*}] \
-  [port_region west_ports [$core xMin] [expr {$west + 40 * $dbu}] \
+  [port_region east_ports [expr {$east + 2 * $dbu}] [$core xMax] [expr {50 * $dbu}] \
+    {u_cph_if.store* u_cph_if.handed_over*}] \
+  [port_region west_ports [$core xMin] [expr {$west - 2 * $dbu}] [expr {125 * $dbu}] \
     {u_ev_dist.entry* u_ev_dist.ready_q* u_res_merge*.store*}]]
 
 # REGISTER FILE
@@ -103,6 +102,51 @@ foreach pair $port_regions {
 }
 odb::dbGroup_destroy $register_group
 odb::dbRegion_destroy $register_region
+
+# STRAY CELLS
+# The placer keeps the repair buffers of its timing-driven rounds, and those
+# that drove into a region's registers were left outside the region, as far
+# as the ends of the west column, 300 um from their driver and their loads
+# (-1,594 ps, top-place-11). A buffer or inverter that stands more than
+# 20 um outside the box of the pins that it connects goes to that box's
+# centre. Nets of more than 50 pins are left out of the box. Applied to
+# every cell, this moved 3,797 cells and cost 1.2 ns (top-place-16).
+set strays 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+  set x_min {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 50} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [[$other getInst] getLocation] x y
+      if {$x_min eq ""} {
+        lassign [list $x $y $x $y] x_min y_min x_max y_max
+      }
+      lassign [list [expr {min($x_min, $x)}] [expr {min($y_min, $y)}] [expr {max($x_max, $x)}] [expr {max($y_max, $y)}]] \
+        x_min y_min x_max y_max
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      if {$x_min eq ""} {
+        lassign [list $x $y $x $y] x_min y_min x_max y_max
+      }
+      lassign [list [expr {min($x_min, $x)}] [expr {min($y_min, $y)}] [expr {max($x_max, $x)}] [expr {max($y_max, $y)}]] \
+        x_min y_min x_max y_max
+    }
+  }
+  if {$x_min eq ""} continue
+  lassign [$inst getLocation] x y
+  set outside [expr {max(0, $x_min - $x, $x - $x_max) + max(0, $y_min - $y, $y - $y_max)}]
+  if {$outside > 20 * $dbu} {
+    $inst setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
+    incr strays
+  }
+}
+puts "place: $strays stray cells moved to the middle of their nets"
 
 # CHANNEL REPEATERS
 # Every signal from a south pin runs up the central channel and then along

@@ -118,6 +118,18 @@ placements were made under the wrong latency. The other causes in the report wer
 The figures of ``top-place-7`` to ``top-place-10`` carry the added latency, so they are not comparable with
 ``top-place-6``.
 
+``top-place-11`` to ``top-place-15`` spread the west pins and their registers over 250 um of the west column (see
+the global route below) and showed what had really moved cells in ``top-place-6``. The timing-driven placer keeps the
+repair buffers of its last round, and a buffer that drives into a region's registers is left outside the region: in
+``top-place-11`` such buffers stood at the two ends of the west column, 300 um from their driver and their loads
+(-1,594 ps), as they stood at the foot of the east column in ``top-place-6``. Taking the placer's buffers out
+(``top-place-12``) left the core reset's tree to the later repair, which strung chains of 20 buffers onto it
+(-905 ps), and repairing without buffering (``top-place-13``) ended at -1,117 ps. With the west region reaching 40 um
+into the spine as well, the placer diverged (GPL-0307), both with regions of the "suggested" kind (``top-place-14``)
+and with the usual kind (``top-place-15``). Placement now keeps the placer's buffers and the column region, and moves
+every movable cell that stands more than 20 um outside the box of the pins it connects to that box's centre before
+the repair.
+
 The worst path of ``top-place-8`` ran from ``u_res_merge1.tap_grant[1]``, which sits beside engine 5's tap because it
 gates 130 bus bits there, through the storage check of the result arbiter 280 um away. ``qce_res_merge`` now keeps a
 one-bit copy of "any tap grant" beside the arbiter (``granted``), which equals the OR of ``tap_grant`` in every cycle.

@@ -8,9 +8,9 @@ Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 
 
 ![routed engine](runs/engine_final.png)
 
-The picture is the routed engine (run `engine-route-1`): the context SRAM and window bank columns on the side edges,
-two window banks at the centre of the far edge and the pins on the north edge. The routed top is described in
-[runs/back-end-first-pass.rst](runs/back-end-first-pass.rst).
+The picture is the routed engine (run `engine-final-2`): the context SRAM and window bank columns on the side edges,
+two window banks at the centre of the far edge and the pins on the north edge. The top is not routed yet; its runs
+are described in [runs/second-pass.rst](runs/second-pass.rst).
 
 ## Targets and results
 
@@ -20,28 +20,30 @@ that passes through them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, workload run | at least 1,980 events per 1,000 cycles | 1,994 | `ci-4` (bench) |
-| event-to-result latency, no contention | at most 12 cycles | 12 for every result kind | `ci-4` (bench) |
-| coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-4` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% and 90% (29 of 30, 18 of 20) | `ci-4` |
-| engine setup at placement | within 5% of the period (-0.055 ns) | -0.0018 ns, TNS -0.005 ns | `engine-place-11` |
-| engine setup and hold after the clock tree | met | setup +0.0001 ns; hold +17 ps (SS), +8 ps (FF) | `engine-cts-2` |
-| engine setup and hold after routing, extracted | met | setup -0.229 ns (TNS -34.4 ns); hold -15 ps at FF | `engine-route-1` |
-| engine clock tree | skew within 100 ps, insertion within 595 ps (flat) | engine alone: 246 to 308 ps at SS (spread 62 ps) on extracted wires; flat not measured | `engine-final-1` |
-| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow; 2 M4 spacing markers beside two SRAM pins; DRC and LVS pass | `engine-route-1`, `signoff-engine-2` |
-| top setup after its clock tree | met | -1.257 ns (TNS -380.5 ns); the top's global route did not converge | `top-cts-1` |
-| SLVT share of cells | at most 35% | engine 18.27% (final netlist); top 16.9% (synthesis) | `engine-final-1` |
-| engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-11` |
-| outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-11`, `top-place-6` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.508% VDD, 0.510% VSS; top not measured | `signoff-engine-1` |
-| clock trunk wire below the allowed layers | 0 um | engine 509.6 um on 121 of 388 trunk nets; top not routed | `engine-final-1` |
-| block signal shapes on reserved tracks | 0 | engine 0 on 759 reserved M6 tracks; top not routed | `engine-final-1` |
-| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-1` |
+| sustained throughput, workload run | at least 1,980 events per 1,000 cycles | 1,994 | `ci-7` (bench) |
+| event-to-result latency, no contention | at most 12 cycles | 12 for every result kind | `ci-7` (bench) |
+| coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-7` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 90%; engine draw 100% and 95% | `ci-7`, `signoff-engine-3` |
+| engine setup at placement | within 5% of the period (-0.055 ns) | -0.002 ns, TNS -0.014 ns | `engine-place-12` |
+| engine setup and hold after routing, extracted | met | setup -0.028 ns (18 endpoints, TNS -0.204 ns); hold -7 ps at FF (3 endpoints) | `signoff-engine-3` |
+| engine clock tree | skew within 100 ps, insertion within 595 ps (flat) | engine alone: 234 to 269 ps at SS (spread 35 ps) on extracted wires; flat not measured | `engine-final-2` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-2`, `signoff-engine-3` |
+| engine slew | 0.32 ns | 29 pins over at SS (worst 0.568 ns) | `signoff-engine-3` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.488% VDD, 0.428% VSS; top not measured | `signoff-engine-3` |
+| top setup at placement | within 5% of the period (-0.055 ns) | not met in this flow: see Status | `top-place-11` to `top-place-17` |
+| top setup after its clock tree | met | -0.159 ns (TNS -68.5 ns) with the engine H-tree | `top-cts-3` |
+| SLVT share of cells | at most 35% | engine 20.46% (final netlist); top 16.9% (synthesis) | `engine-final-2` |
+| engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
+| outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
+| clock trunk wire below the allowed layers | 0 um | engine 470.3 um on 104 trunk nets; top not routed | `engine-final-2` |
+| block signal shapes on reserved tracks | 0 | engine 0 on 759 reserved M6 tracks; top not routed | `engine-final-2` |
+| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-3` |
 
 ## Status
 
-The RTL is frozen as of this revision: both outlines above follow from it and are frozen with it. A later RTL change
-needs a reason from a report, a review or a failing test.
+The RTL is frozen, and both outlines above are frozen with it. Three RTL changes were made after the freeze, each for
+a path in a timing report of the top (runs/second-pass.rst): `qce_regs` registers `core_drained`, `qce_res_merge`
+keeps a copy of its tap grants beside the arbiter, and `qce_cph_if` lets the port's ready select last.
 
 The design is not signed off. What stands:
 
@@ -49,6 +51,9 @@ The design is not signed off. What stands:
   coverage and mutants through `signoff`, and two Murphi models that pass (`make model`).
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
   clock tree, routing, extraction and GDS, with the engine's views written one corner and mode a session.
+- The engine routed to GDS (`engine-final-2`) and its whole sign-off run (`signoff-engine-3`): lock, size,
+  structure, design, grid, crossings, equivalence, placement, routing, LVS, DRC, parasitics, corners, bench,
+  coverage, macros, exceptions, constraints, clocks, SDC, power, IR, gate simulation, mutants and RTL pass.
 - The project's own checks: the scan shift simulation through every chain, the four-state reset simulation, flat
   timing of both modes and corners with flat skew and insertion, the SLVT share, and the layout check of
   utilization, aspect ratios, channels, trunk wire and reserved tracks. `make signoff` runs them after both sign-off
@@ -58,16 +63,14 @@ The design is not signed off. What stands:
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The routed engine misses setup by 229 ps and fast-corner hold by 15 ps on extracted parasitics, although it met
-  both after the clock tree. The ECO stage's repair round is in the flow, but its detailed route did not converge in
-  this run, so it is taken only on request (`QCE_ECO_REPAIR=1`) and the routed database passes through.
-- The engine's first whole sign-off run (`signoff-engine-1`) is open on IR (0.51% against 0.5%), slack and slew, and
-  on two M4 spacing markers beside two SRAM pins; bench, gate simulation, equivalence, crossings, coverage, mutants,
-  clocks, power and structure pass, and DRC and LVS pass since the ECO stage keeps the router's patches
-  (`signoff-engine-2`).
-- The top reached its clock tree at -1.257 ns: repair buffers on the west result ports were legalized as far as the
-  east end column, and its global route then did not converge. The top has no route, GDS or sign-off run yet, so the
-  scan shift and four-state simulations and flat timing, which need its final netlist, have not run either.
+- The engine misses setup by 28 ps on 18 endpoints and fast-corner hold by 7 ps on 3, and 29 pins break the slew
+  limit, on extracted parasitics. No ECO repair round has run on the routed database.
+- The top has no route, GDS or sign-off run. Its placement in this flow ends far from the goal: the timing-driven
+  placer keeps its own repair buffers, and those that drive into the port register regions are left outside them,
+  up to 300 um away, while taking them out leaves the core reset's tree to a repair that strings long buffer chains
+  onto it. With the west pins packed beside the spine the global route overflowed there. The scan shift and
+  four-state simulations and flat timing, which need the top's final netlist, have not run.
+- The engine's clock trunk leaves M5 and M6 near 104 of its trunk nets (470.3 um in all).
 
 ## Documents
 
