@@ -419,3 +419,93 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `second-pass.rst`
+   * - top-route-3
+     - qce_top
+     - global route diagnostic on the clock tree of top-place-10 (west region 40 um into the spine), three iterations
+     - n/r
+     - n/r
+     - n/r
+     - 91,639 (west end, x 25 to 100 um)
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-place-11
+     - qce_top
+     - west pins spread over 250 um, west registers in the column over the same span
+     - -1.594
+     - -1,692.8
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-place-12
+     - qce_top
+     - placer's repair buffers taken out at the end
+     - -0.906
+     - -605.7
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-place-13
+     - qce_top
+     - as top-place-12, setup repair without buffering
+     - -1.117
+     - -769.5
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-place-14
+     - qce_top
+     - regions of the suggested kind, west region 40 um into the spine
+     - n/r (GPL-0307)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-place-15
+     - qce_top
+     - regions of the usual kind, west region 40 um into the spine, stray cells moved
+     - n/r (GPL-0307)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-place-16
+     - qce_top
+     - column region, every stray cell moved (3,797)
+     - -1.242 before repair (stopped)
+     - -805.6
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - ci-8
+     - both
+     - make ci in a fresh clone, 19 min: bench 1,994 and 12, coverage 100%, mutants 96.7% and 90%
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - signoff-engine-3
+     - qce_engine
+     - whole sign-off run on engine-final-2: open on slack, electrical and record; the rest passes
+     - -0.028
+     - -0.204
+     - +18.5 ps SS, -7.2 ps FF
+     - 0
+     - 0
+     - cells 8,031 um2
+     - `second-pass.rst`
