@@ -60,6 +60,22 @@ Before repair, the global route read -679 ps: 207 slew and 6 capacitance misses 
 The ECO stage passed the routed database through, as before (its repair round is taken only with
 ``QCE_ECO_REPAIR=1``).
 
+The whole sign-off run on this database (``signoff-engine-3``) passes lock, size, structure, design, grid,
+crossings, equivalence, placement, routing, LVS, DRC, parasitics, corners, bench, coverage, macros, exceptions,
+constraints, clocks, SDC, power, IR, gate simulation, mutants and RTL. It is open on slack, slew and the record::
+
+  ir drop/VDD: 0.48829 % (at most 0.5), 3.42 mV at hold827 (109.053, 191.7)
+  ir pending/*: nothing fails under the pending row qce_engine:ir: remove the row
+  slack setup/func/SS: -0.028116 ns (at least 0), u_ctx.u_win.at_pn_high[2]$_DFFE_PP_/QN to
+    u_ctx.forward_word[244]$_SDFFCE_PP0P_/D; 18 of 17501 endpoints miss, by 0.2044 ns in all
+  slack hold/func/FF: -0.007154 ns (at least 0), u_ctx.u_window[238]$_DFFE_PP_/QN to
+    u_ctx.g_window_bank[3].u_window_bank.u_macro/wd_in[46]; 3 of 17501 endpoints miss, by 0.008239 ns in all
+  electrical slew/func/SS: 29 pins over; worst _81333_/A 0.5679 ns (at most 0.32)
+
+Routing and IR failed only because their pending rows were still listed. The project's own scripts on the final
+database give 20.46% SLVT, 56.6% utilization, an aspect ratio of 0.6665, no shape on the 759 reserved M6 tracks, and
+470.3 um of trunk wire below M5 and M6 beyond pin access on 104 trunk nets (was 509.6 um on 121).
+
 Top placement
 -------------
 
