@@ -109,8 +109,11 @@ odb::dbRegion_destroy $register_region
 # as the ends of the west column, 300 um from their driver and their loads
 # (-1,594 ps, top-place-11). A buffer or inverter that stands more than
 # 20 um outside the box of the pins that it connects goes to that box's
-# centre. Nets of more than 50 pins are left out of the box. Applied to
-# every cell, this moved 3,797 cells and cost 1.2 ns (top-place-16).
+# centre. Nets of more than 50 pins and nets of a port are left out of the
+# box. Applied to every cell, this moved 3,797 cells and cost 1.2 ns
+# (top-place-16). With port nets in the box, whose south pins lie at the
+# foot of the central channel, the worst path before repair ended at the
+# APB read data port (-1,248 ps on prdata[20], top-place-17).
 set strays 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
@@ -118,19 +121,10 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 50} continue
+    if {[llength [$net getBTerms]]} continue
     foreach other [$net getITerms] {
       if {[$other getInst] eq $inst} continue
       lassign [[$other getInst] getLocation] x y
-      if {$x_min eq ""} {
-        lassign [list $x $y $x $y] x_min y_min x_max y_max
-      }
-      lassign [list [expr {min($x_min, $x)}] [expr {min($y_min, $y)}] [expr {max($x_max, $x)}] [expr {max($y_max, $y)}]] \
-        x_min y_min x_max y_max
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
       if {$x_min eq ""} {
         lassign [list $x $y $x $y] x_min y_min x_max y_max
       }
