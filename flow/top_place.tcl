@@ -111,9 +111,7 @@ odb::dbRegion_destroy $register_region
 # 20 um outside the box of the pins that it connects goes to that box's
 # centre. Nets of more than 50 pins and nets of a port are left out of the
 # box. Applied to every cell, this moved 3,797 cells and cost 1.2 ns
-# (top-place-16). With port nets in the box, whose south pins lie at the
-# foot of the central channel, the worst path before repair ended at the
-# APB read data port (-1,248 ps on prdata[20], top-place-17).
+# (top-place-16).
 set strays 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue

@@ -143,8 +143,16 @@ repair buffers of its last round, and a buffer that drives into a region's regis
 (-905 ps), and repairing without buffering (``top-place-13``) ended at -1,117 ps. With the west region reaching 40 um
 into the spine as well, the placer diverged (GPL-0307), both with regions of the "suggested" kind (``top-place-14``)
 and with the usual kind (``top-place-15``). Placement now keeps the placer's buffers and the column region, and moves
-every movable cell that stands more than 20 um outside the box of the pins it connects to that box's centre before
-the repair.
+every buffer or inverter that stands more than 20 um outside the box of the pins it connects to that box's centre
+before the repair. Applied to every cell (``top-place-16``), that moved 3,797 cells; applied to buffers and inverters
+it moved 1,025 (``top-place-17``) and, with port nets left out of the box, 1,111 (``top-place-18``). All three ended
+at about -1.2 ns before repair, with the worst path at the APB read data ports::
+
+  top-place-17   0* ... -1247.884   -160365.9  -1074883.1   2612 prdata[20]
+  top-place-18   0* ... -1185.544   -160113.5  -1070627.4   2611 prdata[21]
+
+We have not found why these paths, with 4 ns of budget in the pclk domain, miss by over a nanosecond. The top's
+placement in this floorplan is therefore open, and the top was not routed in this pass.
 
 The worst path of ``top-place-8`` ran from ``u_res_merge1.tap_grant[1]``, which sits beside engine 5's tap because it
 gates 130 bus bits there, through the storage check of the result arbiter 280 um away. ``qce_res_merge`` now keeps a
