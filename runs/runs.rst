@@ -509,3 +509,23 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 0
      - cells 8,031 um2
      - `second-pass.rst`
+   * - top-place-17
+     - qce_top
+     - stray buffers and inverters moved (1,025)
+     - -1.248 before repair (stopped)
+     - -1,074.9
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`
+   * - top-place-18
+     - qce_top
+     - as top-place-17, port nets left out of the stray box (1,111 moved)
+     - -1.186 before repair
+     - -1,070.6
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `second-pass.rst`

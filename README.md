@@ -30,7 +30,7 @@ that passes through them is an estimate.
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-2`, `signoff-engine-3` |
 | engine slew | 0.32 ns | 29 pins over at SS (worst 0.568 ns) | `signoff-engine-3` |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.488% VDD, 0.428% VSS; top not measured | `signoff-engine-3` |
-| top setup at placement | within 5% of the period (-0.055 ns) | not met in this flow: see Status | `top-place-11` to `top-place-17` |
+| top setup at placement | within 5% of the period (-0.055 ns) | not met in this flow: see Status | `top-place-11` to `top-place-18` |
 | top setup after its clock tree | met | -0.159 ns (TNS -68.5 ns) with the engine H-tree | `top-cts-3` |
 | SLVT share of cells | at most 35% | engine 20.46% (final netlist); top 16.9% (synthesis) | `engine-final-2` |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
