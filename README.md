@@ -65,11 +65,12 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
 - The engine misses setup by 28 ps on 18 endpoints and fast-corner hold by 7 ps on 3, and 29 pins break the slew
   limit, on extracted parasitics. No ECO repair round has run on the routed database.
-- The top has no route, GDS or sign-off run. Its placement in this flow ends far from the goal: the timing-driven
-  placer keeps its own repair buffers, and those that drive into the port register regions are left outside them,
-  up to 300 um away, while taking them out leaves the core reset's tree to a repair that strings long buffer chains
-  onto it. With the west pins packed beside the spine the global route overflowed there. The scan shift and
-  four-state simulations and flat timing, which need the top's final netlist, have not run.
+- The top has no route, GDS or sign-off run. With the west pins packed beside the spine its global route
+  overflowed there, and with them spread over 250 um its placement ends far from the goal: the timing-driven placer
+  leaves the repair buffers that drive into the port register regions up to 300 um away, taking them out leaves the
+  core reset's tree to a repair that strings long buffer chains onto it, and moving the stray buffers back left the
+  APB read data ports at about -1.2 ns before repair, for a reason not yet found. The scan shift and four-state
+  simulations and flat timing, which need the top's final netlist, have not run.
 - The engine's clock trunk leaves M5 and M6 near 104 of its trunk nets (470.3 um in all).
 
 ## Documents
