@@ -151,8 +151,20 @@ at about -1.2 ns before repair, with the worst path at the APB read data ports::
   top-place-17   0* ... -1247.884   -160365.9  -1074883.1   2612 prdata[20]
   top-place-18   0* ... -1185.544   -160113.5  -1070627.4   2611 prdata[21]
 
-We have not found why these paths, with 4 ns of budget in the pclk domain, miss by over a nanosecond. The top's
-placement in this floorplan is therefore open, and the top was not routed in this pass.
+After repair ``top-place-18`` ended at -653 ps and TNS -829 ns, worst in the arbiter of ``qce_res_merge1``
+(``engine_grant[1]`` into ``lock_engine``, -829 ps on the same report's group). Its APB read path shows why prdata
+misses: the read is combinational from ``paddr`` to ``prdata``, and the two 4 ns port budgets leave 1,967 ps of the
+10 ns period for it. The path rises up the central channel, decodes, crosses the register file in the spine and
+comes back down, through 50 cells, most of them wire repeaters::
+
+  4150.3 v paddr[9] (in)
+  4206.5 v channel_repeater_9/Y (BUFx12f_ASAP7_75t_SL)
+  ...
+  6231.8 ^ channel_repeater_23/Y (BUFx12f_ASAP7_75t_SL)
+  6350.3 ^ prdata[20] (out)
+  -383.3   slack (VIOLATED)
+
+The top's placement in this floorplan is therefore open, and the top was not routed in this pass.
 
 The worst path of ``top-place-8`` ran from ``u_res_merge1.tap_grant[1]``, which sits beside engine 5's tap because it
 gates 130 bus bits there, through the storage check of the result arbiter 280 um away. ``qce_res_merge`` now keeps a
