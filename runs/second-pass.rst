@@ -151,8 +151,8 @@ at about -1.2 ns before repair, with the worst path at the APB read data ports::
   top-place-17   0* ... -1247.884   -160365.9  -1074883.1   2612 prdata[20]
   top-place-18   0* ... -1185.544   -160113.5  -1070627.4   2611 prdata[21]
 
-After repair ``top-place-18`` ended at -653 ps and TNS -829 ns, worst in the arbiter of ``qce_res_merge1``
-(``engine_grant[1]`` into ``lock_engine``, -829 ps on the same report's group). Its APB read path shows why prdata
+After repair ``top-place-18`` reported WNS -653 ps and TNS -829 ns, and its path report lists the arbiter of
+``qce_res_merge1`` first (``engine_grant[1]`` into ``lock_engine``, -828.8 ps). Its APB read path shows why prdata
 misses: the read is combinational from ``paddr`` to ``prdata``, and the two 4 ns port budgets leave 1,967 ps of the
 10 ns period for it. The path rises up the central channel, decodes, crosses the register file in the spine and
 comes back down, through 50 cells, most of them wire repeaters::
