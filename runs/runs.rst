@@ -522,8 +522,8 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
    * - top-place-18
      - qce_top
      - as top-place-17, port nets left out of the stray box (1,111 moved)
-     - -1.186 before repair
-     - -1,070.6
+     - -0.653 (-1.186 before repair)
+     - -829.3
      - not timed
      - n/r
      - n/r
