@@ -529,3 +529,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `second-pass.rst`
+   * - engine-eco-2
+     - qce_engine
+     - ECO repair round on engine-route-2 in a scratch folder, stopped in its detailed route
+     - -0.028 before
+     - -0.204 before
+     - -7.2 ps FF before
+     - n/r
+     - 960,435 at 30% of the first pass
+     - n/r
+     - `second-pass.rst`

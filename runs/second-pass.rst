@@ -76,8 +76,8 @@ Routing and IR failed only because their pending rows were still listed.
 
 The ECO stage's repair round was tried on this routed database in a scratch folder (``engine-eco-2``). It found
 -28.1 ps of setup, -7.2 ps of hold and 29 slew and capacitance violations, repaired them and rerouted 253 nets, but
-its detailed route again jumped to 960,435 violations at 30% of the first pass, as in the first pass with 2,937
-nets. Setting the route stage's routing layers and adjustments in the ECO session gave exactly the same count, so
+its detailed route jumped to 960,435 violations at 30% of its first pass, as the first back-end pass's round did
+with 2,937 nets (1.4 million). Setting the route stage's routing layers and adjustments in the ECO session gave exactly the same count, so
 that was not the cause. The round stays off by default. The project's own scripts on the final
 database give 20.46% SLVT, 56.6% utilization, an aspect ratio of 0.6665, no shape on the 759 reserved M6 tracks, and
 470.3 um of trunk wire below M5 and M6 beyond pin access on 104 trunk nets (was 509.6 um on 121).
