@@ -9,7 +9,7 @@ Register file to core
 ---------------------
 
 ``qce_regs`` has the APB ports of ``qce_top`` on its ``pclk`` side. Its ``clk`` side is below. ``core_rst`` is the
-synchronized core reset (active high, synchronous).
+core reset after the synchronizer and one fan-out register (active high, synchronous).
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,22 @@ either side alone returns both levels to 0 without a false transfer.
 
 Counter values cross the other way by the same kind of handshake, as snapshots that the ``pclk`` side requests
 continuously.
+
+Core reset fan-out
+------------------
+
+The synchronized core reset reaches about 2,000 of the top's registers and the eight engine pins. Driven from the
+synchronizer alone, it had to cross the die in one cycle, and it was the worst path of the first placements (-844 ps
+to the register file, ``top-place-19``). After the synchronizer, each unit therefore takes its own registered copy:
+``qce_ev_dist``, each ``qce_res_merge``, ``qce_cph_if``, ``qce_regs`` with the top's counters, and each engine. Every
+copy is one stage deep, so all units still leave reset in the same cycle, one cycle later than with the synchronizer
+alone. The top's units enter and leave reset three ``clk`` edges after ``rst_n`` changes, and the engines, which
+register their ``rst_n`` pin, four. The minimum length of ``rst_n`` already counts this stage.
+
+Sample bus grants
+-----------------
+
+The sample arbiter in ``qce_cph_if`` keeps its grant register beside it, in the east end column, and a copy of each
+grant bit stands beside that engine's tap. Both take the same winner, so they agree in every cycle. The copy gates the
+engine's sample onto the bus and drives the engine's grant pin, so the gate path no longer runs from the east end to
+the tap and back.

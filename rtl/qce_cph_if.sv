@@ -51,13 +51,15 @@ module qce_cph_if (
   logic [2:0] winner_index;
   logic       any_winner;
   logic [2:0] pointer;
+  logic [7:0] grant;                       // beside the arbiter
+  logic [7:0] tap_grant;                   // beside each engine's tap
 
   // Storage is counted as if nothing leaves before the granted beat arrives.
-  assign room = 3'(stored) + 3'(|engine_grant) < 3'(STORE);
+  assign room = 3'(stored) + 3'(|grant) < 3'(STORE);
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      eligible[e] = has_request[e] && !engine_grant[e] && room;
+      eligible[e] = has_request[e] && !grant[e] && room;
     end
   end
 
@@ -75,17 +77,34 @@ module qce_cph_if (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
-      engine_grant <= '0;
+      grant <= '0;
       pointer <= '0;
     end else begin
-      engine_grant <= winner;
+      grant <= winner;
       if (any_winner) begin
         pointer <= winner_index + 3'd1;
       end
     end
   end
+
+  // A copy of each grant bit stands beside the engine's tap, where it gates the bus and drives the engine's
+  // grant pin. Both copies take the same winner, so they agree in every cycle. With one register the gate path
+  // ran from the east end column to the tap and back. The keep attribute stops synthesis from merging them.
+  for (genvar e = 0; e < 8; e++) begin : g_tap_grant
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tap_grant[e] <= 1'b0;
+      end else begin
+        tap_grant[e] <= winner[e];
+      end
+    end
+  end
+
+  assign engine_grant = tap_grant;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 8; e++) begin
@@ -107,7 +126,7 @@ module qce_cph_if (
     bus_data = '0;
     bus_tag = '0;
     for (int e = 0; e < 8; e++) begin
-      if (engine_grant[e]) begin
+      if (tap_grant[e]) begin
         bus_valid = bus_valid | engine_valid[e];
         bus_data = bus_data | engine_data[e];
         bus_tag = bus_tag | {3'(e), engine_tag[e]};
@@ -236,6 +255,6 @@ module qce_cph_if (
     end
   end
 
-  assign idle = stored == '0 && no_requests && engine_grant == '0 && !mask_in_valid;
+  assign idle = stored == '0 && no_requests && grant == '0 && !mask_in_valid;
 
 endmodule

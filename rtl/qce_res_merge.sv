@@ -52,9 +52,10 @@ module qce_res_merge (
   logic [2:0] stored;
   logic [2:0] committed;
   logic       room;
+  logic       decided;                      // any decision bit, kept beside the arbiter
   logic       granted;                      // any tap_grant bit, kept beside the arbiter
 
-  assign committed = stored + 3'(|decision) + 3'(granted);
+  assign committed = stored + 3'(decided) + 3'(granted);
   assign room = committed < 3'(STORE);
 
   // ARBITER
@@ -98,6 +99,7 @@ module qce_res_merge (
     if (rst) begin
       decision <= '0;
       tap_grant <= '0;
+      decided <= 1'b0;
       granted <= 1'b0;
       locked <= 1'b0;
       lock_engine <= '0;
@@ -107,7 +109,8 @@ module qce_res_merge (
         decision[e] <= winner[e] || (reserve && mask_engine == 2'(e));
       end
       tap_grant <= decision;
-      granted <= |decision;
+      decided <= any_winner || reserve;
+      granted <= decided;
       if (any_winner) begin
         pointer <= winner_index + 2'd1;
         locked <= !head_last[winner_index];
@@ -176,16 +179,26 @@ module qce_res_merge (
         store_valid[j] <= 1'b0;
       end else if (bus_valid && after_pop == 3'(j)) begin
         store_valid[j] <= 1'b1;
+      end else if (pop && j < STORE - 1) begin
+        store_valid[j] <= store_valid[j + 1];
+      end else if (pop) begin
+        store_valid[j] <= 1'b0;
+      end
+    end
+  end
+
+  // The data registers have no reset, so the reset stays out of their 528 enables. An entry's data counts only
+  // while its valid bit is set.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < STORE; j++) begin
+      if (bus_valid && after_pop == 3'(j)) begin
         store_data[j] <= bus_data;
         store_kind[j] <= bus_kind;
         store_last[j] <= bus_last;
       end else if (pop && j < STORE - 1) begin
-        store_valid[j] <= store_valid[j + 1];
         store_data[j] <= store_data[j + 1];
         store_kind[j] <= store_kind[j + 1];
         store_last[j] <= store_last[j + 1];
-      end else if (pop) begin
-        store_valid[j] <= 1'b0;
       end
     end
   end
@@ -214,6 +227,6 @@ module qce_res_merge (
   end
 
   assign accepted = pop;
-  assign idle = stored == '0 && no_requests && decision == '0 && tap_grant == '0 && !locked;
+  assign idle = stored == '0 && no_requests && !decided && !granted && !locked;
 
 endmodule

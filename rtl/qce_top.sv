@@ -57,6 +57,35 @@ module qce_top (
     .rst       (core_rst)
   );
 
+  // The synchronized core reset reaches about 2,000 of the top's registers and the eight engine pins, across the
+  // whole die. Each unit, and each engine, takes its own registered copy, so that one copy covers one region in a
+  // cycle. Every copy is one stage deep, so the units still leave reset together. The keep attribute stops synthesis
+  // from merging the copies.
+  logic       rst_dist;
+  logic [1:0] rst_merge;
+  logic       rst_cipher;
+  logic       rst_regs;
+  logic [7:0] engine_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) rst_dist <= core_rst;
+
+  for (genvar row = 0; row < 2; row++) begin : g_rst_merge
+    (* keep *)
+    always_ff @(posedge clk) rst_merge[row] <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) rst_cipher <= core_rst;
+
+  (* keep *)
+  always_ff @(posedge clk) rst_regs <= core_rst;
+
+  for (genvar e = 0; e < 8; e++) begin : g_rst_engine
+    (* keep *)
+    always_ff @(posedge clk) engine_rst_n[e] <= !core_rst;
+  end
+
   qce_rst_sync u_apb_rst_sync (
     .clk       (pclk),
     .raw_rst_n (presetn),
@@ -92,7 +121,7 @@ module qce_top (
     .pready           (pready),
     .pslverr          (pslverr),
     .clk              (clk),
-    .core_rst         (core_rst),
+    .core_rst         (rst_regs),
     .cfg_run          (cfg_run),
     .cfg_hash_seed    (cfg_hash_seed),
     .cfg_impair_k     (cfg_impair_k),
@@ -110,11 +139,9 @@ module qce_top (
     .count_mask_drops (count_mask_drops)
   );
 
-  logic engine_rst_n;
   logic impair_restart;
   logic valid_clear;
 
-  assign engine_rst_n = !core_rst;
   assign impair_restart = cfg_apply && cfg_k_written;
   assign valid_clear = cfg_apply && cfg_seed_written;
 
@@ -131,7 +158,7 @@ module qce_top (
 
   qce_ev_dist u_ev_dist (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (rst_dist),
     .ev0_valid     (ev0_valid),
     .ev0_ready     (ev0_ready),
     .ev0_data      (ev0_data),
@@ -175,7 +202,7 @@ module qce_top (
   // ENGINES
   qce_engine u_engine0 (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (engine_rst_n[0]),
     .ev0_valid          (bus0_valid[0]),
     .ev0_age            (bus0_age),
     .ev0_data           (bus0_data),
@@ -213,7 +240,7 @@ module qce_top (
 
   qce_engine u_engine1 (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (engine_rst_n[1]),
     .ev0_valid          (bus0_valid[1]),
     .ev0_age            (bus0_age),
     .ev0_data           (bus0_data),
@@ -251,7 +278,7 @@ module qce_top (
 
   qce_engine u_engine2 (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (engine_rst_n[2]),
     .ev0_valid          (bus0_valid[2]),
     .ev0_age            (bus0_age),
     .ev0_data           (bus0_data),
@@ -289,7 +316,7 @@ module qce_top (
 
   qce_engine u_engine3 (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (engine_rst_n[3]),
     .ev0_valid          (bus0_valid[3]),
     .ev0_age            (bus0_age),
     .ev0_data           (bus0_data),
@@ -327,7 +354,7 @@ module qce_top (
 
   qce_engine u_engine4 (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (engine_rst_n[4]),
     .ev0_valid          (bus0_valid[4]),
     .ev0_age            (bus0_age),
     .ev0_data           (bus0_data),
@@ -365,7 +392,7 @@ module qce_top (
 
   qce_engine u_engine5 (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (engine_rst_n[5]),
     .ev0_valid          (bus0_valid[5]),
     .ev0_age            (bus0_age),
     .ev0_data           (bus0_data),
@@ -403,7 +430,7 @@ module qce_top (
 
   qce_engine u_engine6 (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (engine_rst_n[6]),
     .ev0_valid          (bus0_valid[6]),
     .ev0_age            (bus0_age),
     .ev0_data           (bus0_data),
@@ -441,7 +468,7 @@ module qce_top (
 
   qce_engine u_engine7 (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (engine_rst_n[7]),
     .ev0_valid          (bus0_valid[7]),
     .ev0_age            (bus0_age),
     .ev0_data           (bus0_data),
@@ -487,7 +514,7 @@ module qce_top (
 
   qce_res_merge u_res_merge0 (
     .clk                 (clk),
-    .rst                 (core_rst),
+    .rst                 (rst_merge[0]),
     .engine_request      (res_request[3:0]),
     .engine_request_last (res_request_last[3:0]),
     .engine_grant        (res_grant[3:0]),
@@ -508,7 +535,7 @@ module qce_top (
 
   qce_res_merge u_res_merge1 (
     .clk                 (clk),
-    .rst                 (core_rst),
+    .rst                 (rst_merge[1]),
     .engine_request      (res_request[7:4]),
     .engine_request_last (res_request_last[7:4]),
     .engine_grant        (res_grant[7:4]),
@@ -530,7 +557,7 @@ module qce_top (
   // CIPHER INTERFACE
   qce_cph_if u_cph_if (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (rst_cipher),
     .engine_request   (smp_request),
     .engine_grant     (smp_grant),
     .engine_valid     (smp_valid),
@@ -557,7 +584,7 @@ module qce_top (
   assign core_drained = (&engine_idle) && dist_idle && (&merge_idle) && cipher_idle;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (rst_regs) begin
       count_events <= '0;
       count_results <= '0;
       count_mask_drops <= 1'b0;
