@@ -13,6 +13,10 @@ export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
+# Checksums name the build folder as build/, so that a build moved to another
+# folder keeps its stamps.
+CHECKSUM := sed 's| $(BUILD_DIR)/| build/|' >
+
 .PHONY: all synth engine engine-final top top-final model ci ci-flow ci-signoff clean-engine clean-top FORCE
 all: engine top
 
@@ -38,7 +42,7 @@ rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)
 define synthesis
 $(BUILD_DIR)/$(1)/synth.sum: $(call rtl_files,$(2)) $(2) flow/$(1).mk flow/$(1).sdc FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(call rtl_files,$(2)) $(2) flow/$(1).mk flow/$(1).sdc > $$@.new
+	@sha256sum $(call rtl_files,$(2)) $(2) flow/$(1).mk flow/$(1).sdc | $(CHECKSUM) $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD_DIR)/$(1)/synth.v: $(BUILD_DIR)/$(1)/synth.sum
@@ -64,7 +68,7 @@ COMMON := flow/load.tcl flow/qce_engine.sdc $(RULES)
 define stage
 $(ENGINE)/$(1).sum: $(3) $(COMMON) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(3) $(COMMON) > $$@.new
+	@sha256sum $(3) $(COMMON) | $(CHECKSUM) $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(ENGINE)/$(2): $(ENGINE)/$(1).sum
@@ -122,7 +126,7 @@ ENGINE_VIEWS := $(ENGINE)/qce_engine.lef $(ENGINE)/qce_engine_slow.lib $(ENGINE)
 
 $(ENGINE)/views.sum: flow/engine_views.tcl $(COMMON) $(ENGINE)/final.odb $(ENGINE)/final.spef FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | $(CHECKSUM) $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ENGINE_VIEWS) &: $(ENGINE)/views.sum
@@ -137,7 +141,7 @@ engine-final: $(ENGINE)/final.gds $(ENGINE_VIEWS)
 $(TOP)/floorplan.sum: flow/top_floorplan.tcl flow/top_reserved_tracks.tcl flow/load.tcl \
   $(ENGINE)/qce_engine.lef $(TOP)/synth.v FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | $(CHECKSUM) $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
@@ -150,7 +154,7 @@ TOP_COMMON := flow/top_load.tcl flow/engine_latency.tcl flow/qce_top.sdc $(ENGIN
 define top_stage
 $(TOP)/$(1).sum: $(3) $(TOP_COMMON) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(3) $(TOP_COMMON) > $$@.new
+	@sha256sum $(3) $(TOP_COMMON) | $(CHECKSUM) $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(TOP)/$(2): $(TOP)/$(1).sum

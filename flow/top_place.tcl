@@ -14,15 +14,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_wire_rc -clock -layer M6
 
 # PORT REGISTERS
-# The event and result port registers are kept in the west end column, over
-# the 250 um that the west pins take, and the sample output registers in the
-# east end column beside the spine, with the handed-over tags, which the
-# same port handshake sets. Left free, the sample registers were pulled west
-# toward the engines, and the wire from cph_sample_ready took 75 ps of its
-# 358 ps. Held beside the spine, the west registers and their pins
-# overflowed the global route at the west end (top-route-2, top-route-3),
-# and with the region reaching 40 um into the spine as well, the placer
-# diverged (GPL-0307) once the pins were spread.
+# The sample output registers are kept in the east end column beside the
+# spine, with the handed-over tags, which the same port handshake sets.
+# Left free, they were pulled west toward the engines, and the wire from
+# cph_sample_ready took 75 ps of its 358 ps.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -64,9 +59,80 @@ proc port_region {name x_min x_max reach patterns} {
 
 set port_regions [list \
   [port_region east_ports [expr {$east + 2 * $dbu}] [$core xMax] [expr {50 * $dbu}] \
-    {u_cph_if.store* u_cph_if.handed_over*}] \
-  [port_region west_ports [$core xMin] [expr {$west - 2 * $dbu}] [expr {125 * $dbu}] \
-    {u_ev_dist.entry* u_ev_dist.ready_q* u_res_merge*.store*}]]
+    {u_cph_if.store* u_cph_if.handed_over*}]]
+
+# WEST PORT REGISTERS AT THEIR PINS
+# The west pins are spread over 250 um (see the floorplan). Each pin's
+# registers, the event input buffer's two entries and the result store's
+# four, stand in a line at the pin's height, entry 0 nearest the pin, and
+# are fixed during global placement. Synthesis names an entry's bit by
+# entry * width + bit. A region over the whole column left the placer's
+# cells spread along it, and the result bus reached its registers 300 um
+# away (top-place-20, -1,150 ps before repair, against -437 ps fixed here).
+set row_x [expr {[$core xMin] + round(0.5 * $dbu)}]
+set flop_step [expr {round(1.4 * $dbu)}]
+set row_step [expr {round(0.27 * $dbu)}]
+set west_flops [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_res_merge([01])\.store_data\\\[([0-9]+)\\\]\\\[([0-9]+)\\\]\$} $name -> row pair index]} {
+    dict lappend west_flops "res${row}_data\[[expr {$index % 128}]\]" [list [expr {2 * $pair + $index / 128}] $inst]
+  } elseif {[regexp {^u_res_merge([01])\.store_kind\\\[([0-9]+)\\\]\\\[([0-9]+)\\\]\$} $name -> row pair index]} {
+    dict lappend west_flops "res${row}_kind\[[expr {$index % 3}]\]" [list [expr {2 * $pair + $index / 3}] $inst]
+  } elseif {[regexp {^u_res_merge([01])\.store_(last|valid)\\\[([0-9]+)\\\]\\\[([0-9]+)\\\]\$} $name -> row field pair index]} {
+    dict lappend west_flops "res${row}_$field" [list [expr {2 * $pair + $index}] $inst]
+  } elseif {[regexp {^u_ev_dist\.entry_data\\\[([01])\\\]\\\[([0-9]+)\\\]\$} $name -> channel index]} {
+    dict lappend west_flops "ev${channel}_data\[[expr {$index % 128}]\]" [list [expr {$index / 128}] $inst]
+  }
+}
+set anchored {}
+foreach bterm [$block getBTerms] {
+  if {![dict exists $west_flops [$bterm getName]]} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set y [expr {$row_step * round(double($y) / $row_step)}]
+  foreach entry [lsort -integer -index 0 [dict get $west_flops [$bterm getName]]] {
+    lassign $entry slot inst
+    $inst setLocation [expr {$row_x + $slot * $flop_step}] $y
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+  }
+}
+puts "place: [llength $anchored] west port registers fixed at their pins"
+
+# RESULT ARBITERS
+# Each row's slot arbiter is a star: requests from four engines, the mask
+# from the east end column, the store count from the west and its grants
+# back to the engines. Its registers are fixed during global placement at
+# the middle of the row's request pins, 8 um off the spine's middle line, so
+# that no leg is much longer than a quarter of the row. Left free, its cells
+# spread along the row and its own loop missed by 208 ps (top-place-23).
+set arbiter_count 0
+foreach row {0 1} {
+  set xs {}
+  foreach index [expr {$row ? {4 5 6 7} : {0 1 2 3}}] {
+    set engine_inst [$block findInst u_engine$index]
+    foreach iterm [$engine_inst getITerms] {
+      if {[string match res_request* [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set direction [expr {$row ? -1 : 1}]
+  set y [expr {$row_step * round(($spine_middle + $direction * 8 * $dbu) / double($row_step))}]
+  set slot 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^u_res_merge$row\\.(pending|pending_last|decided|granted|locked|lock_engine|pointer|engine_grant)(\\\\\\\[|\\\$)" [$inst getName]]} continue
+    $inst setLocation [expr {$x + ($slot % 8) * $flop_step}] [expr {$y + $direction * ($slot / 8) * $row_step}]
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+    incr slot
+    incr arbiter_count
+  }
+}
+puts "place: $arbiter_count result arbiter registers fixed at the middle of their rows"
 
 # REGISTER FILE
 # The register file and the event, result and drop counts that feed it stay
@@ -89,9 +155,11 @@ foreach inst [$block getInsts] {
 puts "place: $register_members register file cells in the middle of the spine"
 
 # GLOBAL PLACEMENT
-# Timing-driven, so that the port registers and the skid entries are pulled
-# toward the ports and engine pins that their worst paths reach.
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# Wirelength-driven. The timing-driven placer kept the repair buffers of its
+# last round where they stood, up to 300 um from their driver and loads
+# (top-place-11 to top-place-18, -0.65 to -1.6 ns). The repair below sees
+# the final placement instead.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
 
 # The region steers global placement only. The detailed placer crashed on
 # it (segmentation fault in its group pass), and cells move little later.
@@ -100,18 +168,18 @@ foreach pair $port_regions {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 odb::dbGroup_destroy $register_group
 odb::dbRegion_destroy $register_region
 
 # STRAY CELLS
-# The placer keeps the repair buffers of its timing-driven rounds, and those
-# that drove into a region's registers were left outside the region, as far
-# as the ends of the west column, 300 um from their driver and their loads
-# (-1,594 ps, top-place-11). A buffer or inverter that stands more than
-# 20 um outside the box of the pins that it connects goes to that box's
-# centre. Nets of more than 50 pins and nets of a port are left out of the
-# box. Applied to every cell, this moved 3,797 cells and cost 1.2 ns
-# (top-place-16).
+# A buffer or inverter that stands more than 20 um outside the box of the
+# pins that it connects goes to that box's centre. Nets of more than 50 pins
+# and nets of a port are left out of the box. With the timing-driven placer
+# this moved its kept buffers (1,111 in top-place-18); now it moves only
+# the few that synthesis left on long nets.
 set strays 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue

@@ -187,11 +187,12 @@ module qce_res_merge (
     end
   end
 
-  // The data registers have no reset, so the reset stays out of their 528 enables. An entry's data counts only
-  // while its valid bit is set.
+  // The data registers have no reset, and the first free entry takes the bus in every cycle, valid or not, so
+  // neither the reset nor the far engines' valid reaches their 528 enables. An entry's data counts only while its
+  // valid bit is set.
   always_ff @(posedge clk) begin
     for (int j = 0; j < STORE; j++) begin
-      if (bus_valid && after_pop == 3'(j)) begin
+      if (after_pop == 3'(j)) begin
         store_data[j] <= bus_data;
         store_kind[j] <= bus_kind;
         store_last[j] <= bus_last;
