@@ -357,6 +357,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 100
 source $::env(QCE_ROOT)/flow/qce_top.sdc
 detailed_placement -max_displacement {100 100}
+
+# SETUP REPAIR
+# The scan flops are slower than the plain ones and legalization moves
+# cells, which took the placed top from -11 to -110 ps.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+detailed_placement -max_displacement {100 100}
 check_placement
 global_connect
 

@@ -539,3 +539,83 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 960,435 at 30% of the first pass
      - n/r
      - `second-pass.rst`
+   * - top-place-19
+     - qce_top
+     - wirelength-driven placement, column region
+     - -0.844
+     - -638.3
+     - not timed
+     - n/r
+     - n/r
+     - 205,091 with engines
+     - `top-third-pass.rst`
+   * - top-place-20
+     - qce_top
+     - core reset copies and sample grant copies
+     - -0.934
+     - -490.7
+     - not timed
+     - n/r
+     - n/r
+     - 206,140 with engines
+     - `top-third-pass.rst`
+   * - top-place-21
+     - qce_top
+     - west port registers fixed at their pins
+     - -0.226
+     - -19.2
+     - not timed
+     - n/r
+     - n/r
+     - 205,125 with engines
+     - `top-third-pass.rst`
+   * - top-place-22
+     - qce_top
+     - arbiter's decided flag, store data without reset, half the store entries fixed
+     - -0.287
+     - -175.3
+     - not timed
+     - n/r
+     - n/r
+     - 205,220 with engines
+     - `top-third-pass.rst`
+   * - top-place-23
+     - qce_top
+     - every store entry fixed
+     - -0.289
+     - -114.8
+     - not timed
+     - n/r
+     - n/r
+     - 205,220 with engines
+     - `top-third-pass.rst`
+   * - top-place-24
+     - qce_top
+     - as top-place-23 without the register file region
+     - -1.833
+     - -107.4
+     - not timed
+     - n/r
+     - n/r
+     - 205,346 with engines
+     - `top-third-pass.rst`
+   * - top-place-25
+     - qce_top
+     - result arbiter registers fixed, store data written in every cycle
+     - -0.011
+     - -0.026
+     - not timed
+     - n/r
+     - n/r
+     - 205,165 with engines
+     - `top-third-pass.rst`
+   * - top-stitch-25
+     - qce_top
+     - scan flops and chains on top-place-25, setup repair
+     - -0.003
+     - -0.003
+     - not timed
+     - n/r
+     - n/r
+     - 205,474 with engines
+     - `top-third-pass.rst`

@@ -1,0 +1,134 @@
+Top placement, third pass
+=========================
+
+The second pass left the top's placement at -653 ps after repair (``top-place-18``), with the west pins spread over
+250 um so that the global route could pass the west end. Runs ``top-place-19`` to ``top-place-25`` took it to
+-11.4 ps. Every figure is at the slow corner with 5% OCV and an ideal clock, and the engines are timed by the slow view
+of ``engine-final-2``, whose SRAMs have a typical view only, so paths through them are estimates.
+
+Timing-driven placement
+-----------------------
+
+The timing-driven placer keeps the repair buffers of its last round where they stand. In ``top-place-18`` the result
+arbiter's path ran through three of them, each about 300 um long, between cells at both ends of the die::
+
+  place17994/Y (BUFx16f)  134.3  (591.2, 371.8)
+  place17992/Y (BUFx16f)  274.2  (459.4, 223.8)
+  place17991/Y (BUFx12f)  328.1  (140.8, 219.8)
+  -828.8   slack (VIOLATED)   u_res_merge1.engine_grant[1] -> u_res_merge1.lock_engine[0]
+
+Placement is now wirelength-driven, and the repair after it sees the final positions.
+
+Core reset
+----------
+
+With the same floorplan and regions, wirelength-driven placement (``top-place-19``) ended at -844 ps and TNS -638 ns.
+About 2,000 of the 2,230 failing endpoints started at the core reset synchronizer's second stage, which fed every
+synchronous reset of the top in one cycle, from the south centre to both end columns::
+
+  CLASS    24   -843.8 u_core_rst_sync.rst -> u_regs.cfg_init_cwnd[]
+  CLASS   512   -433.8 u_core_rst_sync.rst -> u_ev_dist.entry_data[][]
+  CLASS   512   -430.9 u_core_rst_sync.rst -> u_res_merge0.store_data[][]
+
+Each unit and each engine now takes a registered copy of the reset (doc/top.rst, "Core reset fan-out"). The copies
+are one stage deep, which the minimum reset length of 48 cycles already allowed for, and the bench passes unchanged
+(1,994 events per 1,000 cycles, 12 cycles). The same report showed the sample grant running from the arbiter in the
+east end column to each engine's tap and back (-195 ps, 48 endpoints), so a copy of each grant bit now stands beside
+its tap.
+
+West port registers
+-------------------
+
+With the reset fixed, the west region still left the placer's cells spread along the whole column, and repair ended
+at -933 ps (``top-place-20``). Fixing each west pin's registers in a line at the pin's height during global placement
+(``top-place-21``) gave -437 ps before repair and -226 ps after it, with TNS -19.2 ns. The anchors are found by name:
+synthesis names an entry's bit by entry * width + bit, and a first version that matched the bit number alone fixed
+only half of the store entries (``top-place-22``).
+
+Result arbiter
+--------------
+
+The worst paths of ``top-place-21`` and ``top-place-23`` were inside each row's result arbiter (-226 and -208 ps) and
+from the far engines' result valid into the west store (-289 ps, 512 endpoints):
+
+- The arbiter counted its own decisions from the decision registers, which drive the engine pins and were pulled
+  toward them. It now keeps a ``decided`` flag beside itself, equal to the OR of the decisions in every cycle. That
+  alone did not move the arbiter's cells, which stayed spread along the row (-208 ps, ``top-place-23``). Its
+  registers are now fixed at the middle of the row's request pins during global placement, 8 um off the spine's
+  middle line.
+- The bus valid reached the 528 enables of the store's data registers. The first free store entry now takes the bus
+  in every cycle, valid or not, since its data counts only while its valid bit is set, and the data registers have no
+  reset.
+
+``top-place-24`` tried the placement without the register file's region: the event counters spread again
+(-1,833 ps on ``results_sent``), so the region stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS before repair (ps)
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+   * - ``top-place-18``
+     - second pass, timing-driven
+     - -1,185.5
+     - -653
+     - -829.3
+     - n/r
+   * - ``top-place-19``
+     - wirelength-driven
+     - -1,284.6
+     - -843.8
+     - -638.3
+     - 2,230
+   * - ``top-place-20``
+     - reset copies, sample grant copies
+     - -1,150.1
+     - -933.5
+     - -490.7
+     - 2,446
+   * - ``top-place-21``
+     - west registers fixed at their pins
+     - -437.2
+     - -226.0
+     - -19.2
+     - 337
+   * - ``top-place-22``
+     - ``decided`` flag, store data without reset, half of the store entries fixed
+     - -481.0
+     - -286.8
+     - -175.3
+     - 1,455
+   * - ``top-place-23``
+     - every store entry fixed
+     - -438.5
+     - -288.8
+     - -114.8
+     - 911
+   * - ``top-place-24``
+     - as ``top-place-23`` without the register file region
+     - -2,199.3
+     - -1,832.6
+     - -107.4
+     - 928
+   * - ``top-place-25``
+     - arbiter registers fixed, store data written in every cycle
+     - -381.6
+     - -11.4
+     - -0.026
+     - 2
+
+``top-place-19`` to ``top-place-24`` ran in scratch folders at 3 to 6 threads with the scripts of their time. The
+build's own run of ``top-place-25`` at 8 threads gave the same figures as the scratch run at 6 (-381.588 ps before
+repair, -4.065 ps in repair's last line, -11.36 ps and TNS -26.01 ps in the final report).
+
+Scan flops
+----------
+
+The top swaps its flops for scan flops and stitches its chains after placement. The swap and the legalization that
+follows took the placed top from -11.4 to -110.4 ps (TNS -14.1 ns). The stitch stage now repairs setup once more,
+which left -3.25 ps on one endpoint (``top-stitch-25``). That is the top's placed timing with scan flops, clock gates,
+5% OCV and 33 ps of uncertainty, within the goal of -55 ps.
