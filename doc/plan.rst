@@ -547,9 +547,11 @@ The spine's height does not depend on the partition's size, so a partition that 
 narrow the spine. Only wider channels or end columns add to it. The outline freezes at RTL freeze.
 
 - The west end column holds the event and result port registers, the east end column the cipher port registers.
-  The 528 west pins are spread over 250 um of the west edge, centred on the spine, on M4 and M6 in turn, and their
-  registers over the same span of the column. Packed into the 50 um beside the spine on M4 alone, they overflowed the
-  global route there (runs/second-pass.rst).
+  The 528 west pins are spread over 250 um of the west edge, centred on the spine, on M4 and M6 in turn, and each
+  pin's registers stand in a line at its height. Packed into the 50 um beside the spine on M4 alone, they overflowed
+  the global route there (runs/second-pass.rst).
+- Each row's result arbiter sits in the spine at the middle of its four engines' request pins, so that no request,
+  grant or reservation crosses more than about half a row (runs/top-third-pass.rst).
 - ``clk``, the APB group and the scan pins sit at the centre of the south edge and reach the spine through the central
   channel between engines 5 and 6.
 - The top's own logic (about 14,000 cells, about 2,500 um2 with about 4,000 flops at the sizes above, an estimate)

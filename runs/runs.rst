@@ -619,3 +619,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - 205,474 with engines
      - `top-third-pass.rst`
+   * - ci-10
+     - both
+     - make ci in a fresh clone, 22 min: bench 1,994 and 12, coverage 100%, mutants 96.7% and 90%
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-third-pass.rst`
