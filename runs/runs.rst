@@ -629,3 +629,23 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-third-pass.rst`
+   * - top-cts-5
+     - qce_top
+     - engine H-tree and register groups on top-stitch-25
+     - -0.060
+     - -0.43
+     - +24.2 ps SS, +5.2 ps FF
+     - n/r
+     - n/r
+     - 205,700 with engines
+     - `top-third-pass.rst`
+   * - top-route-4
+     - qce_top
+     - global route and repair of top-cts-5
+     - -0.527 (-0.184 before repair)
+     - -12.4
+     - +24.1 ps SS, +5.5 ps FF
+     - 0
+     - n/r
+     - n/r
+     - `top-third-pass.rst`

@@ -132,3 +132,26 @@ The top swaps its flops for scan flops and stitches its chains after placement. 
 follows took the placed top from -11.4 to -110.4 ps (TNS -14.1 ns). The stitch stage now repairs setup once more,
 which left -3.25 ps on one endpoint (``top-stitch-25``). That is the top's placed timing with scan flops, clock gates,
 5% OCV and 33 ps of uncertainty, within the goal of -55 ps.
+
+Clock tree and global route
+---------------------------
+
+The tree stage (``top-cts-5``) built the engine H-tree and the four register groups (1,639, 309, 90 and 722
+registers from west to east) on ``top-stitch-25``. After its repair it read setup -59.8 ps (TNS -0.43 ns) at the slow
+corner and hold +24.2 ps (SS) and +5.2 ps (FF). With placement's wire estimate the engine clk pins lie at 365.6 to
+368.5 ps and the top's registers at 579 to 669 ps; the engines' own registers follow their pins by 207 to 249 ps
+(slow view).
+
+The global route (``top-route-4``) overflowed in one gcell of the spine's middle, (287.3, 202.4) on the horizontal
+layers, and its extra iterations cleared it. Usage was 16% in all, M7 0.9%. Before repair it read -183.8 ps
+(TNS -56.4 ns); after repair, -526.6 ps (TNS -12.4 ns). The worst path ends at engine 4's ``msk_valid`` from the mask
+input register in the east end column, through a 213 fF net from a repair buffer in the spine's middle::
+
+     1  213.2   75.7   38.1 1298.8 v wire6/Y (BUFx5_ASAP7_75t_SL)
+               2125.9  709.0 2007.7 v u_engine4/msk_valid (qce_engine)
+  -526.6   slack (VIOLATED)
+
+That net's route runs about 110 um on M5, M6 and M2 to M4, which would give about 25 fF, while the database holds
+each of its guides three to four times. Whether the estimate after the incremental routes reads the repeated guides
+was not settled. The next paths are the engine 3 requests into the row 0 arbiter (-458 ps), on wires that the router
+put on M2 and M3. Detailed routing was started on this result, to reach a routed top and its sign-off run.

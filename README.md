@@ -30,8 +30,8 @@ that passes through them is an estimate.
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-2`, `signoff-engine-3` |
 | engine slew | 0.32 ns | 29 pins over at SS (worst 0.568 ns) | `signoff-engine-3` |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.488% VDD, 0.428% VSS; top not measured | `signoff-engine-3` |
-| top setup at placement | within 5% of the period (-0.055 ns) | not met in this flow: see Status | `top-place-11` to `top-place-18` |
-| top setup after its clock tree | met | -0.159 ns (TNS -68.5 ns) with the engine H-tree | `top-cts-3` |
+| top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.003 ns, with scan flops | `top-stitch-25` |
+| top setup and hold after its clock tree | met | setup -0.060 ns (TNS -0.43 ns); hold +24 ps SS, +5 ps FF | `top-cts-5` |
 | SLVT share of cells | at most 35% | engine 20.46% (final netlist); top 16.9% (synthesis) | `engine-final-2` |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
@@ -41,9 +41,12 @@ that passes through them is an estimate.
 
 ## Status
 
-The RTL is frozen, and both outlines above are frozen with it. Three RTL changes were made after the freeze, each for
-a path in a timing report of the top (runs/second-pass.rst): `qce_regs` registers `core_drained`, `qce_res_merge`
-keeps a copy of its tap grants beside the arbiter, and `qce_cph_if` lets the port's ready select last.
+The RTL is frozen, and both outlines above are frozen with it. Later RTL changes were made only for paths in a
+timing report of the top. Three are in runs/second-pass.rst: `qce_regs` registers `core_drained`, `qce_res_merge`
+keeps a copy of its tap grants beside the arbiter, and `qce_cph_if` lets the port's ready select last. Four are in
+runs/top-third-pass.rst: a registered copy of the core reset for each top unit and engine, copies of the sample
+grants beside the engines' taps, the result arbiter's own `decided` flag, and result store data that has no reset
+and takes the bus in every cycle.
 
 The design is not signed off. What stands:
 
