@@ -151,7 +151,7 @@ input register in the east end column, through a 213 fF net from a repair buffer
                2125.9  709.0 2007.7 v u_engine4/msk_valid (qce_engine)
   -526.6   slack (VIOLATED)
 
-That net's route runs about 110 um on M5, M6 and M2 to M4, which would give about 25 fF, while the database holds
-each of its guides three to four times. Whether the estimate after the incremental routes reads the repeated guides
+That net's distinct guides add up to about 270 um (M4 102 um, M6 92 um, M2 and M3 61 um, M5 16 um), which would give
+about 50 fF, while the database holds each of its guides three to four times. Whether the estimate after the incremental routes reads the repeated guides
 was not settled. The next paths are the engine 3 requests into the row 0 arbiter (-458 ps), on wires that the router
 put on M2 and M3. Detailed routing was started on this result, to reach a routed top and its sign-off run.
