@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Each M7 strap is a single wire of minimum width on the middle one of the
 # three free tracks between two reserved tracks. A wider M7 wire needs
 # 0.072 um spacing, which that gap can't give. VDD and VSS alternate every
-# fourth gap, as the engine's M6 straps do, so every channel row is crossed.
+# sixteenth gap (4.1 um). Every strap drops a via stack to each M2 rail that
+# it crosses, and with VDD and VSS every fourth gap (1.0 um) the stacks stood
+# about 2.8 to the um2 over the spine and end columns; the detailed route
+# then kept 37,000 violations after its second pass (top-route-4).
 set strap_layer [$tech findLayer M7]
 set reserved {}
 foreach obstruction [$block getObstructions] {
@@ -42,7 +45,7 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width [expr {$strap_width * $to_um}] \
-  -pitch [expr {8 * $gap * $to_um}] -spacing [expr {(4 * $gap - $strap_width) * $to_um}] \
+  -pitch [expr {32 * $gap * $to_um}] -spacing [expr {(16 * $gap - $strap_width) * $to_um}] \
   -offset [expr {$strap_offset * $to_um}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
