@@ -85,7 +85,7 @@ $(eval $(call stage,resize,resized.odb,flow/engine_resize.tcl $(ENGINE)/placed.o
 $(eval $(call stage,stitch,stitched.odb,flow/engine_stitch.tcl $(ENGINE)/resized.odb))
 $(eval $(call stage,cts,cts.odb,flow/engine_cts.tcl $(ENGINE)/stitched.odb))
 $(eval $(call stage,route,routed.odb,flow/engine_route.tcl $(ENGINE)/cts.odb))
-$(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl $(ENGINE)/routed.odb))
+$(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl flow/extract.tcl $(ENGINE)/routed.odb))
 $(eval $(call stage,final,final.odb,flow/engine_final.tcl $(ENGINE)/eco.odb))
 
 # The final stage writes the DEF, netlist and SPEF beside its database.
@@ -173,7 +173,7 @@ TOP_LATE := flow/rules/padding.tcl $(ENGINE)/qce_engine_fast.lib
 $(eval $(call top_stage,stitch,stitched.odb,flow/top_stitch.tcl flow/rules/padding.tcl $(TOP)/placed.odb))
 $(eval $(call top_stage,cts,cts.odb,flow/top_cts.tcl $(TOP_LATE) $(TOP)/stitched.odb))
 $(eval $(call top_stage,route,routed.odb,flow/top_route.tcl $(TOP_LATE) $(TOP)/cts.odb))
-$(eval $(call top_stage,eco,eco.odb,flow/top_eco.tcl $(TOP_LATE) $(TOP)/routed.odb))
+$(eval $(call top_stage,eco,eco.odb,flow/top_eco.tcl flow/extract.tcl $(TOP_LATE) $(TOP)/routed.odb))
 $(eval $(call top_stage,final,final.odb,flow/top_final.tcl $(TOP_LATE) $(TOP)/eco.odb))
 
 # GDS

@@ -16,9 +16,14 @@ set block [ord::get_db_block]
 write_db $build/eco.odb
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_input.spef
+# Extraction drops the router's patches from the database in memory, and a
+# detailed route after it found them missing all over the block (960,435
+# violations at 30% of its first pass, engine-eco-2). The routed database is
+# therefore extracted in a session of its own.
+set env(QCE_EXTRACT_INPUT) $stage_input
+set env(QCE_EXTRACT_OUTPUT) $build/eco_input.spef
+exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  -log $build/eco_extract.log $::env(QCE_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners {
   read_spef -corner $corner $build/eco_input.spef
 }
