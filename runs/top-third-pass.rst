@@ -155,3 +155,19 @@ That net's distinct guides add up to about 270 um (M4 102 um, M6 92 um, M2 and M
 about 50 fF, while the database holds each of its guides three to four times. Whether the estimate after the incremental routes reads the repeated guides
 was not settled. The next paths are the engine 3 requests into the row 0 arbiter (-458 ps), on wires that the router
 put on M2 and M3. Detailed routing was started on this result, to reach a routed top and its sign-off run.
+
+Detailed route and the M7 supply straps
+---------------------------------------
+
+The detailed route of ``top-route-4`` ended its first pass with 68,898 violations and its second with 32,953, about
+40 minutes a pass at 8 threads, where the engine's had fallen from 18,878 to 2,654. It was stopped in its third pass.
+The top's grid dropped a via stack from every M7 strap to every M2 rail that the strap crossed, and VDD and VSS
+straps stood every fourth gap between reserved tracks (1.0 um): 573 straps and 191,329 via landings, about 100,000 of
+them over the spine and end columns (2.8 to the um2), where every stack takes M3 to M6 at its rail. The straps now
+stand every sixteenth gap (4.1 um), with 144 straps and 48,521 landings.
+
+``top-route-5`` repeats the run on that grid. Placement, scan stitch and the tree gave the same figures to the ps
+(-11.36 ps, -3.25 ps and -59.8 ps). The global route again cleared its overflow in extra iterations, at 15.7% usage.
+It read -196.7 ps before repair and -101.6 ps after it (TNS -1.7 ns), against -526.6 ps on the dense grid, with the
+mask input register into the row 0 arbiter as the worst path. Its detailed route had 9,496 violations at 40% of the
+first pass, against 28,915 at the same point on the dense grid.
