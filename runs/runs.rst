@@ -649,3 +649,33 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-third-pass.rst`
+   * - top-route-4 detailed
+     - qce_top
+     - detailed route of top-route-4 on the dense M7 grid, stopped in its third pass
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 32,953 after two passes
+     - n/r
+     - `top-third-pass.rst`
+   * - top-route-5
+     - qce_top
+     - as top-route-4 with M7 straps every 4.1 um
+     - -0.102 (-0.197 before repair)
+     - -1.7
+     - +24.2 ps SS, +5.1 ps FF
+     - 0
+     - 23,922 after the first pass
+     - n/r
+     - `top-third-pass.rst`
+   * - engine-eco-3
+     - qce_engine
+     - ECO repair round on the rebuilt engine-route-2, one detailed-route pass for its report
+     - -0.028 before
+     - -0.198 before
+     - -7.2 ps FF before
+     - n/r
+     - 2,125,181 at 90% of the first pass, then stopped on a broken net
+     - n/r
+     - `top-third-pass.rst`

@@ -10,7 +10,7 @@ Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 
 
 The picture is the routed engine (run `engine-final-2`): the context SRAM and window bank columns on the side edges,
 two window banks at the centre of the far edge and the pins on the north edge. The top is not routed yet; its runs
-are described in [runs/second-pass.rst](runs/second-pass.rst).
+are described in [runs/second-pass.rst](runs/second-pass.rst) and [runs/top-third-pass.rst](runs/top-third-pass.rst).
 
 ## Targets and results
 
@@ -68,12 +68,11 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
 - The engine misses setup by 28 ps on 18 endpoints and fast-corner hold by 7 ps on 3, and 29 pins break the slew
   limit, on extracted parasitics. No ECO repair round has run on the routed database.
-- The top has no route, GDS or sign-off run. With the west pins packed beside the spine its global route
-  overflowed there, and with them spread over 250 um its placement ends far from the goal: the timing-driven placer
-  leaves the repair buffers that drive into the port register regions up to 300 um away, taking them out leaves the
-  core reset's tree to a repair that strings long buffer chains onto it, and moving the stray buffers back left the
-  APB read data ports at about -1.2 ns before repair, for a reason not yet found. The scan shift and four-state
-  simulations and flat timing, which need the top's final netlist, have not run.
+- The top has no route, GDS or sign-off run. Its placement meets the goal with scan flops (-3 ps), its tree leaves
+  -60 ps with hold met, and its global route has no overflow (-102 ps after repair). Its detailed route did not
+  converge in this pass: 32,953 violations after two passes with M7 supply straps every 1.0 um, and 23,922 after
+  the first with the straps every 4.1 um (runs/top-third-pass.rst). The scan shift and four-state simulations and
+  flat timing, which need the top's final netlist, have not run.
 - The engine's clock trunk leaves M5 and M6 near 104 of its trunk nets (470.3 um in all).
 
 ## Documents
