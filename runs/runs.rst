@@ -679,3 +679,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 2,125,181 at 90% of the first pass, then stopped on a broken net
      - n/r
      - `top-third-pass.rst`
+   * - ci-11
+     - both
+     - make ci in a fresh clone on 744f29a: bench 1,994 and 12, coverage 100%, mutants 96.7% and 90%
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-third-pass.rst`

@@ -171,3 +171,21 @@ stand every sixteenth gap (4.1 um), with 144 straps and 48,521 landings.
 It read -196.7 ps before repair and -101.6 ps after it (TNS -1.7 ns), against -526.6 ps on the dense grid, with the
 mask input register into the row 0 arbiter as the worst path. Its detailed route had 9,496 violations at 40% of the
 first pass, against 28,915 at the same point on the dense grid.
+
+Engine rebuild and ECO round
+----------------------------
+
+Checksums of the stage inputs named the build folder by its absolute path, so the engine's stamps written under one
+folder did not hold under another, and the engine was rebuilt from its floorplan. The rebuild at 8 threads gave the
+same GDS and LEF as ``engine-final-2`` (equal SHA-256) and the same worst slacks (-28.1 ps SS, -7.2 ps FF); its timing
+views differed from the earlier ones by about 0.01 ps in some table entries. The build keeps the views of
+``engine-final-2``, with which the top runs above were made. Checksums now name the build folder ``build/``.
+
+The ECO stage's repair round had been left off, since its detailed route reached about a million violations at 30%
+of its first pass (``engine-eco-2``). ``engine-eco-3`` repeated it on the rebuilt database and ran one pass to read the
+report: 960,841 violations at 30% and 2,125,181 at 90%, with markers on M2 and M3 at the input pins of untouched
+cells, after which the router stopped on a broken net. The stage extracted the routed database in the same session
+before the repair, and extraction drops the router's patches from the database in memory, so the detailed route
+found them missing everywhere. The ECO stages now extract the routed database in a session of their own and read its
+SPEF. With that change (``engine-eco-4``) the same 255 nets gave 268 violations at 30% of the first pass, 766 after it
+and 370 after the second.
