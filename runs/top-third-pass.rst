@@ -183,8 +183,8 @@ views differed from the earlier ones by about 0.01 ps in some table entries. The
 
 The ECO stage's repair round had been left off, since its detailed route reached about a million violations at 30%
 of its first pass (``engine-eco-2``). ``engine-eco-3`` repeated it on the rebuilt database and ran one pass to read the
-report: 960,841 violations at 30% and 2,125,181 at 90%, with markers on M2 and M3 at the input pins of untouched
-cells, after which the router stopped on a broken net. The stage extracted the routed database in the same session
+report: 960,841 violations at 30% and 2,125,181 at 90%, with the markers that it printed on M2 and M3
+(nets such as ``u_tx.header_in[29]``), after which the router stopped on a broken net. The stage extracted the routed database in the same session
 before the repair, and extraction drops the router's patches from the database in memory, so the detailed route
 found them missing everywhere. The ECO stages now extract the routed database in a session of their own and read its
 SPEF. With that change (``engine-eco-4``) the same 255 nets gave 268 violations at 30% of the first pass, 766 after it
