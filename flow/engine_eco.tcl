@@ -103,12 +103,45 @@ global_connect
 
 # TOUCHED NETS
 # Every net on a new, resized or moved cell loses its wires, so that the
-# detailed router connects it again from the new guides.
-set touched {}
+# detailed router connects it again from the new guides. So does every net
+# on a cell within 1 um of such a cell: the router stopped on a pin of an
+# untouched neighbour that had lost its access point (DRT-1231 on
+# u_tx.g_entry[17].mask_q[31], engine-eco-4).
+set changed {}
+set buckets {}
+set bucket_size [expr {5 * [$block getDefUnits]}]
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]"
+  dict lappend buckets $key $inst
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  lappend changed $inst
+}
+set margin [$block getDefUnits]
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $margin}]
+  set y_min [expr {[$box yMin] - $margin}]
+  set x_max [expr {[$box xMax] + $margin}]
+  set y_max [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x_min / $bucket_size - 1}]} {$bx <= $x_max / $bucket_size} {incr bx} {
+    for {set by [expr {$y_min / $bucket_size - 1}]} {$by <= $y_max / $bucket_size} {incr by} {
+      if {![dict exists $buckets "$bx,$by"]} continue
+      foreach other [dict get $buckets "$bx,$by"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max} continue
+        if {[$other_box yMax] < $y_min || [$other_box yMin] > $y_max} continue
+        if {[[$other getMaster] isBlock]} continue
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set touched {}
+foreach inst [concat $changed [dict values $neighbours]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -116,6 +149,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: [llength $changed] new, resized or moved cells, [dict size $neighbours] cells within 1 um of them"
 set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {

@@ -38,11 +38,9 @@ if {$view_corner eq "slow" && $mode eq "func"} {
 
   # PIN OPENINGS
   # The obstruction on M3 and M5 reaches the pin edge and covers the pins
-  # themselves, so every wire that the top brings to a pin touches it. The
-  # top's detailed route kept 4,714 violations after its third pass
-  # (top-route-5), close to the 5,096 engine signal pins. Each pin is cut
-  # out of the obstruction with the layer's spacing around it. Below the
-  # pins the obstruction stays whole.
+  # themselves, so every wire that the top brings to a pin touches it. Each
+  # pin is cut out of the obstruction with the layer's spacing around it.
+  # Below the pins the obstruction stays whole.
   set dbu [$block getDefUnits]
   set file [open $build/qce_engine.lef]
   set lef [read $file]
