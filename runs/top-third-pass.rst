@@ -170,7 +170,32 @@ stand every sixteenth gap (4.1 um), with 144 straps and 48,521 landings.
 (-11.36 ps, -3.25 ps and -59.8 ps). The global route again cleared its overflow in extra iterations, at 15.7% usage.
 It read -196.7 ps before repair and -101.6 ps after it (TNS -1.7 ns), against -526.6 ps on the dense grid, with the
 mask input register into the row 0 arbiter as the worst path. Its detailed route had 9,496 violations at 40% of the
-first pass, against 28,915 at the same point on the dense grid.
+first pass, against 28,915 at the same point on the dense grid, and ended its passes with these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 23,922
+     - 5,526
+     - 4,714
+     - 638
+     - 293
+     - 234
+     - 197
+
+The third pass ended close to the 5,096 engine signal pins, and the engine abstract's M3 and M5 obstruction covers
+those pins, so the views stage now cuts each pin out of it (``top-route-6`` tries that on the same placement). The
+fourth pass then fell to 638 without it, so the openings are not shown to matter. The route was still running at
+the seventh pass when this was written, and the violation types were not read.
 
 Engine rebuild and ECO round
 ----------------------------

@@ -70,8 +70,8 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   limit, on extracted parasitics. No ECO repair round has run on the routed database.
 - The top has no route, GDS or sign-off run. Its placement meets the goal with scan flops (-3 ps), its tree leaves
   -60 ps with hold met, and its global route has no overflow (-102 ps after repair). Its detailed route did not
-  converge in this pass: 32,953 violations after two passes with M7 supply straps every 1.0 um, and 23,922 after
-  the first with the straps every 4.1 um (runs/top-third-pass.rst). The scan shift and four-state simulations and
+  converge in this pass: 32,953 violations after two passes with M7 supply straps every 1.0 um, and 197 after
+  seven with the straps every 4.1 um (runs/top-third-pass.rst). The scan shift and four-state simulations and
   flat timing, which need the top's final netlist, have not run.
 - The engine's clock trunk leaves M5 and M6 near 104 of its trunk nets (470.3 um in all).
 
