@@ -689,3 +689,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-third-pass.rst`
+   * - engine-eco-4
+     - qce_engine
+     - ECO repair round with the routed database extracted in a session of its own
+     - -0.028 before
+     - -0.198 before
+     - -7.2 ps FF before
+     - n/r
+     - 766, 370 and 360 at 90% of the third pass, then DRT-1231 on an untouched pin
+     - n/r
+     - `top-third-pass.rst`

@@ -213,4 +213,10 @@ report: 960,841 violations at 30% and 2,125,181 at 90%, with the markers that it
 before the repair, and extraction drops the router's patches from the database in memory, so the detailed route
 found them missing everywhere. The ECO stages now extract the routed database in a session of their own and read its
 SPEF. With that change (``engine-eco-4``) the same 255 nets gave 268 violations at 30% of the first pass, 766 after it
-and 370 after the second.
+and 370 after the second. At 90% of the third pass the router stopped::
+
+  [ERROR DRT-1231] Pin u_tx.g_entry\[17\].mask_q\[31\]$_DFF_P_/D does not have access point
+
+That pin's cell was not touched by the repair. The round now also reroutes the nets of every cell within 1 um of a
+new, resized or moved cell (123 cells and 2,886 neighbours, 5,270 nets in ``engine-eco-5``), which was still routing
+when this was written. The round stays off by default.

@@ -67,7 +67,8 @@ The design is not signed off. What stands:
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
 - The engine misses setup by 28 ps on 18 endpoints and fast-corner hold by 7 ps on 3, and 29 pins break the slew
-  limit, on extracted parasitics. No ECO repair round has run on the routed database.
+  limit, on extracted parasitics. The ECO repair round, tried in scratch folders, now extracts in a session of its
+  own, but its detailed route stopped on a pin without access (engine-eco-4), so it stays off.
 - The top has no route, GDS or sign-off run. Its placement meets the goal with scan flops (-3 ps), its tree leaves
   -60 ps with hold met, and its global route has no overflow (-102 ps after repair). Its detailed route did not
   converge in this pass: 32,953 violations after two passes with M7 supply straps every 1.0 um, and 197 after
