@@ -699,3 +699,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 766, 370 and 360 at 90% of the third pass, then DRT-1231 on an untouched pin
      - n/r
      - `top-third-pass.rst`
+   * - ci-12
+     - both
+     - make ci in a fresh clone on 03c70d7: bench 1,994 and 12, coverage 100%, mutants 96.7% and 90%
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-third-pass.rst`
