@@ -666,7 +666,7 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - -1.7
      - +24.2 ps SS, +5.1 ps FF
      - 0
-     - 197 after the seventh pass (still running)
+     - 0 after 14 passes
      - n/r
      - `top-third-pass.rst`
    * - engine-eco-3

@@ -183,6 +183,13 @@ first pass, against 28,915 at the same point on the dense grid, and ended its pa
      - 5
      - 6
      - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
    * - violations
      - 23,922
      - 5,526
@@ -191,11 +198,19 @@ first pass, against 28,915 at the same point on the dense grid, and ended its pa
      - 293
      - 234
      - 197
+     - 128
+     - 77
+     - 51
+     - 18
+     - 6
+     - 6
+     - 0
 
 The third pass ended close to the 5,096 engine signal pins, and the engine abstract's M3 and M5 obstruction covers
 those pins, so the views stage now cuts each pin out of it (``top-route-6`` tries that on the same placement). The
-fourth pass then fell to 638 without it, so the openings are not shown to matter. The route was still running at
-the seventh pass when this was written, and the violation types were not read.
+fourth pass then fell to 638 without it, so the openings are not shown to matter. The route ended clean after 14
+passes, in 2 h 24 min at 8 threads (peak 12.7 GB), with 952,439 um of wire: M2 293,030 um, M3 224,149 um and M4
+249,736 um.
 
 Engine rebuild and ECO round
 ----------------------------
