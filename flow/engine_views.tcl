@@ -35,50 +35,6 @@ if {$view_corner eq "slow" && $mode eq "func"} {
   }
   puts "views: $dropped reserved M6 tracks left out of the abstract"
   write_abstract_lef -bloat_occupied_layers $build/qce_engine.lef
-
-  # PIN OPENINGS
-  # The obstruction on M3 and M5 reaches the pin edge and covers the pins
-  # themselves, so every wire that the top brings to a pin touches it. Each
-  # pin is cut out of the obstruction with the layer's spacing around it.
-  # Below the pins the obstruction stays whole.
-  set dbu [$block getDefUnits]
-  set file [open $build/qce_engine.lef]
-  set lef [read $file]
-  close $file
-  set split [string first "\n  OBS\n" $lef]
-  set pin_text [string range $lef 0 $split]
-  set obstruction_text [string range $lef [expr {$split + 1}] end]
-  set openings 0
-  foreach layer_name {M3 M5} {
-    set spacing [expr {[[$tech findLayer $layer_name] getSpacing] / double($dbu)}]
-    set pins {}
-    foreach {match x1 y1 x2 y2} [regexp -all -inline "LAYER $layer_name ;\n\\s+RECT\\s+(\\S+) (\\S+) (\\S+) (\\S+) ;" $pin_text] {
-      lappend pins [list $x1 $y1 $x2 $y2]
-    }
-    set pattern "    LAYER $layer_name ;\n     RECT  (\\S+) (\\S+) (\\S+) (\\S+) ;\n"
-    if {![regexp $pattern $obstruction_text whole left bottom right top] || ![llength $pins]} {
-      error "views: no single $layer_name obstruction or no $layer_name pins in the abstract"
-    }
-    set band [expr {min(1e9, [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]) - $spacing}]
-    set rects [list [format "     RECT  %.4f %.4f %.4f %.4f ;" $left $bottom $right $band]]
-    set x $left
-    foreach pin [lsort -real -index 0 $pins] {
-      lassign $pin x1 y1 x2 y2
-      if {$x1 - $spacing > $x} {
-        lappend rects [format "     RECT  %.4f %.4f %.4f %.4f ;" $x $band [expr {$x1 - $spacing}] $top]
-      }
-      set x [expr {max($x, $x2 + $spacing)}]
-      incr openings
-    }
-    if {$x < $right} {
-      lappend rects [format "     RECT  %.4f %.4f %.4f %.4f ;" $x $band $right $top]
-    }
-    set obstruction_text [string map [list $whole "    LAYER $layer_name ;\n[join $rects \n]\n"] $obstruction_text]
-  }
-  set file [open $build/qce_engine.lef w]
-  puts -nonewline $file "$pin_text$obstruction_text"
-  close $file
-  puts "views: $openings pins cut out of the M3 and M5 obstruction"
 }
 
 # TIMING MODEL
