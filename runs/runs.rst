@@ -709,3 +709,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-third-pass.rst`
+   * - top-route-6
+     - qce_top
+     - as top-route-5 with pin openings in the engine abstract, stopped in pin access (DRT-0073)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-third-pass.rst`

@@ -207,8 +207,13 @@ first pass, against 28,915 at the same point on the dense grid, and ended its pa
      - 0
 
 The third pass ended close to the 5,096 engine signal pins, and the engine abstract's M3 and M5 obstruction covers
-those pins, so the views stage now cuts each pin out of it (``top-route-6`` tries that on the same placement). The
-fourth pass then fell to 638 without it, so the openings are not shown to matter. The route ended clean after 14
+those pins, so the views stage was given openings that cut each pin out of it. On the same placement with that
+abstract (``top-route-6``) the router's pin access stopped::
+
+  [ERROR DRT-0073] No access point for u_engine4/cfg_ack_every[1] (qce_engine).
+  [ERROR DRT-0073] No access point for u_engine0/cfg_ack_every[1] (qce_engine).
+
+The fourth pass of ``top-route-5`` had meanwhile fallen to 638 without the openings, so they were taken out again. The route ended clean after 14
 passes, in 2 h 24 min at 8 threads (peak 12.7 GB), with 952,439 um of wire: M2 293,030 um, M3 224,149 um and M4
 249,736 um.
 
