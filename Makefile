@@ -178,7 +178,9 @@ $(eval $(call top_stage,final,final.odb,flow/top_final.tcl $(TOP_LATE) $(TOP)/ec
 
 # GDS
 # KLayout streams the final DEF with the kit's cell GDS and the engine's
-# GDS. Until the engine has a GDS of its own, its cell stays empty.
+# GDS. Until the engine has a GDS of its own, its cell stays empty. The
+# engine's GDS holds the fakeram cells empty, as the engine's stream left
+# them, so the top allows them empty too.
 ENGINE_GDS ?= $(ENGINE)/final.gds
 CELL_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 CELL_LEF := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
@@ -191,7 +193,7 @@ $(TOP)/final.gds: $(TOP)/final.odb $(wildcard $(ENGINE_GDS))
 	  --reference-dir $(TOP)
 	@if [ -f $(ENGINE_GDS) ]; then echo "gds: engine from $(ENGINE_GDS)"; \
 	  else echo "gds: no engine GDS at $(ENGINE_GDS), qce_engine stays an empty cell"; fi
-	GDS_ALLOW_EMPTY=$(if $(wildcard $(ENGINE_GDS)),,qce_engine) QT_QPA_PLATFORM=offscreen \
+	GDS_ALLOW_EMPTY='fakeram.*$(if $(wildcard $(ENGINE_GDS)),,|qce_engine)' QT_QPA_PLATFORM=offscreen \
 	  klayout -zz -rd design_name=qce_top -rd in_def=$(TOP)/final.def \
 	  -rd in_files="$(CELL_GDS) $(wildcard $(ENGINE_GDS))" -rd seal_file= \
 	  -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt \
