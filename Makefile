@@ -120,9 +120,9 @@ engine: $(ENGINE)/resized.odb
 # The engine's views for the top come from its final database, one OpenROAD
 # session for each corner and mode. The abstract is written in the slow
 # functional one. Shift-mode views carry a _shift suffix.
-VIEW_SESSIONS := slow-func fast-func slow-shift fast-shift
+VIEW_SESSIONS := slow-func fast-func slow-shift fast-shift typical-func
 ENGINE_VIEWS := $(ENGINE)/qce_engine.lef $(ENGINE)/qce_engine_slow.lib $(ENGINE)/qce_engine_fast.lib \
-  $(ENGINE)/qce_engine_slow_shift.lib $(ENGINE)/qce_engine_fast_shift.lib
+  $(ENGINE)/qce_engine_slow_shift.lib $(ENGINE)/qce_engine_fast_shift.lib $(ENGINE)/qce_engine_typical.lib
 
 $(ENGINE)/views.sum: flow/engine_views.tcl $(COMMON) $(ENGINE)/final.odb $(ENGINE)/final.spef FORCE
 	@mkdir -p $(@D)

@@ -5,7 +5,8 @@ source $platform/liberty_suppressions.tcl
 
 # LIBERTY
 # A stage that repairs hold sets corners to {slow fast} before it sources
-# this file. The SRAMs have one typical view, which serves both corners.
+# this file. The SRAMs have one typical view, which serves every corner.
+# The typical corner serves only the engine's typical view for the top.
 if {![info exists corners]} {
   set corners slow
 }
@@ -13,7 +14,7 @@ if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   # The kit has two releases of the fast RVT SIMPLE library. The older one
   # is taken, like the slow corner's.

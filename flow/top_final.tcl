@@ -15,6 +15,21 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement
 global_connect
 
+# PORT NET NAMES
+# A net without a port must not carry a port's name, or the netlist joins
+# the two. Before the channel repeaters kept each port on its own net,
+# such nets stood at the output ports, and the netlist read as a loop through
+# each of them (top-route-5).
+set renamed 0
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]]} continue
+  set name [$net getName]
+  if {[$block findBTerm $name] eq "NULL"} continue
+  $net rename "[string map {[ _ ] {}} $name]_driver"
+  incr renamed
+}
+puts "final: $renamed nets renamed away from a port's name"
+
 # HAND-OFF FILES
 # The database and the DEF are written ahead of extraction, which drops
 # the router's patches.

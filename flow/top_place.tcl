@@ -282,18 +282,17 @@ foreach bterm $south {
   set net [$bterm getNet]
   set inst [odb::dbInst_create $block $repeater_master channel_repeater_$repeaters]
   set split [odb::dbNet_create $block channel_repeater_net_$repeaters]
+  # The port keeps its own net, so that no other net carries its name.
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $split
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $split
-    }
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $split
   } else {
-    $bterm disconnect
-    $bterm connect $split
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $split
+    [$inst findITerm A] connect $split
+    [$inst findITerm Y] connect $net
   }
   set line [expr {$repeaters / $per_row}]
   lassign [lrange $spine_rows [expr {2 * $line}] [expr {2 * $line + 1}]] y orientation
@@ -301,11 +300,7 @@ foreach bterm $south {
   $inst setLocation [expr {$first_x + ($repeaters % $per_row) * $repeater_width}] $y
   $inst setPlacementStatus PLACED
   # The part in the channel has no rows to take a repeater, so it stays whole.
-  if {[$bterm getIoType] eq "INPUT"} {
-    $net setDoNotTouch 1
-  } else {
-    $split setDoNotTouch 1
-  }
+  $net setDoNotTouch 1
   incr repeaters
 }
 puts "place: $repeaters channel repeaters"

@@ -27,7 +27,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "qce_engine"
 lef = "build/qce_engine/qce_engine.lef"
 gds = "build/qce_engine/final.gds"
-lib = { slow = "build/qce_engine/qce_engine_slow.lib", fast = "build/qce_engine/qce_engine_fast.lib" }
+lib = { slow = "build/qce_engine/qce_engine_slow.lib", fast = "build/qce_engine/qce_engine_fast.lib", typical = "build/qce_engine/qce_engine_typical.lib" }
 
 # RESETS
 [[crossing]]
