@@ -719,3 +719,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-third-pass.rst`
+   * - top-final-1
+     - qce_top
+     - extraction, netlist and GDS of top-route-5
+     - -0.065
+     - -5.7
+     - +22.0 ps SS, +4.2 ps FF
+     - 0
+     - 0
+     - 205,708 with engines
+     - `top-third-pass.rst`

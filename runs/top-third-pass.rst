@@ -240,3 +240,15 @@ and 370 after the second. At 90% of the third pass the router stopped::
 That pin's cell was not touched by the repair. The round now also reroutes the nets of every cell within 1 um of a
 new, resized or moved cell (123 cells and 2,886 neighbours, 5,270 nets in ``engine-eco-5``), which was still routing
 when this was written. The round stays off by default.
+
+Routed top
+----------
+
+The ECO stage passed the routed database through, and the final stage (``top-final-1``) read setup -65.3 ps
+(TNS -5.7 ns) at the slow corner and hold +22.0 ps (SS) and +4.2 ps (FF) on extracted wires, with the engines by
+their views. The first sign-off run on it found the netlist reading as a loop through every south output port
+(``prdata``, ``pready``, ``pslverr`` and the rest, 82 nets): the channel repeater of an output port had moved the
+port to a new net and left the driver's net with the port's name, which the netlist writer joins to the port. The
+final stage now renames such nets (82 here), and placement keeps each port on its own net for the next run. The
+first stream of the top's GDS also stopped on the empty fakeram cells in the engine's GDS, which the top now allows,
+as the engine's stream does.

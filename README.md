@@ -6,11 +6,13 @@ a hardened partition with six SRAMs each), and leave as results on two 128-bit c
 protected header, so the engines exchange header samples and masks with the chip's cipher block at the east edge.
 Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 C).
 
-![routed engine](runs/engine_final.png)
+![routed top](runs/top_final.png)
 
-The picture is the routed engine (run `engine-final-2`): the context SRAM and window bank columns on the side edges,
-two window banks at the centre of the far edge and the pins on the north edge. The top is not routed yet; its runs
-are described in [runs/second-pass.rst](runs/second-pass.rst) and [runs/top-third-pass.rst](runs/top-third-pass.rst).
+The picture is the routed top (run `top-final-1`): the eight engines in two rows around the spine, the event and
+result port registers in the west end column, the cipher port registers in the east end column, and the APB and clock
+wires rising through the central channel from the south pins. The routed engine is in
+[runs/engine_final.png](runs/engine_final.png) (run `engine-final-2`). The runs are described in
+[runs/second-pass.rst](runs/second-pass.rst) and [runs/top-third-pass.rst](runs/top-third-pass.rst).
 
 ## Targets and results
 
@@ -32,6 +34,8 @@ that passes through them is an estimate.
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.488% VDD, 0.428% VSS; top not measured | `signoff-engine-3` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.003 ns, with scan flops | `top-stitch-25` |
 | top setup and hold after its clock tree | met | setup -0.060 ns (TNS -0.43 ns); hold +24 ps SS, +5 ps FF | `top-cts-5` |
+| top routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations after 14 passes | `top-route-5` |
+| top setup and hold after routing, extracted | met | setup -0.065 ns (TNS -5.7 ns); hold +22.0 ps SS, +4.2 ps FF (flow's own timing) | `top-final-1` |
 | SLVT share of cells | at most 35% | engine 20.46% (final netlist); top 16.9% (synthesis) | `engine-final-2` |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
