@@ -29,6 +29,15 @@ lef = "build/qce_engine/qce_engine.lef"
 gds = "build/qce_engine/final.gds"
 lib = { slow = "build/qce_engine/qce_engine_slow.lib", fast = "build/qce_engine/qce_engine_fast.lib", typical = "build/qce_engine/qce_engine_typical.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "paddr[0]", "paddr[1]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]",
+  "pwdata[30]", "pwdata[31]"
+]
+reason = "the register file decodes word addresses, so the byte address bits are ignored, and no register has a bit above 23"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
