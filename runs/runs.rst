@@ -729,3 +729,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 0
      - 205,708 with engines
      - `top-third-pass.rst`
+   * - ci-13
+     - both
+     - make ci in a fresh clone on 6e6323e: bench 1,994 and 12, coverage 100%, mutants 96.7% and 90%
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-third-pass.rst`
