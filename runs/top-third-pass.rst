@@ -252,3 +252,30 @@ port to a new net and left the driver's net with the port's name, which the netl
 final stage now renames such nets (82 here), and placement keeps each port on its own net for the next run. The
 first stream of the top's GDS also stopped on the empty fakeram cells in the engine's GDS, which the top now allows,
 as the engine's stream does.
+
+Sign-off and the project's scripts on the routed top
+----------------------------------------------------
+
+The first whole sign-off run on ``top-final-1`` (``signoff-top-1``) needed a typical view of every macro, which the
+engine did not have, and stopped most checks on it; the views stage now also writes the engine's typical view. The
+second (``signoff-top-2``) passed lock, size, design, equivalence, RTL, placement, bench, coverage and mutants. Its
+structure check then failed only on ten unread APB inputs (``paddr[1:0]`` and ``pwdata[31:24]``), which are now
+listed with their reason, and a rerun of that check passed. Its crossing check found 264 crossings without an entry
+(the scan input ports into the engines' scan inputs, and engine sample bits into the east store, both taken as
+asynchronous), the reset entry of shift mode matching nothing left, and the pclk chain's last flop reaching
+``scan_out[51]`` without a qualifier; those stay open.
+
+The project's scripts on the same files (``make signoff-own``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - SLVT share
+     - top 11.60%, engine 20.46% (limit 35%)
+   * - layout, top
+     - utilization 79.9%, aspect 1.3333, channels 10.008 um, 0 shapes on reserved M7 tracks, 235.0 um of trunk wire
+       below M6 and M7 (45 um on each of the four engine pair nets)
+   * - flat timing, func, slow
+     - setup -69.4 ps (TNS -6.84 ns), hold +19.9 ps, skew 75.6 ps, insertion 598.6 ps (limit 595 ps)
