@@ -281,6 +281,8 @@ The project's scripts on the same files (``make signoff-own``):
      - setup -69.4 ps (TNS -6.84 ns), hold +19.9 ps, skew 75.6 ps, insertion 598.6 ps (limit 595 ps)
    * - flat timing, func, fast
      - setup +136.8 ps, hold -7.2 ps (TNS -0.066 ns), skew 58.5 ps, insertion 390.5 ps
+   * - flat timing, shift, slow
+     - setup +798.2 ps, hold +19.9 ps
 
 The second run's other results: setup -65.3 ps at the slow corner on 304 of 5,008 endpoints (TNS -5.70 ns, worst
 ``u_engine4/res_data[43]`` into ``u_res_merge1.store_data[0][43]``), hold met at every corner, which the flat run
@@ -288,5 +290,5 @@ does not repeat at the fast corner (-7.2 ps inside the engines, where the engine
 72 pins over the slew limit at SS, the worst at the channel repeaters' inputs (0.741 ns), since each south input
 crosses the rowless central channel unbuffered; one register clock pin over the 60 ps clock slew limit at TT
 (``u_res_merge0.tap_grant[0]``, 97.9 ps); and a scan link from ``clk`` into the ``pclk`` chain at
-``u_regs.events_copy[21]`` that has no bound. Gate simulation, parasitics, corners, LVS (traced), exceptions and
-SDC passed.
+``u_regs.events_copy[21]`` that has no bound. Gate simulation, parasitics, corners, LVS (traced), power, grid,
+macros, exceptions and SDC passed.
