@@ -292,3 +292,9 @@ crosses the rowless central channel unbuffered; one register clock pin over the 
 (``u_res_merge0.tap_grant[0]``, 97.9 ps); and a scan link from ``clk`` into the ``pclk`` chain at
 ``u_regs.events_copy[21]`` that has no bound. Gate simulation, parasitics, corners, LVS (traced), power, grid,
 macros, exceptions and SDC passed.
+
+Static IR drop on the top came out at 4.87% on VDD and 4.63% on VSS, against 2.5%, worst over engines 0 and 6. The
+engines take their supply from the M7 straps above their M6 pins, and those straps now stand every 4.1 um, a single
+minimum-width wire each, a quarter of the dense grid's. The dense grid was not analysed for drop. A grid with dense
+M7 straps over the engines and sparse ones over the top's own rows, where the via stacks hurt the routing, is the
+next step.
