@@ -31,7 +31,7 @@ that passes through them is an estimate.
 | engine clock tree | skew within 100 ps, insertion within 595 ps (flat) | engine alone: 234 to 269 ps at SS (spread 35 ps) on extracted wires; flat not measured | `engine-final-2` |
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-2`, `signoff-engine-3` |
 | engine slew | 0.32 ns | 29 pins over at SS (worst 0.568 ns) | `signoff-engine-3` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.488% VDD, 0.428% VSS; top not measured | `signoff-engine-3` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.488% VDD, 0.428% VSS; top 4.87% VDD, 4.63% VSS | `signoff-engine-3`, `signoff-top-2` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.003 ns, with scan flops | `top-stitch-25` |
 | top setup and hold after its clock tree | met | setup -0.060 ns (TNS -0.43 ns); hold +24 ps SS, +5 ps FF | `top-cts-5` |
 | top routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations after 14 passes | `top-route-5` |
@@ -73,11 +73,12 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 - The engine misses setup by 28 ps on 18 endpoints and fast-corner hold by 7 ps on 3, and 29 pins break the slew
   limit, on extracted parasitics. The ECO repair round, tried in scratch folders, now extracts in a session of its
   own, but its detailed route stopped on a pin without access (engine-eco-4), so it stays off.
-- The top has no route, GDS or sign-off run. Its placement meets the goal with scan flops (-3 ps), its tree leaves
-  -60 ps with hold met, and its global route has no overflow (-102 ps after repair). Its detailed route did not
-  converge in this pass: 32,953 violations after two passes with M7 supply straps every 1.0 um, and 197 after
-  seven with the straps every 4.1 um (runs/top-third-pass.rst). The scan shift and four-state simulations and
-  flat timing, which need the top's final netlist, have not run.
+- The top is routed to GDS (`top-final-1`) and has a whole sign-off run (`signoff-top-2`), which is open: setup
+  misses by 65 ps on 304 endpoints, 72 pins break the slew limit (south inputs cross the central channel
+  unbuffered), one register clock pin has 97.9 ps of clock slew at TT, static IR drop is 4.87% and 4.63% against
+  2.5% with the sparser M7 straps that let the detailed route converge, crossings are not all listed, and one
+  clk-to-pclk scan link has no bound. Flat timing misses setup by 69 ps at SS and hold by 7 ps at FF, and flat
+  insertion is 598.6 ps against 595 ps (runs/top-third-pass.rst).
 - The engine's clock trunk leaves M5 and M6 near 104 of its trunk nets (470.3 um in all).
 
 ## Documents
