@@ -739,3 +739,23 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-third-pass.rst`
+   * - signoff-top-1
+     - qce_top
+     - whole sign-off run on top-final-1, stopped: no typical view of the engine
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-third-pass.rst`
+   * - signoff-top-2
+     - qce_top
+     - whole sign-off run on top-final-1 (open: slack, electrical, clocks, IR, crossings, constrained)
+     - -0.065
+     - -5.70
+     - met at every corner
+     - 0
+     - running at this row
+     - n/r
+     - `top-third-pass.rst`
