@@ -283,6 +283,10 @@ The project's scripts on the same files (``make signoff-own``):
      - setup +136.8 ps, hold -7.2 ps (TNS -0.066 ns), skew 58.5 ps, insertion 390.5 ps
    * - flat timing, shift, slow
      - setup +798.2 ps, hold +19.9 ps
+   * - flat timing, shift, fast
+     - setup +1,172.5 ps, hold -7.2 ps (TNS -0.066 ns)
+   * - scan shift simulation
+     - 52 chains flushed in 2,880 shift cycles, pass
 
 The second run's other results: setup -65.3 ps at the slow corner on 304 of 5,008 endpoints (TNS -5.70 ns, worst
 ``u_engine4/res_data[43]`` into ``u_res_merge1.store_data[0][43]``), hold met at every corner, which the flat run
@@ -291,7 +295,7 @@ does not repeat at the fast corner (-7.2 ps inside the engines, where the engine
 crosses the rowless central channel unbuffered; one register clock pin over the 60 ps clock slew limit at TT
 (``u_res_merge0.tap_grant[0]``, 97.9 ps); and a scan link from ``clk`` into the ``pclk`` chain at
 ``u_regs.events_copy[21]`` that has no bound. Gate simulation, parasitics, corners, LVS (traced), power, grid,
-macros, exceptions and SDC passed.
+macros, routing, exceptions and SDC passed.
 
 Static IR drop on the top came out at 4.87% on VDD and 4.63% on VSS, against 2.5%, worst over engines 0 and 6. The
 engines take their supply from the M7 straps above their M6 pins, and those straps now stand every 4.1 um, a single
