@@ -287,6 +287,8 @@ The project's scripts on the same files (``make signoff-own``):
      - setup +1,172.5 ps, hold -7.2 ps (TNS -0.066 ns)
    * - scan shift simulation
      - 52 chains flushed in 2,880 shift cycles, pass
+   * - four-state simulation
+     - 7 control outputs known for 64 pclk cycles after reset, pass
 
 The second run's other results: setup -65.3 ps at the slow corner on 304 of 5,008 endpoints (TNS -5.70 ns, worst
 ``u_engine4/res_data[43]`` into ``u_res_merge1.store_data[0][43]``), hold met at every corner, which the flat run
@@ -302,3 +304,5 @@ engines take their supply from the M7 straps above their M6 pins, and those stra
 minimum-width wire each, a quarter of the dense grid's. The dense grid was not analysed for drop. A grid with dense
 M7 straps over the engines and sparse ones over the top's own rows, where the via stacks hurt the routing, is the
 next step.
+
+The DRC of the top's GDS was still running when this record was written, so ``signoff-top-2`` has no DRC result.
