@@ -243,13 +243,17 @@ clean-top:
 
 # SIGN-OFF
 # Both levels are built to GDS first, the engine's views for the top with
-# them. The command judges the engine and then the top, and the project's
-# scripts cover the targets that it does not measure. Flat timing reads the
-# netlists and parasitics that the two sign-off runs wrote, so it sees their
-# extraction. Every step runs even when an earlier one fails, and the
-# summary decides the verdict.
-SIGNOFF_INPUTS := $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE)/final.v $(ENGINE)/final.spef \
-  $(ENGINE_VIEWS) $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v \
+# them. The command judges each level as soon as its files stand, so with
+# make -j2 the engine's run goes on beside the top's flow. The project's
+# scripts then cover the targets that the command does not measure. Flat
+# timing reads the netlists and parasitics that the two sign-off runs wrote,
+# so it sees their extraction. Every step runs even when an earlier one
+# fails, and the summary decides the verdict. The engine's run takes four
+# jobs, since it shares the machine with the top's flow.
+ENGINE_SIGNOFF_JOBS := 4
+ENGINE_SIGNOFF_INPUTS := $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE)/final.v $(ENGINE)/final.spef \
+  $(ENGINE_VIEWS)
+TOP_SIGNOFF_INPUTS := $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v \
   $(TOP)/final_slow.spef $(TOP)/final_fast.spef
 # The top's final stage writes its netlist and SPEF beside its database.
 $(TOP)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef: $(TOP)/final.odb
@@ -262,12 +266,18 @@ FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 # pending key that a failure without a MISS line of its own stands under.
 own_step = ( $(3) ) > $(OWN)/$(1).log 2>&1; echo "$$? $(2)" > $(OWN)/$(1).rc
 
-.PHONY: signoff signoff-own signoff-summary
-signoff: $(SIGNOFF_INPUTS)
-	rm -rf $(OWN)
+.PHONY: signoff signoff-engine signoff-top signoff-own signoff-summary
+signoff-engine: $(ENGINE_SIGNOFF_INPUTS)
 	mkdir -p $(OWN)
-	$(call own_step,signoff_qce_engine,qce_engine,signoff run signoff/qce_engine.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/qce_engine)
+	rm -f $(OWN)/signoff_qce_engine.*
+	$(call own_step,signoff_qce_engine,qce_engine,signoff run signoff/qce_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/qce_engine)
+
+signoff-top: $(TOP_SIGNOFF_INPUTS)
+	mkdir -p $(OWN)
+	rm -f $(OWN)/signoff_qce_top.*
 	$(call own_step,signoff_qce_top,qce_top,signoff run signoff/qce_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/qce_top)
+
+signoff: signoff-engine signoff-top
 	$(MAKE) --no-print-directory signoff-own
 	$(MAKE) --no-print-directory signoff-summary
 

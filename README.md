@@ -102,7 +102,7 @@ package) runs the Murphi models.
 | `make engine` | the engine from synthesis through placement and setup repair (build/qce_engine/) |
 | `make engine-final` | the engine through scan stitching, clock tree, routing, ECO, extraction, GDS and its views for the top |
 | `make top-final` | the top from synthesis to GDS on the engine's final views, with its checks |
-| `make signoff` | both levels to GDS, both sign-off runs, the project's own scripts and a summary (build/signoff/summary.txt); several hours |
+| `make -j2 signoff` | both levels to GDS, both sign-off runs (the engine's beside the top's flow), the project's own scripts and a summary (build/signoff/summary.txt); several hours |
 | `make model` | the Murphi models (outside CI) |
 
 Runs use eight threads, fixed in the Makefile, so that they repeat.
