@@ -86,7 +86,18 @@ port_budget {ev0_* ev1_* res0_* res1_*} $core $west_in $west_out
 port_budget {cph_*} $core $east $east
 
 # south: scan
-port_budget {scan_en scan_in* scan_out*} $core $scan $scan
+# The last chain holds the register file's pclk flops, so its two ports are
+# budgeted on pclk.
+set apb_chain {scan_in[51] scan_out[51]}
+set core_chains {}
+foreach port [get_ports {scan_en scan_in* scan_out*}] {
+  if {[get_full_name $port] ni $apb_chain} {
+    lappend core_chains [get_full_name $port]
+  }
+}
+port_budget $core_chains $core $scan $scan
+set apb_scan [expr {0.4 * $pclk_period}]
+port_budget $apb_chain $apb $apb_scan $apb_scan
 
 # SCAN LINKS OUTSIDE SHIFT
 # The scan ports reach only the chains, and a chain link is read only while

@@ -45,11 +45,21 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "raw resets from outside the block, each into a two-flop reset synchronizer of its own domain"
 
+# SCAN AND CONSTANT INPUTS
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer stages take their scan input, and the resets are held inactive by the tester"
+from = ["scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan_en at 0, so no chain takes its scan input, and the tester drives scan_in only in shift mode"
+
+[[crossing]]
+scheme = "static"
+from = [
+  "u_engine*.smp_data[0]", "u_engine*.smp_data[1]", "u_engine*.smp_data[2]", "u_engine*.smp_data[69]",
+  "u_engine*.smp_data[70]", "u_engine*.smp_data[71]", "u_engine*.smp_data[72]", "u_engine*.smp_data[108]",
+  "u_engine*.smp_data[109]"
+]
+reason = "these sample bits are constant zero in the engine's netlist, where a tie cell drives them, so the engine's view gives them no clock"
 
 # REGISTER FILE HANDSHAKES
 [[crossing]]
