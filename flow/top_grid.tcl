@@ -60,6 +60,63 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# ENGINE STRAPS
+# The engines draw nearly all of the top's current, and with the core
+# grid's straps alone the drop reached 4.87% over engines 0 and 6
+# (signoff-top-2). Over each engine, where the top has no rows and so no
+# M2 rail to stack down to, more M7 straps stand every second gap between
+# the core grid's own, VDD and VSS in alternation, each joined to the M8
+# straps of its net with pdngen's own M7 to M8 via.
+set via_level [$tech findLayer M8]
+set core_straps {}
+set upper_straps {}
+set strap_via NULL
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set block_via [$box getBlockVia]
+        if {$block_via ne "NULL" && [$block_via getBottomLayer] eq $strap_layer && [$block_via getTopLayer] eq $via_level} {
+          set strap_via $block_via
+        }
+      } elseif {[$box getTechLayer] eq $strap_layer} {
+        dict set core_straps [expr {([$box xMin] + [$box xMax]) / 2}] $net_name
+      } elseif {[$box getTechLayer] eq $via_level} {
+        lappend upper_straps $net_name [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+if {$strap_via eq "NULL"} {
+  error "grid: pdngen drew no M7 to M8 via"
+}
+set engine_straps 0
+set engine_strap_vias 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "qce_engine"} continue
+  set outline [$inst getBBox]
+  for {set slot $index} {$slot < [llength $reserved]} {incr slot 2} {
+    set x [expr {[lindex $reserved $slot] + $gap / 2}]
+    if {$x - $strap_width / 2 < [$outline xMin] || $x + $strap_width / 2 > [$outline xMax]} continue
+    if {[dict exists $core_straps $x]} continue
+    # Sixteen slots make one period of the core grid: VDD on its first
+    # slot and VSS on its ninth.
+    set phase [expr {(($slot - $index) / 2) % 16}]
+    set net_name [expr {($phase < 8) == ($phase % 2 == 0) ? "VDD" : "VSS"}]
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    odb::dbSBox_create $wire $strap_layer [expr {$x - $strap_width / 2}] [$outline yMin] \
+      [expr {$x + $strap_width / 2}] [$outline yMax] STRIPE
+    incr engine_straps
+    foreach {upper_net left right y} $upper_straps {
+      if {$upper_net eq $net_name && $x > $left && $x < $right && $y > [$outline yMin] && $y < [$outline yMax]} {
+        odb::dbSBox_create $wire $strap_via $x $y STRIPE
+        incr engine_strap_vias
+      }
+    }
+  }
+}
+puts "grid: $engine_straps M7 straps over the engines with $engine_strap_vias vias to M8"
+
 # ENGINE SUPPLY VIAS
 # The engines' supply pins are M6 straps of minimum width. pdngen wants the
 # whole V6 enclosure inside a crossing, which two minimum-width straps can't
