@@ -206,6 +206,38 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# BRANCH SINKS
+# The builder hangs a few registers on a branch net beside the leaf
+# buffers that it feeds. u_res_merge0.tap_grant[0] stood 125 um from its
+# branch driver and had 97.9 ps of clock slew at TT (signoff-top-2). Each
+# such register gets a leaf buffer of its own beside it.
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set branch_sinks 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set branch 1
+    }
+  }
+  if {!$branch} continue
+  set buffer [odb::dbInst_create $block $leaf_master clock_sink_buffer_$branch_sinks]
+  set leaf [odb::dbNet_create $block clock_sink_net_$branch_sinks]
+  $leaf setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr branch_sinks
+}
+puts "cts: $branch_sinks registers on branch nets took a leaf buffer"
+
 detailed_placement -max_displacement {100 100}
 check_placement
 estimate_parasitics -placement

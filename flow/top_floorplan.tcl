@@ -65,6 +65,50 @@ foreach inst [$block getInsts] {
 # engines, the spine 2 um.
 cut_rows -halo_width_x [expr {$channel / 2 + 0.1}] -halo_width_y 2
 
+# CHANNEL ROWS
+# Halfway up the central channel of the south row, 24 short rows take a
+# second repeater on each south pin's wire. Unbuffered, the 205 um from a
+# south pin to the spine gave up to 0.74 ns of slew (signoff-top-2, limit
+# 0.32 ns). The rows keep 2 um from the engines, as the taps' halo does.
+set centre_dbu [expr {round($width / 2 * $dbu)}]
+set channel_left 0
+set channel_right [expr {round($width * $dbu)}]
+set south_engine NULL
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $centre_dbu} {
+    set channel_left [expr {max($channel_left, [$box xMax])}]
+  } elseif {[$box xMin] >= $centre_dbu} {
+    set channel_right [expr {min($channel_right, [$box xMin])}]
+  }
+  set south_engine $box
+}
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set row_left [expr {($channel_left + 2 * $dbu + $site_dbu - 1) / $site_dbu * $site_dbu}]
+set row_right [expr {($channel_right - 2 * $dbu) / $site_dbu * $site_dbu}]
+set core_bottom [[$block getCoreArea] yMin]
+set middle_row [expr {round((([$south_engine yMin] + [$south_engine yMax]) / 2 - $core_bottom) / double($row_dbu))}]
+set template NULL
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMax] < $channel_left} {
+    set template $row
+  }
+}
+set template_y [lindex [$template getOrigin] 1]
+for {set index 0} {$index < 24} {incr index} {
+  set y [expr {$core_bottom + ($middle_row - 12 + $index) * $row_dbu}]
+  set flip [expr {(($y - $template_y) / $row_dbu) % 2}]
+  set orient [$template getOrient]
+  if {$flip} {
+    set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+  }
+  odb::dbRow_create $block channel_row_$index [$template getSite] $row_left $y $orient HORIZONTAL \
+    [expr {($row_right - $row_left) / $site_dbu}] $site_dbu
+}
+puts [format "top: 24 channel rows from %.3f to %.3f um" [expr {$row_left / double($dbu)}] [expr {$row_right / double($dbu)}]]
+
 # PINS
 # Events and results on the west edge, the cipher on the east edge, and the
 # clocks, resets, APB and scan at the centre of the south edge. The south

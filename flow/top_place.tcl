@@ -159,7 +159,26 @@ puts "place: $register_members register file cells in the middle of the spine"
 # last round where they stood, up to 300 um from their driver and loads
 # (top-place-11 to top-place-18, -0.65 to -1.6 ns). The repair below sees
 # the final placement instead.
+
+# The channel rows are kept for the south pins' repeaters, which are placed
+# after this step, so they are taken out during global placement and drawn
+# again after it. Open to the placer, they took the reset synchronizers and
+# their repeaters, and then overflowed (top-place-26). Under a placement
+# blockage they changed the placement elsewhere, and the row arbiters
+# missed by 55 ps (top-place-27, against 11 ps in top-place-25).
+set kept_rows {}
+foreach row [$block getRows] {
+  if {[string match channel_row_* [$row getName]]} {
+    lappend kept_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+      [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
 global_placement -density 0.60 -pad_left 1 -pad_right 1
+foreach row $kept_rows {
+  lassign $row name site x y orientation count spacing
+  odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $count $spacing
+}
 
 # The region steers global placement only. The detailed placer crashed on
 # it (segmentation fault in its group pass), and cells move little later.
@@ -304,6 +323,98 @@ foreach bterm $south {
   incr repeaters
 }
 puts "place: $repeaters channel repeaters"
+
+# A second repeater on each of these nets stands in the channel rows
+# halfway up, so that no part of the wire runs more than about 100 um.
+set channel_rows {}
+foreach row [$block getRows] {
+  if {[string match channel_row_* [$row getName]]} {
+    lappend channel_rows [list {*}[$row getOrigin] [$row getOrient] [[$row getBBox] xMax]]
+  }
+}
+set channel_rows [lsort -integer -index 1 $channel_rows]
+if {![llength $channel_rows]} {
+  error "place: the floorplan has no channel rows"
+}
+set row_index 0
+lassign [lindex $channel_rows 0] x y orientation row_end
+set middle_repeaters 0
+foreach bterm $south {
+  set net [$bterm getNet]
+  set inst [odb::dbInst_create $block $repeater_master channel_middle_$middle_repeaters]
+  set split [odb::dbNet_create $block channel_middle_net_$middle_repeaters]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $split
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $split
+  } else {
+    [$inst findITerm A] connect $split
+    [$inst findITerm Y] connect $net
+  }
+  $net setDoNotTouch 1
+  $split setDoNotTouch 1
+  if {$x + $repeater_width > $row_end} {
+    incr row_index
+    if {$row_index >= [llength $channel_rows]} {
+      error "place: the channel rows hold only $middle_repeaters repeaters"
+    }
+    lassign [lindex $channel_rows $row_index] x y orientation row_end
+  }
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set x [expr {$x + $repeater_width}]
+  incr middle_repeaters
+}
+puts "place: $middle_repeaters repeaters in the channel rows"
+
+# PORT BUFFERS
+# A port whose net reaches a gate other than a buffer or inverter gets a
+# buffer of its own beside its pin, so that no gate takes the outside net
+# directly. Without it, the hash inputs ev*_data[115:125], the handshake
+# ready and valid ports, and cph_sample_* met logic directly (26 ports in
+# signoff-top-2). The buffer is not marked dont_touch, since hold repair
+# must be able to add delay ahead of it (RSZ-3009 on cph_mask_tag[6] in
+# top-cts-7).
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk pclk}} continue
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set gate_load 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} {
+      set gate_load 1
+    }
+  }
+  if {!$gate_load} continue
+  set inst [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+  set split [odb::dbNet_create $block port_buffer_net_$port_buffers]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $split
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $split
+  } else {
+    [$inst findITerm A] connect $split
+    [$inst findITerm Y] connect $net
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer_master getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer_master getHeight], [$pin_box yMin]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers"
 
 # SYNCHRONIZER PAIRS
 # Each synchronizer's first stage, and the gate between the two stages, go

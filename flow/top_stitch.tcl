@@ -9,14 +9,20 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # SCAN ENABLE NET
-# The pin reaches the spine through its channel repeater, whose output net
-# carries the enable to the engines and the flops.
+# The pin reaches the spine through its two channel repeaters, and the
+# second one's output net carries the enable to the engines and the flops.
 set port [$block findBTerm scan_en]
 set scan_enable [$port getNet]
-foreach iterm [$scan_enable getITerms] {
-  if {[string match channel_repeater_* [[$iterm getInst] getName]]} {
-    set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+foreach stage {channel_middle_* channel_repeater_*} {
+  foreach iterm [$scan_enable getITerms] {
+    if {[string match $stage [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+      break
+    }
   }
+}
+if {[$scan_enable isDoNotTouch]} {
+  error "stitch: scan_en reaches no net beyond its channel repeaters"
 }
 
 # FLOP SWAP
@@ -269,7 +275,40 @@ proc release_port {term} {
 # STITCHING
 # Each flop's QN feeds the next flop's SI. The last QN drives its scan_out
 # port through a buffer of its own, so the port load stays off the flop.
+# Both ports also take a repeater in the channel rows halfway up the
+# central channel, as the placement gave every other south pin.
 set scan_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set channel_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
+set channel_spots {}
+foreach row [$block getRows] {
+  if {[string match channel_row_* [$row getName]]} {
+    set box [$row getBBox]
+    lappend channel_spots [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$row getOrient]]
+  }
+}
+if {![llength $channel_spots]} {
+  error "stitch: the floorplan has no channel rows"
+}
+set channel_buffers 0
+proc channel_buffer {block master port_net name spot input} {
+  set inst [odb::dbInst_create $block $master $name]
+  set split [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $split
+  }
+  if {$input} {
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $split
+  } else {
+    [$inst findITerm A] connect $split
+    [$inst findITerm Y] connect $port_net
+  }
+  lassign $spot x y orientation
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 set report [open $build/scan_chains.txt w]
 dict for {index chain} $chains {
   set in_term [$block findBTerm scan_in\[$index\]]
@@ -307,6 +346,14 @@ dict for {index chain} $chains {
   lassign [$last getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  # The channel buffers stand apart in the rows and are legalized below.
+  channel_buffer $block $channel_buffer $in_net scan_in_channel$index \
+    [lindex $channel_spots [expr {$channel_buffers % [llength $channel_spots]}]] 1
+  incr channel_buffers
+  channel_buffer $block $channel_buffer $out_net scan_out_channel$index \
+    [lindex $channel_spots [expr {$channel_buffers % [llength $channel_spots]}]] 0
+  incr channel_buffers
 
   set clock [expr {$index == $pclk_chain ? "pclk" : "clk"}]
   puts "stitch: chain $index on $clock, [llength $chain] flops, $removed tie cells taken out"
