@@ -562,6 +562,12 @@ The channels between partitions carry power and, in the central one, the vertica
 ``clk``, ``rst_n``, ``pclk``, ``presetn``, 81 APB signals, ``scan_en`` and 104 scan wires, 190 in all. A 10 um channel
 has 277 M3, 208 M5 and 117 free M7 tracks (a quarter of its 156 M7 tracks is reserved), 602 in all.
 
+The central channel has no rows of its own except 24 short ones halfway up the south row, 5.9 um wide and 2 um clear
+of the engines. Each wire from a south pin takes a repeater there and a second one where the channel meets the
+spine, so that no part of it runs more than about 100 um. With the one repeater at the spine, the 205 um from the pin
+had up to 0.74 ns of slew at the slow corner against 0.32 ns (``signoff-top-2``). Every other port of the top meets
+a buffer of its own beside its pin, so that no gate takes an outside net directly.
+
 The spine's densest point is just east or west of its centre. Counting the wires that cross it there:
 
 .. list-table:: Spine wires at the centre
@@ -686,6 +692,14 @@ the 595.6 x 446.9 um outline of the design 108 and 88. ``scripts/bump_sources.tc
 grid database into ``signoff/qce_top.bumps.toml``, which the top's sign-off configuration includes. The design review
 estimated about 2.2% at the top with a single source point a bump (R10 in ``doc/design_review.rst``), which is why the
 pad is modelled by many points and the top takes 2.5%.
+
+The top's M7 straps feed both its own rows and the engines' M6 supply pins. Over the spine and the end columns they
+stand every 16th gap between reserved tracks (4.1 um), VDD and VSS in turn, because each strap drops a via stack to
+every M2 rail that it crosses, and at every fourth gap the detailed route did not converge (``top-route-4``). That
+density gave 4.87% of drop over the engines (``signoff-top-2``), which draw nearly all of the current. Over the
+engines there are no rows and no stacks, so more straps stand there, every second gap, each joined to the M8 straps
+of its net and to every engine strap of its net that it crosses. The same straps drawn into the routed ``top-final-1``
+database gave 2.15% on VDD and 2.13% on VSS (the IR check alone, ``ir-engine-straps-1``).
 
 Manufacturability rules
 -----------------------

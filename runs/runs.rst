@@ -759,3 +759,93 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - running at this row
      - n/r
      - `top-third-pass.rst`
+   * - so-cross-2
+     - qce_top
+     - signoff --only crossings,constrained on top-final-1 with the new entries and the pclk chain ports on pclk: both pass
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - ir-engine-straps-1
+     - qce_top
+     - signoff --only ir on top-final-1 with M7 straps every second gap over the engines drawn in by script: 2.15% VDD, 2.13% VSS
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-place-26
+     - qce_top
+     - placement with channel rows open to the placer: stopped, DPL-0036 (28 cells in the channel rows)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-place-27
+     - qce_top
+     - placement, channel rows under a blockage during global placement
+     - -0.055
+     - -0.289
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-place-28
+     - qce_top
+     - placement, channel rows out during global placement, 325 port buffers
+     - -0.062
+     - -0.409
+     - n/r
+     - n/r
+     - n/r
+     - 205,229 with engines
+     - `top-fourth-pass.rst`
+   * - top-stitch-28
+     - qce_top
+     - scan stitch of top-place-28
+     - -0.079
+     - -0.519
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-cts-6
+     - qce_top
+     - tree of top-stitch-28: stopped, ODB-0362 (a port buffer on the clk port)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-cts-7
+     - qce_top
+     - tree with clk and pclk left unbuffered: stopped, RSZ-3009 in shift hold repair (dont_touch port buffers)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-cts-8
+     - qce_top
+     - tree with port buffers free for repair; 2 branch sinks buffered
+     - -0.0765
+     - -0.440
+     - +22.8 ps SS, +5.0 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`

@@ -1,0 +1,141 @@
+Top fourth pass: crossings, IR, south pins and port buffers
+============================================================
+
+The routed top of the third pass (``top-final-1``) had a whole sign-off run (``signoff-top-2``) that was open on
+crossings, constrained, IR, clocks, electrical and slack. This pass mends the first five in the flow and the
+configuration. Crossings, constrained and IR were judged again by ``signoff run --only`` on ``top-final-1``; the
+flow changes were tried in a scratch build on the engine views of ``engine-final-2`` through the tree.
+
+Crossings and constrained
+-------------------------
+
+``signoff-top-2`` said::
+
+  fail unlisted/func: 264 crossings with no [[crossing]] entry: scan_in[47] (asynchronous) to u_engine7.scan_in[5] (clk),
+    u_engine0.smp_data[72] (asynchronous) to u_cph_if.store_data[2][72] (clk) ...
+  fail other/rst_n: rst_n, presetn: matches no crossing that an earlier entry has not taken
+  fail qualified/u_regs.hold_*: scan_out[51] takes u_regs.hold_range_limit with no select, enable or clock gate ...
+  note: mode shift only shifts scan chains, and was not searched
+  fail crossings/func: clk to pclk: no bound on the paths to u_regs.events_copy[21]$_DFFE_PP_/SI
+
+Four causes:
+
+- The scan inputs have a false path in functional mode, so the check takes them as asynchronous. They now have an
+  entry of the scheme other for functional mode, with the reason that scan_en is held at 0 there.
+- Nine sample bits of each engine (``smp_data`` 0 to 2, 69 to 72, 108 and 109) are constant in the engine's netlist,
+  where one tie cell drives them, so the engine's view gives them no clock arc. They now have a static entry.
+- The shift-mode entry for the resets matched nothing, since shift mode is not searched. It was removed.
+- The last chain (``scan_in[51]`` to ``scan_out[51]``) holds the register file's pclk flops, but its ports were
+  budgeted on clk. Its first flop (``u_regs.events_copy[21]``) then took a clk input, and its last flop drove a clk
+  output. The two ports are now budgeted on pclk, at 40% of its period.
+
+``signoff run --only crossings,constrained`` on ``top-final-1`` with the new configuration (``so-cross-2``)::
+
+  FAIL  crossings    9 of 10 items passed, 93 s
+          fail pending/*: nothing fails under the pending row qce_top:crossings: remove the row
+  ...   constrained  fail pending/*: nothing fails under the pending row qce_top:constrained: remove the row
+
+Both pending rows were removed.
+
+Static IR drop
+--------------
+
+``signoff-top-2`` read 4.87% on VDD and 4.63% on VSS, at ``u_engine0`` and ``u_engine6``, against 2.5%. In the
+voltage file every one of the eight engines sat between 0.6659 and 0.6703 V, and the worst cell of the top's own rows at
+0.6935 V (0.93%): the drop is in the path to the engines, which draw 430 of the 446 mW. The top's M7 straps stand
+every 16th gap over the whole die, because at every fourth gap the via stacks to the M2 rails stalled the detailed
+route (``top-route-4``). Over the engines there are no rails, so more straps can stand there without stacks.
+
+The grid stage now draws M7 straps every second gap over each engine, VDD and VSS in turn around the core grid's own,
+each with pdngen's M7 to M8 via at every M8 strap of its net and the kit's VIA67 at every engine strap of its net. To
+judge the idea before a full run, the same straps and vias were drawn into a copy of ``top-final-1``'s database by a
+scratch script (2,022 straps, 49,034 M7 to M8 vias, 184,942 VIA67), and ``signoff run --only ir`` judged it
+(``ir-engine-straps-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - ``signoff-top-2``
+     - ``ir-engine-straps-1``
+   * - VDD
+     - 4.87%
+     - 2.15%
+   * - VSS
+     - 4.63%
+     - 2.13%
+
+A first attempt at that run had no engine sign-off folder beside it, and so counted no engine power (16.3 mW in all,
+0.87%). It is not counted. The IR pending row was removed. The grid stage in the flow gave the same straps in the
+scratch build (2,022 straps with 49,034 vias to M8, and 207,631 VIA67 in all).
+
+South pins
+----------
+
+64 of the 72 slew misses of ``signoff-top-2`` were the inputs of the repeaters where the central channel meets the
+spine (up to 0.741 ns against 0.32 ns). Each south pin's wire ran 205 um up the channel from its pin, which has no rows,
+driven only by the port's driving cell. The floorplan now draws 24 short rows halfway up the channel (5.94 um wide,
+2 um clear of the engines), and each south net takes a second repeater there. The top's own scan ports, which the
+stitch connects later, take one there too.
+
+- ``top-place-26``: open to the placer, the channel rows took the two reset synchronizers and 20 repair buffers
+  besides the 170 repeaters, and legalization stopped (``DPL-0036``, 28 cells).
+- ``top-place-27``: under a placement blockage during global placement, -55.0 ps (TNS -289 ps).
+- ``top-place-28``: with the channel rows taken out during global placement and drawn again after it, -61.95 ps (TNS
+  -409 ps).
+
+In ``top-place-28`` the cells of the worst path (engine 0's request into its row arbiter) stood within 1 um of their
+places in ``top-place-25`` (-11.36 ps). The difference is in the setup repair: ``top-place-25`` put a BUFx24
+rebuffer on the request net, and ``top-place-28`` did not, so its OR3 took 190.9 ps instead of 101.0 ps.
+
+Port buffers
+------------
+
+``signoff-top-2`` also said::
+
+  fail port_buffers: 26 ports meet logic with no buffer or pad between: cph_sample_ready, ev0_data[115], ...
+
+The hash inputs ``ev*_data[115:125]``, the handshake ports and ``cph_sample_*`` met gates directly. Placement now puts
+a buffer of its own beside the pin of every port whose net reaches anything but a buffer or an inverter (325 ports,
+flops included, since the hold repair's buffers are not there yet).
+
+- ``top-cts-6`` stopped (``ODB-0362``, attempt to destroy dont_touch instance port_buffer_0): the clk port had taken a
+  port buffer, which the trunk stage removes. clk and pclk are now left out.
+- ``top-cts-7`` stopped in shift-mode hold repair (``RSZ-3009``, insert_buffer failed on drvr_pin
+  'cph_mask_tag[6]'): the port buffers were dont_touch, so no hold buffer could go ahead of them. They are no longer
+  marked.
+
+Branch sinks
+------------
+
+The clock slew miss of ``signoff-top-2`` (``u_res_merge0.tap_grant[0]``, 97.9 ps at TT against 60 ps) hung on a
+branch net of the tree, 125 um from the branch's driver, beside the two leaf buffers that the net fed. One other
+register (``engine_rst_n[3]``, 53 um) did too. After the tree, each register on a net that feeds a leaf buffer now
+takes a leaf buffer of its own (2 in ``top-cts-7``).
+
+Through the tree
+----------------
+
+With all of the above, the scratch build reached the tree (``top-cts-8``, on the engine views of ``engine-final-2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - third pass
+     - this pass
+   * - placement
+     - -11.36 ps, TNS -0.026 ns (``top-place-25``)
+     - -61.95 ps, TNS -0.409 ns (``top-place-28``)
+   * - scan stitch
+     - -3.25 ps (``top-stitch-25``)
+     - -79.0 ps, TNS -0.519 ns (``top-stitch-28``)
+   * - tree, before repair
+     - -368.9 ps (``top-cts-5``)
+     - -334.9 ps (``top-cts-8``)
+   * - tree, after repair
+     - -59.8 ps, TNS -0.43 ns; hold +24.2 ps SS, +5.2 ps FF
+     - -76.5 ps, TNS -0.44 ns; hold +22.8 ps SS, +5.0 ps FF
+
+The worse placement and stitch figures come from the one arbiter path above. Routing, GDS and the whole sign-off run
+of these changes are the release run's (below).
