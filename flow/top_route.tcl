@@ -68,7 +68,10 @@ global_route -end_incremental -congestion_report_file $build/congestion_repair.r
 append route_messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+# Buffer removal is left out here. With it, the first setup pass stopped
+# the incremental router (GRT-0228, horizontal edge usage 65535 against
+# 3300) in release-1, and without it the pass ended at -72.6 ps.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement -max_displacement {100 100}
 utl::teeStringBegin
