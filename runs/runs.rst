@@ -849,3 +849,53 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-fourth-pass.rst`
+   * - ci-14
+     - both
+     - make ci in a fresh clone on d5ec371 in 18 min: bench 1,994 and 12, coverage, mutants, engine flow through placement, early runs
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - release-1 engine
+     - qce_engine
+     - make -j2 signoff from a clean clone of 68ac29e, 12 threads: synthesis to GDS and views (detailed route 18,495 to 0 violations in 8 passes, 64 min)
+     - -0.037
+     - -0.219
+     - +14.3 ps SS, -3.3 ps FF
+     - 0
+     - 0
+     - 13,676 cells and macros at 56%
+     - `top-fourth-pass.rst`
+   * - signoff-engine-4
+     - qce_engine
+     - release-1's whole engine sign-off: 23 pass; gatesim fails (seed 3, 12 tests); open slack, electrical, record; lock N/A in the clone's folder, passed alone
+     - -0.037
+     - -0.219
+     - -3.3 ps FF (2 endpoints)
+     - n/r
+     - pass
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-route-7
+     - qce_top
+     - release-1's top at global route: 0 overflow, -163.3 ps before repair; the setup repair stopped, GRT-0228 (edge usage 65535) in its first pass
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-route-7b
+     - qce_top
+     - the same repair on release-1's tree without buffer removal (scratch): ended at -72.6 ps
+     - -0.0726
+     - -0.878
+     - +24.4 ps SS, +5.0 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`

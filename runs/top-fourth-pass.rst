@@ -139,3 +139,34 @@ With all of the above, the scratch build reached the tree (``top-cts-8``, on the
 
 The worse placement and stitch figures come from the one arbiter path above. Routing, GDS and the whole sign-off run
 of these changes are the release run's (below).
+
+Release run (release-1)
+-----------------------
+
+``make -j2 signoff NUM_CORES=12`` started from a clean clone of 68ac29e, in an empty build folder, with the
+changes above not yet in it. It was stopped once the engine's views stood and the top's floorplan had begun, the
+clone was brought to d5ec371 (whose engine inputs are the same), and make went on. The engine stages and its views
+were not rebuilt, since their inputs' checksums had not changed.
+
+The engine, from synthesis to GDS, took 1 h 34 min. Its detailed route went from 18,495 violations to 0 in eight
+passes (64 min). The flow's own extracted timing read setup -36.9 ps (TNS -0.219 ns) at SS and hold -3.3 ps at FF
+(+4.4 ps at global route after a repair with a 10 ps margin).
+
+The engine's whole sign-off run (``signoff-engine-4``) passed 23 checks and is open on slack (setup -0.037 ns on
+10 endpoints, hold -0.003 ns at FF on 2), electrical (26 pins over the slew limit at SS, the worst nine fed by one
+tie cell across the engine) and record. ``lock`` read N/A, because the clone's folder has no specification lock
+beside it; ``signoff run --only lock`` in the same clone, with the lock made reachable, passed. ``gatesim`` failed::
+
+  fail synth/test=workload,seed=1: fails from seed3: BENCH FAIL [2000] sample tag ff names entry 31
+
+All twelve tests fail the same way from Verilator's random start with seed 3, and pass from seeds 1 and 2 and from
+all ones. ``signoff-engine-3`` passed the same items with the top's RTL before the fourth pass's reset copies.
+
+The top's route stage (``top-route-7``) reached global route without overflow (-163.3 ps before repair), and its setup
+repair then stopped::
+
+  [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (852, 395) usage=65535 limit=3300
+
+The repair starts with buffer removal. Run again on the same tree in a scratch folder, the stage stopped at the same
+point, and without buffer removal (``top-route-7b``) its repair ended at -72.6 ps (TNS -0.878 ns) with hold met. The
+route stage now leaves buffer removal out, and release-1 went on from the top's route stage on 7119233.
