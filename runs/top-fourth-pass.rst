@@ -148,7 +148,7 @@ changes above not yet in it. It was stopped once the engine's views stood and th
 clone was brought to d5ec371 (whose engine inputs are the same), and make went on. The engine stages and its views
 were not rebuilt, since their inputs' checksums had not changed.
 
-The engine, from synthesis to GDS, took 1 h 34 min. Its detailed route went from 18,495 violations to 0 in eight
+The engine, from synthesis to GDS, took 1 h 31 min. Its detailed route went from 18,495 violations to 0 in eight
 passes (64 min). The flow's own extracted timing read setup -36.9 ps (TNS -0.219 ns) at SS and hold -3.3 ps at FF
 (+4.4 ps at global route after a repair with a 10 ps margin).
 
@@ -160,7 +160,7 @@ beside it; ``signoff run --only lock`` in the same clone, with the lock made rea
   fail synth/test=workload,seed=1: fails from seed3: BENCH FAIL [2000] sample tag ff names entry 31
 
 All twelve tests fail the same way from Verilator's random start with seed 3, and pass from seeds 1 and 2 and from
-all ones. ``signoff-engine-3`` passed the same items with the top's RTL before the fourth pass's reset copies.
+all ones. ``signoff-engine-3`` passed the same items with the top's RTL as it stood before the third pass's changes (reset copies, grant copies and the result store).
 
 The top's route stage (``top-route-7``) reached global route without overflow (-163.3 ps before repair), and its setup
 repair then stopped::
