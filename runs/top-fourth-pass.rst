@@ -159,8 +159,21 @@ beside it; ``signoff run --only lock`` in the same clone, with the lock made rea
 
   fail synth/test=workload,seed=1: fails from seed3: BENCH FAIL [2000] sample tag ff names entry 31
 
-All twelve tests fail the same way from Verilator's random start with seed 3, and pass from seeds 1 and 2 and from
-all ones. ``signoff-engine-3`` passed the same items with the top's RTL as it stood before the third pass's changes (reset copies, grant copies and the result store).
+Eleven of the twelve tests fail the same way from Verilator's random start with seed 3 (random_start passes, since
+it checks no sample while it drives random inputs), and all pass from seeds 1 and 2 and from all ones.
+``signoff-engine-3`` passed the same items with the top's RTL as it stood before the third pass's changes (reset
+copies, grant copies and the result store).
+
+The time is in ps: the sample leaves at the second clk edge (1.67 ns), before any reset can have reached the cipher
+interface. A traced copy of the tool's own build showed the top's random start: four ``tap_grant`` bits set at once
+(engines 0, 1, 4 and 7), which no reset state allows, so the merged tag on the sample bus was 0xff, and
+``u_cph_if.store_valid[0]`` took it at the first edge, with the core reset still three flops away (synchronizer and
+the unit's copy). The store is cleared from the fourth edge on, within the four edges that doc/interface.rst allows
+the core to enter reset. The entry range 0 to 19 is a property of samples of admitted events, so the bench's tag
+checks applied to a state that the specification leaves free. They now apply only once a core reset has reached the
+logic (``rst_low`` past the bench's ``RESET_GRACE`` of four edges), after the start and after random inputs. The
+patched bench passed all 48 runs (12 tests from seeds 1, 2, 3 and all ones) with the tool's build commands, and
+still failed, with the same message, when one sample's tag was forced to 0xff at 1.11 us.
 
 The top's route stage (``top-route-7``) reached global route without overflow (-163.3 ps before repair), and its setup
 repair then stopped::

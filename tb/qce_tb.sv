@@ -172,6 +172,7 @@ module qce_tb;
   int unsigned outstanding_now;         // outstanding() as of the last clk edge
   int unsigned busy_tags_now;
   int unsigned rst_low;                 // edges with rst_n low so far, 0 when high
+  bit          start_state_free;        // no core reset has reached the logic since power-up or random inputs
   int unsigned events_since_reset;
   int unsigned beats_since_reset;
   int unsigned events_total;
@@ -406,6 +407,8 @@ module qce_tb;
       events_since_reset = 0;
       beats_since_reset = 0;
     end
+    if (random_inputs) start_state_free = 1'b1;
+    else if (rst_low > RESET_GRACE) start_state_free = 1'b0;
 
     if (rst_low > RESET_GRACE && !random_inputs) begin
       if (ev_ready[0] || ev_ready[1]) fail("ev_ready high while the core is in reset");
@@ -597,8 +600,8 @@ module qce_tb;
     bit stale = !rst_n || rst_low != 0;
     samples_seen++;
     pn_length_seen[data[114:113]]++;
-    if (tag[4:0] >= 20) fail($sformatf("sample tag %h names entry %0d", tag, tag[4:0]));
-    if (tag_busy[tag]) fail($sformatf("sample tag %h reused while its mask is outstanding", tag));
+    if (!start_state_free && tag[4:0] >= 20) fail($sformatf("sample tag %h names entry %0d", tag, tag[4:0]));
+    if (!start_state_free && tag_busy[tag]) fail($sformatf("sample tag %h reused while its mask is outstanding", tag));
     if (!stale) begin
       foreach (exp_smp[engine][i]) begin
         if (exp_smp[engine][i].data == data) begin
@@ -2502,6 +2505,7 @@ module qce_tb;
     outstanding_now = 0;
     busy_tags_now = 0;
     rst_low = 0;
+    start_state_free = 1'b1;
     events_since_reset = 0;
     beats_since_reset = 0;
     events_total = 0;

@@ -27,11 +27,11 @@ that passes through them is an estimate.
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-7` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 90%; engine draw 100% and 95% | `ci-7`, `signoff-engine-3` |
 | engine setup at placement | within 5% of the period (-0.055 ns) | -0.002 ns, TNS -0.014 ns | `engine-place-12` |
-| engine setup and hold after routing, extracted | met | setup -0.028 ns (18 endpoints, TNS -0.204 ns); hold -7 ps at FF (3 endpoints) | `signoff-engine-3` |
+| engine setup and hold after routing, extracted | met | setup -0.037 ns (10 endpoints, TNS -0.219 ns); hold -3.3 ps at FF (2 endpoints) | `signoff-engine-4` (release-1) |
 | engine clock tree | skew within 100 ps, insertion within 595 ps (flat) | engine alone: 234 to 269 ps at SS (spread 35 ps) on extracted wires; flat not measured | `engine-final-2` |
-| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-2`, `signoff-engine-3` |
-| engine slew | 0.32 ns | 29 pins over at SS (worst 0.568 ns) | `signoff-engine-3` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.488% VDD, 0.428% VSS; top 4.87% VDD, 4.63% VSS | `signoff-engine-3`, `signoff-top-2` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations after 8 passes; DRC and LVS pass | release-1, `signoff-engine-4` |
+| engine slew | 0.32 ns | 26 pins over at SS (worst 0.787 ns, nine of them on one tie net) | `signoff-engine-4` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41% VDD, 0.39% VSS; top 4.87% VDD, 4.63% VSS with the sparse M7 straps, 2.15% and 2.13% with the straps over the engines (IR check alone) | `signoff-engine-4`, `signoff-top-2`, `ir-engine-straps-1` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.003 ns, with scan flops | `top-stitch-25` |
 | top setup and hold after its clock tree | met | setup -0.060 ns (TNS -0.43 ns); hold +24 ps SS, +5 ps FF | `top-cts-5` |
 | top routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations after 14 passes | `top-route-5` |
@@ -41,7 +41,7 @@ that passes through them is an estimate.
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
 | clock trunk wire below the allowed layers | 0 um | engine 470.3 um on 104 trunk nets; top not routed | `engine-final-2` |
 | block signal shapes on reserved tracks | 0 | engine 0 on 759 reserved M6 tracks; top not routed | `engine-final-2` |
-| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-3` |
+| engine power, workload run | | 53.6 mW (estimate: typical-only SRAM views) | `signoff-engine-4` |
 
 ## Status
 
