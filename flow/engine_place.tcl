@@ -9,6 +9,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # GLOBAL PLACEMENT
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
+# TIE CELLS
+# Synthesis leaves a single TIELO for all constant outputs, and its net ran
+# the length of the engine to 137 port buffers (0.568 ns of slew at their
+# inputs, signoff-engine-3). Each load now takes a tie cell of its own
+# beside it.
+foreach cell {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} port {L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # REPAIR
 # Only slew, capacitance and wire length here. Setup repair waits for the
 # tree, since it took minutes and moved the worst paths little at this stage.
