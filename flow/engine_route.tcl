@@ -53,7 +53,9 @@ puts [corner_summary]
 
 # REPAIR AT GLOBAL ROUTE
 # As in the clock stage, scan_en is free here so that the stitches are
-# repaired for shift mode, and hold keeps its 10 ps for flat timing.
+# repaired for shift mode. Hold takes 20 ps: with 10 ps the fast corner read
+# +4.4 ps here and -3.3 ps once extracted (release-1), and flat timing
+# reads the engine's hold a few ps worse again.
 # Setup is repaired here first, on the routed wire lengths: with hold
 # repair alone, setup went from -170 to -246 ps at this stage and ended at
 # -229 ps on extracted wires (engine-route-1). Slew and capacitance keep
@@ -63,7 +65,7 @@ set_false_path -setup -from [get_ports scan_en]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 5 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion -verbose
