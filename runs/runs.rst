@@ -899,3 +899,23 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-fourth-pass.rst`
+   * - gatesim-engine-1
+     - qce_engine
+     - signoff --only gatesim on release-1's engine with the patched bench: 24 of 24 pass
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - ci-15
+     - both
+     - make ci in a fresh clone on 6f65cf1 (patched bench): exit 0, with the specification lock compared
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`

@@ -174,6 +174,8 @@ checks applied to a state that the specification leaves free. They now apply onl
 logic (``rst_low`` past the bench's ``RESET_GRACE`` of four edges), after the start and after random inputs. The
 patched bench passed all 48 runs (12 tests from seeds 1, 2, 3 and all ones) with the tool's build commands, and
 still failed, with the same message, when one sample's tag was forced to 0xff at 1.11 us.
+``signoff run --only gatesim`` on release-1's engine netlists with the patched bench (``gatesim-engine-1``) then
+passed 24 of 24 items.
 
 The top's route stage (``top-route-7``) reached global route without overflow (-163.3 ps before repair), and its setup
 repair then stopped::

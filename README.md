@@ -58,9 +58,13 @@ The design is not signed off. What stands:
   coverage and mutants through `signoff`, and two Murphi models that pass (`make model`).
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
   clock tree, routing, extraction and GDS, with the engine's views written one corner and mode a session.
-- The engine routed to GDS (`engine-final-2`) and its whole sign-off run (`signoff-engine-3`): lock, size,
-  structure, design, grid, crossings, equivalence, placement, routing, LVS, DRC, parasitics, corners, bench,
-  coverage, macros, exceptions, constraints, clocks, SDC, power, IR, gate simulation, mutants and RTL pass.
+- The engine built from a clean clone by `make -j2 signoff` (release-1) and its whole sign-off run
+  (`signoff-engine-4`): lock, size, structure, design, grid, crossings, equivalence, placement, routing, LVS, DRC,
+  parasitics, corners, bench, coverage, macros, exceptions, constraints, clocks, SDC, power, IR, mutants and RTL
+  pass.
+- The routed top of the third pass (`top-final-1`) with a whole sign-off run (`signoff-top-2`), and on it, after the
+  fourth pass's changes, crossings and constrained pass, and static IR drop is 2.15% and 2.13% with M7 straps over
+  the engines drawn in (runs/top-fourth-pass.rst).
 - The project's own checks: the scan shift simulation through every chain, the four-state reset simulation, flat
   timing of both modes and corners with flat skew and insertion, the SLVT share, and the layout check of
   utilization, aspect ratios, channels, trunk wire and reserved tracks. `make signoff` runs them after both sign-off
@@ -70,15 +74,17 @@ The design is not signed off. What stands:
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The engine misses setup by 28 ps on 18 endpoints and fast-corner hold by 7 ps on 3, and 29 pins break the slew
-  limit, on extracted parasitics. The ECO repair round, tried in scratch folders, now extracts in a session of its
-  own, but its detailed route stopped on a pin without access (engine-eco-4), so it stays off.
-- The top is routed to GDS (`top-final-1`) and has a whole sign-off run (`signoff-top-2`), which is open: setup
-  misses by 65 ps on 304 endpoints, 72 pins break the slew limit (south inputs cross the central channel
-  unbuffered), one register clock pin has 97.9 ps of clock slew at TT, static IR drop is 4.87% and 4.63% against
-  2.5% with the sparser M7 straps that let the detailed route converge, crossings are not all listed, and one
-  clk-to-pclk scan link has no bound. Flat timing misses setup by 69 ps at SS and hold by 7 ps at FF, and flat
-  insertion is 598.6 ps against 595 ps (runs/top-third-pass.rst).
+- The engine misses setup by 37 ps on 10 endpoints and fast-corner hold by 3.3 ps on 2, and 26 pins break the slew
+  limit, on extracted parasitics (`signoff-engine-4`). Nine of those pins hang on one tie net, which the placement
+  now splits, and the route stage's hold margin is now 20 ps; neither change has been rebuilt yet. The ECO repair
+  round stays off, since its detailed route stopped on a pin without access (engine-eco-4).
+- The engine's gate simulation failed from one random start in `signoff-engine-4`, on a check of the bench that
+  applied before any reset had reached the logic. The bench now leaves that state free (runs/top-fourth-pass.rst).
+- The top with the fourth pass's changes (channel rows and a second repeater on every south wire, a buffer at every
+  port, a leaf buffer for registers on clock branch nets, M7 straps over the engines) has reached its detailed route
+  in release-1, but not GDS or sign-off yet. In `signoff-top-2` on the third pass's top, setup missed by 65 ps on
+  304 endpoints, 72 pins broke the slew limit and one clock pin the clock slew limit. Flat timing there missed setup
+  by 69 ps at SS and hold by 7 ps at FF, and flat insertion was 598.6 ps against 595 ps.
 - The engine's clock trunk leaves M5 and M6 near 104 of its trunk nets (470.3 um in all).
 
 ## Documents
