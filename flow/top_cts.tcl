@@ -63,7 +63,7 @@ set block [ord::get_db_block]
 # so every engine pin sees the same buffers and wire lengths. The tree
 # builder's own macro tree reached the end engines 120 ps after the middle
 # ones and 475 ps after the clk pin (top-cts-2), against the top's 250 ps.
-# A buffer at the mouth of the central channel feeds the trunk.
+# Buffers halfway up the central channel and at its mouth feed the trunk.
 set dbu [$block getDefUnits]
 set clock_net [[$block findBTerm clk] getNet]
 
@@ -138,7 +138,22 @@ set channel_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 foreach iterm [concat $engine_pins $register_pins] {
   $iterm disconnect
 }
-set trunk [trunk_buffer clock_channel BUFx16f_ASAP7_75t_L $channel_x [expr {$spine_bottom + $dbu}] $clock_net]
+# The clk wire rises about 200 um from its pin to the channel's mouth, so a
+# buffer in the channel rows halfway up splits it. Flat insertion reached
+# 598.6 ps against 595 ps with the pin driving the whole wire (top-final-1).
+set channel_rows {}
+foreach row [$block getRows] {
+  if {[string match channel_row_* [$row getName]]} {
+    lappend channel_rows [lindex [$row getOrigin] 1]
+  }
+}
+if {![llength $channel_rows]} {
+  error "cts: the floorplan has no channel rows"
+}
+set channel_rows [lsort -integer $channel_rows]
+set channel_y [lindex $channel_rows [expr {[llength $channel_rows] / 2}]]
+set channel_middle [trunk_buffer clock_channel_middle BUFx16f_ASAP7_75t_L $channel_x $channel_y $clock_net]
+set trunk [trunk_buffer clock_channel BUFx16f_ASAP7_75t_L $channel_x [expr {$spine_bottom + $dbu}] $channel_middle]
 set engine_root [trunk_buffer clock_engine_root BUFx16f_ASAP7_75t_L $centre $spine_middle $trunk]
 set west [trunk_buffer clock_engine_west BUFx16f_ASAP7_75t_L $west_branch $spine_middle $engine_root]
 set east [trunk_buffer clock_engine_east BUFx16f_ASAP7_75t_L $east_branch $spine_middle $engine_root]

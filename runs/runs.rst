@@ -919,3 +919,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-fourth-pass.rst`
+   * - top-cts-9
+     - qce_top
+     - tree of top-stitch-28 with a clk buffer in the channel rows halfway up: register target 534.4 ps instead of 542.0 ps
+     - -0.0765
+     - -0.441
+     - +22.8 ps SS, +5.0 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`

@@ -137,7 +137,12 @@ With all of the above, the scratch build reached the tree (``top-cts-8``, on the
      - -59.8 ps, TNS -0.43 ns; hold +24.2 ps SS, +5.2 ps FF
      - -76.5 ps, TNS -0.44 ns; hold +22.8 ps SS, +5.0 ps FF
 
-The worse placement and stitch figures come from the one arbiter path above. Routing, GDS and the whole sign-off run
+The worse placement and stitch figures come from the one arbiter path above.
+
+The clk pin drove the 200 um of the trunk up the central channel itself, and flat insertion was 598.6 ps against
+595 ps (``top-final-1``). With a buffer for it in the channel rows as well (``top-cts-9``), the engines' mean leaf
+arrival, which the top's register groups are balanced to, came down from 542.0 ps to 534.4 ps at the tree's
+estimate, with setup and hold as in ``top-cts-8``. Release-1's top was built before this change. Routing, GDS and the whole sign-off run
 of these changes are the release run's (below).
 
 Release run (release-1)
