@@ -8,11 +8,12 @@ Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 
 
 ![routed top](runs/top_final.png)
 
-The picture is the routed top (run `top-final-1`): the eight engines in two rows around the spine, the event and
-result port registers in the west end column, the cipher port registers in the east end column, and the APB and clock
-wires rising through the central channel from the south pins. The routed engine is in
-[runs/engine_final.png](runs/engine_final.png) (run `engine-final-2`). The runs are described in
-[runs/second-pass.rst](runs/second-pass.rst) and [runs/top-third-pass.rst](runs/top-third-pass.rst).
+The picture is the routed top of release-1, the first `make signoff` from a clean clone: the eight engines in two rows
+around the spine, the event and result port registers in the west end column, the cipher port registers in the east
+end column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
+repeater rows halfway up. The routed engine is in [runs/engine_final.png](runs/engine_final.png) (run
+`engine-final-2`). The runs are described in [runs/second-pass.rst](runs/second-pass.rst),
+[runs/top-third-pass.rst](runs/top-third-pass.rst) and [runs/top-fourth-pass.rst](runs/top-fourth-pass.rst).
 
 ## Targets and results
 
