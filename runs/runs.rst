@@ -929,3 +929,33 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-fourth-pass.rst`
+   * - release-1 top
+     - qce_top
+     - placement, stitch and tree on release-1's engine views: -84.8 ps, -83.7 ps, then -76.2 ps (TNS -0.25 ns) after the tree
+     - -0.0762
+     - -0.250
+     - +22.2 ps SS, +5.1 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-route-8
+     - qce_top
+     - release-1's route stage on 7119233: -32.8 ps after repair at global route; detailed route 23,838 to 0 violations in 16 passes (1 h 42 min)
+     - -0.0328
+     - -0.273
+     - +24.4 ps SS, +5.0 ps FF
+     - 0
+     - 0
+     - n/r
+     - `top-fourth-pass.rst`
+   * - top-final-2
+     - qce_top
+     - release-1's extraction, netlist and GDS
+     - -0.0738
+     - -8.43
+     - +19.7 ps SS, -3.0 ps FF (1 endpoint)
+     - 0
+     - 0
+     - 205,728 with engines
+     - `top-fourth-pass.rst`

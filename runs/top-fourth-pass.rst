@@ -190,3 +190,28 @@ repair then stopped::
 The repair starts with buffer removal. Run again on the same tree in a scratch folder, the stage stopped at the same
 point, and without buffer removal (``top-route-7b``) its repair ended at -72.6 ps (TNS -0.878 ns) with hold met. The
 route stage now leaves buffer removal out, and release-1 went on from the top's route stage on 7119233.
+
+The top went on from its route stage. Its repair at global route ended at -32.8 ps (TNS -0.27 ns), against
+-101.6 ps in ``top-route-5``, and the detailed route went from 23,838 violations to 0 in 16 passes (1 h 42 min at 12
+threads, against 14 passes and 2 h 24 min at 8 threads for ``top-route-5``). Extracted (``top-final-2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-final-1``
+     - ``top-final-2`` (release-1)
+   * - setup at SS
+     - -65.3 ps, TNS -5.7 ns
+     - -73.8 ps, TNS -8.43 ns
+   * - hold at SS
+     - +22.0 ps
+     - +19.7 ps
+   * - hold at FF
+     - +4.2 ps
+     - -3.0 ps (1 endpoint)
+   * - design area
+     - 205,708 um2
+     - 205,728 um2
+
+The top's sign-off run began at 08:15, after its GDS.
