@@ -80,7 +80,7 @@ foreach net_name {VDD VSS} {
           set strap_via $block_via
         }
       } elseif {[$box getTechLayer] eq $strap_layer} {
-        dict set core_straps [expr {([$box xMin] + [$box xMax]) / 2}] $net_name
+        lappend core_straps [$box xMin] [$box xMax]
       } elseif {[$box getTechLayer] eq $via_level} {
         lappend upper_straps $net_name [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]
       }
@@ -90,25 +90,39 @@ foreach net_name {VDD VSS} {
 if {$strap_via eq "NULL"} {
   error "grid: pdngen drew no M7 to M8 via"
 }
+set strap_spacing [$strap_layer getSpacing]
 set engine_straps 0
 set engine_strap_vias 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "qce_engine"} continue
   set outline [$inst getBBox]
   for {set slot $index} {$slot < [llength $reserved]} {incr slot 2} {
-    set x [expr {[lindex $reserved $slot] + $gap / 2}]
-    if {$x - $strap_width / 2 < [$outline xMin] || $x + $strap_width / 2 > [$outline xMax]} continue
-    if {[dict exists $core_straps $x]} continue
+    # pdngen centres its straps half a width left of the middle track, and
+    # these follow it. A slot that the core grid already holds, or comes
+    # within spacing of, is left to the core grid: with a check on the
+    # centre alone, 67,573 shapes of release-1 overlapped a core strap of
+    # the other net, and the traced LVS found VDD shorted to VSS.
+    set x [expr {[lindex $reserved $slot] + $gap / 2 - $strap_width / 2}]
+    set left [expr {$x - $strap_width / 2}]
+    set right [expr {$x + $strap_width / 2}]
+    if {$left < [$outline xMin] || $right > [$outline xMax]} continue
+    set taken 0
+    foreach {core_left core_right} $core_straps {
+      if {$core_left < $right + $strap_spacing && $left < $core_right + $strap_spacing} {
+        set taken 1
+        break
+      }
+    }
+    if {$taken} continue
     # Sixteen slots make one period of the core grid: VDD on its first
     # slot and VSS on its ninth.
     set phase [expr {(($slot - $index) / 2) % 16}]
     set net_name [expr {($phase < 8) == ($phase % 2 == 0) ? "VDD" : "VSS"}]
     set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-    odb::dbSBox_create $wire $strap_layer [expr {$x - $strap_width / 2}] [$outline yMin] \
-      [expr {$x + $strap_width / 2}] [$outline yMax] STRIPE
+    odb::dbSBox_create $wire $strap_layer $left [$outline yMin] $right [$outline yMax] STRIPE
     incr engine_straps
-    foreach {upper_net left right y} $upper_straps {
-      if {$upper_net eq $net_name && $x > $left && $x < $right && $y > [$outline yMin] && $y < [$outline yMax]} {
+    foreach {upper_net upper_left upper_right y} $upper_straps {
+      if {$upper_net eq $net_name && $x > $upper_left && $x < $upper_right && $y > [$outline yMin] && $y < [$outline yMax]} {
         odb::dbSBox_create $wire $strap_via $x $y STRIPE
         incr engine_strap_vias
       }
