@@ -959,3 +959,23 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 0
      - 205,728 with engines
      - `top-fourth-pass.rst`
+   * - signoff-top-3
+     - qce_top
+     - release-1's whole top sign-off run on top-final-2: lock, size, structure, design, equiv, bench, placement, crossings, gatesim, coverage, power, rtl, mutants, grid, macros, parasitics, corners, IR (2.15%, 2.13%), exceptions, clocks, constrained and SDC pass; slack and electrical open; routing and LVS fail on one VDD to VSS short; DRC running at this row
+     - -0.074
+     - -8.43
+     - -3.0 ps FF (1 endpoint)
+     - 0
+     - running
+     - 205,728 with engines
+     - `top-fourth-pass.rst`
+   * - release-1 own
+     - both
+     - make signoff-own on release-1 (run by hand beside the top's DRC): SLVT 20.88% and 10.58%; layout checks; flat func setup -68.9 ps SS, hold -3.3 ps FF, skew 55.0 ps, insertion 559.0 ps
+     - -0.069
+     - -8.79
+     - -3.3 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `top-fourth-pass.rst`

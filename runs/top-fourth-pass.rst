@@ -214,4 +214,30 @@ threads, against 14 passes and 2 h 24 min at 8 threads for ``top-route-5``). Ext
      - 205,708 um2
      - 205,728 um2
 
-The top's sign-off run began at 08:15, after its GDS.
+The top's whole sign-off run (``signoff-top-3``) then ran on it. Before its DRC had finished, these had passed:
+lock, size, structure, design, equiv, bench, placement, crossings, gatesim, coverage, power, rtl, mutants, grid,
+macros, parasitics, corners, ir (2.15% on VDD, 2.13% on VSS), exceptions, clocks, constrained and sdc. Open or
+failed::
+
+  OPEN  electrical   fail slew/func/SS: 4 pins over; worst _19284_/A 0.404 ns (at most 0.32) ...
+  OPEN  slack        fail setup/func/SS: -0.073839 ns ... 485 of 5008 endpoints miss, by 8.433 ns in all
+                     fail hold/func/FF: -0.003004 ns, u_res_merge0.pending_last[3][2]$_DFFE_PP_/QN to u_res_merge0.pointer[0]$_SDFFE_PP0P_/SI
+  FAIL  lvs          fail shorts: 1 shorts: VDD to VSS
+  FAIL  routing      fail shorts: 1 shorts: VDD to VSS on M7 at 26.760 104.798 um
+
+The slew misses fell from 72 to 4, the port buffer item and the clock slew item pass, and crossings and constrained
+pass as on ``top-final-1``. The short is the grid stage's: an overlap check of the supply shapes in the final
+database found 67,573 M7 shapes over the engines overlapping a core strap of the other net. pdngen centres its M7
+straps half a width left of the middle track, and the straps over the engines were centred on it, so the check that
+skipped the core grid's slots compared centres 16 nm apart and never matched. The grid stage now places them as
+pdngen does and leaves every slot that a core strap holds or comes within spacing of. Rebuilt in the scratch folder,
+the grid has 1,766 straps over the engines (2,022 before) with 42,826 vias to M8, and no shapes of the two nets
+overlap or come within 32 nm on M6 to M9. The IR figures above come from the grid with the overlaps, so they are to
+be measured again.
+
+The project's scripts ran by hand in the clone beside the DRC (``make signoff-own``): SLVT 20.88% (engine) and 10.58%
+(top); utilization 56.4% and 80.0%, aspect ratios 0.6665 and 1.3333, channels 10.008 um, 0 shapes on reserved
+tracks; trunk wire below the allowed layers 383.0 um (engine) and 236.2 um (top); flat timing in functional mode at
+SS -68.9 ps (TNS -8.79 ns) with hold met, at FF hold -3.3 ps (TNS -0.037 ns), flat skew 55.0 ps and insertion 559.0
+ps at SS. The shift-mode flat sessions and the scan and four-state simulations had not finished at landing, and
+make's summary was not reached.

@@ -29,19 +29,19 @@ that passes through them is an estimate.
 | mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 90%; engine draw 100% and 95% | `ci-7`, `signoff-engine-3` |
 | engine setup at placement | within 5% of the period (-0.055 ns) | -0.002 ns, TNS -0.014 ns | `engine-place-12` |
 | engine setup and hold after routing, extracted | met | setup -0.037 ns (10 endpoints, TNS -0.219 ns); hold -3.3 ps at FF (2 endpoints) | `signoff-engine-4` (release-1) |
-| engine clock tree | skew within 100 ps, insertion within 595 ps (flat) | engine alone: 234 to 269 ps at SS (spread 35 ps) on extracted wires; flat not measured | `engine-final-2` |
+| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 55.0 ps and 559.0 ps at SS | release-1 |
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations after 8 passes; DRC and LVS pass | release-1, `signoff-engine-4` |
 | engine slew | 0.32 ns | 26 pins over at SS (worst 0.787 ns, nine of them on one tie net) | `signoff-engine-4` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41% VDD, 0.39% VSS; top 4.87% VDD, 4.63% VSS with the sparse M7 straps, 2.15% and 2.13% with the straps over the engines (IR check alone) | `signoff-engine-4`, `signoff-top-2`, `ir-engine-straps-1` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41% VDD, 0.39% VSS; top 2.15% VDD, 2.13% VSS with the straps over the engines (4.87% and 4.63% without) | `signoff-engine-4`, `signoff-top-3`, `signoff-top-2` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.003 ns, with scan flops | `top-stitch-25` |
 | top setup and hold after its clock tree | met | setup -0.060 ns (TNS -0.43 ns); hold +24 ps SS, +5 ps FF | `top-cts-5` |
-| top routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations after 14 passes | `top-route-5` |
-| top setup and hold after routing, extracted | met | setup -0.065 ns (TNS -5.7 ns); hold +22.0 ps SS, +4.2 ps FF (flow's own timing) | `top-final-1` |
-| SLVT share of cells | at most 35% | engine 20.46% (final netlist); top 16.9% (synthesis) | `engine-final-2` |
+| top routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations after 16 passes; one VDD to VSS short on M7 (grid fixed since, not rebuilt); DRC not finished | `top-route-8`, `signoff-top-3` |
+| top setup and hold after routing, extracted | met | setup -0.074 ns (485 endpoints, TNS -8.43 ns); hold -3.0 ps at FF on one scan link | `signoff-top-3` (release-1) |
+| SLVT share of cells | at most 35% | engine 20.88%, top 10.58% (final netlists) | release-1 |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
-| clock trunk wire below the allowed layers | 0 um | engine 470.3 um on 104 trunk nets; top not routed | `engine-final-2` |
-| block signal shapes on reserved tracks | 0 | engine 0 on 759 reserved M6 tracks; top not routed | `engine-final-2` |
+| clock trunk wire below the allowed layers | 0 um | engine 383.0 um, top 236.2 um | release-1 |
+| block signal shapes on reserved tracks | 0 | engine 0, top 0 | release-1 |
 | engine power, workload run | | 53.6 mW (estimate: typical-only SRAM views) | `signoff-engine-4` |
 
 ## Status
@@ -81,12 +81,17 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   round stays off, since its detailed route stopped on a pin without access (engine-eco-4).
 - The engine's gate simulation failed from one random start in `signoff-engine-4`, on a check of the bench that
   applied before any reset had reached the logic. The bench now leaves that state free (runs/top-fourth-pass.rst).
-- The top with the fourth pass's changes (channel rows and a second repeater on every south wire, a buffer at every
-  port, a leaf buffer for registers on clock branch nets, M7 straps over the engines) has reached its detailed route
-  in release-1, but not GDS or sign-off yet. In `signoff-top-2` on the third pass's top, setup missed by 65 ps on
-  304 endpoints, 72 pins broke the slew limit and one clock pin the clock slew limit. Flat timing there missed setup
-  by 69 ps at SS and hold by 7 ps at FF, and flat insertion was 598.6 ps against 595 ps.
-- The engine's clock trunk leaves M5 and M6 near 104 of its trunk nets (470.3 um in all).
+- The top of release-1 (channel rows with a second repeater on every south wire, a buffer at every port, leaf
+  buffers for registers on clock branch nets, M7 straps over the engines) is routed to GDS, and its whole sign-off run
+  (`signoff-top-3`) had not finished its DRC at landing. Of the rest, everything passes but slack (setup -74 ps on
+  485 endpoints, hold -3.0 ps on one scan link at FF), electrical (4 slew pins, down from 72), and routing and LVS,
+  which find one VDD to VSS short on M7: the straps over the engines overlapped core straps of the other net. The grid
+  stage now leaves those slots to the core grid, and a rebuilt grid has no overlap, but the top has not been routed
+  again. Flat timing on release-1 misses setup by 69 ps at SS and hold by 3.3 ps at FF; flat skew (55.0 ps) and
+  insertion (559.0 ps) are within their limits.
+- Since release-1, the engine's placement splits its tie net and its route stage takes a 20 ps hold margin, and the
+  top's tree buffers the clk wire halfway up the channel (`top-cts-9`); none of these has been through a full build.
+- The clock trunks leave their layers near the pins: 383.0 um in the engine and 236.2 um in the top (release-1).
 
 ## Documents
 
