@@ -699,7 +699,9 @@ every M2 rail that it crosses, and at every fourth gap the detailed route did no
 density gave 4.87% of drop over the engines (``signoff-top-2``), which draw nearly all of the current. Over the
 engines there are no rows and no stacks, so more straps stand there, every second gap, each joined to the M8 straps
 of its net and to every engine strap of its net that it crosses. The same straps drawn into the routed ``top-final-1``
-database gave 2.15% on VDD and 2.13% on VSS (the IR check alone, ``ir-engine-straps-1``).
+database gave 2.15% on VDD and 2.13% on VSS (the IR check alone, ``ir-engine-straps-1``), and the routed top of
+release-1 the same. Both grids still had straps that overlapped core straps of the other net, which the grid stage
+now leaves out (1,766 straps over the engines instead of 2,022), so the figure is to be measured again.
 
 Manufacturability rules
 -----------------------

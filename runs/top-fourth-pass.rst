@@ -66,7 +66,8 @@ scratch script (2,022 straps, 49,034 M7 to M8 vias, 184,942 VIA67), and ``signof
      - 2.13%
 
 A first attempt at that run had no engine sign-off folder beside it, and so counted no engine power (16.3 mW in all,
-0.87%). It is not counted. The IR pending row was removed. The grid stage in the flow gave the same straps in the
+0.87%). It is not counted. The IR pending row was removed. The scratch straps had the same overlap with core straps
+of the other net as release-1's grid (below). The grid stage in the flow gave the same straps in the
 scratch build (2,022 straps with 49,034 vias to M8, and 207,631 VIA67 in all).
 
 South pins
