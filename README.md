@@ -64,8 +64,8 @@ The design is not signed off. What stands:
   parasitics, corners, bench, coverage, macros, exceptions, constraints, clocks, SDC, power, IR, mutants and RTL
   pass.
 - The routed top of the third pass (`top-final-1`) with a whole sign-off run (`signoff-top-2`), and on it, after the
-  fourth pass's changes, crossings and constrained pass, and static IR drop is 2.15% and 2.13% with M7 straps over
-  the engines drawn in (runs/top-fourth-pass.rst).
+  fourth pass's changes, crossings and constrained pass. Static IR drop read 2.15% and 2.13% with M7 straps over the
+  engines, on grids whose straps still overlapped core straps of the other net (runs/top-fourth-pass.rst).
 - The project's own checks: the scan shift simulation through every chain, the four-state reset simulation, flat
   timing of both modes and corners with flat skew and insertion, the SLVT share, and the layout check of
   utilization, aspect ratios, channels, trunk wire and reserved tracks. `make signoff` runs them after both sign-off
