@@ -240,5 +240,5 @@ The project's scripts ran by hand in the clone beside the DRC (``make signoff-ow
 (top); utilization 56.4% and 80.0%, aspect ratios 0.6665 and 1.3333, channels 10.008 um, 0 shapes on reserved
 tracks; trunk wire below the allowed layers 383.0 um (engine) and 236.2 um (top); flat timing in functional mode at
 SS -68.9 ps (TNS -8.79 ns) with hold met, at FF hold -3.3 ps (TNS -0.037 ns), flat skew 55.0 ps and insertion 559.0
-ps at SS. The shift-mode flat sessions and the scan and four-state simulations had not finished at landing, and
-make's summary was not reached.
+ps at SS; in shift mode setup met at both corners (+375 ps at SS) and hold -3.3 ps at FF on the same endpoints. The
+scan shift and four-state simulations had not finished at landing, and make's summary was not reached.
