@@ -25,6 +25,27 @@ foreach cell {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} port {L H} {
 estimate_parasitics -placement
 repair_design
 
+# OUTPUT DRIVERS
+# An output port drives the top's wire to its first repeater, 12 to 20 fF in
+# release-1's top, where an INVx1 at the pin gave 0.19 ns of slew and the
+# slowest arcs of the engine's view. Inverters and buffers that drive a port
+# are raised to INVx3 and BUFx4f of their own threshold voltage.
+set resized 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]
+        && [regexp {^(INV|BUF)x[123]_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind vt]} {
+      replace_cell [$inst getName] [dict get {INV INVx3 BUF BUFx4f} $kind]_ASAP7_75t_$vt
+      incr resized
+    }
+  }
+}
+puts "place: $resized output drivers resized"
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
