@@ -141,6 +141,8 @@ module qce_res_merge (
   end
 
   // BUS
+  // The bus is ORed from the east engine to the west one, so that the chain that synthesis builds ends beside
+  // the west registers. Taken west to east, the west engine's beat ran east to the last gate and back.
   logic         bus_valid;
   logic [127:0] bus_data;
   logic [2:0]   bus_kind;
@@ -151,7 +153,7 @@ module qce_res_merge (
     bus_data = '0;
     bus_kind = '0;
     bus_last = 1'b0;
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 3; e >= 0; e--) begin
       if (tap_grant[e]) begin
         bus_valid = bus_valid | engine_valid[e];
         bus_data = bus_data | engine_data[e];
