@@ -72,7 +72,9 @@ global_route -start_incremental
 # the incremental router (GRT-0228, horizontal edge usage 65535 against
 # 3300) in release-1, and without it the pass ended at -72.6 ps.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+# Hold keeps 15 ps at global route, since release-1 lost at least 8 ps on one scan
+# link between this estimate and extraction.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement -max_displacement {100 100}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt -allow_congestion
