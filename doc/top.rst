@@ -115,3 +115,12 @@ The sample arbiter in ``qce_cph_if`` keeps its grant register beside it, in the 
 grant bit stands beside that engine's tap. Both take the same winner, so they agree in every cycle. The copy gates the
 engine's sample onto the bus and drives the engine's grant pin, so the gate path no longer runs from the east end to
 the tap and back.
+
+Result bus order
+----------------
+
+Each row's result bus is an OR of the four engines' gated result registers, and synthesis maps it as a chain of
+AND-OR gates in the order that the RTL gives. The chain must end beside the row's west output registers, so
+``qce_res_merge`` ORs from the east engine to the west one. Taken west to east, the gate that joined the east engines
+was placed between them, and the west engine's beat ran east to it and back, 74 ps over the cycle at SS on release-1's
+routed top (``runs/release-2.rst``). The sample bus in ``qce_cph_if`` runs west to east, towards its east registers.

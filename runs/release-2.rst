@@ -1,0 +1,89 @@
+Release 2: result bus order, engine output drivers and clock trunk guides
+=========================================================================
+
+Release-1's routed top missed setup by 74 ps on 485 endpoints (``signoff-top-3``). Every one of them was a path of
+the result buses or of the cipher interface's grant. This pass mends the two causes that the paths showed, keeps a
+larger hold margin at the top's global route, and moves the clock trunk nets that the global router left on the
+signal layers. The changes were judged on release-1's databases and in a scratch top on release-1's engine views,
+and then went into a second ``make -j2 signoff`` from a clean clone (release-2).
+
+Result bus order
+----------------
+
+``signoff-top-3``'s worst path, at SS::
+
+  0.2797 ^ u_engine4/clk (qce_engine)
+  0.6671 v u_engine4/res_data[70] (qce_engine)
+  0.8705 v _20497_/Y (AO22x2_ASAP7_75t_R)
+  1.0749 v _20498_/Y (AO221x2_ASAP7_75t_R)
+  1.1958 v wire1031/Y (BUFx12f_ASAP7_75t_R)
+  ... five more BUFx12f repeaters
+  1.6108 v u_res_merge1.store_data[3][70]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+  -0.0738   slack (VIOLATED)
+
+The violating endpoints by start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - endpoints
+   * - ``u_engine4`` (result outputs)
+     - ``u_res_merge1``
+     - 182
+   * - ``u_engine0`` (result outputs)
+     - ``u_res_merge0``
+     - 143
+   * - ``u_res_merge0.tap_grant``
+     - ``u_res_merge0``
+     - 86
+   * - ``u_res_merge1.tap_grant``
+     - ``u_res_merge1``
+     - 42
+   * - ``u_cph_if.engine_grant``
+     - ``u_cph_if``
+     - 32
+
+Engines 0 and 4 are the west ends of the two rows. The merge unit ORed the four engines' result registers from
+engine 0 to engine 3, and synthesis mapped the OR as an AO22 of the two west engines followed by an AO221 with the two
+east ones. The placer set the AO22 at x = 221 um and the AO221 at x = 370 um, between the engines whose inputs they
+take, so a beat of engine 4 (pin at x = 91 um) ran east for 280 um to the last gate and then west again to the
+registers at the west edge (x = 14 um). The cipher interface's bus already runs west to east, towards its registers.
+
+The merge unit now ORs from engine 3 down to engine 0, so the chain ends with the west engines beside the west
+registers. A scratch top on release-1's engine views, with only this change, placed at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS at placement
+     - TNS
+   * - release-1 top
+     - -84.8 ps
+     - -611.8 ps
+   * - ``top-place-29`` (bus from east to west)
+     - -5.0 ps
+     - -12.9 ps
+
+The worst paths left at placement start at a reset register and end at the arbiter's grant (``rst_merge[0]`` to
+``u_res_merge0.tap_grant[3]``).
+
+Engine output drivers
+---------------------
+
+Three of the top's four slew misses in ``signoff-top-3`` were nets driven by an engine output
+(``res_request[5]``, 0.404 ns at ``_19284_/A``; ``res_valid[4]``; ``smp_data[127]``), and the arbiter path above
+began with ``u_engine0/res_request`` at 0.186 ns of slew. In the engine each output is driven by an INVx1 beside the
+pin (the scan flops have only QN), sized for the 5 fF of the engine's SDC, while the top's wire to its first repeater
+was 12 to 20 fF. Engine placement now raises every inverter or buffer that drives an output port to INVx3 or BUFx4f
+of the same threshold voltage: 279 cells, 10 um2, with the placement's timing unchanged (WNS -237.12 ps before and
+after, on release-1's engine grid).
+
+Hold margin at the top's global route
+-------------------------------------
+
+The top's route stage repaired hold to 5 ps at global route, and release-1's scan link
+``u_res_merge0.pending_last[3][2]`` to ``u_res_merge0.pointer[0]`` read -3.0 ps at FF after extraction. The margin is
+now 15 ps.
