@@ -65,7 +65,9 @@ set_false_path -setup -from [get_ports scan_en]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 5 -skip_last_gasp
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+# Hold keeps 10 ps. With 20, the repair added 4,294 buffers against 182 and
+# took setup from -44 to -115 ps at this stage (release-2's first attempt).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion -verbose
