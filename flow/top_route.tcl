@@ -111,6 +111,10 @@ if {[check_antennas]} {
   check_antennas
 }
 
+# CLOCK TRUNK GUIDES
+set trunk_guide_layers {M6 M7}
+source $::env(QCE_ROOT)/flow/trunk_guides.tcl
+
 # DETAILED ROUTE
 detailed_route -output_drc $build/route_drc.rpt \
   -verbose 1
