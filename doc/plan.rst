@@ -716,7 +716,10 @@ The rules are applied by script from the installed kit at build time and only re
   reserved track every 0.256 um). No signal shape of the block may lie on a reserved track, and we keep supply straps
   and via landings off them as well.
 - Clock nets above the leaf cluster buffers route on M5 and M6 in partitions and on M6 and M7 at the top. No clock
-  trunk wire may run below these layers beyond 1 um of a pin.
+  trunk wire may run below these layers beyond 1 um of a pin. The global router holds only those clock nets to their
+  layers whose loads include no clock pin, and a partition's clk pin and a clock gate's input count as clock pins.
+  Before detailed routing, the route stage therefore moves every trunk guide that runs below these layers to the
+  trunk layer of its direction (``flow/trunk_guides.tcl``).
 
 The reservation costs a partition a quarter of its M6, which the ACK encoder's priority network and the window slide
 need most. This is why the window update and the encoder sit among the window banks, where their wires are short.

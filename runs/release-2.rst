@@ -87,3 +87,38 @@ Hold margin at the top's global route
 The top's route stage repaired hold to 5 ps at global route, and release-1's scan link
 ``u_res_merge0.pending_last[3][2]`` to ``u_res_merge0.pointer[0]`` read -3.0 ps at FF after extraction. The margin is
 now 15 ps.
+
+Clock trunk guides
+------------------
+
+Release-1's layout check counted 236.2 um of top trunk wire below M6 and M7, 181.8 um of it on the four nets from the
+pair buffers in the spine to the engines' clk pins (45.446 um each). Their global-route guides were on M5 over the
+whole run from the buffer to each pin::
+
+  clock_engine_pair_0_net M5 via M5 term 1 105.45 224.01 106.02 249.66
+  clock_engine_pair_0_net M5 via M5 term 1 105.45 198.93 106.02 224.58
+
+The global router keeps a clock net on its clock layers (M6 and M7 here) only if no load is a clock pin, and the
+engines' clk pins are clock pins in their Liberty views. The same holds for nets into the engines' clock gates.
+``flow/trunk_guides.tcl`` now moves every guide of a trunk net that runs below the trunk layers beyond one gcell to
+the trunk layer of its direction, with a via stack at each end, before detailed routing. The top's route stage
+sources it.
+
+To judge it without a whole route, the four pair nets of release-1's routed top lost their wires, got the new guides
+and were routed again by ``detailed_route`` on the routed database at three threads (``trunk-guides-1``): 0 violations
+after 81 minutes, and ``scripts/check_layout.tcl`` read 80.5 um of trunk wire below M6 and M7 against 236.2 um. The
+pair nets are no longer among the misses. The rest lies near the pins of the tree's own buffers, where the guides are
+already on M6 and M7 and the detailed router leaves them.
+
+Engine hold margin
+------------------
+
+The engine's route stage had taken a hold margin of 20 ps after release-1. In release-2's first attempt the repair at
+global route inserted 4,294 hold buffers, and setup read -115.3 ps after it (release-1: 182 buffers, -44.1 ps). The
+run was stopped in its detailed route and the margin went back to 10 ps, which gave 214 buffers and -117.5 ps. The
+hold margin was therefore not the cause. The timing before any repair at global route already differed (-221.6 ps
+against -151.1 ps) while the tree stage's figures were equal (-18.0 and -18.1 ps), and the global route's wire length
+and usage were equal within 0.1%. The worst path at global route is the same family in both runs
+(``u_ctx.u_encoder_largest[1]`` into ``u_ctx.u_ack.snap_edges``): release-1's repair raised ``_51096_`` to BUFx3
+and left a 20.8 fF net behind the OA21 that follows, while release-2's kept BUFx2 and left 31.3 fF there, where the
+AND2 behind it took 204 ps. The repair's result on this path changes from run to run, and release-2 went on with it.
