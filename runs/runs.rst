@@ -979,3 +979,83 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-fourth-pass.rst`
+   * - ci-16
+     - both
+     - make ci in a fresh clone on 818e22d (bus order, engine output drivers, top hold margin): exit 0 in 18 min
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `release-2.rst`
+   * - top-place-29
+     - qce_top
+     - scratch top on release-1's engine views with the result bus ORed from east to west: placement
+     - -0.005
+     - -0.013
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `release-2.rst`
+   * - trunk-guides-1
+     - qce_top
+     - release-1's routed top, the four engine pair nets with guides moved to M7 and routed again (3 threads, 81 min): 0 violations; trunk wire below M6 and M7 236.2 to 80.5 um
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - `release-2.rst`
+   * - release-2 engine, first attempt
+     - qce_engine
+     - make -j2 signoff from a clean clone of 818e22d, 12 threads: global route after repair -115.3 ps with 4,294 hold buffers (20 ps margin); stopped in detailed route
+     - -0.115
+     - -7.60
+     - +21.1 ps SS, +2.5 ps FF
+     - 0
+     - n/r
+     - n/r
+     - `release-2.rst`
+   * - release-2 engine route
+     - qce_engine
+     - the same from the route stage with a 10 ps hold margin (52241ba): -117.5 ps at global route after repair, 214 hold buffers
+     - -0.1175
+     - -8.40
+     - +20.3 ps SS, +7.7 ps FF
+     - 0
+     - running
+     - n/r
+     - `release-2.rst`
+   * - top-eco-1 to -3
+     - qce_top
+     - ECO repair round on release-1's routed top: RSZ-0074 (a global route missing a pin) in the incremental router's mode, also after a new global route; with placement estimates for changed nets the resizer crashed (signal 11)
+     - -0.0738
+     - -8.43
+     - -3.0 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `release-2.rst`
+   * - top-eco-4
+     - qce_top
+     - the round with setup repair by sizing only: 185 resized, 33 pin swaps, 42 hold buffers, 721 nets routed again; detailed route 3,015 violations after its first pass, stopped for memory
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 3,015 (pass 1)
+     - n/r
+     - `release-2.rst`
+   * - engine-eco-5
+     - qce_engine
+     - the engine's round, setup by sizing only, on release-1's routed engine: 3 buffers for 26 slew and capacitance misses, 4 resized and 1 pin swap took the setup estimate from -36.9 to +4.2 ps, 149 hold buffers; 6,456 nets routed again; stopped for memory at 30% of the first pass
+     - +0.0042 (estimate)
+     - 0
+     - +10.0 ps (estimate)
+     - n/r
+     - n/r
+     - n/r
+     - `release-2.rst`
