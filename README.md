@@ -51,7 +51,8 @@ timing report of the top. Three are in runs/second-pass.rst: `qce_regs` register
 keeps a copy of its tap grants beside the arbiter, and `qce_cph_if` lets the port's ready select last. Four are in
 runs/top-third-pass.rst: a registered copy of the core reset for each top unit and engine, copies of the sample
 grants beside the engines' taps, the result arbiter's own `decided` flag, and result store data that has no reset
-and takes the bus in every cycle.
+and takes the bus in every cycle. One is in runs/release-2.rst: each row's result bus is ORed from the east engine to
+the west one, so that its gate chain ends beside the west registers (release-1's top missed setup by 74 ps there).
 
 The design is not signed off. What stands:
 
