@@ -122,3 +122,47 @@ and usage were equal within 0.1%. The worst path at global route is the same fam
 (``u_ctx.u_encoder_largest[1]`` into ``u_ctx.u_ack.snap_edges``): release-1's repair raised ``_51096_`` to BUFx3
 and left a 20.8 fF net behind the OA21 that follows, while release-2's kept BUFx2 and left 31.3 fF there, where the
 AND2 behind it took 204 ps. The repair's result on this path changes from run to run, and release-2 went on with it.
+
+Release run (release-2)
+-----------------------
+
+``make -j2 signoff NUM_CORES=12`` started in an empty build folder of a clean clone of 818e22d at 09:39. It was
+stopped twice and continued by make on later commits, whose inputs for the finished stages were unchanged: at 09:50 on
+818e22d itself, so that the top's synthesis took the new bus order (make had already built the top's netlist from the
+first commit), and at 10:52 on 52241ba in the engine's detailed route (above). The top's route stage ran on a51b627,
+with the trunk guides.
+
+The engine (``signoff-engine-5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1 (``signoff-engine-4``)
+     - release-2 (``signoff-engine-5``)
+   * - setup at SS, extracted
+     - -37 ps, 10 endpoints, TNS -0.219 ns
+     - -112 ps, 165 endpoints, TNS -7.98 ns
+   * - hold at FF
+     - -3.3 ps, 2 endpoints
+     - -2.4 ps, 2 endpoints (window bank wd_in)
+   * - slew pins over 0.32 ns at SS
+     - 26 (worst 0.787 ns, tie net)
+     - 15 (worst 0.435 ns)
+   * - gate simulation
+     - fail (bench, since mended)
+     - 24 of 24 pass
+   * - trunk wire below M5 and M6
+     - 383.0 um
+     - 287.3 um
+   * - checks passed
+     - 23
+     - 25
+
+The engine's sign-off run passes everything but slack, electrical and record. The setup miss comes from the repair at
+global route (above). An ECO round that only resizes cells was tried on the routed engine (``engine-eco-6``): 21
+resized cells and 2 pin swaps took the resizer's estimate to +2.4 ps, and 105 hold buffers took hold to +10 ps. Its
+detailed route has to reconnect 5,257 nets, since every cell within 1 um of a changed one loses its wires to avoid
+DRT-1231, and after 55 minutes at three threads it stood at 8,568 violations at 90% of its first pass. It was stopped
+to leave memory for the engine's trunk guide test beside the release, and the round stays off until a route of it has
+been seen to converge.

@@ -1059,3 +1059,33 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `release-2.rst`
+   * - release-2 engine
+     - qce_engine
+     - make -j2 signoff from a clean clone (818e22d, the route stage from 52241ba), 12 threads: synthesis to GDS and views; detailed route 18,552 to 0 violations; extracted at the ECO stage -111.9 ps, hold -2.4 ps FF
+     - -0.112
+     - -7.98
+     - +17.6 ps SS, -2.4 ps FF
+     - 0
+     - 0
+     - 13,632 cells and macros at 56%
+     - `release-2.rst`
+   * - signoff-engine-5
+     - qce_engine
+     - release-2's whole engine sign-off: 25 pass (lock, gatesim 24 of 24, DRC, LVS, IR 0.41%); open slack, electrical (15 slew pins at SS), record
+     - -0.112
+     - -7.98
+     - -2.4 ps FF (2 endpoints)
+     - n/r
+     - pass
+     - n/r
+     - `release-2.rst`
+   * - engine-eco-6
+     - qce_engine
+     - the round by sizing only on release-2's routed engine: 21 resized and 2 pin swaps took the setup estimate from -111.9 to +2.4 ps, 105 hold buffers; 121 cells changed, 2,849 neighbours, 5,257 nets routed again; 8,568 violations at 90% of the first pass after 55 min at 3 threads, stopped
+     - +0.0024 (estimate)
+     - 0
+     - +10.0 ps (estimate)
+     - n/r
+     - 8,568 (pass 0, 90%)
+     - n/r
+     - `release-2.rst`
