@@ -84,7 +84,7 @@ $(eval $(call stage,place,placed.odb,flow/engine_place.tcl $(ENGINE)/grid.odb))
 $(eval $(call stage,resize,resized.odb,flow/engine_resize.tcl $(ENGINE)/placed.odb))
 $(eval $(call stage,stitch,stitched.odb,flow/engine_stitch.tcl $(ENGINE)/resized.odb))
 $(eval $(call stage,cts,cts.odb,flow/engine_cts.tcl $(ENGINE)/stitched.odb))
-$(eval $(call stage,route,routed.odb,flow/engine_route.tcl $(ENGINE)/cts.odb))
+$(eval $(call stage,route,routed.odb,flow/engine_route.tcl flow/trunk_guides.tcl $(ENGINE)/cts.odb))
 $(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl flow/extract.tcl $(ENGINE)/routed.odb))
 $(eval $(call stage,final,final.odb,flow/engine_final.tcl $(ENGINE)/eco.odb))
 

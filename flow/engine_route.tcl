@@ -53,9 +53,7 @@ puts [corner_summary]
 
 # REPAIR AT GLOBAL ROUTE
 # As in the clock stage, scan_en is free here so that the stitches are
-# repaired for shift mode. Hold takes 20 ps: with 10 ps the fast corner read
-# +4.4 ps here and -3.3 ps once extracted (release-1), and flat timing
-# reads the engine's hold a few ps worse again.
+# repaired for shift mode.
 # Setup is repaired here first, on the routed wire lengths: with hold
 # repair alone, setup went from -170 to -246 ps at this stage and ended at
 # -229 ps on extracted wires (engine-route-1). Slew and capacitance keep
@@ -65,8 +63,7 @@ set_false_path -setup -from [get_ports scan_en]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 5 -skip_last_gasp
-# Hold keeps 10 ps. With 20, the repair added 4,294 buffers against 182 and
-# took setup from -44 to -115 ps at this stage (release-2's first attempt).
+# Hold keeps 10 ps. With 20, the repair added 4,294 buffers against 214.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 utl::teeStringBegin
@@ -89,6 +86,10 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $report
 puts [corner_summary]
+
+# CLOCK TRUNK GUIDES
+set trunk_guide_layers $clock_trunk_layers
+source $::env(QCE_ROOT)/flow/trunk_guides.tcl
 
 # CLOCK TRUNK LAYERS
 # The clock nets are found from the clk port through buffers and clock
