@@ -166,3 +166,32 @@ detailed route has to reconnect 5,257 nets, since every cell within 1 um of a ch
 DRT-1231, and after 55 minutes at three threads it stood at 8,568 violations at 90% of its first pass. It was stopped
 to leave memory for the engine's trunk guide test beside the release, and the round stays off until a route of it has
 been seen to converge.
+
+The top, on release-2's engine views, stage by stage against release-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release-1 setup at SS
+     - release-2 setup at SS
+   * - placement
+     - -84.8 ps (TNS -611.8 ps)
+     - -0.2 ps (TNS -0.2 ps)
+   * - scan stitch
+     - -83.7 ps
+     - -3.0 ps (TNS -4.5 ps)
+   * - clock tree, after repair
+     - -76.2 ps
+     - -91.4 ps (TNS -136.6 ps), hold +20.0 ps SS, +5.0 ps FF
+   * - global route, after repair
+     - -32.8 ps
+     - -23.3 ps (TNS -103.2 ps), hold +39.1 ps SS, +14.8 ps FF
+   * - global route overflow
+     - 0
+     - 0
+
+After the tree one path was left at -91.4 ps (``u_ev_dist.entry_engine[1][4]`` into ``u_engine3``), and the repair at
+global route took it away. The worst path at global route runs from ``u_res_merge0.stored[0]`` to
+``u_regs.drained_q``. The trunk guides moved 11 guides of 6 of the top's 92 trunk nets to M6 and M7. The detailed
+route went from 22,214 violations after its first pass to 23 after its seventh.

@@ -11,9 +11,9 @@ Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 
 The picture is the routed top of release-1, the first `make signoff` from a clean clone: the eight engines in two rows
 around the spine, the event and result port registers in the west end column, the cipher port registers in the east
 end column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
-repeater rows halfway up. The routed engine is in [runs/engine_final.png](runs/engine_final.png) (run
-`engine-final-2`). The runs are described in [runs/second-pass.rst](runs/second-pass.rst),
-[runs/top-third-pass.rst](runs/top-third-pass.rst) and [runs/top-fourth-pass.rst](runs/top-fourth-pass.rst).
+repeater rows halfway up. The routed engine of release-2 is in [runs/engine_final.png](runs/engine_final.png). The
+runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-third-pass.rst](runs/top-third-pass.rst),
+[runs/top-fourth-pass.rst](runs/top-fourth-pass.rst) and [runs/release-2.rst](runs/release-2.rst).
 
 ## Targets and results
 
@@ -28,21 +28,21 @@ that passes through them is an estimate.
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-7` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 90%; engine draw 100% and 95% | `ci-7`, `signoff-engine-3` |
 | engine setup at placement | within 5% of the period (-0.055 ns) | -0.002 ns, TNS -0.014 ns | `engine-place-12` |
-| engine setup and hold after routing, extracted | met | setup -0.037 ns (10 endpoints, TNS -0.219 ns); hold -3.3 ps at FF (2 endpoints) | `signoff-engine-4` (release-1) |
+| engine setup and hold after routing, extracted | met | setup -0.112 ns (165 endpoints, TNS -7.98 ns); hold -2.4 ps at FF (2 endpoints); release-1 read -0.037 ns | `signoff-engine-5` (release-2) |
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 55.0 ps and 559.0 ps at SS | release-1 |
-| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations after 8 passes; DRC and LVS pass | release-1, `signoff-engine-4` |
-| engine slew | 0.32 ns | 26 pins over at SS (worst 0.787 ns, nine of them on one tie net) | `signoff-engine-4` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41% VDD, 0.39% VSS; top 2.15% VDD, 2.13% VSS with the straps over the engines (4.87% and 4.63% without) | `signoff-engine-4`, `signoff-top-3`, `signoff-top-2` |
-| top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.003 ns, with scan flops | `top-stitch-25` |
-| top setup and hold after its clock tree | met | setup -0.060 ns (TNS -0.43 ns); hold +24 ps SS, +5 ps FF | `top-cts-5` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | release-2, `signoff-engine-5` |
+| engine slew | 0.32 ns | 15 pins over at SS (worst 0.435 ns) | `signoff-engine-5` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 2.15% VDD, 2.13% VSS on a grid whose engine straps overlapped (4.87% and 4.63% without them) | `signoff-engine-5`, `signoff-top-3`, `signoff-top-2` |
+| top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.005 ns, at the scan stitch | release-2 |
+| top setup and hold after its clock tree | met | setup -0.091 ns (TNS -0.14 ns, one path); after the repair at global route -0.023 ns (TNS -0.10 ns); hold +14.8 ps FF | release-2 |
 | top routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations after 16 passes; one VDD to VSS short on M7 (grid fixed since, not rebuilt); DRC not finished | `top-route-8`, `signoff-top-3` |
 | top setup and hold after routing, extracted | met | setup -0.074 ns (485 endpoints, TNS -8.43 ns); hold -3.0 ps at FF on one scan link | `signoff-top-3` (release-1) |
-| SLVT share of cells | at most 35% | engine 20.88%, top 10.58% (final netlists) | release-1 |
+| SLVT share of cells | at most 35% | engine 20.81% (release-2), top 10.58% (release-1), final netlists | release-2, release-1 |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
-| clock trunk wire below the allowed layers | 0 um | engine 383.0 um, top 236.2 um | release-1 |
+| clock trunk wire below the allowed layers | 0 um | engine 287.3 um (release-2); top 236.2 um (release-1), 80.5 um with the pair nets routed again | release-2, release-1, `trunk-guides-1` |
 | block signal shapes on reserved tracks | 0 | engine 0, top 0 | release-1 |
-| engine power, workload run | | 53.6 mW (estimate: typical-only SRAM views) | `signoff-engine-4` |
+| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-5` |
 
 ## Status
 
@@ -60,10 +60,10 @@ The design is not signed off. What stands:
   coverage and mutants through `signoff`, and two Murphi models that pass (`make model`).
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
   clock tree, routing, extraction and GDS, with the engine's views written one corner and mode a session.
-- The engine built from a clean clone by `make -j2 signoff` (release-1) and its whole sign-off run
-  (`signoff-engine-4`): lock, size, structure, design, grid, crossings, equivalence, placement, routing, LVS, DRC,
-  parasitics, corners, bench, coverage, macros, exceptions, constraints, clocks, SDC, power, IR, mutants and RTL
-  pass.
+- The engine built from a clean clone by `make -j2 signoff` twice (release-1 and release-2) and its whole sign-off run
+  on release-2 (`signoff-engine-5`): lock, size, structure, design, grid, crossings, equivalence, placement,
+  routing, LVS, DRC, parasitics, corners, bench, gate simulation, coverage, macros, exceptions, constraints, clocks,
+  SDC, power, IR, mutants and RTL pass.
 - The routed top of the third pass (`top-final-1`) with a whole sign-off run (`signoff-top-2`), and on it, after the
   fourth pass's changes, crossings and constrained pass. Static IR drop read 2.15% and 2.13% with M7 straps over the
   engines, on grids whose straps still overlapped core straps of the other net (runs/top-fourth-pass.rst).
@@ -76,23 +76,21 @@ The design is not signed off. What stands:
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The engine misses setup by 37 ps on 10 endpoints and fast-corner hold by 3.3 ps on 2, and 26 pins break the slew
-  limit, on extracted parasitics (`signoff-engine-4`). Nine of those pins hang on one tie net, which the placement
-  now splits, and the route stage's hold margin is now 20 ps; neither change has been rebuilt yet. The ECO repair
-  round stays off, since its detailed route stopped on a pin without access (engine-eco-4).
-- The engine's gate simulation failed from one random start in `signoff-engine-4`, on a check of the bench that
-  applied before any reset had reached the logic. The bench now leaves that state free (runs/top-fourth-pass.rst).
-- The top of release-1 (channel rows with a second repeater on every south wire, a buffer at every port, leaf
-  buffers for registers on clock branch nets, M7 straps over the engines) is routed to GDS, and its whole sign-off run
-  (`signoff-top-3`) had not finished its DRC at landing. Of the rest, everything passes but slack (setup -74 ps on
-  485 endpoints, hold -3.0 ps on one scan link at FF), electrical (4 slew pins, down from 72), and routing and LVS,
-  which find one VDD to VSS short on M7: the straps over the engines overlapped core straps of the other net. The grid
-  stage now leaves those slots to the core grid, and a rebuilt grid has no overlap, but the top has not been routed
-  again. Flat timing on release-1 misses setup by 69 ps at SS and hold by 3.3 ps at FF; flat skew (55.0 ps) and
-  insertion (559.0 ps) are within their limits.
-- Since release-1, the engine's placement splits its tie net and its route stage takes a 20 ps hold margin, and the
-  top's tree buffers the clk wire halfway up the channel (`top-cts-9`); none of these has been through a full build.
-- The clock trunks leave their layers near the pins: 383.0 um in the engine and 236.2 um in the top (release-1).
+- The engine of release-2 misses setup by 112 ps on 165 endpoints and fast-corner hold by 2.4 ps on 2 SRAM data
+  inputs, and 15 pins break the slew limit, on extracted parasitics (`signoff-engine-5`). Release-1's engine missed
+  setup by 37 ps: the tree stage gave the same figures in both, and the repair at global route left the ACK
+  encoder's paths 70 ps worse this time (runs/release-2.rst). An ECO round that only resizes cells reads +2.4 ps on
+  the resizer's estimate, but its detailed route has not been seen to converge, so the round stays off.
+- Release-2's top (result bus ORed from east to west, stronger engine output drivers, trunk guides on M6 and M7, the
+  strap fix of the grid) placed at -0.2 ps and stood at -23.3 ps after the repair at global route, with 0 overflow.
+  Its detailed route was still running at landing (23 violations after seven passes), so it has no GDS and no
+  sign-off run yet. The last whole sign-off run of a routed top is release-1's (`signoff-top-3`), which failed
+  routing and LVS on the strap short that the grid stage has fixed since, and whose DRC had not finished.
+- The clock trunks leave their layers near the pins: 287.3 um in release-2's engine, and 80.5 um in release-1's top
+  once the engine pair nets were routed again on M7 (`trunk-guides-1`). The engine's route stage now moves its trunk
+  guides as well, not yet routed.
+- The top's ECO round after extraction stays off: with buffering the resizer stopped on RSZ-0074, and a round that
+  only resizes cells had not finished its detailed route when it was stopped (`top-eco-4`).
 
 ## Documents
 
