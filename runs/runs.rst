@@ -1089,3 +1089,23 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 8,568 (pass 0, 90%)
      - n/r
      - `release-2.rst`
+   * - ci-17
+     - both
+     - make ci in a fresh clone on 4f9dcf3 (trunk guides in both route stages, engine hold margin 10 ps): exit 0 in 25 min
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `release-2.rst`
+   * - trunk-guides-2
+     - qce_engine
+     - release-2's routed engine, 33 trunk nets with guides moved to M5 and M6 and routed again (3 threads): 445 violations after the first pass, stopped for time
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 445 (pass 0)
+     - n/r
+     - `release-2.rst`
