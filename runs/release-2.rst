@@ -123,6 +123,26 @@ and usage were equal within 0.1%. The worst path at global route is the same fam
 and left a 20.8 fF net behind the OA21 that follows, while release-2's kept BUFx2 and left 31.3 fF there, where the
 AND2 behind it took 204 ps. The repair's result on this path changes from run to run, and release-2 went on with it.
 
+ECO rounds after extraction
+---------------------------
+
+Both levels have an ECO stage that reads the routed database, extracts it in a session of its own and repairs only on
+request (``QCE_ECO_REPAIR``). It was tried again on release-1's routed top, in scratch folders:
+
+- ``top-eco-1``: in the incremental router's mode the resizer's first setup pass stopped with
+  ``[ERROR RSZ-0074] Failed to build tree from global routes for pin '_19449_/Y' and net '_08305_' ... found route to
+  1 pins, expected 2``.
+- ``top-eco-2``: the same after a new global route of the whole top.
+- ``top-eco-3``: with placement estimates for the nets that the resizer changes and the extracted parasitics for the
+  rest, the resizer crashed (signal 11) in its first pass.
+- ``top-eco-4``: setup repair by sizing only (no buffering, cloning or buffer removal) ran: 185 resized cells, 33 pin
+  swaps and 42 hold buffers, 721 nets routed again. Its detailed route had 3,015 violations after its first pass when it
+  was stopped to leave memory for the release.
+
+On the engine, the same sizing-only round reached the resizer's estimates above (``engine-eco-5`` on release-1,
+``engine-eco-6`` on release-2). Neither level's round has been seen to finish its detailed route, so the committed
+ECO stages pass the routed database through, and no sizing-only variant is committed.
+
 Release run (release-2)
 -----------------------
 
