@@ -214,4 +214,18 @@ The top, on release-2's engine views, stage by stage against release-1:
 After the tree one path was left at -91.4 ps (``u_ev_dist.entry_engine[1][4]`` into ``u_engine3``), and the repair at
 global route took it away. The worst path at global route runs from ``u_res_merge0.stored[0]`` to
 ``u_regs.drained_q``. The trunk guides moved 11 guides of 6 of the top's 92 trunk nets to M6 and M7. The detailed
-route went from 22,214 violations after its first pass to 23 after its seventh.
+route went from 22,214 violations after its first pass to 0 after its 13th (``top-route-9``).
+
+On the flow's own extraction at the ECO and final stages (``top-final-3``) the top misses setup by 42.0 ps (TNS
+-0.28 ns) and meets hold at both corners (+36.0 ps at SS, +4.3 ps at FF), against release-1's -73.8 ps (TNS -8.43 ns)
+and -3.0 ps. The worst paths now start at the east engine of a row, or at its tap grant, and end in the row's west
+result registers::
+
+  -42.0 u_engine7 -> u_res_merge1.store_valid[1][1]
+  -40.7 u_res_merge1.tap_grant[3] -> u_res_merge1.store_data[0][0]
+  -30.1 u_engine7 -> u_res_merge1.stored[1]
+  -15.3 u_engine3 -> u_res_merge0.store_valid[1][1]
+
+The east engine's beat now has the longest run, the whole row, as the bus order implies. The layout check on the final
+database reads 38.8 um of trunk wire below M6 and M7 (release-1: 236.2 um), no shape on a reserved track, 79.9%
+utilization, and the SLVT share of the final netlist is 13.29%. The top's sign-off run had only started at landing.

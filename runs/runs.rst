@@ -1109,3 +1109,23 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 445 (pass 0)
      - n/r
      - `release-2.rst`
+   * - top-route-9
+     - qce_top
+     - release-2's top route stage (a51b627): -184.5 ps before repair, -23.3 ps after it, 0 overflow, trunk guides on 6 nets; detailed route 22,214 to 0 violations in 13 passes
+     - -0.0233
+     - -0.103
+     - +39.1 ps SS, +14.8 ps FF
+     - 0
+     - 0
+     - n/r
+     - `release-2.rst`
+   * - top-final-3
+     - qce_top
+     - release-2's top, ECO stage passing through, final and GDS, on the flow's extraction; layout check 38.8 um trunk wire, 0 reserved-track shapes; SLVT 13.29%
+     - -0.042
+     - -0.280
+     - +36.0 ps SS, +4.3 ps FF
+     - 0
+     - 0
+     - 79.9% utilization
+     - `release-2.rst`

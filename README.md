@@ -8,7 +8,7 @@ Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 
 
 ![routed top](runs/top_final.png)
 
-The picture is the routed top of release-1, the first `make signoff` from a clean clone: the eight engines in two rows
+The picture is the routed top of release-2, the second `make signoff` from a clean clone: the eight engines in two rows
 around the spine, the event and result port registers in the west end column, the cipher port registers in the east
 end column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
 repeater rows halfway up. The routed engine of release-2 is in [runs/engine_final.png](runs/engine_final.png). The
@@ -35,13 +35,13 @@ that passes through them is an estimate.
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 2.15% VDD, 2.13% VSS on a grid whose engine straps overlapped (4.87% and 4.63% without them) | `signoff-engine-5`, `signoff-top-3`, `signoff-top-2` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.005 ns, at the scan stitch | release-2 |
 | top setup and hold after its clock tree | met | setup -0.091 ns (TNS -0.14 ns, one path); after the repair at global route -0.023 ns (TNS -0.10 ns); hold +14.8 ps FF | release-2 |
-| top routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations after 16 passes; one VDD to VSS short on M7 (grid fixed since, not rebuilt); DRC not finished | `top-route-8`, `signoff-top-3` |
-| top setup and hold after routing, extracted | met | setup -0.074 ns (485 endpoints, TNS -8.43 ns); hold -3.0 ps at FF on one scan link | `signoff-top-3` (release-1) |
-| SLVT share of cells | at most 35% | engine 20.81% (release-2), top 10.58% (release-1), final netlists | release-2, release-1 |
+| top routing | no overflow, no DRC | global route 0 overflow; detailed route 22,214 to 0 violations in 13 passes; DRC, LVS and the short check of release-2 not run yet (release-1: one VDD to VSS short, grid fixed since) | release-2, `signoff-top-3` |
+| top setup and hold after routing, extracted | met | setup -0.042 ns (TNS -0.28 ns); hold +36.0 ps SS, +4.3 ps FF, by the flow's own extraction; release-1 read -0.074 ns (485 endpoints, TNS -8.43 ns) in sign-off | `top-final-3` (release-2), `signoff-top-3` |
+| SLVT share of cells | at most 35% | engine 20.81%, top 13.29% (final netlists) | release-2 |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
-| clock trunk wire below the allowed layers | 0 um | engine 287.3 um (release-2); top 236.2 um (release-1), 80.5 um with the pair nets routed again | release-2, release-1, `trunk-guides-1` |
-| block signal shapes on reserved tracks | 0 | engine 0, top 0 | release-1 |
+| clock trunk wire below the allowed layers | 0 um | engine 287.3 um, top 38.8 um (release-1: 383.0 and 236.2 um) | release-2 |
+| block signal shapes on reserved tracks | 0 | engine 0, top 0 | release-2 |
 | engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-5` |
 
 ## Status
@@ -82,13 +82,14 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   encoder's paths 70 ps worse this time (runs/release-2.rst). An ECO round that only resizes cells reads +2.4 ps on
   the resizer's estimate, but its detailed route has not been seen to converge, so the round stays off.
 - Release-2's top (result bus ORed from east to west, stronger engine output drivers, trunk guides on M6 and M7, the
-  strap fix of the grid) placed at -0.2 ps and stood at -23.3 ps after the repair at global route, with 0 overflow.
-  Its detailed route was still running at landing (23 violations after seven passes), so it has no GDS and no
-  sign-off run yet. The last whole sign-off run of a routed top is release-1's (`signoff-top-3`), which failed
-  routing and LVS on the strap short that the grid stage has fixed since, and whose DRC had not finished.
-- The clock trunks leave their layers near the pins: 287.3 um in release-2's engine, and 80.5 um in release-1's top
-  once the engine pair nets were routed again on M7 (`trunk-guides-1`). The engine's route stage now moves its trunk
-  guides as well, not yet routed.
+  strap fix of the grid) placed at -0.2 ps, stood at -23.3 ps after the repair at global route, and routed with 0
+  violations in 13 passes. On the flow's own extraction (`top-final-3`) it misses setup by 42 ps (TNS -0.28 ns),
+  from the east engine of each row into its west result registers, and meets hold at both corners. Its GDS exists,
+  but its sign-off run had only started at landing, so DRC, LVS, routing and the rest of its checks have no result
+  yet. The last whole sign-off run of a routed top is release-1's (`signoff-top-3`), which failed routing and LVS on
+  the strap short that the grid stage has fixed since, and whose DRC had not finished.
+- The clock trunks leave their layers near the pins: 287.3 um in release-2's engine and 38.8 um in its top. The
+  engine's route stage now moves its trunk guides as the top's does, not yet routed.
 - The top's ECO round after extraction stays off: with buffering the resizer stopped on RSZ-0074, and a round that
   only resizes cells had not finished its detailed route when it was stopped (`top-eco-4`).
 
