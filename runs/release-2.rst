@@ -228,4 +228,6 @@ result registers::
 
 The east engine's beat now has the longest run, the whole row, as the bus order implies. The layout check on the final
 database reads 38.8 um of trunk wire below M6 and M7 (release-1: 236.2 um), no shape on a reserved track, 79.9%
-utilization, and the SLVT share of the final netlist is 13.29%. The top's sign-off run had only started at landing.
+utilization, and the SLVT share of the final netlist is 13.29%. The top's sign-off run (``signoff-top-4``) had passed lock, size, structure, design, equivalence, placement, crossings,
+bench, gate simulation and coverage 500 s after its start, when this record was written. The rest of its checks had no
+result yet, so routing and LVS have not yet confirmed that the strap short is gone.

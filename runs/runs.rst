@@ -1129,3 +1129,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 0
      - 79.9% utilization
      - `release-2.rst`
+   * - signoff-top-4
+     - qce_top
+     - release-2's top sign-off run, started after top-final-3: lock, size, structure, design, equiv, placement, crossings, bench, gatesim (24 of 24) and coverage pass; the rest unfinished at landing
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `release-2.rst`

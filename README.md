@@ -85,7 +85,8 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   strap fix of the grid) placed at -0.2 ps, stood at -23.3 ps after the repair at global route, and routed with 0
   violations in 13 passes. On the flow's own extraction (`top-final-3`) it misses setup by 42 ps (TNS -0.28 ns),
   from the east engine of each row into its west result registers, and meets hold at both corners. Its GDS exists,
-  but its sign-off run had only started at landing, so DRC, LVS, routing and the rest of its checks have no result
+  and its sign-off run (`signoff-top-4`) had passed lock, size, structure, design, equivalence, placement,
+  crossings, bench, gate simulation and coverage at landing; DRC, LVS, routing, slack and the rest had no result
   yet. The last whole sign-off run of a routed top is release-1's (`signoff-top-3`), which failed routing and LVS on
   the strap short that the grid stage has fixed since, and whose DRC had not finished.
 - The clock trunks leave their layers near the pins: 287.3 um in release-2's engine and 38.8 um in its top. The
