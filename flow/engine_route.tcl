@@ -58,19 +58,28 @@ puts [corner_summary]
 # repair alone, setup went from -170 to -246 ps at this stage and ended at
 # -229 ps on extracted wires (engine-route-1). Slew and capacitance keep
 # 20% in hand, because 240 pins broke the slew limit once extracted.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 5 -skip_last_gasp
 # Hold keeps 10 ps. With 20, the repair added 4,294 buffers against 214.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion -verbose
-append route_messages [utl::teeStringEnd]
-unset_path_exceptions -setup -from [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
+# A second round runs on the new global route. The first one ends at +20 ps
+# on its own estimate, but legalization then moves cells up to 18 um and
+# 21,000 nets are routed again, which left -117.5 ps in release-2. The
+# second round took that to +16.3 ps and rerouted 711 nets (engine-gr-1).
+foreach repair_tns {50 100} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 20 -repair_tns $repair_tns -max_passes 5 -skip_last_gasp
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion -verbose
+  append route_messages [utl::teeStringEnd]
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+  puts "route: after the repair round with repair_tns $repair_tns"
+  puts [corner_summary]
+}
 check_placement
 global_connect
 
