@@ -58,7 +58,10 @@ add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-pdngen
+# Untrimmed, every M7 strap runs on past its last via to M8. Trimmed, it
+# ended at that via's edge, which left the end cut 4 nm of M7 where the
+# deck wants 11 nm on two opposite sides (V7.M7.EN.1 in release-2).
+pdngen -skip_trim
 
 # ENGINE STRAPS
 # The engines draw nearly all of the top's current, and with the core
@@ -82,7 +85,7 @@ foreach net_name {VDD VSS} {
       } elseif {[$box getTechLayer] eq $strap_layer} {
         lappend core_straps [$box xMin] [$box xMax]
       } elseif {[$box getTechLayer] eq $via_level} {
-        lappend upper_straps $net_name [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend upper_straps $net_name [$box xMin] [$box xMax] [$box yMin] [$box yMax]
       }
     }
   }
@@ -121,8 +124,13 @@ foreach inst [$block getInsts] {
     set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     odb::dbSBox_create $wire $strap_layer $left [$outline yMin] $right [$outline yMax] STRIPE
     incr engine_straps
-    foreach {upper_net upper_left upper_right y} $upper_straps {
-      if {$upper_net eq $net_name && $x > $upper_left && $x < $upper_right && $y > [$outline yMin] && $y < [$outline yMax]} {
+    # A via goes only where the whole M8 strap lies over the engine, since
+    # the strap ends at the outline. Release-2 put vias on the M8 straps
+    # across the south row's north edge, whose top cuts stood beyond it.
+    foreach {upper_net upper_left upper_right upper_bottom upper_top} $upper_straps {
+      if {$upper_net eq $net_name && $x > $upper_left && $x < $upper_right &&
+          $upper_bottom > [$outline yMin] && $upper_top < [$outline yMax]} {
+        set y [expr {($upper_bottom + $upper_top) / 2}]
         odb::dbSBox_create $wire $strap_via $x $y STRIPE
         incr engine_strap_vias
       }
