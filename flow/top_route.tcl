@@ -60,8 +60,11 @@ source $::env(QCE_ROOT)/flow/qce_top.sdc
 report_corner_slack "global route before repair"
 
 # REPAIR AT GLOBAL ROUTE
+# Slew and capacitance keep 20% in hand, as in the engine: release-2's top
+# met the slew limit on this estimate, and four pins read 0.337 ns once
+# extracted, at the end of a 186 um wire.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement {100 100}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion

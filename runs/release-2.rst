@@ -228,6 +228,84 @@ result registers::
 
 The east engine's beat now has the longest run, the whole row, as the bus order implies. The layout check on the final
 database reads 38.8 um of trunk wire below M6 and M7 (release-1: 236.2 um), no shape on a reserved track, 79.9%
-utilization, and the SLVT share of the final netlist is 13.29%. The top's sign-off run (``signoff-top-4``) had passed lock, size, structure, design, equivalence, placement, crossings,
-bench, gate simulation and coverage 500 s after its start, when this record was written. The rest of its checks had no
-result yet, so routing and LVS have not yet confirmed that the strap short is gone.
+utilization, and the SLVT share of the final netlist is 13.29%. The first top sign-off run (``signoff-top-4``) was ended by a stop of the machine after it had passed lock, size,
+structure, design, equivalence, placement, crossings, bench, gate simulation and coverage.
+
+Release run, last part
+----------------------
+
+``make -j2 signoff NUM_CORES=12`` was started again in the same clone, without new commits. Make found the top's
+route stamp changed although none of the stage's inputs had changed since the route ran (all of them are dated
+before its start at 12:45 on a51b627), and began to route the top again. That route was stopped, ``routed.odb`` was
+touched, and make went on from the sign-off runs with the database that the release's own route stage had written.
+The engine's run was repeated as ``signoff-engine-6`` and gave the same figures as ``signoff-engine-5``.
+
+The top (``signoff-top-5``)::
+
+  SIGNOFF FAIL qce_top (not signed off): 23 passed; failed: routing, lvs; open: drc, slack, electrical, levels, record
+
+Routing and LVS fail only because their pending rows (release-1's strap short) no longer match a failure::
+
+  FAIL  routing      6 of 7 items passed, 4086 s
+        fail pending/*: nothing fails under the pending row qce_top:routing: remove the row
+  FAIL  lvs          7 of 8 items passed, 2001 s
+        fail pending/*: nothing fails under the pending row qce_top:lvs: remove the row
+
+So the short is gone, and both rows have been removed. The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff-top-5`` (release-2)
+     - release-1
+   * - setup at SS, extracted, engines by their views
+     - -0.042 ns on 23 of 5,008 endpoints, TNS -0.276 ns
+     - -0.074 ns on 485 endpoints, TNS -8.43 ns
+   * - hold
+     - met at every corner (+3.9 ps)
+     - -3.0 ps at FF on one scan link
+   * - slew over 0.32 ns
+     - 4 pins at 0.337 ns, every corner and mode
+     - 4 pins at SS, worst 0.404 ns
+   * - static IR drop, bump model
+     - 0.93% VDD, 0.99% VSS
+     - 2.15% and 2.13% (straps overlapping)
+   * - DRC
+     - 349 markers of V7.M7.EN.1 in 540 of 2,700 windows
+     - not finished
+   * - routing, LVS
+     - pass (but for the stale pending rows)
+     - one VDD to VSS short
+
+The four slew pins are the AOI211 loads of one BUFx16f (``load_slew102``) in the west column, 186 um away. The wire
+sets the slew, so it reads the same at every corner. The DRC markers are all at supply vias from M7 to M8 where an M7
+strap ends, so that the end cut has 4 nm of M7 beyond it against the 11 nm that the rule asks on two opposite sides.
+They lie on three lines: y = 199.9 um, the north edge of the south row, where the engine straps end at the outline
+and the grid stage put a via on the M8 strap that crosses that edge (358 of the 392 markers read from the windows'
+reports), and y = 6.3, 10.3, 435.9 and 439.9 um, where pdngen trimmed the core grid's M7 straps at their last via.
+The grid stage has been changed (runs/repair-rounds.rst). The levels check stays open while the engine's own run is
+OPEN.
+
+The project's own scripts on release-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - flat timing, func, SS
+     - setup -110.3 ps (TNS -62.05 ns, the engines' own misses eight times over), hold +19.2 ps; skew 56.3 ps,
+       insertion 553.1 ps
+   * - flat timing, func, FF
+     - setup +144.1 ps, hold -2.4 ps (TNS -21.4 ps, the engines' window bank inputs); skew 54.6 ps, insertion 363.6 ps
+   * - flat timing, shift, SS
+     - pass: setup +659.9 ps, hold +19.2 ps
+   * - flat timing, shift, FF
+     - setup +1,151.1 ps, hold -2.4 ps (TNS -21.4 ps)
+   * - SLVT share
+     - engine 20.81%, top 13.29%
+   * - layout check, engine
+     - utilization 56.5%, aspect 0.6665, 0 reserved-track shapes, trunk wire 287.3 um (miss)
+   * - layout check, top
+     - utilization 79.9%, aspect 1.3333, channels 10.008 um, 0 reserved-track shapes, trunk wire 38.8 um (miss)

@@ -1131,7 +1131,7 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - `release-2.rst`
    * - signoff-top-4
      - qce_top
-     - release-2's top sign-off run, started after top-final-3: lock, size, structure, design, equiv, placement, crossings, bench, gatesim (24 of 24) and coverage pass; the rest unfinished at landing
+     - release-2's top sign-off run, started after top-final-3: lock, size, structure, design, equiv, placement, crossings, bench, gatesim (24 of 24) and coverage pass; ended by a stop of the machine (signoff-top-5 ran again)
      - n/r
      - n/r
      - n/r
@@ -1139,3 +1139,83 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `release-2.rst`
+   * - signoff-engine-6
+     - qce_engine
+     - release-2's engine sign-off run again, in the release's last part: 25 pass; slack, electrical and record open
+     - -0.112
+     - -7.98
+     - -2.4 ps FF
+     - 0
+     - pass
+     - 56.5% utilization
+     - `release-2.rst`
+   * - signoff-top-5
+     - qce_top
+     - release-2's top sign-off run: 23 pass; routing and LVS fail only on stale pending rows; DRC (349 V7.M7.EN.1), slack, electrical, levels, record open; IR 0.93% and 0.99%
+     - -0.042
+     - -0.276
+     - +3.9 ps
+     - 0
+     - 349 (V7.M7.EN.1, sampled)
+     - 79.9% utilization
+     - `release-2.rst`
+   * - own-scripts-2
+     - both
+     - flat timing in both modes and corners, SLVT, layout checks on release-2
+     - -0.110 (flat)
+     - -62.05 (flat)
+     - -2.4 ps FF (flat)
+     - n/r
+     - n/r
+     - n/r
+     - `release-2.rst`
+   * - engine-gr-1
+     - qce_engine
+     - global route of release-2's tree with a second repair round (4 threads, no detailed route)
+     - +0.016
+     - 0
+     - +10.0 ps FF
+     - 0
+     - n/r
+     - n/r
+     - `repair-rounds.rst`
+   * - engine-route-3
+     - qce_engine
+     - route stage of 6ee3e3e on release-2's tree (8 threads): global route +16.3 ps, detailed route 18,510 to 0 in nine passes
+     - +0.016 (GR)
+     - 0 (GR)
+     - +10.0 ps FF (GR)
+     - 0
+     - 0
+     - 57% utilization
+     - `repair-rounds.rst`
+   * - top-gr-1
+     - qce_top
+     - third repair round at the top's global route: ended by the memory limit
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `repair-rounds.rst`
+   * - top-gr-2
+     - qce_top
+     - third setup round with 20 ps margin and 20% slew margin at the top's global route, on release-2's tree: worse, not adopted (the slew margin is)
+     - -0.035 (GR)
+     - -3.98 (GR)
+     - +15.1 ps FF
+     - 0
+     - n/r
+     - n/r
+     - `repair-rounds.rst`
+   * - grid-v7-1
+     - qce_top
+     - grid stage of b7c382a on release-2's placed top: 0 of 50,232 M7 to M8 vias at a strap end (714 before)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `repair-rounds.rst`
