@@ -309,3 +309,32 @@ The project's own scripts on release-2:
      - utilization 56.5%, aspect 0.6665, 0 reserved-track shapes, trunk wire 287.3 um (miss)
    * - layout check, top
      - utilization 79.9%, aspect 1.3333, channels 10.008 um, 0 reserved-track shapes, trunk wire 38.8 um (miss)
+   * - scan shift simulation
+     - pass: 52 chains (1,407 or 1,408 flops in each engine chain) flushed in 2,880 shift cycles, third attempt
+   * - four-state simulation
+     - pass: 7 controls known for 64 pclk cycles after reset
+
+The scan shift simulation failed twice before it passed. In make's own run the C++ compiler stopped on a bus error
+(``c++: internal compiler error: Bus error signal terminated program cc1plus``) while the engine's detailed route and
+the top's DRC held most of the memory. Run again by hand into the same folder, it failed on a truncated source from
+the first build (``Vqce_engine___024root__3.cpp:4814:33: error: expected '}' at end of input``), since Verilator's
+hierarchical mode did not write it again. With the folder removed it passed. The script now clears its work folder
+before it starts.
+
+The summary of the release, written again after the third attempt::
+
+  flat_func-fast: open (flat_timing)
+  flat_func-slow: open (flat_timing)
+  flat_shift-fast: open (flat_timing)
+  flat_shift-slow: pass
+  four_state: pass
+  layout_qce_engine: open (clock_trunk_wire)
+  layout_qce_top: open (clock_trunk_wire)
+  scan_shift: pass
+  signoff_qce_engine: open (SIGNOFF OPEN)
+  signoff_qce_top: fail (SIGNOFF FAIL)
+  slvt_qce_engine: pass
+  slvt_qce_top: pass
+  SIGN-OFF FAIL
+
+The top's FAIL is the two stale pending rows; with them removed, as they now are, it would read OPEN.

@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -116,7 +117,10 @@ def main():
         for path in arguments.netlists:
             if not os.path.isfile(path):
                 raise netlist.NetlistError(f"no netlist {path}")
-        os.makedirs(arguments.work, exist_ok=True)
+        # A build that crashed can leave a truncated source behind, which
+        # Verilator's hierarchical mode does not write again.
+        shutil.rmtree(arguments.work, ignore_errors=True)
+        os.makedirs(arguments.work)
         modules = netlist.read_modules(arguments.netlists)
         if arguments.top not in modules:
             raise netlist.NetlistError(f"no module {arguments.top} in {' '.join(arguments.netlists)}")
