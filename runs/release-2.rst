@@ -337,4 +337,4 @@ The summary of the release, written again after the third attempt::
   slvt_qce_top: pass
   SIGN-OFF FAIL
 
-The top's FAIL is the two stale pending rows; with them removed, as they now are, it would read OPEN.
+The top's two failed checks are the stale pending rows, which have been removed since; nothing else in its run failed.
