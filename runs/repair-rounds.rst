@@ -43,6 +43,39 @@ threads (``engine-route-3``, 6ee3e3e). It repeated +16.3 ps and +10.0 ps at glob
 guides moved 90 guides of 33 of 369 trunk nets to M5 and M6. The detailed route went from 18,510 violations after its
 first pass to 0 after its ninth (release-2: eighth). Its peak memory was 22.4 GB.
 
+Engine: threshold voltage swap after extraction
+-----------------------------------------------
+
+The final stage of ``engine-route-3`` (``engine-final-3``) read setup -7.7 ps on three endpoints (TNS -19.6 ps) and
+hold +3.1 ps at FF on its own extraction. Its sign-off run (``signoff-engine-7``) agreed::
+
+  OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.007732 ns (at least 0), u_tx.state[0][2]$_SDFFCE_PP0P_/QN to u_out.data[0][313]$_DFFE_PP_/D;
+        3 of 17501 endpoints miss, by 0.01965 ns in all
+  FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row qce_engine:electrical: remove the row
+
+So the second repair round also removed every slew miss, and hold met at FF. The ECO rounds tried before resized or
+buffered cells, and their detailed routes did not converge in time (runs/release-2.rst). In this kit a cell's
+threshold voltage flavours have the same footprint and pins, so a swap needs no routing at all. The resizer was
+limited to that move (``repair_timing -sequence vt_swap``) on the routed engine with its extracted parasitics
+(``engine-eco-7``, scratch folder). Its first attempt crashed::
+
+  Signal 11 received
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+   4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+since the resizer reports a swapped cell's nets to the global router, which had no route loaded. With the incremental
+mode opened first it swapped two cells and left the wires as they were::
+
+  eco: _72025_ BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+  eco: _73645_ NOR2x2_ASAP7_75t_L to NOR2x2_ASAP7_75t_SL
+  slow: setup WNS 7.8 TNS 0.0, hold WNS 17.1 TNS 0.0 (ps)
+  fast: setup WNS 170.1 TNS 0.0, hold WNS 3.1 TNS 0.0 (ps)
+
+The ECO stage now does this by default for a setup miss, and stops with an error if a swap would change a cell's
+footprint. The older repair round still runs only on request.
+
 Top: a second round does not help
 ---------------------------------
 

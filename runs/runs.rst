@@ -1219,3 +1219,33 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `repair-rounds.rst`
+   * - engine-final-3
+     - qce_engine
+     - ECO (passed through), final stage, GDS and views of engine-route-3, flow extraction
+     - -0.008
+     - -0.020
+     - +3.1 ps FF
+     - 0
+     - 0
+     - 57% utilization
+     - `repair-rounds.rst`
+   * - signoff-engine-7
+     - qce_engine
+     - sign-off run of engine-final-3: 25 pass; electrical fails only on its stale pending row (no slew miss left); slack open
+     - -0.008 (3 endpoints)
+     - -0.020
+     - met (+3.1 ps FF)
+     - 0
+     - pass
+     - 56.5% utilization
+     - `repair-rounds.rst`
+   * - engine-eco-7
+     - qce_engine
+     - threshold voltage swap only, on engine-route-3 with its extraction (scratch): 2 cells swapped, no routing
+     - +0.008
+     - 0
+     - +3.1 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `repair-rounds.rst`
