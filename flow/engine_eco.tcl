@@ -54,50 +54,6 @@ if {!($repair_setup || $repair_hold || $repair_rules)} {
   exit
 }
 
-# THRESHOLD VOLTAGE SWAP
-# A cell of another threshold voltage has the same footprint and pins in
-# this kit, so a swap leaves every wire valid and needs no routing. It is
-# tried first for a setup miss. The resizer marks the nets of a swapped cell
-# for the global router and crashed without one (signal 11 in addDirtyNet),
-# so the incremental mode is opened here. Only a later repair round closes
-# it, since the swaps need no routing. On engine-route-3 two swaps took the
-# extracted setup from -7.7 to +7.8 ps (engine-eco-7).
-if {$repair_setup} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
-  global_route -start_incremental
-  set incremental_open 1
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 5
-  set swaps 0
-  foreach inst [$block getInsts] {
-    set old_master [dict get $masters [$inst getName]]
-    set new_master [$inst getMaster]
-    if {$new_master eq $old_master} continue
-    if {[$new_master getWidth] != [$old_master getWidth] || [$new_master getHeight] != [$old_master getHeight]} {
-      error "eco: [$inst getName] changed its footprint from [$old_master getName] to [$new_master getName]"
-    }
-    puts "eco: [$inst getName] [$old_master getName] to [$new_master getName]"
-    incr swaps
-  }
-  write_db $build/eco.odb
-  set setup_slack 1e9
-  set hold_slack 1e9
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    set setup_slack [expr {min($setup_slack, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
-    set hold_slack [expr {min($hold_slack, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
-  }
-  set repair_setup [expr {$setup_slack < 0 && $setup_slack > -$setup_window}]
-  set repair_hold [expr {$hold_slack < 0}]
-  puts "eco: $swaps cells swapped to a faster threshold voltage"
-  puts [corner_summary]
-  if {!($repair_setup || $repair_hold || $repair_rules)} {
-    exit
-  }
-}
-
 # The repair round is taken only on request for now. Its detailed route
 # after 2,937 rerouted nets reached 1.4 million violations in its first pass
 # and was stopped, so by default the routed database passes through.
@@ -117,9 +73,7 @@ foreach inst [$block getInsts] {
 # paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-if {![info exists incremental_open]} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 if {$repair_rules} {
   repair_design
 }
