@@ -54,6 +54,45 @@ if {!($repair_setup || $repair_hold || $repair_rules)} {
   exit
 }
 
+# THRESHOLD VOLTAGE SWAP
+# A cell of another threshold voltage has the same footprint and pins in
+# this kit, so a swap can keep every wire. It is tried first for a setup
+# miss. The resizer picks the swaps here, but a cell that it swaps loses
+# its nets' wires (five opens in signoff-engine-8), and without the
+# global router's incremental mode it crashed (signal 11 in addDirtyNet).
+# The swaps are therefore made again on the routed database in a session
+# of its own, where they keep the wires.
+if {$repair_setup} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 5
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set old_master [dict get $masters [$inst getName]]
+    set new_master [$inst getMaster]
+    if {$new_master eq $old_master} continue
+    if {[$new_master getWidth] != [$old_master getWidth] || [$new_master getHeight] != [$old_master getHeight]} {
+      error "eco: [$inst getName] changed its footprint from [$old_master getName] to [$new_master getName]"
+    }
+    puts "eco: [$inst getName] [$old_master getName] to [$new_master getName]"
+    lappend swaps "[$inst getName] [$new_master getName]"
+  }
+  puts "eco: [llength $swaps] cells to swap to a faster threshold voltage"
+  puts [corner_summary]
+  set file [open $build/eco_swaps.txt w]
+  puts $file [join $swaps \n]
+  close $file
+  set env(QCE_SWAP_INPUT) $stage_input
+  set env(QCE_SWAP_LIST) $build/eco_swaps.txt
+  set env(QCE_SWAP_OUTPUT) $build/eco.odb
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    -log $build/eco_swap.log $::env(QCE_ROOT)/flow/vt_swap.tcl >@ stdout 2>@ stderr
+  exit
+}
+
 # The repair round is taken only on request for now. Its detailed route
 # after 2,937 rerouted nets reached 1.4 million violations in its first pass
 # and was stopped, so by default the routed database passes through.
