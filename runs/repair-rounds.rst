@@ -73,8 +73,71 @@ mode opened first it swapped two cells and left the wires as they were::
   slow: setup WNS 7.8 TNS 0.0, hold WNS 17.1 TNS 0.0 (ps)
   fast: setup WNS 170.1 TNS 0.0, hold WNS 3.1 TNS 0.0 (ps)
 
-The ECO stage now does this by default for a setup miss, and stops with an error if a swap would change a cell's
-footprint. The older repair round still runs only on request.
+The ECO stage first took these swaps by default and wrote the resizer's database (19df523). Its sign-off run in a
+clone (``signoff-engine-8``, stopped after these checks) found the two swapped cells' five nets without wires::
+
+  FAIL  lvs          6 of 7 items passed
+        fail opens: 5 of 55936 nets open: _36494_ (_73521_/A on M1 at 97.290 88.632 um does not reach _72025_/A), ...
+  FAIL  parasitics   0 of 3 items passed
+        fail SS: 5 of 55210 loaded nets have no or partial parasitics (unrouted or open?): _36494_, _36495_, ...
+  FAIL  routing      5 of 6 items passed
+
+A query of the databases confirmed it: the five nets had wires in ``routed.odb`` and none in ``eco.odb``. The
+resizer's swap in the global router's incremental mode drops the wires, while a plain ``swapMaster`` on the routed
+database, in a session with nothing else loaded, kept all five. The ECO stage now lets the resizer pick the swaps,
+writes them to a list, and makes them with ``flow/vt_swap.tcl`` in a session of its own on the routed database,
+which stops if a swapped cell's net has lost its wire. In the clone (``engine-final-4``, bb0037e)::
+
+  eco: 2 cells to swap to a faster threshold voltage
+  swap: 2 cells swapped, their nets keep their wires
+
+and the final stage, on its own extraction of that database, read setup +7.8 ps and hold +3.1 ps at FF. After swaps
+the stage ends: the older repair round still runs only on request, and not after swaps.
+
+The sign-off command's routing, LVS, parasitics, slack and electrical checks on that engine (``signoff-engine-9``,
+``--only`` those five, in the clone)::
+
+  PASS  lvs          7 of 7 items passed, 166 s
+  FAIL  electrical   13 of 14 items passed, 200 s
+        fail pending/*: nothing fails under the pending row qce_engine:electrical: remove the row
+  PASS  parasitics   3 of 3 items passed, 202 s
+  FAIL  slack        36 of 37 items passed, 202 s
+        fail pending/*: nothing fails under the pending row qce_engine:slack: remove the row
+  PASS  routing      6 of 6 items passed, 568 s
+  figures: wire_length_um=4.5745e+05 period_ns=1.111 setup_slack_ns=0.007827 hold_slack_ns=0.003101
+
+Setup is met by 7.8 ps at SS and hold by 3.1 ps at FF, in both modes, and no pin breaks a slew, capacitance or
+fanout limit, so both pending rows have been removed. The other checks of the engine (DRC, gate simulation, bench,
+power, IR and the rest) have not been run on this database; they passed on ``engine-final-3`` in ``signoff-engine-7``,
+from which it differs only by the two cells' threshold voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-2 (``signoff-engine-5``)
+     - ``engine-final-3`` (``signoff-engine-7``)
+     - ``engine-final-4`` (``signoff-engine-9``)
+   * - setup at SS
+     - -112 ps, 165 endpoints, TNS -7.98 ns
+     - -7.7 ps, 3 endpoints, TNS -19.7 ps
+     - +7.8 ps
+   * - hold at FF
+     - -2.4 ps, 2 endpoints
+     - +3.1 ps
+     - +3.1 ps
+   * - slew pins over 0.32 ns
+     - 15
+     - 0
+     - 0
+   * - trunk wire below M5 and M6
+     - 287.3 um
+     - 98.9 um
+     - not measured (same wires)
+   * - SLVT share
+     - 20.81%
+     - 20.78%
+     - 20.78% plus two cells
 
 Top: a second round does not help
 ---------------------------------
@@ -113,10 +176,19 @@ found 0 of 50,232 vias at a strap end; 442 vias fewer over the engines, and 315 
 the untrimmed core straps now cross their supply pins. Reserved tracks stay clear (0 shapes too close). No top has
 been routed or checked by the deck on this grid yet.
 
+Top on the new grid
+-------------------
+
+In the main build folder make took the top from its grid stage, with the new grid and the route stage's slew margin,
+on ``engine-final-3``'s views (``top-route-10``, eight threads). The grid stage drew 42,384 vias from the engine
+straps to M8, as in ``grid-v7-1``. Setup read -1.6 ps at placement, 0.0 ps at the scan stitch, -82.1 ps after the
+tree (TNS -87.7 ps) and -24.4 ps after the repair at global route (TNS -83.8 ps, hold +14.4 ps at FF), with 0
+overflow. Its detailed route stood at 155 violations after its fifth pass when this record was written (22,812,
+5,240, 4,183, 536, 155). Its views are from before the engine's swaps, so the next make rebuilds it.
+
 Not run
 -------
 
-- The top has not been rebuilt with the new grid or the route stage's slew margin; a rebuild from the grid stage
-  takes longer than the rest of this work allowed.
+- No top on the new grid has reached extraction or DRC yet (``top-route-10`` above).
 - The engine of ``engine-route-3`` has not been used by a top: the top's views and tree were built against
   release-2's engine.

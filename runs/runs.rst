@@ -1249,3 +1249,43 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `repair-rounds.rst`
+   * - signoff-engine-8
+     - qce_engine
+     - sign-off run of the engine with the resizer's own swaps (19df523, clone), stopped: routing, LVS and parasitics fail on five nets without wires
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 5 opens
+     - n/r
+     - `repair-rounds.rst`
+   * - engine-final-4
+     - qce_engine
+     - ECO with swaps made in a session of their own (bb0037e, clone), final stage, GDS and views; flow extraction
+     - +0.008
+     - 0
+     - +3.1 ps FF
+     - 0
+     - 0
+     - 57% utilization
+     - `repair-rounds.rst`
+   * - signoff-engine-9
+     - qce_engine
+     - routing, LVS, parasitics, slack and electrical of engine-final-4 (--only): all met; the two fails are the removed pending rows
+     - +0.008
+     - 0
+     - +3.1 ps FF
+     - 0
+     - routing and LVS pass
+     - n/r
+     - `repair-rounds.rst`
+   * - top-route-10
+     - qce_top
+     - main build: the top from its grid stage (b7c382a grid, 20% repair margin) on engine-final-3's views (8 threads): cts -82.1 ps, global route -24.4 ps after repair, 0 overflow; detailed route 22,812 to 155 violations after five passes at landing
+     - -0.024 (GR)
+     - -0.084 (GR)
+     - +14.4 ps FF (GR)
+     - 0
+     - 155 (pass 4)
+     - n/r
+     - `repair-rounds.rst`

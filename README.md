@@ -13,7 +13,8 @@ around the spine, the event and result port registers in the west end column, th
 end column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
 repeater rows halfway up. The routed engine of release-2 is in [runs/engine_final.png](runs/engine_final.png). The
 runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-third-pass.rst](runs/top-third-pass.rst),
-[runs/top-fourth-pass.rst](runs/top-fourth-pass.rst) and [runs/release-2.rst](runs/release-2.rst).
+[runs/top-fourth-pass.rst](runs/top-fourth-pass.rst), [runs/release-2.rst](runs/release-2.rst) and
+[runs/repair-rounds.rst](runs/repair-rounds.rst).
 
 ## Targets and results
 
@@ -28,21 +29,26 @@ that passes through them is an estimate.
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-7` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 90%; engine draw 100% and 95% | `ci-7`, `signoff-engine-3` |
 | engine setup at placement | within 5% of the period (-0.055 ns) | -0.002 ns, TNS -0.014 ns | `engine-place-12` |
-| engine setup and hold after routing, extracted | met | setup -0.112 ns (165 endpoints, TNS -7.98 ns); hold -2.4 ps at FF (2 endpoints); release-1 read -0.037 ns | `signoff-engine-5` (release-2) |
-| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 55.0 ps and 559.0 ps at SS | release-1 |
-| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | release-2, `signoff-engine-5` |
-| engine slew | 0.32 ns | 15 pins over at SS (worst 0.435 ns) | `signoff-engine-5` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 2.15% VDD, 2.13% VSS on a grid whose engine straps overlapped (4.87% and 4.63% without them) | `signoff-engine-5`, `signoff-top-3`, `signoff-top-2` |
+| engine setup and hold after routing, extracted | met | setup +7.8 ps at SS, hold +3.1 ps at FF, both modes, after two threshold voltage swaps by ECO (before them -7.7 ps on 3 endpoints; release-2 read -112 ps) | `signoff-engine-9` (five checks), `signoff-engine-7` |
+| engine slew | 0.32 ns | no pin over (release-2: 15 pins, worst 0.435 ns) | `signoff-engine-7` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-3`, `signoff-engine-7` |
+| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 56.3 ps and 553.1 ps at SS | `own-scripts-2` (release-2) |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 0.93% VDD, 0.99% VSS | `signoff-engine-5`, `signoff-top-5` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.005 ns, at the scan stitch | release-2 |
 | top setup and hold after its clock tree | met | setup -0.091 ns (TNS -0.14 ns, one path); after the repair at global route -0.023 ns (TNS -0.10 ns); hold +14.8 ps FF | release-2 |
-| top routing | no overflow, no DRC | global route 0 overflow; detailed route 22,214 to 0 violations in 13 passes; DRC, LVS and the short check of release-2 not run yet (release-1: one VDD to VSS short, grid fixed since) | release-2, `signoff-top-3` |
-| top setup and hold after routing, extracted | met | setup -0.042 ns (TNS -0.28 ns); hold +36.0 ps SS, +4.3 ps FF, by the flow's own extraction; release-1 read -0.074 ns (485 endpoints, TNS -8.43 ns) in sign-off | `top-final-3` (release-2), `signoff-top-3` |
-| SLVT share of cells | at most 35% | engine 20.81%, top 13.29% (final netlists) | release-2 |
+| top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing and LVS clean; DRC 349 markers of one via enclosure rule at supply strap ends (grid fixed since, not yet routed) | release-2, `signoff-top-5` |
+| top setup and hold after routing, extracted | met | setup -0.042 ns on 23 endpoints (TNS -0.276 ns); hold met at every corner | `signoff-top-5` (release-2) |
+| flat timing, both modes | met | func setup -0.110 ns at SS and hold -2.4 ps at FF, from release-2's engine; shift setup met, hold -2.4 ps at FF | `own-scripts-2` (release-2) |
+| SLVT share of cells | at most 35% | engine 20.78%, top 13.29% (final netlists) | `engine-final-3`, release-2 |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
-| clock trunk wire below the allowed layers | 0 um | engine 287.3 um, top 38.8 um (release-1: 383.0 and 236.2 um) | release-2 |
-| block signal shapes on reserved tracks | 0 | engine 0, top 0 | release-2 |
-| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-5` |
+| clock trunk wire below the allowed layers | 0 um | engine 98.9 um, top 38.8 um (release-1: 383.0 and 236.2 um) | `engine-final-3`, release-2 |
+| block signal shapes on reserved tracks | 0 | engine 0, top 0 | `engine-final-3`, release-2 |
+| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-7` |
+
+The engine figures of `engine-final-3` and after come from the main build folder, where make took release-2's engine
+from its clock tree through the changed route stage; they are not from a clean-clone release, and no top has been
+routed on that engine yet. Release-2's figures are in [runs/release-2.rst](runs/release-2.rst).
 
 ## Status
 
@@ -59,40 +65,32 @@ The design is not signed off. What stands:
 - The whole RTL at full size, the reference model and a twelve-run self-checking testbench that passes, with
   coverage and mutants through `signoff`, and two Murphi models that pass (`make model`).
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
-  clock tree, routing, extraction and GDS, with the engine's views written one corner and mode a session.
-- The engine built from a clean clone by `make -j2 signoff` twice (release-1 and release-2) and its whole sign-off run
-  on release-2 (`signoff-engine-5`): lock, size, structure, design, grid, crossings, equivalence, placement,
-  routing, LVS, DRC, parasitics, corners, bench, gate simulation, coverage, macros, exceptions, constraints, clocks,
-  SDC, power, IR, mutants and RTL pass.
-- The routed top of the third pass (`top-final-1`) with a whole sign-off run (`signoff-top-2`), and on it, after the
-  fourth pass's changes, crossings and constrained pass. Static IR drop read 2.15% and 2.13% with M7 straps over the
-  engines, on grids whose straps still overlapped core straps of the other net (runs/top-fourth-pass.rst).
-- The project's own checks: the scan shift simulation through every chain, the four-state reset simulation, flat
-  timing of both modes and corners with flat skew and insertion, the SLVT share, and the layout check of
-  utilization, aspect ratios, channels, trunk wire and reserved tracks. `make signoff` runs them after both sign-off
-  runs.
+  clock tree, routing, ECO, extraction and GDS, with the engine's views written one corner and mode a session.
+- Release-2, a whole `make -j2 signoff` from a clean clone, with both sign-off runs, the project's own scripts and the
+  summary (runs/release-2.rst). The top's run (`signoff-top-5`) passes 23 checks, among them equivalence, bench,
+  gate simulation, crossings, grid, IR and the routing and LVS of the layout; the scan shift simulation flushes all
+  52 chains and the four-state simulation passes.
+- On release-2's tree, the engine's changed route stage (a second repair round at global route) and ECO stage (swaps
+  to a faster threshold voltage, no routing) give an engine that meets setup (+7.8 ps) and hold (+3.1 ps) and every slew limit in sign-off's own timing, with routing, LVS and parasitics clean (`signoff-engine-9`); its other checks passed on the database before the swaps (`signoff-engine-7`). See runs/repair-rounds.rst.
 - CI (`make ci`) runs the bench, coverage and mutants, the engine's flow through placement with its checks, and
   `signoff --early` on both levels.
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The engine of release-2 misses setup by 112 ps on 165 endpoints and fast-corner hold by 2.4 ps on 2 SRAM data
-  inputs, and 15 pins break the slew limit, on extracted parasitics (`signoff-engine-5`). Release-1's engine missed
-  setup by 37 ps: the tree stage gave the same figures in both, and the repair at global route left the ACK
-  encoder's paths 70 ps worse this time (runs/release-2.rst). An ECO round that only resizes cells reads +2.4 ps on
-  the resizer's estimate, but its detailed route has not been seen to converge, so the round stays off.
-- Release-2's top (result bus ORed from east to west, stronger engine output drivers, trunk guides on M6 and M7, the
-  strap fix of the grid) placed at -0.2 ps, stood at -23.3 ps after the repair at global route, and routed with 0
-  violations in 13 passes. On the flow's own extraction (`top-final-3`) it misses setup by 42 ps (TNS -0.28 ns),
-  from the east engine of each row into its west result registers, and meets hold at both corners. Its GDS exists,
-  and its sign-off run (`signoff-top-4`) had passed lock, size, structure, design, equivalence, placement,
-  crossings, bench, gate simulation and coverage at landing; DRC, LVS, routing, slack and the rest had no result
-  yet. The last whole sign-off run of a routed top is release-1's (`signoff-top-3`), which failed routing and LVS on
-  the strap short that the grid stage has fixed since, and whose DRC had not finished.
-- The clock trunks leave their layers near the pins: 287.3 um in release-2's engine and 38.8 um in its top. The
-  engine's route stage now moves its trunk guides as the top's does, not yet routed.
-- The top's ECO round after extraction stays off: with buffering the resizer stopped on RSZ-0074, and a round that
-  only resizes cells had not finished its detailed route when it was stopped (`top-eco-4`).
+- The engine that main builds has no whole sign-off run of its own: only routing, LVS, parasitics, slack and
+  electrical ran on its final database, and no run has been recorded. A top has not yet been built on it; one was
+  in detailed routing in the main build folder at landing, on the views from before the swaps.
+- Release-2's top misses setup by 42 ps on 23 endpoints (`signoff-top-5`), from the east engine of each row, or its
+  tap grant, into the row's west result registers. A third repair round at global route made it worse (`top-gr-2`),
+  and the top's ECO round after extraction stays off: with buffering the resizer stopped on RSZ-0074, and a round
+  that only resizes cells had not finished its detailed route (`top-eco-4`).
+- Release-2's top has 349 DRC markers of V7.M7.EN.1 at M7 to M8 supply vias where a strap ends, and four pins at
+  0.337 ns against the 0.32 ns slew limit at the end of one 186 um wire. The grid stage and the route stage's repair
+  margin have been changed for both, and no top has been routed with them yet.
+- Flat timing misses where release-2's engine does (setup -110.3 ps, hold -2.4 ps).
+- The clock trunks leave their layers near the pins: 98.9 um in the engine (with trunk guides) and 38.8 um in the top.
+- The levels check of the top stays open until the engine's own run passes, and no run has been recorded with
+  `--record`.
 
 ## Documents
 
