@@ -183,8 +183,8 @@ In the main build folder make took the top from its grid stage, with the new gri
 on ``engine-final-3``'s views (``top-route-10``, eight threads). The grid stage drew 42,384 vias from the engine
 straps to M8, as in ``grid-v7-1``. Setup read -1.6 ps at placement, 0.0 ps at the scan stitch, -82.1 ps after the
 tree (TNS -87.7 ps) and -24.4 ps after the repair at global route (TNS -83.8 ps, hold +14.4 ps at FF), with 0
-overflow. Its detailed route stood at 155 violations after its fifth pass when this record was written (22,812,
-5,240, 4,183, 536, 155). Its views are from before the engine's swaps, so the next make rebuilds it.
+overflow. Its detailed route stood at 16 violations after its ninth pass when this record was written (22,812,
+5,240, 4,183, 536, 155, 99, 50, 30, 16). Its views are from before the engine's swaps, so the next make rebuilds it.
 
 Not run
 -------

@@ -1281,11 +1281,31 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - `repair-rounds.rst`
    * - top-route-10
      - qce_top
-     - main build: the top from its grid stage (b7c382a grid, 20% repair margin) on engine-final-3's views (8 threads): cts -82.1 ps, global route -24.4 ps after repair, 0 overflow; detailed route 22,812 to 155 violations after five passes at landing
+     - main build: the top from its grid stage (b7c382a grid, 20% repair margin) on engine-final-3's views (8 threads): cts -82.1 ps, global route -24.4 ps after repair, 0 overflow; detailed route 22,812 to 16 violations after nine passes at landing
      - -0.024 (GR)
      - -0.084 (GR)
      - +14.4 ps FF (GR)
      - 0
-     - 155 (pass 4)
+     - 16 (pass 8)
+     - n/r
+     - `repair-rounds.rst`
+   * - ci-18
+     - both
+     - CI in a fresh clone of 81d14e4 with an empty HOME: pass in 1,185 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `repair-rounds.rst`
+   * - ci-19
+     - both
+     - CI in a fresh clone of bb0037e with an empty HOME: pass in 1,062 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
      - n/r
      - `repair-rounds.rst`

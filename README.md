@@ -79,7 +79,8 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
 - The engine that main builds has no whole sign-off run of its own: only routing, LVS, parasitics, slack and
   electrical ran on its final database, and no run has been recorded. A top has not yet been built on it; one was
-  in detailed routing in the main build folder at landing, on the views from before the swaps.
+  in detailed routing in the main build folder at landing (16 violations after nine passes), on the views from
+  before the swaps.
 - Release-2's top misses setup by 42 ps on 23 endpoints (`signoff-top-5`), from the east engine of each row, or its
   tap grant, into the row's west result registers. A third repair round at global route made it worse (`top-gr-2`),
   and the top's ECO round after extraction stays off: with buffering the resizer stopped on RSZ-0074, and a round
