@@ -71,7 +71,9 @@ The design is not signed off. What stands:
   gate simulation, crossings, grid, IR and the routing and LVS of the layout; the scan shift simulation flushes all
   52 chains and the four-state simulation passes.
 - On release-2's tree, the engine's changed route stage (a second repair round at global route) and ECO stage (swaps
-  to a faster threshold voltage, no routing) give an engine that meets setup (+7.8 ps) and hold (+3.1 ps) and every slew limit in sign-off's own timing, with routing, LVS and parasitics clean (`signoff-engine-9`); its other checks passed on the database before the swaps (`signoff-engine-7`). See runs/repair-rounds.rst.
+  to a faster threshold voltage, no routing) give an engine that meets setup (+7.8 ps), hold (+3.1 ps) and every
+  slew limit in sign-off's own timing, with routing, LVS and parasitics clean (`signoff-engine-9`); its other checks
+  passed on the database before the swaps (`signoff-engine-7`). See runs/repair-rounds.rst.
 - CI (`make ci`) runs the bench, coverage and mutants, the engine's flow through placement with its checks, and
   `signoff --early` on both levels.
 
@@ -87,7 +89,7 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   that only resizes cells had not finished its detailed route (`top-eco-4`).
 - Release-2's top has 349 DRC markers of V7.M7.EN.1 at M7 to M8 supply vias where a strap ends, and four pins at
   0.337 ns against the 0.32 ns slew limit at the end of one 186 um wire. The grid stage and the route stage's repair
-  margin have been changed for both, and no top has been routed with them yet.
+  margin have been changed for both; the top built with them (`top-route-10`) was still in detailed routing at landing.
 - Flat timing misses where release-2's engine does (setup -110.3 ps, hold -2.4 ps).
 - The clock trunks leave their layers near the pins: 98.9 um in the engine (with trunk guides) and 38.8 um in the top.
 - The levels check of the top stays open until the engine's own run passes, and no run has been recorded with
