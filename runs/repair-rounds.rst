@@ -183,12 +183,22 @@ In the main build folder make took the top from its grid stage, with the new gri
 on ``engine-final-3``'s views (``top-route-10``, eight threads). The grid stage drew 42,384 vias from the engine
 straps to M8, as in ``grid-v7-1``. Setup read -1.6 ps at placement, 0.0 ps at the scan stitch, -82.1 ps after the
 tree (TNS -87.7 ps) and -24.4 ps after the repair at global route (TNS -83.8 ps, hold +14.4 ps at FF), with 0
-overflow. Its detailed route stood at 16 violations after its ninth pass when this record was written (22,812,
-5,240, 4,183, 536, 155, 99, 50, 30, 16). Its views are from before the engine's swaps, so the next make rebuilds it.
+overflow. Its detailed route reached 0 violations after 14 passes (22,812, 5,240, 4,183, 536, 155, 99, 50, 30, 16, then 2 and
+0 among the last). The ECO stage passed the database through, and the final stage's own extraction
+(``top-final-4``) read::
+
+  final slow: setup WNS -49.9 TNS -460.7, hold WNS 36.9 TNS 0.0 (ps)
+  final fast: setup WNS 152.3 TNS 0.0, hold WNS 1.2 TNS 0.0 (ps)
+
+against -42.0 ps (TNS -0.28 ns) for release-2's top. The worst paths moved to the sample bus
+(``u_cph_if.engine_grant[0]`` into ``u_cph_if.store_data[0][52]``, -49.9 ps), with the east engine's result beat
+next (-22.5 ps). On the final database the layout check read 40.2 um of trunk wire below M6 and M7, no shape on a
+reserved track and 79.9% utilization, and the via query found 0 of 50,232 M7 to M8 vias at a strap end. Its views
+are from before the engine's swaps, so the next make rebuilds it; no sign-off run has judged it.
 
 Not run
 -------
 
-- No top on the new grid has reached extraction or DRC yet (``top-route-10`` above).
+- No sign-off run, DRC among them, has judged a top on the new grid (``top-final-4`` above).
 - The engine of ``engine-route-3`` has not been used by a top: the top's views and tree were built against
   release-2's engine.

@@ -1281,12 +1281,12 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - `repair-rounds.rst`
    * - top-route-10
      - qce_top
-     - main build: the top from its grid stage (b7c382a grid, 20% repair margin) on engine-final-3's views (8 threads): cts -82.1 ps, global route -24.4 ps after repair, 0 overflow; detailed route 22,812 to 16 violations after nine passes at landing
+     - main build: the top from its grid stage (b7c382a grid, 20% repair margin) on engine-final-3's views (8 threads): cts -82.1 ps, global route -24.4 ps after repair, 0 overflow; detailed route 22,812 to 0 violations in 14 passes
      - -0.024 (GR)
      - -0.084 (GR)
      - +14.4 ps FF (GR)
      - 0
-     - 16 (pass 8)
+     - 0
      - n/r
      - `repair-rounds.rst`
    * - ci-18
@@ -1308,4 +1308,14 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - n/r
+     - `repair-rounds.rst`
+   * - top-final-4
+     - qce_top
+     - final stage of top-route-10, flow extraction: worst path u_cph_if.engine_grant[0] into u_cph_if.store_data[0][52]; trunk wire 40.2 um, 0 reserved-track shapes, 0 vias at strap ends
+     - -0.050
+     - -0.461
+     - +36.9 ps SS, +1.2 ps FF
+     - 0
+     - 0
+     - 79.9% utilization
      - `repair-rounds.rst`

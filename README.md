@@ -80,16 +80,16 @@ The design is not signed off. What stands:
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
 - The engine that main builds has no whole sign-off run of its own: only routing, LVS, parasitics, slack and
-  electrical ran on its final database, and no run has been recorded. A top has not yet been built on it; one was
-  in detailed routing in the main build folder at landing (16 violations after nine passes), on the views from
-  before the swaps.
+  electrical ran on its final database, and no run has been recorded. A top on the new grid was routed in the main build folder on
+  the views from before the swaps (0 router violations; setup -49.9 ps and hold +1.2 ps at FF on the flow's own
+  extraction, `top-final-4`), with no sign-off run yet.
 - Release-2's top misses setup by 42 ps on 23 endpoints (`signoff-top-5`), from the east engine of each row, or its
   tap grant, into the row's west result registers. A third repair round at global route made it worse (`top-gr-2`),
   and the top's ECO round after extraction stays off: with buffering the resizer stopped on RSZ-0074, and a round
   that only resizes cells had not finished its detailed route (`top-eco-4`).
 - Release-2's top has 349 DRC markers of V7.M7.EN.1 at M7 to M8 supply vias where a strap ends, and four pins at
   0.337 ns against the 0.32 ns slew limit at the end of one 186 um wire. The grid stage and the route stage's repair
-  margin have been changed for both; the top built with them (`top-route-10`) was still in detailed routing at landing.
+  margin have been changed for both; the top built with them (`top-final-4`) routed clean and has 0 vias at a strap end by query, but no DRC run yet.
 - Flat timing misses where release-2's engine does (setup -110.3 ps, hold -2.4 ps).
 - The clock trunks leave their layers near the pins: 98.9 um in the engine (with trunk guides) and 38.8 um in the top.
 - The levels check of the top stays open until the engine's own run passes, and no run has been recorded with
