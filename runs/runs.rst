@@ -1319,3 +1319,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 0
      - 79.9% utilization
      - `repair-rounds.rst`
+   * - ci-20
+     - both
+     - CI in a fresh clone of e3de104 with an empty HOME: pass in 1,056 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `repair-rounds.rst`
