@@ -134,6 +134,71 @@ foreach row {0 1} {
 }
 puts "place: $arbiter_count result arbiter registers fixed at the middle of their rows"
 
+# BUS TAP GRANTS
+# The copy of a bus grant that gates an engine's data onto the sample or
+# result bus is fixed during global placement beside that engine's data
+# pins, 3 um into the spine. Left free, the eight sample grants stood by
+# their arbiter near x = 430 um, so the west engine's gate signal ran 310 um
+# to its tap and its data came back the same way (top-final-4, -49.9 ps).
+# Synthesis drives each grant's gates through a tree of inverters and
+# buffers, which go with the register. Left free, the tree's root stayed by
+# the arbiter, and the grant still crossed 300 um before its gates.
+proc fanout_buffers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      if {![regexp {^(BUF|INV)x} [[$cell getMaster] getName]]} continue
+      lappend found $cell {*}[fanout_buffers $cell]
+    }
+  }
+  return $found
+}
+
+set tap_count 0
+set tap_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_cph_if\.engine_grant\\\[([0-7])\\\]} $name -> index]} {
+    set pattern smp_data*
+  } elseif {[regexp {^u_res_merge([01])\.tap_grant\\\[([0-3])\\\]} $name -> row slot]} {
+    set index [expr {4 * $row + $slot}]
+    set pattern res_data*
+  } else {
+    continue
+  }
+  set xs {}
+  set pin_y 0
+  foreach iterm [[$block findInst u_engine$index] getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] != 128} {
+    error "place: found [llength $xs] $pattern pins on u_engine$index"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / 128.0)}]
+  set direction [expr {$spine_middle > $pin_y ? 1 : -1}]
+  set y [expr {$row_step * round(($pin_y + $direction * 3 * $dbu) / double($row_step))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend anchored $inst
+  incr tap_count
+  foreach buffer [fanout_buffers $inst] {
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend anchored $buffer
+    incr tap_buffers
+  }
+}
+puts "place: $tap_count bus tap grant registers and $tap_buffers of their buffers fixed beside their engines' data pins"
+if {$tap_count != 16} {
+  error "place: expected 16 bus tap grant registers, found $tap_count"
+}
+
 # REGISTER FILE
 # The register file and the event, result and drop counts that feed it stay
 # in the middle of the spine, above the APB pins. Left free, the placer spread
