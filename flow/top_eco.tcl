@@ -44,6 +44,54 @@ if {!$misses} {
   exit
 }
 
+# THRESHOLD VOLTAGE SWAP
+# A setup miss is met first by swaps to a faster threshold voltage, which
+# keep every wire, as in the engine (engine_eco.tcl): the resizer picks the
+# swaps, and a session of its own makes them on the routed database.
+set setup_slack 1e9
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  set setup_slack [expr {min($setup_slack, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
+}
+if {$setup_slack < 0} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 5 -skip_last_gasp
+  # A cell that the resizer also sized (a wider footprint) keeps its master,
+  # since its wires would have to move.
+  set swaps {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set old_master [dict get $masters [$inst getName]]
+    set new_master [$inst getMaster]
+    if {$new_master eq $old_master} continue
+    if {[$new_master getWidth] != [$old_master getWidth] || [$new_master getHeight] != [$old_master getHeight]} {
+      puts "eco: [$inst getName] left as [$old_master getName], the resizer chose [$new_master getName]"
+      $inst swapMaster $old_master
+      incr resized
+      continue
+    }
+    puts "eco: [$inst getName] [$old_master getName] to [$new_master getName]"
+    lappend swaps "[$inst getName] [$new_master getName]"
+  }
+  puts "eco: [llength $swaps] cells to swap to a faster threshold voltage, $resized sized cells left out"
+  report_corner_slack "eco with the swaps"
+  if {[llength $swaps]} {
+    set file [open $build/eco_swaps.txt w]
+    puts $file [join $swaps \n]
+    close $file
+    set env(QCE_SWAP_INPUT) $stage_input
+    set env(QCE_SWAP_LIST) $build/eco_swaps.txt
+    set env(QCE_SWAP_OUTPUT) $build/eco.odb
+    exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+      -log $build/eco_swap.log $::env(QCE_ROOT)/flow/vt_swap.tcl >@ stdout 2>@ stderr
+    exit
+  }
+}
+
 # The repair round is taken only on request for now, as in the engine,
 # whose detailed route after the round did not converge.
 if {![info exists ::env(QCE_ECO_REPAIR)]} {
