@@ -58,8 +58,11 @@ if {$setup_slack < 0} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
   }
+  # The resizer aims 25 ps above zero: on top-route-10 its own figure after
+  # the swaps read +5.4 ps, and a new session on the swapped database with
+  # the same extraction read -8.4 ps.
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 5 -skip_last_gasp
+  repair_timing -setup -setup_margin 25 -sequence vt_swap -repair_tns 100 -max_passes 5 -skip_last_gasp
   # A cell that the resizer also sized (a wider footprint) keeps its master,
   # since its wires would have to move.
   set swaps {}
