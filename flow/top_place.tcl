@@ -258,6 +258,59 @@ foreach inst $anchored {
 odb::dbGroup_destroy $register_group
 odb::dbRegion_destroy $register_region
 
+# DRAIN FLAG
+# The gates that join the units' idle flags into the register file's drain
+# flag, and serve nothing else, are moved to the flag's register after
+# global placement, so that each unit's flag runs straight to them. Placed
+# freely, the tree's levels alternated between the die's ends, and the
+# west result store's flag crossed the die three times (1,100 um of wire,
+# -44.4 ps at global route, top-gr-3). Fixed there during global placement
+# instead, they made the placer diverge (top-gr-4 records).
+set drain_flop [$block findInst {u_regs.drained_q$_DFF_P_}]
+if {$drain_flop eq "NULL"} {
+  error "place: no drain flag register u_regs.drained_q"
+}
+set drain_cells {}
+set members [list $drain_flop]
+set queue {}
+foreach iterm [$drain_flop getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+    lappend queue [$iterm getNet]
+  }
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || ![regexp {^(AND|BUF)} [[$driver getMaster] getName]]} continue
+  set exclusive 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $members [$iterm getInst]] < 0} {
+      set exclusive 0
+    }
+  }
+  if {!$exclusive || [lsearch -exact $members $driver] >= 0} continue
+  lappend members $driver
+  lappend drain_cells $driver
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+lassign [$drain_flop getLocation] drain_x drain_y
+foreach inst $drain_cells {
+  $inst setLocation $drain_x $drain_y
+}
+puts "place: [llength $drain_cells] drain flag gates moved to the drain flag register"
+if {[llength $drain_cells] < 3} {
+  error "place: found only [llength $drain_cells] drain flag gates"
+}
+
 # STRAY CELLS
 # A buffer or inverter that stands more than 20 um outside the box of the
 # pins that it connects goes to that box's centre. Nets of more than 50 pins
