@@ -265,7 +265,7 @@ odb::dbRegion_destroy $register_region
 # freely, the tree's levels alternated between the die's ends, and the
 # west result store's flag crossed the die three times (1,100 um of wire,
 # -44.4 ps at global route, top-gr-3). Fixed there during global placement
-# instead, they made the placer diverge (top-gr-4 records).
+# instead, they made the placer diverge (top-place-30 and -31).
 set drain_flop [$block findInst {u_regs.drained_q$_DFF_P_}]
 if {$drain_flop eq "NULL"} {
   error "place: no drain flag register u_regs.drained_q"
