@@ -1329,3 +1329,103 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `repair-rounds.rst`
+   * - signoff-engine-10
+     - qce_engine
+     - whole sign-off run of the engine that main builds (ECO stage rebuilt in the main build: the same two swaps as engine-final-4), with --record: 27 checks pass, record fails only on its stale pending row
+     - +0.008
+     - 0
+     - +3.1 ps FF
+     - 0
+     - DRC and LVS pass
+     - 8,004.2 cells
+     - `bus-taps-and-top-eco.rst`
+   * - signoff-engine-11
+     - qce_engine
+     - whole sign-off run of the same engine after the record: SIGNOFF PASS, 28 checks pass
+     - +0.008
+     - 0
+     - +3.1 ps FF
+     - 0
+     - DRC and LVS pass
+     - 8,004.2 cells
+     - `bus-taps-and-top-eco.rst`
+   * - top-gr-3
+     - qce_top
+     - scratch folder, four threads: bus tap grant registers and their buffer trees fixed beside the engines' data pins; stopped after global route, worst path the drain flag
+     - -0.044 (GR)
+     - -0.127 (GR)
+     - +13.7 ps FF (GR)
+     - 0
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - top-place-30
+     - qce_top
+     - scratch folder: tap grants, sample arbiter registers and drain flag gates fixed during global placement; wire length 1.95e6 um against 1.45e6; stopped after placement
+     - -0.846
+     - -499.3
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - top-place-31
+     - qce_top
+     - scratch folder: tap grants and drain flag gates fixed during global placement; sample arbiter spread out; stopped after placement
+     - -0.508
+     - n/r
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - top-gr-4
+     - qce_top
+     - scratch folder: tap grants and sample arbiter registers fixed during global placement (-13.4 ps at placement); stopped after global route
+     - -0.066 (GR)
+     - -14.16 (GR)
+     - +15.0 ps FF (GR)
+     - 0
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - top-eco-5
+     - qce_top
+     - scratch copy of top-route-10's routed database: threshold voltage swaps picked with 5 ps margin (62 cells); +5.4 ps by the resizer's figure, -8.4 ps (TNS -26.6 ps) in a new session with the same extraction
+     - -0.008
+     - -0.027
+     - +1.2 ps FF
+     - 0
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - top-eco-6
+     - qce_top
+     - as top-eco-5 with 25 ps margin (83 cells): +22.4 ps by the resizer's figure, +11.1 ps in a new session
+     - +0.011
+     - 0
+     - +1.2 ps FF
+     - 0
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - top-gr-5
+     - qce_top
+     - scratch folder: grant trees fixed, drain flag gates moved onto their register after global placement; stopped after global route, worst path cph_sample_ready into the east store
+     - -0.005 (GR)
+     - -0.072 (GR)
+     - +13.1 ps FF (GR)
+     - 0
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - ci-21
+     - both
+     - CI in a fresh clone of 9dbf98c with an empty HOME: pass
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
