@@ -45,27 +45,91 @@ proc engine_scan_source {port} {
   return ""
 }
 
+# Two kinds are unconstrained by the SDC's own exceptions, and pass when
+# buffers and inverters alone join them to the port that the exception
+# names: in func mode, an engine's scan_in pin or a chain head that a scan_in
+# port drives (timed in shift mode), and the first stage of a reset
+# synchronizer behind rst_n or presetn, which have no input delay and are
+# bounded by set_max_delay instead. Those two ports pass the input delay
+# warning only while a path from them is timed.
+proc port_source {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc endpoint_net {endpoint} {
+  set separator [string last / $endpoint]
+  set inst_name [string range $endpoint 0 [expr {$separator - 1}]]
+  set pin_name [string range $endpoint [expr {$separator + 1}] end]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $inst_name} {
+      set iterm [$inst findITerm $pin_name]
+      return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+  }
+  return NULL
+}
+
+proc bounded_reset {port} {
+  return [expr {$port in {rst_n presetn} && [llength [find_timing_paths -from [get_ports $port]]] > 0}]
+}
+
 estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose
 set setup_messages [utl::teeStringEnd]
-set listed 0
+set listed ""
 set waiting 0
+set excepted 0
 foreach line [split $setup_messages "\n"] {
   if {[regexp -nocase {warning} $line]} {
-    set listed [regexp {unconstrained endpoints} $line]
-    if {!$listed} {
+    set listed ""
+    if {[regexp {unconstrained endpoints} $line]} {
+      set listed endpoints
+    } elseif {[regexp {input ports missing set_input_delay} $line]} {
+      set listed inputs
+    } else {
       lappend failures "check_setup: $line"
     }
-  } elseif {$listed && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+  } elseif {$listed eq "inputs" && [regexp {^\s+(\S+)$} $line -> port]} {
+    if {[bounded_reset $port]} {
+      incr excepted
+    } else {
+      lappend failures "input port $port has no input delay"
+    }
+  } elseif {$listed eq "endpoints" && [regexp {^\s+(\S+)$} $line -> endpoint]} {
     set source [expr {[string match scan_out* $endpoint] ? [engine_scan_source $endpoint] : ""}]
     if {$untimed_pins && [string match scan_out* $source]} {
       incr waiting
+      continue
+    }
+    set port [expr {[string match */* $endpoint] ? [port_source [endpoint_net $endpoint]] : ""}]
+    if {[string match scan_in* $port] && [regexp {/(SI|scan_in\[[0-9]+\])$} $endpoint] && $::mode eq "func"} {
+      incr excepted
+    } elseif {[regexp {_rst_sync\.stage1\$_DFF_P_/D$} $endpoint] && [bounded_reset $port]} {
+      incr excepted
     } else {
       lappend failures "unconstrained endpoint $endpoint"
     }
   }
 }
+puts "checks: $excepted unconstrained endpoints and ports under the SDC's scan and reset exceptions"
 puts "checks: $waiting scan outputs wait for the engine's chains ($untimed_pins untimed scan_out pins in its view)"
 
 # ENGINES

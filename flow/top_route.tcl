@@ -63,8 +63,13 @@ report_corner_slack "global route before repair"
 # Slew and capacitance keep 20% in hand, as in the engine: release-2's top
 # met the slew limit on this estimate, and four pins read 0.337 ns once
 # extracted, at the end of a 186 um wire.
+# repair_design skips a net under case analysis, so scan_en is released
+# for it, as in the scan stitch. Held, its buffer tree kept 16 SE pins at
+# 0.326 ns at SS after extraction (signoff-top-6).
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+source $::env(QCE_ROOT)/flow/qce_top.sdc
 detailed_placement -max_displacement {100 100}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion
