@@ -146,3 +146,90 @@ The new session read the swapped database with the same extraction and found no 
 figure is 11 to 14 ps below the resizer's, which keeps its own estimate for the nets of a swapped cell; reading the
 extraction again in the resizer's session did not change its figure. The first try without ``-skip_last_gasp`` also
 resized an OR4x1 to an OR4x2, a wider cell that the stage refuses. The stage aims 25 ps above zero.
+
+Top: routed with the tap grants (main build)
+--------------------------------------------
+
+make took the top from its placement in the main build folder at six threads, on the views of the engine above,
+with the tap grants of ``top-gr-3`` and the threshold voltage swaps (53da3d8, ``top-route-11``). Placement, the scan
+stitch, the tree and global route repeated ``top-gr-3`` exactly at six threads as at four (-88.4 ps after the tree,
+-44.4 ps at global route, 0 overflow). The detailed route reached 0 violations in 13 passes. The ECO stage found::
+
+  eco before slow: setup WNS -18.7 TNS -137.2, hold WNS 32.3 TNS 0.0 (ps)
+  eco before fast: setup WNS 131.0 TNS 0.0, hold WNS -3.5 TNS -7.0 (ps)
+  eco: 535 cells to swap to a faster threshold voltage, 0 sized cells left out
+  swap: 535 cells swapped, their nets keep their wires
+
+and the final stage, on its own extraction (``top-final-5``)::
+
+  final slow: setup WNS -18.7 TNS -40.9, hold WNS 32.3 TNS 0.0 (ps)
+  final fast: setup WNS 131.0 TNS 0.0, hold WNS -3.5 TNS -7.0 (ps)
+
+Once extracted, neither the drain flag (-44.4 ps at global route) nor the sample bus was among the misses; why the
+drain flag's path gained at detailed routing was not examined. The swaps took the total from -137.2 to -40.9 ps, but not the worst path, from
+``cph_sample_ready`` into ``u_cph_if.store_tag[2][6]``, whose cells are all SLVT already: the port's 720 ps input
+delay leaves 265 ps of logic and 35 ps of setup time behind an AOI21x1 with 74 ps of slew at the register. Hold at FF
+missed by 3.5 ps on a result arbiter's pending count (``u_res_merge0.pending[2][1]`` into
+``pending_last[2][2]``), which read +13.7 ps at global route with 15 ps of margin kept.
+
+The stage's own checks then failed (``make top-final`` exit 2) on 54 unconstrained endpoints and two input ports
+without input delay::
+
+  CHECK FAILED: check_setup: Warning: There are 2 input ports missing set_input_delay.
+  CHECK FAILED: unconstrained endpoint u_apb_rst_sync.stage1$_DFF_P_/D
+  CHECK FAILED: unconstrained endpoint u_engine0/scan_in[0]
+
+``top-final-4`` had failed the same way; the failure went unnoticed, since the GDS and the views are written before the
+checks. The endpoints are the SDC's own exceptions: in func mode the scan_in ports are false paths (timed in shift
+mode since a90729f), so the chain heads and the engines' scan_in pins behind them have no constraint, and rst_n and
+presetn have a max delay to their synchronizers instead of an input delay. On the placed database the check failed
+on the same pins. ``flow/top_checks.tcl`` now passes such an endpoint only when buffers and inverters alone join it to
+the port that the exception names, and the two reset ports only while a path from them is timed. It passes on the
+placed and the final database (52 and 56 such endpoints and ports), and fails on an SDC without the rst_n bound::
+
+  CHECK FAILED: input port rst_n has no input delay
+  CHECK FAILED: unconstrained endpoint u_core_rst_sync.stage1$_DFF_P_/D
+
+Top: sign-off run and own scripts
+---------------------------------
+
+The whole run of that top (``signoff-top-6``, eight jobs, main build folder, with ``signoff-engine-11``'s folder as the
+engine's run) passed lock, size, structure, design, equivalence, placement, crossings, bench, gate simulation,
+coverage, RTL, mutants, parasitics, corners, LVS, grid, exceptions, clocks, constraints, SDC, power, IR and routing.
+LVS now passes (release-2's strap short is gone). Open::
+
+  OPEN  electrical   7 of 13 items passed, 2029 s
+        fail slew/func/SS: 16 pins over; worst u_regs.results_hold[20]$_DFFE_PP_/SE 0.3256 ns (at most 0.32)
+        fail slew/func/FF: 36 pins over; worst u_regs.results_hold[20]$_DFFE_PP_/SE 0.3421 ns (at most 0.32)
+  OPEN  slack        27 of 30 items passed, 2032 s
+        fail setup/func/SS: -0.020143 ns (at least 0), cph_sample_ready to u_cph_if.store_tag[2][6]$_DFFE_PP_/D;
+        4 of 5008 endpoints miss, by 0.04578 ns in all
+        fail hold/func/FF: -0.003538 ns (at least 0), u_res_merge0.pending[2][1]$_SDFF_PP0_/QN to
+        u_res_merge0.pending_last[2][2]$_SDFFCE_PN0P_/D; 2 of 7978 endpoints miss, by 0.006959 ns in all
+
+Every slew miss is an SE pin on the scan_en tree. The scan stitch releases scan_en from its case analysis for
+repair_design, since the resizer skips a constant net, but the route stage's repair with 20% margin did not. It now
+releases it too (0ca636d); no top has been routed with that yet. IR rose to 2.21% on VDD and 2.16% on VSS
+(release-2: 0.93% and 0.99%), with the worst points at the engines' pins in the west and east columns; the limit is
+2.5%, and the cause of the rise has not been examined. The DRC check was still running on window 257 of 540 an hour
+after it started, so its result is not in this record.
+
+The project's own scripts (``own-scripts-3``, ``make signoff-own`` at four threads, beside the DRC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - SLVT share
+     - engine 20.78%, top 14.68%
+   * - layout, engine
+     - utilization 56.5%, aspect 0.6665, 0 reserved-track shapes, 98.9 um trunk wire (85 nets)
+   * - layout, top
+     - utilization 79.9%, aspect 1.3333, channels 10.008 um, 0 reserved-track shapes, 39.1 um trunk wire (27 nets)
+   * - flat timing, func SS
+     - setup -17.6 ps (TNS -64.6 ps), skew 63.6 ps, insertion 557.7 ps
+   * - flat timing, func FF
+     - setup +122.2 ps, hold -3.5 ps (TNS -7.0 ps), skew 56.8 ps, insertion 367.0 ps
+   * - flat timing, shift SS
+     - setup +706.8 ps, hold +18.7 ps

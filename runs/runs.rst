@@ -1429,3 +1429,53 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `bus-taps-and-top-eco.rst`
+   * - top-route-11
+     - qce_top
+     - main build, six threads, 53da3d8: the top from its placement with the tap grants fixed, on the engine of signoff-engine-11: global route as top-gr-3, 0 overflow; detailed route 0 violations in 13 passes
+     - -0.044 (GR)
+     - -0.127 (GR)
+     - +13.7 ps FF (GR)
+     - 0
+     - 0
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - top-final-5
+     - qce_top
+     - ECO (535 threshold voltage swaps) and final stage of top-route-11, flow extraction; the stage's checks failed on the SDC's own scan and reset exceptions, since fixed in the check
+     - -0.019
+     - -0.041
+     - +32.3 ps SS, -3.5 ps FF
+     - 0
+     - 0
+     - 79.9% utilization
+     - `bus-taps-and-top-eco.rst`
+   * - signoff-top-6
+     - qce_top
+     - whole sign-off run of top-final-5: LVS, routing, IR (2.21%) and 20 other checks pass; slack and electrical open; DRC still running when recorded
+     - -0.020
+     - -0.046
+     - -3.5 ps FF, 2 endpoints
+     - 0
+     - running
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - own-scripts-3
+     - both
+     - make signoff-own on signoff-engine-11 and signoff-top-6: SLVT 20.78% and 14.68%; flat func setup -17.6 ps, hold -3.5 ps at FF, skew 63.6 ps, insertion 557.7 ps; trunk wire 98.9 and 39.1 um
+     - -0.018 (flat)
+     - -0.065 (flat)
+     - -3.5 ps FF (flat)
+     - n/r
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - ci-22
+     - both
+     - CI in a fresh clone of f510d8e with an empty HOME: pass
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`

@@ -8,13 +8,13 @@ Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 
 
 ![routed top](runs/top_final.png)
 
-The picture is the routed top of release-2, the second `make signoff` from a clean clone: the eight engines in two rows
-around the spine, the event and result port registers in the west end column, the cipher port registers in the east
-end column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
+The picture is the routed top of `top-route-11` (main build folder, 53da3d8): the eight engines in two rows around
+the spine, the event and result port registers in the west end column, the cipher port registers in the east end
+column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
 repeater rows halfway up. The routed engine of release-2 is in [runs/engine_final.png](runs/engine_final.png). The
 runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-third-pass.rst](runs/top-third-pass.rst),
-[runs/top-fourth-pass.rst](runs/top-fourth-pass.rst), [runs/release-2.rst](runs/release-2.rst) and
-[runs/repair-rounds.rst](runs/repair-rounds.rst).
+[runs/top-fourth-pass.rst](runs/top-fourth-pass.rst), [runs/release-2.rst](runs/release-2.rst),
+[runs/repair-rounds.rst](runs/repair-rounds.rst) and [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst).
 
 ## Targets and results
 
@@ -29,26 +29,28 @@ that passes through them is an estimate.
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-7` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 90%; engine draw 100% and 95% | `ci-7`, `signoff-engine-3` |
 | engine setup at placement | within 5% of the period (-0.055 ns) | -0.002 ns, TNS -0.014 ns | `engine-place-12` |
-| engine setup and hold after routing, extracted | met | setup +7.8 ps at SS, hold +3.1 ps at FF, both modes, after two threshold voltage swaps by ECO (before them -7.7 ps on 3 endpoints; release-2 read -112 ps) | `signoff-engine-9` (five checks), `signoff-engine-7` |
-| engine slew | 0.32 ns | no pin over (release-2: 15 pins, worst 0.435 ns) | `signoff-engine-7` |
-| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-3`, `signoff-engine-7` |
-| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 56.3 ps and 553.1 ps at SS | `own-scripts-2` (release-2) |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 0.93% VDD, 0.99% VSS | `signoff-engine-5`, `signoff-top-5` |
+| engine setup and hold after routing, extracted | met | setup +7.8 ps at SS, hold +3.1 ps at FF, both modes, after two threshold voltage swaps by ECO (release-2 read -112 ps) | `signoff-engine-11` |
+| engine slew | 0.32 ns | no pin over (release-2: 15 pins, worst 0.435 ns) | `signoff-engine-11` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-3`, `signoff-engine-11` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded in runs/signoff.csv | `signoff-engine-11` |
+| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 63.6 ps and 557.7 ps at SS | `own-scripts-3` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 2.21% VDD, 2.16% VSS, worst inside the west and east engines (release-2: 0.93% and 0.99%, cause of the rise not yet examined) | `signoff-engine-11`, `signoff-top-6` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.005 ns, at the scan stitch | release-2 |
-| top setup and hold after its clock tree | met | setup -0.091 ns (TNS -0.14 ns, one path); after the repair at global route -0.023 ns (TNS -0.10 ns); hold +14.8 ps FF | release-2 |
-| top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing and LVS clean; DRC 349 markers of one via enclosure rule at supply strap ends (grid fixed since, not yet routed) | release-2, `signoff-top-5` |
-| top setup and hold after routing, extracted | met | setup -0.042 ns on 23 endpoints (TNS -0.276 ns); hold met at every corner | `signoff-top-5` (release-2) |
-| flat timing, both modes | met | func setup -0.110 ns at SS and hold -2.4 ps at FF, from release-2's engine; shift setup met, hold -2.4 ps at FF | `own-scripts-2` (release-2) |
-| SLVT share of cells | at most 35% | engine 20.78%, top 13.29% (final netlists) | `engine-final-3`, release-2 |
+| top setup and hold at global route | met | -0.044 ns (TNS -0.13 ns) with the tap grants fixed; -0.005 ns (TNS -0.07 ns) with the drain flag's gates moved too (not yet routed) | `top-route-11`, `top-gr-5` |
+| top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing and LVS pass; DRC of release-2: 349 markers of one via enclosure rule at supply strap ends (grid fixed since; DRC of the new grid still running) | `top-route-11`, `signoff-top-6`, `signoff-top-5` |
+| top setup and hold after routing, extracted | met | setup -0.020 ns on 4 endpoints (TNS -0.046 ns) after 535 threshold voltage swaps; hold -3.5 ps at FF on 2 endpoints | `signoff-top-6` |
+| top slew | 0.32 ns | 16 scan enable pins at up to 0.326 ns at SS | `signoff-top-6` |
+| flat timing, both modes | met | func setup -17.6 ps at SS and hold -3.5 ps at FF, the top's own paths; shift met at SS | `own-scripts-3` |
+| SLVT share of cells | at most 35% | engine 20.78%, top 14.68% (final netlists) | `own-scripts-3` |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
-| clock trunk wire below the allowed layers | 0 um | engine 98.9 um, top 38.8 um (release-1: 383.0 and 236.2 um) | `engine-final-3`, release-2 |
-| block signal shapes on reserved tracks | 0 | engine 0, top 0 | `engine-final-3`, release-2 |
-| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-7` |
+| clock trunk wire below the allowed layers | 0 um | engine 98.9 um, top 39.1 um (release-1: 383.0 and 236.2 um) | `own-scripts-3` |
+| block signal shapes on reserved tracks | 0 | engine 0, top 0 | `own-scripts-3` |
+| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-11` |
 
-The engine figures of `engine-final-3` and after come from the main build folder, where make took release-2's engine
-from its clock tree through the changed route stage; they are not from a clean-clone release, and no top has been
-routed on that engine yet. Release-2's figures are in [runs/release-2.rst](runs/release-2.rst).
+The figures of `signoff-engine-11`, `top-route-11`, `signoff-top-6` and `own-scripts-3` come from the main build
+folder, where make rebuilt the engine's ECO stage and the top from its placement; they are not from a clean-clone
+release. Release-2's figures are in [runs/release-2.rst](runs/release-2.rst).
 
 ## Status
 
@@ -66,34 +68,30 @@ The design is not signed off. What stands:
   coverage and mutants through `signoff`, and two Murphi models that pass (`make model`).
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
   clock tree, routing, ECO, extraction and GDS, with the engine's views written one corner and mode a session.
+- The engine that main builds is signed off: its whole run gives SIGNOFF PASS with 28 checks (`signoff-engine-11`),
+  setup +7.8 ps at SS and hold +3.1 ps at FF in both modes after two threshold voltage swaps by ECO, and its figures
+  are recorded in runs/signoff.csv. See runs/repair-rounds.rst and runs/bus-taps-and-top-eco.rst.
+- The top on those views (`top-route-11`, 53da3d8) routes with 0 violations. Its whole run (`signoff-top-6`) passes
+  equivalence, bench, gate simulation, crossings, coverage, mutants, grid, IR (2.21%), power, routing, LVS and the
+  constraint checks. The tap grants now stand beside the engines' taps, and the top's ECO stage makes threshold
+  voltage swaps as the engine's does (535 cells).
 - Release-2, a whole `make -j2 signoff` from a clean clone, with both sign-off runs, the project's own scripts and the
-  summary (runs/release-2.rst). The top's run (`signoff-top-5`) passes 23 checks, among them equivalence, bench,
-  gate simulation, crossings, grid, IR and the routing and LVS of the layout; the scan shift simulation flushes all
-  52 chains and the four-state simulation passes.
-- On release-2's tree, the engine's changed route stage (a second repair round at global route) and ECO stage (swaps
-  to a faster threshold voltage, no routing) give an engine that meets setup (+7.8 ps), hold (+3.1 ps) and every
-  slew limit in sign-off's own timing, with routing, LVS and parasitics clean (`signoff-engine-9`); its other checks
-  passed on the database before the swaps (`signoff-engine-7`). See runs/repair-rounds.rst.
+  summary (runs/release-2.rst).
 - CI (`make ci`) runs the bench, coverage and mutants, the engine's flow through placement with its checks, and
   `signoff --early` on both levels.
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The engine that main builds has no whole sign-off run of its own: only routing, LVS, parasitics, slack and
-  electrical ran on its final database, and no run has been recorded. A top on the new grid was routed in the main build folder on
-  the views from before the swaps (0 router violations; setup -49.9 ps and hold +1.2 ps at FF on the flow's own
-  extraction, `top-final-4`), with no sign-off run yet.
-- Release-2's top misses setup by 42 ps on 23 endpoints (`signoff-top-5`), from the east engine of each row, or its
-  tap grant, into the row's west result registers. A third repair round at global route made it worse (`top-gr-2`),
-  and the top's ECO round after extraction stays off: with buffering the resizer stopped on RSZ-0074, and a round
-  that only resizes cells had not finished its detailed route (`top-eco-4`).
-- Release-2's top has 349 DRC markers of V7.M7.EN.1 at M7 to M8 supply vias where a strap ends, and four pins at
-  0.337 ns against the 0.32 ns slew limit at the end of one 186 um wire. The grid stage and the route stage's repair
-  margin have been changed for both; the top built with them (`top-final-4`) routed clean and has 0 vias at a strap end by query, but no DRC run yet.
-- Flat timing misses where release-2's engine does (setup -110.3 ps, hold -2.4 ps).
-- The clock trunks leave their layers near the pins: 98.9 um in the engine (with trunk guides) and 38.8 um in the top.
-- The levels check of the top stays open until the engine's own run passes, and no run has been recorded with
-  `--record`.
+- The top misses setup by 20 ps on 4 endpoints, from `cph_sample_ready` into the east store's tag registers, whose
+  cells are all SLVT already, and hold by 3.5 ps at FF on 2 endpoints of a result arbiter (`signoff-top-6`).
+- 16 scan enable pins of the top read up to 0.326 ns against the 0.32 ns slew limit. The route stage now releases
+  scan_en for its repair, and places the drain flag's gates at their register (-4.5 ps at global route in
+  `top-gr-5`); no top has been routed with both yet.
+- The DRC of the top on the new grid was still running when this was written; release-2's top had 349 markers of
+  V7.M7.EN.1 at supply vias where a strap ended, which that grid no longer draws.
+- Flat timing misses where the top does (setup -17.6 ps, hold -3.5 ps).
+- The clock trunks leave their layers near the pins: 98.9 um in the engine and 39.1 um in the top.
+- The top has no recorded figures, since it has no signed-off run.
 
 ## Documents
 
