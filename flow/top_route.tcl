@@ -80,9 +80,10 @@ global_route -start_incremental
 # the incremental router (GRT-0228, horizontal edge usage 65535 against
 # 3300) in release-1, and without it the pass ended at -72.6 ps.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-# Hold keeps 15 ps at global route, since release-1 lost at least 8 ps on one scan
-# link between this estimate and extraction.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+# Hold keeps 25 ps at global route. The top of signoff-top-6 went from
+# +13.7 ps at FF on this estimate, with 15 ps kept, to -3.5 ps once
+# extracted, on a result arbiter's pending count.
+repair_timing -hold -hold_margin 25 -max_buffer_percent 20
 detailed_placement -max_displacement {100 100}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt -allow_congestion

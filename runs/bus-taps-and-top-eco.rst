@@ -233,3 +233,23 @@ The project's own scripts (``own-scripts-3``, ``make signoff-own`` at four threa
      - setup +122.2 ps, hold -3.5 ps (TNS -7.0 ps), skew 56.8 ps, insertion 367.0 ps
    * - flat timing, shift SS
      - setup +706.8 ps, hold +18.7 ps
+   * - flat timing, shift FF
+     - setup +1,205.7 ps, hold -3.5 ps (TNS -7.0 ps), the same arbiter path
+
+Top: route stage for the next run
+---------------------------------
+
+Two changes to the route stage follow from ``signoff-top-6``: scan_en is released from its case analysis for
+repair_design (the SE slew misses), and hold keeps 25 ps instead of 15 ps at global route (the arbiter's hold miss
+lost 17 ps from this estimate to extraction). On ``top-gr-5``'s tree (drain clone's database, two threads,
+``top-gr-6``, stopped after global route)::
+
+  [INFO RSZ-0034] Found 13 slew violations.
+  [INFO RSZ-0038] Inserted 14 buffers in 13 nets.
+  [INFO RSZ-0046] Found 3005 endpoints with hold violations.
+      final |       0 |       0 |            0 |    +0.1% |  23.405 |   0.000 | u_cph_if.store_data[2][39]$_DFFE_PP_/SI
+  global route slow: setup WNS -4.1 TNS -64.7, hold WNS 51.3 TNS 0.0 (ps)
+  global route fast: setup WNS 138.6 TNS 0.0, hold WNS 23.4 TNS 0.0 (ps)
+
+against 4 slew violations, hold +13.1 ps at FF and setup -4.5 ps in ``top-gr-5``. No top has been routed with these
+changes.

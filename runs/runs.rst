@@ -1479,3 +1479,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `bus-taps-and-top-eco.rst`
+   * - top-gr-6
+     - qce_top
+     - scratch folder, two threads, top-gr-5's tree: route stage with scan_en released for repair_design and 25 ps of hold margin; stopped after global route
+     - -0.004 (GR)
+     - -0.065 (GR)
+     - +23.4 ps FF (GR)
+     - 0
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
