@@ -240,8 +240,8 @@ Top: route stage for the next run
 ---------------------------------
 
 Two changes to the route stage follow from ``signoff-top-6``: scan_en is released from its case analysis for
-repair_design (the SE slew misses), and hold keeps 25 ps instead of 15 ps at global route (the arbiter's hold miss
-lost 17 ps from this estimate to extraction). On ``top-gr-5``'s tree (drain clone's database, two threads,
+repair_design (the SE slew misses), and hold keeps 25 ps instead of 15 ps at global route (the worst hold at FF read +13.7 ps
+at global route and -3.5 ps once extracted). On ``top-gr-5``'s tree (drain clone's database, two threads,
 ``top-gr-6``, stopped after global route)::
 
   [INFO RSZ-0034] Found 13 slew violations.
