@@ -40,7 +40,7 @@ that passes through them is an estimate.
 | top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing and LVS pass; DRC of release-2: 349 markers of one via enclosure rule at supply strap ends (grid fixed since; DRC of the new grid still running) | `top-route-11`, `signoff-top-6`, `signoff-top-5` |
 | top setup and hold after routing, extracted | met | setup -0.020 ns on 4 endpoints (TNS -0.046 ns) after 535 threshold voltage swaps; hold -3.5 ps at FF on 2 endpoints | `signoff-top-6` |
 | top slew | 0.32 ns | 16 scan enable pins at up to 0.326 ns at SS | `signoff-top-6` |
-| flat timing, both modes | met | func setup -17.6 ps at SS and hold -3.5 ps at FF, the top's own paths; shift met at SS | `own-scripts-3` |
+| flat timing, both modes | met | func setup -17.6 ps at SS; hold -3.5 ps at FF in both modes, the top's own paths; shift setup met | `own-scripts-3` |
 | SLVT share of cells | at most 35% | engine 20.78%, top 14.68% (final netlists) | `own-scripts-3` |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
