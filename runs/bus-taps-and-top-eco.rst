@@ -235,6 +235,10 @@ The project's own scripts (``own-scripts-3``, ``make signoff-own`` at four threa
      - setup +706.8 ps, hold +18.7 ps
    * - flat timing, shift FF
      - setup +1,205.7 ps, hold -3.5 ps (TNS -7.0 ps), the same arbiter path
+   * - scan shift simulation
+     - pass, 52 chains flushed in 2,880 shift cycles
+   * - four-state simulation
+     - pass, 7 controls known for 64 pclk cycles after reset, 0 beats with unknown bits
 
 Top: route stage for the next run
 ---------------------------------
