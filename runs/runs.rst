@@ -1489,3 +1489,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `bus-taps-and-top-eco.rst`
+   * - ci-23
+     - both
+     - CI in a fresh clone of b1c78a8 with an empty HOME, beside the top's DRC and detailed route: pass in about 27 minutes
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
