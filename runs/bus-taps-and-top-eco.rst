@@ -1,5 +1,5 @@
 Bus tap grants, the top's threshold voltage swaps and the engine's sign-off
-=========================================================================
+===========================================================================
 
 The top on the new grid (``top-final-4``) missed setup by 49.9 ps on the sample bus once extracted, and the engine that
 main builds had no whole sign-off run. These runs placed the bus grants where the plan puts them, gave the top the
