@@ -211,8 +211,18 @@ Every slew miss is an SE pin on the scan_en tree. The scan stitch releases scan_
 repair_design, since the resizer skips a constant net, but the route stage's repair with 20% margin did not. It now
 releases it too (0ca636d); no top has been routed with that yet. IR rose to 2.21% on VDD and 2.16% on VSS
 (release-2: 0.93% and 0.99%), with the worst points at the engines' pins in the west and east columns; the limit is
-2.5%, and the cause of the rise has not been examined. The DRC check was still running on window 257 of 540 an hour
-after it started, so its result is not in this record.
+2.5%, and the cause of the rise has not been examined. The run took 2 h 26 min, most of it in the DRC's 540 windows, which found
+nothing beyond the classes that stock blocks break; it and levels failed only on their pending rows, which had been
+written before the run (the grid's V7 markers of release-2 and the engine's missing pass) and have been removed::
+
+  FAIL  drc          3 of 4 items passed, 8783 s
+        fail pending/*: nothing fails under the pending row qce_top:drc: remove the row
+        note: the deck ran on 540 of the die's 2700 windows; --seed draws others
+  FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/*: nothing fails under the pending row qce_top:levels: remove the row
+  SIGNOFF FAIL qce_top (not signed off): 25 passed; failed: drc, levels; open: slack, electrical, record
+
+So once the rows are gone the top stands open on slack, electrical and record alone.
 
 The project's own scripts (``own-scripts-3``, ``make signoff-own`` at four threads, beside the DRC):
 
@@ -257,3 +267,20 @@ at global route and -3.5 ps once extracted). On ``top-gr-5``'s tree (drain clone
 
 against 4 slew violations, hold +13.1 ps at FF and setup -4.5 ps in ``top-gr-5``. No top has been routed with these
 changes.
+
+Top: routed with the drain flag fix (drain clone)
+-------------------------------------------------
+
+A clone at f218c2d (tap grants and drain flag gates, without the route stage changes above) was taken through make
+at six threads beside these runs (``top-route-12``). Global route repeated ``top-gr-5`` (-4.5 ps), and the detailed
+route reached 0 violations in 16 passes. The ECO stage and the final stage's extraction (``top-final-6``)::
+
+  eco before slow: setup WNS -59.4 TNS -369.7, hold WNS 26.6 TNS 0.0 (ps)
+  eco: 543 cells to swap to a faster threshold voltage, 0 sized cells left out
+  final slow: setup WNS -29.2 TNS -31.2, hold WNS 26.6 TNS 0.0 (ps)
+  final fast: setup WNS 132.9 TNS 0.0, hold WNS -6.3 TNS -11.2 (ps)
+
+The sample port paths now meet or miss by 1.4 ps at most, but one path is left at -29.2 ps: the row's registered
+reset copy ``rst_merge[0]`` into the tap grant of engine 3 (``u_res_merge0.tap_grant[3]``), which now stands beside that
+engine's pins at the row's east end. Hold at FF is -6.3 ps, before the route stage's larger hold margin. No sign-off
+run has judged this top.

@@ -1451,12 +1451,12 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - `bus-taps-and-top-eco.rst`
    * - signoff-top-6
      - qce_top
-     - whole sign-off run of top-final-5: LVS, routing, IR (2.21%) and 20 other checks pass; slack and electrical open; DRC still running when recorded
+     - whole sign-off run of top-final-5: 25 checks pass, among them LVS, routing and IR (2.21%); slack, electrical and record open; DRC and levels fail only on pending rows written before the run
      - -0.020
      - -0.046
      - -3.5 ps FF, 2 endpoints
      - 0
-     - running
+     - 0 (judged classes)
      - n/r
      - `bus-taps-and-top-eco.rst`
    * - own-scripts-3
@@ -1497,5 +1497,25 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - top-route-12
+     - qce_top
+     - clone at f218c2d, six threads: tap grants and drain flag gates; global route as top-gr-5, detailed route 0 violations in 16 passes
+     - -0.005 (GR)
+     - -0.072 (GR)
+     - +13.1 ps FF (GR)
+     - 0
+     - 0
+     - n/r
+     - `bus-taps-and-top-eco.rst`
+   * - top-final-6
+     - qce_top
+     - ECO (543 swaps) and final stage of top-route-12, flow extraction: worst rst_merge[0] into u_res_merge0.tap_grant[3]
+     - -0.029
+     - -0.031
+     - +26.6 ps SS, -6.3 ps FF
+     - 0
+     - 0
      - n/r
      - `bus-taps-and-top-eco.rst`
