@@ -73,8 +73,9 @@ The design is not signed off. What stands:
   are recorded in runs/signoff.csv. See runs/repair-rounds.rst and runs/bus-taps-and-top-eco.rst.
 - The top on those views (`top-route-11`, 53da3d8) routes with 0 violations. Its whole run (`signoff-top-6`) passes
   equivalence, bench, gate simulation, crossings, coverage, mutants, grid, IR (2.21%), power, routing, DRC, LVS,
-  levels and the constraint checks; DRC and levels failed only on pending rows written before the run, since removed. The tap grants now stand beside the engines' taps, and the top's ECO stage makes threshold
-  voltage swaps as the engine's does (535 cells).
+  levels and the constraint checks; DRC and levels failed only on pending rows written before the run, since
+  removed. The tap grants now stand beside the engines' taps, and the top's ECO stage makes threshold voltage swaps
+  as the engine's does (535 cells).
 - Release-2, a whole `make -j2 signoff` from a clean clone, with both sign-off runs, the project's own scripts and the
   summary (runs/release-2.rst).
 - CI (`make ci`) runs the bench, coverage and mutants, the engine's flow through placement with its checks, and
@@ -85,8 +86,10 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 - The top misses setup by 20 ps on 4 endpoints, from `cph_sample_ready` into the east store's tag registers, whose
   cells are all SLVT already, and hold by 3.5 ps at FF on 2 endpoints of a result arbiter (`signoff-top-6`).
 - 16 scan enable pins of the top read up to 0.326 ns against the 0.32 ns slew limit. The route stage now releases
-  scan_en for its repair, and places the drain flag's gates at their register (-4.5 ps at global route in
-  `top-gr-5`); no top has been routed with both yet.
+  scan_en for its repair and keeps 25 ps of hold margin (`top-gr-6`: setup -4.1 ps and hold +23.4 ps at FF at
+  global route), and the place stage moves the drain flag's gates to their register. No top has been routed with
+  all of these. The one routed with the drain flag fix alone (`top-final-6`) read -29.2 ps on one reset path into
+  a tap grant and -6.3 ps hold at FF on the flow's extraction.
 - Flat timing misses where the top does (setup -17.6 ps, hold -3.5 ps).
 - The clock trunks leave their layers near the pins: 98.9 um in the engine and 39.1 um in the top.
 - The top has no recorded figures, since it has no signed-off run.
