@@ -1519,3 +1519,13 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 0
      - n/r
      - `bus-taps-and-top-eco.rst`
+   * - ci-24
+     - both
+     - CI in a fresh clone of a61713a with an empty HOME, machine otherwise idle: pass in about 25 minutes
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `bus-taps-and-top-eco.rst`
