@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.033]
 [power.macro_mw]
 fakeram_256x64 = 3.0
 fakeram_256x128 = 5.0
+
+# outline frozen at RTL freeze: a 3:2 rectangle at 52% starting utilization,
+# 129.384 x 194.130 um
+[[goal]]
+figure = "die_area_um2"
+max = 25118

@@ -81,3 +81,9 @@ min = 1980
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline frozen at RTL freeze: a 4:3 rectangle around two rows of four
+# partitions and the spine, 597.564 x 448.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 267829
