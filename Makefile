@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # folder keeps its stamps.
 CHECKSUM := sed 's| $(BUILD_DIR)/| build/|' >
 
-.PHONY: all synth engine engine-final top top-final model ci ci-flow ci-signoff clean-engine clean-top FORCE
+.PHONY: all synth engine engine-final top top-final pins model ci ci-flow ci-signoff clean-engine clean-top FORCE
 all: engine top
 
 # SYNTHESIS
@@ -208,6 +208,13 @@ top-final: $(TOP)/final.gds
 # unconnected supply. A constraint that matches nothing stops every stage.
 top: $(TOP)/placed.odb
 	QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) $(OPENROAD) flow/top_checks.tcl
+
+# PIN TABLE
+# doc/pins.rst is written from whatever final database of the top stands
+# in the build folder. It has no prerequisite, because a stale stamp would
+# otherwise start a rebuild of the whole top.
+pins:
+	QCE_CHECK_INPUT=$(TOP)/final.odb QCE_PINS=$(CURDIR)/doc/pins.rst $(OPENROAD) scripts/pin_table.tcl
 
 # MODELS
 # The Murphi models run outside CI. rumur comes from the distribution.
