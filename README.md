@@ -100,6 +100,8 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers, resets; the specification that the testbench checks
 - [doc/engine.rst](doc/engine.rst) and [doc/top.rst](doc/top.rst): interfaces inside the engine and to the register file
 - [doc/model.rst](doc/model.rst): the Murphi models and what they found
+- [doc/integration.rst](doc/integration.rst): pins, clock arrival, resets and port budgets, power grid and bumps,
+  reserved tracks and scan, for the chip's integration (pin table in doc/pins.rst, `make pins`)
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the runs that cover them
 - [runs/runs.rst](runs/runs.rst): the runs table and a record of each run that decided something
 
@@ -117,5 +119,6 @@ package) runs the Murphi models.
 | `make top-final` | the top from synthesis to GDS on the engine's final views, with its checks |
 | `make -j2 signoff` | both levels to GDS, both sign-off runs (the engine's beside the top's flow), the project's own scripts and a summary (build/signoff/summary.txt); several hours |
 | `make model` | the Murphi models (outside CI) |
+| `make pins` | doc/pins.rst, the pin table, from the top's final database |
 
 Runs use eight threads, fixed in the Makefile, so that they repeat.
