@@ -1,10 +1,9 @@
 Design review
 =============
 
-Before design work the plan was reviewed by engineers who had no part in it and had only the requirements and the
-plan. They worked concrete cases through it and recomputed its budgets, and each finding below comes with the case
-that fails. The fixes are in ``doc/plan.rst`` and ``doc/interface.rst``. A second review of the fixed plan settled four
-more cases (S1 to S4).
+Before design work the plan was read against the requirements in independent reviews, which worked concrete cases
+through it and recomputed its budgets. The findings are listed below, each with the case that fails. The fixes are in
+``doc/plan.rst`` and ``doc/interface.rst``. A second review of the fixed plan settled four more cases (S1 to S4).
 
 Testbench runs are named by their plusarg (``+test=NAME``).
 
@@ -162,8 +161,8 @@ Testbench runs are named by their plusarg (``+test=NAME``).
 Changes after the review
 ------------------------
 
-The changes below alter the plan's pipeline. They are written in the same form, and none has yet had a review by
-engineers outside its own work.
+The changes below alter the plan's pipeline. They are written in the same form, and none has yet had an independent
+review.
 
 .. list-table::
    :header-rows: 1

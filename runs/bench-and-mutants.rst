@@ -55,7 +55,7 @@ bus holds 31 from then on, and after each burst of transmits the engine asks for
 Results, samples and the uncontended latency stay the same, so the cipher run now checks the sample rate itself:
 with engines 0 to 3 kept full of transmits from channel 0 and engines 4 to 7 taking a lone transmit in turn from
 channel 1, every one of 1,500 cycles must see a sample handshake. The unchanged RTL gives 1,500 of 1,500 (seeds 1, 6
-and 11); the mutant applied by hand gives 1,313 and fails the run.
+and 11); the mutant, applied to a copy of the RTL, gives 1,313 and fails the run.
 
 The other survivor, the condition ``active && scan_frame`` of ``pack_buffer`` in ``qce_eng_ack`` stuck at 1, changes no
 output. It differs only when ``range_absorb`` is true while that condition is false, and whenever ``range_valid`` is

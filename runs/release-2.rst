@@ -316,7 +316,7 @@ The project's own scripts on release-2:
 
 The scan shift simulation failed twice before it passed. In make's own run the C++ compiler stopped on a bus error
 (``c++: internal compiler error: Bus error signal terminated program cc1plus``) while the engine's detailed route and
-the top's DRC held most of the memory. Run again by hand into the same folder, it failed on a truncated source from
+the top's DRC held most of the memory. Run again on its own into the same folder, it failed on a truncated source from
 the first build (``Vqce_engine___024root__3.cpp:4814:33: error: expected '}' at end of input``), since Verilator's
 hierarchical mode did not write it again. With the folder removed it passed. The script now clears its work folder
 before it starts.

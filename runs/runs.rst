@@ -971,7 +971,7 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - `top-fourth-pass.rst`
    * - release-1 own
      - both
-     - make signoff-own on release-1 (run by hand beside the top's DRC): SLVT 20.88% and 10.58%; layout checks; flat func setup -68.9 ps SS, hold -3.3 ps FF, skew 55.0 ps, insertion 559.0 ps
+     - make signoff-own on release-1 (run on its own beside the top's DRC): SLVT 20.88% and 10.58%; layout checks; flat func setup -68.9 ps SS, hold -3.3 ps FF, skew 55.0 ps, insertion 559.0 ps
      - -0.069
      - -8.79
      - -3.3 ps FF

@@ -236,7 +236,7 @@ the grid has 1,766 straps over the engines (2,022 before) with 42,826 vias to M8
 overlap or come within 32 nm on M6 to M9. The IR figures above come from the grid with the overlaps, so they are to
 be measured again.
 
-The project's scripts ran by hand in the clone beside the DRC (``make signoff-own``): SLVT 20.88% (engine) and 10.58%
+The project's scripts ran alone in the clone beside the DRC (``make signoff-own``): SLVT 20.88% (engine) and 10.58%
 (top); utilization 56.4% and 80.0%, aspect ratios 0.6665 and 1.3333, channels 10.008 um, 0 shapes on reserved
 tracks; trunk wire below the allowed layers 383.0 um (engine) and 236.2 um (top); flat timing in functional mode at
 SS -68.9 ps (TNS -8.79 ns) with hold met, at FF hold -3.3 ps (TNS -0.037 ns), flat skew 55.0 ps and insertion 559.0
