@@ -1,11 +1,12 @@
-Release 2: result bus order, engine output drivers and clock trunk guides
-=========================================================================
+Trial run release-2: result bus order, engine output drivers and clock trunk guides
+===================================================================================
 
 Release-1's routed top missed setup by 74 ps on 485 endpoints (``signoff-top-3``). Every one of them was a path of
 the result buses or of the cipher interface's grant. This pass mends the two causes that the paths showed, keeps a
 larger hold margin at the top's global route, and moves the clock trunk nets that the global router left on the
 signal layers. The changes were judged on release-1's databases and in a scratch top on release-1's engine views,
-and then went into a second ``make -j2 signoff`` from a clean clone (release-2).
+and then went into a second whole trial run of ``make -j2 signoff`` from a clean clone (release-2). Release-1 and
+release-2 are the names of these trial runs. Neither was a release, and neither was signed off.
 
 Result bus order
 ----------------
@@ -137,14 +138,14 @@ request (``QCE_ECO_REPAIR``). It was tried again on release-1's routed top, in s
   rest, the resizer crashed (signal 11) in its first pass.
 - ``top-eco-4``: setup repair by sizing only (no buffering, cloning or buffer removal) ran: 185 resized cells, 33 pin
   swaps and 42 hold buffers, 721 nets routed again. Its detailed route had 3,015 violations after its first pass when it
-  was stopped to leave memory for the release.
+  was stopped to leave memory for the trial run.
 
 On the engine, the same sizing-only round reached the resizer's estimates above (``engine-eco-5`` on release-1,
 ``engine-eco-6`` on release-2). Neither level's round has been seen to finish its detailed route, so the committed
 ECO stages pass the routed database through, and no sizing-only variant is committed.
 
-Release run (release-2)
------------------------
+Trial run (release-2)
+---------------------
 
 ``make -j2 signoff NUM_CORES=12`` started in an empty build folder of a clean clone of 818e22d at 09:39. It was
 stopped twice and continued by make on later commits, whose inputs for the finished stages were unchanged: at 09:50 on
@@ -184,7 +185,7 @@ global route (above). An ECO round that only resizes cells was tried on the rout
 resized cells and 2 pin swaps took the resizer's estimate to +2.4 ps, and 105 hold buffers took hold to +10 ps. Its
 detailed route has to reconnect 5,257 nets, since every cell within 1 um of a changed one loses its wires to avoid
 DRT-1231, and after 55 minutes at three threads it stood at 8,568 violations at 90% of its first pass. It was stopped
-to leave memory for the engine's trunk guide test beside the release, and the round stays off until a route of it has
+to leave memory for the engine's trunk guide test beside the trial run, and the round stays off until a route of it has
 been seen to converge.
 
 The top, on release-2's engine views, stage by stage against release-1:
@@ -231,13 +232,13 @@ database reads 38.8 um of trunk wire below M6 and M7 (release-1: 236.2 um), no s
 utilization, and the SLVT share of the final netlist is 13.29%. The first top sign-off run (``signoff-top-4``) was ended by a stop of the machine after it had passed lock, size,
 structure, design, equivalence, placement, crossings, bench, gate simulation and coverage.
 
-Release run, last part
-----------------------
+Trial run, last part
+--------------------
 
 ``make -j2 signoff NUM_CORES=12`` was started again in the same clone, without new commits. Make found the top's
 route stamp changed although none of the stage's inputs had changed since the route ran (all of them are dated
 before its start at 12:45 on a51b627), and began to route the top again. That route was stopped, ``routed.odb`` was
-touched, and make went on from the sign-off runs with the database that the release's own route stage had written.
+touched, and make went on from the sign-off runs with the database that the trial run's own route stage had written.
 The engine's run was repeated as ``signoff-engine-6`` and gave the same figures as ``signoff-engine-5``.
 
 The top (``signoff-top-5``)::
@@ -321,7 +322,7 @@ the first build (``Vqce_engine___024root__3.cpp:4814:33: error: expected '}' at 
 hierarchical mode did not write it again. With the folder removed it passed. The script now clears its work folder
 before it starts.
 
-The summary of the release, written again after the third attempt::
+The summary of the trial run, written again after the third attempt::
 
   flat_func-fast: open (flat_timing)
   flat_func-slow: open (flat_timing)

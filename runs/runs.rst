@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Setup is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps
 setup uncertainty, with ideal clocks up to placement and the built tree after it; hold is given at both corners where
 it was timed; "n/r" means the stage was not reached. Areas are the placer's design area
-(standard cells and macros). Each run has a record beside this file.
+(standard cells and macros). Each run has a record beside this file. The runs named release-1 and release-2 were
+whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a release.
 
 .. list-table::
    :header-rows: 1
@@ -859,9 +860,9 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-fourth-pass.rst`
-   * - release-1 engine
+   * - release-1 engine (trial run)
      - qce_engine
-     - make -j2 signoff from a clean clone of 68ac29e, 12 threads: synthesis to GDS and views (detailed route 18,495 to 0 violations in 8 passes, 64 min)
+     - whole trial run, not a release: make -j2 signoff from a clean clone of 68ac29e, 12 threads: synthesis to GDS and views (detailed route 18,495 to 0 violations in 8 passes, 64 min)
      - -0.037
      - -0.219
      - +14.3 ps SS, -3.3 ps FF
@@ -929,7 +930,7 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `top-fourth-pass.rst`
-   * - release-1 top
+   * - release-1 top (trial run)
      - qce_top
      - placement, stitch and tree on release-1's engine views: -84.8 ps, -83.7 ps, then -76.2 ps (TNS -0.25 ns) after the tree
      - -0.0762
@@ -969,7 +970,7 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - running
      - 205,728 with engines
      - `top-fourth-pass.rst`
-   * - release-1 own
+   * - release-1 own (trial run)
      - both
      - make signoff-own on release-1 (run on its own beside the top's DRC): SLVT 20.88% and 10.58%; layout checks; flat func setup -68.9 ps SS, hold -3.3 ps FF, skew 55.0 ps, insertion 559.0 ps
      - -0.069
@@ -1009,9 +1010,9 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - 0
      - n/r
      - `release-2.rst`
-   * - release-2 engine, first attempt
+   * - release-2 engine, first attempt (trial run)
      - qce_engine
-     - make -j2 signoff from a clean clone of 818e22d, 12 threads: global route after repair -115.3 ps with 4,294 hold buffers (20 ps margin); stopped in detailed route
+     - whole trial run, not a release: make -j2 signoff from a clean clone of 818e22d, 12 threads: global route after repair -115.3 ps with 4,294 hold buffers (20 ps margin); stopped in detailed route
      - -0.115
      - -7.60
      - +21.1 ps SS, +2.5 ps FF
@@ -1019,7 +1020,7 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `release-2.rst`
-   * - release-2 engine route
+   * - release-2 engine route (trial run)
      - qce_engine
      - the same from the route stage with a 10 ps hold margin (52241ba): -117.5 ps at global route after repair, 214 hold buffers
      - -0.1175
@@ -1059,7 +1060,7 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `release-2.rst`
-   * - release-2 engine
+   * - release-2 engine (trial run)
      - qce_engine
      - make -j2 signoff from a clean clone (818e22d, the route stage from 52241ba), 12 threads: synthesis to GDS and views; detailed route 18,552 to 0 violations; extracted at the ECO stage -111.9 ps, hold -2.4 ps FF
      - -0.112
@@ -1141,7 +1142,7 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - `release-2.rst`
    * - signoff-engine-6
      - qce_engine
-     - release-2's engine sign-off run again, in the release's last part: 25 pass; slack, electrical and record open
+     - release-2's engine sign-off run again, in the trial run's last part: 25 pass; slack, electrical and record open
      - -0.112
      - -7.98
      - -2.4 ps FF

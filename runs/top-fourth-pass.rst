@@ -144,10 +144,10 @@ The clk pin drove the 200 um of the trunk up the central channel itself, and fla
 595 ps (``top-final-1``). With a buffer for it in the channel rows as well (``top-cts-9``), the engines' mean leaf
 arrival, which the top's register groups are balanced to, came down from 542.0 ps to 534.4 ps at the tree's
 estimate, with setup and hold as in ``top-cts-8``. Release-1's top was built before this change. Routing, GDS and the whole sign-off run
-of these changes are the release run's (below).
+of these changes are the trial run's (below).
 
-Release run (release-1)
------------------------
+Trial run (release-1)
+---------------------
 
 ``make -j2 signoff NUM_CORES=12`` started from a clean clone of 68ac29e, in an empty build folder, with the
 changes above not yet in it. It was stopped once the engine's views stood and the top's floorplan had begun, the

@@ -49,8 +49,9 @@ that passes through them is an estimate.
 | engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-11` |
 
 The figures of `signoff-engine-11`, `top-route-11`, `signoff-top-6` and `own-scripts-3` come from the main build
-folder, where make rebuilt the engine's ECO stage and the top from its placement; they are not from a clean-clone
-release. Release-2's figures are in [runs/release-2.rst](runs/release-2.rst).
+folder, where make rebuilt the engine's ECO stage and the top from its placement; they are not from a whole run in a
+clean clone. Such whole runs were made twice as trials of the flow, under the names release-1 and release-2, and
+neither is a release. Release-2's figures are in [runs/release-2.rst](runs/release-2.rst).
 
 ## Status
 
@@ -76,8 +77,8 @@ The design is not signed off. What stands:
   levels and the constraint checks; DRC and levels failed only on pending rows written before the run, since
   removed. The tap grants now stand beside the engines' taps, and the top's ECO stage makes threshold voltage swaps
   as the engine's does (535 cells).
-- Release-2, a whole `make -j2 signoff` from a clean clone, with both sign-off runs, the project's own scripts and the
-  summary (runs/release-2.rst).
+- Release-2, a whole trial run of `make -j2 signoff` from a clean clone (not a release), with both sign-off runs, the
+  project's own scripts and the summary (runs/release-2.rst).
 - CI (`make ci`) runs the bench, coverage and mutants, the engine's flow through placement with its checks, and
   `signoff --early` on both levels.
 
