@@ -42,8 +42,8 @@ arrival. The ``pclk`` tree is small and serves only the register file and its sy
      - 338.4 to 368.6 ps
      - 56.8 ps
 
-The port budgets are measured from the clock's arrival at a register near the mean of the port registers, not from
-the pin. ``signoff-top-6`` puts that mean at 490.5 ps (SS), 374.7 ps (TT) and 308.9 ps (FF) for ``clk``, with every
+We set the port budgets against the clock's arrival at a register near the mean of the port registers, not at the
+pin. ``signoff-top-6`` puts that mean at 490.5 ps (SS), 374.7 ps (TT) and 308.9 ps (FF) for ``clk``, with every
 port register within 25.6 ps of it, and at 189.2 ps, 142.0 ps and 116.4 ps for ``pclk``. The chip must therefore
 balance its own interface registers to these arrivals:
 
@@ -272,8 +272,8 @@ Estimates and misses
 
 These figures are estimates:
 
-- Every timing path through an SRAM, and the SRAM clock pins' arrival, rests on the fakeram's typical-only view with
-  10% derate each way in place of 5%.
+- Every timing path through an SRAM rests on the fakeram's typical-only view, with 10% derate each way in place of
+  5%.
 - Power is measured at TT on the workload run's activity, which comes from a simulation without cell delays, so glitch
   power is left out. The SRAM power is the typical view's figure plus the allowance above.
 - The IR drop rests on that power and on the bump model above.
