@@ -79,7 +79,8 @@ The delays before the first event and the APB behaviour after each reset are spe
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF in our constraints
 (``flow/qce_top.sdc``). Every port meets a buffer of its own beside its pin, and each south pin's wire has repeaters
-in the central channel. The budgets are external delays, at SS, against the mean arrivals above:
+in the central channel. The budgets below are maximum external delays against the mean arrivals above. Each minimum
+is 0, so hold at the ports is checked as if the chip's side added no delay and needed no hold time.
 
 .. list-table::
    :header-rows: 1
