@@ -149,7 +149,7 @@ the macro's supply pins:
    * - layer
      - direction
      - width
-     - pitch of each net
+     - pitch of each net and first centre
      - straps
    * - M9
      - vertical
