@@ -43,6 +43,12 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells -quiet */$macro]
 }
 
+# The engine's views are written under the engine's own 5% derate, so their
+# arcs carry it already. The top sets their derate to 1, so that a path
+# through an engine is derated once, as in flat timing.
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells -quiet */qce_engine]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells -quiet */qce_engine]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
