@@ -45,6 +45,8 @@ module qce_cph_if (
 
   // ARBITER
   logic [1:0] stored;
+  logic       taken;                       // a sample was handed over at the last edge
+  logic [1:0] waiting;                     // samples not yet handed over
   logic       room;
   logic [7:0] eligible;
   logic [7:0] winner;
@@ -54,8 +56,9 @@ module qce_cph_if (
   logic [7:0] grant;                       // beside the arbiter
   logic [7:0] tap_grant;                   // beside each engine's tap
 
-  // Storage is counted as if nothing leaves before the granted beat arrives.
-  assign room = 3'(stored) + 3'(|grant) < 3'(STORE);
+  // Storage is counted as if nothing leaves before the granted beat arrives. The store also keeps the sample
+  // handed over at the last edge, but a beat arrives only while at most two samples wait, so three entries hold it.
+  assign room = 3'(waiting) + 3'(|grant) < 3'(STORE);
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
@@ -135,40 +138,32 @@ module qce_cph_if (
   end
 
   // EAST OUTPUT REGISTERS
-  // Entry 0 drives the port.
-  logic         store_valid [STORE];
+  // Only the port register and taken see cph_sample_ready in its own cycle. The store shifts a handed-over sample
+  // out an edge late, by taken, so the waiting samples are entries taken to stored - 1, and the port register holds
+  // a copy of entry taken. Entry 0's data is never read, and synthesis removes it.
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic [7:0]   port_tag;
   logic [127:0] store_data [STORE];
   logic [7:0]   store_tag [STORE];
   logic         pop;
-  logic [1:0]   after_pop;
-  logic [1:0]   stored_less;
+  logic         next_valid;
+  logic [127:0] next_data;
+  logic [7:0]   next_tag;
+  logic         hold_valid;
+  logic [127:0] hold_data;
+  logic [7:0]   hold_tag;
 
-  assign pop = cph_sample_valid && cph_sample_ready;
-  assign after_pop = stored - 2'(pop);
-  assign stored_less = stored - 2'd1;
+  assign waiting = stored - 2'(taken);
 
-  // cph_sample_ready comes 720 ps into the cycle, so the next value of each entry is formed for a pop
-  // and for a hold, and pop selects between them last.
   always_ff @(posedge clk) begin
     for (int j = 0; j < STORE; j++) begin
-      if (rst) begin
-        store_valid[j] <= 1'b0;
-      end else if (pop) begin
-        if (bus_valid && stored_less == 2'(j)) begin
-          store_valid[j] <= 1'b1;
-          store_data[j] <= bus_data;
-          store_tag[j] <= bus_tag;
-        end else if (j < STORE - 1) begin
-          store_valid[j] <= store_valid[j + 1];
-          store_data[j] <= store_data[j + 1];
-          store_tag[j] <= store_tag[j + 1];
-        end else begin
-          store_valid[j] <= 1'b0;
-        end
-      end else if (bus_valid && stored == 2'(j)) begin
-        store_valid[j] <= 1'b1;
+      if (bus_valid && waiting == 2'(j)) begin
         store_data[j] <= bus_data;
         store_tag[j] <= bus_tag;
+      end else if (taken && j < STORE - 1) begin
+        store_data[j] <= store_data[j + 1];
+        store_tag[j] <= store_tag[j + 1];
       end
     end
   end
@@ -177,13 +172,53 @@ module qce_cph_if (
     if (rst) begin
       stored <= '0;
     end else begin
-      stored <= after_pop + 2'(bus_valid);
+      stored <= waiting + 2'(bus_valid);
     end
   end
 
-  assign cph_sample_valid = store_valid[0];
-  assign cph_sample_data = store_data[0];
-  assign cph_sample_tag = store_tag[0];
+  // cph_sample_ready comes 720 ps into the cycle, so the port register's next value is formed for a pop and
+  // for a hold from registers and the bus, and pop selects between them last.
+  always_comb begin
+    if (waiting >= 2'd2) begin
+      next_valid = 1'b1;
+      next_data = store_data[2'(taken) + 2'd1];
+      next_tag = store_tag[2'(taken) + 2'd1];
+    end else begin
+      next_valid = bus_valid;
+      next_data = bus_data;
+      next_tag = bus_tag;
+    end
+  end
+
+  always_comb begin
+    if (port_valid) begin
+      hold_valid = 1'b1;
+      hold_data = port_data;
+      hold_tag = port_tag;
+    end else begin
+      hold_valid = bus_valid;
+      hold_data = bus_data;
+      hold_tag = bus_tag;
+    end
+  end
+
+  assign pop = port_valid && cph_sample_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      port_valid <= pop ? next_valid : hold_valid;
+      taken <= pop;
+    end
+    port_data <= pop ? next_data : hold_data;
+    port_tag <= pop ? next_tag : hold_tag;
+  end
+
+  assign cph_sample_valid = port_valid;
+  assign cph_sample_data = port_data;
+  assign cph_sample_tag = port_tag;
 
   // MASK INPUT REGISTER
   // Held in reset, so a mask for a sample sent before the reset never reaches an engine.
@@ -205,7 +240,10 @@ module qce_cph_if (
 
   // HANDED-OVER TAGS
   // A tag is live from its sample's handshake at the port until its mask passes. A mask for any other
-  // tag was never handed over or is already answered, so it is dropped here.
+  // tag was never handed over or is already answered, so it is dropped here. The bit is set an edge late,
+  // from taken. The cipher block forms a mask from its sample, so the mask reaches the port in the cycle
+  // after the handshake at the earliest. The mask input register takes it at the edge that sets the bit,
+  // so the check finds the bit set.
   logic [255:0] handed_over;
   logic         mask_live;
 
@@ -216,7 +254,7 @@ module qce_cph_if (
       handed_over <= '0;
     end else begin
       if (mask_in_valid && mask_live) handed_over[mask_in_tag] <= 1'b0;
-      if (pop) handed_over[cph_sample_tag] <= 1'b1;
+      if (taken) handed_over[store_tag[0]] <= 1'b1;
     end
   end
 
