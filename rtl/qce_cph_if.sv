@@ -2,6 +2,7 @@
 module qce_cph_if (
   input  logic         clk,
   input  logic         rst,
+  input  logic [7:0]   tap_rst,
 
   input  logic [7:0]   engine_request,
   output logic [7:0]   engine_grant,
@@ -94,12 +95,13 @@ module qce_cph_if (
   end
 
   // A copy of each grant bit stands beside the engine's tap, where it gates the bus and drives the engine's
-  // grant pin. Both copies take the same winner, so they agree in every cycle. With one register the gate path
-  // ran from the east end column to the tap and back. The keep attribute stops synthesis from merging them.
+  // grant pin. Both copies take the same winner and leave reset on the same edge, so they agree in every cycle.
+  // With one register the gate path ran from the east end column to the tap and back. The keep attribute stops
+  // synthesis from merging them.
   for (genvar e = 0; e < 8; e++) begin : g_tap_grant
     (* keep *)
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (tap_rst[e]) begin
         tap_grant[e] <= 1'b0;
       end else begin
         tap_grant[e] <= winner[e];

@@ -2,6 +2,7 @@
 module qce_res_merge (
   input  logic         clk,
   input  logic         rst,
+  input  logic [3:0]   tap_rst,
 
   input  logic [3:0]   engine_request,
   input  logic [3:0]   engine_request_last,
@@ -98,7 +99,6 @@ module qce_res_merge (
   always_ff @(posedge clk) begin
     if (rst) begin
       decision <= '0;
-      tap_grant <= '0;
       decided <= 1'b0;
       granted <= 1'b0;
       locked <= 1'b0;
@@ -108,13 +108,23 @@ module qce_res_merge (
       for (int e = 0; e < 4; e++) begin
         decision[e] <= winner[e] || (reserve && mask_engine == 2'(e));
       end
-      tap_grant <= decision;
       decided <= any_winner || reserve;
       granted <= decided;
       if (any_winner) begin
         pointer <= winner_index + 2'd1;
         locked <= !head_last[winner_index];
         lock_engine <= winner_index;
+      end
+    end
+  end
+
+  // Each tap grant takes the reset copy that stands beside it, which leaves reset on the same edge as rst.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (tap_rst[e]) begin
+        tap_grant[e] <= 1'b0;
+      end else begin
+        tap_grant[e] <= decision[e];
       end
     end
   end

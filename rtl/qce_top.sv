@@ -66,6 +66,8 @@ module qce_top (
   logic       rst_cipher;
   logic       rst_regs;
   logic [7:0] engine_rst_n;
+  logic [7:0] sample_tap_rst;
+  logic [7:0] result_tap_rst;
 
   (* keep *)
   always_ff @(posedge clk) rst_dist <= core_rst;
@@ -84,6 +86,17 @@ module qce_top (
   for (genvar e = 0; e < 8; e++) begin : g_rst_engine
     (* keep *)
     always_ff @(posedge clk) engine_rst_n[e] <= !core_rst;
+  end
+
+  // The sample and result tap grants of engine e stand beside its data pins, away from their units' copies, so
+  // each takes a copy of its own, placed beside it. These are one stage deep too, so every tap grant leaves reset
+  // on the same edge as its arbiter's grant register.
+  for (genvar e = 0; e < 8; e++) begin : g_rst_tap
+    (* keep *)
+    always_ff @(posedge clk) sample_tap_rst[e] <= core_rst;
+
+    (* keep *)
+    always_ff @(posedge clk) result_tap_rst[e] <= core_rst;
   end
 
   qce_rst_sync u_apb_rst_sync (
@@ -515,6 +528,7 @@ module qce_top (
   qce_res_merge u_res_merge0 (
     .clk                 (clk),
     .rst                 (rst_merge[0]),
+    .tap_rst             (result_tap_rst[3:0]),
     .engine_request      (res_request[3:0]),
     .engine_request_last (res_request_last[3:0]),
     .engine_grant        (res_grant[3:0]),
@@ -536,6 +550,7 @@ module qce_top (
   qce_res_merge u_res_merge1 (
     .clk                 (clk),
     .rst                 (rst_merge[1]),
+    .tap_rst             (result_tap_rst[7:4]),
     .engine_request      (res_request[7:4]),
     .engine_request_last (res_request_last[7:4]),
     .engine_grant        (res_grant[7:4]),
@@ -558,6 +573,7 @@ module qce_top (
   qce_cph_if u_cph_if (
     .clk              (clk),
     .rst              (rst_cipher),
+    .tap_rst          (sample_tap_rst),
     .engine_request   (smp_request),
     .engine_grant     (smp_grant),
     .engine_valid     (smp_valid),
