@@ -101,20 +101,22 @@ Core reset fan-out
 ------------------
 
 The synchronized core reset reaches about 2,000 of the top's registers and the eight engine pins. Driven from the
-synchronizer alone, it had to cross the die in one cycle, and it was the worst path of the first placements (-844 ps
-to the register file, ``top-place-19``). After the synchronizer, each unit therefore takes its own registered copy:
-``qce_ev_dist``, each ``qce_res_merge``, ``qce_cph_if``, ``qce_regs`` with the top's counters, and each engine. Every
-copy is one stage deep, so all units still leave reset in the same cycle, one cycle later than with the synchronizer
-alone. The top's units enter and leave reset three ``clk`` edges after ``rst_n`` changes, and the engines, which
-register their ``rst_n`` pin, four. The minimum length of ``rst_n`` already counts this stage.
+synchronizer alone, it had to cross the die in one cycle, and it was the worst path of the first placements (-844 ps to
+the register file, ``top-place-19``). After the synchronizer, each unit therefore takes its own registered copy:
+``qce_ev_dist``, each ``qce_res_merge``, ``qce_cph_if``, ``qce_regs`` with the top's counters, and each engine. The bus
+tap grants of each engine stand beside its data pins, far from their units, so they take copies of their own too
+(``sample_tap_rst[e]`` and ``result_tap_rst[e]`` for engine ``e``). Every copy is one stage deep, so all units and tap
+grants still leave reset in the same cycle, one cycle later than with the synchronizer alone. The top's units enter and
+leave reset three ``clk`` edges after ``rst_n`` changes, and the engines, which register their ``rst_n`` pin, four. The
+minimum length of ``rst_n`` already counts this stage.
 
 Sample bus grants
 -----------------
 
 The sample arbiter in ``qce_cph_if`` keeps its grant register beside it, in the east end column, and a copy of each
-grant bit stands beside that engine's tap. Both take the same winner, so they agree in every cycle. The copy gates the
-engine's sample onto the bus and drives the engine's grant pin, so the gate path no longer runs from the east end to
-the tap and back.
+grant bit stands beside that engine's tap. Both take the same winner and leave reset on the same edge, so they agree in
+every cycle. The copy gates the engine's sample onto the bus and drives the engine's grant pin, so the gate path no
+longer runs from the east end to the tap and back.
 
 Result bus order
 ----------------
