@@ -58,7 +58,8 @@ module qce_cph_if (
   logic [7:0] tap_grant;                   // beside each engine's tap
 
   // Storage is counted as if nothing leaves before the granted beat arrives. The store also keeps the sample
-  // handed over at the last edge, but a beat arrives only while at most two samples wait, so three entries hold it.
+  // handed over at the last edge until taken shifts it out. A beat arrives only while at most two samples wait,
+  // so three entries are still enough.
   assign room = 3'(waiting) + 3'(|grant) < 3'(STORE);
 
   always_comb begin
