@@ -157,15 +157,28 @@ proc fanout_buffers {inst} {
   return $found
 }
 
+# Each tap grant's own reset copy goes with it, so that its reset does not
+# cross a row from the unit's copy (top-final-6: -29.2 ps from rst_merge[0]
+# into u_res_merge0.tap_grant[3]).
+set tap_resets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(sample|result)_tap_rst\\\[([0-7])\\\]} [$inst getName] -> kind index]} {
+    dict set tap_resets $kind $index $inst
+  }
+}
+
 set tap_count 0
 set tap_buffers 0
+set tap_reset_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_cph_if\.engine_grant\\\[([0-7])\\\]} $name -> index]} {
     set pattern smp_data*
+    set kind sample
   } elseif {[regexp {^u_res_merge([01])\.tap_grant\\\[([0-3])\\\]} $name -> row slot]} {
     set index [expr {4 * $row + $slot}]
     set pattern res_data*
+    set kind result
   } else {
     continue
   }
@@ -193,8 +206,16 @@ foreach inst [$block getInsts] {
     lappend anchored $buffer
     incr tap_buffers
   }
+  if {![dict exists $tap_resets $kind $index]} {
+    error "place: no reset copy ${kind}_tap_rst\[$index\] for [$inst getName]"
+  }
+  set reset_copy [dict get $tap_resets $kind $index]
+  $reset_copy setLocation $x $y
+  $reset_copy setPlacementStatus FIRM
+  lappend anchored $reset_copy
+  incr tap_reset_count
 }
-puts "place: $tap_count bus tap grant registers and $tap_buffers of their buffers fixed beside their engines' data pins"
+puts "place: $tap_count bus tap grant registers, $tap_reset_count of their reset copies and $tap_buffers of their buffers fixed beside their engines' data pins"
 if {$tap_count != 16} {
   error "place: expected 16 bus tap grant registers, found $tap_count"
 }
