@@ -47,8 +47,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M7 -width [expr {$strap_width * $to_um}] \
   -pitch [expr {32 * $gap * $to_um}] -spacing [expr {(16 * $gap - $strap_width) * $to_um}] \
   -offset [expr {$strap_offset * $to_um}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# M8 and M9 straps take the layers' widest wire (2.0 um). M8 carries the
+# engines' current across to the M9 straps, so its straps also stand at the
+# 1.0 um spacing that the deck asks between long edges. The M8 offset keeps
+# the last strap 0.4 um inside the core, where the M7 straps end. The M9
+# straps keep their centres, on which the bump model's points lie.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 
@@ -99,7 +104,23 @@ set engine_strap_vias 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "qce_engine"} continue
   set outline [$inst getBBox]
-  for {set slot $index} {$slot < [llength $reserved]} {incr slot 2} {
+
+  # Sign-off's IR check feeds each engine supply pin's current in at the
+  # middle of the pin, so the engine's whole current leaves through the
+  # straps near that line. Within 2 um of it every slot takes a strap, which
+  # halves the M6 run to a via and doubles the straps of each net there.
+  set feed_lines {}
+  foreach net_name {VDD VSS} {
+    foreach pin [[[$inst findITerm $net_name] getMTerm] getMPins] {
+      foreach shape [$pin getGeometry] {
+        lappend feed_lines [expr {[$outline xMin] + ([$shape xMin] + [$shape xMax]) / 2}]
+      }
+    }
+  }
+  set feed_lines [lsort -unique -integer $feed_lines]
+  set feed_reach [expr {2 * $dbu}]
+
+  for {set slot $index} {$slot < [llength $reserved]} {incr slot} {
     # pdngen centres its straps half a width left of the middle track, and
     # these follow it. A slot that the core grid already holds, or comes
     # within spacing of, is left to the core grid: with a check on the
@@ -109,6 +130,16 @@ foreach inst [$block getInsts] {
     set left [expr {$x - $strap_width / 2}]
     set right [expr {$x + $strap_width / 2}]
     if {$left < [$outline xMin] || $right > [$outline xMax]} continue
+    set odd [expr {($slot - $index) % 2}]
+    if {$odd} {
+      set near 0
+      foreach line $feed_lines {
+        if {abs($x - $line) <= $feed_reach} {
+          set near 1
+        }
+      }
+      if {!$near} continue
+    }
     set taken 0
     foreach {core_left core_right} $core_straps {
       if {$core_left < $right + $strap_spacing && $left < $core_right + $strap_spacing} {
@@ -118,9 +149,13 @@ foreach inst [$block getInsts] {
     }
     if {$taken} continue
     # Sixteen slots make one period of the core grid: VDD on its first
-    # slot and VSS on its ninth.
+    # slot and VSS on its ninth. A slot between two of them takes the other
+    # net than the slot to its left.
     set phase [expr {(($slot - $index) / 2) % 16}]
     set net_name [expr {($phase < 8) == ($phase % 2 == 0) ? "VDD" : "VSS"}]
+    if {$odd} {
+      set net_name [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    }
     set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     odb::dbSBox_create $wire $strap_layer $left [$outline yMin] $right [$outline yMax] STRIPE
     incr engine_straps
