@@ -701,7 +701,40 @@ engines there are no rows and no stacks, so more straps stand there, every secon
 of its net and to every engine strap of its net that it crosses. The same straps drawn into the routed ``top-final-1``
 database gave 2.15% on VDD and 2.13% on VSS (the IR check alone, ``ir-engine-straps-1``), and the routed top of
 release-1 the same. Both grids still had straps that overlapped core straps of the other net, which the grid stage
-now leaves out (1,766 straps over the engines instead of 2,022), so the figure is to be measured again.
+now leaves out (1,766 straps over the engines instead of 2,022).
+
+The IR check feeds each engine supply pin's current in at the middle of the pin. All 187 pins of an engine have the
+same extent in x, so the engine's 76.7 mA on each rail enters the top's grid along one line at the engine's centre.
+From there it takes a thin M6 pin to the nearest VIA67, an M7 strap to the nearest M8 strap of its net, and M8 across
+to the M9 straps of the nearest bump column. On the grid with 1.6 um M8 and M9 straps the engines read 10.1 to
+15.5 mV (``signoff-top-6``). The drop grew with the distance from an engine's centre to the nearest bump column of the
+rail (about 6 um for the middle engines on VDD, 19 um for the end engines), by about 0.35 mV for each um. The grid
+therefore has:
+
+- M8 and M9 straps 2.0 um wide, the widest wire of these layers. M8 stands at a 6 um pitch with the 1.0 um spacing
+  that long edges need, so each net has a third of M8 instead of a fifth. The M9 straps keep their centres, so the
+  bump model's points are unchanged.
+- an M7 strap in every slot between reserved tracks within 2 um of an engine's supply pin centre, which gives each net
+  a strap every 0.5 um there instead of every 1.0 um
+
+.. list-table:: Static IR drop of the routed top (``signoff-top-6`` database, grid redrawn for measurement)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - release-2's grid (``ir-grid-1``)
+     - 2.19%
+     - 2.14%
+   * - grid of ``signoff-top-6``
+     - 2.21%
+     - 2.16%
+   * - 2.0 um M8 and M9, M7 in every slot at the pin centres (``ir-grid-2``)
+     - 1.25%
+     - 1.46%
+
+Release-2's 0.93% VDD and 0.99% VSS (``signoff-top-5``) therefore did not come from its grid. The top's own rows
+alone read 0.93% and 1.04% in ``signoff-top-6``, so that run most likely counted none of the engines' power.
 
 Manufacturability rules
 -----------------------

@@ -1529,3 +1529,23 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `bus-taps-and-top-eco.rst`
+   * - ir-grid-1
+     - qce_top
+     - IR check alone on signoff-top-6's final database with release-2's grid stage redrawn: 2.19% VDD, 2.14% VSS
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-grid-ir.rst`
+   * - ir-grid-2
+     - qce_top
+     - IR check alone on the same database with the new grid (2.0 um M8 and M9, M7 in every slot at the engine pin centres): 1.25% VDD, 1.46% VSS
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `top-grid-ir.rst`

@@ -14,7 +14,8 @@ column, and the APB and clock wires rising through the central channel from the 
 repeater rows halfway up. The routed engine of release-2 is in [runs/engine_final.png](runs/engine_final.png). The
 runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-third-pass.rst](runs/top-third-pass.rst),
 [runs/top-fourth-pass.rst](runs/top-fourth-pass.rst), [runs/release-2.rst](runs/release-2.rst),
-[runs/repair-rounds.rst](runs/repair-rounds.rst) and [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst).
+[runs/repair-rounds.rst](runs/repair-rounds.rst), [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst) and
+[runs/top-grid-ir.rst](runs/top-grid-ir.rst).
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ that passes through them is an estimate.
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-3`, `signoff-engine-11` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded in runs/signoff.csv | `signoff-engine-11` |
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 63.6 ps and 557.7 ps at SS | `own-scripts-3` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 2.21% VDD, 2.16% VSS, worst inside the west and east engines (release-2: 0.93% and 0.99%, cause of the rise not yet examined) | `signoff-engine-11`, `signoff-top-6` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 2.21% VDD, 2.16% VSS, worst inside the west and east engines; with the wider M8 and M9 straps and the engine pin centre straps drawn into that top, 1.25% and 1.46% (release-2's 0.93% and 0.99% did not come from its grid, see runs/top-grid-ir.rst) | `signoff-engine-11`, `signoff-top-6`, `ir-grid-2` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.005 ns, at the scan stitch | release-2 |
 | top setup and hold at global route | met | -0.044 ns (TNS -0.13 ns) with the tap grants fixed; -0.005 ns (TNS -0.07 ns) with the drain flag's gates moved too (not yet routed) | `top-route-11`, `top-gr-5` |
 | top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass (release-2's 349 via enclosure markers at strap ends are gone with the new grid) | `top-route-11`, `signoff-top-6` |
