@@ -174,7 +174,7 @@ to V8 are identical to those of the grid stage run on ``taps.odb``)::
      - 6.5 and 7.2 mV
      - 5.5 and 6.0 mV
 
-The grid stage's own checks pass: 1,972 M7 straps and 277,757 M7 via landings with none too close to a reserved
+``signoff run --only grid`` passes on the measurement database (7 of 7 items). The grid stage's own checks pass: 1,972 M7 straps and 277,757 M7 via landings with none too close to a reserved
 track. A query of the new grid found 0 of 69,008 M7 to M8 vias without 11 nm of M7 beyond both ends of the cut, and no
 VDD shape within spacing of a VSS shape on M6 to M9 (closest: 1.012 um on M6, 0.224 um on M7, 1.0 um on M8, more than 1 um on M9). The
 kit's deck on six windows of the grid's own shapes (M6 to M9, V6 to V8: both engine row edges, the core's top and
