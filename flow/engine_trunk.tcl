@@ -105,7 +105,9 @@ foreach layer [$tech getLayers] {
 puts "trunk: [llength $windows] pin windows, [llength $blockages] blockages below [lindex $clock_trunk_layers 0]"
 
 # DETAILED ROUTE
-set_routing_layers -signal M2-M6 -clock [join [list [lindex $clock_trunk_layers 0] [lindex $clock_trunk_layers end]] -]
+# The routing layers stay as the route stage left them. Set again here with
+# the clock range, they gave the router M5 as its lowest layer (its default
+# vias began at V5).
 utl::teeStringBegin
 detailed_route \
   -output_drc $build/trunk_drc.rpt \
