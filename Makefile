@@ -85,8 +85,7 @@ $(eval $(call stage,resize,resized.odb,flow/engine_resize.tcl $(ENGINE)/placed.o
 $(eval $(call stage,stitch,stitched.odb,flow/engine_stitch.tcl $(ENGINE)/resized.odb))
 $(eval $(call stage,cts,cts.odb,flow/engine_cts.tcl $(ENGINE)/stitched.odb))
 $(eval $(call stage,route,routed.odb,flow/engine_route.tcl flow/trunk_guides.tcl $(ENGINE)/cts.odb))
-$(eval $(call stage,trunk,trunk.odb,flow/engine_trunk.tcl $(ENGINE)/routed.odb))
-$(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl flow/extract.tcl flow/vt_swap.tcl $(ENGINE)/trunk.odb))
+$(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl flow/extract.tcl flow/vt_swap.tcl $(ENGINE)/routed.odb))
 $(eval $(call stage,final,final.odb,flow/engine_final.tcl $(ENGINE)/eco.odb))
 
 # The final stage writes the DEF, netlist and SPEF beside its database.

@@ -1,5 +1,5 @@
 set build $::env(QCE_BUILD)
-set stage_input $build/trunk.odb
+set stage_input $build/routed.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source $::env(QCE_ROOT)/flow/load.tcl
