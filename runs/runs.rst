@@ -1529,3 +1529,43 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `bus-taps-and-top-eco.rst`
+   * - trunk-layers-1
+     - qce_engine
+     - engine-route-3's routed database, 4 threads: trunk nets alone with routing layers M5-M6; DRT-0255 at the M1 pins, killed for memory at 28.9 GB
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-clock-trunk.rst`
+   * - engine-trunk-1
+     - qce_engine
+     - trunk stage of ba5b4c5 on engine-route-3's routed database, 4 threads: stopped in pin access, since the router's vias began at V5
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-clock-trunk.rst`
+   * - engine-trunk-2
+     - qce_engine
+     - trunk stage of c7be539, 4 threads: 0 violations at 10% of the first pass, killed for memory at 11.5 GB
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-clock-trunk.rst`
+   * - trunk-alone-1
+     - qce_engine
+     - as engine-trunk-2 with every other net's wires removed: 612 violations at 90% of the first pass, killed for memory at 13.8 GB
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-clock-trunk.rst`

@@ -91,7 +91,9 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   all of these. The one routed with the drain flag fix alone (`top-final-6`) read -29.2 ps on one reset path into
   a tap grant and -6.3 ps hold at FF on the flow's extraction.
 - Flat timing misses where the top does (setup -17.6 ps, hold -3.5 ps).
-- The clock trunks leave their layers near the pins: 98.9 um in the engine and 39.1 um in the top.
+- Clock trunk wire runs below its layers: 98.9 um in the engine and 39.1 um in the top. In the engine it lies
+  mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
+  (runs/engine-clock-trunk.rst).
 - The top has no recorded figures, since it has no signed-off run.
 
 ## Documents
