@@ -1550,3 +1550,43 @@ whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a r
      - n/r
      - n/r
      - `top-grid-ir.rst`
+   * - trunk-layers-1
+     - qce_engine
+     - engine-route-3's routed database, 4 threads: trunk nets alone with routing layers M5-M6; DRT-0255 at the M1 pins, killed for memory at 28.9 GB
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-clock-trunk.rst`
+   * - engine-trunk-1
+     - qce_engine
+     - trunk stage of ba5b4c5 on engine-route-3's routed database, 4 threads: stopped in pin access, since the router's vias began at V5
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-clock-trunk.rst`
+   * - engine-trunk-2
+     - qce_engine
+     - trunk stage of c7be539, 4 threads: 0 violations at 10% of the first pass, killed for memory at 11.5 GB
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-clock-trunk.rst`
+   * - trunk-alone-1
+     - qce_engine
+     - as engine-trunk-2 with every other net's wires removed: 612 violations at 90% of the first pass, killed for memory at 13.8 GB
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-clock-trunk.rst`
