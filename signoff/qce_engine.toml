@@ -77,3 +77,17 @@ names = [
   "smp_data[72]", "smp_data[108]", "smp_data[109]"
 ]
 reason = "fixed bits of the TX_PACKET beat that the sample carries: bits 2 to 0 are unused, bits 108 and 109 are bits 3 and 4 of the first header byte, 0 in every header form, and bits 72 to 69 are the upper half of the frame type, 0x0E or 0x06"
+
+# OWN CHECKS
+# Each case damages a committed or built input in the copy, and the check must name the damage.
+[[fault]]
+name = "layout_trunk_below_layers"
+build = "sed -i 's/^set trunk_layer M6$/set trunk_layer M4/' tests/cases/layout_case.tcl"
+command = "openroad -no_init -no_splash -exit -threads 1 tests/cases/layout_case.tcl && QCE_ROOT=$PWD QCE_LEVEL=qce_engine QCE_CHECK_INPUT=build/cases/layout_case.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_layout.tcl"
+says = "MISS clock_trunk_wire: qce_engine: clk has 13.900 um of trunk wire outside M5/M6 beyond pin access"
+
+[[fault]]
+name = "layout_signal_on_reserved_track"
+build = "sed -i 's/^set data_layer M2$/set data_layer M6/; s/^set data_y 5000$/set data_y 5184/' tests/cases/layout_case.tcl"
+command = "openroad -no_init -no_splash -exit -threads 1 tests/cases/layout_case.tcl && QCE_ROOT=$PWD QCE_LEVEL=qce_engine QCE_CHECK_INPUT=build/cases/layout_case.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_layout.tcl"
+says = "MISS reserved_track_shapes: qce_engine: data_in has a M6 wire on a reserved track"

@@ -88,6 +88,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched in the layout"
 
+# OWN CHECKS
+# Each case damages a committed or built input in the copy, and the check must name the damage.
+[[fault]]
+name = "slvt_share_over_limit"
+build = "sed -i 's/INVx1_ASAP7_75t_R output_inverter\\([01]\\)/INVx1_ASAP7_75t_SL output_inverter\\1/' tests/cases/slvt_share.v"
+command = "python3 scripts/slvt_share.py tests/cases/slvt_share.v"
+says = "MISS slvt_share: slvt_case: 40.00% SLVT is over 35%"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "qce_eng_ack"
