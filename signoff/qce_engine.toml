@@ -79,7 +79,8 @@ names = [
 reason = "fixed bits of the TX_PACKET beat that the sample carries: bits 2 to 0 are unused, bits 108 and 109 are bits 3 and 4 of the first header byte, 0 in every header form, and bits 72 to 69 are the upper half of the frame type, 0x0E or 0x06"
 
 # OWN CHECKS
-# Each case damages a committed or built input in the copy, and the check must name the damage.
+# Each case damages a committed or built input in the copy, and the check must name the damage. Those that
+# need the engine's build run only with --release.
 [[fault]]
 name = "layout_trunk_below_layers"
 build = "sed -i 's/^set trunk_layer M6$/set trunk_layer M4/' tests/cases/layout_case.tcl"
@@ -91,3 +92,19 @@ name = "layout_signal_on_reserved_track"
 build = "sed -i 's/^set data_layer M2$/set data_layer M6/; s/^set data_y 5000$/set data_y 5184/' tests/cases/layout_case.tcl"
 command = "openroad -no_init -no_splash -exit -threads 1 tests/cases/layout_case.tcl && QCE_ROOT=$PWD QCE_LEVEL=qce_engine QCE_CHECK_INPUT=build/cases/layout_case.odb openroad -no_init -no_splash -exit -threads 1 scripts/check_layout.tcl"
 says = "MISS reserved_track_shapes: qce_engine: data_in has a M6 wire on a reserved track"
+
+[[fault]]
+name = "engine_checks_config_unbounded"
+build = "sed -i '/^port_budget {cfg_\\* sts_\\*}/d' flow/qce_engine.sdc"
+command = "QCE_ROOT=$PWD QCE_BUILD=build/qce_engine openroad -no_init -no_splash -exit -threads 2 flow/engine_checks.tcl"
+says = "CHECK FAILED: check_setup: Warning: There are 41 input ports missing set_input_delay."
+needs = ["build/qce_engine/placed.odb"]
+release = true
+
+[[fault]]
+name = "floorplan_turned_sram"
+build = "openroad -no_init -no_splash -exit -threads 1 tests/cases/turned_sram.tcl"
+command = "QCE_ROOT=$PWD QCE_BUILD=build/qce_engine openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl"
+says = "has orientation R180, not R0 or MY"
+needs = ["build/qce_engine/placed.odb", "build/qce_engine/scan.odb"]
+release = true

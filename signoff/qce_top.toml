@@ -89,12 +89,45 @@ stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched in the layout"
 
 # OWN CHECKS
-# Each case damages a committed or built input in the copy, and the check must name the damage.
+# Each case damages a committed or built input in the copy, and the check must name the damage. Those that
+# need the top's build run only with --release.
 [[fault]]
 name = "slvt_share_over_limit"
 build = "sed -i 's/INVx1_ASAP7_75t_R output_inverter\\([01]\\)/INVx1_ASAP7_75t_SL output_inverter\\1/' tests/cases/slvt_share.v"
 command = "python3 scripts/slvt_share.py tests/cases/slvt_share.v"
 says = "MISS slvt_share: slvt_case: 40.00% SLVT is over 35%"
+
+[[fault]]
+name = "top_checks_rst_n_unbounded"
+build = "sed -i '/^set_max_delay .*-from \\[get_ports rst_n\\]/d' flow/qce_top.sdc"
+command = "QCE_ROOT=$PWD QCE_BUILD=build/qce_top QCE_ENGINE=build/qce_engine QCE_CHECK_INPUT=build/qce_top/final.odb openroad -no_init -no_splash -exit -threads 2 flow/top_checks.tcl"
+says = "CHECK FAILED: input port rst_n has no input delay"
+needs = ["build/qce_top/final.odb"]
+release = true
+
+[[fault]]
+name = "flat_timing_engine_unread"
+build = "sed -i 's/^module qce_engine\\b/module qce_engine_unread/' build/qce_engine/final.v"
+command = "QCE_ROOT=$PWD QCE_MODE=shift QCE_CORNER=slow QCE_WORK=build/faults/flat QCE_TOP_NETLIST=build/qce_top/final.v QCE_TOP_SPEF=build/qce_top/final_slow.spef QCE_ENGINE_NETLIST=build/qce_engine/final.v QCE_ENGINE_SPEF=build/qce_engine/final.spef sta -no_init -exit -threads 2 scripts/flat_timing.tcl"
+says = "MISS flat_timing: u_engine0 is a black box, not the engine's netlist"
+needs = ["build/qce_top/final.v", "build/qce_top/final_slow.spef", "build/qce_engine/final.v", "build/qce_engine/final.spef"]
+release = true
+
+[[fault]]
+name = "scan_shift_chain_head"
+build = "sed -i 's/(scan_in\\[0\\])/(scan_in[1])/g' build/qce_top/final.v"
+command = "python3 scripts/gatesim/scan_shift.py build/qce_top/final.v build/qce_engine/final.v --top qce_top --work build/faults/scan_shift --threads 2"
+says = "scan_shift: FAIL chain 0 starts at scan_in[1], not at scan_in[0]"
+needs = ["build/qce_top/final.v", "build/qce_engine/final.v"]
+release = true
+
+[[fault]]
+name = "four_state_pready_open"
+build = "perl -0pi -e 's/\\(\\.A\\(\\w+\\),(\\s*\\.Y\\(pready\\)\\))/(.A(pready_open),$1/' build/qce_top/final.v"
+command = "python3 scripts/gatesim/four_state.py build/qce_top/final.v build/qce_engine/final.v --top qce_top --work build/faults/four_state"
+says = "four_state: pready unknown in"
+needs = ["build/qce_top/final.v", "build/qce_engine/final.v"]
+release = true
 
 # COVERAGE
 [[coverage.exclude]]
