@@ -59,7 +59,7 @@ proc port_region {name x_min x_max reach patterns} {
 
 set port_regions [list \
   [port_region east_ports [expr {$east + 2 * $dbu}] [$core xMax] [expr {50 * $dbu}] \
-    {u_cph_if.store* u_cph_if.handed_over*}]]
+    {u_cph_if.cph_sample* u_cph_if.taken* u_cph_if.store* u_cph_if.handed_over*}]]
 
 # WEST PORT REGISTERS AT THEIR PINS
 # The west pins are spread over 250 um (see the floorplan). Each pin's
@@ -157,10 +157,11 @@ proc fanout_buffers {inst} {
   return $found
 }
 
-# Each tap grant's own reset copy goes with it, so that its reset does not
-# cross a row from the unit's copy (top-final-6: -29.2 ps from rst_merge[0]
-# into u_res_merge0.tap_grant[3]).
+# Each tap grant's own reset copy is moved to it after global placement
+# (below), so that its reset does not cross a row from the unit's copy
+# (top-final-6: -29.2 ps from rst_merge[0] into u_res_merge0.tap_grant[3]).
 set tap_resets {}
+set tap_reset_moves {}
 foreach inst [$block getInsts] {
   if {[regexp {^(sample|result)_tap_rst\\\[([0-7])\\\]} [$inst getName] -> kind index]} {
     dict set tap_resets $kind $index $inst
@@ -169,7 +170,6 @@ foreach inst [$block getInsts] {
 
 set tap_count 0
 set tap_buffers 0
-set tap_reset_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_cph_if\.engine_grant\\\[([0-7])\\\]} $name -> index]} {
@@ -209,13 +209,9 @@ foreach inst [$block getInsts] {
   if {![dict exists $tap_resets $kind $index]} {
     error "place: no reset copy ${kind}_tap_rst\[$index\] for [$inst getName]"
   }
-  set reset_copy [dict get $tap_resets $kind $index]
-  $reset_copy setLocation $x $y
-  $reset_copy setPlacementStatus FIRM
-  lappend anchored $reset_copy
-  incr tap_reset_count
+  lappend tap_reset_moves [dict get $tap_resets $kind $index] $x $y
 }
-puts "place: $tap_count bus tap grant registers, $tap_reset_count of their reset copies and $tap_buffers of their buffers fixed beside their engines' data pins"
+puts "place: $tap_count bus tap grant registers and $tap_buffers of their buffers fixed beside their engines' data pins"
 if {$tap_count != 16} {
   error "place: expected 16 bus tap grant registers, found $tap_count"
 }
@@ -278,6 +274,15 @@ foreach inst $anchored {
 }
 odb::dbGroup_destroy $register_group
 odb::dbRegion_destroy $register_region
+
+# TAP RESET COPIES
+# Fixed beside their tap grants during global placement, these 16 registers
+# made the placer diverge: the west result store's count logic went to the
+# east end column and missed by 553 ps (top-place-32).
+foreach {reset_copy x y} $tap_reset_moves {
+  $reset_copy setLocation $x $y
+}
+puts "place: [expr {[llength $tap_reset_moves] / 3}] tap grant reset copies moved to their tap grants"
 
 # DRAIN FLAG
 # The gates that join the units' idle flags into the register file's drain
@@ -630,15 +635,17 @@ repair_design -max_wire_length 100
 
 # DETAILED PLACEMENT
 # A repeater on a wire over an engine can land up to half an engine's
-# height from the nearest row, beyond the default search.
-detailed_placement -max_displacement {100 100}
+# height from the nearest row, beyond the default search. Within 100 um,
+# four repeaters found no free site (top-place-34), so the search reaches
+# 300 um.
+detailed_placement -max_displacement {300 300}
 optimize_mirroring
 check_placement
 
 # SETUP REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-detailed_placement -max_displacement {100 100}
+detailed_placement -max_displacement {300 300}
 check_placement
 
 # New buffers and resized cells join the supplies.
