@@ -253,7 +253,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $branch_sinks registers on branch nets took a leaf buffer"
 
-detailed_placement -max_displacement {100 100}
+detailed_placement -max_displacement {300 300}
 check_placement
 estimate_parasitics -placement
 report_corner_slack "cts before repair"
@@ -315,7 +315,7 @@ dict for {group pins} $group_sinks {
     error "cts: register group $group stays [format %.0f $gap] ps from its target"
   }
 }
-detailed_placement -max_displacement {100 100}
+detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 report_corner_slack "cts balanced"
 report_clock_latency
@@ -339,11 +339,11 @@ source $::env(QCE_ROOT)/flow/qce_top.sdc
 # FUNCTIONAL REPAIR
 # Setup at the slow corner, then hold at both, each with a margin of a few
 # ps over the uncertainty for the extraction that follows.
-detailed_placement -max_displacement {100 100}
+detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-detailed_placement -max_displacement {100 100}
+detailed_placement -max_displacement {300 300}
 check_placement
 global_connect
 

@@ -70,7 +70,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 source $::env(QCE_ROOT)/flow/qce_top.sdc
-detailed_placement -max_displacement {100 100}
+detailed_placement -max_displacement {300 300}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion
 append route_messages [utl::teeStringEnd]
@@ -84,7 +84,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer
 # +13.7 ps at FF on this estimate, with 15 ps kept, to -3.5 ps once
 # extracted, on a result arbiter's pending count.
 repair_timing -hold -hold_margin 25 -max_buffer_percent 20
-detailed_placement -max_displacement {100 100}
+detailed_placement -max_displacement {300 300}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt -allow_congestion
 append route_messages [utl::teeStringEnd]

@@ -398,19 +398,21 @@ if {$open_inputs || $mixed} {
 # reaches every flop, so the placement is legalized and the new nets buffered.
 # repair_design skips a net under case analysis, so scan_en is released for
 # it. Left held, it reached global routing with 2,959 loads on one driver.
-detailed_placement -max_displacement {100 100}
+# Repeaters over the engines found no site within 100 um here on
+# top-place-35's placement, so the search reaches 300 um, as in placement.
+detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 100
 source $::env(QCE_ROOT)/flow/qce_top.sdc
-detailed_placement -max_displacement {100 100}
+detailed_placement -max_displacement {300 300}
 
 # SETUP REPAIR
 # The scan flops are slower than the plain ones and legalization moves
 # cells, which took the placed top from -11 to -110 ps.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
-detailed_placement -max_displacement {100 100}
+detailed_placement -max_displacement {300 300}
 check_placement
 global_connect
 
