@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # folder keeps its stamps.
 CHECKSUM := sed 's| $(BUILD_DIR)/| build/|' >
 
-.PHONY: all synth engine engine-final top top-final model ci ci-flow ci-signoff clean-engine clean-top FORCE
+.PHONY: all synth engine engine-final top top-final model formal ci ci-flow ci-signoff clean-engine clean-top FORCE
 all: engine top
 
 # SYNTHESIS
@@ -214,6 +214,10 @@ top: $(TOP)/placed.odb
 model:
 	command -v rumur >/dev/null || (apt-get update -q && apt-get install -y -q rumur)
 	$(MAKE) -C model model
+
+# The equivalence proofs of the top's timing changes run outside CI too.
+formal:
+	$(MAKE) -C tb/formal formal
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants run beside the flow. Each sign-off run
