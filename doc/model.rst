@@ -361,3 +361,42 @@ reported. All 21 mutants were killed, in 6 minutes 13 seconds on 4 threads.
    * - ``valid_not_set``
      - write-back leaves the valid bit clear
      - slot at rest differs from the reference
+
+Equivalence proofs
+------------------
+
+Two changes to the top's units were made for timing alone: ``qce_cph_if`` lets ``cph_sample_ready`` reach only the
+port register and a one-bit copy of the handshake, and the tap grants of ``qce_cph_if`` and ``qce_res_merge`` take
+reset copies of their own. Each unit is checked against its revision before those changes (335960a) in a miter under
+``tb/formal``, with every engine, cipher and channel input left free and the tap resets tied to the unit's reset, as
+the top registers them on the same edge. ``make formal`` extracts the reference units with ``git show`` and runs
+SymbiYosys with smtbmc and Yices. The equal tasks are unbounded proofs by k-induction, closed by assertions that keep
+the two units' registers in step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - checks
+     - expected
+   * - ``cph_if equal``
+     - every port equal, sample data and tag while valid, ``idle`` never early and late only in the cycle after a
+       handshake
+     - PASS
+   * - ``cph_if zero_turnaround``
+     - the same without the rule that no mask comes in its sample's handshake cycle
+     - FAIL
+   * - ``cph_if idle_exact``
+     - ``idle`` equal in every cycle
+     - FAIL
+   * - ``res_merge equal``
+     - every port and register equal, store data while valid
+     - PASS
+   * - ``res_merge late_tap_reset``
+     - tap reset copies one stage later than the unit's
+     - FAIL
+
+The new ``qce_cph_if`` sets a handed-over tag one cycle after its handshake, so a mask that arrived in the handshake
+cycle itself would be dropped, where the reference passes it on. The cipher block registers the sample before it
+forms the mask, so the proof assumes the turnaround is at least one cycle. The new ``idle`` also falls one cycle
+later after the last handshake, which only delays a drain.
