@@ -365,7 +365,7 @@ reported. All 21 mutants were killed, in 6 minutes 13 seconds on 4 threads.
 Equivalence proofs
 ------------------
 
-Two changes to the top's units were made for timing alone: ``qce_cph_if`` lets ``cph_sample_ready`` reach only the
+Two changes to the top's units were made for timing alone. ``qce_cph_if`` lets ``cph_sample_ready`` reach only the
 port register and a one-bit copy of the handshake, and the tap grants of ``qce_cph_if`` and ``qce_res_merge`` take
 reset copies of their own. Each unit is checked against its revision before those changes (335960a) in a miter under
 ``tb/formal``, with every engine, cipher and channel input left free and the tap resets tied to the unit's reset, as
@@ -380,8 +380,9 @@ the two units' registers in step.
      - checks
      - expected
    * - ``cph_if equal``
-     - every port equal, sample data and tag while valid, ``idle`` never early and late only in the cycle after a
-       handshake
+     - Every port is equal, sample data and tag while valid. ``idle`` is never early, and late only in the cycle
+       after a handshake. On the new unit alone, a stalled sample is held unchanged, and nothing is passed on in the
+       cycle after a reset cycle.
      - PASS
    * - ``cph_if zero_turnaround``
      - the same without the rule that no mask comes in its sample's handshake cycle
@@ -398,5 +399,6 @@ the two units' registers in step.
 
 The new ``qce_cph_if`` sets a handed-over tag one cycle after its handshake, so a mask that arrived in the handshake
 cycle itself would be dropped, where the reference passes it on. The cipher block registers the sample before it
-forms the mask, so the proof assumes the turnaround is at least one cycle. The new ``idle`` also falls one cycle
-later after the last handshake, which only delays a drain.
+forms the mask, so the proof assumes the turnaround is at least one cycle. The new ``idle`` also rises one cycle
+later after the last handshake. The block's drain flag does not see this, because the sample's engine keeps its
+pending entry until the mask has passed the mask input register, two cycles after the handshake at the earliest.

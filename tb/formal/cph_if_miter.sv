@@ -96,6 +96,25 @@ module cph_if_miter (
     end
   end
 
+  // PORT RULES
+  // Checked on the new unit alone, so that they do not rest on the reference.
+  logic         last_rst;
+  logic         last_stall;
+  logic [127:0] last_data;
+  logic [7:0]   last_tag;
+
+  always_ff @(posedge clk) begin
+    last_rst <= rst;
+    last_stall <= new_valid && !cph_sample_ready;
+    last_data <= new_data;
+    last_tag <= new_tag;
+  end
+
+  always_comb begin
+    if (started && last_rst) assert (!new_valid && new_msk_valid == 8'd0 && !new_mask_valid);
+    if (started && !last_rst && last_stall) assert (new_valid && new_data == last_data && new_tag == last_tag);
+  end
+
   // STATE IN STEP
   // These close the induction. Entry taken + j of the new store holds entry j of the reference store.
 `ifdef INDUCTION
