@@ -487,9 +487,10 @@ Cipher interface
 ----------------
 
 Each admitted TX sends one sample with tag ``{engine, entry}``, where the entry (0 to 19) is a pending-table slot of the
-engine. The cipher block must return exactly one mask for each sample, at most 32 cycles after the sample's handshake
-cycle, in any order. A mask whose tag is not pending is dropped and counted in ``MASKS_DROPPED``. A tag is pending
-from its sample's handshake at the port until its mask arrives, so this covers a sample that is still waiting inside
+engine. The cipher block must return exactly one mask for each sample, from 1 to 32 cycles after the sample's
+handshake cycle, in any order. A mask whose tag is not pending is dropped and counted in ``MASKS_DROPPED``. A tag is
+pending from the cycle after its sample's handshake at the port until its mask arrives, so a mask in the handshake
+cycle itself is dropped too. This covers a sample that is still waiting inside
 the block, a second mask for one sample, and a sample sent before a core reset. A mask that arrives while the result
 channel is stalled is kept in its pending entry until its masked result can move into the channel's west output
 storage, so no result is lost. An engine with no free pending entry stops issuing TX events, and the other event
