@@ -202,3 +202,45 @@ review.
        uncontended latency is unchanged.
      - ``test=cipher``, ``test=backpressure``, ``test=latency``, the engine's clock tree
        (``runs/engine-encoder-and-queues.rst``)
+
+Cipher port register and tap grant resets
+-----------------------------------------
+
+The cipher interface's ready reached about 670 registers in its own cycle, behind a 720 ps input delay, and missed
+setup by 20 ps (``signoff-top-6``). Now only the port register and the registered handshake ``taken`` see it, the
+store shifts and the handed-over bit is set an edge later, and each bus tap grant has a reset copy of its own. The
+change was read independently against ``doc/interface.rst``, and each unit was proved against its previous version
+by induction (``make formal``, ``tb/formal``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A mask that arrives in its sample's handshake cycle is dropped and counted, where the previous unit passed it
+       on. Its pending entry then never frees.
+     - low
+     - None in the RTL. The interface now states that a mask comes 1 to 32 cycles after the handshake, and that a
+       mask in the handshake cycle is dropped.
+     - ``tb/formal`` ``zero_turnaround`` (fails by design), ``test=cipher``
+   * - C2
+     - ``idle`` rises one cycle later after the last handshake, while the handed-over sample still counts.
+     - low
+     - None. It is never early (proved), and the drain flag is registered behind the engines' own pending entries.
+     - ``tb/formal`` ``equal`` and ``idle_exact`` (fails by design)
+   * - C3
+     - The tap grants' reset copies were not placed beside the taps, so the reset path to the tap grants was not
+       shown to shorten.
+     - low
+     - The place stage moves each copy to its tap grant after global placement.
+     - the top's placement (``runs/cipher-port-register.rst``)
+   * - C4
+     - ``room`` now subtracts ``taken`` from the count before its compare, on the arbiter's path to the tap grants.
+     - low
+     - None; judged by the top's timing.
+     - the top's global route (``runs/cipher-port-register.rst``)
