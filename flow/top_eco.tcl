@@ -48,16 +48,16 @@ if {!$misses} {
 # A setup miss is met first by swaps to a faster threshold voltage, which
 # keep every wire, as in the engine (engine_eco.tcl): the resizer picks the
 # swaps, and a session of its own makes them on the routed database.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
 set setup_slack 1e9
 foreach corner $corners {
   set scene [sta::find_scene $corner]
   set setup_slack [expr {min($setup_slack, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
 }
 if {$setup_slack < 0} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
   # The resizer aims 25 ps above zero: on top-route-10 its own figure after
   # the swaps read +5.4 ps, and a new session on the swapped database with
   # the same extraction read -8.4 ps.
@@ -65,7 +65,6 @@ if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 25 -sequence vt_swap -repair_tns 100 -max_passes 5 -skip_last_gasp
   # A cell that the resizer also sized (a wider footprint) keeps its master,
   # since its wires would have to move.
-  set swaps {}
   set resized 0
   foreach inst [$block getInsts] {
     set old_master [dict get $masters [$inst getName]]
@@ -73,26 +72,82 @@ if {$setup_slack < 0} {
     if {$new_master eq $old_master} continue
     if {[$new_master getWidth] != [$old_master getWidth] || [$new_master getHeight] != [$old_master getHeight]} {
       puts "eco: [$inst getName] left as [$old_master getName], the resizer chose [$new_master getName]"
-      $inst swapMaster $old_master
+      replace_cell [$inst getName] [$old_master getName]
       incr resized
+    }
+  }
+  puts "eco: $resized sized cells left out"
+  report_corner_slack "eco with the setup swaps"
+}
+
+# HOLD BY A SLOWER THRESHOLD VOLTAGE
+# A hold miss at the fast corner is met the same way, without new cells or
+# wires: a cell on the missing path goes to the next slower threshold
+# voltage (SLVT to LVT to RVT) while the path's hold improves and setup at
+# the slow corner keeps 10 ps. A hold buffer would need a detailed route of
+# the whole top, which took over an hour and did not converge (top-eco-8).
+# The target is 3 ps: the flow's extraction and sign-off's read the same
+# hold on top-final-5 (-3.5 ps on both), and a swap moves no wire.
+set hold_target 3
+set slower {_SL _L _L _R}
+set hold_swaps 0
+for {set round 0} {$round < 5} {incr round} {
+  # Paths are read into pins and cells first, since a swap invalidates them.
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target -group_path_count 50 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set lib_cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $lib_cell]} continue
+      if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $lib_cell -> stem flavour]} continue
+      lappend candidates [list $endpoint $pin [get_cells -of_objects $pin] $lib_cell $stem[dict get $slower $flavour]]
+    }
+  }
+  if {![llength $candidates]} break
+  set done {}
+  foreach candidate $candidates {
+    lassign $candidate endpoint pin cell lib_cell slower_cell
+    if {$endpoint in $done} continue
+    set hold_before [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
+    replace_cell $cell $slower_cell
+    set hold_after [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
+    set setup_path [lindex [find_timing_paths -path_delay max -scenes slow -through $pin] 0]
+    set setup_after [expr {$setup_path eq "" ? 1e9 : [get_property $setup_path slack]}]
+    if {$hold_after <= $hold_before || $setup_after < 10} {
+      replace_cell $cell $lib_cell
       continue
     }
-    puts "eco: [$inst getName] [$old_master getName] to [$new_master getName]"
-    lappend swaps "[$inst getName] [$new_master getName]"
+    puts "eco: [get_full_name $cell] $lib_cell to $slower_cell for hold at [get_full_name $endpoint], [format %.1f $hold_before] to [format %.1f $hold_after] ps"
+    incr hold_swaps
+    lappend done $endpoint
   }
-  puts "eco: [llength $swaps] cells to swap to a faster threshold voltage, $resized sized cells left out"
-  report_corner_slack "eco with the swaps"
-  if {[llength $swaps]} {
-    set file [open $build/eco_swaps.txt w]
-    puts $file [join $swaps \n]
-    close $file
-    set env(QCE_SWAP_INPUT) $stage_input
-    set env(QCE_SWAP_LIST) $build/eco_swaps.txt
-    set env(QCE_SWAP_OUTPUT) $build/eco.odb
-    exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-      -log $build/eco_swap.log $::env(QCE_ROOT)/flow/vt_swap.tcl >@ stdout 2>@ stderr
-    exit
-  }
+  if {![llength $done]} break
+}
+puts "eco: $hold_swaps cells to a slower threshold voltage for hold"
+
+# SWAP LIST
+set swaps {}
+foreach inst [$block getInsts] {
+  set old_master [dict get $masters [$inst getName]]
+  set new_master [$inst getMaster]
+  if {$new_master eq $old_master} continue
+  puts "eco: [$inst getName] [$old_master getName] to [$new_master getName]"
+  lappend swaps [list [$inst getName] [$new_master getName]]
+}
+puts "eco: [llength $swaps] cells to swap threshold voltage"
+report_corner_slack "eco with the swaps"
+if {[llength $swaps]} {
+  set file [open $build/eco_swaps.txt w]
+  puts $file [join $swaps \n]
+  close $file
+  set env(QCE_SWAP_INPUT) $stage_input
+  set env(QCE_SWAP_LIST) $build/eco_swaps.txt
+  set env(QCE_SWAP_OUTPUT) $build/eco.odb
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    -log $build/eco_swap.log $::env(QCE_ROOT)/flow/vt_swap.tcl >@ stdout 2>@ stderr
+  exit
 }
 
 # The repair round is taken only on request for now, as in the engine,
