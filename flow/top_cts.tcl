@@ -204,7 +204,10 @@ dict for {group iterms} $groups {
   lappend taps [$tap getName]
   puts "cts: register group $group, $count registers"
 }
-detailed_placement -max_displacement {20 20}
+# The search reaches 300 um only for cells that find no site nearer: on
+# top-place-35's placement one repeater in a full channel row found none
+# within 20 um of a new trunk buffer.
+detailed_placement -max_displacement {300 300}
 puts "cts: engine trunk from x [format %.1f [expr {$centre / double($dbu)}]] um, branches at [format %.1f [expr {$west_branch / double($dbu)}]] and [format %.1f [expr {$east_branch / double($dbu)}]] um"
 
 # REGISTER TREES
