@@ -1590,3 +1590,113 @@ whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a r
      - n/r
      - n/r
      - `engine-clock-trunk.rst`
+   * - views-flat-1
+     - qce_top
+     - signoff-top-6's and signoff-engine-11's netlists and parasitics, scripts/hier_flat_paths.tcl: the top by the engine's views against flat timing on 7 engine pins; views up to 44 ps optimistic for setup into the engine, flat -4.6 ps into engine 7's input queue
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-views-derate.rst`
+   * - top-place-32
+     - qce_top
+     - main build, new cipher unit and tap resets, new grid, tap reset copies fixed during global placement: row 1's arbiter count logic in the east end column, legalized wire length 1.02e6 um
+     - -0.553
+     - -84.3
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `cipher-port-register.rst`
+   * - top-place-33
+     - qce_top
+     - as top-place-32 with the tap reset copies moved after global placement: -727 ps before repair
+     - n/r
+     - n/r
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `cipher-port-register.rst`
+   * - top-place-34
+     - qce_top
+     - scratch folder, as top-place-33 with the port register in the east region: detailed placement failed on 4 repeaters (DPL-0036)
+     - n/r
+     - n/r
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `cipher-port-register.rst`
+   * - top-place-35
+     - qce_top
+     - scratch folder, as top-place-34 with a 300 um search, 4 threads; copied into the main build
+     - -0.022
+     - -0.113
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `cipher-port-register.rst`
+   * - top-place-36
+     - qce_top
+     - scratch folder, RTL before the change (top-route-11's taps), new grid
+     - -0.043
+     - -0.043
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `cipher-port-register.rst`
+   * - top-place-37
+     - qce_top
+     - scratch folder, tap resets without the new cipher unit, new grid
+     - +0.000
+     - 0.000
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `cipher-port-register.rst`
+   * - top-place-38
+     - qce_top
+     - scratch folder, new cipher unit with the port register in the east region, grid before the change: detailed placement failed on 4 repeaters
+     - n/r
+     - n/r
+     - not timed
+     - n/r
+     - n/r
+     - n/r
+     - `cipher-port-register.rst`
+   * - top-eco-7
+     - qce_top
+     - scratch folder, top-route-11's routed database, hold buffer round after the swaps (margin 10 ps): 4 buffers, killed for memory in its first route pass
+     - n/r
+     - n/r
+     - +12.2 ps (resizer)
+     - n/r
+     - 26 at 40%
+     - n/r
+     - `top-hold-eco.rst`
+   * - top-eco-8
+     - qce_top
+     - hold round alone on top-eco-7's swapped database: first pass 44 min, 48 violations; stopped at DRT-1231 in the second
+     - n/r
+     - n/r
+     - +12.2 ps (resizer)
+     - n/r
+     - 46
+     - n/r
+     - `top-hold-eco.rst`
+   * - top-eco-9
+     - qce_top
+     - scratch folder, top-route-11's routed database, ECO stage with hold by a slower threshold voltage (target 0 ps): 533 swaps, 3 for hold
+     - -0.019
+     - -0.041
+     - +2.1 ps FF
+     - n/r
+     - n/r
+     - n/r
+     - `top-hold-eco.rst`
