@@ -43,11 +43,9 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells -quiet */$macro]
 }
 
-# The engine's views are written under the engine's own 5% derate, so their
-# arcs carry it already. The top sets their derate to 1, so that a path
-# through an engine is derated once, as in flat timing.
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells -quiet */qce_engine]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells -quiet */qce_engine]
+# The engine's views take the same 5% as any cell, since sign-off holds every
+# cell to it. Their clock-to-output arcs carry the engine's own derate too,
+# which is pessimistic by up to 18 ps (runs/engine-views-derate.rst).
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
