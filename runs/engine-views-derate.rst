@@ -10,8 +10,14 @@ The derate on the views
 
 The views are written by ``write_timing_model`` in a session that reads the engine's own SDC, derate included. Their
 clock-to-output arcs carry the derate: with the top's 5% on them as well, engine 7's ``res_valid`` read 28.6 ps of
-slack by the views against 46.5 ps flat. The top's SDC now sets the derate of ``qce_engine`` to 1, as it leaves the
-SRAMs' own factor to them (afe7775). ``scripts/hier_flat_paths.tcl`` prints the worst slack through a list of engine
+slack by the views against 46.5 ps flat. The top's SDC then set the derate of ``qce_engine`` to 1, as it leaves the
+SRAMs' own factor to them (afe7775). Sign-off's constraint check refused that in the early run of CI::
+
+  derate/func: qce_engine -early, qce_engine -late: under 5% (depth-based derates need timing.depth_derates)
+
+so the top gives the views its 5% again, and the views must be written without a derate of their own: the other
+choice of the two. Until they are, their clock-to-output arcs carry the derate twice. ``scripts/hier_flat_paths.tcl``
+prints the worst slack through a list of engine
 pins, by the views (``QCE_VIEW=hier``) or flat (``flat``), on the netlists and parasitics of a sign-off run. On the
 files of ``signoff-top-6`` and ``signoff-engine-11``, slack in ps, setup at SS and hold at FF:
 
@@ -72,7 +78,12 @@ A view session that reads its checks and clock-to-output delays from its own der
 over the input slew and the top's clock slew at ``clk``, brought the three input pins within 3 ps of flat timing at
 both corners. ``smp_data[64]`` stayed 29 ps optimistic for setup, where the view's output model gives a far smaller
 wire delay on the top's long net than flat timing does, not yet explained. Each view session then took about 25
-minutes instead of one. This session is not in the flow yet, so the top still reads the writer's views.
+minutes instead of one. That session measures its arcs with the derate, so it needs one change more before the top
+can use it: clock-to-output arcs without the derate, which the top then applies, and checks with it, since a cell
+derate does not reach a check. It is not in the flow yet, so the top still reads the writer's views.
+
+``top-route-13`` was placed, clocked and routed with the derate at 1 on the views, before the early run refused it;
+its ECO and final stages read the SDC with the 5%.
 
 Not run
 -------
