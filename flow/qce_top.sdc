@@ -44,7 +44,11 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views are written with ::qce_timing_view set and no input
+# driver, because write_timing_model counts that driver into every arc.
+if {!([info exists ::qce_timing_view] && $::qce_timing_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS

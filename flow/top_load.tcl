@@ -4,7 +4,8 @@ source $platform/liberty_suppressions.tcl
 # LIBERTY
 # Stages up to placement time the slow corner alone. A stage that repairs
 # hold sets corners to {slow fast} first, and then every cell and the
-# engine are read once for each corner.
+# engine are read once for each corner. The typical corner serves only the
+# top's hand-off views.
 if {![info exists corners]} {
   set corners {slow}
 }
@@ -12,7 +13,7 @@ if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
   set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   # The FF corner ships two SIMPLE RVT files. The older one matches the
   # dates of the other groups and of the SS files, so it is taken.
