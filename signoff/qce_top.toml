@@ -98,3 +98,21 @@ reason = "the engine's range limit is the core copy of ACK_RANGE_LIMIT, which re
 module = "qce_regs"
 text = ["default: ;"]
 reason = "write_accept needs a listed address that is not read-only, and each of the six read-write words has its own case item"
+
+# HAND-OFF
+# The chip reads the top through these views, which make handoff writes.
+[[rebuilt]]
+committed = "handoff/qce_top.lef"
+built = "build/handoff/qce_top.lef"
+
+[[rebuilt]]
+committed = "handoff/qce_top_*.lib"
+built = "build/handoff/qce_top_*.lib"
+
+[[fault]]
+name = "blocked_reserved_track"
+build = "python3 tests/cases/block_reserved_track.py handoff/qce_top.lef"
+command = "python3 scripts/check_abstract.py handoff/qce_top.lef"
+says = "reserved M7 track at x 0.272 um is blocked"
+needs = ["build/qce_top/final.def", "build/qce_engine/final.def"]
+release = true
