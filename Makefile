@@ -119,10 +119,12 @@ engine: $(ENGINE)/resized.odb
 # TOP STAGES
 # The engine's views for the top come from its final database, one OpenROAD
 # session for each corner and mode. The abstract is written in the slow
-# functional one. Shift-mode views carry a _shift suffix.
-VIEW_SESSIONS := slow-func fast-func slow-shift fast-shift typical-func
+# functional one. Shift-mode views carry a _shift suffix. The typical views
+# serve the top's hand-off views.
+VIEW_SESSIONS := slow-func fast-func slow-shift fast-shift typical-func typical-shift
 ENGINE_VIEWS := $(ENGINE)/qce_engine.lef $(ENGINE)/qce_engine_slow.lib $(ENGINE)/qce_engine_fast.lib \
-  $(ENGINE)/qce_engine_slow_shift.lib $(ENGINE)/qce_engine_fast_shift.lib $(ENGINE)/qce_engine_typical.lib
+  $(ENGINE)/qce_engine_slow_shift.lib $(ENGINE)/qce_engine_fast_shift.lib $(ENGINE)/qce_engine_typical.lib \
+  $(ENGINE)/qce_engine_typical_shift.lib
 
 $(ENGINE)/views.sum: flow/engine_views.tcl $(COMMON) $(ENGINE)/final.odb $(ENGINE)/final.spef FORCE
 	@mkdir -p $(@D)
@@ -208,6 +210,71 @@ top-final: $(TOP)/final.gds
 # unconnected supply. A constraint that matches nothing stops every stage.
 top: $(TOP)/placed.odb
 	QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) $(OPENROAD) flow/top_checks.tcl
+
+# HAND-OFF
+# The chip places qce_top four times, so the top is handed off as a hard
+# macro. Its Liberty is written one OpenROAD session for each corner and
+# mode, with the SDC of each mode beside the slow views, and its abstract in
+# a session of its own. The LEF and Liberty committed in handoff/ are these
+# files, copied by make handoff-update.
+HANDOFF := $(BUILD_DIR)/handoff
+TOP_VIEW_SESSIONS := slow-func fast-func typical-func slow-shift fast-shift typical-shift
+TOP_VIEWS := $(foreach corner,slow fast typical,$(HANDOFF)/qce_top_$(corner).lib $(HANDOFF)/qce_top_$(corner)_shift.lib)
+TOP_MODE_SDC := $(HANDOFF)/qce_top_func.sdc $(HANDOFF)/qce_top_shift.sdc
+
+$(TOP)/views.sum: flow/top_views.tcl $(TOP_COMMON) $(ENGINE_VIEWS) \
+  $(TOP)/final.odb $(TOP)/final_slow.spef $(TOP)/final_fast.spef FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | $(CHECKSUM) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_VIEWS) $(TOP_MODE_SDC) &: $(TOP)/views.sum
+	mkdir -p $(HANDOFF)
+	for session in $(TOP_VIEW_SESSIONS); do \
+	  cd $(TOP) && QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) QCE_HANDOFF=$(HANDOFF) \
+	    QCE_CORNER=$${session%-*} QCE_MODE=$${session#*-} \
+	    $(OPENROAD) -log views_$$session.log $(CURDIR)/flow/top_views.tcl || exit 1; \
+	done
+
+$(TOP)/abstract.sum: flow/top_abstract.tcl $(TOP)/final.odb $(ENGINE)/final.odb FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | $(CHECKSUM) $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/qce_top.lef: $(TOP)/abstract.sum
+	mkdir -p $(HANDOFF)
+	cd $(TOP) && QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) QCE_HANDOFF=$(HANDOFF) \
+	  $(OPENROAD) -log abstract.log $(CURDIR)/flow/top_abstract.tcl
+
+# Netlists, parasitics and GDS go out as built. The engine has one
+# extraction, which serves both corners, as the top's does.
+HANDOFF_FILES := $(HANDOFF)/qce_top.v $(HANDOFF)/qce_engine.v $(HANDOFF)/qce_top.gds \
+  $(foreach corner,slow fast,$(HANDOFF)/qce_top_$(corner).spef $(HANDOFF)/qce_engine_$(corner).spef)
+
+$(HANDOFF)/qce_top.v: $(TOP)/final.v
+	cp $< $@
+$(HANDOFF)/qce_engine.v: $(ENGINE)/final.v
+	cp $< $@
+$(HANDOFF)/qce_top.gds: $(TOP)/final.gds
+	cp $< $@
+$(HANDOFF)/qce_top_%.spef: $(TOP)/final_%.spef
+	cp $< $@
+$(HANDOFF)/qce_engine_%.spef: $(ENGINE)/final.spef
+	cp $< $@
+
+.PHONY: handoff handoff-update handoff-trial
+handoff: $(HANDOFF)/qce_top.lef $(TOP_VIEWS) $(TOP_MODE_SDC) $(HANDOFF_FILES)
+	python3 scripts/check_abstract.py $(HANDOFF)/qce_top.lef --build $(BUILD_DIR)
+
+handoff-update: $(HANDOFF)/qce_top.lef $(TOP_VIEWS)
+	cp $^ handoff/
+
+# A new user's first look: the hand-off LEF and Liberty alone, one top on a
+# larger die, two chip nets over it and the port budgets. Outside CI.
+handoff-trial: $(HANDOFF)/qce_top.lef $(TOP_VIEWS)
+	mkdir -p $(HANDOFF)/trial
+	cd $(HANDOFF)/trial && QCE_HANDOFF=$(HANDOFF) \
+	  $(OPENROAD) -log trial.log $(CURDIR)/scripts/handoff_trial.tcl
 
 # MODELS
 # The Murphi models run outside CI. rumur comes from the distribution.
@@ -300,6 +367,8 @@ signoff-own:
 	  --top qce_top --work $(OWN)/scan_shift --threads $(NUM_CORES))
 	$(call own_step,four_state,four_state_sim,python3 scripts/gatesim/four_state.py $(TOP)/final.v $(ENGINE)/final.v \
 	  --top qce_top --work $(OWN)/four_state)
+	$(call own_step,abstract_qce_top,check_abstract,$(MAKE) --no-print-directory $(HANDOFF)/qce_top.lef && \
+	  python3 scripts/check_abstract.py $(HANDOFF)/qce_top.lef --build $(BUILD_DIR))
 
 # SUMMARY
 # A sign-off run counts as open when it says SIGNOFF OPEN. A script's miss
