@@ -33,6 +33,7 @@ def verdict():
 def read_tech(path, dbu):
     layers = {}
     name = None
+    in_table = False
     for line in open(path):
         match = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
         if match and name is None:
@@ -43,6 +44,17 @@ def read_tech(path, dbu):
             continue
         if re.match(rf"\s*END\s+{re.escape(name)}\s*$", line):
             name = None
+            continue
+        # the spacing table's last row is the spacing to wide metal
+        if re.match(r"\s*SPACINGTABLE", line):
+            in_table = True
+            continue
+        if in_table:
+            match = re.match(r"\s*WIDTH\s+\S+\s+(\S+)", line)
+            if match:
+                layers[name]["WIDE_SPACING"] = round(float(match.group(1)) * dbu)
+            if ";" in line:
+                in_table = False
             continue
         for key in ("DIRECTION", "PITCH", "WIDTH", "SPACING"):
             match = re.match(rf"\s*{key}\s+(\S+)", line)
@@ -143,7 +155,7 @@ def reserved_tracks(design, layer, direction, pitch, low, high):
 # LEF
 def read_lef(path, dbu):
     tokens = open(path).read().replace(";", " ; ").split()
-    macro = {"pins": {}, "obs": defaultdict(list)}
+    macro = {"pins": {}, "obs": defaultdict(list), "rule_width": {}}
     index = 0
 
     def number(token):
@@ -173,6 +185,9 @@ def read_lef(path, dbu):
             index += 1
         elif token == "LAYER":
             layer = tokens[index + 1]
+            index += 2
+        elif token == "DESIGNRULEWIDTH" and in_obs:
+            macro["rule_width"][layer] = number(tokens[index + 1])
             index += 2
         elif token == "RECT":
             box = tuple(number(value) for value in tokens[index + 1:index + 5])
@@ -318,11 +333,20 @@ def main():
     # RESERVED TRACKS
     # A reserved track is open when no obstruction or pin of its layer comes
     # within its wire width plus one spacing on each side, over the whole top
-    # for M7 and over each engine's outline for M6.
+    # for M7 and over each engine's outline for M6. The spacing is the
+    # layer's minimum where the obstructions carry the minimum width as their
+    # design rule width, and the spacing to wide metal otherwise.
     openings = defaultdict(list)
 
+    # An obstruction without a design rule width of the layer's minimum width
+    # counts as wide metal, which asks for the wider spacing.
+    def spacing_to_obstruction(layer):
+        if macro["rule_width"].get(layer) == tech[layer]["WIDTH"]:
+            return tech[layer]["SPACING"]
+        return tech[layer].get("WIDE_SPACING", tech[layer]["SPACING"])
+
     def half_opening(layer):
-        return tech[layer]["WIDTH"] // 2 + tech[layer]["SPACING"]
+        return tech[layer]["WIDTH"] // 2 + spacing_to_obstruction(layer)
 
     def judge(layer, window, label):
         blocker = obstructions[layer].overlapping(window)
@@ -384,7 +408,7 @@ def main():
                 fail("abstract_pin_access", f"pin {name} is on {layer}, outside M1 to M7")
                 enclosed += 1
                 continue
-            spacing = tech[layer]["SPACING"]
+            spacing = spacing_to_obstruction(layer)
             clearance = clip((box[0] - spacing, box[1] - spacing, box[2] + spacing, box[3] + spacing), die)
             openings[layer].append(clearance)
             blocker = obstructions[layer].overlapping(clearance)
