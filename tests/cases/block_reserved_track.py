@@ -11,7 +11,7 @@ lines = open(source).read().split("\n")
 
 # M7 OBSTRUCTIONS
 start = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
-layer = next(index for index in range(start, len(lines)) if lines[index].strip() == "LAYER M7 ;")
+layer = next(index for index in range(start, len(lines)) if lines[index].split()[:2] == ["LAYER", "M7"])
 rects = []
 for line in lines[layer + 1:]:
     match = re.match(r"\s*RECT (\S+) (\S+) (\S+) (\S+) ;", line)
