@@ -116,6 +116,9 @@ package) runs the Murphi models.
 | `make engine-final` | the engine through scan stitching, clock tree, routing, ECO, extraction, GDS and its views for the top |
 | `make top-final` | the top from synthesis to GDS on the engine's final views, with its checks |
 | `make -j2 signoff` | both levels to GDS, both sign-off runs (the engine's beside the top's flow), the project's own scripts and a summary (build/signoff/summary.txt); several hours |
+| `make handoff` | the top's hand-off views from its final database (abstract LEF, Liberty at SS, FF and TT in both modes, SDC of each mode, both levels' netlists and SPEF, merged GDS) in build/handoff/, and the abstract check |
+| `make handoff-update` | copies the abstract and Liberty into [handoff/](handoff/README.rst), where sign-off holds them equal to the built ones |
+| `make handoff-trial` | reads only the hand-off LEF and Liberty, routes two chip nets over the top and times its ports (outside CI, [runs/handoff-trial.rst](runs/handoff-trial.rst)) |
 | `make model` | the Murphi models (outside CI) |
 
 Runs use eight threads, fixed in the Makefile, so that they repeat.
