@@ -252,14 +252,19 @@ HANDOFF_FILES := $(HANDOFF)/qce_top.v $(HANDOFF)/qce_engine.v $(HANDOFF)/qce_top
   $(foreach corner,slow fast,$(HANDOFF)/qce_top_$(corner).spef $(HANDOFF)/qce_engine_$(corner).spef)
 
 $(HANDOFF)/qce_top.v: $(TOP)/final.v
+	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/qce_engine.v: $(ENGINE)/final.v
+	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/qce_top.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/qce_top_%.spef: $(TOP)/final_%.spef
+	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/qce_engine_%.spef: $(ENGINE)/final.spef
+	@mkdir -p $(@D)
 	cp $< $@
 
 .PHONY: handoff handoff-update handoff-trial

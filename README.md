@@ -92,6 +92,10 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   a tap grant and -6.3 ps hold at FF on the flow's extraction.
 - Flat timing misses where the top does (setup -17.6 ps, hold -3.5 ps).
 - The clock trunks leave their layers near the pins: 98.9 um in the engine and 39.1 um in the top.
+- The top's abstract closes 3 of the 6,072 reserved M6 tracks over the engines in part, where four channel nets of
+  the top run on M6 within one spacing of them along `u_engine5`'s east edge (`handoff-1`,
+  [runs/handoff-trial.rst](runs/handoff-trial.rst)). The committed hand-off views come from `top-final-5` and are
+  to be written again from the signed-off top.
 - The top has no recorded figures, since it has no signed-off run.
 
 ## Documents
