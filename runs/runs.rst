@@ -1529,3 +1529,23 @@ it was timed; "n/r" means the stage was not reached. Areas are the placer's desi
      - n/r
      - n/r
      - `bus-taps-and-top-eco.rst`
+   * - handoff-1
+     - qce_top
+     - make handoff on top-final-5's database (scratch folder, three threads): abstract, Liberty at SS, FF and TT in both modes, SDC of each mode; the abstract check closes 3 of 6,072 reserved M6 tracks over u_engine5
+     - -0.005 (view session)
+     - n/r
+     - -3.5 ps FF (view session)
+     - n/r
+     - n/r
+     - n/r
+     - `handoff-trial.rst`
+   * - handoff-trial-1
+     - qce_top
+     - make handoff-trial (scratch folder, three threads): fresh session on the hand-off LEF and Liberty, ports timed against the budgets (worst setup -43.9 ps east in at SS, worst hold -74.1 ps east out at FF), two chip nets routed over the top inside corridor blockages
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 19
+     - n/r
+     - `handoff-trial.rst`

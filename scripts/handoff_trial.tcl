@@ -88,9 +88,9 @@ set die_height [expr {$top_y + $height + $margin}]
 # TRIAL NETLIST
 # Every signal pin of the top is a port of the trial for timing. Two more
 # nets stand for chip wires. One crosses the top from the south to the north
-# edge on an M7 opening. The other enters on an M7 opening above the west
-# part of the south-west engine, runs east on an M6 opening over that engine
-# and leaves north on another M7 opening.
+# edge on an M7 opening. The other joins two pins on the south edge, below
+# the west and east parts of the south-west engine, so it must rise on one
+# M7 opening, run on an M6 opening over that engine and come down another.
 set def [open trial.def w]
 puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN qce_trial ;"
 puts $def "UNITS DISTANCE MICRONS $dbu ;\nDIEAREA ( 0 0 ) ( $die_width $die_height ) ;"
@@ -116,8 +116,8 @@ proc edge_pin {x side} {
 set chip_pins [list \
   chip_cross_south INPUT chip_cross [edge_pin $cross_x south] \
   chip_cross_north OUTPUT chip_cross [edge_pin $cross_x north] \
-  chip_engine_south INPUT chip_engine [edge_pin $west_x south] \
-  chip_engine_north OUTPUT chip_engine [edge_pin $east_x north]]
+  chip_engine_west INPUT chip_engine [edge_pin $west_x south] \
+  chip_engine_east OUTPUT chip_engine [edge_pin $east_x south]]
 puts $def "PINS [expr {[llength $ports] / 2 + [llength $chip_pins] / 4}] ;"
 foreach {name direction} $ports {
   puts $def "    - $name + NET $name + DIRECTION $direction + USE SIGNAL ;"
@@ -132,7 +132,7 @@ foreach {name direction} $ports {
   puts $def "    - $name ( PIN $name ) ( u_top $name ) ;"
 }
 puts $def "    - chip_cross ( PIN chip_cross_south ) ( PIN chip_cross_north ) ;"
-puts $def "    - chip_engine ( PIN chip_engine_south ) ( PIN chip_engine_north ) ;"
+puts $def "    - chip_engine ( PIN chip_engine_west ) ( PIN chip_engine_east ) ;"
 puts $def "END NETS\nEND DESIGN"
 close $def
 read_def trial.def
@@ -205,9 +205,38 @@ foreach net [$block getNets] {
   }
 }
 source $platform/openRoad/make_tracks.tcl
+
+# Outside the top, blockages on M2 to M7 stand for the rest of the chip and
+# leave only a corridor 4 um wide from each pin to the top's edge, so that
+# the chip nets cannot go round the top.
+set corridor [expr {2 * $dbu}]
+proc blocked_band {x_low y_low x_high y_high columns} {
+  global corridor block tech
+  set start $x_low
+  foreach x [lsort -integer $columns] {
+    lappend pieces [list $start [expr {$x - $corridor}]]
+    set start [expr {$x + $corridor}]
+  }
+  lappend pieces [list $start $x_high]
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    foreach piece $pieces {
+      lassign $piece from to
+      if {$to > $from} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $from $y_low $to $y_high
+      }
+    }
+  }
+}
+blocked_band 0 0 $die_width $top_y [list $cross_x $west_x $east_x]
+blocked_band 0 [expr {$top_y + $height}] $die_width $die_height [list $cross_x]
+blocked_band 0 $top_y $top_x [expr {$top_y + $height}] {}
+blocked_band [expr {$top_x + $width}] $top_y $die_width [expr {$top_y + $height}] {}
+
+# Five passes of the detailed router, since each pass over this die takes
+# minutes even for two nets.
 set_routing_layers -signal M2-M7
 global_route -allow_congestion
-detailed_route -output_drc trial_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc trial_drc.rpt -droute_end_iter 5 -verbose 1
 
 # ROUTER RESULT
 set violations 0
@@ -223,7 +252,8 @@ puts "trial: $violations router violations"
 proc um {value} {
   format %.3f [expr {$value / double($::dbu)}]
 }
-set reserved_use 0
+set m6_centres [lmap gap $m6_openings {centre $gap}]
+set reserved_use {}
 foreach name {chip_cross chip_engine} {
   set net [$block findNet $name]
   set wire [$net getWire]
@@ -247,18 +277,30 @@ foreach name {chip_cross chip_engine} {
       puts "trial: $name $layer [lmap value $box {um $value}] um"
       # a wire over the top on an opening's centre line
       lassign $box x_low y_low x_high y_high
-      if {$layer eq "M7" && ($x_low + $x_high) / 2 in [list $cross_x $west_x $east_x]
+      set x_centre [expr {($x_low + $x_high) / 2}]
+      if {$layer eq "M7" && $x_centre in [list $cross_x $west_x $east_x]
           && $y_low < $top_y + $height && $y_high > $top_y} {
-        incr reserved_use
+        dict set reserved_use "$name M7 [um $x_centre]" 1
       }
-      if {$layer eq "M6" && ($y_low + $y_high) / 2 == $track_y && $x_low <= $west_x && $x_high >= $east_x} {
-        incr reserved_use
+      if {$layer eq "M6" && ($y_low + $y_high) / 2 - $top_y in $m6_centres && $x_low <= $west_x && $x_high >= $east_x} {
+        dict set reserved_use "$name M6 [um [expr {($y_low + $y_high) / 2}]]" 1
       }
     }
   }
 }
-puts "trial: $reserved_use wires on reserved tracks over the top"
-if {$violations || $reserved_use < 4} {
+puts "trial: reserved tracks used over the top: [dict keys $reserved_use]"
+set expected [list "chip_cross M7 [um $cross_x]" "chip_engine M7 [um $west_x]" "chip_engine M7 [um $east_x]"]
+set missing [lmap key $expected {
+  if {[dict exists $reserved_use $key]} continue
+  set key
+}]
+if {![llength [dict filter $reserved_use key "chip_engine M6 *"]]} {
+  lappend missing "chip_engine M6"
+}
+if {[llength $missing]} {
+  puts "trial: no route on [join $missing {, }]"
+}
+if {$violations || [llength $missing]} {
   puts "FAIL handoff_trial"
   exit 1
 }
