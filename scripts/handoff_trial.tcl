@@ -232,8 +232,8 @@ blocked_band 0 [expr {$top_y + $height}] $die_width $die_height [list $cross_x]
 blocked_band 0 $top_y $top_x [expr {$top_y + $height}] {}
 blocked_band [expr {$top_x + $width}] $top_y $die_width [expr {$top_y + $height}] {}
 
-# Five passes of the detailed router, since each pass over this die takes
-# minutes even for two nets.
+# The detailed router stops after its sixth pass, since each pass over this
+# die takes minutes even for two nets.
 set_routing_layers -signal M2-M7
 global_route -allow_congestion
 detailed_route -output_drc trial_drc.rpt -droute_end_iter 5 -verbose 1
