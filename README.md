@@ -96,6 +96,10 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 - Clock trunk wire runs below its layers: 98.9 um in the engine and 39.1 um in the top. In the engine it lies
   mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
   (runs/engine-clock-trunk.rst).
+- The top's abstract closes 3 of the 6,072 reserved M6 tracks over the engines in part, where four channel nets of
+  the top run on M6 within one spacing of them along `u_engine5`'s east edge (`handoff-1`,
+  [runs/handoff-trial.rst](runs/handoff-trial.rst)). The committed hand-off views come from `top-final-5` and are
+  to be written again from the signed-off top.
 - The top has no recorded figures, since it has no signed-off run.
 
 ## Documents
@@ -122,6 +126,9 @@ package) runs the Murphi models.
 | `make engine-final` | the engine through scan stitching, clock tree, routing, ECO, extraction, GDS and its views for the top |
 | `make top-final` | the top from synthesis to GDS on the engine's final views, with its checks |
 | `make -j2 signoff` | both levels to GDS, both sign-off runs (the engine's beside the top's flow), the project's own scripts and a summary (build/signoff/summary.txt); several hours |
+| `make handoff` | the top's hand-off views from its final database (abstract LEF, Liberty at SS, FF and TT in both modes, SDC of each mode, both levels' netlists and SPEF, merged GDS) in build/handoff/, and the abstract check |
+| `make handoff-update` | copies the abstract and Liberty into [handoff/](handoff/README.rst), where sign-off holds them equal to the built ones |
+| `make handoff-trial` | reads only the hand-off LEF and Liberty, routes two chip nets over the top and times its ports (outside CI, [runs/handoff-trial.rst](runs/handoff-trial.rst)) |
 | `make model` | the Murphi models (outside CI) |
 | `make pins` | doc/pins.rst, the pin table, from the top's final database |
 
