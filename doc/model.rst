@@ -216,8 +216,8 @@ Reset length against the turnaround (R5)
    turnaround and fails one below. The synchronizer delays both edges of the reset alike, so for the block ``rst_n``
    must be low for at least 32 cycles against the 32-cycle turnaround, and the specified 48 leaves 16 to spare. In the
    block: hold a sample's mask for 32 cycles, assert ``rst_n`` for 48 cycles so that the core reset starts in the cycle
-   after the handshake, and check that the mask never reaches the new header. It arrives while the core is still in reset, so it is ignored
-and ``MASKS_DROPPED``, which the reset clears, stays 0.
+   after the handshake, and check that the mask never reaches the new header. It arrives while the core is still in
+   reset, so it is ignored and ``MASKS_DROPPED``, which the reset clears, stays 0.
 
 Entry reused after a short reset (R5)
    With a 12-cycle turnaround and a 1-cycle reset, a sample with tag {0, 0} is handshaken in cycle 10, the last cycle

@@ -1,5 +1,5 @@
 The update stage after the SRAM read
-===================================
+====================================
 
 Runs ``engine-place-3`` (the original RTL through today's flow with setup repair) and ``engine-place-4`` (after the
 change), both in a copy of the flow at ``ACK_RANGES_PER_CYCLE`` = 2. The first placement of the engine missed setup

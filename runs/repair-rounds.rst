@@ -1,5 +1,5 @@
 Repair rounds at global route and the top's strap vias
-=====================================================
+======================================================
 
 Release-2's engine missed setup by 112 ps once extracted, against 37 ps in release-1, and its top's DRC found
 V7.M7.EN.1 at supply vias. These runs found the causes. The engine's fix was routed and signed off on release-2's tree
