@@ -36,8 +36,8 @@ that passes through them is an estimate.
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded in runs/signoff.csv | `signoff-engine-11` |
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 63.6 ps and 557.7 ps at SS | `own-scripts-3` |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 2.21% VDD, 2.16% VSS, worst inside the west and east engines; with the wider M8 and M9 straps and the engine pin centre straps drawn into that top, 1.25% and 1.46% (release-2's 0.93% and 0.99% did not come from its grid, see runs/top-grid-ir.rst) | `signoff-engine-11`, `signoff-top-6`, `ir-grid-2` |
-| top setup at placement | within 5% of the period (-0.055 ns) | -0.003 ns, TNS -0.005 ns, at the scan stitch | release-2 |
-| top setup and hold at global route | met | -0.044 ns (TNS -0.13 ns) with the tap grants fixed; -0.005 ns (TNS -0.07 ns) with the drain flag's gates moved too (not yet routed) | `top-route-11`, `top-gr-5` |
+| top setup at placement | within 5% of the period (-0.055 ns) | -0.022 ns, TNS -0.113 ns, with the cipher port register (release-2: -0.003 ns at the scan stitch) | `top-place-35` |
+| top setup and hold at global route | met | setup -0.034 ns (TNS -0.51 ns, 29 endpoints, row 0's result arbiter), hold +19.1 ps at FF, 0 overflow (top-route-11: -0.044 ns) | `top-route-13` |
 | top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass (release-2's 349 via enclosure markers at strap ends are gone with the new grid) | `top-route-11`, `signoff-top-6` |
 | top setup and hold after routing, extracted | met | setup -0.020 ns on 4 endpoints (TNS -0.046 ns) after 535 threshold voltage swaps; hold -3.5 ps at FF on 2 endpoints | `signoff-top-6` |
 | top slew | 0.32 ns | 16 scan enable pins at up to 0.326 ns at SS | `signoff-top-6` |
