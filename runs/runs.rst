@@ -1720,3 +1720,23 @@ whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a r
      - 19
      - n/r
      - `handoff-trial.rst`
+   * - ci-25
+     - both
+     - CI in a fresh clone of 22a5645 with an empty HOME: fail, the top's early run refused the SDC's derate of 1 on qce_engine (derate/func and derate/shift: under 5%)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-views-derate.rst`
+   * - ci-26
+     - both
+     - CI in a fresh clone of 60737a5 with an empty HOME, beside the top's detailed route: pass
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-views-derate.rst`
