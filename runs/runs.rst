@@ -1740,3 +1740,13 @@ whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a r
      - n/r
      - n/r
      - `engine-views-derate.rst`
+   * - ci-27
+     - both
+     - CI in a fresh clone of e1cea4b with an empty HOME, beside the top's detailed route: pass
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `mutant-survivors.rst`
