@@ -14,8 +14,10 @@ column, and the APB and clock wires rising through the central channel from the 
 repeater rows halfway up. The routed engine of release-2 is in [runs/engine_final.png](runs/engine_final.png). The
 runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-third-pass.rst](runs/top-third-pass.rst),
 [runs/top-fourth-pass.rst](runs/top-fourth-pass.rst), [runs/release-2.rst](runs/release-2.rst),
-[runs/repair-rounds.rst](runs/repair-rounds.rst), [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst) and
-[runs/top-grid-ir.rst](runs/top-grid-ir.rst).
+[runs/repair-rounds.rst](runs/repair-rounds.rst), [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst),
+[runs/top-grid-ir.rst](runs/top-grid-ir.rst), [runs/cipher-port-register.rst](runs/cipher-port-register.rst),
+[runs/top-hold-eco.rst](runs/top-hold-eco.rst), [runs/engine-views-derate.rst](runs/engine-views-derate.rst),
+[runs/engine-clock-trunk.rst](runs/engine-clock-trunk.rst) and [runs/handoff-trial.rst](runs/handoff-trial.rst).
 
 ## Targets and results
 
@@ -63,21 +65,27 @@ runs/top-third-pass.rst: a registered copy of the core reset for each top unit a
 grants beside the engines' taps, the result arbiter's own `decided` flag, and result store data that has no reset
 and takes the bus in every cycle. One is in runs/release-2.rst: each row's result bus is ORed from the east engine to
 the west one, so that its gate chain ends beside the west registers (release-1's top missed setup by 74 ps there).
+Two are in runs/cipher-port-register.rst: the cipher port's ready reaches only a port register in its cycle, and each
+bus tap grant has a reset copy of its own. Both were proved against the previous units (`make formal`).
 
 The design is not signed off. What stands:
 
 - The whole RTL at full size, the reference model and a twelve-run self-checking testbench that passes, with
-  coverage and mutants through `signoff`, and two Murphi models that pass (`make model`).
+  coverage and mutants through `signoff`, two Murphi models that pass (`make model`), and induction proofs of the
+  last RTL change (`make formal`). The four surviving mutants cannot change a port (runs/mutant-survivors.rst).
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
   clock tree, routing, ECO, extraction and GDS, with the engine's views written one corner and mode a session.
+  The top's ECO stage meets setup and hold by threshold voltage swaps alone (runs/top-hold-eco.rst).
 - The engine that main builds is signed off: its whole run gives SIGNOFF PASS with 28 checks (`signoff-engine-11`),
   setup +7.8 ps at SS and hold +3.1 ps at FF in both modes after two threshold voltage swaps by ECO, and its figures
   are recorded in runs/signoff.csv. See runs/repair-rounds.rst and runs/bus-taps-and-top-eco.rst.
-- The top on those views (`top-route-11`, 53da3d8) routes with 0 violations. Its whole run (`signoff-top-6`) passes
-  equivalence, bench, gate simulation, crossings, coverage, mutants, grid, IR (2.21%), power, routing, DRC, LVS,
-  levels and the constraint checks; DRC and levels failed only on pending rows written before the run, since
-  removed. The tap grants now stand beside the engines' taps, and the top's ECO stage makes threshold voltage swaps
-  as the engine's does (535 cells).
+- The last top judged by a whole run (`top-route-11`, `signoff-top-6`) passes equivalence, bench, gate simulation,
+  crossings, coverage, mutants, grid, IR, power, routing, DRC, LVS, levels and the constraint checks.
+- The top with this session's changes (`top-route-13`: cipher port register, tap reset copies, wider M8 and M9
+  straps) reached global route at -34.4 ps (TNS -0.51 ns) with 0 overflow and +19.1 ps hold at FF; its detailed
+  route was running when these figures were written.
+- The hand-off views of the top (`make handoff`, [handoff/](handoff/README.rst)), its integration notes
+  ([doc/integration.rst](doc/integration.rst)) and an own check of its abstract.
 - Release-2, a whole trial run of `make -j2 signoff` from a clean clone (not a release), with both sign-off runs, the
   project's own scripts and the summary (runs/release-2.rst).
 - CI (`make ci`) runs the bench, coverage and mutants, the engine's flow through placement with its checks, and
@@ -85,14 +93,15 @@ The design is not signed off. What stands:
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The top misses setup by 20 ps on 4 endpoints, from `cph_sample_ready` into the east store's tag registers, whose
-  cells are all SLVT already, and hold by 3.5 ps at FF on 2 endpoints of a result arbiter (`signoff-top-6`).
-- 16 scan enable pins of the top read up to 0.326 ns against the 0.32 ns slew limit. The route stage now releases
-  scan_en for its repair and keeps 25 ps of hold margin (`top-gr-6`: setup -4.1 ps and hold +23.4 ps at FF at
-  global route), and the place stage moves the drain flag's gates to their register. No top has been routed with
-  all of these. The one routed with the drain flag fix alone (`top-final-6`) read -29.2 ps on one reset path into
-  a tap grant and -6.3 ps hold at FF on the flow's extraction.
-- Flat timing misses where the top does (setup -17.6 ps, hold -3.5 ps).
+- The top missed setup by 20 ps on 4 endpoints behind `cph_sample_ready` and hold by 3.5 ps at FF on 2 endpoints of
+  a result arbiter (`signoff-top-6`). The cipher port register and the hold swaps address both; at global route
+  the worst path of `top-route-13` is row 0's result arbiter, from the west store's count through its adder
+  (-34.4 ps).
+- 16 scan enable pins of the top read up to 0.326 ns against the 0.32 ns slew limit (`signoff-top-6`). The route
+  stage now releases scan_en for its repair; `top-route-13` is the first top routed with it.
+- Flat timing misses where the top does (setup -17.6 ps, hold -3.5 ps), and the engine's views are up to 44 ps
+  optimistic for setup into the engine, where flat timing reads -4.6 ps (runs/engine-views-derate.rst). The views
+  are to be written without their own derate, since sign-off holds them to the top's 5%.
 - Clock trunk wire runs below its layers: 98.9 um in the engine and 39.1 um in the top. In the engine it lies
   mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
   (runs/engine-clock-trunk.rst).
