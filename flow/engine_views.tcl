@@ -170,13 +170,34 @@ for {set index 0} {$index < [llength $source_lines]} {incr index} {
     }
     set index_line [lindex $source_lines [expr {$index + 1}]]
     regexp {index_1\("([^"]*)"\)} $index_line -> index_values
-    set values {}
-    foreach load [split $index_values ,] {
+    regexp {values\("([^"]*)"\)} [lindex $source_lines [expr {$index + 2}]] -> written_values
+    set table_loads [split $index_values ,]
+    set written [split $written_values ,]
+    set measured {}
+    foreach load $table_loads {
       set key [list $pin $kind $edge [format %.5f $load]]
       if {![dict exists $delays $key]} {
         error "views: no $output_delay path to $pin ($edge) in this session"
       }
-      lappend values [dict get $delays $key]
+      lappend measured [dict get $delays $key]
+    }
+
+    # Below the SDC's 5 fF load the session's delay calculation returns one
+    # delay for every load (394.9 ps at 1.44 and 2.88 fF on res_valid), so
+    # the writer's own slope over the load is kept there, moved to meet the
+    # measured value at the first load above 5 fF.
+    set anchor 0
+    while {$anchor < [llength $table_loads] - 1 && [lindex $table_loads $anchor] < 5.0} {
+      incr anchor
+    }
+    set offset [expr {[lindex $measured $anchor] - [string trim [lindex $written $anchor]]}]
+    set values {}
+    for {set position 0} {$position < [llength $table_loads]} {incr position} {
+      if {$position < $anchor} {
+        lappend values [format %.3f [expr {[string trim [lindex $written $position]] + $offset}]]
+      } else {
+        lappend values [lindex $measured $position]
+      }
     }
     lappend lines $line $index_line
     lappend lines "$indent  values(\"[join $values {, }]\");"
