@@ -65,14 +65,13 @@ if {$removed != 2} {
   error "views: expected the two supply pins in $view, found $removed"
 }
 
-# MEASURED CHECKS AND DELAYS
-# write_timing_model leaves the 5% derate out of its setup and hold values
-# and gives every corner the latest clock-to-output, and its checks are
-# scalars taken at an ideal input slew. The top drives the engine's inputs
-# with 20 to 110 ps, so every value in the view is read again from this
-# session's own paths, the checks as tables over the input slew. The slow
-# and typical views keep the latest clock-to-output for setup, and the fast
-# view the earliest for hold.
+# MEASURED CHECKS
+# write_timing_model leaves the 5% derate out of its setup and hold values,
+# and its checks are scalars taken at an ideal input slew. The top drives the
+# engine's inputs with 20 to 110 ps, so the checks are read again from this
+# session's derated timing as tables over the input slew. A derate at the top
+# never reaches a check, so the view must carry it here. The pin properties
+# give the worst path from each port without listing paths.
 set period [get_property [get_clocks clk] period]
 set input_slews {10 25 50 100 200}
 set data_inputs {}
@@ -86,54 +85,114 @@ foreach slew $input_slews {
   set_input_transition $slew $data_inputs
   foreach port $data_inputs {
     set name [get_full_name $port]
+    set pin [sta::find_pin $name]
     foreach edge {rise fall} {
       foreach {check path_delay} {setup max hold min} {
-        set margin {}
-        foreach path_end [find_timing_paths -${edge}_from $port -path_delay $path_delay -group_path_count 1] {
-          set start [get_property [lindex [get_property $path_end points] 0] arrival]
-          set slack [get_property $path_end slack]
-          set value [expr {$check eq "setup" ? $period - $start - $slack : $start - $slack}]
-          if {$margin eq "" || $value > $margin} {
-            set margin $value
-          }
+        set slack [get_property $port slack_${path_delay}_$edge]
+        if {$slack eq "" || abs($slack) > 1e9} {
+          continue
         }
-        if {$margin ne ""} {
-          dict lappend checks [list $name $check $edge] [format %.3f $margin]
-        }
+        set arrival [get_property $pin arrival_${path_delay}_$edge]
+        set value [expr {$check eq "setup" ? $period - $arrival - $slack : $arrival - $slack}]
+        dict lappend checks [list $name $check $edge] [format %.3f $value]
       }
     }
   }
 }
 
+# CLOCK TO OUTPUT
+# The top derates these arcs by its own 5%, so they are measured with every
+# derate at 1. The SRAMs keep the part of their 10% that the top does not
+# apply. The slow and typical views take the latest clock-to-output for
+# setup, the fast view the earliest for hold, where the writer gives every
+# view the latest.
+set_timing_derate -early -cell_delay 1.0
+set_timing_derate -late -cell_delay 1.0
+set_timing_derate -early -net_delay 1.0
+set_timing_derate -late -net_delay 1.0
+foreach macro $macros {
+  set_timing_derate -early -cell_delay [expr {0.90 / 0.95}] [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay [expr {1.10 / 1.05}] [get_lib_cells */$macro]
+}
+
 set output_delay [dict get {slow max fast min typical max} $view_corner]
 set outputs [get_ports -filter "direction == output" *]
+proc output_timing {outputs path_delay} {
+  set timing {}
+  foreach port $outputs {
+    set name [get_full_name $port]
+    set pin [sta::find_pin $name]
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_${path_delay}_$edge]
+      if {$arrival eq "" || abs($arrival) > 1e9} {
+        continue
+      }
+      dict set timing [list $name cell $edge] $arrival
+      dict set timing [list $name transition $edge] [get_property $pin slew_${path_delay}_$edge]
+    }
+  }
+  return $timing
+}
+
+# OUTPUT LOADS
+# With a parasitic network on an output net, the delay calculator ignores a
+# set_load below the network's own capacitance and drops the network above
+# it (smp_data[64] read 377.7 ps from 1.44 to 11.52 fF, then 372.8 ps at
+# 23.04 fF). Each load of the tables is therefore added to the port's node
+# in a copy of the output nets' parasitics, which is read again for every
+# load.
+set file [open $build/final.spef]
+set spef [read $file]
+close $file
+if {![regexp {\n\*C_UNIT 1 PF\n} $spef]} {
+  error "views: $build/final.spef does not give capacitance in pF"
+}
+set blocks [split [string map [list "\n*D_NET " \x01] $spef] \x01]
+set header [lindex $blocks 0]
+set output_nets {}
+foreach block [lrange $blocks 1 end] {
+  if {[regexp {\n\*P (\S+) O\n} $block -> port]} {
+    dict set output_nets $port $block
+  }
+}
+unset spef blocks
+if {[dict size $output_nets] != [llength $outputs]} {
+  error "views: [dict size $output_nets] output nets in $build/final.spef for [llength $outputs] outputs"
+}
+
 set loads {}
 foreach {match values} [regexp -all -inline {index_1\("([^"]*)"\)} $text] {
   foreach load [split $values ,] {
     lappend loads [format %.5f $load]
   }
 }
+set_load 0 $outputs
+set load_spef [file rootname $view]_loads.spef
 set delays {}
 foreach load [lsort -real -unique $loads] {
-  set_load $load $outputs
-  foreach port $outputs {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      set path_ends [find_timing_paths -${edge}_to $port -path_delay $output_delay -group_path_count 1]
-      if {[llength $path_ends] != 1} {
-        continue
-      }
-      set arrival [get_property [lindex [get_property [lindex $path_ends 0] points] end] arrival]
-      set slew [get_property $port slew_${output_delay}_$edge]
-      dict set delays [list $name cell $edge $load] [format %.3f $arrival]
-      dict set delays [list $name transition $edge $load] [format %.3f $slew]
+  set added [expr {$load / 1000.0}]
+  set file [open $load_spef w]
+  puts -nonewline $file $header
+  dict for {port block} $output_nets {
+    regexp {^(\S+) (\S+)} $block -> net total
+    set block "$net [format %.6g [expr {$total + $added}]][string range $block [string first \n $block] end]"
+    set quoted [regsub -all {[][\\*+?.(){}^$|]} $port {\\&}]
+    if {![regexp "\n(\[0-9\]+) $quoted (\[0-9.eE+-\]+)\n" $block line node cap]} {
+      error "views: no capacitance on the port node of $port"
     }
+    set block [string map [list $line "\n$node $port [format %.6g [expr {$cap + $added}]]\n"] $block]
+    puts -nonewline $file "\n*D_NET $block"
   }
+  close $file
+  read_spef $load_spef
+  dict set delays $load [output_timing $outputs $output_delay]
 }
+file delete $load_spef
 
 # The values are written back in place, line by line.
 set lines {}
 set pin ""
+set direction ""
 set check ""
 set replaced 0
 set source_lines [split $text \n]
@@ -141,6 +200,18 @@ for {set index 0} {$index < [llength $source_lines]} {incr index} {
   set line [lindex $source_lines $index]
   if {[regexp {^    pin\("([^"]+)"\) \{} $line -> pin]} {
     lappend lines $line
+    continue
+  }
+  if {[regexp {direction : (input|output);} $line -> direction]} {
+    lappend lines $line
+    continue
+  }
+
+  # The writer gives an output pin the capacitance of the engine's own wire,
+  # which the top adds to the load of its net. The measured arcs already
+  # drive that wire, so the output pins are written with none.
+  if {[regexp {^(\s+)capacitance : [0-9.]+;} $line -> indent] && $direction eq "output"} {
+    lappend lines "${indent}capacitance : 0;"
     continue
   }
   if {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
@@ -151,6 +222,9 @@ for {set index 0} {$index < [llength $source_lines]} {incr index} {
     set key [list $pin $check $edge]
     if {![dict exists $checks $key]} {
       error "views: no $check path from $pin ($edge) in this session"
+    }
+    if {[llength [dict get $checks $key]] != [llength $input_slews]} {
+      error "views: $check from $pin ($edge) is not timed at every input slew"
     }
     lappend lines "$indent${edge}_constraint(input_transition) \{"
     lappend lines "$indent  index_1(\"[join $input_slews {, }]\");"
@@ -170,34 +244,14 @@ for {set index 0} {$index < [llength $source_lines]} {incr index} {
     }
     set index_line [lindex $source_lines [expr {$index + 1}]]
     regexp {index_1\("([^"]*)"\)} $index_line -> index_values
-    regexp {values\("([^"]*)"\)} [lindex $source_lines [expr {$index + 2}]] -> written_values
-    set table_loads [split $index_values ,]
-    set written [split $written_values ,]
-    set measured {}
-    foreach load $table_loads {
-      set key [list $pin $kind $edge [format %.5f $load]]
-      if {![dict exists $delays $key]} {
+    set values {}
+    foreach load [split $index_values ,] {
+      set load [format %.5f $load]
+      set key [list $pin $kind $edge]
+      if {![dict exists $delays $load $key]} {
         error "views: no $output_delay path to $pin ($edge) in this session"
       }
-      lappend measured [dict get $delays $key]
-    }
-
-    # Below the SDC's 5 fF load the session's delay calculation returns one
-    # delay for every load (394.9 ps at 1.44 and 2.88 fF on res_valid), so
-    # the writer's own slope over the load is kept there, moved to meet the
-    # measured value at the first load above 5 fF.
-    set anchor 0
-    while {$anchor < [llength $table_loads] - 1 && [lindex $table_loads $anchor] < 5.0} {
-      incr anchor
-    }
-    set offset [expr {[lindex $measured $anchor] - [string trim [lindex $written $anchor]]}]
-    set values {}
-    for {set position 0} {$position < [llength $table_loads]} {incr position} {
-      if {$position < $anchor} {
-        lappend values [format %.3f [expr {[string trim [lindex $written $position]] + $offset}]]
-      } else {
-        lappend values [lindex $measured $position]
-      }
+      lappend values [format %.3f [dict get $delays $load $key]]
     }
     lappend lines $line $index_line
     lappend lines "$indent  values(\"[join $values {, }]\");"

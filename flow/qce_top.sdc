@@ -44,8 +44,9 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 }
 
 # The engine's views take the same 5% as any cell, since sign-off holds every
-# cell to it. Their clock-to-output arcs carry the engine's own derate too,
-# which is pessimistic by up to 18 ps (runs/engine-views-derate.rst).
+# cell to it. Their clock-to-output arcs are written without the engine's own
+# derate, so it is applied here once, and their checks carry it already
+# (runs/engine-views-derate.rst).
 
 # DRIVERS AND LOADS
 # The hand-off views are written with ::qce_timing_view set and no input
