@@ -85,8 +85,94 @@ derate does not reach a check. It is not in the flow yet, so the top still reads
 ``top-route-13`` was placed, clocked and routed with the derate at 1 on the views, before the early run refused it;
 its ECO and final stages read the SDC with the 5%.
 
+Views measured in the session
+-----------------------------
+
+``flow/engine_views.tcl`` now writes every value of the views from its own session. The setup and hold checks are
+read with the engine's derate, as tables over five input slews from 10 to 200 ps, because a derate at the top never
+reaches a check. The clock-to-output delays and output slews are read with every derate at 1, and the top's SDC gives
+them its 5% once. The slow view keeps the latest clock-to-output and the fast view the earliest. Two faults of the
+session's own timing turned up on the way:
+
+- A ``set_load`` on an output port is ignored while it is smaller than the capacitance of the net's parasitic
+  network, and above it the network is dropped for a lumped load. ``smp_data[64]`` drives 14 fF of engine wire, and
+  it read 377.7 ps at every load from 1.44 to 11.52 fF, then 372.8 ps at 23.04 fF with no wire delay at all. The
+  trial's tables had this shape. The session now adds each load of the tables to the port's node in a copy of the
+  output nets' parasitics and reads that copy again for each load. The Arnoldi calculator also puts the load on the
+  node, but its delays rise more steeply with the load than the default calculator's, and with it the four output
+  pins read 13 to 37 ps pessimistic for setup.
+- The writer gives every output pin the capacitance of the engine's wire behind it, and the top adds that to the load
+  of its own net. On ``smp_data[64]`` the top saw 29.2 fF against 13.9 fF in its parasitics. The measured tables
+  already drive that wire, so output pins are now written with no capacitance.
+
+With both faults removed, ``smp_data[64]`` moved from 29 ps optimistic in the trial to 5.3 ps pessimistic.
+
+The values come from pin properties instead of one path search for each port, edge and check. On 42 ports both gave
+the same checks to within 0.001 ps, and took 40 ms against 45 s at one input slew. A view session now takes under six
+minutes instead of about 25 (slow 340 s, fast 342 s), and the copies of the parasitics take about 110 s of it. We
+kept the five input slews, since they cost about 30 s together.
+
+On the same files as above, with the top's SDC at 5% on the views, slack in ps, setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - writer's views
+     - measured views
+     - flat
+   * - ``u_engine0/res_valid`` (output)
+     - 413.1 / 209.9
+     - 431.5 / 195.7
+     - 433.2 / 194.3
+   * - ``u_engine0/res_data[17]`` (output)
+     - 612.1 / 181.8
+     - 610.0 / 174.5
+     - 612.2 / 173.1
+   * - ``u_engine7/res_valid`` (output)
+     - 28.6 / 402.4
+     - 44.1 / 388.2
+     - 46.5 / 386.6
+   * - ``u_engine3/smp_data[64]`` (output)
+     - 486.2 / 230.9
+     - 465.2 / 240.2
+     - 470.5 / 234.6
+   * - ``u_engine7/ev1_valid`` (input)
+     - 31.5 / 332.1
+     - -1.6 / 328.6
+     - -4.6 / 329.6
+   * - ``u_engine5/msk_data[3]`` (input)
+     - 388.2 / 285.7
+     - 368.2 / 276.3
+     - 365.7 / 276.9
+   * - ``u_engine2/res_grant`` (input)
+     - 595.3 / 150.2
+     - 553.7 / 148.8
+     - 551.2 / 149.2
+
+Six pins are within 3 ps of flat timing at both corners. The inputs stay up to 3.0 ps optimistic for setup, as in
+the trial. ``smp_data[64]`` is 5.3 ps pessimistic for setup and 5.6 ps optimistic for hold, so its arrival at the top
+is about 5 ps late at both corners. Its top net is mostly one segment of 1.7 kOhm with 3.3 fF at each end, while a
+table over lumped loads at the pin charges the engine's wire as if all of the net's capacitance sat on the pin. At SS
+the path to the first top buffer reads, flat and then by the views::
+
+     Cap    Slew   Delay    Time   Description
+   27.73  116.19   41.58  618.90 v u_engine3/_43266_/Y (INVx3_ASAP7_75t_R)
+          220.30   67.43  686.33 v wire5754/A (BUFx6f_ASAP7_75t_L)
+
+   15.02  179.33  409.79  669.85 v u_engine3/smp_data[64] (qce_engine)
+          192.32   24.89  694.75 v wire5754/A (BUFx6f_ASAP7_75t_L)
+
+A table over one load cannot model the resistance of the top's net behind the engine's wire, so we leave this pin as
+it is. Hold through an engine output with long wires on both sides of the pin can read about 6 ps optimistic by the
+views.
+
 Not run
 -------
 
-- The shift and typical views with the new session, and any top or sign-off run on them.
+- The shift and typical views with the new session, and any top or sign-off run on them. Only the slow and fast
+  functional views were written, by their sessions alone and not through make.
+- The early run and CI on the changed views.
+- The copy of the parasitics was made only from this engine's ``final.spef``. Its three guards (capacitance not in pF,
+  no capacitance on a port's node, fewer output nets than outputs) were seen to fail on small hand-written files.
 - Flat timing in CI; it stays one of the own scripts of ``make signoff``, which judges these paths.

@@ -1740,3 +1740,13 @@ whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a r
      - n/r
      - n/r
      - `engine-views-derate.rst`
+   * - views-flat-2
+     - qce_top
+     - views-flat-1's files with the slow and fast functional views of the measuring session (c4b845a), the top's SDC at 5% on them: six of the seven pins within 3 ps of flat timing at both corners, smp_data[64] 5.3 ps pessimistic for setup at SS and 5.6 ps optimistic for hold at FF
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-views-derate.rst`
