@@ -109,8 +109,10 @@ With both faults removed, ``smp_data[64]`` moved from 29 ps optimistic in the tr
 
 The values come from pin properties instead of one path search for each port, edge and check. On 42 ports both gave
 the same checks to within 0.001 ps, and took 40 ms against 45 s at one input slew. A view session now takes under six
-minutes instead of about 25 (slow 340 s, fast 342 s), and the copies of the parasitics take about 110 s of it. We
-kept the five input slews, since they cost about 30 s together.
+minutes instead of about 25 (slow 342 s, fast 340 s, shift and typical sessions 309 to 336 s). In a run of the slow
+shift session with times printed (303 s), reading the database took 96 s, the writer 24 s, the checks at five input
+slews 25 s and the eight loads of the output tables 128 s, nearly all of it in the timing update after each read of
+the parasitics. We kept the five input slews, since two fewer would save about 10 s.
 
 On the same files as above, with the top's SDC at 5% on the views, slack in ps, setup at SS and hold at FF:
 
@@ -170,8 +172,8 @@ views.
 Not run
 -------
 
-- The shift and typical views with the new session, and any top or sign-off run on them. Only the slow and fast
-  functional views were written, by their sessions alone and not through make.
+- Any top or sign-off run on the new views, and the comparison with flat timing in shift mode. The six view sessions
+  were run alone, not through make, and each view reads into OpenSTA without a message.
 - The early run and CI on the changed views.
 - The copy of the parasitics was made only from this engine's ``final.spef``. Its three guards (capacitance not in pF,
   no capacitance on a port's node, fewer output nets than outputs) were seen to fail on small hand-written files.
