@@ -102,8 +102,8 @@ session's own timing turned up on the way:
   node, but its delays rise more steeply with the load than the default calculator's, and with it the four output
   pins read 13 to 37 ps pessimistic for setup.
 - The writer gives every output pin the capacitance of the engine's wire behind it, and the top adds that to the load
-  of its own net. On ``smp_data[64]`` the top saw 29.2 fF against 13.9 fF in its parasitics. The measured tables
-  already drive that wire, so output pins are now written with no capacitance.
+  of its own net. On ``smp_data[64]`` the top saw 29.2 fF, of which 14.2 fF was the pin's own and 15.0 fF its net and
+  load pin. The measured tables already drive that wire, so output pins are now written with no capacitance.
 
 With both faults removed, ``smp_data[64]`` moved from 29 ps optimistic in the trial to 5.3 ps pessimistic.
 
