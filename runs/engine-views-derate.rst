@@ -80,10 +80,10 @@ both corners. ``smp_data[64]`` stayed 29 ps optimistic for setup, where the view
 wire delay on the top's long net than flat timing does, not yet explained. Each view session then took about 25
 minutes instead of one. That session measures its arcs with the derate, so it needs one change more before the top
 can use it: clock-to-output arcs without the derate, which the top then applies, and checks with it, since a cell
-derate does not reach a check. It is not in the flow yet, so the top still reads the writer's views.
+derate does not reach a check. The next section gives that change.
 
-``top-route-13`` was placed, clocked and routed with the derate at 1 on the views, before the early run refused it;
-its ECO and final stages read the SDC with the 5%.
+``top-route-13`` was placed, clocked and routed with the writer's views and the derate at 1 on them, before the
+early run refused it; its ECO and final stages read the SDC with the 5%.
 
 Views measured in the session
 -----------------------------

@@ -99,9 +99,10 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   (-34.4 ps).
 - 16 scan enable pins of the top read up to 0.326 ns against the 0.32 ns slew limit (`signoff-top-6`). The route
   stage now releases scan_en for its repair; `top-route-13` is the first top routed with it.
-- Flat timing misses where the top does (setup -17.6 ps, hold -3.5 ps), and the engine's views are up to 44 ps
-  optimistic for setup into the engine, where flat timing reads -4.6 ps (runs/engine-views-derate.rst). The views
-  are to be written without their own derate, since sign-off holds them to the top's 5%.
+- Flat timing misses where the top does (setup -17.6 ps, hold -3.5 ps). The engine's views were up to 44 ps
+  optimistic for setup into the engine, where flat timing reads -4.6 ps. The view stage now measures them in its own
+  session, with checks derated and arcs left to the top's 5%, within 3 ps of flat timing on six of seven ports and
+  5.3 ps on the seventh (runs/engine-views-derate.rst); no top has been built on them yet.
 - Clock trunk wire runs below its layers: 98.9 um in the engine and 39.1 um in the top. In the engine it lies
   mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
   (runs/engine-clock-trunk.rst).
