@@ -1760,3 +1760,13 @@ whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a r
      - n/r
      - n/r
      - `engine-views-derate.rst`
+   * - ci-28
+     - both
+     - CI in a fresh clone of 4a6a59e with an empty HOME, beside the top's detailed route: pass
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `engine-views-derate.rst`
