@@ -91,7 +91,24 @@ stages, since repeaters over the engines found no site within 100 um.
 Results
 -------
 
-Figures of ``top-route-13`` follow from its run.
+``top-route-13`` is the top with the new unit, the tap reset copies, the wider M8 and M9 straps of
+``runs/top-grid-ir.rst``, the scan enable released for the route stage's repair and 25 ps of hold margin, in the main
+build folder at eight threads. It was placed, clocked and routed with the views' derate at 1 (see
+``runs/engine-views-derate.rst``)::
+
+  cts slow: setup WNS -55.3 TNS -4620.0, hold WNS 23.0 TNS 0.0 (ps)
+  global route before repair slow: setup WNS -134.5 TNS -31858.0, hold WNS 23.6 TNS 0.0 (ps)
+  global route slow: setup WNS -34.4 TNS -513.3, hold WNS 47.1 TNS 0.0 (ps)
+  global route fast: setup WNS 143.8 TNS 0.0, hold WNS 19.1 TNS 0.0 (ps)
+  route: global route overflow 0
+
+The cipher port's ready no longer appears among the 60 worst paths at global route. The worst is row 0's result
+arbiter, from the west store's count ``u_res_merge0.stored[0]`` through the ``committed`` adder into
+``u_res_merge0.pending[2][1]``, with about 500 ps of wire and buffers between the store at the west pins and the
+arbiter in the middle of the row (finding C4 touches the same kind of path in the sample arbiter). The detailed route
+converged more slowly than ``top-route-11``'s: after its first six passes it had 22,844, 6,635, 5,313, 1,444, 868
+and 719 violations, against 20,827 to 77 for ``top-route-11``, and it was still running at the end of the session,
+so there are no routed figures yet.
 
 Not run
 -------

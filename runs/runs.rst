@@ -1770,3 +1770,13 @@ whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a r
      - n/r
      - n/r
      - `engine-views-derate.rst`
+   * - top-route-13
+     - qce_top
+     - main build, 8 threads, cipher port register, tap reset copies, new grid, scan_en released, 25 ps hold margin: global route; detailed route at 719 violations after six passes when the session ended
+     - -0.034
+     - -0.513
+     - +19.1 ps FF (global route)
+     - 0
+     - 719 after pass 6
+     - n/r
+     - `cipher-port-register.rst`
