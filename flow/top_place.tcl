@@ -65,7 +65,8 @@ set port_regions [list \
 # The west pins are spread over 250 um (see the floorplan). Each pin's
 # registers, the event input buffer's two entries and the result store's
 # four, stand in a line at the pin's height, entry 0 nearest the pin, and
-# are fixed during global placement. Synthesis names an entry's bit by
+# are fixed during global placement. The store's two room registers follow
+# its valid bits on the valid pin's line. Synthesis names an entry's bit by
 # entry * width + bit. A region over the whole column left the placer's
 # cells spread along it, and the result bus reached its registers 300 um
 # away (top-place-20, -1,150 ps before repair, against -437 ps fixed here).
@@ -81,6 +82,8 @@ foreach inst [$block getInsts] {
     dict lappend west_flops "res${row}_kind\[[expr {$index % 3}]\]" [list [expr {2 * $pair + $index / 3}] $inst]
   } elseif {[regexp {^u_res_merge([01])\.store_(last|valid)\\\[([0-9]+)\\\]\\\[([0-9]+)\\\]\$} $name -> row field pair index]} {
     dict lappend west_flops "res${row}_$field" [list [expr {2 * $pair + $index}] $inst]
+  } elseif {[regexp {^u_res_merge([01])\.room_(undecided|decided)\$} $name -> row kind]} {
+    dict lappend west_flops "res${row}_valid" [list [expr {$kind eq "undecided" ? 4 : 5}] $inst]
   } elseif {[regexp {^u_ev_dist\.entry_data\\\[([01])\\\]\\\[([0-9]+)\\\]\$} $name -> channel index]} {
     dict lappend west_flops "ev${channel}_data\[[expr {$index % 128}]\]" [list [expr {$index / 128}] $inst]
   }

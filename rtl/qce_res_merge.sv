@@ -49,15 +49,16 @@ module qce_res_merge (
 
   // STORAGE CHECK
   // A slot is given only when a west register is certain to be free for its beat, counting the beats
-  // already on their way and ignoring any that may leave meanwhile.
+  // already on their way and ignoring any that may leave meanwhile. The check itself is registered
+  // beside the west registers (see below), so that the count's adder stays off the row-long path.
   logic [2:0] stored;
-  logic [2:0] committed;
   logic       room;
+  logic       room_undecided;               // room if no slot was decided in the last cycle
+  logic       room_decided;                 // room if one was
   logic       decided;                      // any decision bit, kept beside the arbiter
   logic       granted;                      // any tap_grant bit, kept beside the arbiter
 
-  assign committed = stored + 3'(decided) + 3'(granted);
-  assign room = committed < 3'(STORE);
+  assign room = decided ? room_decided : room_undecided;
 
   // ARBITER
   // A mask that has just arrived owns the slot of its engine's masked result, unless a frame holds the
@@ -216,11 +217,29 @@ module qce_res_merge (
     end
   end
 
+  // Room is stored + decided + granted below STORE. Next cycle's granted is this cycle's decided, and
+  // next cycle's decided is selected at the arbiter by its own register.
+  logic [2:0] stored_next;
+  logic [2:0] committed_next;
+
+  assign stored_next = after_pop + 3'(bus_valid);
+  assign committed_next = stored_next + 3'(decided);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stored <= '0;
     end else begin
-      stored <= after_pop + 3'(bus_valid);
+      stored <= stored_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room_undecided <= 1'b1;
+      room_decided <= 1'b1;
+    end else begin
+      room_undecided <= committed_next < 3'(STORE);
+      room_decided <= committed_next < 3'(STORE - 1);
     end
   end
 
