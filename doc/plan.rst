@@ -468,6 +468,11 @@ from the planned flop count and typical cell sizes, and the first synthesis repl
 address, write data, write enable and chip enable of the six macros (2 x 138 + 4 x 74). The outline freezes at RTL
 freeze.
 
+The synthesized engine is much larger than this estimate. With ``ACK_RANGES_PER_CYCLE`` at 2 it placed at 46,981
+cells with 8,446 flops (``engine-place-12``), so the outline was sized again by the same rule and froze at
+129.384 x 194.130 um. The arrangement of macros and pins below is unchanged, and its distances are the plan's,
+for the 112 x 168 um outline.
+
 Placement of the macros and logic:
 
 - Each side edge holds a column of one context SRAM next to the pin edge and one window bank south of it. The column is
@@ -527,21 +532,29 @@ and height ``h``, channel ``c``, end columns ``e`` and edge margin ``m``:
    :header-rows: 1
 
    * - quantity
-     - value
+     - plan
+     - frozen outline
    * - partition ``w x h``
      - 112 x 168 um
+     - 129.384 x 194.130 um
    * - channel ``c`` (limit 12 um)
+     - 10 um
      - 10 um
    * - end column ``e``
      - 25 um
+     - 25 um
    * - edge margin ``m``
      - 5 um
+     - 5 um, on the site and row grid
    * - ``W``
      - 528 um
+     - 597.564 um
    * - ``H``
      - 396 um
+     - 448.200 um
    * - spine height
      - 50 um
+     - about 50 um
 
 The spine's height does not depend on the partition's size, so a partition that grows after synthesis does not
 narrow the spine. Only wider channels or end columns add to it. The outline freezes at RTL freeze.
@@ -765,7 +778,7 @@ a QN output, so each flop inverts and a chain inverts the data once for each flo
 output from the chain's length.
 
 - Chains keep to one clock domain and are at most about 1,500 flops long. The plan gave an engine of about 5,500
-  flops four chains. The synthesized engine has about 7,600 flops, so it has six chains of about 1,270, and the top
+  flops four chains. The placed engine has 8,446 flops, so it has six chains of about 1,400, and the top
   connects the 48 engine chains to top-level ports next to its three ``clk`` chains and its ``pclk`` chain. The chain
   numbering is in ``doc/interface.rst`` (Ports).
 - In shift mode both clocks run at 10 ns and ``scan_en`` is 1. In functional mode ``scan_en`` is held at 0 by the
