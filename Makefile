@@ -131,11 +131,16 @@ $(ENGINE)/views.sum: flow/engine_views.tcl $(COMMON) $(ENGINE)/final.odb $(ENGIN
 	@sha256sum $(filter-out FORCE,$^) | $(CHECKSUM) $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The sessions are independent, so they run side by side at two threads each.
+VIEW_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+
 $(ENGINE_VIEWS) &: $(ENGINE)/views.sum
-	for session in $(VIEW_SESSIONS); do \
-	  cd $(ENGINE) && QCE_BUILD=$(ENGINE) QCE_CORNER=$${session%-*} QCE_MODE=$${session#*-} \
-	    $(OPENROAD) -log views_$$session.log $(CURDIR)/flow/engine_views.tcl || exit 1; \
-	done
+	cd $(ENGINE) && pids=; for session in $(VIEW_SESSIONS); do \
+	  QCE_BUILD=$(ENGINE) QCE_CORNER=$${session%-*} QCE_MODE=$${session#*-} \
+	    $(VIEW_OPENROAD) -log views_$$session.log $(CURDIR)/flow/engine_views.tcl > views_$$session.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in $(VIEW_SESSIONS); do tail -3 views_$$session.out; done; exit $$status
 
 # Prerequisites expand where a rule stands, so this rule follows the views.
 engine-final: $(ENGINE)/final.gds $(ENGINE_VIEWS)
@@ -174,7 +179,8 @@ $(eval $(call top_stage,place,placed.odb,flow/top_place.tcl flow/rules/padding.t
 TOP_LATE := flow/rules/padding.tcl $(ENGINE)/qce_engine_fast.lib
 $(eval $(call top_stage,stitch,stitched.odb,flow/top_stitch.tcl flow/rules/padding.tcl $(TOP)/placed.odb))
 $(eval $(call top_stage,cts,cts.odb,flow/top_cts.tcl $(TOP_LATE) $(TOP)/stitched.odb))
-$(eval $(call top_stage,route,routed.odb,flow/top_route.tcl flow/trunk_guides.tcl $(TOP_LATE) $(TOP)/cts.odb))
+$(eval $(call top_stage,route,routed.odb,flow/top_route.tcl flow/trunk_guides.tcl flow/reserved_positions.tcl \
+  $(ENGINE)/final.odb $(TOP_LATE) $(TOP)/cts.odb))
 $(eval $(call top_stage,eco,eco.odb,flow/top_eco.tcl flow/extract.tcl flow/vt_swap.tcl $(TOP_LATE) $(TOP)/routed.odb))
 $(eval $(call top_stage,final,final.odb,flow/top_final.tcl $(TOP_LATE) $(TOP)/eco.odb))
 
@@ -243,7 +249,7 @@ $(TOP_VIEWS) $(TOP_MODE_SDC) &: $(TOP)/views.sum
 	    $(OPENROAD) -log views_$$session.log $(CURDIR)/flow/top_views.tcl || exit 1; \
 	done
 
-$(TOP)/abstract.sum: flow/top_abstract.tcl $(TOP)/final.odb $(ENGINE)/final.odb FORCE
+$(TOP)/abstract.sum: flow/top_abstract.tcl flow/reserved_positions.tcl $(TOP)/final.odb $(ENGINE)/final.odb FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) | $(CHECKSUM) $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
