@@ -38,6 +38,39 @@ if {!$blockages || $patterns != 3 || !$kept_steps} {
   error "route: the reserved M7 tracks are not in force"
 }
 
+# Every fourth M6 track over each engine is reserved as well. The engine's
+# abstract leaves these tracks open, and also a strip along its east edge,
+# where the top's own M6 ran 16 nm from a reserved track and closed it in
+# the top's abstract (handoff-1). A blockage of wire width over each track,
+# across the whole engine, keeps the top's wires at their spacing from it.
+source $::env(QCE_ROOT)/flow/reserved_positions.tcl
+set engine_db [odb::dbDatabase_create]
+odb::read_db $engine_db $::env(QCE_ENGINE)/final.odb
+set engine_block [[$engine_db getChip] getBlock]
+set engine_tracks [reserved_tracks $engine_block M6]
+set engine_height [[$engine_block getDieArea] dy]
+set engine_layer [$tech findLayer M6]
+set half_width [expr {[$engine_layer getWidth] / 2}]
+set engine_blockages 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "qce_engine"} continue
+  set box [$inst getBBox]
+  foreach y $engine_tracks {
+    switch [$inst getOrient] {
+      R0 {set y [expr {[$box yMin] + $y}]}
+      MX {set y [expr {[$box yMin] + $engine_height - $y}]}
+      default {error "route: [$inst getName] stands in [$inst getOrient]"}
+    }
+    odb::dbObstruction_create $block $engine_layer \
+      [$box xMin] [expr {$y - $half_width}] [$box xMax] [expr {$y + $half_width}]
+    incr engine_blockages
+  }
+}
+puts "route: $engine_blockages M6 blockages over the engines' reserved tracks"
+if {$engine_blockages != 8 * [llength $engine_tracks]} {
+  error "route: expected [expr {8 * [llength $engine_tracks]}] M6 blockages over the engines"
+}
+
 # LAYERS
 # Signal wires start on M2, as in the kit's own flow, since M1 holds the
 # cells' pins and rails. Clock nets that drive no register, the trunk above
