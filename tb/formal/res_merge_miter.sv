@@ -76,10 +76,21 @@ module res_merge_miter (
   end
 
   // STATE IN STEP
-  // Data registers take the bus whether it is valid or not, so only valid entries are compared.
+  // Data registers take the bus whether it is valid or not, so only valid entries are compared. The new unit's
+  // room registers hold the reference's count of stored and granted beats against STORE and STORE - 1, and the
+  // bound keeps that 3-bit count from wrapping.
 `ifdef INDUCTION
+  logic [2:0] count;
+
+  assign count = u_ref.stored + 3'(u_ref.granted);
+
   always_comb begin
     if (started) begin
+      assert (u_new.room_undecided == (count < 3'd4) && u_new.room_decided == (count < 3'd3));
+      assert (32'(u_ref.stored) + 32'(u_ref.decided) + 32'(u_ref.granted) <= 32'd4);
+      assert (u_ref.decided == (u_ref.decision != 4'd0) && u_ref.granted == (u_ref.tap_grant != 4'd0));
+      for (int j = 0; j < 4; j++) assert (u_ref.store_valid[j] == (3'(j) < u_ref.stored));
+
       assert (u_new.decision == u_ref.decision && u_new.tap_grant == u_ref.tap_grant);
       assert (u_new.decided == u_ref.decided && u_new.granted == u_ref.granted);
       assert (u_new.locked == u_ref.locked && u_new.lock_engine == u_ref.lock_engine);
