@@ -4,28 +4,50 @@ BUILD := ../../build/formal
 # tap grants took reset copies of their own.
 REFERENCE := 335960a
 
+# The last revision before the result arbiter's room check was registered beside the west store.
+PREVIOUS := 2d8ad09
+
 .PHONY: formal clean
 formal: $(BUILD)/cph_if_equal.log $(BUILD)/res_merge_equal.log \
-        $(BUILD)/cph_if_zero_turnaround.log $(BUILD)/cph_if_idle_exact.log $(BUILD)/res_merge_late_tap_reset.log
+        $(BUILD)/cph_if_zero_turnaround.log $(BUILD)/cph_if_idle_exact.log $(BUILD)/res_merge_late_tap_reset.log \
+        $(BUILD)/res_merge_room_equal.log $(BUILD)/res_merge_room_loose_threshold.log
 
 $(BUILD)/qce_%_ref.sv:
 	@mkdir -p $(@D)
 	git show $(REFERENCE):rtl/qce_$*.sv | sed 's/^module qce_$* (/module qce_$*_ref (/' > $@.tmp
 	mv $@.tmp $@
 
+$(BUILD)/qce_res_merge_previous.sv:
+	@mkdir -p $(@D)
+	git show $(PREVIOUS):rtl/qce_res_merge.sv | sed 's/^module qce_res_merge (/module qce_res_merge_previous (/' > $@.tmp
+	mv $@.tmp $@
+
+# A copy of the unit whose room_decided gives a slot with four beats already committed, for the proof to reject.
+$(BUILD)/qce_res_merge_loose.sv: ../../rtl/qce_res_merge.sv
+	@mkdir -p $(@D)
+	sed '/room_decided <= committed_next/s/(STORE - 1)/(STORE)/' $< > $@.tmp
+	@if cmp -s $< $@.tmp; then echo "qce_res_merge_loose: room_decided threshold not found"; exit 1; fi
+	mv $@.tmp $@
+
 # Each task must end with the status given: PASS for a proof, FAIL for a case that the proof must reject.
 define task
-$(BUILD)/$(1)_$(2).log: $(1).sby $(1)_miter.sv ../../rtl/qce_$(1).sv $(BUILD)/qce_$(1)_ref.sv
+$(BUILD)/$(1)_$(2).log: $(1).sby $(1)_miter.sv $(4)
 	sby -f -d $(BUILD)/$(1)_$(2) $(1).sby $(2) > $$@.tmp; grep -E 'summary|DONE' $$@.tmp | tail -n 4
 	@if ! grep -q 'DONE ($(3)' $$@.tmp; then echo "$(1) $(2): expected $(3)"; exit 1; fi
 	mv $$@.tmp $$@
 endef
 
-$(eval $(call task,cph_if,equal,PASS))
-$(eval $(call task,cph_if,zero_turnaround,FAIL))
-$(eval $(call task,cph_if,idle_exact,FAIL))
-$(eval $(call task,res_merge,equal,PASS))
-$(eval $(call task,res_merge,late_tap_reset,FAIL))
+CPH_IF := ../../rtl/qce_cph_if.sv $(BUILD)/qce_cph_if_ref.sv
+RES_MERGE := ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_ref.sv
+RES_MERGE_ROOM := ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_previous.sv $(BUILD)/qce_res_merge_loose.sv
+
+$(eval $(call task,cph_if,equal,PASS,$(CPH_IF)))
+$(eval $(call task,cph_if,zero_turnaround,FAIL,$(CPH_IF)))
+$(eval $(call task,cph_if,idle_exact,FAIL,$(CPH_IF)))
+$(eval $(call task,res_merge,equal,PASS,$(RES_MERGE)))
+$(eval $(call task,res_merge,late_tap_reset,FAIL,$(RES_MERGE)))
+$(eval $(call task,res_merge_room,equal,PASS,$(RES_MERGE_ROOM)))
+$(eval $(call task,res_merge_room,loose_threshold,FAIL,$(RES_MERGE_ROOM)))
 
 clean:
 	rm -rf $(BUILD)
