@@ -373,6 +373,13 @@ the top registers them on the same edge. ``make formal`` extracts the reference 
 SymbiYosys with smtbmc and Yices. The equal tasks are unbounded proofs by k-induction, closed by assertions that keep
 the two units' registers in step.
 
+A later change registers the result arbiter's room check beside the west store, in ``room_undecided`` and
+``room_decided``. The unit is checked against its revision before that change (2d8ad09) in a miter of its own, where
+the tap reset copies are left free because both units have them. Both ``res_merge`` proofs hold the room registers to
+the count of stored and granted beats, and bound stored, decided and granted beats at ``STORE`` (4) in every
+reachable state, counting a beat that a tap grant brings without its arbiter copy. Without the bound the induction
+step starts from unreachable states of 7 beats, where the 3-bit sums wrap and the two units differ.
+
 .. list-table::
    :header-rows: 1
 
@@ -391,10 +398,18 @@ the two units' registers in step.
      - ``idle`` equal in every cycle
      - FAIL
    * - ``res_merge equal``
-     - every port and register equal, store data while valid
+     - every port and register equal, store data while valid, the room registers against the reference's count
      - PASS
    * - ``res_merge late_tap_reset``
      - tap reset copies one stage later than the unit's
+     - FAIL
+   * - ``res_merge_room equal``
+     - against 2d8ad09 with the tap reset copies free, every port and register equal, store data while valid, the
+       room registers against the count, at most 4 beats counted
+     - PASS
+   * - ``res_merge_room loose_threshold``
+     - the same on a copy that the Makefile makes, whose ``room_decided`` compares with ``STORE`` instead of
+       ``STORE - 1``
      - FAIL
 
 The new ``qce_cph_if`` sets a handed-over tag one cycle after its handshake, so a mask that arrived in the handshake
