@@ -244,3 +244,71 @@ by induction (``make formal``, ``tb/formal``).
      - low
      - None; judged by the top's timing.
      - the top's global route (``runs/cipher-port-register.rst``)
+
+Registered room check
+---------------------
+
+The result arbiter read the west store's count through the adder ``stored + decided + granted`` and its compare
+against ``STORE`` in one cycle, and that path from the west column to the arbiter was the top's worst at global route
+(``top-route-13``, -34.4 ps). Now two registers beside the west store, ``room_undecided`` and ``room_decided``, take the
+compare a cycle ahead from the store's next count and the arbiter's ``decided``, which is the next cycle's ``granted``.
+The arbiter selects one of them by its own ``decided``. The wire from the west column to the arbiter stays in the path,
+and the adder and compare leave it. No top has been placed with the change yet, so the gain is not measured.
+
+The change was read against the previous unit (2d8ad09) and proved equal to it at every port by induction, with both
+tap reset copies left free (``res_merge_room equal``, ``make formal``). C6 to C9 were worked through by hand, and the
+proof covers each of them. C5 is a fault of the earlier proof, not of the unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C5
+     - ``make formal`` at 0b2adc7 ends ``res_merge equal`` UNKNOWN, because the miter bounds neither the room registers
+       nor the count. The induction step starts from a state that no reset reaches, with 7 beats stored and one
+       decided. The reference's 3-bit sum wraps to 0 and gives a slot, while the new unit compares 7 with 3 and gives
+       none (the assertion on ``engine_grant``).
+     - low
+     - The miter holds both room registers to the reference's count of stored and granted beats, with the bound of C9.
+     - ``tb/formal`` ``res_merge equal``
+   * - C6
+     - None found. With ``res_ready`` low and every engine requesting, slots are decided in four cycles in a row. In the
+       fifth the arbiter reads ``room_decided``, taken from two stored beats and one decided (3, not below 3), so no
+       slot is given. While the stall lasts, ``room_undecided`` is taken from a count of 4 and stays low. It takes the
+       count after a pop on the same edge as ``stored``, so the first slot after the stall is given in the cycle after
+       the first pop, as before.
+     - none
+     - None
+     - ``res_merge_room equal``, ``test=backpressure``
+   * - C7
+     - None found. A mask reservation sets ``decided`` as a grant does, so a reservation in the cycle after a grant, or
+       a grant after a reservation, reads ``room_decided`` with both beats counted. A reservation that finds no room
+       leaves the masked beat to request like any other. The multi-beat lock does not enter the count, and a stalled
+       frame keeps its lock and waits on room beat by beat.
+     - none
+     - None
+     - ``res_merge_room equal``, ``test=backpressure``, ``test=cipher``
+   * - C8
+     - None found. ``rst`` sets both room registers, with ``stored``, ``decided`` and ``granted`` at zero, where the
+       previous compare also reads room. In the reset cycle itself room reaches only registers that ``rst`` clears. In
+       the first cycle after reset ``decided`` is low, and a slot decided there is followed by ``room_decided`` taken
+       from a count of 0. The tap reset copies do not enter the room registers. The top takes them from the same reset
+       on the same edge as ``rst``. A copy that stayed low on an edge where ``rst`` is high would leave its tap grant
+       set with ``granted`` clear, so one beat would land uncounted. The store is empty then, the beat is counted in
+       ``stored`` from the next cycle, and no beat is lost.
+     - none
+     - None
+     - ``res_merge_room equal`` (tap reset copies free), ``test=core_reset``, ``test=reset_sweep``
+   * - C9
+     - None found. The 3-bit sums would wrap only at 8 beats. In every reachable state ``stored + decided + granted``,
+       plus a tap grant that the count did not expect, is at most 4 (proved as a state assertion), so the sum taken for
+       the room registers is at most 4. Without that bound the induction step finds unreachable states with 7 stored
+       and granted beats, where the previous unit reads 0 below 4 and the new one 7 below 3.
+     - none
+     - None
+     - ``res_merge_room equal``
