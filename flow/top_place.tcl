@@ -340,6 +340,46 @@ if {[llength $drain_cells] < 3} {
   error "place: found only [llength $drain_cells] drain flag gates"
 }
 
+# ROOM SELECT
+# The gates that select between the west store's two room registers read
+# both registers in the west column and decided at the arbiter. Placed
+# freely they stayed in the west column, so decided ran west and the room
+# flag back east in one cycle (-239.7 ps after the tree, top-route-14).
+# They are moved to the arbiter's decided register after global placement.
+set room_gates 0
+foreach row {0 1} {
+  set decided_flop NULL
+  set room_flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_res_merge$row\\.decided\\\$" [$inst getName]]} {
+      set decided_flop $inst
+    } elseif {[regexp "^u_res_merge$row\\.room_(undecided|decided)\\\$" [$inst getName]]} {
+      lappend room_flops $inst
+    }
+  }
+  if {$decided_flop eq "NULL" || [llength $room_flops] != 2} {
+    error "place: row $row has no decided register or not two room registers"
+  }
+  lassign [$decided_flop getLocation] decided_x decided_y
+  set moved {}
+  foreach flop $room_flops {
+    foreach iterm [$flop getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set gate [$load getInst]
+        if {![$load isInputSignal] || [lsearch -exact $moved $gate] >= 0} continue
+        $gate setLocation $decided_x $decided_y
+        lappend moved $gate
+      }
+    }
+  }
+  if {[llength $moved] < 1} {
+    error "place: no gate reads the room registers of row $row"
+  }
+  incr room_gates [llength $moved]
+}
+puts "place: $room_gates room select gates moved to their arbiters"
+
 # STRAY CELLS
 # A buffer or inverter that stands more than 20 um outside the box of the
 # pins that it connects goes to that box's centre. Nets of more than 50 pins
