@@ -65,8 +65,7 @@ set port_regions [list \
 # The west pins are spread over 250 um (see the floorplan). Each pin's
 # registers, the event input buffer's two entries and the result store's
 # four, stand in a line at the pin's height, entry 0 nearest the pin, and
-# are fixed during global placement. The store's two room registers follow
-# its valid bits on the valid pin's line. Synthesis names an entry's bit by
+# are fixed during global placement. Synthesis names an entry's bit by
 # entry * width + bit. A region over the whole column left the placer's
 # cells spread along it, and the result bus reached its registers 300 um
 # away (top-place-20, -1,150 ps before repair, against -437 ps fixed here).
@@ -82,8 +81,6 @@ foreach inst [$block getInsts] {
     dict lappend west_flops "res${row}_kind\[[expr {$index % 3}]\]" [list [expr {2 * $pair + $index / 3}] $inst]
   } elseif {[regexp {^u_res_merge([01])\.store_(last|valid)\\\[([0-9]+)\\\]\\\[([0-9]+)\\\]\$} $name -> row field pair index]} {
     dict lappend west_flops "res${row}_$field" [list [expr {2 * $pair + $index}] $inst]
-  } elseif {[regexp {^u_res_merge([01])\.room_(undecided|decided)\$} $name -> row kind]} {
-    dict lappend west_flops "res${row}_valid" [list [expr {$kind eq "undecided" ? 4 : 5}] $inst]
   } elseif {[regexp {^u_ev_dist\.entry_data\\\[([01])\\\]\\\[([0-9]+)\\\]\$} $name -> channel index]} {
     dict lappend west_flops "ev${channel}_data\[[expr {$index % 128}]\]" [list [expr {$index / 128}] $inst]
   }
@@ -105,8 +102,8 @@ puts "place: [llength $anchored] west port registers fixed at their pins"
 
 # RESULT ARBITERS
 # Each row's slot arbiter is a star: requests from four engines, the mask
-# from the east end column, the store count from the west and its grants
-# back to the engines. Its registers are fixed during global placement at
+# from the east end column, the store's count and pop from the west into its
+# room registers, and its grants back to the engines. Its registers are fixed during global placement at
 # the middle of the row's request pins, 8 um off the spine's middle line, so
 # that no leg is much longer than a quarter of the row. Left free, its cells
 # spread along the row and its own loop missed by 208 ps (top-place-23).
@@ -127,7 +124,7 @@ foreach row {0 1} {
   set y [expr {$row_step * round(($spine_middle + $direction * 8 * $dbu) / double($row_step))}]
   set slot 0
   foreach inst [$block getInsts] {
-    if {![regexp "^u_res_merge$row\\.(pending|pending_last|decided|granted|locked|lock_engine|pointer|engine_grant)(\\\\\\\[|\\\$)" [$inst getName]]} continue
+    if {![regexp "^u_res_merge$row\\.(pending|pending_last|decided|granted|room_undecided|room_decided|locked|lock_engine|pointer|engine_grant)(\\\\\\\[|\\\$)" [$inst getName]]} continue
     $inst setLocation [expr {$x + ($slot % 8) * $flop_step}] [expr {$y + $direction * ($slot / 8) * $row_step}]
     $inst setPlacementStatus FIRM
     lappend anchored $inst
@@ -339,46 +336,6 @@ puts "place: [llength $drain_cells] drain flag gates moved to the drain flag reg
 if {[llength $drain_cells] < 3} {
   error "place: found only [llength $drain_cells] drain flag gates"
 }
-
-# ROOM SELECT
-# The gates that select between the west store's two room registers read
-# both registers in the west column and decided at the arbiter. Placed
-# freely they stayed in the west column, so decided ran west and the room
-# flag back east in one cycle (-239.7 ps after the tree, top-route-14).
-# They are moved to the arbiter's decided register after global placement.
-set room_gates 0
-foreach row {0 1} {
-  set decided_flop NULL
-  set room_flops {}
-  foreach inst [$block getInsts] {
-    if {[regexp "^u_res_merge$row\\.decided\\\$" [$inst getName]]} {
-      set decided_flop $inst
-    } elseif {[regexp "^u_res_merge$row\\.room_(undecided|decided)\\\$" [$inst getName]]} {
-      lappend room_flops $inst
-    }
-  }
-  if {$decided_flop eq "NULL" || [llength $room_flops] != 2} {
-    error "place: row $row has no decided register or not two room registers"
-  }
-  lassign [$decided_flop getLocation] decided_x decided_y
-  set moved {}
-  foreach flop $room_flops {
-    foreach iterm [$flop getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        set gate [$load getInst]
-        if {![$load isInputSignal] || [lsearch -exact $moved $gate] >= 0} continue
-        $gate setLocation $decided_x $decided_y
-        lappend moved $gate
-      }
-    }
-  }
-  if {[llength $moved] < 1} {
-    error "place: no gate reads the room registers of row $row"
-  }
-  incr room_gates [llength $moved]
-}
-puts "place: $room_gates room select gates moved to their arbiters"
 
 # STRAY CELLS
 # A buffer or inverter that stands more than 20 um outside the box of the

@@ -49,8 +49,9 @@ module qce_res_merge (
 
   // STORAGE CHECK
   // A slot is given only when a west register is certain to be free for its beat, counting the beats
-  // already on their way and ignoring any that may leave meanwhile. The check itself is registered
-  // beside the west registers (see below), so that the count's adder stays off the row-long path.
+  // already on their way and ignoring any that may leave meanwhile. The check itself is registered at
+  // the arbiter (see below), so that neither the count's adder nor the west store's count is on the
+  // arbiter's own path.
   logic [2:0] stored;
   logic       room;
   logic       room_undecided;               // room if no slot was decided in the last cycle
@@ -218,12 +219,16 @@ module qce_res_merge (
   end
 
   // Room is stored + decided + granted below STORE. Next cycle's granted is this cycle's decided, and
-  // next cycle's decided is selected at the arbiter by its own register.
+  // next cycle's decided is selected at the arbiter by its own register. The beat of this cycle's
+  // granted slot is counted as stored even when its engine drives no valid (a reserved slot whose mask
+  // the engine dropped), because the bus valid arrives at the west end of the row late in the cycle and
+  // cannot cross back to the arbiter. Such a count is high for one cycle only, so a slot may be refused
+  // but none is ever given without room.
   logic [2:0] stored_next;
   logic [2:0] committed_next;
 
   assign stored_next = after_pop + 3'(bus_valid);
-  assign committed_next = stored_next + 3'(decided);
+  assign committed_next = after_pop + 3'(granted) + 3'(decided);
 
   always_ff @(posedge clk) begin
     if (rst) begin
