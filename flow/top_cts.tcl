@@ -344,7 +344,7 @@ source $::env(QCE_ROOT)/flow/qce_top.sdc
 # ps over the uncertainty for the extraction that follows.
 detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement -max_displacement {300 300}
 check_placement

@@ -643,8 +643,11 @@ optimize_mirroring
 check_placement
 
 # SETUP REPAIR
+# Buffer removal is left out, as in the later stages. It took the
+# repeaters off a 450 um spine wire into u_engine7/ev1_valid, which was
+# then driven alone with 1,400 ps of slew (-299 ps, top-route-16).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 detailed_placement -max_displacement {300 300}
 check_placement
 

@@ -411,7 +411,7 @@ detailed_placement -max_displacement {300 300}
 # The scan flops are slower than the plain ones and legalization moves
 # cells, which took the placed top from -11 to -110 ps.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
 detailed_placement -max_displacement {300 300}
 check_placement
 global_connect
