@@ -1780,3 +1780,63 @@ whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a r
      - 719 after pass 6
      - n/r
      - `cipher-port-register.rst`
+   * - engine-final-5
+     - qce_engine
+     - main build from synthesis on a new machine (8 threads, fb1b433's engine scripts): placement -237.12 ps before repair, tree -18.0 ps, global route +16.3 ps, detailed route 18,499 to 0 violations, ECO 2 threshold voltage swaps, final stage, GDS and the six views; 1 h 22 min from synthesis to views; the same figures as signoff-engine-11's engine
+     - +0.008
+     - 0
+     - +3.1 ps FF
+     - 0
+     - 0
+     - 46,981 cells
+     - `result-arbiter-room.rst`
+   * - signoff-engine-12
+     - qce_engine
+     - whole sign-off run of engine-final-5 (make signoff-engine, 4 jobs): SIGNOFF PASS, 30 checks
+     - +0.008
+     - 0
+     - +3.1 ps FF
+     - 0
+     - 0
+     - 46,981 cells
+     - `result-arbiter-room.rst`
+   * - top-route-14
+     - qce_top
+     - main build on engine-final-5, room registers in the west column (0b2adc7): placement -262.7 ps, tree -239.7 ps, u_res_merge1.decided west to the select gates and back; stopped at global route
+     - -0.240 (tree)
+     - -13.9 (tree)
+     - +5.0 ps FF (tree)
+     - n/r
+     - n/r
+     - n/r
+     - `result-arbiter-room.rst`
+   * - top-route-15
+     - qce_top
+     - as top-route-14, select gates moved to decided after global placement: placement -306.9 ps, rst_merge[1] into row 1's arbiter; stopped after placement
+     - -0.307
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `result-arbiter-room.rst`
+   * - top-route-16
+     - qce_top
+     - room registers at the arbiter, granted slot counted as stored (eaeeba8): placement -299.3 ps, a 450 um wire into u_engine7/ev1_valid whose repeaters the setup repair removed; stopped after placement
+     - -0.299
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `result-arbiter-room.rst`
+   * - top-route-17
+     - qce_top
+     - as top-route-16, no buffer removal in the setup repair of placement, stitch and tree: placement -7.4 ps, tree -0.0 ps, global route -6.8 ps (ev0_data[123] into u_ev_dist.entry_engine), 0 overflow; detailed route running
+     - -0.007 (GR)
+     - -0.012 (GR)
+     - +19.6 ps FF (GR)
+     - 0
+     - n/r
+     - n/r
+     - `result-arbiter-room.rst`
