@@ -10,7 +10,8 @@ PREVIOUS := 2d8ad09
 .PHONY: formal clean
 formal: $(BUILD)/cph_if_equal.log $(BUILD)/res_merge_equal.log \
         $(BUILD)/cph_if_zero_turnaround.log $(BUILD)/cph_if_idle_exact.log $(BUILD)/res_merge_late_tap_reset.log \
-        $(BUILD)/res_merge_room_equal.log $(BUILD)/res_merge_room_loose_threshold.log
+        $(BUILD)/res_merge_room_equal.log $(BUILD)/res_merge_room_empty_slot.log \
+        $(BUILD)/res_merge_room_loose_threshold.log
 
 $(BUILD)/qce_%_ref.sv:
 	@mkdir -p $(@D)
@@ -31,15 +32,16 @@ $(BUILD)/qce_res_merge_loose.sv: ../../rtl/qce_res_merge.sv
 
 # Each task must end with the status given: PASS for a proof, FAIL for a case that the proof must reject.
 define task
-$(BUILD)/$(1)_$(2).log: $(1).sby $(1)_miter.sv $(4)
+$(BUILD)/$(1)_$(2).log: $(1).sby $(4)
 	sby -f -d $(BUILD)/$(1)_$(2) $(1).sby $(2) > $$@.tmp; grep -E 'summary|DONE' $$@.tmp | tail -n 4
 	@if ! grep -q 'DONE ($(3)' $$@.tmp; then echo "$(1) $(2): expected $(3)"; exit 1; fi
 	mv $$@.tmp $$@
 endef
 
-CPH_IF := ../../rtl/qce_cph_if.sv $(BUILD)/qce_cph_if_ref.sv
-RES_MERGE := ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_ref.sv
-RES_MERGE_ROOM := ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_previous.sv $(BUILD)/qce_res_merge_loose.sv
+CPH_IF := cph_if_miter.sv ../../rtl/qce_cph_if.sv $(BUILD)/qce_cph_if_ref.sv
+RES_MERGE := res_merge_miter.sv ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_ref.sv
+RES_MERGE_ROOM := res_merge_room_miter.sv ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_previous.sv \
+                  $(BUILD)/qce_res_merge_loose.sv
 
 $(eval $(call task,cph_if,equal,PASS,$(CPH_IF)))
 $(eval $(call task,cph_if,zero_turnaround,FAIL,$(CPH_IF)))
@@ -47,6 +49,7 @@ $(eval $(call task,cph_if,idle_exact,FAIL,$(CPH_IF)))
 $(eval $(call task,res_merge,equal,PASS,$(RES_MERGE)))
 $(eval $(call task,res_merge,late_tap_reset,FAIL,$(RES_MERGE)))
 $(eval $(call task,res_merge_room,equal,PASS,$(RES_MERGE_ROOM)))
+$(eval $(call task,res_merge_room,empty_slot,FAIL,$(RES_MERGE_ROOM)))
 $(eval $(call task,res_merge_room,loose_threshold,FAIL,$(RES_MERGE_ROOM)))
 
 clean:

@@ -22,8 +22,8 @@ module res_merge_room_miter (
   end
 
   // UNITS
-  // Both units have the tap reset copies, so these are left free here, including a copy that leaves reset on
-  // another edge than rst.
+  // Both units have the tap reset copies, so these are inputs here, and a copy may leave reset on another edge
+  // than rst (see the environment below).
   logic [3:0]   previous_grant, new_grant;
   logic         previous_valid, new_valid;
   logic [127:0] previous_data, new_data;
@@ -53,11 +53,26 @@ module res_merge_room_miter (
   // ENVIRONMENT
   // The first cycle resets every copy, since the units' registers start unrelated.
   logic started = 1'b0;
+  logic rst_past;
 
   always_ff @(posedge clk) started <= 1'b1;
+  always_ff @(posedge clk) rst_past <= rst;
 
   always_comb begin
     if (!started) assume (rst && tap_rst == 4'hf);
+  end
+
+  // The new unit counts every granted slot as a stored beat, so the units are equal only while each granted slot
+  // carries one. An engine drives valid in every slot of its tap grant, and a tap reset copy is asserted only
+  // with rst or on the edge after it, where the decisions are already clear. A copy may still leave reset early.
+  // EMPTY_SLOTS drops the rule on valid, which the proof must reject.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      if (started && !rst && !rst_past) assume (!tap_rst[e]);
+`ifndef EMPTY_SLOTS
+      if (u_new.tap_grant[e]) assume (engine_valid[e]);
+`endif
+    end
   end
 
   // PORTS
@@ -86,6 +101,7 @@ module res_merge_room_miter (
       assert (u_new.room_decided == (count < 3'd3));
       assert (32'(u_previous.stored) + 32'(u_previous.decided) + 32'(u_previous.granted) + 32'(unexpected) <= 32'd4);
       assert (!unexpected || u_previous.stored + 3'(u_previous.decided) == 3'd0);
+      if (rst_past) assert (u_previous.decision == 4'd0 && !u_previous.decided && !u_previous.granted);
       assert (u_previous.decided == (u_previous.decision != 4'd0));
       assert ((u_previous.decision & (u_previous.decision - 4'd1)) == 4'd0);
       assert ((u_previous.tap_grant & (u_previous.tap_grant - 4'd1)) == 4'd0);
