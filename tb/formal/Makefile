@@ -11,7 +11,9 @@ PREVIOUS := 2d8ad09
 formal: $(BUILD)/cph_if_equal.log $(BUILD)/res_merge_equal.log \
         $(BUILD)/cph_if_zero_turnaround.log $(BUILD)/cph_if_idle_exact.log $(BUILD)/res_merge_late_tap_reset.log \
         $(BUILD)/res_merge_room_equal.log $(BUILD)/res_merge_room_empty_slot.log \
-        $(BUILD)/res_merge_room_loose_threshold.log
+        $(BUILD)/res_merge_room_loose_threshold.log \
+        $(BUILD)/res_merge_safe_safe.log $(BUILD)/res_merge_safe_top_reset.log $(BUILD)/res_merge_safe_reached.log \
+        $(BUILD)/res_merge_safe_loose_threshold.log $(BUILD)/res_merge_safe_strict_threshold.log
 
 $(BUILD)/qce_%_ref.sv:
 	@mkdir -p $(@D)
@@ -30,7 +32,15 @@ $(BUILD)/qce_res_merge_loose.sv: ../../rtl/qce_res_merge.sv
 	@if cmp -s $< $@.tmp; then echo "qce_res_merge_loose: room_decided threshold not found"; exit 1; fi
 	mv $@.tmp $@
 
-# Each task must end with the status given: PASS for a proof, FAIL for a case that the proof must reject.
+# A copy whose room_decided refuses a slot with two beats committed, for the rule on a ready channel to reject.
+$(BUILD)/qce_res_merge_strict.sv: ../../rtl/qce_res_merge.sv
+	@mkdir -p $(@D)
+	sed '/room_decided <= committed_next/s/(STORE - 1)/(STORE - 2)/' $< > $@.tmp
+	@if cmp -s $< $@.tmp; then echo "qce_res_merge_strict: room_decided threshold not found"; exit 1; fi
+	mv $@.tmp $@
+
+# Each task must end with the status given: PASS for a proof or a set of covers, FAIL for a case that the proof
+# must reject.
 define task
 $(BUILD)/$(1)_$(2).log: $(1).sby $(4)
 	sby -f -d $(BUILD)/$(1)_$(2) $(1).sby $(2) > $$@.tmp; grep -E 'summary|DONE' $$@.tmp | tail -n 4
@@ -42,6 +52,8 @@ CPH_IF := cph_if_miter.sv ../../rtl/qce_cph_if.sv $(BUILD)/qce_cph_if_ref.sv
 RES_MERGE := res_merge_miter.sv ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_ref.sv
 RES_MERGE_ROOM := res_merge_room_miter.sv ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_previous.sv \
                   $(BUILD)/qce_res_merge_loose.sv
+RES_MERGE_SAFE := res_merge_safe.sv ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_loose.sv \
+                  $(BUILD)/qce_res_merge_strict.sv
 
 $(eval $(call task,cph_if,equal,PASS,$(CPH_IF)))
 $(eval $(call task,cph_if,zero_turnaround,FAIL,$(CPH_IF)))
@@ -51,6 +63,11 @@ $(eval $(call task,res_merge,late_tap_reset,FAIL,$(RES_MERGE)))
 $(eval $(call task,res_merge_room,equal,PASS,$(RES_MERGE_ROOM)))
 $(eval $(call task,res_merge_room,empty_slot,FAIL,$(RES_MERGE_ROOM)))
 $(eval $(call task,res_merge_room,loose_threshold,FAIL,$(RES_MERGE_ROOM)))
+$(eval $(call task,res_merge_safe,safe,PASS,$(RES_MERGE_SAFE)))
+$(eval $(call task,res_merge_safe,top_reset,PASS,$(RES_MERGE_SAFE)))
+$(eval $(call task,res_merge_safe,reached,PASS,$(RES_MERGE_SAFE)))
+$(eval $(call task,res_merge_safe,loose_threshold,FAIL,$(RES_MERGE_SAFE)))
+$(eval $(call task,res_merge_safe,strict_threshold,FAIL,$(RES_MERGE_SAFE)))
 
 clean:
 	rm -rf $(BUILD)
