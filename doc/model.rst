@@ -362,23 +362,49 @@ reported. All 21 mutants were killed, in 6 minutes 13 seconds on 4 threads.
      - write-back leaves the valid bit clear
      - slot at rest differs from the reference
 
-Equivalence proofs
-------------------
+Equivalence and safety proofs
+-----------------------------
 
 Two changes to the top's units were made for timing alone. ``qce_cph_if`` lets ``cph_sample_ready`` reach only the
 port register and a one-bit copy of the handshake, and the tap grants of ``qce_cph_if`` and ``qce_res_merge`` take
 reset copies of their own. Each unit is checked against its revision before those changes (335960a) in a miter under
-``tb/formal``, with every engine, cipher and channel input left free and the tap resets tied to the unit's reset, as
-the top registers them on the same edge. ``make formal`` extracts the reference units with ``git show`` and runs
-SymbiYosys with smtbmc and Yices. The equal tasks are unbounded proofs by k-induction, closed by assertions that keep
-the two units' registers in step.
+``tb/formal``, with the engine, cipher and channel inputs left free apart from the rule on the engines' valid below,
+and the tap resets tied to the unit's reset, as the top registers them on the same edge. ``make formal`` extracts
+the reference units with ``git show`` and runs SymbiYosys with smtbmc and Yices. The equal tasks are unbounded proofs
+by k-induction, closed by assertions that keep the two units' registers in step.
 
-A later change registers the result arbiter's room check beside the west store, in ``room_undecided`` and
-``room_decided``. The unit is checked against its revision before that change (2d8ad09) in a miter of its own, where
-the tap reset copies are left free because both units have them. Both ``res_merge`` proofs hold the room registers to
-the count of stored and granted beats, and bound stored, decided and granted beats at ``STORE`` (4) in every
-reachable state, counting a beat that a tap grant brings without its arbiter copy. Without the bound the induction
-step starts from unreachable states of 7 beats, where the 3-bit sums wrap and the two units differ.
+A later change registers the result arbiter's room check in ``room_undecided`` and ``room_decided``, which stand at
+the arbiter. They are loaded from ``after_pop + granted + decided``, so the beat of every granted slot is counted
+whether or not its engine drives it. After a granted slot that carries no beat the count is one too high for a
+cycle, and a slot can be refused that 2d8ad09 gives. Both ``res_merge`` miters therefore assume that an engine drives
+``engine_valid`` in every slot of its tap grant. The miter against 2d8ad09 leaves the tap reset copies as inputs,
+because both units have them. A copy may leave reset before ``rst``, but it is never asserted after the edge that
+follows ``rst``, because a copy held alone empties a granted slot too.
+
+Under these rules both proofs hold the room registers to the count of stored and granted beats, and bound stored,
+decided and granted beats at ``STORE`` (4) in every reachable state, counting a beat that a tap grant brings without
+its arbiter copy. Without the bound the induction step starts from unreachable states of 7 beats, where the 3-bit
+sums wrap and the two units differ. The task against 2d8ad09 had no rule on valid before, and at this revision it
+ends UNKNOWN, since its induction step breaks the room assertions. As a bounded check it fails at step 6 on
+``engine_grant``, and it is kept in that form as ``empty_slot``. In its trace one beat is stored while the channel is
+stalled and one slot is decided when a granted slot comes empty. In the next cycle, with another slot decided,
+2d8ad09 counts 3 beats and gives a slot, while the new unit counts 4 and gives none.
+
+``res_merge_safe`` checks the new unit alone, with the engines, the channel and the tap reset copies free, and proves
+that it never gives a slot without room:
+
+- a slot is decided only while fewer than ``STORE`` beats are stored, granted or decided, counting a beat that a tap
+  grant brings without its arbiter copy
+- every bus beat finds a free west register, ``stored`` never exceeds ``STORE``, and each entry's valid bit matches
+  ``stored``
+- the sum loaded into the room registers never exceeds 4, so it does not wrap
+- at most one tap grant is set
+- a bus beat without ``granted`` comes only in the cycle after a reset edge that a tap reset copy missed, and with
+  the copies tied to ``rst``, as in the top, ``bus_valid`` implies ``granted``
+- while ``res_ready`` has stayed high since reset, at most one beat is stored and the room check refuses no slot
+
+Its induction holds the room registers to the stored and granted beats, plus one after a granted slot that came
+empty and minus one after a beat that the count did not expect, in the cycle before.
 
 .. list-table::
    :header-rows: 1
@@ -398,18 +424,39 @@ step starts from unreachable states of 7 beats, where the 3-bit sums wrap and th
      - ``idle`` equal in every cycle
      - FAIL
    * - ``res_merge equal``
-     - every port and register equal, store data while valid, the room registers against the reference's count
+     - with valid in every tap-granted slot, every port and register equal, store data while valid, the room
+       registers against the reference's count
      - PASS
    * - ``res_merge late_tap_reset``
      - tap reset copies one stage later than the unit's
      - FAIL
    * - ``res_merge_room equal``
-     - against 2d8ad09 with the tap reset copies free, every port and register equal, store data while valid, the
-       room registers against the count, at most 4 beats counted
+     - against 2d8ad09, with valid in every tap-granted slot and the tap reset copies as above, every port and
+       register equal, store data while valid, the room registers against the count, at most 4 beats counted
      - PASS
+   * - ``res_merge_room empty_slot``
+     - the ports of ``equal`` without the rule on valid, for 10 cycles
+     - FAIL
    * - ``res_merge_room loose_threshold``
-     - the same on a copy that the Makefile makes, whose ``room_decided`` compares with ``STORE`` instead of
-       ``STORE - 1``
+     - the ports of ``equal`` on a copy that the Makefile makes, whose ``room_decided`` compares with ``STORE``
+       instead of ``STORE - 1``
+     - FAIL
+   * - ``res_merge_safe safe``
+     - the properties listed above
+     - PASS
+   * - ``res_merge_safe top_reset``
+     - the same with the tap reset copies tied to ``rst``, and ``bus_valid`` only with ``granted``
+     - PASS
+   * - ``res_merge_safe reached``
+     - covers of a beat into the last free entry, a bus beat without ``granted``, and a refused slot that the
+       previous compare of stored, granted and decided beats would give
+     - PASS
+   * - ``res_merge_safe loose_threshold``
+     - the properties without induction, for 10 cycles, on the copy whose ``room_decided`` compares with ``STORE``
+     - FAIL
+   * - ``res_merge_safe strict_threshold``
+     - the same for 6 cycles on a copy whose ``room_decided`` compares with ``STORE - 2``, which refuses a slot on a
+       ready channel
      - FAIL
 
 The new ``qce_cph_if`` sets a handed-over tag one cycle after its handshake, so a mask that arrived in the handshake
