@@ -250,14 +250,19 @@ Registered room check
 
 The result arbiter read the west store's count through the adder ``stored + decided + granted`` and its compare
 against ``STORE`` in one cycle, and that path from the west column to the arbiter was the top's worst at global route
-(``top-route-13``, -34.4 ps). Now two registers beside the west store, ``room_undecided`` and ``room_decided``, take the
-compare a cycle ahead from the store's next count and the arbiter's ``decided``, which is the next cycle's ``granted``.
-The arbiter selects one of them by its own ``decided``. The wire from the west column to the arbiter stays in the path,
-and the adder and compare leave it. No top has been placed with the change yet, so the gain is not measured.
+(``top-route-13``, -34.4 ps). Now two registers, ``room_undecided`` and ``room_decided``, take the compare a cycle
+ahead, and the arbiter selects one of them by its own ``decided``. At 0b2adc7 they stood beside the west store and
+were loaded from the store's next count. They now stand at the arbiter and are loaded from
+``after_pop + granted + decided``, because ``bus_valid`` reaches the west end of the row late and cannot cross back.
+The beat of a granted slot is therefore counted whether or not its engine drives it. No run record under ``runs/``
+has a top placed with this revision, so the timing gain is not measured.
 
-The change was read against the previous unit (2d8ad09) and proved equal to it at every port by induction, with both
-tap reset copies left free (``res_merge_room equal``, ``make formal``). C6 to C9 were worked through by hand, and the
-proof covers each of them. C5 is a fault of the earlier proof, not of the unit.
+We read the unit against 2d8ad09 and checked it under ``tb/formal`` (``make formal``). It equals 2d8ad09 at every port
+while every granted slot carries a beat (``res_merge_room equal``), and with the engines, the channel and the tap
+reset copies free it never gives a slot without room and never loses a beat (``res_merge_safe safe``). On
+``signoff run --only bench,coverage,mutants`` the twelve runs pass with 1,994 events per 1,000 cycles and a latency
+of 12 cycles, as at 0b2adc7. C5 and C11 are faults of the earlier proofs, not of the unit. C10 is the cost of the
+change, and C12 a path that the top's timing must judge.
 
 .. list-table::
    :header-rows: 1
@@ -278,37 +283,72 @@ proof covers each of them. C5 is a fault of the earlier proof, not of the unit.
      - ``tb/formal`` ``res_merge equal``
    * - C6
      - None found. With ``res_ready`` low and every engine requesting, slots are decided in four cycles in a row. In the
-       fifth the arbiter reads ``room_decided``, taken from two stored beats and one decided (3, not below 3), so no
-       slot is given. While the stall lasts, ``room_undecided`` is taken from a count of 4 and stays low. It takes the
-       count after a pop on the same edge as ``stored``, so the first slot after the stall is given in the cycle after
-       the first pop, as before.
+       fifth the arbiter reads ``room_decided``, taken from one stored beat, one granted and one decided (3, not below
+       3), so no slot is given. While the stall lasts, ``room_undecided`` is taken from a count of 4 and stays low. It
+       takes the count after a pop on the same edge as ``stored``, so the first slot after the stall is given in the
+       cycle after the first pop, as before. While ``res_ready`` has stayed high since reset, at most one beat is
+       stored, the count is at most 2 and no slot is refused, so the latency without contention does not change.
      - none
      - None
-     - ``res_merge_room equal``, ``test=backpressure``
+     - ``res_merge_safe safe``, ``res_merge_room equal``, ``test=backpressure``, ``test=latency``
    * - C7
      - None found. A mask reservation sets ``decided`` as a grant does, so a reservation in the cycle after a grant, or
        a grant after a reservation, reads ``room_decided`` with both beats counted. A reservation that finds no room
        leaves the masked beat to request like any other. The multi-beat lock does not enter the count, and a stalled
-       frame keeps its lock and waits on room beat by beat.
+       frame keeps its lock and waits on room beat by beat. The engine's result queue hides its head in a reserved
+       slot unless it takes the masked beat straight to its port register, so the slot comes empty when an ordered
+       beat takes the queue in that cycle (A3) or the mask's entry is not pending. A slot after it may be refused
+       (C10), and a refused reservation takes the path of S1.
      - none
      - None
-     - ``res_merge_room equal``, ``test=backpressure``, ``test=cipher``
+     - ``res_merge_safe safe`` and ``reached``, ``test=backpressure``, ``test=cipher``
    * - C8
      - None found. ``rst`` sets both room registers, with ``stored``, ``decided`` and ``granted`` at zero, where the
        previous compare also reads room. In the reset cycle itself room reaches only registers that ``rst`` clears. In
        the first cycle after reset ``decided`` is low, and a slot decided there is followed by ``room_decided`` taken
-       from a count of 0. The tap reset copies do not enter the room registers. The top takes them from the same reset
-       on the same edge as ``rst``. A copy that stayed low on an edge where ``rst`` is high would leave its tap grant
-       set with ``granted`` clear, so one beat would land uncounted. The store is empty then, the beat is counted in
-       ``stored`` from the next cycle, and no beat is lost.
+       from a count of 0. With the tap reset copies on the same edge as ``rst``, as the top registers them,
+       ``bus_valid`` implies ``granted`` in every reachable state. A copy that stayed low on an edge where ``rst`` was
+       high leaves its tap grant set with ``granted`` clear, so in the next cycle ``bus_valid`` can be set without
+       ``granted``. The store is empty then and the beat lands in entry 0. The sum loaded on that edge is 0 while one
+       beat is stored, and the next edge loads the true count. A copy still high in the second cycle after ``rst`` has
+       fallen can empty a granted slot, and the engine's beat is then lost at its tap, as in 2d8ad09. The top never drives
+       its copies apart.
      - none
      - None
-     - ``res_merge_room equal`` (tap reset copies free), ``test=core_reset``, ``test=reset_sweep``
+     - ``res_merge_safe safe``, ``top_reset`` and ``reached``, ``res_merge_room equal``, ``test=core_reset``,
+       ``test=reset_sweep``
    * - C9
      - None found. The 3-bit sums would wrap only at 8 beats. In every reachable state ``stored + decided + granted``,
-       plus a tap grant that the count did not expect, is at most 4 (proved as a state assertion), so the sum taken for
-       the room registers is at most 4. Without that bound the induction step finds unreachable states with 7 stored
-       and granted beats, where the previous unit reads 0 below 4 and the new one 7 below 3.
+       plus a tap grant that the count did not expect, is at most 4, and the sum loaded into the room registers is at
+       most 4 (both proved as state assertions with the engines free). Without the bound the induction
+       step finds unreachable states with 7 stored and granted beats, where the previous unit reads 0 below 4 and the
+       new one 7 below 3.
      - none
      - None
-     - ``res_merge_room equal``
+     - ``res_merge_safe safe``, ``res_merge_room equal``
+   * - C10
+     - The unit is no longer equal to 2d8ad09 when a granted slot comes empty. With ``res_ready`` low, one beat
+       stored and one slot decided, the granted slot carries no beat. In the next cycle, with another slot decided,
+       2d8ad09 counts 3 beats and gives a slot, while the unit counts 4 and refuses it, so ``engine_grant`` differs a
+       cycle later. The count is one too high for that cycle only, and no slot is given without room.
+     - low
+     - None in the RTL. A slot can be refused only while beats wait in the store, which takes a stall of the
+       channel.
+     - ``tb/formal`` ``res_merge_room empty_slot`` (fails by design), ``res_merge_safe reached``
+   * - C11
+     - ``make formal`` at eaeeba8 ends ``res_merge equal`` and ``res_merge_room equal`` UNKNOWN. Both miters let an
+       engine leave its granted slot empty, where the room registers no longer match the count of stored and granted
+       beats that the induction asserts.
+     - low
+     - Both miters assume that an engine drives valid in every slot of its tap grant. The miter against 2d8ad09 also
+       keeps a tap reset copy from being asserted alone after ``rst``. The old task without the rule on valid is kept
+       as the must-fail case ``empty_slot``.
+     - ``tb/formal`` ``res_merge equal`` and ``res_merge_room equal``
+   * - C12
+     - ``res_ready`` now reaches the room registers at the arbiter in its own cycle, through ``pop``, ``after_pop``
+       and the adder and compare, behind its 445 ps input delay. The arbiter's registers are fixed at the middle of
+       the row's request pins, so the path runs from the west edge to the middle of the row. At 0b2adc7 this
+       path ended beside the west store, and at 2d8ad09 ``res_ready`` reached only the store.
+     - low
+     - None; judged by the top's timing.
+     - the top's placement and route (not yet run with this revision)
