@@ -243,11 +243,13 @@ $(TOP)/views.sum: flow/top_views.tcl $(TOP_COMMON) $(ENGINE_VIEWS) \
 
 $(TOP_VIEWS) $(TOP_MODE_SDC) &: $(TOP)/views.sum
 	mkdir -p $(HANDOFF)
-	for session in $(TOP_VIEW_SESSIONS); do \
-	  cd $(TOP) && QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) QCE_HANDOFF=$(HANDOFF) \
+	cd $(TOP) && pids=; for session in $(TOP_VIEW_SESSIONS); do \
+	  QCE_BUILD=$(TOP) QCE_ENGINE=$(ENGINE) QCE_HANDOFF=$(HANDOFF) \
 	    QCE_CORNER=$${session%-*} QCE_MODE=$${session#*-} \
-	    $(OPENROAD) -log views_$$session.log $(CURDIR)/flow/top_views.tcl || exit 1; \
-	done
+	    $(VIEW_OPENROAD) -log views_$$session.log $(CURDIR)/flow/top_views.tcl > views_$$session.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in $(TOP_VIEW_SESSIONS); do tail -3 views_$$session.out; done; exit $$status
 
 $(TOP)/abstract.sum: flow/top_abstract.tcl flow/reserved_positions.tcl $(TOP)/final.odb $(ENGINE)/final.odb FORCE
 	@mkdir -p $(@D)
