@@ -1840,3 +1840,13 @@ whole trial runs of ``make -j2 signoff`` from a clean clone, and neither was a r
      - n/r
      - n/r
      - `result-arbiter-room.rst`
+   * - ci-29
+     - both
+     - CI in a fresh clone of 8614d0b with an empty HOME, on four cores beside the top's detailed route: pass in 18 min (bench 1,994 and 12, coverage, mutants 96.7% and 90%, engine flow through placement, early runs)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `result-arbiter-room.rst`
