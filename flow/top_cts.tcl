@@ -256,6 +256,86 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $branch_sinks registers on branch nets took a leaf buffer"
 
+# FAR SINKS
+# The builder's clusters can reach far: one leaf net of register tap 2 ran
+# 105 um, from u_res_merge1.room_decided to u_cph_if.pending[0][2], 69 um
+# from its driver, which had 82.3 ps of clock slew at TT against 60 ps
+# (signoff-top-7). A register more than 30 um from its leaf driver moves to
+# the nearest leaf driver of the same tap's tree within 30 um.
+set reach [expr {30 * $dbu}]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set leaf [[$inst findITerm Y] getNet]
+  if {$leaf eq "NULL" || ![string match clknet_* [$leaf getName]]} continue
+  foreach iterm [$leaf getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend leaf_drivers [list $inst $leaf]
+      break
+    }
+  }
+}
+proc tap_of {net_name} {
+  if {[regexp {clock_register_tap_(\d+)_net} $net_name -> group]} {
+    return $group
+  }
+  return ""
+}
+set far_sinks 0
+set far_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  set group [tap_of [$net getName]]
+  if {$group eq ""} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+  set best NULL
+  set best_distance 0
+  foreach entry $leaf_drivers {
+    lassign $entry candidate leaf
+    if {[tap_of [$leaf getName]] ne $group} continue
+    lassign [$candidate getLocation] candidate_x candidate_y
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq $net} continue
+  $clock_pin disconnect
+  if {$best ne "NULL" && $best_distance <= $reach} {
+    $clock_pin connect $best
+    puts [format "cts: %s from %s to %s, %.1f um from its driver" [$inst getName] [$net getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+    incr far_sinks
+    continue
+  }
+  # No leaf driver of the tree stands near, so the register gets a leaf
+  # buffer of its own beside it, on the branch that feeds its old driver.
+  set buffer [odb::dbInst_create $block $leaf_master clock_far_buffer_$far_buffers]
+  set leaf [odb::dbNet_create $block clock_far_net_$far_buffers]
+  $leaf setSigType CLOCK
+  $clock_pin connect $leaf
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] from [$net getName] to a leaf buffer of its own on [[[$driver findITerm A] getNet] getName]"
+  incr far_buffers
+}
+puts "cts: $far_sinks registers moved to a nearer leaf driver, $far_buffers took a leaf buffer of their own"
+
 detailed_placement -max_displacement {300 300}
 check_placement
 estimate_parasitics -placement

@@ -39,8 +39,26 @@ foreach corner $corners {
     }
   }
 }
-if {!$misses} {
-  puts "eco: setup and hold are met at both corners, nothing to change"
+# Slew is held 10 ps inside the Liberty limit of 320 ps at the slow corner,
+# since a swap below cannot be judged on an estimate of the new wires.
+proc slew_violators {} {
+  set_max_transition 310 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set text [sta::redirect_string_end]
+  unset_max_transition [current_design]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_pins [slew_violators]
+puts "eco: [llength $slew_pins] pins within 10 ps of the slew limit or over it"
+if {!$misses && ![llength $slew_pins]} {
+  puts "eco: setup, hold and slew are met at both corners, nothing to change"
   exit
 }
 
@@ -126,6 +144,34 @@ for {set round 0} {$round < 5} {incr round} {
   if {![llength $done]} break
 }
 puts "eco: $hold_swaps cells to a slower threshold voltage for hold"
+
+# SLEW BY A FASTER THRESHOLD VOLTAGE
+# The driver of a net whose load pin is near the slew limit goes to the
+# next faster threshold voltage, which keeps its footprint and wires. It is
+# kept only if the slew falls and hold at the fast corner keeps the target.
+# A repeater on a 218 um wire read 327.7 ps at wire6965/A (signoff-top-7).
+set faster {_R _L _L _SL}
+set slew_swaps 0
+foreach pin_name $slew_pins {
+  set pin [get_pins $pin_name]
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set cell [get_cells -of_objects $driver]
+  set lib_cell [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t)(_R|_L)$} $lib_cell -> stem flavour]} continue
+  set slew_before [get_property $pin slew_max]
+  replace_cell $cell $stem[dict get $faster $flavour]
+  set slew_after [get_property $pin slew_max]
+  set hold_path [lindex [find_timing_paths -path_delay min -scenes fast -through $driver] 0]
+  set hold_after [expr {$hold_path eq "" ? 1e9 : [get_property $hold_path slack]}]
+  if {$slew_after >= $slew_before || $hold_after < $hold_target} {
+    replace_cell $cell $lib_cell
+    continue
+  }
+  puts "eco: [get_full_name $cell] $lib_cell to $stem[dict get $faster $flavour] for slew at $pin_name, [format %.1f $slew_before] to [format %.1f $slew_after] ps"
+  incr slew_swaps
+}
+puts "eco: $slew_swaps drivers to a faster threshold voltage for slew, [llength [slew_violators]] pins still within 10 ps of the limit"
 
 # SWAP LIST
 set swaps {}
