@@ -103,3 +103,31 @@ the west store (-2.7 ps) and the cipher port's ready (-1.2 ps).
 
 The route stage of ``top-route-17`` also blocks every engine's reserved M6 tracks across the whole engine
 (``route: 6072 M6 blockages over the engines' reserved tracks``).
+
+Detailed route and sign-off
+---------------------------
+
+``top-route-17`` routed to 0 violations in about 45 minutes at eight threads (23,938 after the first pass, 62 after
+the sixth; ``top-route-13`` had 719 after its sixth). The ECO stage read -37.8 ps at SS on the flow's extraction and
+met it with 170 threshold voltage swaps (+5.1 ps SS, +20.2 ps hold at FF, ``top-final-7``). Its whole sign-off run
+(``signoff-top-7``) passed 27 checks, among them equivalence, bench, gate simulation, crossings, DRC, LVS, routing and
+IR (1.48%), with setup met at +2.3 ps at SS and hold at +19.8 ps at FF in both modes::
+
+  SIGNOFF FAIL qce_top (not signed off): 27 passed; failed: slack, clocks, levels; open: electrical, record
+  fail pending/*: nothing fails under the pending row qce_top:slack: remove the row
+  fail slew/func/TT: 82.337 ps (at most 60), u_cph_if.pending[0][2]$_SDFF_PP0_/CLK; 3 of 3003 pins over
+  fail slew/func/SS: 1 pins over; worst wire6965/A 0.3277 ns (at most 0.32)
+  fail qce_engine: build/signoff/qce_engine/report.json says PASS, but changed since: rtl/qce_res_merge.sv
+
+- ``slack`` failed only on its stale pending row, which is removed.
+- ``clocks``: the tree builder made a leaf net of register tap 2 that spans 105 um, from
+  ``u_res_merge1.room_decided`` (x = 319 um) to ``u_cph_if.pending[0][2]`` (x = 424 um), 69 um from its driver
+  at x = 355 um. The tree stage now moves a register more than 30 um from its leaf driver to the nearest leaf
+  driver of the same tap's tree, or gives it a leaf buffer of its own on the branch above when none is that near.
+  On ``top-route-17``'s tree the step moves 7 registers and buffers 5.
+- ``electrical``: one repeater input at the end of a 218 um wire from ``wire6966`` (BUFx12f, RVT). The ECO stage
+  now swaps the driver of a pin within 10 ps of the limit to a faster threshold voltage when hold keeps 3 ps.
+- ``levels``: the engine's sign-off run (``signoff-engine-12``) predates the last change to ``qce_res_merge``,
+  which its bench reads, so it is run again (``signoff-engine-13``).
+
+Both fixes go into ``top-route-18``, from the tree stage of ``top-route-17``.
