@@ -37,7 +37,7 @@ that passes through them is an estimate.
 | engine slew | 0.32 ns | no pin over (release-2: 15 pins, worst 0.435 ns) | `signoff-engine-12` |
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-final-5`, `signoff-engine-12` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the engine rebuilt from synthesis on a new machine (figures in runs/signoff.csv from `signoff-engine-11`, the same engine) | `signoff-engine-12` |
-| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 63.6 ps and 557.7 ps at SS | `own-scripts-3` |
+| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS | `own-scripts-4` |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-12`, `signoff-top-7` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
 | top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns) | `top-route-17` |
@@ -45,18 +45,18 @@ that passes through them is an estimate.
 | top setup and hold after routing, extracted | met | setup +2.3 ps at SS and hold +19.8 ps at FF in both modes, after 170 threshold voltage swaps (signoff-top-6: -20.1 ps and -3.5 ps) | `signoff-top-7` |
 | top slew | 0.32 ns | 1 pin at 0.3277 ns at SS, a repeater at the end of a 218 um wire (signoff-top-6: 16 scan enable pins) | `signoff-top-7` |
 | clock pin slew at TT | 60 ps | 82.3 ps on 3 of 3,003 clock pins, a 105 um leaf net | `signoff-top-7` |
-| flat timing, both modes | met | func setup -17.6 ps at SS; hold -3.5 ps at FF in both modes, the top's own paths; shift setup met | `own-scripts-3` |
-| SLVT share of cells | at most 35% | engine 20.78%, top 14.68% (final netlists) | `own-scripts-3` |
+| flat timing, both modes | met | met in both modes at SS and FF: func setup +8.1 ps at SS, hold +3.1 ps at FF (inside an engine) | `own-scripts-4` |
+| SLVT share of cells | at most 35% | engine 20.78%, top 9.29% (final netlists) | `own-scripts-4` |
 | engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
-| clock trunk wire below the allowed layers | 0 um | engine 98.9 um; top 50.0 um (39.1 um in signoff-top-6; release-1: 383.0 and 236.2 um) | `own-scripts-3`, `top-final-7` |
-| block signal shapes on reserved tracks | 0 | engine 0, top 0 | `own-scripts-3` |
+| clock trunk wire below the allowed layers | 0 um | engine 99.8 um; top 50.0 um (98.9 and 39.1 um on the previous databases; release-1: 383.0 and 236.2 um) | `own-scripts-4` |
+| block signal shapes on reserved tracks | 0 | engine 0, top 0 | `own-scripts-4` |
 | engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-11` |
 
 The figures of `engine-final-5`, `signoff-engine-12`, `top-route-17`, `top-final-7` and `signoff-top-7` come from
 the main build folder, where make rebuilt both levels from synthesis on a new machine; they are not from a whole run
-in a clean clone. The flat timing, skew and SLVT figures (`own-scripts-3`) are from the previous databases
-(`signoff-engine-11`, `signoff-top-6`). Whole runs in a clean clone were made twice as trials of the flow, under the
+in a clean clone. `own-scripts-4` is the project's flat timing, SLVT and layout scripts run by hand on the files of `signoff-engine-13`
+and `signoff-top-7`; the scan shift and four-state simulations were not run on them. Whole runs in a clean clone were made twice as trials of the flow, under the
 names release-1 and release-2, and neither is a release. Release-2's figures are in
 [runs/release-2.rst](runs/release-2.rst).
 
@@ -87,7 +87,9 @@ The design is not signed off. What stands:
   figures as `signoff-engine-11`, which are recorded in runs/signoff.csv.
 - The top rebuilt from synthesis with the arbiter's room registers (`top-route-17`, `top-final-7`) meets setup
   (+2.3 ps at SS) and hold (+19.8 ps at FF) in its whole sign-off run (`signoff-top-7`), which passes 27 checks,
-  among them equivalence, bench, gate simulation, crossings, IR (1.48%), routing, DRC and LVS.
+  among them equivalence, bench, gate simulation, crossings, IR (1.48%), routing, DRC and LVS. Flat timing across
+  both levels meets setup and hold in both modes at both corners, with skew 65.1 ps and insertion 588.9 ps at SS
+  (`own-scripts-4`).
 - The hand-off views of the top (`make handoff`, [handoff/](handoff/README.rst)), written from `top-final-7`, with
   every reserved track open, its integration notes ([doc/integration.rst](doc/integration.rst)) and an own check of
   its abstract.
@@ -102,10 +104,7 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   one repeater input reads 0.3277 ns against 0.32 ns at SS (`signoff-top-7`). The tree stage now moves registers
   far from their leaf driver, and the ECO stage swaps a driver near the slew limit to a faster threshold voltage;
   `top-route-18` is the first top built with both.
-- Flat timing has not been run on `signoff-top-7`; on the previous databases it missed where that top did (setup
-  -17.6 ps, hold -3.5 ps). The engine's views are now measured in their own session, within 3 ps of flat timing on
-  six of seven ports and 5.3 ps on the seventh (runs/engine-views-derate.rst).
-- Clock trunk wire runs below its layers: 98.9 um in the engine and 50.0 um in the top. In the engine it lies
+- Clock trunk wire runs below its layers: 99.8 um in the engine and 50.0 um in the top. In the engine it lies
   mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
   (runs/engine-clock-trunk.rst). In the top it lies near the pins of the tree's own buffers.
 - The top has no recorded figures, since it has no signed-off run.
