@@ -128,6 +128,6 @@ IR (1.48%), with setup met at +2.3 ps at SS and hold at +19.8 ps at FF in both m
 - ``electrical``: one repeater input at the end of a 218 um wire from ``wire6966`` (BUFx12f, RVT). The ECO stage
   now swaps the driver of a pin within 10 ps of the limit to a faster threshold voltage when hold keeps 3 ps.
 - ``levels``: the engine's sign-off run (``signoff-engine-12``) predates the last change to ``qce_res_merge``,
-  which its bench reads, so it is run again (``signoff-engine-13``).
+  which its bench reads, so it was run again and passes (``signoff-engine-13``).
 
 Both fixes go into ``top-route-18``, from the tree stage of ``top-route-17``.
