@@ -7,8 +7,9 @@ and leave on the west edge, the cipher block's samples and masks on the east edg
 on the south edge. Nothing connects on the north edge. The ports and their protocols are specified in
 ``doc/interface.rst``. These notes give what the chip needs around them.
 
-Figures name the run that gave them (``runs/runs.rst``). The layout figures come from ``top-final-5``, the final
-database of ``top-route-11``, which ``signoff-top-6`` judged. The top is not signed off (see `Estimates and misses`_).
+Figures name the run that gave them (``runs/runs.rst``). The pin table and the hand-off views come from
+``top-final-7``, which ``signoff-top-7`` judged. Some figures below are from the earlier top ``top-final-5``
+(``signoff-top-6``), as their tables say. The top is not signed off (see `Estimates and misses`_).
 
 Pins and clocks
 ---------------
@@ -43,8 +44,8 @@ arrival. The ``pclk`` tree is small and serves only the register file and its sy
      - 56.8 ps
 
 We set the port budgets against the clock's arrival at a register near the mean of the port registers, not at the
-pin. ``signoff-top-6`` puts that mean at 490.5 ps (SS), 374.7 ps (TT) and 308.9 ps (FF) for ``clk``, with every
-port register within 25.6 ps of it, and at 189.2 ps, 142.0 ps and 116.4 ps for ``pclk``. The chip must therefore
+pin. ``signoff-top-7`` puts that mean at 520.1 ps (SS), 398.3 ps (TT) and 328.8 ps (FF) for ``clk``, with every
+port register within 23.7 ps of it, and at 188.9 ps, 140.4 ps and 114.2 ps for ``pclk``. The chip must therefore
 balance its own interface registers to these arrivals:
 
 - treat the ``clk`` and ``pclk`` pins as clock sinks with the insertion delays above, so that the chip's tree reaches
@@ -133,9 +134,8 @@ is 0, so hold at the ports is checked as if the chip's side added no delay and n
 In functional mode ``scan_en`` must be held at 0. The constraints set it by case analysis, and ``scan_in`` and
 ``scan_out`` are not timed in that mode. In scan shift every port is budgeted at 40% of the shift period.
 
-The east input budget is not met yet. ``cph_sample_ready`` into the east store's tag registers misses setup by
-20.1 ps at SS (``signoff-top-6``), so until this is closed the layout meets timing only with a chip path on that pin
-at least 20.1 ps shorter than its 720 ps.
+Every port budget is met in ``signoff-top-7``, the east input with the cipher port register (setup +2.3 ps at SS
+over the whole top).
 
 Power
 -----
@@ -186,17 +186,17 @@ fewer straps under a bump will see more drop than the figures below.
      - limit
      - run
    * - top (engines counted at their own power)
-     - 2.21%, 15.5 mV in ``u_engine4``
-     - 2.16%, 15.1 mV in ``u_engine6``
+     - 1.25%, 8.8 mV in ``u_engine4``
+     - 1.48%, 10.4 mV at a clock buffer in the spine
      - 2.5%
-     - ``signoff-top-6``
+     - ``signoff-top-7``
    * - engine
      - 0.41%, 2.9 mV
      - 0.39%, 2.8 mV
      - 0.5%
      - ``signoff-engine-11``
 
-The levels add to at most 2.62% against the specification's 3% a rail. The top's analysis counts 444.5 mW, of which
+The levels add to at most 1.87% against the specification's 3% a rail. The top's analysis counts 445.0 mW, of which
 429.4 mW are the eight engines at 53.67 mW each.
 
 For IR analysis each SRAM counts an allowance of 3 mW per 256x64 and 5 mW per 256x128 (``[power.macro_mw]`` of
@@ -290,21 +290,17 @@ The top is not signed off. Its misses stand in ``signoff/pending``:
    * - key
      - miss
      - run
-   * - ``qce_top:slack``
-     - setup -20.1 ps at SS on 4 endpoints (``cph_sample_ready`` into ``u_cph_if.store_tag``), hold -3.5 ps at FF on
-       2 endpoints of ``u_res_merge0``
-     - ``signoff-top-6``
+   * - ``qce_top:clocks``
+     - 3 of 3,003 clock pins at up to 82.3 ps of slew at TT against 60 ps, on one 105 um leaf net
+     - ``signoff-top-7``
    * - ``qce_top:electrical``
-     - 16 scan enable pins at up to 0.326 ns of slew at SS (36 at FF, 0.342 ns) against 0.32 ns
-     - ``signoff-top-6``
+     - 1 repeater input at 0.3277 ns of slew at SS against 0.32 ns
+     - ``signoff-top-7``
    * - ``qce_top:record``
      - no signed-off run, so the top's figures are not recorded
-     - ``signoff-top-6``
-   * - ``flat_timing``
-     - setup -17.6 ps at SS in func mode, hold -3.5 ps at FF in both modes
-     - ``own-scripts-3``
+     - ``signoff-top-7``
    * - ``clock_trunk_wire``
-     - 98.9 um in the engine and 39.1 um in the top below the clock layers
-     - ``own-scripts-3``
+     - 99.8 um in the engine and 50.0 um in the top below the clock layers
+     - ``own-scripts-4``
 
-The engine is signed off (``signoff-engine-11``, SIGNOFF PASS).
+The engine is signed off (``signoff-engine-13``, SIGNOFF PASS).
