@@ -40,13 +40,15 @@ foreach corner $corners {
   }
 }
 # Slew is held 10 ps inside the Liberty limit of 320 ps at the slow corner,
-# since a swap below cannot be judged on an estimate of the new wires.
+# since a swap below cannot be judged on an estimate of the new wires. The
+# tighter design limit is set back to the library's afterwards, because
+# OpenSTA has no command that removes it.
 proc slew_violators {} {
   set_max_transition 310 [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators -scenes slow
   set text [sta::redirect_string_end]
-  unset_max_transition [current_design]
+  set_max_transition 320 [current_design]
   set pins {}
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
     if {$pin ni $pins} {
