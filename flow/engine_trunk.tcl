@@ -95,9 +95,11 @@ foreach net [$block getNets] {
 puts "trunk: [llength $other_nets] other nets keep their wires"
 
 # PIN WINDOWS
-# M2 to M4 stay open within 0.6 um of a trunk pin, which leaves room for a
-# via stack there and keeps it within the 1 um of pin access.
-set window [expr {round(0.6 * $dbu)}]
+# M2 to M4 stay open within the 1 um of pin access around every trunk pin.
+# With 0.6 um, 24 violations on M2 to M4 stayed from the fifth pass on
+# (engine-trunk-10), where 61 low shapes of the routed trunk had run 0.6 to
+# 1 um from their pins between the other nets' wires, which now stay fixed.
+set window [expr {round(1.0 * $dbu)}]
 set windows {}
 foreach net $trunk_nets {
   set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
@@ -112,6 +114,9 @@ foreach net $trunk_nets {
   }]
 }
 set die [$block getDieArea]
+set gcell_grid [$block getGCellGrid]
+set gcell_x [expr {[lindex [$gcell_grid getGridX] 1] - [lindex [$gcell_grid getGridX] 0]}]
+set gcell_y [expr {[lindex [$gcell_grid getGridY] 1] - [lindex [$gcell_grid getGridY] 0]}]
 set die_set [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set lowest [[$tech findLayer [lindex $clock_trunk_layers 0]] getRoutingLevel]
 set low_layers {}
@@ -122,8 +127,7 @@ foreach layer [$tech getLayers] {
 }
 
 # A net strays when a wire of it below the trunk layers leaves its own pin
-# windows. The windows of every trunk pin are open in the first round, so a
-# net can stray through another net's window.
+# windows. A window of another net lets it stray.
 proc strays {net} {
   set own [odb::orSets [dict get $::windows [$net getId]]]
   set paths [odb::dbWirePathItr]
@@ -143,29 +147,87 @@ proc strays {net} {
   return 0
 }
 
+# STAND-INS
+# A net that keeps its wires through a round is shown to the router as
+# special wires of the same shapes on one special net, and its wire is
+# detached from it meanwhile. The router takes special wires as
+# fixed and never checks fixed shapes against blockages or each other, as
+# the followpins under the blockages on M2 show. Left on their nets, the
+# wires counted as routed metal under the blockages below the trunk layers,
+# which the router cannot move (556,918 violations at 60% of the first
+# pass, engine-trunk-5). Blockages of the same shapes took over 34 GB at
+# 10% of the first pass (engine-trunk-7). With the nets themselves made
+# special, the router crashed while it wrote the pin access points back
+# (signal 11 in updateDbAccessPoints, engine-trunk-16). A special wire
+# carries no non-default rule, so a later round's net keeps only the
+# minimum spacing from a kept trunk net that has the rule's double spacing.
+set stand_in_net [odb::dbNet_create $block trunk_stand_in]
+$stand_in_net setSpecial
+set stand_in_wire [odb::dbSWire_create $stand_in_net ROUTED]
+set detached {}
+proc stand_in {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} return
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $::stand_in_wire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $::stand_in_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  dict set ::detached [$net getId] [list $net $wire]
+}
+
 # ROUNDS
-# The first round routes every trunk net. Each later round routes again
-# only the nets that strayed, with only their own windows open. Every other
-# net keeps its wires: its guides are held back during the route, since
-# the router leaves a net without guides alone, and put back after it.
-set to_route $trunk_nets
+# Each round routes again only the trunk nets that stray, first in the
+# routed database and then after the round before, with only their own
+# windows open. With every trunk net and every window in one round, 73 nets
+# strayed through the windows of others (engine-trunk-4), and with the
+# other nets in place the first pass took 18 GB (engine-trunk-14). A net
+# without guides is left alone by the router, so the guides of every net
+# that keeps its wires are held back until the end.
+foreach net $other_nets {
+  stand_in $net
+}
+set held {}
+foreach net $other_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend held [list $net [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  $net clearGuides
+}
+set to_route {}
+foreach net $trunk_nets {
+  if {[strays $net]} {
+    lappend to_route $net
+  }
+}
+puts "trunk: [llength $to_route] trunk nets stray below [lindex $clock_trunk_layers 0] in the routed database"
 set violations 0
-set changed {}
 set kinds {}
 for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
   set routed_ids {}
   foreach net $to_route {
     dict set routed_ids [$net getId] 1
   }
-  set kept {}
   foreach net $trunk_nets {
-    if {![dict exists $routed_ids [$net getId]]} {
-      lappend kept $net
-      dict set signatures [$net getId] [wire_signature $net]
-    }
-  }
-  set held {}
-  foreach net [concat $other_nets $kept] {
+    if {[dict exists $routed_ids [$net getId]] || [dict exists $detached [$net getId]]} continue
+    dict set signatures [$net getId] [wire_signature $net]
+    stand_in $net
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       lappend held [list $net [$guide getLayer] [$guide getViaLayer] \
@@ -182,7 +244,33 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
     }
   }
 
+  # WIDER TRUNK GUIDES
+  # Each M5 and M6 guide of a net being routed gets a copy one gcell wider
+  # on both sides across its direction for the round. Over the header trees
+  # up to six trunk nets share one M6 guide gcell of six free tracks, while
+  # wire fills 9% of the M6 tracks there, and the router takes a lower layer
+  # in the same gcell before it leaves its guide for the next row.
+  set widened {}
+  foreach net $to_route {
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getRoutingLevel] < $lowest} continue
+      set box [$guide getBox]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set rect [list [$box xMin] [expr {max([$die yMin], [$box yMin] - $gcell_y)}] \
+          [$box xMax] [expr {min([$die yMax], [$box yMax] + $gcell_y)}]]
+      } else {
+        set rect [list [expr {max([$die xMin], [$box xMin] - $gcell_x)}] [$box yMin] \
+          [expr {min([$die xMax], [$box xMax] + $gcell_x)}] [$box yMax]]
+      }
+      lappend widened [odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$rect] 0]
+    }
+  }
+
   # BLOCKAGES BELOW THE TRUNK LAYERS
+  # Each blockage takes the layer's minimum width for its spacing, so that
+  # the via stacks in a window keep only the minimum spacing from its edge,
+  # not that of wide metal.
   set open {}
   foreach net $to_route {
     lappend open {*}[dict get $windows [$net getId]]
@@ -191,10 +279,13 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
   set blockages {}
   foreach layer $low_layers {
     foreach rect [odb::getRectangles $outside] {
-      lappend blockages [odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      set blockage [odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      $blockage setEffectiveWidth [$layer getWidth]
+      lappend blockages $blockage
     }
   }
-  puts "trunk: round $round, [llength $to_route] nets, [llength $open] pin windows, [llength $blockages] blockages below [lindex $clock_trunk_layers 0]"
+  puts "trunk: round $round, [llength $to_route] nets, [llength $open] pin windows, [llength $blockages] blockages\
+    below [lindex $clock_trunk_layers 0], [dict size $detached] nets on a special net"
 
   # DETAILED ROUTE
   # The routing layers stay as the route stage left them. Set again here
@@ -202,17 +293,20 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
   # default vias began at V5).
   set report $build/trunk_drc_$round.rpt
   utl::teeStringBegin
+  # The passes stop before the router's stubborn tiles, since the first of
+  # them took over 20 minutes on 24 violations that did not clear
+  # (engine-trunk-10).
   detailed_route \
     -output_drc $report \
+    -drc_report_iter_step 1 \
+    -droute_end_iter 7 \
     -verbose 1
   set route_messages [utl::teeStringEnd]
-
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
-  foreach entry $held {
-    lassign $entry net layer via_layer x0 y0 x1 y1 congested
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  foreach guide $widened {
+    odb::dbGuide_destroy $guide
   }
 
   # VIOLATIONS BY TYPE
@@ -238,11 +332,6 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
     break
   }
 
-  foreach net $kept {
-    if {[wire_signature $net] ne [dict get $signatures [$net getId]]} {
-      lappend changed [$net getName]
-    }
-  }
   set next {}
   foreach net $to_route {
     if {[$net getWire] ne "NULL" && [strays $net]} {
@@ -253,10 +342,36 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
   set to_route $next
 }
 
+# WIRES AND GUIDES BACK
+# The router may leave an empty wire on a net it did not route. It is
+# removed before the net's own wire goes back.
+odb::dbNet_destroy $stand_in_net
+set empty 0
+set changed {}
+dict for {id entry} $detached {
+  lassign $entry net wire
+  if {[$net getWire] ne "NULL"} {
+    if {[[$net getWire] length] > 0} {
+      dict set changed [$net getName] 1
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr empty
+  }
+  $wire attach $net
+}
+foreach entry $held {
+  lassign $entry net layer via_layer x0 y0 x1 y1 congested
+  odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+}
+puts "trunk: [dict size $detached] wires attached again, $empty empty wires removed first"
+
 # OTHER NETS UNCHANGED
-foreach net $other_nets {
-  if {[wire_signature $net] ne [dict get $signatures [$net getId]]} {
-    lappend changed [$net getName]
+# Every net that was not routed in the last round it took part in.
+dict for {id signature} $signatures {
+  set net [odb::dbNet_getNet $block $id]
+  if {[wire_signature $net] ne $signature} {
+    dict set changed [$net getName] 1
   }
 }
 
@@ -303,8 +418,8 @@ if {$violations == 0 && [llength $to_route]} {
 if {[llength $unrouted]} {
   lappend failures "[llength $unrouted] trunk nets without wire, first [lindex $unrouted 0]"
 }
-if {[llength $changed]} {
-  lappend failures "[llength $changed] other nets changed their wires, first [lindex $changed 0]"
+if {[dict size $changed]} {
+  lappend failures "[dict size $changed] other nets changed their wires, first [lindex [dict keys $changed] 0]"
 }
 if {[llength $failures]} {
   write_db $build/trunk_failed.odb
