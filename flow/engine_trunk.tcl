@@ -148,26 +148,24 @@ proc strays {net} {
 }
 
 # STAND-INS
-# A net that keeps its wires through a round is shown to the router as
-# special wires of the same shapes on one special net, and its wire is
-# detached from it meanwhile. The router takes special wires as
-# fixed and never checks fixed shapes against blockages or each other, as
-# the followpins under the blockages on M2 show. Left on their nets, the
-# wires counted as routed metal under the blockages below the trunk layers,
-# which the router cannot move (556,918 violations at 60% of the first
-# pass, engine-trunk-5). Blockages of the same shapes took over 34 GB at
-# 10% of the first pass (engine-trunk-7). With the nets themselves made
-# special, the router crashed while it wrote the pin access points back
-# (signal 11 in updateDbAccessPoints, engine-trunk-16). A special wire
-# carries no non-default rule, so a later round's net keeps only the
-# minimum spacing from a kept trunk net that has the rule's double spacing.
-set stand_in_net [odb::dbNet_create $block trunk_stand_in]
-$stand_in_net setSpecial
-set stand_in_wire [odb::dbSWire_create $stand_in_net ROUTED]
+# A net that keeps its wires through a round is made a special net for it,
+# with special wires of the same shapes, and its own wire is detached from
+# it meanwhile. The router takes special wires as fixed and never checks
+# fixed shapes against blockages or each other, as the followpins under
+# the blockages on M2 show. Left on their nets, the wires counted as routed
+# metal under the blockages below the trunk layers, which the router cannot
+# move (556,918 violations at 60% of the first pass, engine-trunk-5).
+# Blockages of the same shapes took over 34 GB at 10% of the first pass
+# (engine-trunk-7), and one special net for every shape made the first
+# pass nine times slower (engine-trunk-19). A special wire carries no
+# non-default rule, so a later round's net keeps only the minimum spacing
+# from a kept trunk net that has the rule's double spacing.
+set stand_ins {}
 set detached {}
 proc stand_in {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} return
+  set special [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -180,13 +178,15 @@ proc stand_in {net} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $::stand_in_wire $via {*}[$shape getViaXY] NONE
+        odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
       } else {
-        odb::dbSBox_create $::stand_in_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
   }
   $wire detach
+  $net setSpecial
+  lappend ::stand_ins $special
   dict set ::detached [$net getId] [list $net $wire]
 }
 
@@ -285,7 +285,7 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
     }
   }
   puts "trunk: round $round, [llength $to_route] nets, [llength $open] pin windows, [llength $blockages] blockages\
-    below [lindex $clock_trunk_layers 0], [dict size $detached] nets on a special net"
+    below [lindex $clock_trunk_layers 0], [dict size $detached] nets made special"
 
   # DETAILED ROUTE
   # The routing layers stay as the route stage left them. Set again here
@@ -293,13 +293,16 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
   # default vias began at V5).
   set report $build/trunk_drc_$round.rpt
   utl::teeStringBegin
-  # The passes stop before the router's stubborn tiles, since the first of
-  # them took over 20 minutes on 24 violations that did not clear
-  # (engine-trunk-10).
+  # The router takes the pin access points that the route stage left in
+  # the database. Computing them again, it crashed as it wrote them back for
+  # the special nets (signal 11 in updateDbAccessPoints, engine-trunk-16).
+  # The passes end after the first on stubborn tiles, which took over 20
+  # minutes in engine-trunk-10 and engine-trunk-16.
   detailed_route \
     -output_drc $report \
     -drc_report_iter_step 1 \
     -droute_end_iter 7 \
+    -no_pin_access \
     -verbose 1
   set route_messages [utl::teeStringEnd]
   foreach blockage $blockages {
@@ -345,11 +348,14 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
 # WIRES AND GUIDES BACK
 # The router may leave an empty wire on a net it did not route. It is
 # removed before the net's own wire goes back.
-odb::dbNet_destroy $stand_in_net
+foreach special $stand_ins {
+  odb::dbSWire_destroy $special
+}
 set empty 0
 set changed {}
 dict for {id entry} $detached {
   lassign $entry net wire
+  $net clearSpecial
   if {[$net getWire] ne "NULL"} {
     if {[[$net getWire] length] > 0} {
       dict set changed [$net getName] 1
