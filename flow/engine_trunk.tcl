@@ -247,9 +247,9 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
   # WIDER TRUNK GUIDES
   # Each M5 and M6 guide of a net being routed gets a copy one gcell wider
   # on both sides across its direction for the round. Over the header trees
-  # up to six trunk nets share one M6 guide gcell of six free tracks, while
-  # wire fills 9% of the M6 tracks there, and the router takes a lower layer
-  # in the same gcell before it leaves its guide for the next row.
+  # up to six trunk nets share one M6 guide gcell of six or seven tracks,
+  # while wire fills 9% of the M6 tracks there, and the router takes a lower
+  # layer in the same gcell before it leaves its guide for the next row.
   set widened {}
   foreach net $to_route {
     foreach guide [$net getGuides] {

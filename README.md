@@ -105,7 +105,9 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   5.3 ps on the seventh (runs/engine-views-derate.rst); no top has been built on them yet.
 - Clock trunk wire runs below its layers: 98.9 um in the engine and 39.1 um in the top. In the engine it lies
   mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
-  (runs/engine-clock-trunk.rst).
+  (runs/engine-clock-trunk.rst). A stage that routes the straying trunk nets again with M2 to M4 blocked away from
+  their pins (`flow/engine_trunk.tcl`, not in the flow) took a routed engine from 99.8 to 54.9 um but ended with 10
+  router violations (`engine-trunk-20`).
 - The top's abstract closes 3 of the 6,072 reserved M6 tracks over the engines in part, where four channel nets of
   the top run on M6 within one spacing of them along `u_engine5`'s east edge (`handoff-1`,
   [runs/handoff-trial.rst](runs/handoff-trial.rst)). The committed hand-off views come from `top-final-5` and are
