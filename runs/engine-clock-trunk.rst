@@ -103,7 +103,7 @@ The main build's engine was then rebuilt from scratch. Its routed database reads
 M6 on 85 of the 369 trunk nets (92.1 um on M4, 4.6 um on M3, 3.1 um on M2), and its ECO stage reads setup -8.0 ps at
 SS and hold +3.1 ps at FF on the flow's extraction, +8.1 ps of setup after two threshold voltage swaps. The runs
 below started from copies of that database, or of its clock tree database, in a scratch folder at four threads (the
-runs with a stub in place of the router at one). Each
+runs with a stub in place of the router after ``engine-trunk-6`` at one). Each
 run's OOM score was raised to 1000, and a guard stopped it when less than 6 GB of the machine's memory was free,
 which happened five times while the main build and CI ran beside it. Every run is listed in runs.rst.
 
