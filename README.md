@@ -106,7 +106,9 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   `top-route-18` is the first top built with both.
 - Clock trunk wire runs below its layers: 99.8 um in the engine and 50.0 um in the top. In the engine it lies
   mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
-  (runs/engine-clock-trunk.rst). In the top it lies near the pins of the tree's own buffers.
+  (runs/engine-clock-trunk.rst). A stage that routes the straying trunk nets again with M2 to M4 blocked away from
+  their pins (`flow/engine_trunk.tcl`, not in the flow) took the routed engine from 99.8 to 54.9 um but ended with
+  10 router violations (`engine-trunk-20`). In the top the wire lies near the pins of the tree's own buffers.
 - The top has no recorded figures, since it has no signed-off run.
 
 ## Documents
