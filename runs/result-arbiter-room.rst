@@ -131,3 +131,39 @@ IR (1.48%), with setup met at +2.3 ps at SS and hold at +19.8 ps at FF in both m
   which its bench reads, so it was run again and passes (``signoff-engine-13``).
 
 Both fixes go into ``top-route-18``, from the tree stage of ``top-route-17``.
+
+Tree and ECO fixes
+------------------
+
+``top-route-18`` ran in a second build folder, copied from the main one after ``top-route-17``'s scan stitch, from
+the tree stage on. The tree stage moved 7 registers to a nearer leaf driver and gave 5 a leaf buffer of their own
+(``cts: 7 registers moved to a nearer leaf driver, 5 took a leaf buffer of their own``). Global route read -6.8 ps
+(TNS -9.4 ps) with +20.1 ps of hold at FF and 0 overflow, and the detailed route ended at 0 violations after 13
+passes. The ECO stage read -22.9 ps on the flow's extraction, met it with 158 swaps (+4.6 ps), and found no pin
+within 10 ps of the slew limit. Its first run stopped at ``unset_max_transition``, which OpenSTA does not have.
+
+A sign-off run of the timing checks alone on ``top-final-8`` (``--only parasitics,slack,clocks,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff-top-7``
+     - ``top-final-8``
+   * - setup at SS
+     - +2.3 ps
+     - +1.8 ps
+   * - hold at FF
+     - +19.8 ps
+     - +19.1 ps
+   * - worst clock pin slew at TT (limit 60 ps)
+     - 82.3 ps, 3 pins over
+     - 24.4 ps
+   * - pins over the 0.32 ns slew limit
+     - 1
+     - 0
+   * - clock trunk wire in the top (layout check)
+     - 50.0 um
+     - 55.4 um
+
+Both checks failed there only on their pending rows, which no longer had a miss.
