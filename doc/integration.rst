@@ -7,8 +7,9 @@ and leave on the west edge, the cipher block's samples and masks on the east edg
 on the south edge. Nothing connects on the north edge. The ports and their protocols are specified in
 ``doc/interface.rst``. These notes give what the chip needs around them.
 
-Figures name the run that gave them (``runs/runs.rst``). The pin table and the hand-off views come from
-``top-final-7``, which ``signoff-top-7`` judged. Some figures below are from the earlier top ``top-final-5``
+Figures name the run that gave them (``runs/runs.rst``). The pin table and most figures come from ``top-final-7``,
+which ``signoff-top-7`` judged, and the hand-off views from ``top-final-8``, which differs from it in the clock tree's
+leaf nets and in threshold voltages. Some figures below are from the earlier top ``top-final-5``
 (``signoff-top-6``), as their tables say. The top is not signed off (see `Estimates and misses`_).
 
 Pins and clocks

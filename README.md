@@ -90,7 +90,7 @@ The design is not signed off. What stands:
   among them equivalence, bench, gate simulation, crossings, IR (1.48%), routing, DRC and LVS. Flat timing across
   both levels meets setup and hold in both modes at both corners, with skew 65.1 ps and insertion 588.9 ps at SS
   (`own-scripts-4`).
-- The hand-off views of the top (`make handoff`, [handoff/](handoff/README.rst)), written from `top-final-7`, with
+- The hand-off views of the top (`make handoff`, [handoff/](handoff/README.rst)), written from `top-final-8`, with
   every reserved track open, its integration notes ([doc/integration.rst](doc/integration.rst)) and an own check of
   its abstract.
 - Release-2, a whole trial run of `make -j2 signoff` from a clean clone (not a release), with both sign-off runs, the
