@@ -167,3 +167,7 @@ A sign-off run of the timing checks alone on ``top-final-8`` (``--only parasitic
      - 55.4 um
 
 Both checks failed there only on their pending rows, which no longer had a miss.
+
+A whole sign-off run of ``top-final-8`` with ``--record`` was started; when the session ended it had passed every
+check it had reached (among them slack, clocks, electrical, LVS, IR and routing) and was still in DRC, so it is not
+counted. The project's flat timing and scan shift simulation pass on its files.

@@ -100,10 +100,10 @@ The design is not signed off. What stands:
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- Three clock pins of the top read up to 82.3 ps of slew at TT against 60 ps, on a 105 um leaf net of the tree, and
-  one repeater input reads 0.3277 ns against 0.32 ns at SS (`signoff-top-7`). The tree stage now moves registers
-  far from their leaf driver, and the ECO stage swaps a driver near the slew limit to a faster threshold voltage;
-  `top-route-18` is the first top built with both.
+- Three clock pins of the top read up to 82.3 ps of slew at TT against 60 ps, and one repeater input 0.3277 ns
+  against 0.32 ns at SS (`signoff-top-7`). With the tree stage's far-sink step and the ECO's slew swaps, the timing
+  checks of `top-final-8` pass (`timing-top-8`: worst clock pin slew 24.4 ps, no slew miss, setup +1.8 ps, hold
+  +19.1 ps); its whole sign-off run was not finished.
 - Clock trunk wire runs below its layers: 99.8 um in the engine and 50.0 um in the top. In the engine it lies
   mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
   (runs/engine-clock-trunk.rst). A stage that routes the straying trunk nets again with M2 to M4 blocked away from
