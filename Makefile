@@ -342,10 +342,14 @@ clean-top:
 # fails, and the summary decides the verdict. The engine's run takes four
 # jobs, since it shares the machine with the top's flow.
 ENGINE_SIGNOFF_JOBS := 4
+TOP_SIGNOFF_JOBS := $(NUM_CORES)
 ENGINE_SIGNOFF_INPUTS := $(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE)/final.v $(ENGINE)/final.spef \
   $(ENGINE_VIEWS)
 TOP_SIGNOFF_INPUTS := $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.v \
-  $(TOP)/final_slow.spef $(TOP)/final_fast.spef
+  $(TOP)/final_slow.spef $(TOP)/final_fast.spef $(HANDOFF)/qce_top.lef $(TOP_VIEWS)
+# Extra flags of each level's run, such as --record or --release.
+ENGINE_SIGNOFF_FLAGS :=
+TOP_SIGNOFF_FLAGS :=
 # The top's final stage writes its netlist and SPEF beside its database.
 $(TOP)/final.v $(TOP)/final_slow.spef $(TOP)/final_fast.spef: $(TOP)/final.odb
 
@@ -361,12 +365,12 @@ own_step = ( $(3) ) > $(OWN)/$(1).log 2>&1; echo "$$? $(2)" > $(OWN)/$(1).rc
 signoff-engine: $(ENGINE_SIGNOFF_INPUTS)
 	mkdir -p $(OWN)
 	rm -f $(OWN)/signoff_qce_engine.*
-	$(call own_step,signoff_qce_engine,qce_engine,signoff run signoff/qce_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/qce_engine)
+	$(call own_step,signoff_qce_engine,qce_engine,signoff run signoff/qce_engine.toml $(ENGINE_SIGNOFF_FLAGS) -j $(ENGINE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/qce_engine)
 
 signoff-top: $(TOP_SIGNOFF_INPUTS)
 	mkdir -p $(OWN)
 	rm -f $(OWN)/signoff_qce_top.*
-	$(call own_step,signoff_qce_top,qce_top,signoff run signoff/qce_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/qce_top)
+	$(call own_step,signoff_qce_top,qce_top,signoff run signoff/qce_top.toml $(TOP_SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/qce_top)
 
 signoff: signoff-engine signoff-top
 	$(MAKE) --no-print-directory signoff-own
