@@ -1,18 +1,29 @@
 # Run as: openroad -exit scripts/handoff_trial.tcl in a work folder, with
-# QCE_HANDOFF naming the hand-off folder (make handoff-trial).
+# QCE_HANDOFF naming the hand-off folder (make handoff-trial). The functional
+# session times the scan shift views in a session of its own
+# (QCE_TRIAL_MODE=shift) and then routes the chip nets. QCE_TRIAL_CASE names
+# a Tcl file that may move the chip pins before the die is written.
 set handoff $::env(QCE_HANDOFF)
 set platform $::env(FLOW_HOME)/platforms/asap7
+set mode func
+if {[info exists ::env(QCE_TRIAL_MODE)]} {
+  set mode $::env(QCE_TRIAL_MODE)
+}
+set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
+set faults {}
 
 # LIBRARIES
-# Only the kit's technology and cell LEF and the hand-off views are read.
+# Only the kit's technology and cell LEF and the hand-off views are read. The
+# views of the two modes list different arcs, and OpenSTA builds the timing
+# graph from the first library of a cell, so each mode has a session of its own.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $handoff/qce_top.lef
 define_corners slow fast
-read_liberty -corner slow $handoff/qce_top_slow.lib
-read_liberty -corner fast $handoff/qce_top_fast.lib
+read_liberty -corner slow $handoff/qce_top_slow$suffix.lib
+read_liberty -corner fast $handoff/qce_top_fast$suffix.lib
 
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -23,7 +34,8 @@ set height [$master getHeight]
 # OPENINGS
 # The reserved tracks are found as the gaps between the abstract's
 # obstructions: M7 over the whole top, and M6 above the south-west engine,
-# which spans x 25 to 154 um in the top.
+# which spans x 25 to 154 um in the top. The north row's M6 openings lie 2 nm
+# off the south row's 64 nm grid, so no die grid serves both rows.
 proc gaps {master layer_name axis at} {
   set low [expr {$axis eq "x" ? "xMin" : "yMin"}]
   set high [expr {$axis eq "x" ? "xMax" : "yMax"}]
@@ -69,28 +81,54 @@ set m7_west [nearest $m7_openings [expr {40 * $dbu}]]
 set m7_east [nearest $m7_openings [expr {140 * $dbu}]]
 set m6_track [nearest $m6_openings [expr {$height / 4}]]
 
+# An M6 obstruction that meets the chosen track between the two M7 openings
+# would close it.
+foreach box [$master getObstructions] {
+  if {[[$box getTechLayer] getName] ne "M6"} continue
+  if {[$box yMin] < $m6_track && [$box yMax] > $m6_track && [$box xMax] > $m7_west && [$box xMin] < $m7_east} {
+    error "trial: the M6 opening at y [expr {$m6_track / double($dbu)}] um is closed between x [expr {$m7_west / double($dbu)}] and [expr {$m7_east / double($dbu)}] um"
+  }
+}
+
 # DIE AND PLACEMENT
-# The die leaves 50 um around the top. The top is placed so that the chosen
-# openings fall on the die's own M7 and M6 tracks (offset 16 nm, pitch
-# 64 nm, as the platform makes them).
+# The die leaves 5 um around the top, which keeps the detailed router's
+# passes short. The top is placed so that the chosen openings fall on the
+# die's own M7 and M6 tracks (offset 16 nm, pitch 64 nm, as the platform
+# makes them).
 set pitch 64
 set offset 16
 proc on_track {origin opening} {
   global pitch offset
   expr {$origin + (($offset - $origin - $opening) % $pitch + $pitch) % $pitch}
 }
-set margin [expr {50 * $dbu}]
+set margin [expr {5 * $dbu}]
 set top_x [on_track $margin $m7_cross]
 set top_y [on_track $margin $m6_track]
 set die_width [expr {$top_x + $width + $margin}]
 set die_height [expr {$top_y + $height + $margin}]
 
+set cross_x [expr {$top_x + $m7_cross}]
+set west_x [expr {$top_x + $m7_west}]
+set east_x [expr {$top_x + $m7_east}]
+set track_y [expr {$top_y + $m6_track}]
+
+# CHIP PINS
+# chip_cross joins the south and north edges of the die on one M7 opening.
+# chip_engine joins two pins on the south edge, below the west and east parts
+# of the south-west engine, so it must rise on one M7 opening, run on an M6
+# opening over that engine and come down another.
+set chip_pins [dict create \
+  chip_cross_south [list INPUT chip_cross $cross_x south] \
+  chip_cross_north [list OUTPUT chip_cross $cross_x north] \
+  chip_engine_west [list INPUT chip_engine $west_x south] \
+  chip_engine_east [list OUTPUT chip_engine $east_x south]]
+if {[info exists ::env(QCE_TRIAL_CASE)]} {
+  source $::env(QCE_TRIAL_CASE)
+}
+
 # TRIAL NETLIST
 # Every signal pin of the top is a port of the trial for timing. Two more
-# nets stand for chip wires. One crosses the top from the south to the north
-# edge on an M7 opening. The other joins two pins on the south edge, below
-# the west and east parts of the south-west engine, so it must rise on one
-# M7 opening, run on an M6 opening over that engine and come down another.
+# nets stand for chip wires.
 set def [open trial.def w]
 puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN qce_trial ;"
 puts $def "UNITS DISTANCE MICRONS $dbu ;\nDIEAREA ( 0 0 ) ( $die_width $die_height ) ;"
@@ -102,103 +140,194 @@ foreach term [$master getMTerms] {
 }
 set half 16
 set depth 400
-set cross_x [expr {$top_x + $m7_cross}]
-set west_x [expr {$top_x + $m7_west}]
-set east_x [expr {$top_x + $m7_east}]
-set track_y [expr {$top_y + $m6_track}]
-proc edge_pin {x side} {
-  global half depth die_height
-  if {$side eq "south"} {
-    return [list [expr {$x - $half}] 0 [expr {$x + $half}] $depth]
-  }
-  return [list [expr {$x - $half}] [expr {$die_height - $depth}] [expr {$x + $half}] $die_height]
-}
-set chip_pins [list \
-  chip_cross_south INPUT chip_cross [edge_pin $cross_x south] \
-  chip_cross_north OUTPUT chip_cross [edge_pin $cross_x north] \
-  chip_engine_west INPUT chip_engine [edge_pin $west_x south] \
-  chip_engine_east OUTPUT chip_engine [edge_pin $east_x south]]
-puts $def "PINS [expr {[llength $ports] / 2 + [llength $chip_pins] / 4}] ;"
+puts $def "PINS [expr {[llength $ports] / 2 + [dict size $chip_pins]}] ;"
 foreach {name direction} $ports {
   puts $def "    - $name + NET $name + DIRECTION $direction + USE SIGNAL ;"
 }
-foreach {name direction net box} $chip_pins {
-  lassign $box x_low y_low x_high y_high
-  puts $def "    - $name + NET $net + DIRECTION $direction + USE SIGNAL + LAYER M7 ( $x_low $y_low ) ( $x_high $y_high ) + FIXED ( 0 0 ) N ;"
+dict for {name pin} $chip_pins {
+  lassign $pin direction net x side
+  set y_low [expr {$side eq "south" ? 0 : $die_height - $depth}]
+  set box "( [expr {$x - $half}] $y_low ) ( [expr {$x + $half}] [expr {$y_low + $depth}] )"
+  puts $def "    - $name + NET $net + DIRECTION $direction + USE SIGNAL + LAYER M7 $box + FIXED ( 0 0 ) N ;"
 }
 puts $def "END PINS"
 puts $def "NETS [expr {[llength $ports] / 2 + 2}] ;"
 foreach {name direction} $ports {
   puts $def "    - $name ( PIN $name ) ( u_top $name ) ;"
 }
-puts $def "    - chip_cross ( PIN chip_cross_south ) ( PIN chip_cross_north ) ;"
-puts $def "    - chip_engine ( PIN chip_engine_west ) ( PIN chip_engine_east ) ;"
+foreach net {chip_cross chip_engine} {
+  set ends [dict keys [dict filter $chip_pins script {name pin} {expr {[lindex $pin 1] eq $net}}]]
+  puts $def "    - $net [join [lmap name $ends {format "( PIN %s )" $name}]] ;"
+}
 puts $def "END NETS\nEND DESIGN"
 close $def
 read_def trial.def
 set block [ord::get_db_block]
 
 # PORT TIMING
-# The virtual clocks take the mean of the earliest and latest clock tree
-# path that the view of the corner gives for each clock pin. Setup is read
-# at SS and hold at FF, each with its own corner's insertion.
-proc insertion {view pin} {
-  set file [open $view]
-  set text [read $file]
-  close $file
-  set pattern [string map [list PIN $pin] {pin\("PIN"\) \{.*?timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)".*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}]
-  if {![regexp $pattern $text -> earliest latest]} {
-    error "trial: no clock tree paths on $pin in $view"
-  }
-  return [expr {($earliest + $latest) / 2}]
-}
-foreach corner {slow fast} {
-  foreach clock {clk pclk} {
-    dict set insertions $corner $clock [insertion $handoff/qce_top_$corner.lib $clock]
-  }
-}
-set ::trial_insertion(clk) [dict get $insertions slow clk]
-set ::trial_insertion(pclk) [dict get $insertions slow pclk]
+# The macro's clock pins take the trial's clock ports with no latency, and
+# the chip's own registers are virtual clocks whose latency is measured from
+# that pin. The ports are first timed with the chip's registers at 0 ps, and
+# each check then moves one for one with the latency: input setup and output
+# hold lose what it gains, output setup and input hold gain it. That gives,
+# for each clock and corner, the window of latencies at which every port
+# meets setup and hold. The chip's registers are then put at the middle of
+# the window, and the ports are timed again.
+set ::trial_mode $mode
 source $::env(QCE_ROOT)/scripts/handoff_trial.sdc
-
-set interfaces {
-  "west in" {ev0_valid ev0_data* ev1_valid ev1_data* res0_ready res1_ready}
-  "west out" {ev0_ready ev1_ready res0_valid res0_data* res0_kind* res0_last res1_valid res1_data* res1_kind* res1_last}
-  "east in" {cph_sample_ready cph_mask_*}
-  "east out" {cph_sample_valid cph_sample_data* cph_sample_tag*}
-  "APB in" {psel penable pwrite paddr* pwdata*}
-  "APB out" {prdata* pready pslverr}
+set interfaces [dict create \
+  "west in" {chip_clk {ev0_valid ev0_data* ev1_valid ev1_data* res0_ready res1_ready}} \
+  "west out" {chip_clk {ev0_ready ev1_ready res0_valid res0_data* res0_kind* res0_last res1_valid res1_data* res1_kind* res1_last}} \
+  "east in" {chip_clk {cph_sample_ready cph_mask_*}} \
+  "east out" {chip_clk {cph_sample_valid cph_sample_data* cph_sample_tag*}} \
+  "APB in" {chip_pclk {psel penable pwrite paddr* pwdata*}} \
+  "APB out" {chip_pclk {prdata* pready pslverr}}]
+if {$mode eq "shift"} {
+  dict set interfaces "scan in" [list chip_clk [lsearch -all -inline -not [lmap port [get_ports scan_in*] {get_full_name $port}] {scan_in\[51\]}]]
+  dict set interfaces "scan out" [list chip_clk [lsearch -all -inline -not [lmap port [get_ports scan_out*] {get_full_name $port}] {scan_out\[51\]}]]
+  dict set interfaces "APB scan in" {chip_pclk {scan_in[51]}}
+  dict set interfaces "APB scan out" {chip_pclk {scan_out[51]}}
 }
-set slacks {}
-foreach {corner kind} {slow max fast min} {
-  set_clock_latency -source [dict get $insertions $corner clk] [get_clocks chip_clk]
-  set_clock_latency -source [dict get $insertions $corner pclk] [get_clocks chip_pclk]
-  puts [format "trial: %s insertion clk %.1f ps, pclk %.1f ps" $corner \
-    [dict get $insertions $corner clk] [dict get $insertions $corner pclk]]
-  foreach {interface patterns} $interfaces {
-    set ports [get_ports $patterns]
-    if {[string match "* in" $interface]} {
-      set paths [find_timing_paths -from $ports -path_delay $kind -scenes $corner]
-    } else {
-      set paths [find_timing_paths -to $ports -path_delay $kind -scenes $corner]
+set macro_clock [dict create chip_clk clk chip_pclk pclk]
+
+proc worst {arguments} {
+  set paths [find_timing_paths {*}$arguments -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  tcl::mathfunc::min {*}[lmap path $paths {sta::time_sta_ui [$path slack]}]
+}
+proc port_slack {interface corner kind} {
+  global interfaces macro_clock
+  lassign [dict get $interfaces $interface] clock patterns
+  set ports [get_ports $patterns]
+  if {[string match "* in" $interface]} {
+    set ports [get_ports -filter "direction == input" $ports]
+    return [worst [list -from $ports -to [get_clocks [dict get $macro_clock $clock]] -path_delay $kind -scenes $corner]]
+  }
+  worst [list -from [get_clocks [dict get $macro_clock $clock]] -to $ports -path_delay $kind -scenes $corner]
+}
+
+set names [dict create slow SS fast FF chip_clk clk chip_pclk pclk]
+set_clock_latency -source 0 [get_clocks {chip_clk chip_pclk}]
+foreach corner {slow fast} {
+  foreach clock {chip_clk chip_pclk} {
+    dict set window $corner $clock [list -1e9 1e9]
+  }
+  dict for {interface entry} $interfaces {
+    set clock [lindex $entry 0]
+    set bounds [list -1e9 1e9]
+    foreach kind {max min} {
+      set slack [port_slack $interface $corner $kind]
+      if {$slack eq ""} {
+        lappend faults "no $kind path for $interface at [dict get $names $corner]"
+        continue
+      }
+      if {[string match "* in" $interface] == ($kind eq "max")} {
+        lset bounds 1 [expr {min([lindex $bounds 1], $slack)}]
+      } else {
+        lset bounds 0 [expr {max([lindex $bounds 0], -$slack)}]
+      }
     }
-    if {![llength $paths]} {
-      error "trial: no $kind path for $interface"
-    }
-    dict lappend slacks $interface [llength $ports] [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    puts [format "trial: %s %s %-13s closes from %7.1f to %7.1f ps" $mode [dict get $names $corner] $interface {*}$bounds]
+    lassign [dict get $window $corner $clock] lower upper
+    dict set window $corner $clock [list [expr {max($lower, [lindex $bounds 0])}] [expr {min($upper, [lindex $bounds 1])}]]
   }
 }
-puts "trial: interface, ports, setup slack at SS, hold slack at FF (ps)"
+
+# SCAN SHIFT VIEWS
+# The chip's tree is the same in both modes, so the shift session takes the
+# functional window, narrows it with its own ports and hands it back.
+if {$mode eq "shift" && [info exists ::env(QCE_TRIAL_WINDOW)]} {
+  dict for {corner clocks} $::env(QCE_TRIAL_WINDOW) {
+    dict for {clock bounds} $clocks {
+      lassign [dict get $window $corner $clock] lower upper
+      dict set window $corner $clock [list [expr {max($lower, [lindex $bounds 0])}] [expr {min($upper, [lindex $bounds 1])}]]
+    }
+  }
+  puts "trial: window $window"
+}
+if {$mode eq "func"} {
+  set ::env(QCE_TRIAL_WINDOW) $window
+  set shift [open "|env QCE_TRIAL_MODE=shift openroad -no_init -no_splash -exit -threads [thread_count] [info script] 2>@1"]
+  set returned 0
+  while {[gets $shift line] >= 0} {
+    if {[regexp {^trial: window (.*)$} $line -> shift_window]} {
+      set window $shift_window
+      set returned 1
+    } elseif {[string match "trial:*" $line] || [string match "*handoff_trial*" $line] || [string match "*ERROR*" $line]} {
+      puts $line
+    }
+  }
+  if {[catch {close $shift}] || !$returned} {
+    lappend faults "the scan shift session failed"
+  }
+}
+
+set slacks {}
+foreach corner {slow fast} {
+  foreach clock {chip_clk chip_pclk} {
+    lassign [dict get $window $corner $clock] lower upper
+    set latency [expr {($lower + $upper) / 2}]
+    puts [format "trial: %s %s at %s: every port closes with the chip registers from %.1f to %.1f ps, set to %.1f ps" \
+      $mode [dict get $names $clock] [dict get $names $corner] $lower $upper $latency]
+    if {$lower > $upper} {
+      lappend faults "no latency of [dict get $names $clock] at [dict get $names $corner] closes both setup and hold at the ports"
+    }
+    set_clock_latency -source $latency [get_clocks $clock]
+  }
+  set kind [expr {$corner eq "slow" ? "max" : "min"}]
+  dict for {interface entry} $interfaces {
+    dict lappend slacks $interface [format %.1f [port_slack $interface $corner $kind]]
+  }
+}
+
+# The combinational APB read spends both budgets in one pclk period, so its
+# slack does not move with the latency.
+set apb_in [get_ports -filter "direction == input" [lindex [dict get $interfaces "APB in"] 1]]
+set apb_out [get_ports [lindex [dict get $interfaces "APB out"] 1]]
+set through [list [worst [list -from $apb_in -to $apb_out -path_delay max -scenes slow]] \
+  [worst [list -from $apb_in -to $apb_out -path_delay min -scenes fast]]]
+dict set slacks "APB in to out" [lmap value $through {format %.1f $value}]
+
+puts "trial: $mode interface, ports, setup slack at SS, hold slack at FF (ps)"
 dict for {interface figures} $slacks {
-  lassign $figures ports setup - hold
-  puts [format "trial: %-9s %4d  setup %8s  hold %8s" $interface $ports $setup $hold]
+  lassign $figures setup hold
+  set count [expr {[dict exists $interfaces $interface] ? [llength [get_ports [lindex [dict get $interfaces $interface] 1]]] : ""}]
+  puts [format "trial: %-13s %4s  setup %8s  hold %8s" $interface $count $setup $hold]
+  if {$setup < 0 || $hold < 0} {
+    lappend faults "$mode $interface misses its budget"
+  }
+}
+
+if {$mode ne "func"} {
+  foreach fault $faults {
+    puts "trial: $fault"
+  }
+  if {[llength $faults]} {
+    puts "FAIL handoff_trial $mode"
+    exit 1
+  }
+  puts "PASS handoff_trial $mode"
+  exit 0
 }
 
 # CHIP ROUTES
+# Each chip pin must stand on a reserved M7 track, and the M6 opening on the
+# die's own M6 tracks.
+set m7_centres [lmap gap $m7_openings {centre $gap}]
+dict for {name pin} $chip_pins {
+  set x [lindex $pin 2]
+  if {($x - $offset) % $pitch || $x - $top_x ni $m7_centres} {
+    lappend faults "$name at x [expr {$x / double($dbu)}] um is not on a reserved M7 track"
+  }
+}
+if {($track_y - $offset) % $pitch} {
+  lappend faults "the M6 opening at y [expr {$track_y / double($dbu)}] um is off the die's M6 tracks"
+}
+
 # The port nets serve timing only. They are marked special, so that the
-# routers leave them alone and route the two chip nets. The global router
-# counts an opening one track wide as full, so its overflow is allowed and
-# the detailed router decides.
+# routers leave them alone and route the two chip nets.
 foreach net [$block getNets] {
   if {[$net getName] ni {chip_cross chip_engine}} {
     $net setSpecial
@@ -206,37 +335,34 @@ foreach net [$block getNets] {
 }
 source $platform/openRoad/make_tracks.tcl
 
-# Outside the top, blockages on M2 to M7 stand for the rest of the chip and
-# leave only a corridor 4 um wide from each pin to the top's edge, so that
-# the chip nets cannot go round the top.
-set corridor [expr {2 * $dbu}]
-proc blocked_band {x_low y_low x_high y_high columns} {
-  global corridor block tech
-  set start $x_low
-  foreach x [lsort -integer $columns] {
-    lappend pieces [list $start [expr {$x - $corridor}]]
-    set start [expr {$x + $corridor}]
-  }
-  lappend pieces [list $start $x_high]
-  foreach layer {M2 M3 M4 M5 M6 M7} {
-    foreach piece $pieces {
-      lassign $piece from to
-      if {$to > $from} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] $from $y_low $to $y_high
-      }
-    }
-  }
+# The global router gives the gcells over the top no M7 capacity, although
+# every fourth track is open, so it sends the chip nets round the top or
+# spreads them over neighbouring openings with M6 jogs. The trial lays its
+# own guides instead, each on exactly the openings that its net must take.
+# They go straight into the database, because read_guides took 4 GB here.
+set reach 48
+proc guide {name layer x_low y_low x_high y_high} {
+  global block tech
+  set layer [$tech findLayer $layer]
+  odb::dbGuide_create [$block findNet $name] $layer $layer [odb::Rect guide_box $x_low $y_low $x_high $y_high] 0
 }
-blocked_band 0 0 $die_width $top_y [list $cross_x $west_x $east_x]
-blocked_band 0 [expr {$top_y + $height}] $die_width $die_height [list $cross_x]
-blocked_band 0 $top_y $top_x [expr {$top_y + $height}] {}
-blocked_band [expr {$top_x + $width}] $top_y $die_width [expr {$top_y + $height}] {}
+guide chip_cross M7 [expr {$cross_x - $reach}] 0 [expr {$cross_x + $reach}] $die_height
+guide chip_engine M7 [expr {$west_x - $reach}] 0 [expr {$west_x + $reach}] [expr {$track_y + $reach}]
+guide chip_engine M6 [expr {$west_x - $reach}] [expr {$track_y - $reach}] [expr {$east_x + $reach}] [expr {$track_y + $reach}]
+guide chip_engine M7 [expr {$east_x - $reach}] 0 [expr {$east_x + $reach}] [expr {$track_y + $reach}]
 
-# The detailed router stops after its sixth pass, since each pass over this
-# die takes minutes even for two nets.
-set_routing_layers -signal M2-M7
-global_route -allow_congestion
-detailed_route -output_drc trial_drc.rpt -droute_end_iter 5 -verbose 1
+# Each gcell holds four whole openings on M6 and on M7, with its edges
+# midway between two of them.
+set period [expr {4 * $pitch}]
+set step [expr {4 * $period}]
+set grid [odb::dbGCellGrid_create $block]
+$grid addGridPatternX [expr {($cross_x + $period / 2) % $step}] [expr {$die_width / $step + 1}] $step
+$grid addGridPatternY [expr {($track_y + $period / 2) % $step}] [expr {$die_height / $step + 1}] $step
+set_routing_layers -signal M6-M7
+
+# Clean guides route in two passes. The router stops after eight, since a
+# marker that a bad input leaves can take it through all 64 at 40 s each.
+detailed_route -output_drc trial_drc.rpt -droute_end_iter 7 -verbose 1
 
 # ROUTER RESULT
 set violations 0
@@ -248,19 +374,47 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 puts "trial: $violations router violations"
+if {$violations} {
+  lappend faults "$violations router violations remain (trial_drc.rpt)"
+}
 
+# Over the top every wire must lie on the centre line of a reserved track
+# that its net may take, and every via must join two of them. chip_cross
+# must run on its M7 opening across the whole top, and chip_engine on its two
+# M7 openings up to one reserved M6 track of the south-west engine, along it
+# from one to the other.
 proc um {value} {
   format %.3f [expr {$value / double($::dbu)}]
 }
-set m6_centres [lmap gap $m6_openings {centre $gap}]
-set reserved_use {}
+set half_width [expr {[[$tech findLayer M7] getWidth] / 2}]
+set m6_reserved [lmap gap $m6_openings {expr {$top_y + [centre $gap]}}]
+set allowed [dict create \
+  chip_cross [list M7 [list $cross_x]] \
+  chip_engine [list M7 [list $west_x $east_x] M6 $m6_reserved]]
+set top_box [list $top_x $top_y [expr {$top_x + $width}] [expr {$top_y + $height}]]
+proc over_top {x_low y_low x_high y_high} {
+  lassign $::top_box left bottom right top
+  expr {$x_high > $left && $x_low < $right && $y_high > $bottom && $y_low < $top}
+}
+proc reach {spans key from} {
+  set reach $from
+  foreach span [lsort -integer -index 0 [dict get $spans $key]] {
+    lassign $span low high
+    if {$low <= $reach} {
+      set reach [expr {max($reach, $high)}]
+    }
+  }
+  return $reach
+}
 foreach name {chip_cross chip_engine} {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    puts "trial: $name is not routed"
+    lappend faults "$name is not routed"
     continue
   }
+  set tracks [dict get $allowed $name]
+  set spans [dict create]
   set decoder [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set shape_path [odb::dbWirePathShape]
@@ -269,38 +423,63 @@ foreach name {chip_cross chip_engine} {
     while {[$decoder getNextShape $shape_path]} {
       set shape [$shape_path cget -shape]
       if {[$shape isVia]} {
-        puts "trial: $name via [[$shape getTechVia] getName] at [lmap value [$shape getViaXY] {um $value}]"
+        set via [[$shape getTechVia] getName]
+        lassign [$shape getViaXY] x y
+        puts "trial: $name via $via at [um $x] [um $y] um"
+        if {[over_top $x $y $x $y] && ($via ne "VIA67" || ![dict exists $tracks M6]
+            || $x ni [dict get $tracks M7] || $y ni [dict get $tracks M6])} {
+          lappend faults "$name leaves its openings: $via at [um $x] [um $y] um"
+        }
         continue
       }
       set layer [[$shape getTechLayer] getName]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      puts "trial: $name $layer [lmap value $box {um $value}] um"
-      # a wire over the top on an opening's centre line
-      lassign $box x_low y_low x_high y_high
-      set x_centre [expr {($x_low + $x_high) / 2}]
-      if {$layer eq "M7" && $x_centre in [list $cross_x $west_x $east_x]
-          && $y_low < $top_y + $height && $y_high > $top_y} {
-        dict set reserved_use "$name M7 [um $x_centre]" 1
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x_low y_low x_high y_high
+      puts "trial: $name $layer [um $x_low] [um $y_low] [um $x_high] [um $y_high] um"
+      if {![over_top $x_low $y_low $x_high $y_high]} continue
+      if {$layer eq "M7"} {
+        set centre [expr {($x_low + $x_high) / 2}]
+        set across [expr {$x_high - $x_low}]
+        dict lappend spans "M7 $centre" [list $y_low $y_high]
+      } else {
+        set centre [expr {($y_low + $y_high) / 2}]
+        set across [expr {$y_high - $y_low}]
+        dict lappend spans "$layer $centre" [list $x_low $x_high]
       }
-      if {$layer eq "M6" && ($y_low + $y_high) / 2 - $top_y in $m6_centres && $x_low <= $west_x && $x_high >= $east_x} {
-        dict set reserved_use "$name M6 [um [expr {($y_low + $y_high) / 2}]]" 1
+      if {![dict exists $tracks $layer] || $centre ni [dict get $tracks $layer] || $across != 2 * $half_width} {
+        lappend faults "$name leaves its openings: $layer [um $x_low] [um $y_low] [um $x_high] [um $y_high] um"
       }
     }
   }
+
+  if {$name eq "chip_cross"} {
+    set key "M7 $cross_x"
+    if {![dict exists $spans $key] || [reach $spans $key $top_y] < $top_y + $height} {
+      lappend faults "chip_cross does not run on its M7 opening at x [um $cross_x] um across the whole top"
+    }
+    continue
+  }
+  set used {}
+  foreach y $m6_reserved {
+    if {[dict exists $spans "M6 $y"] && [reach $spans "M6 $y" $west_x] >= $east_x} {
+      lappend used $y
+    }
+  }
+  if {[llength $used] != 1} {
+    lappend faults "chip_engine does not run on one reserved M6 track from x [um $west_x] to [um $east_x] um"
+    continue
+  }
+  puts "trial: chip_engine runs on the reserved M6 track at y [um [lindex $used 0]] um"
+  foreach x [list $west_x $east_x] {
+    if {![dict exists $spans "M7 $x"] || [reach $spans "M7 $x" $top_y] < [lindex $used 0]} {
+      lappend faults "chip_engine does not rise on its M7 opening at x [um $x] um to the M6 track"
+    }
+  }
 }
-puts "trial: reserved tracks used over the top: [dict keys $reserved_use]"
-set expected [list "chip_cross M7 [um $cross_x]" "chip_engine M7 [um $west_x]" "chip_engine M7 [um $east_x]"]
-set missing [lmap key $expected {
-  if {[dict exists $reserved_use $key]} continue
-  set key
-}]
-if {![llength [dict filter $reserved_use key "chip_engine M6 *"]]} {
-  lappend missing "chip_engine M6"
+
+foreach fault $faults {
+  puts "trial: $fault"
 }
-if {[llength $missing]} {
-  puts "trial: no route on [join $missing {, }]"
-}
-if {$violations || [llength $missing]} {
+if {[llength $faults]} {
   puts "FAIL handoff_trial"
   exit 1
 }
