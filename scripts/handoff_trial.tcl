@@ -14,8 +14,9 @@ set faults {}
 
 # LIBRARIES
 # Only the kit's technology and cell LEF and the hand-off views are read. The
-# views of the two modes list different arcs, and OpenSTA builds the timing
-# graph from the first library of a cell, so each mode has a session of its own.
+# views of the two modes list different arcs, and with both read OpenSTA warns
+# of every arc that one of them lacks (STA-1111), so each mode has a session
+# of its own.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
