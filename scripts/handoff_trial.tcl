@@ -352,9 +352,9 @@ guide chip_engine M7 [expr {$west_x - $reach}] 0 [expr {$west_x + $reach}] [expr
 guide chip_engine M6 [expr {$west_x - $reach}] [expr {$track_y - $reach}] [expr {$east_x + $reach}] [expr {$track_y + $reach}]
 guide chip_engine M7 [expr {$east_x - $reach}] 0 [expr {$east_x + $reach}] [expr {$track_y + $reach}]
 
-# The router would otherwise derive gcells from the guides (96 nm by 117 um
-# here), and its track assignment then passed 8 GB. Each gcell holds four
-# whole openings on M6 and on M7, with its edges midway between two of them.
+# read_guides laid gcells of 96 nm by 117 um from these guides, and track
+# assignment then passed 8 GB. Each gcell here holds four whole openings on
+# M6 and on M7, with its edges midway between two of them.
 set period [expr {4 * $pitch}]
 set step [expr {4 * $period}]
 set grid [odb::dbGCellGrid_create $block]
