@@ -233,8 +233,20 @@ mode's views lack (STA-1111). That session narrows the functional window with it
 ns shift period as in the block's constraints, and hands it back. The chip's registers are then put at the middle of
 the window, and every interface is timed again with setup at SS and hold at FF.
 
-The windows, from ``handoff-trial-10``::
+The ranges and windows, from ``handoff-trial-10`` (the shift session's lines are alike, with the scan ports)::
 
+  trial: func SS west in       closes from   348.7 to   579.4 ps
+  trial: func SS west out      closes from   157.1 to   582.5 ps
+  trial: func SS east in       closes from   346.4 to   551.6 ps
+  trial: func SS east out      closes from   360.8 to   622.0 ps
+  trial: func SS APB in        closes from    -4.7 to  5003.4 ps
+  trial: func SS APB out       closes from -5002.4 to   585.2 ps
+  trial: func FF west in       closes from   250.3 to   587.3 ps
+  trial: func FF west out      closes from  -149.6 to   361.3 ps
+  trial: func FF east in       closes from   244.0 to   493.7 ps
+  trial: func FF east out      closes from    69.4 to   373.6 ps
+  trial: func FF APB in        closes from     8.8 to  5387.3 ps
+  trial: func FF APB out       closes from -5382.6 to   373.8 ps
   trial: func clk at SS: every port closes with the chip registers from 360.8 to 551.6 ps, set to 456.2 ps
   trial: func pclk at SS: every port closes with the chip registers from -4.7 to 361.2 ps, set to 178.3 ps
   trial: func clk at FF: every port closes with the chip registers from 250.3 to 361.3 ps, set to 305.8 ps
@@ -421,7 +433,8 @@ south-west engine.
   PASS handoff_trial
 
 ``handoff-trial-6`` took 7 min 4 s and 6.0 GB. ``handoff-trial-10``, with the pin check moved to the routing session
-and the pass limit below, repeated its lines one for one in 7 min 40 s and 6.1 GB. The top stands at (5.056, 5.040)
+and the pass limit below, repeated its lines one for one in 7 min 40 s and 6.1 GB, and so did ``handoff-trial-12`` on
+27503e3, whose changes since are comments (7 min 13 s, 6.1 GB). The top stands at (5.056, 5.040)
 um, so ``chip_cross`` runs on the reserved M7 track at x = 149.264 um of the top and ``chip_engine`` on those at
 39.952 and 140.048 um and on the reserved M6 track at y = 111.392 um of the top (track 415 of the south row).
 
