@@ -46,13 +46,63 @@ arrival. The ``pclk`` tree is small and serves only the register file and its sy
 
 We set the port budgets against the clock's arrival at a register near the mean of the port registers, not at the
 pin. ``signoff-top-7`` puts that mean at 520.1 ps (SS), 398.3 ps (TT) and 328.8 ps (FF) for ``clk``, with every
-port register within 23.7 ps of it, and at 188.9 ps, 140.4 ps and 114.2 ps for ``pclk``. The chip must therefore
-balance its own interface registers to these arrivals:
+port register within 23.7 ps of it, and at 188.9 ps, 140.4 ps and 114.2 ps for ``pclk``.
 
-- treat the ``clk`` and ``pclk`` pins as clock sinks with the insertion delays above, so that the chip's tree reaches
-  the pins that much ahead of its own registers at the west, east and south edges
-- keep the chip's registers that face a port close to that arrival, because any offset between them comes out of
-  the port budgets below
+The Liberty views hold the top's own clock tree inside their arcs, counted from the ``clk`` and ``pclk`` pins, so
+the macro must be timed with propagated clocks. With an ideal clock OpenSTA takes the view's ``min_clock_tree_path``
+off every check and clock-to-output arc of the macro, and at the fast corner it takes the slow view's figure
+(``handoff-sta-1``). The ``min_clock_tree_path`` and ``max_clock_tree_path`` figures are no earliest and latest
+arrival (at FF they are 287.9 ps and 171.8 ps) and give no reference latency.
+
+The chip's registers that face the ports must see their clock inside the window below, counted from the clock's
+arrival at the macro's pin. Anywhere in the window every port of both modes meets setup and hold at that corner with
+the budgets of `Resets and port budgets`_. The windows are measured on the hand-off views alone
+(``handoff-trial-10``). The mean arrivals above lie inside them, and we recommend balancing to the middle.
+
+.. list-table:: Latency of the chip's port registers after the macro's clock pin (``handoff-trial-10``)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - window
+     - middle
+     - lower edge set by
+     - upper edge set by
+   * - ``clk``
+     - SS
+     - 360.8 to 551.6 ps
+     - 456.2 ps
+     - east output setup
+     - east input setup
+   * - ``clk``
+     - FF
+     - 250.3 to 361.3 ps
+     - 305.8 ps
+     - west input hold
+     - west output hold
+   * - ``pclk``
+     - SS
+     - -4.7 to 361.2 ps
+     - 178.3 ps
+     - APB input hold
+     - ``scan_out[51]`` hold in shift
+   * - ``pclk``
+     - FF
+     - 8.8 to 223.0 ps
+     - 115.9 ps
+     - APB input hold
+     - ``scan_out[51]`` hold in shift
+
+Each edge can be balanced on its own. For ``clk`` the west edge closes from 348.7 to 579.4 ps at SS and from 250.3 to
+361.3 ps at FF, the east edge from 360.8 to 551.6 ps and from 244.0 to 373.6 ps, and the scan ports (shift only) from
+305.4 to 817.6 ps and from 187.1 to 515.1 ps. With the chip's registers at the middle the least port slack is
++95.4 ps of setup at SS (east input and output) and +55.5 ps of hold at FF (west input and output). At the mean
+arrivals above it is 31.5 ps (east input setup at SS) and 32.5 ps (west output hold at FF).
+
+The chip must also:
+
+- keep the chip's registers that face a port close to one arrival, because any offset between them comes out of
+  the window above
 - treat ``clk`` and ``pclk`` as asynchronous, with no timed path between them
 
 Resets and port budgets
@@ -237,6 +287,20 @@ is not a whole number of M6 pitches, so the mirrored north row does not keep the
 0.064 um pitch, the south row's tracks fall at 0.032 um and the north row's at 0.034 um in the top's frame, while the
 top's own M6 track pattern starts at 0.016 um. A chip that routes on them needs a track pattern of its own for each
 row.
+
+With the platform's M6 and M7 track patterns (offset 0.016 um, pitch 0.064 um) the openings fall on the chip's
+tracks when the top's origin lies on a multiple of 0.064 um in x, which serves every M7 opening, and 0.048 um beyond a
+multiple of 0.064 um in y, which serves the south row's M6 openings. The north row's M6 openings then lie 2 nm off
+the chip's tracks.
+
+OpenROAD's global router gives the gcells over the top no capacity in the openings (``handoff-grt-1``), so it sends
+chip nets round the top or spreads them over neighbouring openings with jogs. A chip net over the top needs route
+guides on its own openings, and each of its pins must stand on its reserved track. In ``handoff-trial-10`` the top
+stands at (5.056, 5.040) um on a die 5 um larger on each side, with such guides and a gcell grid of 1.024 um whose
+edges lie midway between openings. Both chip nets routed with no marker in two passes of the detailed router.
+``chip_cross`` runs on the reserved M7 track at x = 149.264 um across the whole top, and ``chip_engine`` rises on
+those at x = 39.952 and 140.048 um to the reserved M6 track at y = 111.392 um over ``u_engine4``, with one V6 via at
+each crossing.
 
 The chip finds these tracks in the abstract LEF of ``qce_top``, which leaves openings in its obstructions on the
 reserved tracks. Inside the layout each reserved track is covered by a blockage of wire width, which keeps both
