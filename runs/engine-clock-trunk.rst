@@ -294,3 +294,239 @@ Not done or not checked:
 The check's segments were listed by a script of our own outside the repository, with the check's rules for trunk
 nets, pin access and the centre line of each segment. Its totals (98.865 um on ``signoff-engine-11``, 99.764 um on the
 rebuilt routed database) match the check's figures.
+
+Clock gate copies at the leaves
+-------------------------------
+
+Most of the wire lay on the trees below the clock gates, so we tried to remove those trees instead of routing them
+again. We tried a step in the tree stage that copies every clock gate that clocks more than four flops, once for each cluster of its
+flops by location (recursive halving across the wider side), with the same master and the same CLK, ENA and SE nets.
+Each copy is placed at the centre of its flops and legalized, and it drives them directly from a leaf net of the main
+tree. The nets between a copy and its flops are leaf nets, so no trunk net is left below a gate. All 42 gates qualify
+(40 to 527 flops each, spread over 13 to 113 um), and they become 988.
+
+The tree builder takes a clock gate's CLK pin for a macro pin, as the tree stage's log of the baseline shows::
+
+  [INFO CTS-0011]  Clock net "clk" for macros has 42 sinks.
+  [INFO CTS-0011]  Clock net "clk_regs" for registers has 4556 sinks.
+  [INFO CTS-0010]  Clock net "u_tx.g_entry\[9\].header_clk" has 113 sinks.
+
+Left on ``clk``, the copies got a macro tree of 247 leaf buffers, and each one a buffer of its own below it
+(``Sinks 4``, ``Path depth 2 - 2`` for each of the 988 gated nets), 2,376 trunk nets in all (``engine-gate-copies-4``).
+So each copy is held off the tree while it is built. The flop of the copy nearest to it stands in for it as a sink of
+the main tree, and the copy then takes that flop's leaf net. The tree builder then sees one clock net::
+
+  [INFO CTS-0010]  Clock net "clk" has 5544 sinks.
+  [INFO CTS-0008] TritonCTS found 1 clock nets.
+
+The size of a cluster is set by the gate's drive. The flops of one pending table entry lie among those of the other
+19, so ten of them loaded an ICGx1 with 13.5 fF, and the copy's flops reached 372 ps at SS where their neighbours
+had 223 ps (``engine-gate-copies-1``)::
+
+     8   15.1   28.0   34.2  257.1 ^ clkbuf_leaf_453_clk/Y (BUFx8_ASAP7_75t_SL)
+    10   13.5  206.0  113.7  370.7 ^ u_tx.g_entry[2].u_header_gate.u_icg_copy_7/GCLK (ICGx1_ASAP7_75t_R)
+
+With four flops a copy's net is about 13 um long (median, estimated from the placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - clock arrival at SS after the tree, before repair
+   * - ``engine-gate-copies-1``
+     - ten flops a copy, 404 gates, copies on leaf nets; stopped in repair
+     - 219.1 to 350.0 ps, spread 131.0 ps
+   * - ``engine-gate-copies-2``
+     - four flops a copy, 988 gates, copies on leaf nets
+     - 231.9 to 328.7 ps, spread 96.8 ps
+   * - ``engine-gate-copies-3``
+     - as ``-2``, copies on the net above their stand-in's leaf buffer
+     - 233.8 to 353.0 ps, spread 119.2 ps
+   * - ``engine-gate-copies-4``
+     - as ``-2``, copies left on ``clk`` for the tree builder
+     - 257.4 to 306.6 ps, spread 49.2 ps, 2,376 trunk nets
+   * - ``engine-gate-copies-6``
+     - two flops a copy, 1,956 gates, copies on leaf nets
+     - 232.6 to 311.8 ps, spread 79.2 ps
+   * - ``engine-gate-copies-7``
+     - as ``-2``, copies of the SLVT flavour (``ICGx1_ASAP7_75t_SL``)
+     - 231.9 to 304.7 ps, spread 72.8 ps
+   * - ``engine-gate-copies-8``
+     - as ``-7``, clusters also split until their flops span at most 15 um, 1,185 gates
+     - 232.7 to 288.8 ps, spread 56.1 ps
+
+``engine-gate-copies-1`` was the tree stage itself, stopped in its repair, and its arrivals come from the same
+steps in a scratch session. Runs ``-2`` to ``-4`` and ``-6`` to ``-8`` ran the stage up to the tree in a scratch session
+at three threads. In ``-3`` each net above a leaf buffer took about 15 more gates, and its own leaf buffers slowed with
+it. ``engine-gate-copies-5`` is the tree and route stages of the flow with four flops a copy, at three threads.
+
+Result of engine-gate-copies-5
+------------------------------
+
+The baseline is a whole build of the engine from synthesis at b8e8c89, the same scripts without the copies. Its
+stages up to the scan stitch are also the start of ``engine-gate-copies-5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - baseline
+     - ``engine-gate-copies-5``
+   * - clock gates
+     - 42
+     - 988
+   * - tree buffers and dummy loads, at global route
+     - 1,329 and 705
+     - 720 and 550
+   * - trunk nets (the layout check's rule)
+     - 369
+     - 162
+   * - trunk net pins over the header trees (76 to 101 um by 66 to 114 um)
+     - 523
+     - 236
+   * - gcells there with the M5 guides of four or more trunk nets
+     - 177 (M6: 33)
+     - 0 (M6: 0), at most three a gcell
+   * - setup at SS after the tree
+     - -18.0 ps, TNS -701.6 ps
+     - -45.2 ps, TNS -2,280.0 ps
+   * - hold at FF after the tree, hold buffers
+     - +8.3 ps, 5,325
+     - +9.1 ps, 3,577
+   * - clock arrival at SS after the tree
+     - 254.7 to 295.0 ps, mean 265.3 ps, spread 40.3 ps
+     - 230.5 to 325.7 ps, mean 261.0 ps, spread 95.2 ps
+   * - clock arrival at FF after the tree
+     - 155.8 to 188.2 ps, spread 32.3 ps
+     - 144.8 to 195.6 ps, spread 50.8 ps
+   * - setup at SS and hold at FF at global route
+     - +16.3 ps and +10.0 ps
+     - +20.0 ps and +10.0 ps
+   * - global route overflow, wire length
+     - 0, 560,515 um
+     - 0, 553,273 um
+   * - design area after the tree
+     - 13,632 um2
+     - 13,615 um2
+   * - detailed route, first pass
+     - 18,499 violations (876 on M5, V5 and M6), 28.7 min at 8 threads
+     - 16,539 violations (168 on M5, V5 and M6), 42.5 min at 3 threads
+   * - detailed route
+     - 0 violations after nine passes, 2 h 5 min at 8 threads, 23.9 GB
+     - stopped after the first pass, 19.9 GB
+   * - trunk wire below M5 and M6 beyond pin access
+     - 99.9 um on 86 nets (75.5 um on 58 header nets, 7.7 um on 11 mask nets, 9.9 um on 10 register tree nets)
+     - not measured
+   * - stage times
+     - tree 5 min at 8 threads
+     - tree 7 min, global route and repair 22.5 min at 3 threads
+
+The first pass's violations on M5, V5 and M6 fell from 876 to 168, where trunk nets compete for tracks::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  Metal Spacing      100    382      0   1310      0     30      0     11      0     25
+  Recheck             13   2468      0   1515      0    329      0     78      0     11
+  Short                0   1389     61    442     18     70      6     31      4      3
+
+The equivalence check passed on the netlist of ``engine-gate-copies-5``'s tree database. It ran as ``signoff
+--only equiv`` with a copy of the engine's configuration whose ``[files] odb`` names ``cts.odb``::
+
+  PASS  equiv        6 of 6 items passed, 45 s
+  8446 of 8446 registers' clocks and edges proved equal to the synthesised netlist
+
+The copies cost clock latency, because a gate adds its own delay below the leaf that it hangs on. At SS the gated
+flops' median arrival was 47 ps after that of the other flops with four flops a copy (``-2``), 36 ps with two
+(``-6``) and 31 ps with the SLVT flavour (``-7``). The worst
+paths after the tree start at gated flops (``u_ctx.u_ack.scan_partial[225]`` to ``u_ctx.u_imp.control[4]``,
+-45.2 ps). Global route repair recovered them, but the latest arrival rose from 295.0 to 325.7 ps, above the
+partition's 300 ps, and the flat insertion of ``own-scripts-4`` (588.9 ps) had only 6.1 ps left under the
+specification's 595 ps. A copy fed earlier in the tree needs a trunk net again. On the nets above the leaf buffers
+(``-3``) the arrivals spread further, and the tree builder's own macro tree (``-4``) balanced them but brought back
+more trunk nets than before.
+
+Not run or not checked:
+
+- The detailed route of ``engine-gate-copies-5`` needs about 14 CPU hours, as the baseline's did (14 h 47 min), and
+  was stopped after its first pass. So the trunk wire, the router's final count, and the ECO, final and sign-off
+  stages of the change are not known, and no figure of the pending list changes.
+- The equivalence check ran on the netlist after the tree, not on a final netlist.
+- Slew at the copies' clock pins, hold after routing and the engine's views and abstract were not checked.
+- The dummy loads that the tree builder adds (550 here) were left as the flow has them.
+
+SLVT copies and short clusters
+------------------------------
+
+The latency below a copy comes from the gate's own delay and from the wire to its flops. So the copies now take the
+gate's SLVT flavour, as the tree's buffers do, and a cluster of up to four flops is split further until its flops
+span at most 15 um (half perimeter), which gives 1,185 gates. Both keep every copy on a leaf net. The tree and route
+stages ran again with this step (``engine-gate-copies-8``), from the same stitched database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - baseline
+     - ``engine-gate-copies-5``
+     - ``engine-gate-copies-8``
+   * - clock gates
+     - 42
+     - 988
+     - 1,185
+   * - setup at SS after the tree
+     - -18.0 ps, TNS -701.6 ps
+     - -45.2 ps, TNS -2,280.0 ps
+     - -21.4 ps, TNS -1,227.4 ps
+   * - hold at FF after the tree, hold buffers
+     - +8.3 ps, 5,325
+     - +9.1 ps, 3,577
+     - +9.0 ps, 3,503
+   * - clock arrival at SS after the tree
+     - 254.7 to 295.0 ps, spread 40.3 ps
+     - 230.5 to 325.7 ps, spread 95.2 ps
+     - 230.4 to 287.4 ps, spread 57.0 ps
+   * - clock arrival at FF after the tree
+     - 155.8 to 188.2 ps, spread 32.3 ps
+     - 144.8 to 195.6 ps, spread 50.8 ps
+     - 145.5 to 177.4 ps, spread 31.9 ps
+   * - design area after the tree
+     - 13,632 um2
+     - 13,615 um2
+     - 13,668 um2
+   * - setup at SS and hold at FF at global route
+     - +16.3 ps and +10.0 ps
+     - +20.0 ps and +10.0 ps
+     - +9.0 ps and +10.0 ps
+   * - global route overflow, wire length
+     - 0, 560,515 um
+     - 0, 553,273 um
+     - 0, 554,697 um
+   * - trunk nets, and their pins over the header trees
+     - 369 and 523
+     - 162 and 236
+     - 179 and 307
+   * - gcells there with the M5 or M6 guides of four or more trunk nets
+     - 177 and 33
+     - 0 and 0
+     - 0 and 0
+   * - SLVT cells in the database at global route
+     - 11,587 of 58,569
+     - n/r
+     - 11,053 of 57,006
+   * - equivalence of the tree database's netlist
+     - n/r
+     - passes
+     - passes (59 s)
+
+The latest arrival at SS is now 7.6 ps earlier than without copies, and the spread is 16.7 ps wider. The SLVT share
+falls a little, since the copies take the place of 591 SLVT tree buffers. Setup after the tree is 3.4 ps short of the
+baseline's and 7.3 ps at global route. The route stage was stopped once the global route was written, before
+detailed routing.
+
+Not run or not checked for ``engine-gate-copies-8``: detailed routing and the trunk wire, the ECO, final and
+sign-off stages, and the clock slew at the copies.
+
+The step was not put into the flow's tree stage, so ``flow/engine_cts.tcl`` builds the engine without copies. With
+``engine-gate-copies-8``'s rules the clock arrivals fit the partition's 300 ps, but a whole detailed route (about
+2 hours at eight threads on this machine) must show the trunk wire, and the ECO stage and a sign-off run of the
+engine must pass on it, before the step can go into a release.
