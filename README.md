@@ -33,12 +33,12 @@ that passes through them is an estimate.
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-7` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 90%; engine draw 100% and 95% | `ci-7`, `signoff-engine-3` |
 | engine setup at placement | within 5% of the period (-0.055 ns) | -0.002 ns, TNS -0.014 ns | `engine-place-12` |
-| engine setup and hold after routing, extracted | met | setup +8.1 ps at SS, hold +3.1 ps at FF, both modes, after two threshold voltage swaps by ECO (release-2 read -112 ps) | `signoff-engine-12` |
-| engine slew | 0.32 ns | no pin over (release-2: 15 pins, worst 0.435 ns) | `signoff-engine-12` |
-| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-final-5`, `signoff-engine-12` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the engine rebuilt from synthesis on a new machine (figures in runs/signoff.csv from `signoff-engine-11`, the same engine) | `signoff-engine-12` |
+| engine setup and hold after routing, extracted | met | setup +7.5 ps at SS, hold +3.1 ps at FF, both modes, after two threshold voltage swaps by ECO (release-2 read -112 ps) | `signoff-engine-14` |
+| engine slew | 0.32 ns | no pin over (release-2: 15 pins, worst 0.435 ns) | `signoff-engine-14` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-final-6`, `signoff-engine-14` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, in a fresh clone with an empty build folder (its figures within 2% of runs/signoff.csv, which holds `signoff-engine-11`'s) | `signoff-engine-14` |
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS | `own-scripts-4` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-12`, `signoff-top-7` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-14`, `signoff-top-7` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
 | top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns) | `top-route-17` |
 | top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass | `top-route-17`, `signoff-top-7` |
@@ -51,11 +51,13 @@ that passes through them is an estimate.
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
 | clock trunk wire below the allowed layers | 0 um | engine 99.8 um; top 50.0 um (98.9 and 39.1 um on the previous databases; release-1: 383.0 and 236.2 um) | `own-scripts-4` |
 | block signal shapes on reserved tracks | 0 | engine 0, top 0 | `own-scripts-4` |
-| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-11` |
+| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-14` |
 
-The figures of `engine-final-5`, `signoff-engine-12`, `top-route-17`, `top-final-7` and `signoff-top-7` come from
-the main build folder, where make rebuilt both levels from synthesis on a new machine; they are not from a whole run
-in a clean clone. `own-scripts-4` is the project's flat timing, SLVT and layout scripts run by hand on the files of `signoff-engine-13`
+The engine's figures of `engine-final-6` and `signoff-engine-14` come from `whole-run-3`, a whole run of
+`make -j2 signoff` in a fresh clone of b8e8c89 with an empty build folder, whose top had not reached its sign-off
+([runs/whole-run-3.rst](runs/whole-run-3.rst)). The top's figures of `top-route-17`, `top-final-7` and `signoff-top-7`
+come from an earlier build folder, where make rebuilt both levels from synthesis on a new machine; they are not from a
+whole run in a clean clone. `own-scripts-4` is the project's flat timing, SLVT and layout scripts run by hand on the files of `signoff-engine-13`
 and `signoff-top-7`; the scan shift and four-state simulations were not run on them. Whole runs in a clean clone were made twice as trials of the flow, under the
 names release-1 and release-2, and neither is a release. Release-2's figures are in
 [runs/release-2.rst](runs/release-2.rst).
@@ -82,9 +84,9 @@ The design is not signed off. What stands:
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
   clock tree, routing, ECO, extraction and GDS, with the engine's views written one corner and mode a session.
   The top's ECO stage meets setup and hold by threshold voltage swaps alone (runs/top-hold-eco.rst).
-- The engine that main builds is signed off: rebuilt from synthesis on a new machine, its whole run gives SIGNOFF
-  PASS with 30 checks (`signoff-engine-12`), setup +8.1 ps at SS and hold +3.1 ps at FF in both modes, the same
-  figures as `signoff-engine-11`, which are recorded in runs/signoff.csv.
+- The engine is signed off: built in a fresh clone with an empty build folder (`whole-run-3`), its run with
+  `--release` gives SIGNOFF PASS with 29 checks (`signoff-engine-14`), setup +7.5 ps at SS and hold +3.1 ps at FF
+  in both modes, within 2% of the figures that runs/signoff.csv holds from `signoff-engine-11`.
 - The top rebuilt from synthesis with the arbiter's room registers (`top-route-17`, `top-final-7`) meets setup
   (+2.3 ps at SS) and hold (+19.8 ps at FF) in its whole sign-off run (`signoff-top-7`), which passes 27 checks,
   among them equivalence, bench, gate simulation, crossings, IR (1.48%), routing, DRC and LVS. Flat timing across
@@ -92,7 +94,10 @@ The design is not signed off. What stands:
   (`own-scripts-4`).
 - The hand-off views of the top (`make handoff`, [handoff/](handoff/README.rst)), written from `top-final-8`, with
   every reserved track open, its integration notes ([doc/integration.rst](doc/integration.rst)) and an own check of
-  its abstract.
+  its abstract. The hand-off trial reads only those views, routes a chip net on a reserved M7 track across the top
+  and another on a reserved M6 track over an engine with no router marker, and meets every port budget of both modes
+  with the chip's registers inside a latency window that the notes give (`handoff-trial-10`,
+  [runs/handoff-trial.rst](runs/handoff-trial.rst)).
 - Release-2, a whole trial run of `make -j2 signoff` from a clean clone (not a release), with both sign-off runs, the
   project's own scripts and the summary (runs/release-2.rst).
 - CI (`make ci`) runs the bench, coverage and mutants, the engine's flow through placement with its checks, and
@@ -108,8 +113,13 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
   (runs/engine-clock-trunk.rst). A stage that routes the straying trunk nets again with M2 to M4 blocked away from
   their pins (`flow/engine_trunk.tcl`, not in the flow) took the routed engine from 99.8 to 54.9 um but ended with
-  10 router violations (`engine-trunk-20`). In the top the wire lies near the pins of the tree's own buffers.
-- The top has no recorded figures, since it has no signed-off run.
+  10 router violations (`engine-trunk-20`). A copy of each clock gate for every four flops at the leaves took the
+  engine's trunk nets from 369 to 179 and cleared the crowding of trunk guides over the pending table, but its
+  detailed route did not finish, so its trunk wire is not known (`engine-gate-copies-8`, a scratch build, not in
+  the flow). In the top the wire lies near the pins of the tree's own buffers.
+- The top has no recorded figures, since it has no signed-off run. In `whole-run-3` the top was still in detailed
+  routing when the engine's release run had passed, so the top's run with `--record`, its run with `--release` and
+  the project's own scripts on that build were not reached. No release has been made.
 
 ## Documents
 
