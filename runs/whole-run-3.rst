@@ -66,3 +66,25 @@ The top's placement came out as in ``top-route-17`` (-7.4 ps), its tree at -0.0 
 
 The detailed route had 23,990 violations after its first pass (24,133 in ``top-route-18``), so the top of this run is
 not the database that the committed hand-off views were written from.
+
+The router then took the violations down to 3 by its eleventh pass and kept 3 Metal Spacing markers on M6 through
+every later pass::
+
+  [INFO DRT-0195] Start 20th guides tiles iteration.
+      Completing 100% with 3 violations.
+  [INFO DRT-0199]   Number of violations = 3.
+  Viol/Layer          M6
+  Metal Spacing        3
+
+``top-route-18`` had reached 0 in 13 passes on the same scripts. Each late pass took about 1.4 minutes, against 20 to
+45 minutes for each of the first three, so the stage runs to the router's last pass before it writes the database
+and its marker report.
+
+Not reached
+-----------
+
+- The top's ECO, final stage and views, its sign-off run with ``--record``, and the project's own scripts on this
+  build (flat timing, scan shift, four-state simulation, layout checks, abstract check).
+- The release runs of both levels with the top's figures recorded, so no release was made from this run.
+- The hand-off views stay those of ``top-final-8``. A new top changes its abstract, so its views must be copied into
+  ``handoff/`` (``make handoff-update``) before its sign-off run, whose ``rebuilt`` check compares the two.
