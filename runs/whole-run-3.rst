@@ -67,7 +67,7 @@ The top's placement came out as in ``top-route-17`` (-7.4 ps), its tree at -0.0 
 The detailed route had 23,990 violations after its first pass (24,133 in ``top-route-18``), so the top of this run is
 not the database that the committed hand-off views were written from.
 
-The router then took the violations down to 3 by its eleventh pass and kept 3 Metal Spacing markers on M6 through
+The router then took the violations down to 3 by its tenth pass (23,990, 5,769, 4,262, 409, 124, 65, 27, 27, 5, 3) and kept 3 Metal Spacing markers on M6 through
 every later pass::
 
   [INFO DRT-0195] Start 20th guides tiles iteration.
