@@ -133,8 +133,8 @@ Testbench runs are named by their plusarg (``+test=NAME``).
        output register and the masked beat is lost.
      - high
      - The bus slot is reserved only when storage at the west edge is guaranteed. Otherwise the masked header stays in
-       its pending entry and requests the bus like any other result, and the entry is freed only when the result is
-       accepted.
+       its pending entry and requests the bus like any other result, and the entry is freed once the engine's result
+       queue has taken the masked result.
      - ``test=backpressure`` (masks returning while a result channel is stalled)
    * - S2
      - A masked transmit result is reserved a slot on a channel that is in the middle of a multi-beat ACK frame, and

@@ -492,8 +492,9 @@ handshake cycle, in any order. A mask whose tag is not pending is dropped and co
 pending from the cycle after its sample's handshake at the port until its mask arrives, so a mask in the handshake
 cycle itself is dropped too. This covers a sample that is still waiting inside
 the block, a second mask for one sample, and a sample sent before a core reset. A mask that arrives while the result
-channel is stalled is kept in its pending entry until its masked result can move into the channel's west output
-storage, so no result is lost. An engine with no free pending entry stops issuing TX events, and the other event
+channel is stalled is kept in its pending entry, so no result is lost. An entry, and with it its tag, is free again
+once its engine's result queue has taken the masked result, so a tag can be handed out again before the earlier
+result is accepted at the west port. An engine with no free pending entry stops issuing TX events, and the other event
 types behind them wait. ``cph_sample_ready`` may be held low for any number of cycles: samples then wait in their
 pending entries, which fill and stop TX issue in the same way. While ``cph_sample_ready`` is high and samples wait in
 the engines, the port offers a sample in every cycle, so the sample path carries one sample a cycle.

@@ -268,9 +268,9 @@ two spare.
 
 The core reports itself drained when the west skid buffers, the event buses, each engine's queue, pipeline, encoder,
 snapshot registers, pending table and result register, the sample and mask registers at the east edge, the row buses
-and the west output registers are all empty. A pending entry empties only when its mask has returned and its result has
-been accepted, so a transfer depends on the cipher keeping its contract and on the result channels draining. A stalled
-result channel therefore holds a transfer, and ``STATUS.busy`` stays 1 until it drains.
+and the west output registers are all empty. A pending entry empties once its mask has returned and the engine's result
+queue has taken the masked result. A transfer therefore depends on the cipher keeping its contract and on the result
+channels draining. A stalled result channel holds a transfer, and ``STATUS.busy`` stays 1 until it drains.
 
 Resets and transfers
 --------------------
@@ -795,8 +795,9 @@ A second review of the plan worked four cases through it. They are settled as fo
 
 - A masked result must not be lost when its result channel is stalled. The east input register reserves a row-bus
   slot for a masked result only when storage at the west edge is guaranteed for that slot. Otherwise the masked header
-  stays in its pending entry and requests the row bus like any other result. The entry is freed only when the result
-  has been accepted, so a stalled channel fills the pending table and then stops transmit issue.
+  stays in its pending entry and requests the row bus like any other result. The entry is freed once the engine's
+  result queue has taken the masked result, so a stalled channel fills the result queue and the pending table and
+  then stops transmit issue.
 - A result channel carries one result at a time until its last beat. A masked result that meets an open multi-beat ACK
   frame on its channel waits in its pending entry until that frame's last beat. The latency target excludes this
   contention.
