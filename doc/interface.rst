@@ -32,7 +32,7 @@ asynchronous to ``clk``.
    * - ``ev0_valid``, ``ev1_valid``
      - in
      - 1
-     - an event is offered on the channel
+     - an event is offered on the channel, and an offer may change or be withdrawn before it is accepted
    * - ``ev0_ready``, ``ev1_ready``
      - out
      - 1
@@ -151,7 +151,9 @@ Results of engines 0 to 3 leave on channel 0, results of engines 4 to 7 on chann
 came in on.
 
 Events are ordered by the cycle in which they are accepted, and channel 0 goes before channel 1 within a cycle. Every
-engine processes its own events in that order. Each engine sustains one event every two cycles.
+engine processes its own events in that order. The two channels are independent. An event waits only behind older
+events of its own channel and behind an older event for the same engine on the other channel. Each engine sustains one
+event every two cycles.
 
 Events
 ------
