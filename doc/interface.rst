@@ -222,7 +222,7 @@ Connection context
 ------------------
 
 Each connection has a context of 256 bits in the two context SRAMs and a received window of 256 bits in the four window
-banks. A slot that has not been written since the last core reset, or since the last change of the hash seed, reads as
+banks. A slot that has not been written since the last core reset, or since the last write of ``HASH_SEED``, reads as
 the initial context and an empty window.
 
 .. list-table::
