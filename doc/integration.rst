@@ -110,6 +110,8 @@ Resets and port budgets
 
 Both resets are asynchronous at the pins and synchronous inside, so each needs its clock running while it is asserted.
 Each may be asserted and released at any time and in either order. Neither touches the other domain's registers.
+Outside its reset either clock may stop for any time, and ``doc/interface.rst`` (Resets) gives what the block does
+meanwhile.
 
 .. list-table::
    :header-rows: 1

@@ -641,9 +641,10 @@ Resets
 The core reset ``rst_n`` enters through a two-flop synchronizer and is then used synchronously, so the core enters
 reset within four ``clk`` edges after ``rst_n`` falls and leaves it within four edges after ``rst_n`` rises. While the core is in
 reset ``ev0_ready``, ``ev1_ready``, ``res0_valid``, ``res1_valid`` and ``cph_sample_valid`` are 0 and masks are
-ignored. The reset clears every valid bit, pending entry, queue, counter and impairment generator and returns the core's
-copy of the configuration to the reset values. It must last at least 48 ``clk`` cycles, so that no mask for a sample
-sent before it can arrive after it.
+ignored. ``STATUS`` shows the core in reset at most 4 ``clk`` plus 3 ``pclk`` cycles after ``rst_n`` falls. The reset
+clears every valid bit, pending entry, queue, counter and impairment generator and returns the core's copy of the
+configuration to the reset values. It must last at least 48 ``clk`` cycles, so that no mask for a sample sent before it
+can arrive after it.
 
 The APB reset ``presetn`` enters through its own two-flop synchronizer. It returns the register file to its reset
 values, and ``STATUS`` to "core in reset" until the ``pclk`` side has seen the core's state again. It must last at least
@@ -654,6 +655,10 @@ core always runs with the register file's values. During that transfer no event 
 
 - After ``rst_n`` alone ends, the first event is accepted at most 16 ``pclk`` cycles later.
 - After ``presetn`` alone ends, registers other than ``ID`` and ``STATUS`` answer with ``pslverr`` for at most 8
-  ``pclk`` cycles, then normally. Events already accepted are completed under the old configuration before the
-  transfer takes effect.
+  ``pclk`` cycles, then normally. The transfer that follows first drains the core like any transfer, so events
+  already accepted complete under the old configuration. From a drained core the first event is accepted at most 16
+  ``pclk`` cycles after ``presetn`` ends.
 - After both, the first event is accepted at most 16 ``pclk`` cycles after the later one ends.
+
+Either clock may stop for any time outside its own reset, and the other domain keeps working meanwhile. A transfer or
+a counter copy waits until both clocks run.
