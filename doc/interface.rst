@@ -482,8 +482,10 @@ Order of results
 ----------------
 
 An engine's TX_BLOCKED, ACK_HEADER, ACK_RANGES, ACK_RECEIVED and OPENED results leave in the order of their events.
-TX_PACKET results leave after their masks return, so they can come in any order against each other and against the
-engine's other results. Results of different engines on one channel interleave freely, but never inside a result.
+TX_PACKET results leave after their masks return, so they can come in any order against the engine's other results.
+Within an engine, masked results move into the engine's result queue oldest first, in the order in which their masks
+arrived, and a mask never passes an older masked result of its engine. Results of different engines on one channel
+interleave freely, but never inside a result.
 
 Cipher interface
 ----------------
@@ -499,7 +501,8 @@ once its engine's result queue has taken the masked result, so a tag can be hand
 result is accepted at the west port. An engine with no free pending entry stops issuing TX events, and the other event
 types behind them wait. ``cph_sample_ready`` may be held low for any number of cycles: samples then wait in their
 pending entries, which fill and stop TX issue in the same way. While ``cph_sample_ready`` is high and samples wait in
-the engines, the port offers a sample in every cycle, so the sample path carries one sample a cycle.
+the engines, the port offers a sample in every cycle, so the sample path carries one sample a cycle. Within an engine,
+waiting samples are offered oldest first, in the order in which their transmits were accepted.
 
 Latency
 -------
