@@ -509,10 +509,10 @@ Latency
 
 Latency is counted from the cycle in which an event is accepted at the west port to the cycle in which the first beat of
 its result is valid there, with the result channels ready and no other traffic. For TX_PACKET the cycles between the
-sample's handshake and the mask's arrival are left out. The latency is at most 12 cycles for every result kind, and it
-does not depend on the cycle parity of the event or on the engine. For an ACK frame this holds when the frame has at
-most ``ACK_RANGES_PER_CYCLE`` ranges (2); the header gives the range count, so each further group of
-``ACK_RANGES_PER_CYCLE`` ranges delays the header by one cycle.
+sample's handshake and the mask's arrival are left out. The latency does not depend on the cycle parity of the event
+or on the engine. It is at most 12 cycles for an ACK frame of at most ``ACK_RANGES_PER_CYCLE`` ranges (2) counting the
+first, and for every other result. A frame with more ranges takes one more cycle for each further group of
+``ACK_RANGES_PER_CYCLE`` ranges, so a frame of 32 ranges takes 27 cycles.
 
 Registers
 ---------

@@ -220,8 +220,8 @@ The rules for when an ACK is due (``ack_now``, ``ACK_EVERY`` and a pending ACK) 
   one- or two-byte variable-length integers. Window values stay below 256, so four ranges a cycle give at most 16
   bytes, which fits one 128-bit beat. With more ranges a cycle a byte packer carries the excess into the next beat.
 - The header beat carries the range count and the byte count, so it leaves only after the last group of ranges is
-  found. A frame with more than ``ACK_RANGES_PER_CYCLE`` ranges therefore delays its header by one cycle for each
-  further group.
+  found. A frame of more than ``ACK_RANGES_PER_CYCLE`` ranges therefore misses the 12-cycle latency target (see
+  `Targets`_), by the delay that ``doc/interface.rst`` (Latency) gives.
 - A second snapshot register lets the next ACK wait while the encoder is busy. Issue stalls only when both are full,
   and the update register then holds its value.
 - The encoder has three stages after the update register: rotation and edges into the snapshot register, octet
