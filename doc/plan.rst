@@ -339,6 +339,9 @@ Each engine accepts one event every two cycles, because an event takes a read an
 Eight engines give four events a cycle against the two that the event channels can offer (1.8 G events/s), which is
 headroom for uneven hashing.
 
+On ACK frames back to back an engine encodes ``ACK_RANGES_PER_CYCLE`` ranges a cycle, with a fixed cost of FIXME-COST
+cycles for each frame.
+
 The throughput figure is measured by the workload run (``+test=workload``), which prints
 ``FIGURE events_per_kcycle N``. Its workload is:
 
