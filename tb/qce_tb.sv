@@ -20,6 +20,15 @@ module qce_tb;
   localparam int SWITCH_GAP = 8;         // acceptance gap that marks a transfer after presetn
   localparam int MAX_ERRORS = 20;
 
+  // RULES OF THE INTERFACE
+  localparam int LATENCY_LIMIT = 12;     // cycles, also bounds each half of a transmit's path
+  localparam int PENDING_ENTRIES = 20;
+  localparam int ACK_RANGES_PER_CYCLE = 2;
+  localparam int ENGINE_RATE = 500;      // events per 1,000 cycles, one every two cycles
+
+  // Cycles that a sustained ACK frame takes beyond its groups of ACK_RANGES_PER_CYCLE ranges
+  localparam int ACK_FRAME_OVERHEAD = 2;
+
   // PLUSARGS
   string test_name;
   int unsigned seed;
@@ -156,12 +165,16 @@ module qce_tb;
   typedef struct packed {
     bit [127:0] data;
     bit [31:0]  accept_cycle;
+    bit [31:0]  ahead;                   // older samples of the engine still awaited at acceptance
   } expected_sample_t;
 
   typedef struct packed {
     bit [127:0] data;
     bit [31:0]  accept_cycle;
     bit [31:0]  excluded;
+    bit [31:0]  mask_cycle;
+    bit [31:0]  ahead;                   // older masked results of the engine still awaited at the mask
+    bit [31:0]  ready_mark;              // ready cycles of the channel before the mask
   } expected_packet_t;
 
   expected_beat_t   exp_ord [8][$];
@@ -201,6 +214,10 @@ module qce_tb;
   // per result kind counts for the summary
   int unsigned kind_count [8];
 
+  // ranges of the ACK frames seen at the ports, counting the first
+  int unsigned header_ranges_last;
+  int unsigned header_ranges_least;
+
   // EVENT SOURCES
   bit [127:0]  ev_q [2][$];
   int unsigned ev_not_before [2][$];
@@ -218,10 +235,18 @@ module qce_tb;
   int unsigned accepted_on [2];          // events accepted on each channel
   int unsigned accept_cycle_on [2];      // cycle of each channel's last acceptance
   bit [1:0]    tx_space_force;           // 0 random, else force space - 1
+  bit          pool_in_turn;             // take the pool's handles in order instead of at random
+  int unsigned pool_next;
 
   // RESULT CHANNEL POLICY
   int unsigned res_ready_pct [2];
   int unsigned res_stall_left [2];
+  int unsigned res_ready_period [2];      // ready one cycle in this many, 0 for res_ready_pct
+  bit          res_bursts [2];            // ready in random bursts on and off
+  bit          res_burst_on [2];
+  int unsigned res_burst_left [2];
+  int unsigned res_ready_count [2];       // cycles with res_ready high so far
+  int unsigned beats_on [2];              // beats accepted on each channel so far
 
   // CIPHER MODEL
   bit          tag_busy [256];
@@ -235,6 +260,8 @@ module qce_tb;
   int unsigned mask_delay;
   int unsigned mask_min;
   int unsigned sample_ready_pct;
+  int unsigned sample_ready_period;      // ready one cycle in this many, 0 for sample_ready_pct
+  int unsigned sample_ready_count;       // cycles with cph_sample_ready high so far
   bit [7:0]    inject_q [$];
   bit [7:0]    late_q [$];
   int unsigned masks_injected;
@@ -249,6 +276,31 @@ module qce_tb;
   int unsigned stored_peak [8];          // most TX_PACKET results awaited at once after their masks
   int unsigned pn_length_seen [4];       // samples by packet-number length
   int unsigned last_sample_cycle [8];    // cycle of each engine's last sample handshake
+
+  // ORDER AND WAIT OF SAMPLES AND MASKED RESULTS
+  bit          turns_checked;            // each engine's samples and masked results must leave oldest first
+  bit          sample_bounded;
+  int unsigned sample_turn;              // cycles between two samples of the engine at the port
+  bit          masked_bounded;
+  bit          masked_in_ready_cycles;   // masked waits counted in ready cycles of the channel, not cycles
+  int unsigned masked_turn;              // per older masked result, 0 for the fixed bound masked_slack
+  int unsigned masked_slack;
+  int unsigned sample_order_misses;
+  int unsigned masked_order_misses;
+  int unsigned sample_wait_misses;
+  int unsigned masked_wait_misses;
+  int unsigned samples_timed;
+  int unsigned masked_timed;
+  int unsigned sample_wait_worst;
+  int unsigned masked_wait_worst;
+  int unsigned sample_ahead_worst;
+  int unsigned masked_ahead_worst;
+  int unsigned sample_excess_worst;
+  int unsigned masked_excess_worst;
+  string       sample_order_first;
+  string       masked_order_first;
+  string       sample_wait_example;
+  string       masked_wait_example;
 
   // An ordered result that must wait behind a stalled transmit
   bit          marker_armed;
@@ -359,9 +411,16 @@ module qce_tb;
   endfunction
 
   function automatic bit [127:0] gen_event();
-    bit [10:0] handle = (pool.size() != 0) ? pool[below(pool.size())] : 11'(rnd());
-    int unsigned r = below(100);
+    bit [10:0] handle;
+    int unsigned r;
     bit [1:0] space;
+    if (pool_in_turn && pool.size() != 0) begin
+      handle = pool[pool_next % pool.size()];
+      pool_next++;
+    end else begin
+      handle = (pool.size() != 0) ? pool[below(pool.size())] : 11'(rnd());
+    end
+    r = below(100);
     if (tx_space_force != 0) space = tx_space_force - 1;
     else space = chance(70) ? 2'(2 + below(2)) : 2'(below(2));
     if (r < mix_rx) begin
@@ -410,6 +469,9 @@ module qce_tb;
     if (random_inputs) start_state_free = 1'b1;
     else if (rst_low > RESET_GRACE) start_state_free = 1'b0;
 
+    for (int ch = 0; ch < 2; ch++) res_ready_count[ch] += res_ready[ch];
+    sample_ready_count += cph_sample_ready;
+
     if (rst_low > RESET_GRACE && !random_inputs) begin
       if (ev_ready[0] || ev_ready[1]) fail("ev_ready high while the core is in reset");
       if (res_valid[0] || res_valid[1]) fail("res_valid high while the core is in reset");
@@ -445,7 +507,7 @@ module qce_tb;
         rec.accept_cycle = cyc;
         exp_ord[engine].push_back(rec);
       end
-      if (has_sample) exp_smp[engine].push_back({sample, 32'(cyc)});
+      if (has_sample) exp_smp[engine].push_back({sample, 32'(cyc), 32'(exp_smp[engine].size())});
       last_accept_time = $realtime;
     end
     if ((ev_valid[0] || ev_valid[1]) && !accepted[0] && !accepted[1]) stall_run++;
@@ -466,7 +528,10 @@ module qce_tb;
       prev_res_data[ch] = res_data[ch];
       prev_res_kind[ch] = res_kind[ch];
       prev_res_last[ch] = res_last[ch];
-      if (res_valid[ch] && res_ready[ch]) check_beat(ch, res_data[ch], res_kind[ch], res_last[ch]);
+      if (res_valid[ch] && res_ready[ch]) begin
+        beats_on[ch]++;
+        check_beat(ch, res_data[ch], res_kind[ch], res_last[ch]);
+      end
     end
 
     // SAMPLES TO THE CIPHER
@@ -505,6 +570,15 @@ module qce_tb;
       end else if (res_stall_left[ch] != 0) begin
         res_stall_left[ch]--;
         res_ready_policy[ch] <= 1'b0;
+      end else if (res_ready_period[ch] != 0) begin
+        res_ready_policy[ch] <= (cyc + 1) % res_ready_period[ch] == 0;
+      end else if (res_bursts[ch]) begin
+        if (res_burst_left[ch] == 0) begin
+          res_burst_on[ch] = !res_burst_on[ch];
+          res_burst_left[ch] = res_burst_on[ch] ? 1 + below(16) : 1 + below(48);
+        end
+        res_burst_left[ch]--;
+        res_ready_policy[ch] <= res_burst_on[ch];
       end else begin
         res_ready_policy[ch] <= chance(res_ready_pct[ch]);
       end
@@ -555,6 +629,7 @@ module qce_tb;
       foreach (exp_tx[engine][i]) begin
         if (exp_tx[engine][i].data == data) begin
           note_latency(exp_tx[engine][i].accept_cycle, exp_tx[engine][i].excluded);
+          if (turns_checked) masked_turn_check(ch, engine, i, exp_tx[engine][i]);
           exp_tx[engine].delete(i);
           found = 1'b1;
           break;
@@ -579,6 +654,10 @@ module qce_tb;
                      ch, engine, kind, last, data, rec.beat.kind, rec.beat.last, rec.beat.data));
     end
     note_latency(rec.accept_cycle, 0);
+    if (kind == KIND_ACK_HEADER) begin
+      header_ranges_last = int'(data[74:69]) + 1;
+      if (header_ranges_last < header_ranges_least) header_ranges_least = header_ranges_last;
+    end
     if (!last) begin
       in_frame[ch] = 1'b1;
       frame_engine[ch] = engine;
@@ -606,6 +685,7 @@ module qce_tb;
       foreach (exp_smp[engine][i]) begin
         if (exp_smp[engine][i].data == data) begin
           tag_accept_cycle[tag] = exp_smp[engine][i].accept_cycle;
+          if (turns_checked) sample_turn_check(engine, i, exp_smp[engine][i]);
           exp_smp[engine].delete(i);
           found = 1'b1;
           break;
@@ -620,6 +700,72 @@ module qce_tb;
     last_sample_cycle[engine] = cyc;
     if (tags_in_engine(engine) > max_tags_busy[engine]) max_tags_busy[engine] = tags_in_engine(engine);
     schedule_mask(tag);
+  endfunction
+
+  // A sample must be the oldest that its engine still owes, and leave within its bound.
+  function automatic void sample_turn_check(int unsigned engine, int unsigned index, expected_sample_t rec);
+    int unsigned waited = cyc - rec.accept_cycle;
+    int unsigned bound = sample_turn * (rec.ahead + 1) + LATENCY_LIMIT;
+    samples_timed++;
+    if (index != 0) begin
+      if (sample_order_misses == 0)
+        sample_order_first = $sformatf("engine %0d, transmit accepted in cycle %0d before one accepted in cycle %0d",
+                                       engine, rec.accept_cycle, exp_smp[engine][0].accept_cycle);
+      sample_order_misses++;
+    end
+    if (waited > sample_wait_worst) sample_wait_worst = waited;
+    if (rec.ahead > sample_ahead_worst) sample_ahead_worst = rec.ahead;
+    if (sample_bounded && waited > bound) begin
+      if (waited - bound > sample_excess_worst) begin
+        sample_excess_worst = waited - bound;
+        sample_wait_example = $sformatf("engine %0d, accepted in cycle %0d with %0d older samples owed, sent after %0d cycles, bound %0d",
+                                        engine, rec.accept_cycle, rec.ahead, waited, bound);
+      end
+      sample_wait_misses++;
+    end
+  endfunction
+
+  // A masked result must follow every masked result of its engine whose mask came earlier, and leave
+  // within its bound.
+  function automatic void masked_turn_check(int unsigned ch, int unsigned engine, int unsigned index, expected_packet_t rec);
+    int unsigned waited = masked_in_ready_cycles ? res_ready_count[ch] - rec.ready_mark : cyc - rec.mask_cycle;
+    int unsigned bound = masked_turn * (rec.ahead + 1) + masked_slack;
+    masked_timed++;
+    if (index != 0) begin
+      if (masked_order_misses == 0)
+        masked_order_first = $sformatf("engine %0d, mask in cycle %0d before one in cycle %0d",
+                                       engine, rec.mask_cycle, exp_tx[engine][0].mask_cycle);
+      masked_order_misses++;
+    end
+    if (waited > masked_wait_worst) masked_wait_worst = waited;
+    if (rec.ahead > masked_ahead_worst) masked_ahead_worst = rec.ahead;
+    if (masked_bounded && waited > bound) begin
+      if (waited - bound > masked_excess_worst) begin
+        masked_excess_worst = waited - bound;
+        masked_wait_example = $sformatf("engine %0d, mask in cycle %0d with %0d older masked results owed, sent after %0d, bound %0d",
+                                        engine, rec.mask_cycle, rec.ahead, waited, bound);
+      end
+      masked_wait_misses++;
+    end
+  endfunction
+
+  function automatic void turns_clear();
+    sample_order_misses = 0;
+    masked_order_misses = 0;
+    sample_wait_misses = 0;
+    masked_wait_misses = 0;
+    samples_timed = 0;
+    masked_timed = 0;
+    sample_wait_worst = 0;
+    masked_wait_worst = 0;
+    sample_ahead_worst = 0;
+    masked_ahead_worst = 0;
+    sample_excess_worst = 0;
+    masked_excess_worst = 0;
+    sample_order_first = "";
+    masked_order_first = "";
+    sample_wait_example = "";
+    masked_wait_example = "";
   endfunction
 
   function automatic int unsigned tags_in_engine(int unsigned engine);
@@ -667,7 +813,8 @@ module qce_tb;
       return;
     end
 
-    cph_sample_ready <= chance(sample_ready_pct) || cyc + 1 == ready_pulse_cycle;
+    if (sample_ready_period != 0) cph_sample_ready <= (cyc + 1) % sample_ready_period == 0;
+    else cph_sample_ready <= chance(sample_ready_pct) || cyc + 1 == ready_pulse_cycle;
     if (sched_valid[slot]) begin
       sched_valid[slot] = 1'b0;
       tag = sched_tag[slot];
@@ -681,7 +828,8 @@ module qce_tb;
       if (!tag_stale[tag]) begin
         engine = tag[7:5];
         exp_tx[engine].push_back({protect(tag_sample[tag], mask), 32'(tag_accept_cycle[tag]),
-                                  32'(cyc + 1 - tag_sample_cycle[tag])});
+                                  32'(cyc + 1 - tag_sample_cycle[tag]), 32'(cyc + 1), 32'(exp_tx[engine].size()),
+                                  32'(res_ready_count[engine / 4])});
       end
     end else if (inject_q.size() != 0) begin
       tag = inject_q.pop_front();
@@ -1193,12 +1341,23 @@ module qce_tb;
     tx_len_max = 1200;
     tx_space_force = 0;
     pool.delete();
-    res_ready_pct[0] = 100;
-    res_ready_pct[1] = 100;
+    pool_in_turn = 1'b0;
+    pool_next = 0;
+    for (int ch = 0; ch < 2; ch++) begin
+      res_ready_pct[ch] = 100;
+      res_ready_period[ch] = 0;
+      res_bursts[ch] = 1'b0;
+      res_burst_on[ch] = 1'b0;
+      res_burst_left[ch] = 0;
+    end
     mask_mode = 0;
     mask_delay = 20;
     mask_min = 1;
     sample_ready_pct = 100;
+    sample_ready_period = 0;
+    turns_checked = 1'b0;
+    sample_bounded = 1'b0;
+    masked_bounded = 1'b0;
   endtask
 
   // DIRECTED CASES
@@ -1556,8 +1715,8 @@ module qce_tb;
   endtask
 
   // TESTS
-  task automatic run_test();
-    case (test_name)
+  task automatic run_one(string name);
+    case (name)
       "workload":     test_workload();
       "latency":      test_latency();
       "order":        test_order();
@@ -1570,9 +1729,25 @@ module qce_tb;
       "apb_reset":    test_apb_reset();
       "reset_sweep":  test_reset_sweep();
       "random_start": test_random_start();
-      default:        fail({"unknown test ", test_name});
+      "fairness":     test_fairness();
+      "engine_rate":  test_engine_rate();
+      "ack_rate":     test_ack_rate();
+      "ack_latency":  test_ack_latency();
+      default:        fail({"unknown test ", name});
     endcase
     drain();
+  endtask
+
+  // A run may name several tests, separated by commas, which run in turn from the bench's defaults.
+  task automatic run_test();
+    int unsigned start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        if (start != 0) traffic_defaults();
+        run_one(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     clk_cycles(300);
     if (outstanding_now != 0) fail("results outstanding at the end");
   endtask
@@ -2497,6 +2672,284 @@ module qce_tb;
     end
   endtask
 
+  // ORDER AND WAIT OF SAMPLES AND MASKED RESULTS
+  // An engine offers its waiting samples oldest first, in the order in which their transmits were
+  // accepted, and its masked results enter its result queue oldest first, in the order in which their
+  // masks arrived. A sample or masked result with n older ones of its engine still owed therefore
+  // leaves within n + 1 turns of the slow port. Its own path through an idle engine comes on top, and
+  // the latency limit bounds it on either side of the cipher block's turnaround.
+  // The port and channel use are those of the traffic after its first 300 cycles, in percent of their
+  // ready cycles. A bound is only tested where its port is the limit.
+  function automatic void turns_report(string phase, int unsigned port_use, int unsigned channel_use,
+                                       int unsigned ahead_floor);
+    string unit = masked_in_ready_cycles ? "ready cycles" : "cycles";
+    $display("fairness: %s: %0d samples, longest wait %0d cycles, at most %0d older ones owed, port use %0d%%", phase,
+             samples_timed, sample_wait_worst, sample_ahead_worst, port_use);
+    $display("fairness: %s: %0d masked results, longest wait %0d %s, at most %0d older ones owed, channel 0 use %0d%%",
+             phase, masked_timed, masked_wait_worst, unit, masked_ahead_worst, channel_use);
+    if (samples_timed == 0 || masked_timed == 0) fail($sformatf("fairness: %s: no transmit was completed", phase));
+    if (sample_bounded && port_use < 90)
+      fail($sformatf("fairness: %s: the cipher port carried a sample in %0d%% of its ready cycles, so it was not the limit",
+                     phase, port_use));
+    if (masked_bounded && !masked_in_ready_cycles && channel_use < 90)
+      fail($sformatf("fairness: %s: channel 0 carried a beat in %0d%% of its ready cycles, so it was not the limit", phase,
+                     channel_use));
+    if (masked_bounded && masked_ahead_worst < ahead_floor)
+      fail($sformatf("fairness: %s: at most %0d masked results were owed at once, the channel was never the limit",
+                     phase, masked_ahead_worst));
+    if (sample_order_misses != 0)
+      fail($sformatf("fairness: %s: %0d samples overtook an older sample of their engine, first %s", phase,
+                     sample_order_misses, sample_order_first));
+    if (masked_order_misses != 0)
+      fail($sformatf("fairness: %s: %0d masked results overtook one whose mask came earlier, first %s", phase,
+                     masked_order_misses, masked_order_first));
+    if (sample_wait_misses != 0)
+      fail($sformatf("fairness: %s: %0d samples over their bound, worst %s", phase, sample_wait_misses,
+                     sample_wait_example));
+    if (masked_wait_misses != 0)
+      fail($sformatf("fairness: %s: %0d masked results over their bound, worst %s", phase, masked_wait_misses,
+                     masked_wait_example));
+  endfunction
+
+  task automatic fairness_phase(string phase, int unsigned cycles, int unsigned ahead_floor);
+    int unsigned samples_before;
+    int unsigned sample_ready_before;
+    int unsigned beats_before;
+    int unsigned channel_ready_before;
+    int unsigned port_use;
+    int unsigned channel_use;
+    drain();
+    turns_clear();
+    turns_checked = 1'b1;
+    traffic_on = 1'b1;
+    clk_cycles(300);
+    samples_before = samples_seen;
+    sample_ready_before = sample_ready_count;
+    beats_before = beats_on[0];
+    channel_ready_before = res_ready_count[0];
+    clk_cycles(cycles - 300);
+    port_use = (samples_seen - samples_before) * 100 / (sample_ready_count - sample_ready_before);
+    channel_use = (beats_on[0] - beats_before) * 100 / (res_ready_count[0] - channel_ready_before);
+    traffic_on = 1'b0;
+    drain();
+    turns_checked = 1'b0;
+    turns_report(phase, port_use, channel_use, ahead_floor);
+  endtask
+
+  task automatic test_fairness();
+    bit [10:0] handle;
+    reset_both();
+
+    // One connection with transmits on both channels in every cycle, the cipher port ready one cycle
+    // in four and every mask at 32 cycles. The port serves the engine in each of its ready cycles while
+    // samples wait, because at most 9 entries can wait for masks.
+    configure_all(11'h000, 5'd0, 4'd1, RESET_RANGE_LIMIT, RESET_INIT_CWND);
+    handle = model.handle_of(2, 37);
+    push_event(0, make_open(handle, 24'hFFFFFF), 0);
+    drain();
+    pool.delete();
+    pool.push_back(handle);
+    mix_rx = 0;
+    mix_tx = 100;
+    mix_ackrx = 0;
+    tx_space_force = 2'd3;
+    tx_len_max = 1;
+    sample_ready_period = 4;
+    mask_mode = 0;
+    mask_delay = 32;
+    sample_bounded = 1'b1;
+    sample_turn = 4;
+    fairness_phase("slow cipher port", 2500, 0);
+    sample_bounded = 1'b0;
+
+    // The same stream with the cipher port always ready, every mask one cycle after its sample and
+    // the engine's result channel ready one cycle in four
+    sample_ready_period = 0;
+    mask_delay = 1;
+    res_ready_period[0] = 4;
+    masked_bounded = 1'b1;
+    masked_turn = 4;
+    masked_slack = LATENCY_LIMIT;
+    fairness_phase("slow result channel", 2500, 0);
+    res_ready_period[0] = 0;
+
+    // Random events on 400 connections of every engine, half of them transmits, with channel 0 ready
+    // in random bursts and channel 1 ready in 70% of cycles. Four engines share a channel in turn.
+    // Oldest first leaves at most 19 older masked results of its engine ahead of a masked result. The
+    // engine's ordered results can pass it only until its pending entries are taken and transmit issue
+    // stops, which we allow as two events an entry of up to two beats each. That is 4 x (20 + 80) ready
+    // cycles of the channel, plus the latency limit.
+    configure_all(11'h3D2, 5'd0, 4'd2, 6'd2, 24'hFFFFFF);
+    set_pool_engines(8'hFF, 50);
+    mix_rx = 30;
+    mix_tx = 50;
+    mix_ackrx = 20;
+    tx_space_force = 2'd0;
+    tx_len_max = 64;
+    sample_ready_pct = 70;
+    mask_mode = 1;
+    mask_min = 1;
+    res_bursts[0] = 1'b1;
+    res_ready_pct[1] = 70;
+    masked_in_ready_cycles = 1'b1;
+    masked_turn = 0;
+    masked_slack = 4 * (PENDING_ENTRIES + 4 * PENDING_ENTRIES) + LATENCY_LIMIT;
+    fairness_phase("random bursts", 4000, PENDING_ENTRIES / 2);
+    masked_bounded = 1'b0;
+    masked_in_ready_cycles = 1'b0;
+    check_counters("fairness", 0);
+  endtask
+
+  // SUSTAINED RATES
+  // Both channels carry events for one engine in every cycle, its 256 slots in turn so that no event
+  // meets a recent one on its connection. The 2,000-cycle window can cut an event at either end, so
+  // we allow 1% below one event every two cycles.
+  task automatic engine_rate_check(string what, int unsigned engine, int unsigned rx, int unsigned tx, int unsigned ackrx);
+    int unsigned start_events;
+    int unsigned start_cycle;
+    int unsigned taken;
+    int unsigned cycles;
+    pool.delete();
+    for (int slot = 0; slot < 256; slot++) pool.push_back(model.handle_of(engine, slot));
+    pool_in_turn = 1'b1;
+    pool_next = 0;
+    mix_rx = rx;
+    mix_tx = tx;
+    mix_ackrx = ackrx;
+    traffic_on = 1'b1;
+    clk_cycles(300);
+    start_events = events_since_reset;
+    start_cycle = cyc;
+    clk_cycles(2000);
+    taken = events_since_reset - start_events;
+    cycles = cyc - start_cycle;
+    traffic_on = 1'b0;
+    drain();
+    pool_in_turn = 1'b0;
+    $display("engine_rate: %s on engine %0d, %0d events in %0d cycles, %0d per 1,000", what, engine, taken, cycles,
+             taken * 1000 / cycles);
+    if (taken * 1000 < cycles * (ENGINE_RATE - ENGINE_RATE / 100))
+      fail($sformatf("engine_rate: %s on engine %0d, %0d events in %0d cycles, under one every two cycles", what,
+                     engine, taken, cycles));
+  endtask
+
+  task automatic test_engine_rate();
+    reset_both();
+    configure_all(11'h0B4, 5'd0, 4'd1, 6'd1, RESET_INIT_CWND);
+    engine_rate_check("OPEN", 1, 0, 0, 0);
+    engine_rate_check("ACKRX", 6, 0, 0, 100);
+    engine_rate_check("40% RX, 30% TX, 30% ACKRX", 3, 40, 30, 30);
+    check_counters("engine_rate", 0);
+  endtask
+
+  // Eight connections of one engine take every other packet number, more of them than the range limit,
+  // so that each later RX two above its connection's top adds a range and asks for a full frame.
+  // Channel 0 carries connections 0, 2, 4 and 6 in turn, channel 1 the others.
+  task automatic ack_rate_check(int unsigned ranges, int unsigned engine);
+    bit [10:0] handle [8];
+    bit [31:0] top [8];
+    int unsigned turn [2];
+    int unsigned frames_before;
+    int unsigned events_before;
+    int unsigned start_events;
+    int unsigned start_cycle;
+    int unsigned frames;
+    int unsigned cycles;
+    int unsigned limit = (ranges + ACK_RANGES_PER_CYCLE - 1) / ACK_RANGES_PER_CYCLE + ACK_FRAME_OVERHEAD;
+
+    configure_all(11'h0B4, 5'd0, 4'd15, 6'(ranges), RESET_INIT_CWND);
+    for (int c = 0; c < 8; c++) begin
+      handle[c] = model.handle_of(engine, 20 + c);
+      top[c] = 32'd1000;
+      for (int i = 0; i < int'(ranges) + 8; i++) begin
+        push_event(c % 2, make_rx(handle[c], top[c], 1'b0), 0);
+        top[c] += 2;
+      end
+    end
+    drain();
+    stop_block();
+    configure(ADDR_ACK_EVERY, 32'd1);
+    start_block();
+
+    turn[0] = 0;
+    turn[1] = 1;
+    frames_before = model.frames;
+    events_before = events_since_reset;
+    header_ranges_least = 32;
+    for (int n = 0; n < 3300; n++) begin
+      if (n == 300) begin
+        start_events = events_since_reset;
+        start_cycle = cyc;
+      end
+      for (int ch = 0; ch < 2; ch++) begin
+        while (ev_q[ch].size() < 2) begin
+          push_event(ch, make_rx(handle[turn[ch]], top[turn[ch]], 1'b0), 0);
+          top[turn[ch]] += 2;
+          turn[ch] = (turn[ch] + 2) % 8;
+        end
+      end
+      @(negedge clk);
+    end
+    frames = events_since_reset - start_events;
+    cycles = cyc - start_cycle;
+    drain();
+
+    $display("ack_rate: %0d ranges on engine %0d, %0d frames in %0d cycles, %0d.%0d cycles a frame, limit %0d", ranges,
+             engine, frames, cycles, cycles / frames, (cycles * 10 / frames) % 10, limit);
+    if (model.frames - frames_before != events_since_reset - events_before || header_ranges_least != ranges)
+      fail($sformatf("ack_rate: not every RX gave a frame of %0d ranges (%0d frames for %0d RX, fewest ranges %0d)",
+                     ranges, model.frames - frames_before, events_since_reset - events_before, header_ranges_least));
+    if (cycles > (frames + 1) * limit)
+      fail($sformatf("ack_rate: frames of %0d ranges took %0d cycles for %0d frames, over %0d cycles a frame", ranges,
+                     cycles, frames, limit));
+  endtask
+
+  task automatic test_ack_rate();
+    reset_both();
+    ack_rate_check(16, 4);
+    ack_rate_check(32, 2);
+    check_counters("ack_rate", 0);
+  endtask
+
+  // One RX at a time on a fresh connection, each two above the last, so the r-th frame holds r ranges.
+  // Each further group of ACK_RANGES_PER_CYCLE ranges after the first may delay the header by a cycle.
+  task automatic test_ack_latency();
+    int unsigned engines [4] = '{1, 2, 5, 6};
+    int unsigned worst [33];
+    int unsigned limit;
+    bit [10:0] handle;
+    string late;
+    reset_both();
+    configure_all(11'h0B4, 5'd0, 4'd1, 6'd32, RESET_INIT_CWND);
+    for (int r = 0; r <= 32; r++) worst[r] = 0;
+    measure_latency = 1'b1;
+    foreach (engines[sweep]) begin
+      handle = model.handle_of(engines[sweep], 90 + sweep);
+      for (int r = 1; r <= 32; r++) begin
+        drain();
+        clk_cycles(20);
+        if ((cyc + 1) % 2 != sweep % 2) @(negedge clk);
+        latency_seen = 0;
+        push_event(r % 2, make_rx(handle, 32'(100 + 2 * r), 1'b0), cyc + 1);
+        drain();
+        if (latency_seen != 1 || header_ranges_last != r)
+          fail($sformatf("ack_latency: RX %0d on engine %0d gave %0d results, the last frame of %0d ranges", r,
+                         engines[sweep], latency_seen, header_ranges_last));
+        else if (latency_last > worst[r]) worst[r] = latency_last;
+      end
+    end
+    measure_latency = 1'b0;
+
+    late = "";
+    for (int r = 1; r <= 32; r++) begin
+      limit = LATENCY_LIMIT + (r + ACK_RANGES_PER_CYCLE - 1) / ACK_RANGES_PER_CYCLE - 1;
+      $display("ack_latency: %2d ranges  %2d cycles  limit %2d", r, worst[r], limit);
+      if (worst[r] > limit) late = {late, $sformatf(" %0d (%0d)", r, worst[r])};
+    end
+    if (late != "") fail({"ack_latency: frames later than the limit, ranges (cycles):", late});
+    check_counters("ack_latency", 0);
+  endtask
+
   // START
   initial begin
     rng_state = 64'h2545_F491_4F6C_DD1D;
@@ -2543,7 +2996,13 @@ module qce_tb;
     marker_armed = 1'b0;
     marker_handle = '0;
     marker_cycle = 0;
+    turns_clear();
+    sample_ready_count = 0;
+    header_ranges_last = 0;
+    header_ranges_least = 0;
     for (int ch = 0; ch < 2; ch++) begin
+      res_ready_count[ch] = 0;
+      beats_on[ch] = 0;
       in_frame[ch] = 1'b0;
       frame_engine[ch] = 0;
       accepted_on[ch] = 0;
