@@ -50,11 +50,11 @@
       "+test=impairment +seed=5",
       "+test=cipher +seed=6",
       "+test=backpressure +seed=7",
-      "+test=registers +seed=8",
-      "+test=core_reset +seed=9",
-      "+test=apb_reset +seed=10",
+      "+test=random_start,registers +seed=8",
+      "+test=core_reset,apb_reset +seed=9",
       "+test=reset_sweep +seed=11",
-      "+test=random_start +seed=12"
+      "+test=fairness +seed=13",
+      "+test=engine_rate,ack_rate,ack_latency +seed=14"
     ],
     "instance": "dut.u_engine0"
   },
