@@ -66,87 +66,128 @@ module qce_eng_tx (
 
   assign mask_seen = mask_valid_q;
 
-  // ENTRY SEARCH
-  // Each search picks the lowest entry in its state as a one-hot vector, from a prefix OR tree whose
-  // levels are kept. Without the keep, synthesis folds such trees and the wide muxes below into
-  // 20-stage ripple chains, which its own delay target allows but placement does not.
+  // FREE ENTRY SEARCH
+  // A new TX takes the lowest free entry as a one-hot vector, from a prefix OR tree whose levels are
+  // kept. Without the keep, synthesis folds such a tree and the wide muxes below into 20-stage ripple
+  // chains, which its own delay target allows but placement does not.
   localparam int LEVELS = $clog2(ENTRIES);
   localparam int GROUP = 4;                // entries in each kept part of a mux
   localparam int PARTS = ENTRIES / GROUP;
 
   logic [ENTRIES-1:0] is_free;
-  logic [ENTRIES-1:0] is_sample;
-  logic [ENTRIES-1:0] is_masked;
   logic [ENTRIES-1:0] is_wait;
-  logic [ENTRIES-1:0] sample_waiting;      // copy of state == SAMPLE for the sample search
   logic [ENTRIES-1:0] mask_select;
-  logic [ENTRIES-1:0] search_set [3];      // free, sample, masked
-  logic [ENTRIES-1:0] search_first [3];
-  logic [2:0]         search_any;
   logic [ENTRIES-1:0] alloc_select;
-  logic [ENTRIES-1:0] sample_select;
-  logic [ENTRIES-1:0] wait_select;
-  logic               any_sample;
-  logic               any_masked;
+
+  (* keep *)
+  logic [ENTRIES-1:0] below [LEVELS+1];
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       is_free[i] = state[i] == FREE;
-      is_sample[i] = sample_waiting[i];
-      is_masked[i] = state[i] == MASKED;
       is_wait[i] = state[i] == WAIT;
       mask_select[i] = mask_entry_q == 5'(i);
     end
   end
 
-  assign search_set[0] = is_free;
-  assign search_set[1] = is_sample;
-  assign search_set[2] = is_masked;
+  assign below[0] = {is_free[ENTRIES-2:0], 1'b0};
 
-  for (genvar search = 0; search < 3; search++) begin : g_search
-    (* keep *)
-    logic [ENTRIES-1:0] below [LEVELS+1];
-
-    assign below[0] = {search_set[search][ENTRIES-2:0], 1'b0};
-
-    for (genvar level = 0; level < LEVELS; level++) begin : g_level
-      assign below[level+1] = below[level] | (below[level] << (1 << level));
-    end
-
-    assign search_first[search] = search_set[search] & ~below[LEVELS];
-    assign search_any[search] = search_set[search][ENTRIES-1] || below[LEVELS][ENTRIES-1];
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    assign below[level+1] = below[level] | (below[level] << (1 << level));
   end
 
-  assign alloc_select = search_first[0];
-  assign sample_select = search_first[1];
-  assign wait_select = search_first[2];
-  assign any_sample = search_any[1];
-  assign any_masked = search_any[2];
+  assign alloc_select = is_free & ~below[LEVELS];
 
-  // Entry indices for the tag, two levels deep as well
+  // Entry index for the tag, two levels deep as well
   logic [4:0] alloc_index;
-  logic [4:0] sample_index;
 
   (* keep *)
   logic [4:0] alloc_index_part [PARTS];
-  (* keep *)
-  logic [4:0] sample_index_part [PARTS];
 
   always_comb begin
     alloc_index = '0;
-    sample_index = '0;
     for (int part = 0; part < PARTS; part++) begin
       alloc_index_part[part] = '0;
-      sample_index_part[part] = '0;
       for (int j = 0; j < GROUP; j++) begin
         alloc_index_part[part] = alloc_index_part[part]
                                  | (alloc_select[GROUP*part + j] ? 5'(GROUP*part + j) : 5'd0);
-        sample_index_part[part] = sample_index_part[part]
-                                  | (sample_select[GROUP*part + j] ? 5'(GROUP*part + j) : 5'd0);
       end
       alloc_index = alloc_index | alloc_index_part[part];
-      sample_index = sample_index | sample_index_part[part];
     end
+  end
+
+  // ENTRY ORDER
+  // Entries waiting for the sample register, and masked entries waiting for the result queue, are
+  // each served in the order in which they entered that state. Each order is a ring of entry indices
+  // behind a head register, so the header muxes start from flops. The ring holds at most 19 indices in
+  // 20 slots, so it is empty exactly when its pointers are equal. The slot at the write pointer takes
+  // the incoming index in every cycle, pushed or not, so that the late push decision reaches only the
+  // write pointer and the head's valid bit.
+  localparam int ORDERS = 2;               // sample, masked
+
+  logic [ORDERS-1:0]  order_push;
+  logic [ORDERS-1:0]  order_pop;
+  logic [4:0]         order_entry [ORDERS];
+  logic [ORDERS-1:0]  head_valid;
+  logic [4:0]         head_index [ORDERS];
+  logic [ENTRIES-1:0] head_select [ORDERS];
+
+  for (genvar order = 0; order < ORDERS; order++) begin : g_order
+    logic [4:0]         ring [ENTRIES];
+    logic [4:0]         read_slot;
+    logic [4:0]         write_slot;
+    logic               ring_any;
+    logic               to_ring;
+    logic               head_load;
+    logic               valid_q;
+    logic [4:0]         index_q;
+    logic [ENTRIES-1:0] select;
+
+    assign ring_any = read_slot != write_slot;
+    assign to_ring = order_push[order] && valid_q && (!order_pop[order] || ring_any);
+    assign head_load = order_pop[order] || !valid_q;
+
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        if (write_slot == 5'(slot)) begin
+          ring[slot] <= order_entry[order];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_slot <= '0;
+        write_slot <= '0;
+        valid_q <= 1'b0;
+      end else begin
+        if (order_pop[order] && ring_any) begin
+          read_slot <= read_slot == 5'(ENTRIES - 1) ? 5'd0 : read_slot + 5'd1;
+        end
+        if (to_ring) begin
+          write_slot <= write_slot == 5'(ENTRIES - 1) ? 5'd0 : write_slot + 5'd1;
+        end
+        if (head_load) begin
+          valid_q <= ring_any || order_push[order];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_load) begin
+        index_q <= ring_any ? ring[read_slot] : order_entry[order];
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        select[i] = index_q == 5'(i);
+      end
+    end
+
+    assign head_valid[order] = valid_q;
+    assign head_index[order] = index_q;
+    assign head_select[order] = select;
   end
 
   // SAMPLE REGISTER
@@ -154,12 +195,11 @@ module qce_eng_tx (
   // its bus slot. The bus never grants an engine in two consecutive slots.
   logic sample_from_table;
   logic sample_from_txp;
-  logic table_waiting;
 
   assign known_taken = grant_q && presented;
   assign sample_free = !smp_valid || known_taken;
-  assign sample_from_table = sample_free && table_waiting;
-  assign sample_from_txp = sample_free && !table_waiting && txp_valid;
+  assign sample_from_table = sample_free && head_valid[0];
+  assign sample_from_txp = sample_free && !head_valid[0] && txp_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,22 +248,21 @@ module qce_eng_tx (
     end
   end
 
+  // SAMPLE ORDER
+  assign order_push[0] = txp_valid && !sample_from_txp;
+  assign order_pop[0] = sample_from_table;
+  assign order_entry[0] = alloc_index;
+
   // SAMPLE CANDIDATES
-  // The lowest entry waiting for the sample register is looked up a cycle ahead from the state, and
-  // an entry that starts to wait in that cycle is held beside it. The register never loads in two
-  // consecutive cycles, so when it loads, the lower of the two is exactly the lowest waiting entry.
+  // The header of the sample head is read a cycle ahead, and the beat of an entry that starts to wait
+  // in that cycle is held beside it. The register never loads in two consecutive cycles, so when it
+  // loads, the head is the entry read a cycle ago, or the entry just entered if the order was empty.
   // The 20-way header mux then ends in flops next to the entries instead of at the port register.
   logic [127:0]       sample_header;
   logic               candidate_valid;
-  logic [ENTRIES-1:0] candidate_select;
-  logic [4:0]         candidate_index;
   logic [127:0]       candidate_header;
-  logic               entered_valid;
-  logic [ENTRIES-1:0] entered_select;
-  logic [4:0]         entered_index;
   logic [127:0]       entered_header;
   logic               use_entered;
-  logic [ENTRIES-1:0] sample_pick;
 
   (* keep *)
   logic [127:0] sample_part [PARTS];
@@ -234,7 +273,7 @@ module qce_eng_tx (
       sample_part[part] = '0;
       for (int j = 0; j < GROUP; j++) begin
         sample_part[part] = sample_part[part]
-                            | (sample_select[GROUP*part + j] ? header[GROUP*part + j] : 128'd0);
+                            | (head_select[0][GROUP*part + j] ? header[GROUP*part + j] : 128'd0);
       end
       sample_header = sample_header | sample_part[part];
     end
@@ -243,30 +282,22 @@ module qce_eng_tx (
   always_ff @(posedge clk) begin
     if (rst) begin
       candidate_valid <= 1'b0;
-      entered_valid <= 1'b0;
     end else begin
-      candidate_valid <= any_sample;
-      entered_valid <= txp_valid && !sample_from_txp;
+      candidate_valid <= head_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_select <= sample_select;
-    candidate_index <= sample_index;
     candidate_header <= sample_header;
-    entered_select <= alloc_select;
-    entered_index <= alloc_index;
     entered_header <= txp_beat;
   end
 
-  assign table_waiting = candidate_valid || entered_valid;
-  assign use_entered = entered_valid && (!candidate_valid || entered_index < candidate_index);
-  assign sample_pick = use_entered ? entered_select : candidate_select;
+  assign use_entered = !candidate_valid;
 
   always_ff @(posedge clk) begin
     if (sample_from_table) begin
       smp_data <= use_entered ? entered_header : candidate_header;
-      smp_tag <= use_entered ? entered_index : candidate_index;
+      smp_tag <= head_index[0];
     end else if (sample_from_txp) begin
       smp_data <= txp_beat;
       smp_tag <= alloc_index;
@@ -278,6 +309,7 @@ module qce_eng_tx (
   logic in_sample_register;
   logic waiting;
   logic pending;
+  logic mask_pending;
 
   (* keep *)
   logic [PARTS-1:0] waiting_part;
@@ -292,8 +324,11 @@ module qce_eng_tx (
 
   assign in_sample_register = smp_valid && !known_taken && smp_tag == mask_entry_q;
   assign pending = waiting && !in_sample_register;
-  assign direct_valid = mask_valid_q && pending;
-  assign wait_valid = !mask_valid_q && any_masked;
+  assign mask_pending = mask_valid_q && pending;
+
+  // A mask goes straight to the result queue only when no older masked entry waits.
+  assign direct_valid = mask_pending && !head_valid[1];
+  assign wait_valid = head_valid[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -306,7 +341,7 @@ module qce_eng_tx (
   // ENTRY STATES
   logic store_mask;
 
-  assign store_mask = direct_valid && !direct_take;
+  assign store_mask = mask_pending && !direct_take;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -315,26 +350,13 @@ module qce_eng_tx (
       end else begin
         if (txp_valid && alloc_select[i]) begin
           state[i] <= sample_from_txp ? WAIT : SAMPLE;
-        end else if (sample_from_table && sample_pick[i]) begin
+        end else if (sample_from_table && head_select[0][i]) begin
           state[i] <= WAIT;
-        end else if (direct_valid && mask_select[i]) begin
+        end else if (mask_pending && mask_select[i]) begin
           state[i] <= direct_take ? FREE : MASKED;
-        end else if (wait_take && wait_select[i]) begin
+        end else if (wait_take && head_select[1][i]) begin
           state[i] <= FREE;
         end
-      end
-    end
-  end
-
-  // An entry leaves SAMPLE only by a load from the table, so the copy follows these two cases.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (rst) begin
-        sample_waiting[i] <= 1'b0;
-      end else if (txp_valid && alloc_select[i]) begin
-        sample_waiting[i] <= !sample_from_txp;
-      end else if (sample_from_table && sample_pick[i]) begin
-        sample_waiting[i] <= 1'b0;
       end
     end
   end
@@ -350,6 +372,11 @@ module qce_eng_tx (
   // An entry freed in this cycle can already be promised, since its next sample is at least three
   // cycles away.
   assign tx_free = free_count + 5'(direct_take) + 5'(wait_take);
+
+  // MASKED ORDER
+  assign order_push[1] = store_mask;
+  assign order_pop[1] = wait_take;
+  assign order_entry[1] = mask_entry_q;
 
   // HEADER AND MASK STORAGE
   // Every entry is cleared in reset, so the reset is ORed into each gate enable.
@@ -401,7 +428,8 @@ module qce_eng_tx (
   logic [ENTRIES-1:0] plain_select;
   logic [39:0]        wait_mask;
 
-  assign plain_select = mask_valid_q ? mask_select : wait_select;
+  // While a masked entry waits, the muxes read the masked head, and an arriving mask is stored behind it.
+  assign plain_select = head_valid[1] ? head_select[1] : mask_select;
 
   (* keep *)
   logic [127:0] plain_part [PARTS];
@@ -418,14 +446,14 @@ module qce_eng_tx (
         plain_part[part] = plain_part[part]
                            | (plain_select[GROUP*part + j] ? header[GROUP*part + j] : 128'd0);
         wait_mask_part[part] = wait_mask_part[part]
-                               | (wait_select[GROUP*part + j] ? mask[GROUP*part + j] : 40'd0);
+                               | (head_select[1][GROUP*part + j] ? mask[GROUP*part + j] : 40'd0);
       end
       plain = plain | plain_part[part];
       wait_mask = wait_mask | wait_mask_part[part];
     end
   end
 
-  assign read_mask = mask_valid_q ? mask_data_q : wait_mask;
+  assign read_mask = head_valid[1] ? wait_mask : mask_data_q;
   assign short_header = plain[116:115] == 2'd2;
   assign pn_length = plain[114:113];
 
