@@ -41,13 +41,20 @@ module qce_eng_ack #(
   // differs from the bit at d - 1, with zeros above position 0 and below position 255.
   // Edges 0, 2, 4 ... open ranges and edges 1, 3, 5 ... close them.
 
-  // SNAPSHOT REGISTER
+  // SNAPSHOT REGISTERS
+  // The second register holds a result behind the first, which feeds the scan stage.
   logic         snap_valid;
   logic         snap_frame;
   logic [2:0]   snap_kind;
   logic [256:0] snap_edges;                // status beat in bits 127:0
   logic [31:0]  snap_rx_largest;
   logic [10:0]  snap_handle;
+  logic         second_valid;
+  logic         second_frame;
+  logic [2:0]   second_kind;
+  logic [256:0] second_edges;
+  logic [31:0]  second_rx_largest;
+  logic [10:0]  second_handle;
 
   // SCAN REGISTER
   logic         scan_valid;
@@ -61,10 +68,17 @@ module qce_eng_ack #(
   logic         scan_done;
   logic         scan_accept;
   logic         snap_move;
+  logic         in_take;
+  logic         snap_load;
+  logic         second_load;
 
   assign scan_accept = !scan_valid || scan_done;
   assign snap_move = snap_valid && scan_accept;
-  assign in_ready = !snap_valid || snap_move;
+  assign in_ready = !second_valid || snap_move;
+  assign in_take = in_valid && in_ready;
+  assign snap_load = second_valid ? snap_move : in_take && (!snap_valid || snap_move);
+  assign second_load = in_take && snap_valid && (second_valid || !snap_move);
+
 
   // ROTATION
   logic [255:0] reversed;
@@ -103,28 +117,60 @@ module qce_eng_ack #(
     edges[256] = scan_bits[255];
   end
 
+  logic [256:0] in_edges;
+
+  assign in_edges = in_frame ? edges : {129'd0, in_beat};
+
   always_ff @(posedge clk) begin
-    if (rst) snap_valid <= 1'b0;
-    else if (in_valid && in_ready) snap_valid <= 1'b1;
-    else if (snap_move) snap_valid <= 1'b0;
+    if (rst) begin
+      snap_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      snap_valid <= snap_load || (snap_valid && !snap_move);
+      second_valid <= second_load || (second_valid && !snap_move);
+    end
   end
 
   // The wide snapshot and scan registers load once a result, so they sit behind clock gates.
   logic snap_clk;
+  logic second_clk;
 
   qce_clock_gate u_snap_gate (
     .clk       (clk),
-    .enable    ((in_valid && in_ready) || rst),
+    .enable    (snap_load || rst),
     .scan_en   (scan_en),
     .gated_clk (snap_clk)
   );
 
+  qce_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (second_load || rst),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
   always_ff @(posedge snap_clk) begin
-    snap_frame <= in_frame;
-    snap_kind <= in_kind;
-    snap_edges <= in_frame ? edges : {129'd0, in_beat};
-    snap_rx_largest <= in_rx_largest;
-    snap_handle <= in_handle;
+    if (second_valid) begin
+      snap_frame <= second_frame;
+      snap_kind <= second_kind;
+      snap_edges <= second_edges;
+      snap_rx_largest <= second_rx_largest;
+      snap_handle <= second_handle;
+    end else begin
+      snap_frame <= in_frame;
+      snap_kind <= in_kind;
+      snap_edges <= in_edges;
+      snap_rx_largest <= in_rx_largest;
+      snap_handle <= in_handle;
+    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_frame <= in_frame;
+    second_kind <= in_kind;
+    second_edges <= in_edges;
+    second_rx_largest <= in_rx_largest;
+    second_handle <= in_handle;
   end
 
   // OCTET PREFIX COUNTS
@@ -590,7 +636,7 @@ module qce_eng_ack #(
     end
   end
 
-  assign occupancy = 2'(snap_valid) + 2'(scan_valid);
-  assign idle = !snap_valid && !scan_valid;
+  assign occupancy = 2'(snap_valid) + 2'(second_valid) + 2'(scan_valid);
+  assign idle = !snap_valid && !second_valid && !scan_valid;
 
 endmodule

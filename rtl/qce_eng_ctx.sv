@@ -166,11 +166,11 @@ module qce_eng_ctx #(
   // An event in its address cycle or its update cycle holds the SRAM port for the next cycle.
   assign port_free = !(a_valid && !a_select) && !s_valid;
 
-  // Every event in flight is counted as if it made an ordered result. With at most three
-  // such results the encoder's two registers and the update register hold them all, so an
+  // Every event in flight is counted as if it made an ordered result. With at most four
+  // such results the encoder's three registers and the update register hold them all, so an
   // update never finds the update register still waiting.
   assign ordered_load = 3'(a_valid) + 3'(s_valid) + 3'(u_pending) + 3'(encoder_occupancy);
-  assign ordered_room = ordered_load <= 3'd2;
+  assign ordered_room = ordered_load <= 3'd3;
 
   assign transmit_load = 2'(a_valid && a_event[127:126] == TYPE_TX)
                          + 2'(s_valid && s_tx && !tx_blocked)
