@@ -95,20 +95,22 @@ Ordered results: pipeline to output
    * - ``ord_promise``
      - ctx
      - 1
-     - the header of a frame whose ranges fit the first group of edges will be offered in the next cycle
+     - the header of a frame will be offered in the next cycle
    * - ``ord_promise_last``
      - ctx
      - 1
      - that header is also the frame's last beat
 
 The encoder's scan stage chooses, a cycle ahead, the octet that holds each edge of the next group, so a frame's first
-beat is offered in the scan stage's second cycle, while a status beat is offered in the first. In a frame's first
-cycle the encoder promises the header. If the output's queue is sure to have room and no masked beat takes the head in
-that cycle, the output asks for the row bus at once and holds ``ord_ready`` high in the next cycle, when no mask may
-enter. The grant returns two cycles after the request at the earliest, so the beat is always queued by then, and the
-extra stage costs no latency. A refused promise leaves the beat to ask for the bus when it is queued, one cycle later.
-The beat is captured directly by the output's result register, which is the partition port register. ``ord_ready``
-never depends on ``ord_valid``.
+beat is offered in the scan stage's second cycle, while a status beat is offered in the first. A frame with more than
+``ACK_RANGES_PER_CYCLE`` ranges sizes one further group a cycle, and its header is offered in the cycle that sizes the
+last group. The encoder promises the header one cycle ahead, in the first scan cycle or in the cycle that sizes the
+group before the last, unless range beats of an earlier frame are still to be sent. If the output's queue is sure to
+have room and no masked beat takes the head in that cycle, the output asks for the row bus at once and holds
+``ord_ready`` high in the next cycle, when no mask may enter. The grant returns two cycles after the request at the
+earliest, so the beat is always queued by then, and the extra stage costs no latency. A refused promise leaves the beat
+to ask for the bus when it is queued, one cycle later. The beat is captured directly by the output's result register,
+which is the partition port register. ``ord_ready`` never depends on ``ord_valid``.
 
 Configuration and state
 -----------------------

@@ -79,7 +79,6 @@ module qce_eng_ack #(
   assign snap_load = second_valid ? snap_move : in_take && (!snap_valid || snap_move);
   assign second_load = in_take && snap_valid && (second_valid || !snap_move);
 
-
   // ROTATION
   logic [255:0] reversed;
   logic [255:0] scan_bits;
@@ -284,12 +283,12 @@ module qce_eng_ack #(
   // FRAME STATE
   // The scan stage works one group of edges a cycle. The octet that holds each edge of a group is
   // chosen a cycle ahead into the select register, so a frame is worked on from the scan stage's
-  // second cycle on. A status beat needs no search and leaves in the first.
+  // second cycle on. A status beat needs no search and leaves in the first. Each group is searched
+  // once: its values go to the emission side as it is sized, and the frame leaves the scan stage
+  // with its header.
   logic       select_ready;
   logic       active;
-  logic       header_sent;
-  logic       header_held;                 // the header is complete and waits for the output
-  logic       sizing;
+  logic       header_held;                 // the last group is sized and the header waits for the output
   logic [4:0] size_group;
   logic [7:0] size_bytes;
   logic [7:0] size_last;                   // low bits of the previous group's last edge
@@ -298,17 +297,10 @@ module qce_eng_ack #(
   logic [8:0] held_position;
   logic [7:0] held_first;
   logic [7:0] held_bytes;
-  logic [4:0] emit_group;
-  logic       emit_done;
-  logic [7:0] emit_last;
-
-  logic       header_sent_next;
-  logic       header_held_next;
-  logic       emission_next;
-  logic [4:0] size_group_next;
-  logic [4:0] size_group_search;
-  logic [4:0] emit_group_search;
-  logic [4:0] emit_group_next;
+  logic       group_room;
+  logic       group_place;
+  logic       size_advance;
+  logic       tail_busy;                   // a frame whose header is sent still has range beats
 
   assign active = scan_valid && (select_ready || !scan_frame);
 
@@ -320,17 +312,10 @@ module qce_eng_ack #(
   // OCTET SELECT
   // Edge number j lies in the octet whose prefix count is at most j and whose successor's is
   // above j.
-  logic [4:0] group;
-  logic [7:0] group_last;
   logic [4:0] next_group;
   logic [EDGES-1:0][7:0] select_bits;
   logic [EDGES-1:0][2:0] select_base;
   logic [EDGES-1:0][5:0] select_octet;
-
-  assign sizing = !header_sent && !header_held;
-  assign group = sizing ? size_group : emit_group;
-  assign group_last = sizing ? size_last : emit_last;
-  assign next_group = emission_next ? emit_group_search : size_group_search;
 
   logic [EDGES-1:0][7:0] chosen_bits;
   logic [EDGES-1:0][2:0] chosen_base;
@@ -374,7 +359,7 @@ module qce_eng_ack #(
     logic [2:0] count;
     logic [2:0] offset;
     for (int k = 0; k < EDGES; k++) begin
-      rank[k] = 8'(group) * 8'(EDGES) + 8'(k);
+      rank[k] = 8'(size_group) * 8'(EDGES) + 8'(k);
       wanted = rank[k][2:0] - select_base[k];
       offset = '0;
       for (int i = 0; i < 8; i++) begin
@@ -397,7 +382,7 @@ module qce_eng_ack #(
     group_bytes = '0;
     for (int k = 0; k < EDGES; k++) begin
       // Gaps and lengths are below 256, so eight bits of the difference are enough.
-      distance = position[k][7:0] - (k == 0 ? group_last : position[k-1][7:0]) - 8'd1;
+      distance = position[k][7:0] - (k == 0 ? size_last : position[k-1][7:0]) - 8'd1;
       value[k] = distance;
       wide[k] = distance[7:6] != 2'b00;
       counted[k] = rank[k] >= 8'd2 && rank[k] < {1'b0, edge_end};
@@ -405,7 +390,12 @@ module qce_eng_ack #(
     end
   end
 
-  assign group_final = 8'(group) * 8'(EDGES) + 8'(EDGES) >= {1'b0, edge_end};
+  assign group_final = 8'(size_group) * 8'(EDGES) + 8'(EDGES) >= {1'b0, edge_end};
+
+  // A frame of one range has no values to send. The final group is placed once, when the header is
+  // complete.
+  assign size_advance = active && scan_frame && !group_final && group_room;
+  assign group_place = active && scan_frame && !header_held && group_room && ranges != 6'd1;
 
   // HEADER
   logic [8:0]   header_position;
@@ -417,7 +407,7 @@ module qce_eng_ack #(
   assign header_position = header_held ? held_position : size_group == '0 ? position[0] : head_position;
   assign header_first = header_held ? held_first : size_group == '0 ? value[1] : head_first;
   assign header_bytes = header_held ? held_bytes : size_bytes + group_bytes;
-  assign header_valid = active && scan_frame && !header_sent && (header_held || group_final);
+  assign header_valid = active && scan_frame && !tail_busy && (header_held || (group_final && group_room));
 
   always_comb begin
     header_beat = '0;
@@ -431,42 +421,120 @@ module qce_eng_ack #(
   end
 
   // HEADER PROMISE
-  // In a frame's first scan cycle the output learns whether the header follows in the next one,
-  // which it does when the frame's ranges fit the first group. The output can then ask for the
-  // result bus a cycle before the header reaches its queue.
-  assign ord_promise = scan_valid && scan_frame && !select_ready && 4'(2 * first_ranges) <= 4'(EDGES);
+  // The output learns a cycle ahead that the header follows, in the first scan cycle when the ranges
+  // fit the first group and otherwise in the cycle that sizes the group before the last. It can then
+  // ask for the result bus a cycle before the header reaches its queue. With no earlier frame still
+  // sending, the store holds only this frame's groups and always has room, so the header is sure to
+  // follow.
+  logic header_next;
+
+  assign header_next = 8'(size_group) * 8'(EDGES) + 8'(2 * EDGES) >= {1'b0, edge_end};
+  assign ord_promise = scan_valid && scan_frame && !tail_busy
+                       && (select_ready ? size_advance && header_next : 4'(2 * first_ranges) <= 4'(EDGES));
   assign ord_promise_last = first_ranges == 3'd1;
 
+  // GROUP STORE
+  // Groups wait here in order while the byte packer is busy with an earlier group or frame. It holds
+  // every group of a frame of 32 ranges, so a frame never waits for its own groups to leave.
+  localparam int STORE_DEPTH = (64 + EDGES - 1) / EDGES;
+  localparam int STORE_BITS = $clog2(STORE_DEPTH);
+
+  logic [STORE_DEPTH-1:0][EDGES-1:0][7:0]                store_value;
+  logic [STORE_DEPTH-1:0][ACK_RANGES_PER_CYCLE-1:0]      store_counted;
+  logic [STORE_DEPTH-1:0]                                store_final;
+  logic [STORE_BITS-1:0]                                 store_write;
+  logic [STORE_BITS-1:0]                                 store_read;
+  logic [STORE_BITS:0]                                   store_count;
+  logic                                                  store_empty;
+  logic                                                  store_push;
+  logic                                                  store_pop;
+
+  logic [ACK_RANGES_PER_CYCLE-1:0] pair_counted;
+
+  always_comb begin
+    for (int p = 0; p < ACK_RANGES_PER_CYCLE; p++) begin
+      pair_counted[p] = counted[2*p];
+    end
+  end
+
+  assign store_empty = store_count == '0;
+  assign group_room = store_count != (STORE_BITS+1)'(STORE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (store_push) begin
+      store_value[store_write] <= value;
+      store_counted[store_write] <= pair_counted;
+      store_final[store_write] <= group_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_write <= '0;
+      store_read <= '0;
+      store_count <= '0;
+    end else begin
+      if (store_push) store_write <= store_write == STORE_BITS'(STORE_DEPTH - 1) ? '0 : store_write + 1'b1;
+      if (store_pop) store_read <= store_read == STORE_BITS'(STORE_DEPTH - 1) ? '0 : store_read + 1'b1;
+      store_count <= store_count + (STORE_BITS+1)'(store_push) - (STORE_BITS+1)'(store_pop);
+    end
+  end
+
   // RANGE REGISTER
+  // A group goes straight from the search into the range register when the store is empty.
   logic       range_valid;
   logic [EDGES-1:0][7:0] range_value;
   logic [EDGES-1:0] range_wide;
-  logic [EDGES-1:0] range_counted;
+  logic [ACK_RANGES_PER_CYCLE-1:0] range_counted;
   logic       range_final;
+  logic       range_free;
+  logic       range_direct;
   logic       range_load;
   logic       range_absorb;
 
-  assign range_load = active && scan_frame && !emit_done && (!sizing || size_group == emit_group)
-                      && (!range_valid || range_absorb);
+  logic [EDGES-1:0][7:0] load_value;
+  logic [ACK_RANGES_PER_CYCLE-1:0] load_counted;
+  logic       load_final;
+
+  assign range_free = !range_valid || range_absorb;
+  assign range_direct = group_place && store_empty && range_free;
+  assign store_push = group_place && !range_direct;
+  assign store_pop = !store_empty && range_free;
+  assign range_load = range_direct || store_pop;
+
+  always_comb begin
+    if (store_empty) begin
+      load_value = value;
+      load_counted = pair_counted;
+      load_final = group_final;
+    end else begin
+      load_value = store_value[store_read];
+      load_counted = store_counted[store_read];
+      load_final = store_final[store_read];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst || scan_done) range_valid <= 1'b0;
+    if (rst) range_valid <= 1'b0;
     else if (range_load) range_valid <= 1'b1;
     else if (range_absorb) range_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (range_load) begin
-      range_value <= value;
-      range_wide <= wide;
-      range_counted <= counted;
-      range_final <= group_final;
+      range_value <= load_value;
+      for (int k = 0; k < EDGES; k++) begin
+        range_wide[k] <= load_value[k][7:6] != 2'b00;
+      end
+      range_counted <= load_counted;
+      range_final <= load_final;
     end
   end
 
   // BYTE PACKER
   // Range integers collect in a buffer, first byte at byte 0. The buffer takes a group while
-  // it holds less than a beat, so it never overflows and an offered beat never changes.
+  // it holds less than a beat, so it never overflows and an offered beat never changes. It holds
+  // one frame at a time, so after a final group it takes nothing until that frame's last beat leaves.
   logic [8*BUFFER_BYTES-1:0] pack_buffer;
   logic [5:0]                pack_count;
   logic                      pack_final;
@@ -478,9 +546,10 @@ module qce_eng_ack #(
   logic                      combined_final;
   logic                      beat_valid;
   logic                      beat_last;
+  logic                      beat_taken;
   logic [127:0]              range_beat;
 
-  assign range_absorb = range_valid && pack_count < 6'd16;
+  assign range_absorb = range_valid && !pack_final && pack_count < 6'd16;
 
   // Byte offsets are carried by incoming_count itself: a loop-local offset with indexed writes
   // is read differently by the synthesis front end than by the simulator.
@@ -488,7 +557,7 @@ module qce_eng_ack #(
     incoming = '0;
     incoming_count = '0;
     for (int k = 0; k < EDGES; k++) begin
-      if (range_counted[k]) begin
+      if (range_counted[k/2]) begin
         if (range_wide[k]) begin
           incoming = incoming | ((8*GROUP_BYTES)'({range_value[k], 8'h40}) << (8 * incoming_count));
           incoming_count = incoming_count + 6'd2;
@@ -511,7 +580,8 @@ module qce_eng_ack #(
     end
   end
 
-  assign beat_valid = header_sent && (combined_count >= 6'd16 || (combined_final && combined_count != '0));
+  // Range beats go out only once their frame's header is sent.
+  assign beat_valid = tail_busy && (combined_count >= 6'd16 || (combined_final && combined_count != '0));
   assign beat_last = combined_final && combined_count <= 6'd16;
 
   always_comb begin
@@ -520,123 +590,95 @@ module qce_eng_ack #(
     end
   end
 
-  // ORDERED OUTPUT
-  logic header_taken;
-  logic beat_taken;
-
-  always_comb begin
-    ord_valid = 1'b0;
-    ord_data = scan_edges[127:0];
-    ord_kind = scan_kind;
-    ord_last = 1'b1;
-    if (active && !scan_frame) begin
-      ord_valid = 1'b1;
-    end else if (active && !header_sent) begin
-      ord_valid = header_valid;
-      ord_data = header_beat;
-      ord_kind = KIND_ACK_HEADER;
-      ord_last = ranges == 6'd1;
-    end else if (active) begin
-      ord_valid = beat_valid;
-      ord_data = range_beat;
-      ord_kind = KIND_ACK_RANGES;
-      ord_last = beat_last;
-    end
-  end
-
-  assign header_taken = header_valid && ord_ready;
-  assign beat_taken = active && scan_frame && header_sent && beat_valid && ord_ready;
-
-  always_comb begin
-    if (!active) scan_done = 1'b0;
-    else if (!scan_frame) scan_done = ord_ready;
-    else if (!header_sent) scan_done = header_taken && ranges == 6'd1;
-    else scan_done = beat_taken && beat_last;
-  end
-
-  // NEXT GROUP
-  // The select register follows the group that the scan stage works on in the next cycle. Once the
-  // last group is sized the header is held, so the search moves on to the emission whether or not
-  // the output takes the header, and the choice never waits for the output's ready.
-  assign size_group_search = active && scan_frame && sizing && !group_final ? size_group + 5'd1 : size_group;
-  assign emit_group_search = range_load ? emit_group + 5'd1 : emit_group;
-
-  always_comb begin
-    header_sent_next = header_sent;
-    header_held_next = header_held;
-    if (snap_move) begin
-      header_sent_next = 1'b0;
-      header_held_next = 1'b0;
-      size_group_next = '0;
-      emit_group_next = '0;
-    end else begin
-      size_group_next = size_group_search;
-      emit_group_next = emit_group_search;
-      if (header_taken) header_sent_next = 1'b1;
-      if (active && scan_frame && sizing && group_final) header_held_next = 1'b1;
-    end
-  end
-
-  // A new snapshot's first cycle chooses group 0 from its own counts, so the select register loaded
-  // in a cycle with snap_move is never used, and next_group leaves snap_move out.
-  assign emission_next = !sizing || (active && scan_frame && group_final);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      header_sent <= 1'b0;
-      header_held <= 1'b0;
-      size_group <= '0;
-      emit_group <= '0;
-    end else begin
-      header_sent <= header_sent_next;
-      header_held <= header_held_next;
-      size_group <= size_group_next;
-      emit_group <= emit_group_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || snap_move) begin
-      size_bytes <= '0;
-      size_last <= '0;
-      emit_done <= snap_move && !snap_frame;
-      emit_last <= '0;
       pack_count <= '0;
       pack_final <= 1'b0;
       pack_buffer <= '0;
-    end else if (active && scan_frame) begin
-      if (sizing && !group_final) begin
-        size_bytes <= header_bytes;
-        size_last <= position[EDGES-1][7:0];
-      end
-      if (sizing && size_group == '0) begin
-        head_position <= position[0];
-        head_first <= value[1];
-      end
-      if (sizing && group_final) begin
-        held_position <= header_position;
-        held_first <= header_first;
-        held_bytes <= header_bytes;
-      end
-      if (range_load) begin
-        emit_last <= position[EDGES-1][7:0];
-        emit_done <= group_final;
-      end
-      if (sizing && ranges == 6'd1) begin
-        emit_done <= 1'b1;
-      end
-      if (beat_taken) begin
-        pack_buffer <= combined >> 128;
-        pack_count <= combined_count > 6'd16 ? combined_count - 6'd16 : 6'd0;
-      end else begin
-        pack_buffer <= combined;
-        pack_count <= combined_count;
-      end
+    end else if (beat_taken) begin
+      pack_buffer <= combined >> 128;
+      pack_count <= combined_count > 6'd16 ? combined_count - 6'd16 : 6'd0;
+      pack_final <= combined_final && !beat_last;
+    end else begin
+      pack_buffer <= combined;
+      pack_count <= combined_count;
       pack_final <= combined_final;
     end
   end
 
+  // ORDERED OUTPUT
+  // The range beats of a frame whose header is sent go first. A status beat or header in the scan
+  // stage waits behind them.
+  logic header_taken;
+
+  always_comb begin
+    ord_valid = header_valid;
+    ord_data = header_beat;
+    ord_kind = KIND_ACK_HEADER;
+    ord_last = ranges == 6'd1;
+    if (tail_busy) begin
+      ord_valid = beat_valid;
+      ord_data = range_beat;
+      ord_kind = KIND_ACK_RANGES;
+      ord_last = beat_last;
+    end else if (active && !scan_frame) begin
+      ord_valid = 1'b1;
+      ord_data = scan_edges[127:0];
+      ord_kind = scan_kind;
+      ord_last = 1'b1;
+    end
+  end
+
+  assign header_taken = header_valid && ord_ready;
+  assign beat_taken = beat_valid && ord_ready;
+
+  always_comb begin
+    if (!active || tail_busy) scan_done = 1'b0;
+    else if (!scan_frame) scan_done = ord_ready;
+    else scan_done = header_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) tail_busy <= 1'b0;
+    else if (header_taken && ranges != 6'd1) tail_busy <= 1'b1;
+    else if (beat_taken && beat_last) tail_busy <= 1'b0;
+  end
+
+  // NEXT GROUP
+  // The select register follows the group that the scan stage works on in the next cycle. A new
+  // snapshot's first cycle chooses group 0 from its own counts, so the select register loaded in a
+  // cycle with snap_move is never used, and next_group leaves snap_move out.
+  assign next_group = size_advance ? size_group + 5'd1 : size_group;
+
+  always_ff @(posedge clk) begin
+    if (rst || snap_move) begin
+      size_group <= '0;
+      header_held <= 1'b0;
+      size_bytes <= '0;
+      size_last <= '0;
+    end else begin
+      size_group <= next_group;
+      if (active && scan_frame && group_final && group_room) header_held <= 1'b1;
+      if (size_advance) begin
+        size_bytes <= header_bytes;
+        size_last <= position[EDGES-1][7:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active && scan_frame && size_group == '0) begin
+      head_position <= position[0];
+      head_first <= value[1];
+    end
+    if (active && scan_frame && !header_held && group_final && group_room) begin
+      held_position <= header_position;
+      held_first <= header_first;
+      held_bytes <= header_bytes;
+    end
+  end
+
   assign occupancy = 2'(snap_valid) + 2'(second_valid) + 2'(scan_valid);
-  assign idle = !snap_valid && !second_valid && !scan_valid;
+  assign idle = !snap_valid && !second_valid && !scan_valid && !tail_busy;
 
 endmodule
