@@ -40,6 +40,7 @@ module qce_eng_out (
   logic         direct_held;                 // head is a masked beat that has not requested the bus
   logic         frame_open;                  // an ordered result has beats still to come
   logic         promised;                    // this cycle's ordered beat already asked for the bus
+  logic         masked_turn;                 // a masked result waited through the last ordered result
 
   logic         pop;
   logic [1:0]   remaining;
@@ -73,7 +74,10 @@ module qce_eng_out (
   // An ordered beat goes first, so its ready never waits for the mask logic. A mask takes the head
   // only when the queue is empty and no result is half written, so masked beats never split a frame.
   // A masked beat that loses its reserved slot to an ordered beat waits in its pending entry.
-  assign ord_ready = promised || (remaining != 2'(DEPTH) && !declined);
+  // Once a masked result has waited through a whole ordered result, the next ordered result starts
+  // only after the oldest masked result has entered, so a steady flow of ordered results cannot hold
+  // masked results without bound. The turn is a register, so ord_ready stays early.
+  assign ord_ready = promised || (remaining != 2'(DEPTH) && !declined && !(masked_turn && !frame_open));
   assign ord_take = ord_valid && ord_ready;
   assign direct_take = direct_valid && remaining == 2'd0 && !frame_open && !ord_take;
   assign wait_take = wait_valid && remaining != 2'(DEPTH) && !frame_open && !declined && !promise_taken
@@ -84,7 +88,7 @@ module qce_eng_out (
   // mask. Its grant comes two cycles after the request at the earliest, so it always finds the beat
   // queued. The promise is refused in a cycle in which a masked beat takes the head, because that
   // beat may ask for the bus in the next cycle and requests must follow the queue's order.
-  assign promise_taken = ord_promise && !declined && !direct_take && remaining != 2'(DEPTH);
+  assign promise_taken = ord_promise && !declined && !direct_take && !masked_turn && remaining != 2'(DEPTH);
 
   always_comb begin
     if (ord_take) begin
@@ -120,6 +124,7 @@ module qce_eng_out (
       count <= '0;
       direct_held <= 1'b0;
       promised <= 1'b0;
+      masked_turn <= 1'b0;
       frame_open <= 1'b0;
       res_valid <= 1'b0;
       res_request <= 1'b0;
@@ -128,6 +133,7 @@ module qce_eng_out (
       count <= remaining + 2'(push);
       direct_held <= direct_take;
       promised <= promise_taken;
+      masked_turn <= wait_valid && !wait_take && (masked_turn || (ord_take && ord_last));
       if (ord_take) begin
         frame_open <= !ord_last;
       end
