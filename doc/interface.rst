@@ -484,8 +484,9 @@ Order of results
 An engine's TX_BLOCKED, ACK_HEADER, ACK_RANGES, ACK_RECEIVED and OPENED results leave in the order of their events.
 TX_PACKET results leave after their masks return, so they can come in any order against the engine's other results.
 Within an engine, masked results move into the engine's result queue oldest first, in the order in which their masks
-arrived, and a mask never passes an older masked result of its engine. Results of different engines on one channel
-interleave freely, but never inside a result.
+arrived, and a mask never passes an older masked result of its engine. While masked results wait, the queue takes at
+most one other result of the engine before the oldest of them. Results of different engines on one channel interleave
+freely, but never inside a result.
 
 Cipher interface
 ----------------
