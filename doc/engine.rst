@@ -106,11 +106,11 @@ beat is offered in the scan stage's second cycle, while a status beat is offered
 ``ACK_RANGES_PER_CYCLE`` ranges sizes one further group a cycle, and its header is offered in the cycle that sizes the
 last group. The encoder promises the header one cycle ahead, in the first scan cycle or in the cycle that sizes the
 group before the last, unless range beats of an earlier frame are still to be sent. If the output's queue is sure to
-have room and no masked beat takes the head in that cycle, the output asks for the row bus at once and holds
-``ord_ready`` high in the next cycle, when no mask may enter. The grant returns two cycles after the request at the
-earliest, so the beat is always queued by then, and the extra stage costs no latency. A refused promise leaves the beat
-to ask for the bus when it is queued, one cycle later. The beat is captured directly by the output's result register,
-which is the partition port register. ``ord_ready`` never depends on ``ord_valid``.
+have room, no masked beat takes the head in that cycle and no waiting masked result has its turn, the output asks for
+the row bus at once and holds ``ord_ready`` high in the next cycle, when no mask may enter. The grant returns two
+cycles after the request at the earliest, so the beat is always queued by then, and the extra stage costs no latency.
+A refused promise leaves the beat to ask for the bus when it is queued, one cycle later. The beat is captured directly
+by the output's result register, which is the partition port register. ``ord_ready`` never depends on ``ord_valid``.
 
 Configuration and state
 -----------------------

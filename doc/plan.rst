@@ -222,13 +222,17 @@ The rules for when an ACK is due (``ack_now``, ``ACK_EVERY`` and a pending ACK) 
 - The header beat carries the range count and the byte count, so it leaves only after the last group of ranges is
   found. A frame of more than ``ACK_RANGES_PER_CYCLE`` ranges therefore misses the 12-cycle latency target (see
   `Targets`_), by the delay that ``doc/interface.rst`` (Latency) gives.
-- A second snapshot register lets the next ACK wait while the encoder is busy. Issue stalls only when both are full,
-  and the update register then holds its value.
+- A second snapshot register lets the next ACK wait while the encoder is busy. The update register, both snapshot
+  registers and the scan register hold up to four ordered results in flight, which one event every two cycles needs
+  while the result channel is stalled. Issue counts them and stalls when all four are taken.
 - The encoder has three stages after the update register: rotation and edges into the snapshot register, octet
   counts and the first four doublings of their prefix sum into the scan register, then the scan stage. The scan
   stage finishes the prefix, chooses the octet of each edge of the next group into a select register, and in the
   cycle after that finds the edges, their values and the beat. Its first cycle only chooses, and the result queue
   uses that cycle to ask for the result bus ahead of the first beat (``doc/engine.rst``, ordered results).
+- Each group is searched once. Its gaps and lengths go, in the cycle in which the group is sized, to the range register
+  or, while beats wait ahead of them, to a store of 16 groups (a whole 32-range frame). A frame leaves the scan stage
+  with its header, and its range beats are sent from the store while the next frame is searched.
 
 Impairment generator
 --------------------
@@ -339,8 +343,8 @@ Each engine accepts one event every two cycles, because an event takes a read an
 Eight engines give four events a cycle against the two that the event channels can offer (1.8 G events/s), which is
 headroom for uneven hashing.
 
-On ACK frames back to back an engine encodes ``ACK_RANGES_PER_CYCLE`` ranges a cycle, with a fixed cost of FIXME-COST
-cycles for each frame.
+On ACK frames back to back an engine encodes ``ACK_RANGES_PER_CYCLE`` ranges a cycle, with a fixed cost of one cycle
+for each frame, so a frame of 32 ranges takes 17 cycles when events arrive in time and the result channel keeps up.
 
 The throughput figure is measured by the workload run (``+test=workload``), which prints
 ``FIGURE events_per_kcycle N``. Its workload is:
