@@ -27,7 +27,7 @@ module qce_tb;
   localparam int ENGINE_RATE = 500;      // events per 1,000 cycles, one every two cycles
 
   // Cycles that a sustained ACK frame takes beyond its groups of ACK_RANGES_PER_CYCLE ranges
-  localparam int ACK_FRAME_OVERHEAD = 2;
+  localparam int ACK_FRAME_OVERHEAD = 1;
 
   // PLUSARGS
   string test_name;
