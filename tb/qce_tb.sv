@@ -175,6 +175,7 @@ module qce_tb;
     bit [31:0]  mask_cycle;
     bit [31:0]  ahead;                   // older masked results of the engine still awaited at the mask
     bit [31:0]  ready_mark;              // ready cycles of the channel before the mask
+    bit [31:0]  ordered_mark;            // ordered results of the engine started at the port up to its wait
   } expected_packet_t;
 
   expected_beat_t   exp_ord [8][$];
@@ -301,6 +302,20 @@ module qce_tb;
   string       masked_order_first;
   string       sample_wait_example;
   string       masked_wait_example;
+
+  // ORDERED RESULTS PASSING A MASKED RESULT
+  // An engine decides on a mask two cycles after the mask's cycle at the port, once it has passed the
+  // east input register and the engine's mask register. A masked result that does not go straight to
+  // the result queue then waits from the next cycle on.
+  localparam int MASK_DECISION = 2;
+  int unsigned ordered_started [8];      // first beats of the engine's ordered results at the port
+  bit          passing_bounded;
+  int unsigned passing_slack;
+  int unsigned passing_misses;
+  int unsigned passing_worst;
+  int unsigned passing_beyond_worst;     // most ordered results past one per older masked result and one
+  int unsigned passing_excess_worst;
+  string       passing_example;
 
   // An ordered result that must wait behind a stalled transmit
   bit          marker_armed;
@@ -648,6 +663,9 @@ module qce_tb;
       return;
     end
     rec = exp_ord[engine].pop_front();
+    ordered_started[engine]++;
+    foreach (exp_tx[engine][i])
+      if (cyc <= exp_tx[engine][i].mask_cycle + MASK_DECISION) exp_tx[engine][i].ordered_mark++;
     if (marker_armed && kind == KIND_ACK_RECEIVED && data[127:117] == marker_handle) marker_cycle = cyc;
     if (kind != rec.beat.kind || last != rec.beat.last || data != rec.beat.data) begin
       fail($sformatf("res%0d engine %0d: result mismatch\n  got  kind %0d last %0d %h\n  want kind %0d last %0d %h",
@@ -730,7 +748,20 @@ module qce_tb;
   function automatic void masked_turn_check(int unsigned ch, int unsigned engine, int unsigned index, expected_packet_t rec);
     int unsigned waited = masked_in_ready_cycles ? res_ready_count[ch] - rec.ready_mark : cyc - rec.mask_cycle;
     int unsigned bound = masked_turn * (rec.ahead + 1) + masked_slack;
+    int unsigned passed = ordered_started[engine] - rec.ordered_mark;
+    int unsigned passing_bound = rec.ahead + 1 + passing_slack;
     masked_timed++;
+    if (passed > passing_worst) passing_worst = passed;
+    if (passed > rec.ahead + 1 && passed - rec.ahead - 1 > passing_beyond_worst)
+      passing_beyond_worst = passed - rec.ahead - 1;
+    if (passing_bounded && passed > passing_bound) begin
+      if (passed - passing_bound > passing_excess_worst) begin
+        passing_excess_worst = passed - passing_bound;
+        passing_example = $sformatf("engine %0d, mask in cycle %0d with %0d older masked results owed, %0d ordered results passed, bound %0d",
+                                    engine, rec.mask_cycle, rec.ahead, passed, passing_bound);
+      end
+      passing_misses++;
+    end
     if (index != 0) begin
       if (masked_order_misses == 0)
         masked_order_first = $sformatf("engine %0d, mask in cycle %0d before one in cycle %0d",
@@ -766,6 +797,11 @@ module qce_tb;
     masked_order_first = "";
     sample_wait_example = "";
     masked_wait_example = "";
+    passing_misses = 0;
+    passing_worst = 0;
+    passing_beyond_worst = 0;
+    passing_excess_worst = 0;
+    passing_example = "";
   endfunction
 
   function automatic int unsigned tags_in_engine(int unsigned engine);
@@ -829,7 +865,7 @@ module qce_tb;
         engine = tag[7:5];
         exp_tx[engine].push_back({protect(tag_sample[tag], mask), 32'(tag_accept_cycle[tag]),
                                   32'(cyc + 1 - tag_sample_cycle[tag]), 32'(cyc + 1), 32'(exp_tx[engine].size()),
-                                  32'(res_ready_count[engine / 4])});
+                                  32'(res_ready_count[engine / 4]), 32'(ordered_started[engine])});
       end
     end else if (inject_q.size() != 0) begin
       tag = inject_q.pop_front();
@@ -1358,6 +1394,7 @@ module qce_tb;
     turns_checked = 1'b0;
     sample_bounded = 1'b0;
     masked_bounded = 1'b0;
+    passing_bounded = 1'b0;
   endtask
 
   // DIRECTED CASES
@@ -2687,11 +2724,14 @@ module qce_tb;
              samples_timed, sample_wait_worst, sample_ahead_worst, port_use);
     $display("fairness: %s: %0d masked results, longest wait %0d %s, at most %0d older ones owed, channel 0 use %0d%%",
              phase, masked_timed, masked_wait_worst, unit, masked_ahead_worst, channel_use);
+    if (passing_bounded)
+      $display("fairness: %s: at most %0d ordered results left while a masked result of their engine waited, %0d over its turns, allowance %0d",
+               phase, passing_worst, passing_beyond_worst, passing_slack);
     if (samples_timed == 0 || masked_timed == 0) fail($sformatf("fairness: %s: no transmit was completed", phase));
     if (sample_bounded && port_use < 90)
       fail($sformatf("fairness: %s: the cipher port carried a sample in %0d%% of its ready cycles, so it was not the limit",
                      phase, port_use));
-    if (masked_bounded && !masked_in_ready_cycles && channel_use < 90)
+    if ((masked_bounded || passing_bounded) && !masked_in_ready_cycles && channel_use < 90)
       fail($sformatf("fairness: %s: channel 0 carried a beat in %0d%% of its ready cycles, so it was not the limit", phase,
                      channel_use));
     if (masked_bounded && masked_ahead_worst < ahead_floor)
@@ -2709,6 +2749,11 @@ module qce_tb;
     if (masked_wait_misses != 0)
       fail($sformatf("fairness: %s: %0d masked results over their bound, worst %s", phase, masked_wait_misses,
                      masked_wait_example));
+    if (passing_bounded && passing_worst == 0)
+      fail($sformatf("fairness: %s: no ordered result left while a masked result waited", phase));
+    if (passing_misses != 0)
+      fail($sformatf("fairness: %s: %0d masked results passed by more ordered results than their bound, worst %s",
+                     phase, passing_misses, passing_example));
   endfunction
 
   task automatic fairness_phase(string phase, int unsigned cycles, int unsigned ahead_floor);
@@ -2797,6 +2842,34 @@ module qce_tb;
     fairness_phase("random bursts", 4000, PENDING_ENTRIES / 2);
     masked_bounded = 1'b0;
     masked_in_ready_cycles = 1'b0;
+
+    // Eight connections of engine 1 on both channels in every cycle, mostly received packets with a frame
+    // for each, received ACKs and opens, so that the engine's ordered results alone fill channel 0 at one
+    // ready cycle in four. One event in seven is a transmit, its mask back one cycle after its sample.
+    // While masked results wait, the result queue takes at most one other result before the oldest, so
+    // a masked result with n older ones owed at its mask sees at most n + 1 ordered results enter the
+    // queue while it waits. The bench counts the engine's ordered results whose first beat leaves the
+    // port after the engine's decision on the mask, which also takes in those queued by then. They are
+    // at most 3 beats in the engine's result queue and 4 in the row's west output registers, and each
+    // result has at least one beat, so the allowance is 7 results.
+    configure_all(11'h000, 5'd0, 4'd1, 6'd4, 24'hFFFFFF);
+    set_pool_engines(8'h02, 8);
+    mix_rx = 50;
+    mix_tx = 14;
+    mix_ackrx = 26;
+    tx_space_force = 2'd0;
+    tx_len_max = 64;
+    sample_ready_pct = 100;
+    mask_mode = 0;
+    mask_delay = 1;
+    res_bursts[0] = 1'b0;
+    res_ready_pct[1] = 100;
+    res_ready_period[0] = 4;
+    passing_bounded = 1'b1;
+    passing_slack = 7;
+    fairness_phase("ordered flow", 3000, 0);
+    passing_bounded = 1'b0;
+    res_ready_period[0] = 0;
     check_counters("fairness", 0);
   endtask
 
@@ -2988,6 +3061,7 @@ module qce_tb;
     random_inputs = 1'b0;
     for (int i = 0; i < 8; i++) begin
       kind_count[i] = 0;
+      ordered_started[i] = 0;
       max_tags_busy[i] = 0;
       stored_peak[i] = 0;
     end
