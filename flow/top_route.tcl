@@ -158,12 +158,46 @@ set trunk_guide_layers {M6 M7}
 source $::env(QCE_ROOT)/flow/trunk_guides.tcl
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt \
-  -verbose 1
-set file [open $build/route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts "route: $violations violations after detailed routing"
+# The router's late passes can circle a few markers for hours: whole-run-3's
+# top kept 3 M6 spacing markers from its tenth pass to past its fiftieth.
+# Its passes are capped, and the nets named by a marker that is left lose
+# their wires and are routed again on their own guides, with every other
+# wire kept.
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 24 -verbose 1
+set repair_round 0
+while 1 {
+  set file [open $build/route_drc.rpt]
+  set report [read $file]
+  close $file
+  set violations [regexp -all -line {^\s*violation type:} $report]
+  puts "route: $violations violations after detailed routing round $repair_round"
+  if {$violations == 0 || $repair_round == 3} break
+  incr repair_round
+
+  set marked {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set marked $name $net
+      }
+    }
+  }
+  if {![dict size $marked]} {
+    puts "route: no routed net named by the $violations markers in $build/route_drc.rpt, left as routed"
+    break
+  }
+  file rename -force $build/route_drc.rpt $build/route_drc_round$repair_round.rpt
+  dict for {name net} $marked {
+    puts "route: round $repair_round routes $name again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 24 -verbose 1
+}
 check_antennas
 
 write_db $build/routed.odb
