@@ -215,9 +215,9 @@ if {[catch {
 
   # CLOCK SKEW AND INSERTION
   # Only in functional mode, where scan_en is 0 and every clock gate passes
-  # the clock. Each figure is the late arrival of the rising edge at a register
-  # clock pin, less that at the clk port, so the port's driving cell is left
-  # out. SRAM clock pins are listed apart and do not count.
+  # the clock. Each figure is the late arrival of the rising edge at a clock
+  # pin of a register or an SRAM, less that at the clk port, so the port's
+  # driving cell is left out. The SRAM pins also get figures of their own.
   if {$mode eq "func"} {
     set port_arrival [get_property [sta::get_port_pin [get_ports clk]] arrival_max_rise]
     set latencies {}
@@ -226,35 +226,38 @@ if {[catch {
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
       set latency [expr {$arrival - $port_arrival}]
+      lappend latencies [list $latency [get_full_name $pin]]
       if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend sram_latencies $latency
-      } else {
-        lappend latencies [list $latency [get_full_name $pin]]
+        lappend sram_latencies [list $latency [get_full_name $pin]]
       }
     }
     if {[llength $latencies] == 0} {
       stop "no register clock pin of clk found"
     }
-    set latencies [lsort -real -index 0 $latencies]
-    lassign [lindex $latencies 0] earliest earliest_pin
-    lassign [lindex $latencies end] latest latest_pin
-    set skew [expr {$latest - $earliest}]
-    puts [format "clk registers: %d, earliest %.1f ps at %s, latest %.1f ps at %s" \
-      [llength $latencies] $earliest $earliest_pin $latest $latest_pin]
-    if {[llength $sram_latencies]} {
-      set sram_latencies [lsort -real $sram_latencies]
-      puts [format "SRAM clock pins: %d, from %.1f to %.1f ps" \
-        [llength $sram_latencies] [lindex $sram_latencies 0] [lindex $sram_latencies end]]
+    if {[llength $sram_latencies] == 0} {
+      stop "no SRAM clock pin of clk found"
     }
-    puts [format "FIGURE clock_skew_ps_%s %.1f" $corner $skew]
-    puts [format "FIGURE clock_insertion_ps_%s %.1f" $corner $latest]
+
     set skew_limit 100.0
     set insertion_limit 595.0
-    if {$skew > $skew_limit} {
-      fail [format "flat clock skew %.1f ps at the %s corner is over %.0f ps" $skew $corner $skew_limit] clock_skew
-    }
-    if {$latest > $insertion_limit} {
-      fail [format "clock insertion delay %.1f ps at the %s corner is over %.0f ps" $latest $corner $insertion_limit] clock_insertion
+    foreach {group pins} [list all $latencies sram $sram_latencies] {
+      set pins [lsort -real -index 0 $pins]
+      lassign [lindex $pins 0] earliest earliest_pin
+      lassign [lindex $pins end] latest latest_pin
+      set skew [expr {$latest - $earliest}]
+      puts [format "clk %s clock pins: %d, earliest %.1f ps at %s, latest %.1f ps at %s" \
+        $group [llength $pins] $earliest $earliest_pin $latest $latest_pin]
+      set suffix [expr {$group eq "all" ? "" : "_$group"}]
+      puts [format "FIGURE clock_skew_ps%s_%s %.1f" $suffix $corner $skew]
+      puts [format "FIGURE clock_insertion_ps%s_%s %.1f" $suffix $corner $latest]
+      if {$skew > $skew_limit} {
+        fail [format "flat clock skew %.1f ps over %s clock pins at the %s corner is over %.0f ps" \
+          $skew $group $corner $skew_limit] clock_skew
+      }
+      if {$latest > $insertion_limit} {
+        fail [format "clock insertion delay %.1f ps at %s at the %s corner is over %.0f ps" \
+          $latest $latest_pin $corner $insertion_limit] clock_insertion
+      }
     }
   }
 } message]} {

@@ -114,6 +114,14 @@ needs = ["build/qce_top/final.v", "build/qce_top/final_slow.spef", "build/qce_en
 release = true
 
 [[fault]]
+name = "flat_timing_late_sram_clock"
+build = "python3 tests/cases/late_sram_clock.py build/qce_engine/final.v"
+command = "QCE_ROOT=$PWD QCE_MODE=func QCE_CORNER=slow QCE_WORK=build/faults/flat_sram QCE_TOP_NETLIST=build/qce_top/final.v QCE_TOP_SPEF=build/qce_top/final_slow.spef QCE_ENGINE_NETLIST=build/qce_engine/final.v QCE_ENGINE_SPEF=build/qce_engine/final.spef sta -no_init -exit -threads 2 scripts/flat_timing.tcl"
+says = "u_context_low.u_macro/clk at the slow corner is over 595 ps"
+needs = ["build/qce_top/final.v", "build/qce_top/final_slow.spef", "build/qce_engine/final.v", "build/qce_engine/final.spef"]
+release = true
+
+[[fault]]
 name = "scan_shift_chain_head"
 build = "sed -i 's/(scan_in\\[0\\])/(scan_in[1])/g' build/qce_top/final.v"
 command = "python3 scripts/gatesim/scan_shift.py build/qce_top/final.v build/qce_engine/final.v --top qce_top --work build/faults/scan_shift --threads 2"
