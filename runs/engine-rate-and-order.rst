@@ -1,0 +1,123 @@
+Engine rate, ACK encoder and waits at the cipher port and result channel
+========================================================================
+
+Five faults were found at the ports of ``qce_top`` at ec945db, all in the engine's RTL. Two of them let a transmit
+wait without bound, one at the cipher port and one at the result channel. The fixes went into one new layout of the
+engine, and the top follows on the new engine's views.
+
+Faults and fixes
+----------------
+
+- **Samples.** ``qce_eng_tx`` offered the lowest-numbered entry in SAMPLE, and a new transmit takes the lowest free
+  entry, so a high entry waited while the low ones kept refilling. With the sample port ready one cycle in four and
+  masks at 32 cycles, one sample waited 11,987 cycles. A FIFO of entry indices now offers samples in the order in
+  which their transmits were accepted.
+- **Masked results.** A mask that found the result queue empty went straight in, ahead of masked results already
+  waiting, and the lowest-numbered MASKED entry went first. A second FIFO now sends masked results in the order of
+  their masks, and a mask goes straight in only when none waits. With this alone, a steady flow of ordered results
+  on a slow channel still held masked results, because ``qce_eng_out`` let an ordered result start ahead of them at
+  every result boundary. A registered turn flag now lets the oldest masked result in after each ordered result that
+  it waited through.
+- **Engine rate.** An event issued only while at most two ordered results were in flight, so OPEN and ACKRX ran at
+  3 events in 8 cycles. A second snapshot register holds a fourth ordered result, and the credit counts it.
+- **ACK encoding rate.** Each frame was searched twice, once to size it and once to emit its ranges. Each group is
+  now searched once, and its gaps and lengths wait in a store of 16 groups while the byte packer is busy. A frame of
+  r ranges takes ceil(r/2) + 1 cycles back to back.
+- **Header latency.** The header of a frame of more than two ranges came one cycle later than the interface's rule,
+  because the promise was raised only for frames that fit the first group. The promise is now also raised in the
+  cycle that sizes the group before the last.
+
+A promise and another ordered beat cannot meet in one cycle. The promise needs a frame in the scan stage and no range
+beats of an earlier frame left (``tail_busy`` clear), and every other ordered beat comes from the scan stage or from
+those range beats. This was read from ``qce_eng_ack``, not proved.
+
+Tests
+-----
+
+Each case has a test in the bench that failed on ec945db. The runs ``fairness`` (seed 13) and
+``engine_rate,ack_rate,ack_latency`` (seed 14) are new. To stay within twelve runs, four earlier runs now share two
+(``random_start,registers`` and ``core_reset,apb_reset``). Failing lines on the old RTL::
+
+  626 samples overtook an older sample of their engine, first engine 2, ...
+  18 masked results over their bound, worst engine 2, mask in cycle 3682 with 6 older masked results owed, sent after 2550, bound 40
+  OPEN on engine 1, 750 events in 2000 cycles, under one every two cycles
+  frames of 32 ranges took 3000 cycles for 104 frames, over 18 cycles a frame
+  frames later than the limit, ranges (cycles): 3 (14) 4 (14) 5 (15) ... 31 (28) 32 (28)
+
+The fairness run's ordered-flow phase failed on e51c1b4, which had the two FIFOs but not the turn flag::
+
+  91 masked results passed by more ordered results than their bound, worst engine 1, mask in cycle 13586 with 22 older masked results owed, 143 ordered results passed, bound 30
+
+At f7f21cd (``signoff run signoff/qce_top.toml --only design,bench``, 16 of 16 items passed)::
+
+  engine_rate: OPEN on engine 1, 1000 events in 2000 cycles, 500 per 1,000
+  engine_rate: ACKRX on engine 6, 1000 events in 2000 cycles, 500 per 1,000
+  engine_rate: 40% RX, 30% TX, 30% ACKRX on engine 3, 995 events in 2000 cycles, 497 per 1,000
+  ack_rate: 16 ranges on engine 4, 334 frames in 3000 cycles, 8.9 cycles a frame, limit 9
+  ack_rate: 32 ranges on engine 2, 177 frames in 3000 cycles, 16.9 cycles a frame, limit 17
+  fairness: slow cipher port: 646 samples, longest wait 83 cycles, at most 20 older ones owed, port use 100%
+  fairness: slow result channel: 659 masked results, longest wait 96 cycles, at most 24 older ones owed, channel 0 use 100%
+  fairness: ordered flow: at most 7 ordered results left while a masked result of their engine waited, 6 over its turns, allowance 7
+  figures: bench_events_per_kcycle=1998 bench_latency_cycles=12
+
+.. list-table:: Header latency of an ACK frame, uncontended, in cycles (``ack_latency``)
+   :header-rows: 1
+
+   * - ranges
+     - 1, 2
+     - 3, 4
+     - 5, 6
+     - 7, 8
+     - 15, 16
+     - 31, 32
+   * - ec945db
+     - 12
+     - 14
+     - 15
+     - 16
+     - 20
+     - 28
+   * - f7f21cd
+     - 12
+     - 13
+     - 14
+     - 15
+     - 19
+     - 27
+
+Frames of more than two ranges still miss the specification's 12 cycles. The header carries the frame's range and
+byte counts, so it waits for the last group, and the encoder finds two ranges a cycle. This stands in
+``signoff/pending`` under ``ack_frame_latency``.
+
+What the tests leave open:
+
+- The ordered-flow check counts in whole results with an allowance of 7 for results already queued. A scratch
+  change that let two ordered results in before the oldest masked result passed it, so it catches unbounded waits but
+  not an overrun of one or two results.
+- The rate runs use one engine and one 2,000-cycle window for each event type.
+- The bench's runs now take 50 to 57 s of CPU in all, over the 40 s above which the sign-off notes that gate
+  simulation and mutants slow down.
+
+Size
+----
+
+Engine synthesis of b75cf97's RTL (the same as f7f21cd's) against ec945db:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ec945db
+     - b75cf97
+   * - cells
+     - 46,981
+     - 54,292
+   * - flops
+     - 8,446
+     - 9,480
+   * - SLVT share
+     - 15.4%
+     - 17.6%
+
+About 560 flops are the group store and 305 the second snapshot register. The two FIFOs add about 170, and the
+transmit unit's 20-way header selects, now driven from registers, came out larger.
