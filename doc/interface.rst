@@ -153,7 +153,8 @@ came in on.
 Events are ordered by the cycle in which they are accepted, and channel 0 goes before channel 1 within a cycle. Every
 engine processes its own events in that order. The two channels are independent. An event waits only behind older
 events of its own channel and behind an older event for the same engine on the other channel. Each engine sustains one
-event every two cycles.
+event every two cycles while its results can leave. An ACK frame of r ranges holds the engine's encoder for
+ceil(r/2) + 1 cycles, so RX events whose frames have more than two ranges are taken no faster than that.
 
 Events
 ------

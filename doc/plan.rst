@@ -410,7 +410,8 @@ slow corner.
    * - transmit, total (cipher turnaround excluded)
      -
      - 12 of 12
-   * - ordered results (ACK frame of up to ``ACK_RANGES_PER_CYCLE`` ranges, ACK_RECEIVED, OPENED, TX_BLOCKED)
+   * - ordered results (ACK frame of up to ``ACK_RANGES_PER_CYCLE`` ranges counting the first, ACK_RECEIVED, OPENED,
+       TX_BLOCKED)
      - west input register, engine queue, address register, SRAM read, select, update, encoder stages 1 to 3 and
        result register, west output register
      - 9 planned, 12 measured
@@ -420,8 +421,8 @@ ordered results' difference comes from the result bus, whose grants are decided 
 learns of a grant only through its own port register, and from the encoder, which offers a status beat two cycles
 after the update register. A frame's header is offered a cycle later than a status beat, because the scan stage first
 chooses the octets of its edges, but the result queue asks for the bus in that cycle on the encoder's promise, so the
-header leaves as early as a status beat. Every kind measures the same, within the specification's 12 cycles and with
-no margin.
+header leaves as early as a status beat. Every kind in the table measures the same, within the specification's 12
+cycles and with no margin.
 
 Nothing after the mask waits for a request and a grant across the spine. The east input register sends the mask's
 engine index to ``qce_res_merge`` in the cycle in which it captures the mask, and the row bus is reserved for the cycle
