@@ -19,7 +19,7 @@ test was added and the draw stays as it is.
        both designs. ``ack_count`` is in no result, and ``cfg_ack_every`` is 4 bits wide, so this holds for every
        setting.
    * - top 97, control draw
-     - ``qce_eng_tx.sv:293``, ``smp_tag == mask_entry_q`` stuck at 0 (``u_engine6``)
+     - ``qce_eng_tx.sv:325`` (293 before the ordered sample FIFO), ``smp_tag == mask_entry_q`` stuck at 0 (``u_engine6``)
      - ``qce_cph_if`` passes a mask on only if its tag was handed over, which happens at the port's handshake. The mask
        reaches the engine's mask register at least two cycles later, when the engine knows that the sample has left,
        so ``in_sample_register`` is 0 for every live mask.
