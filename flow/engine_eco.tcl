@@ -62,26 +62,85 @@ if {!($repair_setup || $repair_hold || $repair_rules)} {
 # global router's incremental mode it crashed (signal 11 in addDirtyNet).
 # The swaps are therefore made again on the routed database in a session
 # of its own, where they keep the wires.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
 if {$repair_setup} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 5
-  set swaps {}
   foreach inst [$block getInsts] {
     set old_master [dict get $masters [$inst getName]]
     set new_master [$inst getMaster]
-    if {$new_master eq $old_master} continue
     if {[$new_master getWidth] != [$old_master getWidth] || [$new_master getHeight] != [$old_master getHeight]} {
       error "eco: [$inst getName] changed its footprint from [$old_master getName] to [$new_master getName]"
     }
-    puts "eco: [$inst getName] [$old_master getName] to [$new_master getName]"
-    lappend swaps "[$inst getName] [$new_master getName]"
   }
-  puts "eco: [llength $swaps] cells to swap to a faster threshold voltage"
   puts [corner_summary]
+}
+
+# HOLD BY A SLOWER THRESHOLD VOLTAGE
+# A hold miss at the fast corner is met in the same way, as in the top's
+# ECO: a cell on the missing path goes to the next slower threshold voltage
+# (SLVT to LVT to RVT) while the path's hold improves and setup at the slow
+# corner keeps 10 ps. The engine's repair round with hold buffers needs a
+# detailed route that did not converge. The target is 3 ps above zero.
+# engine-final-7 missed by 1.7 ps on window bank write data, behind an SLVT
+# inverter.
+set hold_target 3
+set slower {_SL _L _L _R}
+set hold_swaps 0
+if {$repair_hold} {
+  for {set round 0} {$round < 5} {incr round} {
+    # Paths are read into pins and cells first, since a swap invalidates them.
+    set candidates {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target -group_path_count 50 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set lib_cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $lib_cell]} continue
+        if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $lib_cell -> stem flavour]} continue
+        lappend candidates [list $endpoint $pin [get_cells -of_objects $pin] $lib_cell $stem[dict get $slower $flavour]]
+      }
+    }
+    if {![llength $candidates]} break
+    set done {}
+    foreach candidate $candidates {
+      lassign $candidate endpoint pin cell lib_cell slower_cell
+      if {$endpoint in $done} continue
+      set hold_before [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
+      replace_cell $cell $slower_cell
+      set hold_after [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
+      set setup_path [lindex [find_timing_paths -path_delay max -scenes slow -through $pin] 0]
+      set setup_after [expr {$setup_path eq "" ? 1e9 : [get_property $setup_path slack]}]
+      if {$hold_after <= $hold_before || $setup_after < 10} {
+        replace_cell $cell $lib_cell
+        continue
+      }
+      puts [format "eco: %s %s to %s for hold at %s, %.1f to %.1f ps" [get_full_name $cell] $lib_cell $slower_cell \
+        [get_full_name $endpoint] $hold_before $hold_after]
+      incr hold_swaps
+      lappend done $endpoint
+    }
+    if {![llength $done]} break
+  }
+  puts "eco: $hold_swaps cells to a slower threshold voltage for hold"
+  puts [corner_summary]
+}
+
+# SWAP LIST
+set swaps {}
+foreach inst [$block getInsts] {
+  set old_master [dict get $masters [$inst getName]]
+  set new_master [$inst getMaster]
+  if {$new_master eq $old_master} continue
+  puts "eco: [$inst getName] [$old_master getName] to [$new_master getName]"
+  lappend swaps "[$inst getName] [$new_master getName]"
+}
+puts "eco: [llength $swaps] cells to swap threshold voltage"
+if {[llength $swaps]} {
   set file [open $build/eco_swaps.txt w]
   puts $file [join $swaps \n]
   close $file
