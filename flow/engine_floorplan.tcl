@@ -25,17 +25,16 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# A 2:3 die (width:height) whose core holds cells and macros at 52%.
-set utilization 0.52
+# The outline froze with the RTL at 129.384 x 194.130 um (2:3), where the
+# synthesized cells, as scan flops, and the macros filled 52% of the core.
+# It stays fixed under later RTL changes, which move the utilization.
 set margin 1.35
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set k [expr {(10 * $margin + sqrt(100 * $margin * $margin - 24 * (4 * $margin * $margin - $core_area))) / 12}]
-set die_width [expr {round(2 * $k / $site_width) * $site_width}]
-set die_height [expr {round(3 * $k / $row_height) * $row_height}]
+set die_width 129.384
+set die_height 194.130
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-puts [format "area: cells %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "area: cells %.1f um2, macros %.1f um2, core %.1f um2, %.1f%% used" \
+  $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "die: %.3f x %.3f um" $die_width $die_height]
 
 suppress_message PPL 70

@@ -24,9 +24,6 @@ foreach inst [$start_block getInsts] {
 }
 set utilization [expr {100.0 * $area / ([$start_core dx] * double([$start_core dy]))}]
 puts [format "utilization at the start: %.1f%%" $utilization]
-if {abs($utilization - 52.0) > 1.0} {
-  fail [format "starting utilization %.1f%% is not 52%%" $utilization]
-}
 odb::dbDatabase_destroy $start
 
 read_db $placed
@@ -41,6 +38,13 @@ set ratio [expr {[$die dx] / double([$die dy])}]
 puts [format "outline: %.3f x %.3f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 if {abs($ratio - 2.0 / 3.0) > 0.01} {
   fail [format "outline width:height is %.3f, not 2:3" $ratio]
+}
+# The outline froze with the RTL at 52% starting utilization, so later RTL
+# changes move the utilization and never the outline.
+set frozen {129.384 194.130}
+if {[$die dx] != round([lindex $frozen 0] * $dbu) || [$die dy] != round([lindex $frozen 1] * $dbu)} {
+  fail [format "outline %.3f x %.3f um is not the frozen %.3f x %.3f um" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] {*}$frozen]
 }
 
 # MACRO ORIENTATION
