@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 # synthesized cells, as scan flops, and the macros filled 52% of the core.
 # It stays fixed under later RTL changes, which move the utilization.
 set margin 1.35
+set site_width 0.054
 set die_width 129.384
 set die_height 194.130
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
