@@ -121,3 +121,33 @@ Engine synthesis of b75cf97's RTL (the same as f7f21cd's) against ec945db:
 
 About 560 flops are the group store and 305 the second snapshot register. The two FIFOs add about 170, and the
 transmit unit's 20-way header selects, now driven from registers, came out larger.
+
+Layout
+------
+
+``engine-final-7`` laid out b75cf97's engine from synthesis in the main build folder (8 threads). Global route read
++14.4 ps at SS but -13.6 ps of hold at FF, on scan paths into one pending entry's header flops behind a clock buffer
+whose net the estimate put on low metal. The detailed route went from 22,877 violations after its first pass to 0 in
+eight passes (about 1 h 50 min). Extracted, setup was +9.3 ps and hold -1.7 ps, on window bank write data behind an
+SLVT inverter. The ECO stage had no hold step, so it took the top's: two inverters went from SLVT to RVT::
+
+  eco: _51001_ INVx1_ASAP7_75t_L to INVx1_ASAP7_75t_R for hold at u_ctx.g_window_bank[0].u_window_bank.u_macro/wd_in[42], 0.8 to 4.9 ps
+  slow: setup WNS 9.3 TNS 0.0, hold WNS 11.3 TNS 0.0 (ps)
+  fast: setup WNS 166.4 TNS 0.0, hold WNS 2.6 TNS 0.0 (ps)
+
+The project's layout check then showed the outline at 133.542 x 200.340 um. The floorplan had sized the die from
+the cell area at 52%, so the larger RTL grew the engine past its frozen 129.384 x 194.130 um, and the top's floorplan
+read ``top: 614.196 x 460.890 um``. Both runs were stopped before sign-off, and the check of the floorplan, which
+only compared the starting utilization with 52%, had passed in CI (``ci-33``). The floorplan now takes the frozen
+outline, and ``check_floorplan`` fails on any other (seen on engine-final-7's placed database: ``CHECK FAILED:
+outline 133.542 x 200.340 um is not the frozen 129.384 x 194.130 um``). Its other figures were SLVT 20.36% and
+253.7 um of clock trunk wire below M5 and M6 (99.8 um before the repairs).
+
+``engine-final-8`` is the same RTL on the frozen outline. Placement used 56% of the core, and global route gave::
+
+  slow: setup WNS 3.8 TNS 0.0, hold WNS 25.2 TNS 0.0 (ps)
+  fast: setup WNS 124.1 TNS 0.0, hold WNS 8.7 TNS 0.0 (ps)
+  route: global route overflow 0
+
+Its detailed route was still running when the work was committed. The routed engine, its views, the top on them,
+both sign-off runs and the flat check with the SRAM clock pins are the next runs.

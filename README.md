@@ -11,33 +11,40 @@ Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 
 The picture is the routed top of `top-final-7` (main build folder, rebuilt from synthesis on 8614d0b's scripts): the eight engines in two rows around
 the spine, the event and result port registers in the west end column, the cipher port registers in the east end
 column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
-repeater rows halfway up. The routed engine of release-2 is in [runs/engine_final.png](runs/engine_final.png). The
+repeater rows halfway up. It shows the engine before the RTL repairs below. The routed engine of the repaired RTL,
+`engine-final-7`, is in [runs/engine_final.png](runs/engine_final.png), on an outline that is not the frozen one
+(see Status). The
 runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-third-pass.rst](runs/top-third-pass.rst),
 [runs/top-fourth-pass.rst](runs/top-fourth-pass.rst), [runs/release-2.rst](runs/release-2.rst),
 [runs/repair-rounds.rst](runs/repair-rounds.rst), [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst),
 [runs/top-grid-ir.rst](runs/top-grid-ir.rst), [runs/cipher-port-register.rst](runs/cipher-port-register.rst),
 [runs/top-hold-eco.rst](runs/top-hold-eco.rst), [runs/engine-views-derate.rst](runs/engine-views-derate.rst),
 [runs/engine-clock-trunk.rst](runs/engine-clock-trunk.rst), [runs/handoff-trial.rst](runs/handoff-trial.rst) and
-[runs/result-arbiter-room.rst](runs/result-arbiter-room.rst).
+[runs/result-arbiter-room.rst](runs/result-arbiter-room.rst) and
+[runs/engine-rate-and-order.rst](runs/engine-rate-and-order.rst).
 
 ## Targets and results
 
 Figures name the run that gave them; the runs are in [runs/runs.rst](runs/runs.rst). Timing is at the slow corner
 with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty. The SRAMs have a typical view only, so every figure
-that passes through them is an estimate.
+that passes through them is an estimate. The bench rows are of the current RTL. Every layout row below them is of
+the RTL before the engine repairs of runs/engine-rate-and-order.rst (ec945db's engine), because the current RTL has
+no layout on the frozen outlines yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, workload run | at least 1,980 events per 1,000 cycles | 1,994 | `ci-7` (bench) |
-| event-to-result latency, no contention | at most 12 cycles | 12 for every result kind | `ci-7` (bench) |
-| coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-7` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 90%; engine draw 100% and 95% | `ci-7`, `signoff-engine-3` |
+| sustained throughput, workload run | at least 1,980 events per 1,000 cycles | 1,998 | `ci-33` (bench) |
+| event-to-result latency, no contention | at most 12 cycles | 12 for every result except ACK frames of more than two ranges, which take 11 + ceil(r/2) cycles for r ranges: 13 at 3 and 4 ranges, 19 at 15 and 16, 27 at 31 and 32 (a miss, in signoff/pending) | `ci-33`, `bench-repairs-1` (`ack_latency`) |
+| one engine's event rate | one event every two cycles | 500 per 1,000 cycles with OPEN and with ACKRX, 497 with the plan's mix | `bench-repairs-1` (`engine_rate`) |
+| ACK ranges encoded per cycle | 4 planned, 2 to 6 accepted | 2 a cycle on frames back to back, ceil(r/2) + 1 cycles a frame (8.9 cycles at 16 ranges, 16.9 at 32) | `bench-repairs-1` (`ack_rate`) |
+| coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-33` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 95%; engine draw 100% and 95% before the repairs | `ci-33`, `signoff-engine-3` |
 | engine setup at placement | within 5% of the period (-0.055 ns) | -0.002 ns, TNS -0.014 ns | `engine-place-12` |
 | engine setup and hold after routing, extracted | met | setup +7.5 ps at SS, hold +3.1 ps at FF, both modes, after two threshold voltage swaps by ECO (release-2 read -112 ps) | `signoff-engine-14` |
 | engine slew | 0.32 ns | no pin over (release-2: 15 pins, worst 0.435 ns) | `signoff-engine-14` |
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-final-6`, `signoff-engine-14` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, in a fresh clone with an empty build folder (its figures within 2% of runs/signoff.csv, which holds `signoff-engine-11`'s) | `signoff-engine-14` |
-| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS | `own-scripts-4` |
+| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS over the flops; the SRAM clock pins, which the flat check now counts, were not in these figures (latest 558.9 ps in `own-scripts-3`), and the check has not run on a layout since | `own-scripts-4` |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-14`, `signoff-top-7` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
 | top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns) | `top-route-17` |
@@ -47,7 +54,7 @@ that passes through them is an estimate.
 | clock pin slew at TT | 60 ps | 82.3 ps on 3 of 3,003 clock pins, a 105 um leaf net | `signoff-top-7` |
 | flat timing, both modes | met | met in both modes at SS and FF: func setup +8.1 ps at SS, hold +3.1 ps at FF (inside an engine) | `own-scripts-4` |
 | SLVT share of cells | at most 35% | engine 20.78%, top 9.29% (final netlists) | `own-scripts-4` |
-| engine size | about 26,000 cells (estimate) | 46,981 cells, 8,446 flops, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-place-12` |
+| engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-7` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
 | clock trunk wire below the allowed layers | 0 um | engine 99.8 um; top 50.0 um (98.9 and 39.1 um on the previous databases; release-1: 383.0 and 236.2 um) | `own-scripts-4` |
 | block signal shapes on reserved tracks | 0 | engine 0, top 0 | `own-scripts-4` |
@@ -76,15 +83,36 @@ bus tap grant has a reset copy of its own. One is in runs/result-arbiter-room.rs
 registered at the arbiter and counts each granted slot as a stored beat. Each was proved against the previous unit
 (`make formal`), the last one equal where every granted slot carries a beat and safe without that rule.
 
+After those, the engine's RTL was repaired for five faults seen at the ports of the top
+([runs/engine-rate-and-order.rst](runs/engine-rate-and-order.rst)): samples and masked results are now served oldest
+first, a masked result waits through at most one other result of its engine, OPEN and ACKRX keep one event every two
+cycles, the encoder makes two ranges a cycle on frames back to back, and a long frame's header is promised a cycle
+earlier. Each has a bench test that failed before. These changes call for a new layout of both levels on the frozen
+outlines, which has not been made:
+
+- `engine-final-7` laid out the repaired engine from synthesis to its views, with 0 router violations, setup +9.3 ps
+  at SS and hold +2.6 ps at FF after two ECO swaps to a slower threshold voltage. Its floorplan sized the die from
+  the cell area, so the engine grew to 133.542 x 200.340 um (57% used), past the frozen outline, and the top's
+  floorplan grew with it. Both were stopped before sign-off. The floorplan now takes the frozen outline, and
+  `check_floorplan` fails on any other.
+- `engine-final-8`, the same RTL on the frozen outline (56% used after placement, against 52% at the freeze),
+  reached global route with setup +3.8 ps at SS, hold +8.7 ps at FF and 0 overflow. Its detailed route was still
+  running when this state was committed, so it has no routed database, views, top or sign-off.
+
+So the layout rows of the table, the engine's sign-off and the hand-off views are of the engine before the repairs.
+The scripts of earlier ECOs and metal changes that no current layout uses stay in the tree outside the build and CI:
+`flow/engine_trunk.tcl` runs at 9b0a401.
+
 The design is not signed off. What stands:
 
-- The whole RTL at full size, the reference model and a twelve-run self-checking testbench that passes, with
+- The whole RTL at full size, the reference model and a twelve-run self-checking testbench that passes on the
+  current RTL, with
   coverage and mutants through `signoff`, two Murphi models that pass (`make model`), and induction proofs of the
   last RTL changes (`make formal`). The surviving mutants cannot change a port (runs/mutant-survivors.rst).
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
   clock tree, routing, ECO, extraction and GDS, with the engine's views written one corner and mode a session.
   The top's ECO stage meets setup and hold by threshold voltage swaps alone (runs/top-hold-eco.rst).
-- The engine is signed off: built in a fresh clone with an empty build folder (`whole-run-3`), its run with
+- The engine before the repairs is signed off: built in a fresh clone with an empty build folder (`whole-run-3`), its run with
   `--release` gives SIGNOFF PASS with 29 checks (`signoff-engine-14`), setup +7.5 ps at SS and hold +3.1 ps at FF
   in both modes, within 2% of the figures that runs/signoff.csv holds from `signoff-engine-11`.
 - The top rebuilt from synthesis with the arbiter's room registers (`top-route-17`, `top-final-7`) meets setup
@@ -104,6 +132,13 @@ The design is not signed off. What stands:
   `signoff --early` on both levels.
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
+
+- The repaired engine RTL has no finished layout on the frozen outline, and the top none on its views (see above),
+  so neither level of the current RTL is signed off, and the flat clock check that now counts the 48 SRAM clock pins
+  has not run on a layout.
+- ACK frames of more than two ranges miss the 12-cycle latency: 11 + ceil(r/2) cycles for r ranges, 27 at 32 ranges.
+  The header carries the frame's range and byte counts, so it leaves with the last group, and the encoder finds two
+  ranges a cycle.
 
 - Three clock pins of the top read up to 82.3 ps of slew at TT against 60 ps, and one repeater input 0.3277 ns
   against 0.32 ns at SS (`signoff-top-7`). With the tree stage's far-sink step and the ECO's slew swaps, the timing
