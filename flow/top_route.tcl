@@ -164,6 +164,7 @@ source $::env(QCE_ROOT)/flow/trunk_guides.tcl
 # their wires and are routed again on their own guides, with every other
 # wire kept.
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 24 -verbose 1
+write_db $build/detail_routed.odb
 set repair_round 0
 while 1 {
   set file [open $build/route_drc.rpt]
