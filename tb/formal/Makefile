@@ -13,7 +13,9 @@ formal: $(BUILD)/cph_if_equal.log $(BUILD)/res_merge_equal.log \
         $(BUILD)/res_merge_room_equal.log $(BUILD)/res_merge_room_empty_slot.log \
         $(BUILD)/res_merge_room_loose_threshold.log \
         $(BUILD)/res_merge_safe_safe.log $(BUILD)/res_merge_safe_top_reset.log $(BUILD)/res_merge_safe_reached.log \
-        $(BUILD)/res_merge_safe_loose_threshold.log $(BUILD)/res_merge_safe_strict_threshold.log
+        $(BUILD)/res_merge_safe_loose_threshold.log $(BUILD)/res_merge_safe_strict_threshold.log \
+        $(BUILD)/ack_promise_promise.log $(BUILD)/ack_promise_reached.log \
+        $(BUILD)/ack_promise_early_promise.log $(BUILD)/ack_promise_early_group.log
 
 $(BUILD)/qce_%_ref.sv:
 	@mkdir -p $(@D)
@@ -39,6 +41,20 @@ $(BUILD)/qce_res_merge_strict.sv: ../../rtl/qce_res_merge.sv
 	@if cmp -s $< $@.tmp; then echo "qce_res_merge_strict: room_decided threshold not found"; exit 1; fi
 	mv $@.tmp $@
 
+# A copy of the encoder that promises a header while range beats of the frame before are still to be sent.
+$(BUILD)/qce_eng_ack_early.sv: ../../rtl/qce_eng_ack.sv
+	@mkdir -p $(@D)
+	sed '/assign ord_promise = /s/ && !tail_busy//' $< > $@.tmp
+	@if cmp -s $< $@.tmp; then echo "qce_eng_ack_early: tail_busy term not found"; exit 1; fi
+	mv $@.tmp $@
+
+# A copy that promises a long frame's header two groups ahead of it instead of one.
+$(BUILD)/qce_eng_ack_early_group.sv: ../../rtl/qce_eng_ack.sv
+	@mkdir -p $(@D)
+	sed '/assign header_next = /s/(2 \* EDGES)/(3 * EDGES)/' $< > $@.tmp
+	@if cmp -s $< $@.tmp; then echo "qce_eng_ack_early_group: header_next term not found"; exit 1; fi
+	mv $@.tmp $@
+
 # Each task must end with the status given: PASS for a proof or a set of covers, FAIL for a case that the proof
 # must reject.
 define task
@@ -54,6 +70,8 @@ RES_MERGE_ROOM := res_merge_room_miter.sv ../../rtl/qce_res_merge.sv $(BUILD)/qc
                   $(BUILD)/qce_res_merge_loose.sv
 RES_MERGE_SAFE := res_merge_safe.sv ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_merge_loose.sv \
                   $(BUILD)/qce_res_merge_strict.sv
+ACK_PROMISE := ack_promise.sv clock_toggle.v ../../rtl/qce_eng_ack.sv ../../rtl/qce_clock_gate.sv \
+               ../cells/ICGx1_ASAP7_75t_R.sv $(BUILD)/qce_eng_ack_early.sv $(BUILD)/qce_eng_ack_early_group.sv
 
 $(eval $(call task,cph_if,equal,PASS,$(CPH_IF)))
 $(eval $(call task,cph_if,zero_turnaround,FAIL,$(CPH_IF)))
@@ -68,6 +86,10 @@ $(eval $(call task,res_merge_safe,top_reset,PASS,$(RES_MERGE_SAFE)))
 $(eval $(call task,res_merge_safe,reached,PASS,$(RES_MERGE_SAFE)))
 $(eval $(call task,res_merge_safe,loose_threshold,FAIL,$(RES_MERGE_SAFE)))
 $(eval $(call task,res_merge_safe,strict_threshold,FAIL,$(RES_MERGE_SAFE)))
+$(eval $(call task,ack_promise,promise,PASS,$(ACK_PROMISE)))
+$(eval $(call task,ack_promise,reached,PASS,$(ACK_PROMISE)))
+$(eval $(call task,ack_promise,early_promise,FAIL,$(ACK_PROMISE)))
+$(eval $(call task,ack_promise,early_group,FAIL,$(ACK_PROMISE)))
 
 clean:
 	rm -rf $(BUILD)
