@@ -302,7 +302,7 @@ model:
 	command -v rumur >/dev/null || (apt-get update -q && apt-get install -y -q rumur)
 	$(MAKE) -C model model
 
-# The equivalence proofs of the top's timing changes run outside CI too.
+# The equivalence proofs of the top's timing changes and the encoder's promise proof run outside CI too.
 formal:
 	$(MAKE) -C tb/formal formal
 

@@ -112,6 +112,18 @@ cycles after the request at the earliest, so the beat is always queued by then, 
 A refused promise leaves the beat to ask for the bus when it is queued, one cycle later. The beat is captured directly
 by the output's result register, which is the partition port register. ``ord_ready`` never depends on ``ord_valid``.
 
+The promise is proved by induction for every input sequence (``make formal``, task ``ack_promise_promise`` in
+``tb/formal``). The proof runs on ``qce_eng_ack`` alone with ``ACK_RANGES_PER_CYCLE`` at 2. Its inputs are free, but
+the range limit holds while the encoder is busy, because a transfer to the core waits for it to drain, and
+``ord_ready`` is high in the cycle after a promise that the output took. It shows that no beat is offered in a
+promise cycle and that the next cycle offers a frame's header as a first beat, with ``ord_last`` as promised. The
+octet counts, the edge positions and the two-byte flags of the range values are free in the proof, since the promise
+depends only on the range count and the handshakes. Two altered copies of the encoder must fail it: one that promises
+while an earlier frame's range beats are still to be sent, and one that promises a long frame's header two groups
+ahead. Note that with ``ACK_RANGES_PER_CYCLE`` at 4 the first-cycle promise is also given to frames of more than
+four ranges, because it uses counts saturated at eight edges, so the rule holds only for the sizing in use and must be
+proved again when the parameter changes.
+
 Configuration and state
 -----------------------
 

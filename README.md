@@ -81,7 +81,8 @@ the west one, so that its gate chain ends beside the west registers (release-1's
 Two are in runs/cipher-port-register.rst: the cipher port's ready reaches only a port register in its cycle, and each
 bus tap grant has a reset copy of its own. One is in runs/result-arbiter-room.rst: the result arbiter's room check is
 registered at the arbiter and counts each granted slot as a stored beat. Each was proved against the previous unit
-(`make formal`), the last one equal where every granted slot carries a beat and safe without that rule.
+(`make formal`), the last one equal where every granted slot carries a beat and safe without that rule. The same target
+proves the ACK encoder's header promise to the result queue by induction (doc/engine.rst).
 
 After those, the engine's RTL was repaired for five faults seen at the ports of the top
 ([runs/engine-rate-and-order.rst](runs/engine-rate-and-order.rst)): samples and masked results are now served oldest
