@@ -149,5 +149,15 @@ outline 133.542 x 200.340 um is not the frozen 129.384 x 194.130 um``). Its othe
   fast: setup WNS 124.1 TNS 0.0, hold WNS 8.7 TNS 0.0 (ps)
   route: global route overflow 0
 
-Its detailed route was still running when the work was committed. The routed engine, its views, the top on them,
-both sign-off runs and the flat check with the SRAM clock pins are the next runs.
+The stage was run again from the same global route, which gave the same figures. The detailed route went from
+23,749 violations after its first pass to 0 in six passes, and the ECO stage found nothing to repair on the extracted
+database::
+
+  slow: setup WNS 4.6 TNS 0.0, hold WNS 21.3 TNS 0.0 (ps)
+  fast: setup WNS 127.7 TNS 0.0, hold WNS 4.9 TNS 0.0 (ps)
+  eco: nothing to repair
+
+The final database uses 60.8% of the core, with 64,739 standard cells, 20.53% of them SLVT. The register tree's
+insertion is 248.5 to 284.4 ps at SS. The layout check reads 219.4 um of clock trunk wire below M5 and M6, most of it
+on the pending entries' header clock nets and a few leaf nets of the register tree, so that target is still missed.
+The check of the floorplan passes on the outline (``outline: 129.384 x 194.130 um``) with 55.4% used at the start.
