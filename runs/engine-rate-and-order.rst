@@ -161,3 +161,34 @@ The final database uses 60.8% of the core, with 64,739 standard cells, 20.53% of
 insertion is 248.5 to 284.4 ps at SS. The layout check reads 219.4 um of clock trunk wire below M5 and M6, most of it
 on the pending entries' header clock nets and a few leaf nets of the register tree, so that target is still missed.
 The check of the floorplan passes on the outline (``outline: 129.384 x 194.130 um``) with 55.4% used at the start.
+
+Engine sign-off
+---------------
+
+``signoff-engine-15`` ran on engine-final-8's files with ``--record`` and passed 27 checks, equivalence, LVS, DRC,
+gate simulation, slack at every corner and mode (+4.6 ps setup, +4.9 ps hold) and the bench among them. Two failed::
+
+  fail slew/func/TT: 69.842 ps (at most 60), u_tx.g_entry[3].mask_q[2]$_DFF_P_/CLK; 37 of 9480 pins over
+  fail drop/VSS: 0.50343 % (at most 0.5), 3.52 mV at hold6230 (108.999, 191.43)
+
+The 37 clock pins are mask registers of six pending entries. The tree builder placed each entry's leaf buffer
+(``clkbuf_2_0_0_u_tx.g_entry[n].mask_clk``, BUFx12 SLVT) beside one register of its cluster at y = 112 um, while the
+other seven or eight sit at y = 155 to 170 um. The buffer's output slew is 14 ps, and the 50 um of leaf wire takes the
+far pins to 70 ps. The ECO stage now looks for leaf nets with two or more registers over 40 um from their driver and
+puts a buffer of the driver's cell at the centre of those registers. On this database that is one leaf net of each of
+the 20 entries' mask clocks.
+
+The drop misses by 0.003 points at a hold buffer near the north edge. The engine has 64,739 cells on the frozen
+outline against 46,981 before the repairs, and the grid was not changed for them.
+
+The top on these views
+----------------------
+
+``top-route-20`` built the top from its floorplan on engine-final-8's LEF and views. The engines' registers now take
+their clock 243.5 ps after the engine pin at SS, so the top's four register groups needed three to seven delay
+buffers each to reach the engines' mean. The tree stage ended at -45.9 ps, and global route read -126.2 ps before
+repair and -48.7 ps after it. The worst paths are the cipher port's inputs. ``cph_sample_ready`` reaches the sample
+data registers through about 20 levels of enable logic and buffering, and the 720 ps input budget counts from the
+port's reference register, which the tree clocks 81 ps later than the sample data registers at SS (most of it the 5%
+derate on two 550 ps clock paths, which share no reconvergence credit with a port). The run was stopped in the
+global route's hold repair, so its detailed route and the new marker rounds of the route stage were not exercised.

@@ -37,6 +37,32 @@ Each of the three top survivors was also run through all twelve bench runs with 
 (``so_top/mutants/runs``), and every run passed. The catch rates after the bench was read for these cases are the
 same: 96.7% and 90% at the top, 100% and 95% in the engine.
 
+The repaired engine
+-------------------
+
+``signoff-engine-15`` drew the engine's mutants again on the repaired RTL. The run passes its limits, and two
+mutants survive, both in ``qce_eng_tx``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reading of the RTL
+   * - engine 12, all draw
+     - ``qce_eng_tx.sv:387``, ``rst`` stuck at 0 in ``rst ? '0 : mask_data_q``
+     - An entry's mask register then takes the mask input register's value in reset instead of zero. A mask register
+       is read only for an entry whose mask has arrived, and the arrival writes it first, so the reset value does not
+       reach a result.
+   * - engine 31, all draw
+     - ``qce_eng_tx.sv:374``, ``wait_take`` stuck at 0 in ``tx_free``
+     - The free count offered to issue is one lower in a cycle in which a waiting masked result enters the result
+       queue. A transmit that needed exactly that entry issues a cycle later. Masked results wait only while the
+       result channel is the limit, so the delay moves no result and changes no rate that the bench measures.
+
+Neither reading was run through the bench with the mutant in place, and neither has a test yet. The second is a
+one-cycle delay, which only a cycle-exact trace of issue under a stalled channel could show.
+
 The own checks' faults
 ----------------------
 

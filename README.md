@@ -11,9 +11,8 @@ Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 
 The picture is the routed top of `top-final-7` (main build folder, rebuilt from synthesis on 8614d0b's scripts): the eight engines in two rows around
 the spine, the event and result port registers in the west end column, the cipher port registers in the east end
 column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
-repeater rows halfway up. It shows the engine before the RTL repairs below. The routed engine of the repaired RTL,
-`engine-final-7`, is in [runs/engine_final.png](runs/engine_final.png), on an outline that is not the frozen one
-(see Status). The
+repeater rows halfway up. It shows the engine before the RTL repairs below. The routed engine of the repaired RTL on
+its frozen outline, `engine-final-8`, is in [runs/engine_final.png](runs/engine_final.png). The
 runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-third-pass.rst](runs/top-third-pass.rst),
 [runs/top-fourth-pass.rst](runs/top-fourth-pass.rst), [runs/release-2.rst](runs/release-2.rst),
 [runs/repair-rounds.rst](runs/repair-rounds.rst), [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst),
@@ -27,9 +26,10 @@ runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-th
 
 Figures name the run that gave them; the runs are in [runs/runs.rst](runs/runs.rst). Timing is at the slow corner
 with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty. The SRAMs have a typical view only, so every figure
-that passes through them is an estimate. The bench rows are of the current RTL. Every layout row below them is of
-the RTL before the engine repairs of runs/engine-rate-and-order.rst (ec945db's engine), because the current RTL has
-no layout on the frozen outlines yet.
+that passes through them is an estimate. The bench rows and the engine's layout rows are of the current RTL
+(`engine-final-8`, `signoff-engine-15`). The top's layout rows, the flat rows and the IR figure of the top are of the
+RTL before the engine repairs of runs/engine-rate-and-order.rst (ec945db's engine), because the top has no routed
+layout on the repaired engine's views yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,31 +38,30 @@ no layout on the frozen outlines yet.
 | one engine's event rate | one event every two cycles | 500 per 1,000 cycles with OPEN and with ACKRX, 497 with the plan's mix | `bench-repairs-1` (`engine_rate`) |
 | ACK ranges encoded per cycle | 4 planned, 2 to 6 accepted | 2 a cycle on frames back to back, ceil(r/2) + 1 cycles a frame (8.9 cycles at 16 ranges, 16.9 at 32) | `bench-repairs-1` (`ack_rate`) |
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-33` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 95%; engine draw 100% and 95% before the repairs | `ci-33`, `signoff-engine-3` |
-| engine setup at placement | within 5% of the period (-0.055 ns) | -0.002 ns, TNS -0.014 ns | `engine-place-12` |
-| engine setup and hold after routing, extracted | met | setup +7.5 ps at SS, hold +3.1 ps at FF, both modes, after two threshold voltage swaps by ECO (release-2 read -112 ps) | `signoff-engine-14` |
-| engine slew | 0.32 ns | no pin over (release-2: 15 pins, worst 0.435 ns) | `signoff-engine-14` |
-| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-final-6`, `signoff-engine-14` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, in a fresh clone with an empty build folder (its figures within 2% of runs/signoff.csv, which holds `signoff-engine-11`'s) | `signoff-engine-14` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 95%; engine draw passes with 2 survivors, both in `qce_eng_tx` (runs/mutant-survivors.rst) | `ci-33`, `signoff-engine-15` |
+| engine setup and hold at global route | met | setup +3.8 ps at SS, hold +8.7 ps at FF, 0 overflow | `engine-final-8` |
+| engine setup and hold after routing, extracted | met | setup +4.6 ps at SS, hold +4.9 ps at FF, both modes, with no ECO change | `signoff-engine-15` |
+| engine slew | 0.32 ns | no pin over | `signoff-engine-15` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-final-8`, `signoff-engine-15` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; clock pin slew at TT and VSS drop miss (rows below); runs/signoff.csv holds its figures | `signoff-engine-15` |
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS over the flops; the SRAM clock pins, which the flat check now counts, were not in these figures (latest 558.9 ps in `own-scripts-3`), and the check has not run on a layout since | `own-scripts-4` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.41%; top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-14`, `signoff-top-7` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.503% on VSS, a miss by 0.003 points (`signoff-engine-15`); top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-14`, `signoff-top-7` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
 | top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns) | `top-route-17` |
 | top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass | `top-route-17`, `signoff-top-7` |
 | top setup and hold after routing, extracted | met | setup +2.3 ps at SS and hold +19.8 ps at FF in both modes, after 170 threshold voltage swaps (signoff-top-6: -20.1 ps and -3.5 ps) | `signoff-top-7` |
 | top slew | 0.32 ns | 1 pin at 0.3277 ns at SS, a repeater at the end of a 218 um wire (signoff-top-6: 16 scan enable pins) | `signoff-top-7` |
-| clock pin slew at TT | 60 ps | 82.3 ps on 3 of 3,003 clock pins, a 105 um leaf net | `signoff-top-7` |
+| clock pin slew at TT | 60 ps | engine 69.8 ps on 37 of 9,480 clock pins, mask registers 55 um from their leaf buffer; top 82.3 ps on 3 of 3,003 clock pins, a 105 um leaf net | `signoff-engine-15`, `signoff-top-7` |
 | flat timing, both modes | met | met in both modes at SS and FF: func setup +8.1 ps at SS, hold +3.1 ps at FF (inside an engine) | `own-scripts-4` |
-| SLVT share of cells | at most 35% | engine 20.78%, top 9.29% (final netlists) | `own-scripts-4` |
-| engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-7` |
+| SLVT share of cells | at most 35% | engine 20.53% (`engine-final-8`), top 9.29% (`own-scripts-4`), final netlists | `engine-final-8`, `own-scripts-4` |
+| engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), 64,739 placed, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-8` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
-| clock trunk wire below the allowed layers | 0 um | engine 99.8 um; top 50.0 um (98.9 and 39.1 um on the previous databases; release-1: 383.0 and 236.2 um) | `own-scripts-4` |
-| block signal shapes on reserved tracks | 0 | engine 0, top 0 | `own-scripts-4` |
-| engine power, workload run | | 53.7 mW (estimate: typical-only SRAM views) | `signoff-engine-14` |
+| clock trunk wire below the allowed layers | 0 um | engine 219.4 um (`engine-final-8`; 99.8 um before the repairs); top 50.0 um (`own-scripts-4`) | `engine-final-8`, `own-scripts-4` |
+| block signal shapes on reserved tracks | 0 | engine 0 (`engine-final-8`), top 0 (`own-scripts-4`) | `engine-final-8`, `own-scripts-4` |
+| engine power, workload run | | 56.5 mW (estimate: typical-only SRAM views) | `signoff-engine-15` |
 
-The engine's figures of `engine-final-6` and `signoff-engine-14` come from `whole-run-3`, a whole run of
-`make -j2 signoff` in a fresh clone of b8e8c89 with an empty build folder, whose top had not reached its sign-off
-([runs/whole-run-3.rst](runs/whole-run-3.rst)). The top's figures of `top-route-17`, `top-final-7` and `signoff-top-7`
+The engine's figures of `engine-final-8` and `signoff-engine-15` come from the main build folder, where make rebuilt
+the engine from synthesis of the current RTL; they are not from a whole run in a clean clone. The top's figures of `top-route-17`, `top-final-7` and `signoff-top-7`
 come from an earlier build folder, where make rebuilt both levels from synthesis on a new machine; they are not from a
 whole run in a clean clone. `own-scripts-4` is the project's flat timing, SLVT and layout scripts run by hand on the files of `signoff-engine-13`
 and `signoff-top-7`; the scan shift and four-state simulations were not run on them. Whole runs in a clean clone were made twice as trials of the flow, under the
@@ -89,18 +88,19 @@ After those, the engine's RTL was repaired for five faults seen at the ports of 
 first, a masked result waits through at most one other result of its engine, OPEN and ACKRX keep one event every two
 cycles, the encoder makes two ranges a cycle on frames back to back, and a long frame's header is promised a cycle
 earlier. Each has a bench test that failed before. These changes call for a new layout of both levels on the frozen
-outlines, which has not been made:
+outlines:
 
-- `engine-final-7` laid out the repaired engine from synthesis to its views, with 0 router violations, setup +9.3 ps
-  at SS and hold +2.6 ps at FF after two ECO swaps to a slower threshold voltage. Its floorplan sized the die from
-  the cell area, so the engine grew to 133.542 x 200.340 um (57% used), past the frozen outline, and the top's
-  floorplan grew with it. Both were stopped before sign-off. The floorplan now takes the frozen outline, and
-  `check_floorplan` fails on any other.
-- `engine-final-8`, the same RTL on the frozen outline (56% used after placement, against 52% at the freeze),
-  reached global route with setup +3.8 ps at SS, hold +8.7 ps at FF and 0 overflow. Its detailed route was still
-  running when this state was committed, so it has no routed database, views, top or sign-off.
+- `engine-final-8` laid out the repaired engine from synthesis to its views on the frozen outline (55.4% used at the
+  start, against 52% at the freeze, and 60.8% at the end), with 0 router violations, setup +4.6 ps at SS and hold
+  +4.9 ps at FF. Its sign-off (`signoff-engine-15`) passes 27 checks and fails two: 37 mask register clock pins read
+  up to 69.8 ps of slew at TT against 60 ps, and the VSS drop is 0.503% against 0.5%. The ECO stage now gives such
+  far registers a leaf buffer of their own. An earlier run of the same RTL, `engine-final-7`, sized its die from the
+  cell area and grew past the frozen outline. The floorplan now takes the frozen outline, and `check_floorplan`
+  fails on any other.
+- The top on engine-final-8's views (`top-route-20`) reached global route at -48.7 ps after repair, on the cipher
+  port's sample data registers, and was stopped there. It has no routed database or sign-off.
 
-So the layout rows of the table, the engine's sign-off and the hand-off views are of the engine before the repairs.
+So the top's layout rows, the flat rows and the hand-off views are of the engine before the repairs.
 The scripts of earlier ECOs and metal changes that no current layout uses stay in the tree outside the build and CI:
 `flow/engine_trunk.tcl` runs at 9b0a401.
 
@@ -109,13 +109,13 @@ The design is not signed off. What stands:
 - The whole RTL at full size, the reference model and a twelve-run self-checking testbench that passes on the
   current RTL, with
   coverage and mutants through `signoff`, two Murphi models that pass (`make model`), and induction proofs of the
-  last RTL changes (`make formal`). The surviving mutants cannot change a port (runs/mutant-survivors.rst).
+  last RTL changes (`make formal`). The surviving mutants are read from the RTL as changing no result (runs/mutant-survivors.rst).
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
   clock tree, routing, ECO, extraction and GDS, with the engine's views written one corner and mode a session.
   The top's ECO stage meets setup and hold by threshold voltage swaps alone (runs/top-hold-eco.rst).
-- The engine before the repairs is signed off: built in a fresh clone with an empty build folder (`whole-run-3`), its run with
-  `--release` gives SIGNOFF PASS with 29 checks (`signoff-engine-14`), setup +7.5 ps at SS and hold +3.1 ps at FF
-  in both modes, within 2% of the figures that runs/signoff.csv holds from `signoff-engine-11`.
+- The engine before the repairs was signed off: built in a fresh clone with an empty build folder (`whole-run-3`),
+  its run with `--release` gave SIGNOFF PASS with 29 checks (`signoff-engine-14`). The repaired engine passes 27 of
+  29 (`signoff-engine-15`, see above).
 - The top rebuilt from synthesis with the arbiter's room registers (`top-route-17`, `top-final-7`) meets setup
   (+2.3 ps at SS) and hold (+19.8 ps at FF) in its whole sign-off run (`signoff-top-7`), which passes 27 checks,
   among them equivalence, bench, gate simulation, crossings, IR (1.48%), routing, DRC and LVS. Flat timing across
@@ -134,9 +134,13 @@ The design is not signed off. What stands:
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The repaired engine RTL has no finished layout on the frozen outline, and the top none on its views (see above),
-  so neither level of the current RTL is signed off, and the flat clock check that now counts the 48 SRAM clock pins
-  has not run on a layout.
+- The repaired engine misses two sign-off items (`signoff-engine-15`): clock pin slew at TT (69.8 ps on 37 pins,
+  which the ECO stage's far leaf buffers address, not yet signed off) and the VSS drop (0.503% against 0.5%).
+- The top on the repaired engine's views misses setup by 48.7 ps at global route on the cipher port's inputs
+  (`top-route-20`), so the top of the current RTL has no routed layout or sign-off, and the flat clock check that now
+  counts the 48 SRAM clock pins has not run on a layout.
+- The engine's mutant run leaves two survivors in `qce_eng_tx` that no bench run catches yet: the reset value of the
+  mask input and the waiting masked result's term in the free entry count (runs/mutant-survivors.rst).
 - ACK frames of more than two ranges miss the 12-cycle latency: 11 + ceil(r/2) cycles for r ranges, 27 at 32 ranges.
   The header carries the frame's range and byte counts, so it leaves with the last group, and the encoder finds two
   ranges a cycle.
@@ -145,8 +149,8 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   against 0.32 ns at SS (`signoff-top-7`). With the tree stage's far-sink step and the ECO's slew swaps, the timing
   checks of `top-final-8` pass (`timing-top-8`: worst clock pin slew 24.4 ps, no slew miss, setup +1.8 ps, hold
   +19.1 ps); its whole sign-off run was not finished.
-- Clock trunk wire runs below its layers: 99.8 um in the engine and 50.0 um in the top. In the engine it lies
-  mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
+- Clock trunk wire runs below its layers: 219.4 um in the repaired engine (`engine-final-8`; 99.8 um before the
+  repairs) and 50.0 um in the top. In the engine it lies mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
   (runs/engine-clock-trunk.rst). A stage that routes the straying trunk nets again with M2 to M4 blocked away from
   their pins (`flow/engine_trunk.tcl`, not in the flow) took the routed engine from 99.8 to 54.9 um but ended with
   10 router violations (`engine-trunk-20`). A copy of each clock gate for every four flops at the leaves took the
