@@ -178,6 +178,12 @@ far pins to 70 ps. The ECO stage now looks for leaf nets with two or more regist
 puts a buffer of the driver's cell at the centre of those registers. On this database that is one leaf net of each of
 the 20 entries' mask clocks.
 
+The stage was run on engine-final-8's routed database in a scratch folder (``engine-eco-9``, 8 threads), with the
+flow's script. It placed the 20 buffers, moved no other cell, and destroyed the wires of 403 nets (the buffers' own
+and those of 267 cells within 1 um). The detailed route then read 1,759 violations after its first pass, and its
+second pass stood at 1,103 at 70% after 18 minutes, when this record was written. Its final database, views and
+timing are not known, and the engine's sign-off was not run on it.
+
 The drop misses by 0.003 points at a hold buffer near the north edge. The engine has 64,739 cells on the frozen
 outline against 46,981 before the repairs, and the grid was not changed for them.
 
