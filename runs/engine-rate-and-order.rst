@@ -180,10 +180,16 @@ the 20 entries' mask clocks.
 
 The stage was run on engine-final-8's routed database in a scratch folder (``engine-eco-9``, 8 threads), with the
 flow's script. It placed the 20 buffers, moved no other cell, and destroyed the wires of 403 nets (the buffers' own
-and those of 267 cells within 1 um). The detailed route then read 1,759, 368 and 330 violations after its first three passes (about 27, 27 and 11
-minutes), and its fourth pass stood at 160 at 70% when this record was written. Its final database, views and timing
-are not known, and the engine's sign-off was not run on it. Such a route takes longer than the routed engine's last
-passes, so the next run should keep the router's work to the new buffers' nets where it can.
+and those of 267 cells within 1 um). The detailed route went from 1,759 violations after its first pass through 368, 330 and 6 to 0 after five passes
+(about 85 minutes). The stage's own timing on its extracted database::
+
+  slow: setup WNS 4.9 TNS 0.0, hold WNS 21.6 TNS 0.0 (ps)
+  fast: setup WNS 127.8 TNS 0.0, hold WNS 0.1 TNS 0.0 (ps)
+
+Read at TT with the typical libraries on that database and its SPEF, the worst register clock pin slew is 40.8 ps
+(a short OpenSTA script of our own, register clock pins only, not the sign-off check). Hold at FF kept only 0.1 ps.
+The final stage, the views and the engine's sign-off were not run on this database, and the main build folder still
+holds engine-final-8 without the buffers.
 
 The drop misses by 0.003 points at a hold buffer near the north edge. The engine has 64,739 cells on the frozen
 outline against 46,981 before the repairs, and the grid was not changed for them.

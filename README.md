@@ -94,7 +94,7 @@ outlines:
   start, against 52% at the freeze, and 60.8% at the end), with 0 router violations, setup +4.6 ps at SS and hold
   +4.9 ps at FF. Its sign-off (`signoff-engine-15`) passes 27 checks and fails two: 37 mask register clock pins read
   up to 69.8 ps of slew at TT against 60 ps, and the VSS drop is 0.503% against 0.5%. The ECO stage now gives such
-  far registers a leaf buffer of their own (not yet routed, see below). An earlier run of the same RTL, `engine-final-7`, sized its die from the
+  far registers a leaf buffer of their own (not yet signed off, see below). An earlier run of the same RTL, `engine-final-7`, sized its die from the
   cell area and grew past the frozen outline. The floorplan now takes the frozen outline, and `check_floorplan`
   fails on any other.
 - The top on engine-final-8's views (`top-route-20`) reached global route at -48.7 ps after repair, on the cipher
@@ -135,9 +135,9 @@ The design is not signed off. What stands:
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
 - The repaired engine misses two sign-off items (`signoff-engine-15`): clock pin slew at TT (69.8 ps on 37 pins)
-  and the VSS drop (0.503% against 0.5%). The ECO stage now adds leaf buffers beside far registers for the first,
-  but its detailed route on engine-final-8 (`engine-eco-9`) had not finished, so that fix is not routed or signed
-  off.
+  and the VSS drop (0.503% against 0.5%). The ECO stage now adds leaf buffers beside far registers for the first.
+  On engine-final-8 it routed clean (`engine-eco-9`, setup +4.9 ps, hold +0.1 ps at FF, worst register clock pin
+  slew 40.8 ps at TT by an own STA read), but its final database, views and sign-off were not made.
 - The top on the repaired engine's views misses setup by 48.7 ps at global route on the cipher port's inputs
   (`top-route-20`), so the top of the current RTL has no routed layout or sign-off, and the flat clock check that now
   counts the 48 SRAM clock pins has not run on a layout.
