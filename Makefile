@@ -83,9 +83,10 @@ $(eval $(call stage,grid,grid.odb,flow/engine_grid.tcl $(ENGINE)/taps.odb))
 $(eval $(call stage,place,placed.odb,flow/engine_place.tcl $(ENGINE)/grid.odb))
 $(eval $(call stage,resize,resized.odb,flow/engine_resize.tcl $(ENGINE)/placed.odb))
 $(eval $(call stage,stitch,stitched.odb,flow/engine_stitch.tcl $(ENGINE)/resized.odb))
-$(eval $(call stage,cts,cts.odb,flow/engine_cts.tcl $(ENGINE)/stitched.odb))
-$(eval $(call stage,route,routed.odb,flow/engine_route.tcl flow/trunk_guides.tcl $(ENGINE)/cts.odb))
-$(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl flow/extract.tcl flow/vt_swap.tcl $(ENGINE)/routed.odb))
+$(eval $(call stage,cts,cts.odb,flow/engine_cts.tcl flow/clock_leaves.tcl $(ENGINE)/stitched.odb))
+$(eval $(call stage,groute,grouted.odb,flow/engine_groute.tcl flow/trunk_guides.tcl $(ENGINE)/cts.odb))
+$(eval $(call stage,route,routed.odb,flow/engine_route.tcl flow/trunk_routing.tcl $(ENGINE)/grouted.odb))
+$(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl flow/clock_leaves.tcl flow/extract.tcl flow/vt_swap.tcl $(ENGINE)/routed.odb))
 $(eval $(call stage,final,final.odb,flow/engine_final.tcl $(ENGINE)/eco.odb))
 
 # The final stage writes the DEF, netlist and SPEF beside its database.

@@ -77,6 +77,11 @@ foreach entry $sram_clocks {
   puts [format "cts: [[$iterm getInst] getName] on [$best getName], driver %.1f um away" [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
+source $::env(QCE_ROOT)/flow/clock_leaves.tcl
+set far_leaves [far_clock_leaves]
+puts "cts: [llength $far_leaves] clock leaf nets with registers over 40 um from their driver"
+split_far_leaves $far_leaves clock_leaf
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets follow the tree's mean arrival once it is built, so the
 # constraints are read again with propagated clocks.

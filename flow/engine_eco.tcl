@@ -50,47 +50,10 @@ set repair_rules [expr {$rule_violations > 0}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup_slack $hold_slack $rule_violations]
 
 # FAR CLOCK LEAVES
-# The tree builder can place a leaf buffer beside one register of its
-# cluster and leave the others far off. Six pending entries' mask registers
-# sat about 50 um from their buffer, and 37 clock pins read up to 69.8 ps of
-# slew at TT against 60 (signoff-engine-15). Two or more registers over
-# 40 um from their leaf driver get a buffer of the same cell at their centre.
-set far_distance [expr {40 * [$block getDefUnits]}]
-set far_leaves {}
-set clock_pins {}
-set leaf_nets {}
-foreach pin [sta::all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  dict set clock_pins $iterm $pin
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    dict set leaf_nets [$net getName] $net
-  }
-}
-dict for {name net} $leaf_nets {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set driver_box [[$driver getInst] getBBox]
-  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![dict exists $clock_pins $iterm]} continue
-    set box [[$iterm getInst] getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $driver_x) + abs(([$box yMin] + [$box yMax]) / 2 - $driver_y)}]
-    if {$distance > $far_distance} {
-      lappend far $iterm
-    }
-  }
-  if {[llength $far] >= 2} {
-    lappend far_leaves [list $net $driver $far]
-  }
-}
+# The clock stage splits them. Any that the later stages leave are split
+# here.
+source $::env(QCE_ROOT)/flow/clock_leaves.tcl
+set far_leaves [far_clock_leaves]
 puts "eco: [llength $far_leaves] clock leaf nets with registers over 40 um from their driver"
 
 if {!($repair_setup || $repair_hold || $repair_rules || [llength $far_leaves])} {
@@ -216,25 +179,7 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 global_route -start_incremental
-set split 0
-set dbu [$block getDefUnits]
-foreach leaf $far_leaves {
-  lassign $leaf net driver far
-  set x 0
-  set y 0
-  set loads {}
-  foreach iterm $far {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-    lappend loads [dict get $clock_pins $iterm]
-  }
-  set location [list [expr {$x / double([llength $far]) / $dbu}] [expr {$y / double([llength $far]) / $dbu}]]
-  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $loads -location $location \
-    -buffer_name clock_split_$split -net_name clock_split_net_$split
-  puts "eco: clock_split_$split on [$net getName] for [llength $far] registers at $location"
-  incr split
-}
+split_far_leaves $far_leaves clock_split
 if {$repair_rules} {
   repair_design
 }

@@ -28,6 +28,124 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# M5 PAIRS AT THE ROW ENDS
+# Rows beside the side SRAM columns end 3.1 um (west) and 3.9 um (east)
+# from the nearest M5 pair. The M1 and M2 rails over that distance gave the
+# worst drop, VSS 0.503% against 0.5% at the east column's north end
+# (signoff-engine-15). Each row end that is over 1.5 um from a pair gets a
+# copy of the nearest pair, with its vias down to the rails, shifted to
+# 0.3 um from the end. The shift is a multiple of 0.144 um, which keeps the
+# copy on the M1, M3 and M5 grids.
+set dbu [$block getDefUnits]
+set step [expr {round(0.144 * $dbu)}]
+set end_margin [expr {round(0.3 * $dbu)}]
+set reach [expr {round(1.5 * $dbu)}]
+set core [$block getCoreArea]
+set row_height 0
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_height [$box dy]
+  if {[$box xMin] > [$core xMin]} {
+    dict lappend row_ends "left [$box xMin]" [$box yMin]
+  }
+  if {[$box xMax] < [$core xMax]} {
+    dict lappend row_ends "right [$box xMax]" [$box yMin]
+  }
+}
+
+proc m5_stripes {net} {
+  set stripes {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend stripes [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $stripes]
+}
+set pairs {}
+set vdd_stripes [m5_stripes [$block findNet VDD]]
+foreach ground [m5_stripes [$block findNet VSS]] {
+  foreach power $vdd_stripes {
+    if {[lindex $power 0] > [lindex $ground 1] && [lindex $power 0] - [lindex $ground 1] < $step} {
+      lappend pairs [list [lindex $ground 0] [lindex $power 1]]
+    }
+  }
+}
+
+set copies {}
+dict for {end rows} $row_ends {
+  lassign $end side x
+  set low [expr {[tcl::mathfunc::min {*}$rows] - $end_margin}]
+  set high [expr {[tcl::mathfunc::max {*}$rows] + $row_height + $end_margin}]
+  set nearest ""
+  foreach pair $pairs {
+    lassign $pair left right
+    if {$side eq "right" && $right <= $x && ($nearest eq "" || $right > [lindex $nearest 1])} {
+      set nearest $pair
+    }
+    if {$side eq "left" && $left >= $x && ($nearest eq "" || $left < [lindex $nearest 0])} {
+      set nearest $pair
+    }
+  }
+  if {$nearest eq ""} continue
+  lassign $nearest left right
+  if {$side eq "right"} {
+    if {$x - $right <= $reach} continue
+    set shift [expr {($x - $end_margin - $right) / $step * $step}]
+  } else {
+    if {$left - $x <= $reach} continue
+    set shift [expr {-(($left - $x - $end_margin) / $step * $step)}]
+  }
+  lappend copies [list $left $right $low $high $shift]
+}
+
+set copied_vias 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set shapes {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      foreach copy $copies {
+        lassign $copy left right low high shift
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          if {$x < $left || $x > $right || $y < $low || $y > $high} continue
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lappend shapes [list via $via [expr {$x + $shift}] $y [$box getWireShapeType]]
+        } else {
+          if {[$box xMin] < $left || [$box xMax] > $right} continue
+          if {[$box yMax] < $low || [$box yMin] > $high} continue
+          lappend shapes [list box [$box getTechLayer] [expr {[$box xMin] + $shift}] \
+            [expr {max([$box yMin], $low)}] [expr {[$box xMax] + $shift}] \
+            [expr {min([$box yMax], $high)}] [$box getWireShapeType]]
+        }
+      }
+    }
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      odb::dbSBox_create $wire {*}[lrange $shape 1 end]
+      incr copied_vias
+    } else {
+      odb::dbSBox_create $wire {*}[lrange $shape 1 end]
+    }
+  }
+}
+foreach copy $copies {
+  lassign $copy left right low high shift
+  puts [format "grid: M5 pair at %.3f um copied to %.3f um for rows %.2f to %.2f um" \
+    [expr {$left / double($dbu)}] [expr {($left + $shift) / double($dbu)}] \
+    [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+puts "grid: [llength $copies] M5 pairs added at row ends, $copied_vias vias"
+
 # M6 STRAPS AND SUPPLY PINS
 # The M6 straps are the block's supply pins, at minimum width, each on the
 # middle one of the three free tracks between two reserved tracks. They and
@@ -48,7 +166,6 @@ foreach obstruction [$block getObstructions] {
 }
 set reserved [lsort -integer $reserved]
 set group [expr {[lindex $reserved 1] - [lindex $reserved 0]}]
-set core [$block getCoreArea]
 
 set strap_count 0
 set via_count 0
