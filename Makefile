@@ -180,7 +180,7 @@ $(eval $(call top_stage,place,placed.odb,flow/top_place.tcl flow/rules/padding.t
 TOP_LATE := flow/rules/padding.tcl $(ENGINE)/qce_engine_fast.lib
 $(eval $(call top_stage,stitch,stitched.odb,flow/top_stitch.tcl flow/rules/padding.tcl $(TOP)/placed.odb))
 $(eval $(call top_stage,cts,cts.odb,flow/top_cts.tcl $(TOP_LATE) $(TOP)/stitched.odb))
-$(eval $(call top_stage,route,routed.odb,flow/top_route.tcl flow/trunk_guides.tcl flow/reserved_positions.tcl \
+$(eval $(call top_stage,route,routed.odb,flow/top_route.tcl flow/trunk_guides.tcl flow/trunk_routing.tcl flow/reserved_positions.tcl \
   $(ENGINE)/final.odb $(TOP_LATE) $(TOP)/cts.odb))
 $(eval $(call top_stage,eco,eco.odb,flow/top_eco.tcl flow/extract.tcl flow/vt_swap.tcl $(TOP_LATE) $(TOP)/routed.odb))
 $(eval $(call top_stage,final,final.odb,flow/top_final.tcl $(TOP_LATE) $(TOP)/eco.odb))

@@ -56,6 +56,7 @@ layout on the repaired engine's views yet.
 | SLVT share of cells | at most 35% | engine 20.53% (`engine-final-8`), top 9.29% (`own-scripts-4`), final netlists | `engine-final-8`, `own-scripts-4` |
 | engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), 64,739 placed, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-8` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
+| engine starting utilization | 52% | 55.4% of the frozen engine core at the floorplan, a miss (in signoff/pending): the repaired RTL has 54,292 cells after synthesis against 46,981 when the outline froze; 60.8% after routing | `engine-final-8` |
 | clock trunk wire below the allowed layers | 0 um | engine 219.4 um (`engine-final-8`; 99.8 um before the repairs); top 50.0 um (`own-scripts-4`) | `engine-final-8`, `own-scripts-4` |
 | block signal shapes on reserved tracks | 0 | engine 0 (`engine-final-8`), top 0 (`own-scripts-4`) | `engine-final-8`, `own-scripts-4` |
 | engine power, workload run | | 56.5 mW (estimate: typical-only SRAM views) | `signoff-engine-15` |
