@@ -100,6 +100,124 @@ report_corner_slack "global route before repair"
 # for it, as in the scan stitch. Held, its buffer tree kept 16 SE pins at
 # 0.326 ns at SS after extraction (signoff-top-6).
 global_route -start_incremental
+
+# SAMPLE READY FANOUT
+# cph_sample_ready selects the next value of the 137 cipher port registers
+# through one select gate. The buffers that synthesis and the earlier
+# repairs hung under that gate reached the registers through three to seven
+# levels, 131 ps of the 254 ps from the pin to the registers at SS
+# (top-route-20, -49.7 ps there before repair). Every gate within two levels
+# of the port whose output reaches more than 16 gate inputs through buffers
+# gets a tree of two levels instead: a root buffer beside the gate and a
+# leaf buffer at the centre of each 16 loads. The tree is dont_touch through
+# the repairs below, which otherwise grow chains on it again.
+proc buffer_tree {net} {
+  set buffers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lassign [buffer_tree [[$inst findITerm Y] getNet]] below leaves_below
+      lappend buffers $inst {*}$below
+      lappend leaves {*}$leaves_below
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return [list $buffers $leaves]
+}
+
+set tree_limit 16
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+lassign [buffer_tree [[$block findBTerm cph_sample_ready] getNet]] port_buffers frontier
+set visited {}
+set wide_nets {}
+for {set level 0} {$level < 2} {incr level} {
+  set next {}
+  foreach iterm $frontier {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock] || [dict exists $visited [$gate getName]]} continue
+    dict set visited [$gate getName] 1
+    foreach output [$gate getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lassign [buffer_tree [$output getNet]] buffers leaves
+      if {[llength $leaves] > $tree_limit} {
+        lappend wide_nets [list [$output getNet] $gate $buffers $leaves]
+      }
+      lappend next {*}$leaves
+    }
+  }
+  set frontier $next
+}
+if {![llength $wide_nets]} {
+  error "route: no wide select net found behind cph_sample_ready"
+}
+
+set ready_tree_nets {}
+set ready_tree_cells {}
+set tree 0
+foreach entry $wide_nets {
+  lassign $entry net gate buffers leaves
+  set old_nets {}
+  foreach leaf $leaves {
+    $leaf disconnect
+  }
+  foreach buffer $buffers {
+    lappend old_nets [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  foreach old $old_nets {
+    odb::dbNet_destroy $old
+  }
+
+  set root [odb::dbInst_create $block $root_master sample_ready_root_$tree]
+  set root_net [odb::dbNet_create $block sample_ready_root_net_$tree]
+  [$root findITerm A] connect $net
+  [$root findITerm Y] connect $root_net
+  $root setLocation {*}[$gate getLocation]
+  $root setPlacementStatus PLACED
+  lappend ready_tree_nets $root_net
+  lappend ready_tree_cells $root
+
+  set sorted {}
+  foreach leaf $leaves {
+    lassign [[$leaf getInst] getLocation] x y
+    lappend sorted [list $y $x $leaf]
+  }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 $sorted]]
+  set groups [expr {([llength $sorted] + $tree_limit - 1) / $tree_limit}]
+  for {set index 0} {$index < $groups} {incr index} {
+    set members [lrange $sorted [expr {$index * $tree_limit}] [expr {($index + 1) * $tree_limit - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_y [lindex $member 0]
+      incr sum_x [lindex $member 1]
+    }
+    set buffer [odb::dbInst_create $block $leaf_master sample_ready_leaf_${tree}_$index]
+    set leaf_net [odb::dbNet_create $block sample_ready_leaf_net_${tree}_$index]
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach member $members {
+      [lindex $member 2] connect $leaf_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend ready_tree_nets $leaf_net
+    lappend ready_tree_cells $buffer
+  }
+  puts "route: [$gate getName] drives [llength $leaves] loads behind cph_sample_ready, [llength $buffers] buffers replaced by a root and $groups leaf buffers"
+  incr tree
+}
+foreach net $ready_tree_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+foreach inst $ready_tree_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 source $::env(QCE_ROOT)/flow/qce_top.sdc
@@ -117,6 +235,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer
 # +13.7 ps at FF on this estimate, with 15 ps kept, to -3.5 ps once
 # extracted, on a result arbiter's pending count.
 repair_timing -hold -hold_margin 25 -max_buffer_percent 20
+foreach net $ready_tree_nets {
+  unset_dont_touch [get_nets [$net getName]]
+}
+foreach inst $ready_tree_cells {
+  unset_dont_touch [get_cells [$inst getName]]
+}
 detailed_placement -max_displacement {300 300}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt -allow_congestion
