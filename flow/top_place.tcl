@@ -134,6 +134,43 @@ foreach row {0 1} {
 }
 puts "place: $arbiter_count result arbiter registers fixed at the middle of their rows"
 
+# SAMPLE ARBITER
+# The sample arbiter's request counts, grants and pointer are fixed during
+# global placement at the middle of the eight engines' request pins, on the
+# spine's middle line between the two result arbiters. Left free, they were
+# pulled east toward the cipher port registers (x = 430 um), so a west
+# engine's request crossed 300 um of spine to the arbiter and its grant came
+# back as far (top-route-20, -126.2 ps into u_cph_if.engine_grant[0] at
+# global route). The path from taken at the port to the far tap grant has
+# the same length wherever the arbiter stands between them.
+set xs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm smp_request]
+  set box [$iterm getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set sample_arbiter {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_cph_if\.(pending|grant|pointer)(\\\[|\$)} [$inst getName]]} {
+    lappend sample_arbiter $inst
+  }
+}
+set rows [expr {([llength $sample_arbiter] + 7) / 8}]
+set y [expr {$row_step * round($spine_middle / double($row_step)) - ($rows / 2) * $row_step}]
+set slot 0
+foreach inst $sample_arbiter {
+  $inst setLocation [expr {$x + ($slot % 8) * $flop_step}] [expr {$y + ($slot / 8) * $row_step}]
+  $inst setPlacementStatus FIRM
+  lappend anchored $inst
+  incr slot
+}
+puts "place: $slot sample arbiter registers fixed at x [format %.1f [expr {$x / double($dbu)}]] um"
+if {$slot != 51} {
+  error "place: expected 51 sample arbiter registers, found $slot"
+}
+
 # BUS TAP GRANTS
 # The copy of a bus grant that gates an engine's data onto the sample or
 # result bus is fixed during global placement beside that engine's data
