@@ -82,35 +82,17 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0
 set_wire_rc -clock -layer M6
 
-# GLOBAL ROUTE
-pin_access
-utl::teeStringBegin
-global_route -congestion_report_file $build/congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
-set route_messages [utl::teeStringEnd]
-estimate_parasitics -global_routing
-# The port budgets are measured again on the routed clock wires.
-source $::env(QCE_ROOT)/flow/qce_top.sdc
-report_corner_slack "global route before repair"
-
-# REPAIR AT GLOBAL ROUTE
-# Slew and capacitance keep 20% in hand, as in the engine: release-2's top
-# met the slew limit on this estimate, and four pins read 0.337 ns once
-# extracted, at the end of a 186 um wire.
-# repair_design skips a net under case analysis, so scan_en is released
-# for it, as in the scan stitch. Held, its buffer tree kept 16 SE pins at
-# 0.326 ns at SS after extraction (signoff-top-6).
-global_route -start_incremental
-
 # SAMPLE READY FANOUT
 # cph_sample_ready selects the next value of the 137 cipher port registers
-# through one select gate. The buffers that synthesis and the earlier
-# repairs hung under that gate reached the registers through three to seven
-# levels, 131 ps of the 254 ps from the pin to the registers at SS
-# (top-route-20, -49.7 ps there before repair). Every gate within two levels
-# of the port whose output reaches more than 16 gate inputs through buffers
-# gets a tree of two levels instead: a root buffer beside the gate and a
-# leaf buffer at the centre of each 16 loads. The tree is dont_touch through
-# the repairs below, which otherwise grow chains on it again.
+# through four select gates of about 136 loads each. The buffers that
+# synthesis and the earlier repairs hung under them reached the registers
+# through three to seven levels, 131 ps of the 254 ps from the pin to the
+# registers at SS (top-route-20, -49.7 ps at global route before repair).
+# Every gate within two levels of the port whose output reaches more than 16
+# gate inputs through buffers gets a tree of two levels instead: a root
+# buffer beside the gate and a leaf buffer at the centre of each 16 loads.
+# The trees are built before the global route and stay dont_touch through
+# the repairs, which otherwise grow chains on them again.
 proc buffer_tree {net} {
   set buffers {}
   set leaves {}
@@ -131,7 +113,39 @@ proc buffer_tree {net} {
 set tree_limit 16
 set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-lassign [buffer_tree [[$block findBTerm cph_sample_ready] getNet]] port_buffers frontier
+# Below the port buffer, the gates of the port's cone hang directly on its
+# output. The repairs had put three more buffers there (62 ps).
+set port_buffer NULL
+foreach iterm [[[$block findBTerm cph_sample_ready] getNet] getITerms] {
+  set inst [$iterm getInst]
+  while {$inst ne "NULL" && ![string match port_buffer_* [$inst getName]]} {
+    set next NULL
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set next [$load getInst]
+      }
+    }
+    set inst $next
+  }
+  set port_buffer $inst
+}
+if {$port_buffer eq "NULL"} {
+  error "route: no port buffer on cph_sample_ready"
+}
+set port_net [[$port_buffer findITerm Y] getNet]
+lassign [buffer_tree $port_net] port_buffers frontier
+foreach leaf $frontier {
+  $leaf disconnect
+}
+foreach buffer $port_buffers {
+  set old [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $old
+}
+foreach leaf $frontier {
+  $leaf connect $port_net
+}
+puts "route: [llength $port_buffers] buffers taken off the port buffer's net of cph_sample_ready, [llength $frontier] loads"
 set visited {}
 set wide_nets {}
 for {set level 0} {$level < 2} {incr level} {
@@ -217,6 +231,26 @@ foreach net $ready_tree_nets {
 foreach inst $ready_tree_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
+detailed_placement -max_displacement {300 300}
+
+# GLOBAL ROUTE
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $build/congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
+set route_messages [utl::teeStringEnd]
+estimate_parasitics -global_routing
+# The port budgets are measured again on the routed clock wires.
+source $::env(QCE_ROOT)/flow/qce_top.sdc
+report_corner_slack "global route before repair"
+
+# REPAIR AT GLOBAL ROUTE
+# Slew and capacitance keep 20% in hand, as in the engine: release-2's top
+# met the slew limit on this estimate, and four pins read 0.337 ns once
+# extracted, at the end of a 186 um wire.
+# repair_design skips a net under case analysis, so scan_en is released
+# for it, as in the scan stitch. Held, its buffer tree kept 16 SE pins at
+# 0.326 ns at SS after extraction (signoff-top-6).
+global_route -start_incremental
 
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
