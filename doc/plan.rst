@@ -699,6 +699,11 @@ For IR analysis each 256x64 SRAM counts 3 mW and each 256x128 SRAM 5 mW, so the 
 176 mW in the block. Over the partitions' 0.15 mm2 that is about 1.2 W/mm2. All of that current reaches the
 partitions through the top's grid, which is why the top takes the larger share.
 
+A partition's own grid has M1 and M2 rails, M5 pairs of VDD and VSS every 4.32 um and the M6 pins. Rows that end
+at the halo of a side SRAM column would lie up to 3.9 um from the nearest M5 pair, and the rails over that distance
+gave the worst drop of the partition. Each such row end therefore gets a copy of its nearest M5 pair, with the vias
+down to the rails, 0.3 um from the end.
+
 The top is fed from bumps. We model them as follows, and the flow writes them as the check's source points:
 
 - each rail has a bump grid at a 50 um pitch, and the VSS grid is offset from the VDD grid by 25 um in both
@@ -773,7 +778,10 @@ The rules are applied by script from the installed kit at build time and only re
   trunk wire may run below these layers beyond 1 um of a pin. The global router holds only those clock nets to their
   layers whose loads include no clock pin, and a partition's clk pin and a clock gate's input count as clock pins.
   Before detailed routing, the route stage therefore moves every trunk guide that runs below these layers to the
-  trunk layer of its direction (``flow/trunk_guides.tcl``).
+  trunk layer of its direction (``flow/trunk_guides.tcl``). The detailed router takes guides only as a preference
+  and moves a net to a lower layer where it rips it up, so the trunk nets are routed first and alone, with the
+  layers below the trunk layers blocked outside 1 um windows around their pins. They are then held as fixed
+  special wires while every other net is routed (``flow/trunk_routing.tcl``).
 
 The reservation costs a partition a quarter of its M6, which the ACK encoder's priority network and the window slide
 need most. This is why the window update and the encoder sit among the window banks, where their wires are short.

@@ -251,7 +251,6 @@ report_corner_slack "global route before repair"
 # for it, as in the scan stitch. Held, its buffer tree kept 16 SE pins at
 # 0.326 ns at SS after extraction (signoff-top-6).
 global_route -start_incremental
-
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 source $::env(QCE_ROOT)/flow/qce_top.sdc
