@@ -12,8 +12,7 @@ set dbu [$block getDefUnits]
 # guides, most of it on the pending table's header trees, where its first
 # pass had 23,749 violations to repair. The trunk nets are therefore routed
 # first and alone, with the layers below the trunk layers blocked away from
-# their pins. They then stand in as special wires, which the router keeps
-# fixed, while every other net is routed.
+# their pins, and the other nets are routed around them.
 
 # TRUNK NETS
 set trunk_nets [clock_trunk_nets $block]
@@ -27,9 +26,8 @@ foreach net [$block getNets] {
   if {[dict exists $trunk_ids [$net getId]]} continue
   lappend other_nets $net
 }
-# Pin access points are computed while no net is special. Computed by the
-# router with special nets in the block, they crashed it as it wrote them
-# back (signal 11 in updateDbAccessPoints, engine-trunk-16).
+# Pin access is computed once, for the cells that the repairs added as
+# well, and both detailed routes take it.
 pin_access
 set held [hold_guides $other_nets]
 puts "route: [llength $trunk_nets] trunk nets first, [llength $other_nets] other nets held back"
@@ -39,14 +37,11 @@ set trunk_violations [route_trunk_alone $trunk_nets $clock_trunk_layers $build/r
 puts "route: $trunk_violations violations after the trunk's detailed route"
 
 # DETAILED ROUTE OF THE OTHER NETS
-set stand_ins {}
-foreach net $trunk_nets {
-  set stand_in [stand_in $net]
-  if {$stand_in eq ""} {
-    error "route: trunk net [$net getName] has no wire after its detailed route"
-  }
-  lappend stand_ins $stand_in
-}
+# The trunk's wires stay as routed, and the router moves a trunk net only
+# where it takes part in a violation. Held fixed as special wires instead,
+# the trunk stalled the first pass at 10% for over an hour on two threads
+# (engine-route-9).
+write_db $build/trunk_routed.odb
 restore_guides $held
 utl::teeStringBegin
 detailed_route \
@@ -54,22 +49,6 @@ detailed_route \
   -no_pin_access \
   -verbose 1
 set violations [violation_count [utl::teeStringEnd] route]
-puts "route: $violations violations with the trunk fixed"
-foreach stand_in $stand_ins {
-  release_stand_in $stand_in
-}
-
-# REPAIR WITH EVERY NET FREE
-# A violation against a trunk wire can be repaired only once the trunk net
-# may move again.
-if {$violations > 0} {
-  utl::teeStringBegin
-  detailed_route \
-    -output_drc $build/route_drc.rpt \
-    -no_pin_access \
-    -verbose 1
-  set violations [violation_count [utl::teeStringEnd] route]
-}
 puts "route: $violations violations after detailed routing"
 
 # TRUNK WIRE BY LAYER

@@ -15,45 +15,13 @@ set start [clock seconds]
 # as a violation instead of as wire on M4.
 
 # TRUNK NETS
-# The clock nets are followed from the clk port through buffers, inverters
-# and clock gates. A trunk net drives no register.
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return ""
-}
-set pending [list [[$block findBTerm clk] getNet]]
-set visited {}
-set trunk_nets {}
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  if {[dict exists $visited [$net getName]]} continue
-  dict set visited [$net getName] 1
-  set trunk 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|CKINV|HB|ICG)\w*_ASAP7_75t_} [[$inst getMaster] getName]]} {
-      set next [output_net $inst]
-      if {$next ne ""} {
-        lappend pending $next
-      }
-    } else {
-      set trunk 0
-    }
-  }
-  if {$trunk} {
-    lappend trunk_nets $net
-  }
-}
+source $::env(QCE_ROOT)/flow/trunk_routing.tcl
+set trunk_nets [clock_trunk_nets $block]
 set trunk_ids {}
 foreach net $trunk_nets {
   dict set trunk_ids [$net getId] 1
 }
-puts "trunk: [llength $trunk_nets] trunk nets of [dict size $visited] clock nets"
+puts "trunk: [llength $trunk_nets] trunk nets"
 
 # WIRE SIGNATURES
 # Every shape of a net's wire, sorted, so that a net whose wires the router
@@ -162,32 +130,11 @@ proc strays {net} {
 # from a kept trunk net that has the rule's double spacing.
 set stand_ins {}
 set detached {}
-proc stand_in {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} return
-  set special [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  $wire detach
-  $net setSpecial
-  lappend ::stand_ins $special
-  dict set ::detached [$net getId] [list $net $wire]
+proc hold_in_place {net} {
+  set entry [stand_in $net]
+  if {$entry eq ""} return
+  lappend ::stand_ins $entry
+  dict set ::detached [$net getId] 1
 }
 
 # ROUNDS
@@ -199,17 +146,9 @@ proc stand_in {net} {
 # without guides is left alone by the router, so the guides of every net
 # that keeps its wires are held back until the end.
 foreach net $other_nets {
-  stand_in $net
+  hold_in_place $net
 }
-set held {}
-foreach net $other_nets {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend held [list $net [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  $net clearGuides
-}
+set held [hold_guides $other_nets]
 set to_route {}
 foreach net $trunk_nets {
   if {[strays $net]} {
@@ -227,13 +166,8 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
   foreach net $trunk_nets {
     if {[dict exists $routed_ids [$net getId]] || [dict exists $detached [$net getId]]} continue
     dict set signatures [$net getId] [wire_signature $net]
-    stand_in $net
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend held [list $net [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-    }
-    $net clearGuides
+    hold_in_place $net
+    lappend held {*}[hold_guides [list $net]]
   }
   foreach net $to_route {
     if {![llength [$net getGuides]]} {
@@ -346,31 +280,21 @@ for {set round 1} {$round <= 3 && [llength $to_route]} {incr round} {
 }
 
 # WIRES AND GUIDES BACK
-# The router may leave an empty wire on a net it did not route. It is
-# removed before the net's own wire goes back.
-foreach special $stand_ins {
-  odb::dbSWire_destroy $special
-}
-set empty 0
+# A net that the router wired while it stood in keeps the new wire and is
+# reported below.
 set changed {}
-dict for {id entry} $detached {
-  lassign $entry net wire
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    if {[[$net getWire] length] > 0} {
-      dict set changed [$net getName] 1
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr empty
+foreach entry $stand_ins {
+  lassign $entry net special wire
+  if {[$net getWire] ne "NULL" && [[$net getWire] length] > 0} {
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    dict set changed [$net getName] 1
+    continue
   }
-  $wire attach $net
+  release_stand_in $entry
 }
-foreach entry $held {
-  lassign $entry net layer via_layer x0 y0 x1 y1 congested
-  odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
-}
-puts "trunk: [dict size $detached] wires attached again, $empty empty wires removed first"
+restore_guides $held
+puts "trunk: [llength $stand_ins] wires attached again, [dict size $changed] of them changed"
 
 # OTHER NETS UNCHANGED
 # Every net that was not routed in the last round it took part in.

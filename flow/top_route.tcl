@@ -316,8 +316,8 @@ source $::env(QCE_ROOT)/flow/trunk_guides.tcl
 
 # DETAILED ROUTE OF THE TRUNK
 # As in the engine's route stage, the trunk nets are routed first and alone,
-# and stand in as fixed special wires while the other nets are routed. The
-# router had left 55.4 um of trunk wire below M6 in top-final-8.
+# and the other nets are then routed around them. The router had left
+# 55.4 um of trunk wire below M6 in top-final-8.
 source $::env(QCE_ROOT)/flow/trunk_routing.tcl
 set trunk_nets [clock_trunk_nets $block]
 set trunk_ids {}
@@ -330,20 +330,13 @@ foreach net [$block getNets] {
   if {[dict exists $trunk_ids [$net getId]]} continue
   lappend other_nets $net
 }
-# Pin access points are computed again for the repaired cells while no net
-# is special (see flow/engine_route.tcl).
+# Pin access is computed once, for the cells that the repairs added as
+# well, and both detailed routes take it.
 pin_access
 set held [hold_guides $other_nets]
 set trunk_violations [route_trunk_alone $trunk_nets $trunk_guide_layers $build/route_trunk_drc.rpt]
 puts "route: [llength $trunk_nets] trunk nets, $trunk_violations violations after their detailed route"
-set stand_ins {}
-foreach net $trunk_nets {
-  set stand_in [stand_in $net]
-  if {$stand_in eq ""} {
-    error "route: trunk net [$net getName] has no wire after its detailed route"
-  }
-  lappend stand_ins $stand_in
-}
+write_db $build/trunk_routed.odb
 restore_guides $held
 
 # DETAILED ROUTE
@@ -351,11 +344,8 @@ restore_guides $held
 # top kept 3 M6 spacing markers from its tenth pass to past its fiftieth.
 # Its passes are capped, and the nets named by a marker that is left lose
 # their wires and are routed again on their own guides, with every other
-# wire kept. Those rounds run with the trunk nets free again.
+# wire kept.
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 24 -no_pin_access -verbose 1
-foreach stand_in $stand_ins {
-  release_stand_in $stand_in
-}
 write_db $build/detail_routed.odb
 set repair_round 0
 while 1 {
