@@ -404,12 +404,26 @@ report_corner_slack "cts balanced"
 report_clock_latency
 write_db $build/cts_tree.odb
 
-# SHIFT HOLD
+# FUNCTIONAL REPAIR
 # The port budgets follow the tree's mean arrival, so the constraints are
-# read again once the tree is built. Functional mode holds scan_en at 0,
-# which leaves the chain links untimed, so their hold is repaired first in
-# shift mode, and then the functional constraints are read for the rest.
+# read again once the tree is built. Setup at the slow corner, then hold at
+# both, each with a margin of a few ps over the uncertainty for the
+# extraction that follows.
 set ::clock_tree_built 1
+source $::env(QCE_ROOT)/flow/qce_top.sdc
+detailed_placement -max_displacement {300 300}
+estimate_parasitics -placement
+report_corner_slack "cts functional before repair"
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+
+# SHIFT HOLD
+# Functional mode holds scan_en at 0, which leaves the chain links untimed,
+# so their hold is repaired in shift mode, and then the functional
+# constraints are read again. This repair must follow the functional one.
+# Shift mode has 10 ns for setup, so its hold buffers ignore functional
+# setup. Run first, it also mended the functional paths' hold, and put
+# 82 ps of buffers on the west event port's entry enables (top-gr-21).
 set ::env(QCE_MODE) shift
 source $::env(QCE_ROOT)/flow/qce_top.sdc
 estimate_parasitics -placement
@@ -418,14 +432,6 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 report_corner_slack "cts shift after repair"
 unset ::env(QCE_MODE)
 source $::env(QCE_ROOT)/flow/qce_top.sdc
-
-# FUNCTIONAL REPAIR
-# Setup at the slow corner, then hold at both, each with a margin of a few
-# ps over the uncertainty for the extraction that follows.
-detailed_placement -max_displacement {300 300}
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement -max_displacement {300 300}
 check_placement
 global_connect
