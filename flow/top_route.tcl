@@ -264,17 +264,25 @@ global_route -start_incremental
 # Buffer removal is left out here. With it, the first setup pass stopped
 # the incremental router (GRT-0228, horizontal edge usage 65535 against
 # 3300) in release-1, and without it the pass ended at -72.6 ps.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-# Hold keeps 25 ps at global route. The top of signoff-top-6 went from
-# +13.7 ps at FF on this estimate, with 15 ps kept, to -3.5 ps once
-# extracted, on a result arbiter's pending count.
-repair_timing -hold -hold_margin 25 -max_buffer_percent 20
+# Pin swaps and gate clones are left out too: one of them reconnected a
+# load of a sample ready leaf net, which is dont_touch, and stopped the
+# stage (ODB-0373, top-gr-22).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal \
+  -skip_pin_swap -skip_gate_cloning
+# The trees are released before the hold repair. A select gate whose only
+# load is a dont_touch root buffer leaves that repair no load to buffer, and
+# it stopped the stage (RSZ-3009 on _18022_/Y, top-gr-23). The hold repair
+# keeps setup, so it grows no chain on them.
 foreach net $ready_tree_nets {
   unset_dont_touch [get_nets [$net getName]]
 }
 foreach inst $ready_tree_cells {
   unset_dont_touch [get_cells [$inst getName]]
 }
+# Hold keeps 25 ps at global route. The top of signoff-top-6 went from
+# +13.7 ps at FF on this estimate, with 15 ps kept, to -3.5 ps once
+# extracted, on a result arbiter's pending count.
+repair_timing -hold -hold_margin 25 -max_buffer_percent 20
 detailed_placement -max_displacement {300 300}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt -allow_congestion
