@@ -530,3 +530,62 @@ The step was not put into the flow's tree stage, so ``flow/engine_cts.tcl`` buil
 ``engine-gate-copies-8``'s rules the clock arrivals fit the partition's 300 ps, but a whole detailed route (about
 2 hours at eight threads on this machine) must show the trunk wire, and the ECO stage and a sign-off run of the
 engine must pass on it, before the step can go into a release.
+
+The trunk first in the route stage
+----------------------------------
+
+The engine of the repaired RTL, ``engine-final-8``, read 219.4 um of trunk wire below M5 and M6 on 117 nets, against
+99.8 um before the repairs. The wire lies where it lay before, only more of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk nets
+     - ``signoff-engine-11`` (before the repairs)
+     - ``engine-final-8``
+     - trunk alone (``engine-route-10``)
+   * - header trees of the pending table
+     - 75.7 um on 58 nets
+     - 155.2 um on 76 nets
+     - 69.7 um on 61 nets
+   * - register tree (``clk_regs``)
+     - 9.9 um on 10 nets
+     - 26.0 um on 15 nets
+     - 7.5 um on 9 nets
+   * - mask trees of the pending table
+     - 7.3 um on 10 nets
+     - 18.2 um on 16 nets
+     - 14.1 um on 16 nets
+   * - the rest
+     - 5.9 um on 7 nets
+     - 20.0 um on 10 nets
+     - 2.0 um on 5 nets
+
+The guides were in place in both layouts: the route stage had moved 352 guides of 68 trunk nets to M5 and M6, and
+M6 carried 7.3% of its capacity at global route. The detailed router left them where it ripped up and rerouted,
+and the repaired RTL gave it more to repair in the same outline: 9,480 flops against 8,446, 55.4% at the start
+against 52%, and 23,749 violations after the first pass of ``engine-final-8`` against 18,510 in ``engine-route-3``.
+On ``clknet_0_u_tx.g_entry[13].header_clk`` (16.0 um), for example, it ran 5.0 um and 2.9 um on M4 at y 130.0 um
+under the net's own M6 guide from x 79.8 to 84.9 um, and 5.7 um on M4 at y 101.3 um.
+
+The route stage is therefore split at the global route (``flow/engine_groute.tcl`` writes ``grouted.odb``), and
+``flow/engine_route.tcl`` routes the 384 trunk nets first and alone: every other net's guides are held back, M2 to M4
+are blocked outside a window of 1 um around each trunk pin, and the trunk's M5 and M6 guides are widened by one
+gcell (``route_trunk_alone`` in ``flow/trunk_routing.tcl``). The other nets are then routed around the trunk's wires.
+On the layout with the grid and tree changes of this pass, the trunk alone took four passes (1,247, 23, 3, 0
+violations) and 26 min at eight threads, and the layout check's rules read 93.3 um on 91 nets on that database
+(``trunk_routed.odb``). All of it lies in the windows of other trunk nets' pins, which the blockages leave open.
+
+Two ways to hold the trunk's wires during the rest of the route were tried:
+
+- As fixed special wires, as the stand-ins of the trunk stage above (``engine-route-9``). The router's first pass
+  then sat at 10% for over an hour on two threads, inside ``initMazeCost_connFig`` and ``mazeNetInit``, and the run
+  was stopped. On ``engine-final-8``'s global route at four threads (``engine-trunk-21``) the same pass read 5,302
+  violations at 30%, and that run was stopped to free memory.
+- As ordinary wires (``engine-route-10``), where the router moves a trunk net only where it repairs a violation
+  around it. This is the flow now.
+
+The windows of other nets' pins can be closed in rounds. ``flow/engine_trunk.tcl``, outside the flow, routes only the
+straying nets again with only their own windows open and every other trunk net held as a special wire. On
+``engine-route-10``'s trunk alone (``engine-trunk-22``, four threads) its first round routed the 92 straying nets
+with 0 violations after three passes, and 58 of them still strayed, through each other's windows.
