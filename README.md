@@ -57,7 +57,7 @@ layout on the repaired engine's views yet.
 | engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), 64,739 placed, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-8` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
 | engine starting utilization | 52% | 55.4% of the frozen engine core at the floorplan, a miss (in signoff/pending): the repaired RTL has 54,292 cells after synthesis against 46,981 when the outline froze; 60.8% after routing | `engine-final-8` |
-| clock trunk wire below the allowed layers | 0 um | engine 219.4 um (`engine-final-8`; 99.8 um before the repairs); top 50.0 um (`own-scripts-4`) | `engine-final-8`, `own-scripts-4` |
+| clock trunk wire below the allowed layers | 0 um | engine 219.4 um (`engine-final-8`; 99.8 um before the repairs), a miss; the route stage now routes the trunk first, and its trunk alone reads 93.3 um on `engine-route-10`, whose whole route has not finished; top 50.0 um (`own-scripts-4`) | `engine-final-8`, `engine-route-10`, `own-scripts-4` |
 | block signal shapes on reserved tracks | 0 | engine 0 (`engine-final-8`), top 0 (`own-scripts-4`) | `engine-final-8`, `own-scripts-4` |
 | engine power, workload run | | 56.5 mW (estimate: typical-only SRAM views) | `signoff-engine-15` |
 
@@ -98,6 +98,11 @@ outlines:
   far registers a leaf buffer of their own (not yet signed off, see below). An earlier run of the same RTL, `engine-final-7`, sized its die from the
   cell area and grew past the frozen outline. The floorplan now takes the frozen outline, and `check_floorplan`
   fails on any other.
+- A second layout of the repaired engine, `engine-route-10`, takes three flow changes for those misses and for the
+  trunk wire: the grid stage adds an M5 supply pair at each row end beside the side SRAM columns, the tree stage
+  gives far registers their own leaf buffer, and the route stage routes the clock trunk first and alone
+  ([runs/engine-clock-trunk.rst](runs/engine-clock-trunk.rst)). It met setup (+11.1 ps) and hold (+5.7 ps at FF)
+  at global route with no overflow; its detailed route had not finished when this was written.
 - The top on engine-final-8's views reached global route at -2.8 ps after repair (`top-gr-24`), once the cipher
   port's ready fanout and the sample arbiter were placed again (-48.7 ps in `top-route-20`) and the tree repaired
   functional hold ahead of shift-mode hold (-13.7 ps in `top-gr-21`). Its detailed route was not run, and it has no
