@@ -588,4 +588,8 @@ Two ways to hold the trunk's wires during the rest of the route were tried:
 The windows of other nets' pins can be closed in rounds. ``flow/engine_trunk.tcl``, outside the flow, routes only the
 straying nets again with only their own windows open and every other trunk net held as a special wire. On
 ``engine-route-10``'s trunk alone (``engine-trunk-22``, four threads) its first round routed the 92 straying nets
-with 0 violations after three passes, and 58 of them still strayed, through each other's windows.
+with 0 violations after three passes, and 58 of them still strayed, through each other's windows. The second round
+took those 58 to 50, and the run was stopped in its third round. Each round costs 20 to 30 minutes at four threads,
+since every pass visits the whole die, so rounds of this kind do not reach 0 um in a route stage's time. A window that
+only its own net may cross would, for example by routing the trunk nets in groups whose pins lie far apart, which was
+not tried.
