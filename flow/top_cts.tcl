@@ -415,7 +415,13 @@ detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 report_corner_slack "cts functional before repair"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+# Hold buffers keep 20 ps of setup on this estimate. Kept at 0, the repair
+# put its buffers on the hash inputs' own nets, ahead of the port buffer,
+# which delays the hash as much as the short path that needed them:
+# ev1_data[118] kept 0.3 ps here, and its hash missed at global route
+# (top-gr-24). With the margin the delay goes after the port buffer, on
+# the branch to the entry data registers.
+repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 20
 
 # SHIFT HOLD
 # Functional mode holds scan_en at 0, which leaves the chain links untimed,
