@@ -282,7 +282,10 @@ foreach inst $ready_tree_cells {
 # Hold keeps 25 ps at global route. The top of signoff-top-6 went from
 # +13.7 ps at FF on this estimate, with 15 ps kept, to -3.5 ps once
 # extracted, on a result arbiter's pending count.
-repair_timing -hold -hold_margin 25 -max_buffer_percent 20
+# Hold buffers keep 10 ps of setup. Kept at 0, the repair put a second
+# buffer on each of two hash inputs' own nets, and once these were placed
+# and routed the hashes missed by 2.8 and 2.2 ps (top-gr-24).
+repair_timing -hold -hold_margin 25 -setup_margin 10 -max_buffer_percent 20
 detailed_placement -max_displacement {300 300}
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt -allow_congestion
