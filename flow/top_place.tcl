@@ -321,25 +321,6 @@ foreach {reset_copy x y} $tap_reset_moves {
 }
 puts "place: [expr {[llength $tap_reset_moves] / 3}] tap grant reset copies moved to their tap grants"
 
-# ROOM REGISTERS
-# The room registers are moved after global placement from their arbiter
-# halfway along the spine toward the west store. Their input starts at
-# res*_ready and runs through the store's count compare by the west pins,
-# while their output feeds only the arbiter. At the arbiter the input path
-# missed by 0.5 ps at global route and the output path kept 285 ps
-# (top-gr-24), so the 300 um crossing is split between the two.
-set room_moves 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_res_merge[01]\.room_(un)?decided\$} [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {($x + $row_x) / 2}] $y
-  incr room_moves
-}
-puts "place: $room_moves room registers moved halfway to the west store"
-if {$room_moves != 4} {
-  error "place: expected 4 room registers, found $room_moves"
-}
-
 # DRAIN FLAG
 # The gates that join the units' idle flags into the register file's drain
 # flag, and serve nothing else, are moved to the flag's register after
