@@ -398,6 +398,41 @@ dict for {group pins} $group_sinks {
     error "cts: register group $group stays [format %.0f $gap] ps from its target"
   }
 }
+
+# ROOM REGISTER CLOCK
+# Each result row's room registers take their clock through one more buffer
+# beside them, about 25 ps at SS. Their input runs from res*_ready through
+# the store's count compare by the west pins and 300 um of spine to the
+# arbiter, and missed by 0.5 ps at global route, while their output to the
+# arbiter kept 285 ps (top-gr-24). Moved halfway to the store instead, they
+# left their compare logic behind and both sides missed (top-gr-25). Their
+# arrival was 13 ps before the port's mean, so they stay within 30 ps of it.
+set room_leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_res_merge[01]\.room_(un)?decided\$} [$inst getName]]} continue
+  dict lappend room_leaves [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set room_buffers 0
+set room_pins {}
+dict for {leaf insts} $room_leaves {
+  set pins {}
+  foreach inst $insts {
+    lappend pins [get_pins "[$inst getName]/CLK"]
+  }
+  lappend room_pins {*}$pins
+  lassign [[lindex $insts 0] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name room_clock_delay_$room_buffers -net_name room_clock_delay_net_$room_buffers
+  incr room_buffers
+}
+if {[llength $room_pins] != 4} {
+  error "cts: expected 4 room register clock pins, found [llength $room_pins]"
+}
+estimate_parasitics -placement
+puts [format "cts: %d room register clock buffers, room registers at %.1f ps against the engines' %.1f ps" \
+  $room_buffers [mean_arrival $room_pins] $engine_mean]
+
 detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 report_corner_slack "cts balanced"
