@@ -405,8 +405,9 @@ dict for {group pins} $group_sinks {
 # the store's count compare by the west pins and 300 um of spine to the
 # arbiter, and missed by 0.5 ps at global route, while their output to the
 # arbiter kept 285 ps (top-gr-24). Moved halfway to the store instead, they
-# left their compare logic behind and both sides missed (top-gr-25). Their
-# arrival was 13 ps before the port's mean, so they stay within 30 ps of it.
+# left their compare logic behind and both sides missed (top-gr-25). At
+# global route they are clocked 22 to 33 ps after the mean arrival at SS,
+# within the 5% of the period that sign-off allows a port register.
 set room_leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_res_merge[01]\.room_(un)?decided\$} [$inst getName]]} continue
