@@ -634,7 +634,9 @@ the spine, a root between the outer pin columns, one branch buffer in the middle
 each north and south pin pair, so every partition pin sees the same buffers and wire lengths. The top's registers
 form four groups by x, one for each pin column. Each group's tap hangs from its half's branch, the tree builder makes
 the tree below it, and delay buffers ahead of the tap bring the group's mean arrival to the partitions' mean leaf
-arrival.
+arrival. The four room registers of the result rows take one more buffer each (about 30 ps at SS). Their input crosses
+the spine from the west result port, while their output to the row arbiter has over 250 ps to spare, and they stay
+within the 5% of the period that a port register may stand from the mean arrival.
 
 .. list-table:: Clock budget (core clock, slow corner)
    :header-rows: 1

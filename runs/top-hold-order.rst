@@ -124,3 +124,105 @@ Not done or not checked
 - The hold repair at global route left its 25 ps margin unmet at FF (+23.5 ps, ``RSZ-0064``).
 - Shift-mode hold is repaired only at the tree, and was not timed at global route.
 - Detailed routing, extraction and sign-off were not run, nor was the port skew of the west registers measured.
+
+Hash inputs and room registers (top-gr-25, top-gr-26)
+------------------------------------------------------
+
+Read again on ``top-gr-24``'s tree and global-routed databases, each hash input had one hold buffer from each stage.
+The tree's functional hold repair put ``hold7813`` on ``ev0_data[121]`` and ``hold7958`` on ``ev1_data[118]``, both
+on the port's own net ahead of its port buffer, and ``hold7814`` on the branch to the entry data registers after it.
+The repair starts at the path's first driver, here the port, and keeps only 0 ps of setup, so ``ev1_data[118]``
+was left with 0.3 ps at the tree. The global route's hold repair then added ``hold8515`` and ``hold10040`` ahead of
+those two. Its setup repair had met every hash path, and the hold buffers, once placed and routed again, took them
+to -2.8 and -2.2 ps. After the tree, 306 hold buffers stood on input ports' own nets, most of them on event data bits
+with over 300 ps of setup.
+
+The room path has no hold buffer. The pop enters the store count's compare at its head, eight cells at the west
+pins, and the result then crosses 300 um of spine to the arbiter on M2 and M3 through eight ``BUFx12f`` repeaters
+35 um apart (264 ps at SS). The room registers' own output into the arbiter kept 285 ps.
+
+We changed:
+
+- The tree's functional hold repair keeps 20 ps of setup and the global route's hold repair 10 ps
+  (``-setup_margin``). At the tree ``ev1_data[118]`` then takes its hold buffer after the port buffer, on the branch
+  to the entry data, and keeps 31 ps. ``ev0_data[121]`` still has one on its own net, with 48 ps kept.
+- First, the room registers were moved after global placement halfway from the arbiter to the west store
+  (``top-gr-25``). Their compare logic stayed where global placement had put it, so the path to ``room_undecided``
+  ran west, back east to the arbiter's inputs and west again, and both sides missed at global route (-56.1 ps in,
+  -27.9 ps out, before repair; -37.0 ps after setup repair). We stopped that run before its hold repair and reverted
+  the move.
+- The tree stage now gives each of the four room registers one more clock buffer beside it (``BUFx4``, 32.5 ps at SS
+  with the early derate). The input from ``res*_ready`` gains it and the output keeps over 250 ps.
+
+Both runs went from placement through the tree with make (3 threads) and through the route stage's global route and
+repairs in a scratch copy of the stage that stops before detailed routing. ``top-gr-26`` took 51 minutes there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS unless noted
+     - ``top-gr-24``
+     - ``top-gr-25``
+     - ``top-gr-26``
+   * - tree, after repair
+     - +0.3 ps
+     - +0.3 ps
+     - +0.8 ps
+   * - tree, hold at FF, hold buffers
+     - +4.7 ps, 105
+     - +5.0 ps, 185
+     - +4.7 ps, 106
+   * - global route, before repair
+     - -115.0 ps, TNS -15.5 ns
+     - -117.0 ps, TNS -11.0 ns
+     - -106.9 ps, TNS -14.2 ns
+   * - after setup repair
+     - -1.4 ps
+     - -37.0 ps
+     - +0.3 ps
+   * - after hold repair
+     - -2.8 ps, TNS -0.006 ns, 4 endpoints
+     - not run
+     - -0.2 ps, TNS -0.0004 ns, 3 endpoints
+   * - hold after repair, SS and FF
+     - +47.3 ps, +23.5 ps
+     - not run
+     - +51.3 ps, +20.5 ps
+   * - setup at FF after repair
+     - +139.0 ps
+     - not run
+     - +139.0 ps
+   * - worst of six watched hash inputs
+     - -2.8 ps
+     - +14.1 ps (before repair)
+     - +13.3 ps
+   * - ``res0_ready``, ``res1_ready`` into the room registers
+     - -0.5 ps, +3.5 ps
+     - -37.0 ps, -19.5 ps
+     - +9.7 ps, -0.2 ps
+   * - overflow
+     - 0
+     - not reached
+     - 0
+
+The endpoints left in ``top-gr-26``::
+
+   -0.2   res1_ready                -> u_res_merge1.room_undecided
+   -0.2   u_res_merge1.tap_grant[3] -> u_res_merge1.store_data[1][94]
+   -0.1   u_res_merge1.tap_grant[3] -> u_res_merge1.store_data[0][94]
+
+``room_undecided`` of row 1 met after the setup repair (+1.0 ps) and lost 1.2 ps to the hold repair's placement and
+routing, with no hold buffer on its path. The two bus paths are new; they met by under 1 ps in ``top-gr-24``.
+The room registers are clocked 22 to 33 ps after the mean arrival (549.1 ps) at SS and 11 to 15 ps after it
+(339.5 ps) at FF, under the 55.5 ps that sign-off's port skew check allows at this period. The hold repair at
+global route again stopped short of its 25 ps margin (``RSZ-0064``, +20.5 ps at FF on a scan input of
+``u_regs.hold_init_cwnd[14]``).
+
+Not done or not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup at global route still misses by 0.2 ps on three endpoints. The restructured compare, in which the pop
+  selects between two compares at the end, was not tried: it changes the RTL and the whole top.
+- The margins of 20 and 10 ps were set from the paths above and not varied.
+- Detailed routing, extraction and sign-off were not run, so the port skew of the room registers is from this
+  estimate only. Shift-mode hold was not timed at global route.

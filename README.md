@@ -47,7 +47,7 @@ layout on the repaired engine's views yet.
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS over the flops; the SRAM clock pins, which the flat check now counts, were not in these figures (latest 558.9 ps in `own-scripts-3`), and the check has not run on a layout since | `own-scripts-4` |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.503% on VSS, a miss by 0.003 points (`signoff-engine-15`); top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-15`, `signoff-top-7` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
-| top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns); on the repaired engine's views -2.8 ps after repair (TNS -0.006 ns), hold +23.5 ps at FF, on two event hash inputs and the west result port's ready (top-gr-21: -13.7 ps) | `top-route-17`, `top-gr-24` |
+| top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns); on the repaired engine's views -0.2 ps after repair (TNS -0.0004 ns), hold +20.5 ps at FF, on the west result port's ready into a room register and two result bus paths (top-gr-24: -2.8 ps) | `top-route-17`, `top-gr-26` |
 | top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass | `top-route-17`, `signoff-top-7` |
 | top setup and hold after routing, extracted | met | setup +2.3 ps at SS and hold +19.8 ps at FF in both modes, after 170 threshold voltage swaps (signoff-top-6: -20.1 ps and -3.5 ps) | `signoff-top-7` |
 | top slew | 0.32 ns | 1 pin at 0.3277 ns at SS, a repeater at the end of a 218 um wire (signoff-top-6: 16 scan enable pins) | `signoff-top-7` |
@@ -97,9 +97,10 @@ outlines:
   far registers a leaf buffer of their own (not yet signed off, see below). An earlier run of the same RTL, `engine-final-7`, sized its die from the
   cell area and grew past the frozen outline. The floorplan now takes the frozen outline, and `check_floorplan`
   fails on any other.
-- The top on engine-final-8's views reached global route at -2.8 ps after repair (`top-gr-24`), once the cipher
-  port's ready fanout and the sample arbiter were placed again (-48.7 ps in `top-route-20`) and the tree repaired
-  functional hold ahead of shift-mode hold (-13.7 ps in `top-gr-21`). Its detailed route was not run, and it has no
+- The top on engine-final-8's views reached global route at -0.2 ps after repair (`top-gr-26`), once the cipher
+  port's ready fanout and the sample arbiter were placed again (-48.7 ps in `top-route-20`), the tree repaired
+  functional hold ahead of shift-mode hold (-13.7 ps in `top-gr-21`), the hold repairs kept a setup margin and the
+  room registers took one more clock buffer (-2.8 ps in `top-gr-24`). Its detailed route was not run, and it has no
   routed database or sign-off.
 
 So the top's layout rows, the flat rows and the hand-off views are of the engine before the repairs.
@@ -140,7 +141,7 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   and the VSS drop (0.503% against 0.5%). The ECO stage now adds leaf buffers beside far registers for the first.
   On engine-final-8 it routed clean (`engine-eco-9`, setup +4.9 ps, hold +0.1 ps at FF, worst register clock pin
   slew 40.8 ps at TT by an own STA read), but its final database, views and sign-off were not made.
-- The top on the repaired engine's views misses setup by 2.8 ps at global route on the west ports (`top-gr-24`), so the top of the current RTL has no routed layout or sign-off, and the flat clock check that now
+- The top on the repaired engine's views misses setup by 0.2 ps at global route on the west result port of row 1 (`top-gr-26`), so the top of the current RTL has no routed layout or sign-off, and the flat clock check that now
   counts the 48 SRAM clock pins has not run on a layout.
 - The engine's mutant run leaves two survivors in `qce_eng_tx` that no bench run catches yet: the reset value of the
   mask input and the waiting masked result's term in the free entry count (runs/mutant-survivors.rst).
