@@ -398,6 +398,42 @@ dict for {group pins} $group_sinks {
     error "cts: register group $group stays [format %.0f $gap] ps from its target"
   }
 }
+
+# ROOM REGISTER CLOCK
+# Each result row's room registers take their clock through one more buffer
+# beside them, about 25 ps at SS. Their input runs from res*_ready through
+# the store's count compare by the west pins and 300 um of spine to the
+# arbiter, and missed by 0.5 ps at global route, while their output to the
+# arbiter kept 285 ps (top-gr-24). Moved halfway to the store instead, they
+# left their compare logic behind and both sides missed (top-gr-25). At
+# global route they are clocked 22 to 33 ps after the mean arrival at SS,
+# within the 5% of the period that sign-off allows a port register.
+set room_leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_res_merge[01]\.room_(un)?decided\$} [$inst getName]]} continue
+  dict lappend room_leaves [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set room_buffers 0
+set room_pins {}
+dict for {leaf insts} $room_leaves {
+  set pins {}
+  foreach inst $insts {
+    lappend pins [get_pins "[$inst getName]/CLK"]
+  }
+  lappend room_pins {*}$pins
+  lassign [[lindex $insts 0] getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name room_clock_delay_$room_buffers -net_name room_clock_delay_net_$room_buffers
+  incr room_buffers
+}
+if {[llength $room_pins] != 4} {
+  error "cts: expected 4 room register clock pins, found [llength $room_pins]"
+}
+estimate_parasitics -placement
+puts [format "cts: %d room register clock buffers, room registers at %.1f ps against the engines' %.1f ps" \
+  $room_buffers [mean_arrival $room_pins] $engine_mean]
+
 detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 report_corner_slack "cts balanced"
@@ -415,7 +451,13 @@ detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 report_corner_slack "cts functional before repair"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+# Hold buffers keep 20 ps of setup on this estimate. Kept at 0, the repair
+# put its buffers on the hash inputs' own nets, ahead of the port buffer,
+# which delays the hash as much as the short path that needed them:
+# ev1_data[118] kept 0.3 ps here, and its hash missed at global route
+# (top-gr-24). With the margin the delay goes after the port buffer, on
+# the branch to the entry data registers.
+repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 20
 
 # SHIFT HOLD
 # Functional mode holds scan_en at 0, which leaves the chain links untimed,

@@ -583,7 +583,9 @@ Two ways to hold the trunk's wires during the rest of the route were tried:
   was stopped. On ``engine-final-8``'s global route at four threads (``engine-trunk-21``) the same pass read 5,302
   violations at 30%, and that run was stopped to free memory.
 - As ordinary wires (``engine-route-10``), where the router moves a trunk net only where it repairs a violation
-  around it. This is the flow now.
+  around it. This is the flow now. The other nets took seven passes (24,086, 3,186, 1,890, 139, 9, 1, 0 violations,
+  3 h 17 min at eight threads), and the routed database reads 95.1 um on 92 nets, 1.8 um more than the trunk alone:
+  71.9 um on the header trees, 14.1 um on the mask trees, 7.1 um on the register tree and 2.0 um elsewhere.
 
 The windows of other nets' pins can be closed in rounds. ``flow/engine_trunk.tcl``, outside the flow, routes only the
 straying nets again with only their own windows open and every other trunk net held as a special wire. On
