@@ -595,3 +595,45 @@ took those 58 to 50, and the run was stopped in its third round. Each round cost
 since every pass visits the whole die, so rounds of this kind do not reach 0 um in a route stage's time. A window that
 only its own net may cross would, for example by routing the trunk nets in groups whose pins lie far apart, which was
 not tried.
+
+The layout of this pass
+-----------------------
+
+``engine-route-10`` went on through the ECO, final and view stages as ``engine-final-9`` and was signed off as
+``signoff-engine-16``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``engine-final-8`` / ``signoff-engine-15``
+     - ``engine-final-9`` / ``signoff-engine-16``
+   * - trunk wire below M5 and M6 beyond pin access
+     - 219.4 um on 117 nets
+     - 95.1 um on 92 nets
+   * - router violations, passes
+     - 0 after six
+     - 0 after seven (and four for the trunk alone)
+   * - setup at SS, hold at FF, extracted
+     - +4.6 ps, +4.9 ps
+     - +1.5 ps, +1.8 ps
+   * - static IR drop, worse rail
+     - 0.503% (VSS)
+     - 0.36% (VSS)
+   * - clock pin slew at TT
+     - 69.8 ps on 37 pins
+     - 232.09 ps on 5 pins
+   * - insertion at SS (final stage)
+     - n/r
+     - 250.1 to 380.8 ps
+   * - sign-off
+     - 27 pass, ir and clocks fail
+     - 28 pass, clocks open
+
+The M5 pairs at the row ends took the VSS drop from 0.503% to 0.36%. The tree stage's split of far clock leaves did
+not hold: it runs before the stage's own repair and legalization, three of entry 19's mask registers stayed on their
+leaf net about 35 um from its buffer, under the 40 um threshold, and read 232.09 ps of slew at TT. The split buffers
+also hang their registers one buffer and a long leaf wire on the lower layers below the rest, which the tree's
+placement estimate read as 311.1 ps at most and the extracted final stage as 380.8 ps. A split buffer driven from the
+leaf buffer's own input net, placed among the far registers after the last legalization, would keep the long wire on
+the trunk layers and the registers at the tree's depth; it was not tried.

@@ -45,13 +45,13 @@ layout on the repaired engine's views yet.
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-final-8`, `signoff-engine-15` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; clock pin slew at TT and VSS drop miss (rows below); runs/signoff.csv holds its figures | `signoff-engine-15` |
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS over the flops; the SRAM clock pins, which the flat check now counts, were not in these figures (latest 558.9 ps in `own-scripts-3`), and the check has not run on a layout since | `own-scripts-4` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.503% on VSS, a miss by 0.003 points (`signoff-engine-15`); top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-15`, `signoff-top-7` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.36% on VSS with the M5 pairs at the row ends (`signoff-engine-16`; 0.503% in `signoff-engine-15`); top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-16`, `signoff-top-7` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
 | top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns); on the repaired engine's views -0.2 ps after repair (TNS -0.0004 ns), hold +20.5 ps at FF, on the west result port's ready into a room register and two result bus paths (top-gr-24: -2.8 ps) | `top-route-17`, `top-gr-26` |
 | top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass | `top-route-17`, `signoff-top-7` |
 | top setup and hold after routing, extracted | met | setup +2.3 ps at SS and hold +19.8 ps at FF in both modes, after 170 threshold voltage swaps (signoff-top-6: -20.1 ps and -3.5 ps) | `signoff-top-7` |
 | top slew | 0.32 ns | 1 pin at 0.3277 ns at SS, a repeater at the end of a 218 um wire (signoff-top-6: 16 scan enable pins) | `signoff-top-7` |
-| clock pin slew at TT | 60 ps | engine 69.8 ps on 37 of 9,480 clock pins, mask registers 55 um from their leaf buffer; top 82.3 ps on 3 of 3,003 clock pins, a 105 um leaf net | `signoff-engine-15`, `signoff-top-7` |
+| clock pin slew at TT | 60 ps | engine 232.09 ps on 5 of 9,480 clock pins, mask registers of one entry 35 um from their leaf buffer (`signoff-engine-16`; 69.8 ps on 37 pins in `signoff-engine-15`); top 82.3 ps on 3 of 3,003 clock pins, a 105 um leaf net | `signoff-engine-16`, `signoff-top-7` |
 | flat timing, both modes | met | met in both modes at SS and FF: func setup +8.1 ps at SS, hold +3.1 ps at FF (inside an engine) | `own-scripts-4` |
 | SLVT share of cells | at most 35% | engine 20.53% (`engine-final-8`), top 9.29% (`own-scripts-4`), final netlists | `engine-final-8`, `own-scripts-4` |
 | engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), 64,739 placed, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-8` |
@@ -103,8 +103,10 @@ outlines:
   gives far registers their own leaf buffer, and the route stage routes the clock trunk first and alone
   ([runs/engine-clock-trunk.rst](runs/engine-clock-trunk.rst)). It met setup (+11.1 ps) and hold (+5.7 ps at FF)
   at global route with no overflow, and its detailed route ended with 0 violations after seven passes, with 95.1 um of
-  clock trunk wire below M5 and M6 (219.4 um in `engine-final-8`). Its ECO, views and sign-off had not run when this
-  was written.
+  clock trunk wire below M5 and M6 (219.4 um in `engine-final-8`). As `engine-final-9` it meets setup (+1.5 ps) and
+  hold (+1.8 ps at FF) extracted, and its sign-off (`signoff-engine-16`) passes 28 checks, IR among them (0.36%), with
+  clocks open: 5 clock pins of one pending entry's mask registers read 232.09 ps of slew at TT, where the tree stage's
+  far-leaf split missed them (runs/engine-clock-trunk.rst).
 - The top on engine-final-8's views reached global route at -0.2 ps after repair (`top-gr-26`), once the cipher
   port's ready fanout and the sample arbiter were placed again (-48.7 ps in `top-route-20`), the tree repaired
   functional hold ahead of shift-mode hold (-13.7 ps in `top-gr-21`), the hold repairs kept a setup margin and the
