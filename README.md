@@ -39,11 +39,11 @@ layout on the repaired engine's views yet.
 | ACK ranges encoded per cycle | 4 planned, 2 to 6 accepted | 2 a cycle on frames back to back, ceil(r/2) + 1 cycles a frame (8.9 cycles at 16 ranges, 16.9 at 32) | `bench-repairs-1` (`ack_rate`) |
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-33` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 95%; engine draw passes with 2 survivors, both in `qce_eng_tx` (runs/mutant-survivors.rst) | `ci-33`, `signoff-engine-15` |
-| engine setup and hold at global route | met | setup +3.8 ps at SS, hold +8.7 ps at FF, 0 overflow | `engine-final-8` |
-| engine setup and hold after routing, extracted | met | setup +4.6 ps at SS, hold +4.9 ps at FF, both modes, with no ECO change | `signoff-engine-15` |
+| engine setup and hold at global route | met | setup +11.1 ps at SS, hold +5.7 ps at FF, 0 overflow | `engine-route-9` |
+| engine setup and hold after routing, extracted | met | setup +1.5 ps at SS, hold +1.8 ps at FF, both modes, with no ECO change | `signoff-engine-16` |
 | engine slew | 0.32 ns | no pin over | `signoff-engine-15` |
-| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-final-8`, `signoff-engine-15` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; clock pin slew at TT and VSS drop miss (rows below); runs/signoff.csv holds its figures | `signoff-engine-15` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-10`, `signoff-engine-16` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; clock pin slew at TT open (row below); runs/signoff.csv holds the figures of `signoff-engine-15`, since this run was not recorded | `signoff-engine-16` |
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS over the flops; the SRAM clock pins, which the flat check now counts, were not in these figures (latest 558.9 ps in `own-scripts-3`), and the check has not run on a layout since | `own-scripts-4` |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.36% on VSS with the M5 pairs at the row ends (`signoff-engine-16`; 0.503% in `signoff-engine-15`); top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-16`, `signoff-top-7` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
