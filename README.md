@@ -12,7 +12,7 @@ The picture is the routed top of `top-final-7` (main build folder, rebuilt from 
 the spine, the event and result port registers in the west end column, the cipher port registers in the east end
 column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
 repeater rows halfway up. It shows the engine before the RTL repairs below. The routed engine of the repaired RTL on
-its frozen outline, `engine-final-8`, is in [runs/engine_final.png](runs/engine_final.png). The
+its frozen outline, `engine-final-9` (written by the engine's final stage), is in [runs/engine_final.png](runs/engine_final.png). The
 runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-third-pass.rst](runs/top-third-pass.rst),
 [runs/top-fourth-pass.rst](runs/top-fourth-pass.rst), [runs/release-2.rst](runs/release-2.rst),
 [runs/repair-rounds.rst](runs/repair-rounds.rst), [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst),
@@ -27,7 +27,7 @@ runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-th
 Figures name the run that gave them; the runs are in [runs/runs.rst](runs/runs.rst). Timing is at the slow corner
 with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty. The SRAMs have a typical view only, so every figure
 that passes through them is an estimate. The bench rows and the engine's layout rows are of the current RTL
-(`engine-final-8`, `signoff-engine-15`). The top's layout rows, the flat rows and the IR figure of the top are of the
+(`engine-final-9`, `signoff-engine-16`, and `engine-final-8` where a row says so). The top's layout rows, the flat rows and the IR figure of the top are of the
 RTL before the engine repairs of runs/engine-rate-and-order.rst (ec945db's engine), because the top has no routed
 layout on the repaired engine's views yet.
 
