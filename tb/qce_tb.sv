@@ -257,7 +257,8 @@ module qce_tb;
   int unsigned tag_sample_cycle [256];
   bit          sched_valid [64];
   bit [7:0]    sched_tag [64];
-  int unsigned mask_mode;                // 0 fixed delay, 1 random delay, 2 held for late delivery
+  int unsigned mask_mode;                // 0 fixed delay, 1 random delay, 2 held for late delivery,
+                                         // 3 fixed delay and one cycle less in turn
   int unsigned mask_delay;
   int unsigned mask_min;
   int unsigned sample_ready_pct;
@@ -817,7 +818,9 @@ module qce_tb;
       late_q.push_back(tag);
       return;
     end
-    delay = (mask_mode == 0) ? mask_delay : mask_min + below(33 - mask_min);
+    if (mask_mode == 0) delay = mask_delay;
+    else if (mask_mode == 3) delay = mask_delay - samples_seen % 2;
+    else delay = mask_min + below(33 - mask_min);
     for (int d = delay; d <= 32; d++) begin
       if (!sched_valid[(cyc + d) % 64]) begin
         sched_valid[(cyc + d) % 64] = 1'b1;
@@ -2906,12 +2909,52 @@ module qce_tb;
                      engine, taken, cycles));
   endtask
 
+  // Transmits with a few ACKRX on one engine, the masks back 31 and 30 cycles after their samples in
+  // turn. Masks then come in pairs of cycles and meet ACK_RECEIVED results in the result queue, so masked
+  // results wait, and most of the engine's pending entries are taken at any time. An entry is free once
+  // the result queue has taken its masked result, and the result channel is always ready, so the engine
+  // must still take one event every two cycles. The window may cut one event at each end.
+  task automatic transmit_rate_check(int unsigned engine);
+    int unsigned start_events;
+    int unsigned start_cycle;
+    int unsigned taken;
+    int unsigned cycles;
+    configure_all(11'h0B4, 5'd0, 4'd1, 6'd1, 24'hFFFFFF);
+    pool.delete();
+    for (int slot = 0; slot < 256; slot++) pool.push_back(model.handle_of(engine, slot));
+    pool_in_turn = 1'b1;
+    pool_next = 0;
+    mix_rx = 0;
+    mix_tx = 95;
+    mix_ackrx = 5;
+    tx_len_max = 1;
+    mask_mode = 3;
+    mask_delay = 31;
+    traffic_on = 1'b1;
+    clk_cycles(300);
+    start_events = events_since_reset;
+    start_cycle = cyc;
+    clk_cycles(4000);
+    taken = events_since_reset - start_events;
+    cycles = cyc - start_cycle;
+    traffic_on = 1'b0;
+    drain();
+    pool_in_turn = 1'b0;
+    mask_mode = 0;
+    $display("engine_rate: transmits with waiting masked results on engine %0d, %0d events in %0d cycles", engine,
+             taken, cycles);
+    if (2 * taken + 4 < cycles)
+      fail($sformatf("engine_rate: transmits with waiting masked results on engine %0d, %0d events in %0d cycles, under one every two cycles",
+                     engine, taken, cycles));
+  endtask
+
   task automatic test_engine_rate();
     reset_both();
     configure_all(11'h0B4, 5'd0, 4'd1, 6'd1, RESET_INIT_CWND);
     engine_rate_check("OPEN", 1, 0, 0, 0);
     engine_rate_check("ACKRX", 6, 0, 0, 100);
     engine_rate_check("40% RX, 30% TX, 30% ACKRX", 3, 40, 30, 30);
+    transmit_rate_check(0);
     check_counters("engine_rate", 0);
   endtask
 
