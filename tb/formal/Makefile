@@ -15,7 +15,8 @@ formal: $(BUILD)/cph_if_equal.log $(BUILD)/res_merge_equal.log \
         $(BUILD)/res_merge_safe_safe.log $(BUILD)/res_merge_safe_top_reset.log $(BUILD)/res_merge_safe_reached.log \
         $(BUILD)/res_merge_safe_loose_threshold.log $(BUILD)/res_merge_safe_strict_threshold.log \
         $(BUILD)/ack_promise_promise.log $(BUILD)/ack_promise_reached.log \
-        $(BUILD)/ack_promise_early_promise.log $(BUILD)/ack_promise_early_group.log
+        $(BUILD)/ack_promise_early_promise.log $(BUILD)/ack_promise_early_group.log \
+        $(BUILD)/eng_tx_mask_reset_equal.log $(BUILD)/eng_tx_mask_reset_order_kept.log
 
 $(BUILD)/qce_%_ref.sv:
 	@mkdir -p $(@D)
@@ -55,6 +56,31 @@ $(BUILD)/qce_eng_ack_early_group.sv: ../../rtl/qce_eng_ack.sv
 	@if cmp -s $< $@.tmp; then echo "qce_eng_ack_early_group: header_next term not found"; exit 1; fi
 	mv $@.tmp $@
 
+# The surviving mutant of qce_eng_tx whose mask registers load the mask input register in reset, not zero.
+$(BUILD)/qce_eng_tx_mask_kept.sv: ../../rtl/qce_eng_tx.sv
+	@mkdir -p $(@D)
+	sed 's/^module qce_eng_tx (/module qce_eng_tx_mask_kept (/; s/assign mask_in = rst ? .0 : mask_data_q;/assign mask_in = mask_data_q;/' $< > $@.tmp
+	@if ! grep -q 'assign mask_in = mask_data_q;' $@.tmp; then echo "qce_eng_tx_mask_kept: mask_in not found"; exit 1; fi
+	mv $@.tmp $@
+
+# A pair whose masked order leaves reset holding entry 0, so that a mask register is read before any mask
+# is stored, for the proof to reject.
+ORDER_KEPT := s/^        valid_q <= 1'b0;$$/        valid_q <= order == 1;/; s/^      if (head_load) begin$$/      if (rst) index_q <= '0; else if (head_load) begin/
+
+$(BUILD)/qce_eng_tx_order_kept.sv: ../../rtl/qce_eng_tx.sv
+	@mkdir -p $(@D)
+	sed "$(ORDER_KEPT)" $< > $@.tmp
+	@if ! grep -q 'valid_q <= order == 1;' $@.tmp || ! grep -q "if (rst) index_q" $@.tmp; then \
+	  echo "qce_eng_tx_order_kept: order head not found"; exit 1; fi
+	mv $@.tmp $@
+
+$(BUILD)/qce_eng_tx_order_kept_mask_kept.sv: $(BUILD)/qce_eng_tx_mask_kept.sv
+	@mkdir -p $(@D)
+	sed "$(ORDER_KEPT)" $< > $@.tmp
+	@if ! grep -q 'valid_q <= order == 1;' $@.tmp || ! grep -q "if (rst) index_q" $@.tmp; then \
+	  echo "qce_eng_tx_order_kept_mask_kept: order head not found"; exit 1; fi
+	mv $@.tmp $@
+
 # Each task must end with the status given: PASS for a proof or a set of covers, FAIL for a case that the proof
 # must reject.
 define task
@@ -72,6 +98,9 @@ RES_MERGE_SAFE := res_merge_safe.sv ../../rtl/qce_res_merge.sv $(BUILD)/qce_res_
                   $(BUILD)/qce_res_merge_strict.sv
 ACK_PROMISE := ack_promise.sv clock_toggle.v ../../rtl/qce_eng_ack.sv ../../rtl/qce_clock_gate.sv \
                ../cells/ICGx1_ASAP7_75t_R.sv $(BUILD)/qce_eng_ack_early.sv $(BUILD)/qce_eng_ack_early_group.sv
+ENG_TX_MASK_RESET := eng_tx_mask_reset_miter.sv clock_toggle.v ../../rtl/qce_eng_tx.sv ../../rtl/qce_clock_gate.sv \
+                     ../cells/ICGx1_ASAP7_75t_R.sv $(BUILD)/qce_eng_tx_mask_kept.sv $(BUILD)/qce_eng_tx_order_kept.sv \
+                     $(BUILD)/qce_eng_tx_order_kept_mask_kept.sv
 
 $(eval $(call task,cph_if,equal,PASS,$(CPH_IF)))
 $(eval $(call task,cph_if,zero_turnaround,FAIL,$(CPH_IF)))
@@ -90,6 +119,8 @@ $(eval $(call task,ack_promise,promise,PASS,$(ACK_PROMISE)))
 $(eval $(call task,ack_promise,reached,PASS,$(ACK_PROMISE)))
 $(eval $(call task,ack_promise,early_promise,FAIL,$(ACK_PROMISE)))
 $(eval $(call task,ack_promise,early_group,FAIL,$(ACK_PROMISE)))
+$(eval $(call task,eng_tx_mask_reset,equal,PASS,$(ENG_TX_MASK_RESET)))
+$(eval $(call task,eng_tx_mask_reset,order_kept,FAIL,$(ENG_TX_MASK_RESET)))
 
 clean:
 	rm -rf $(BUILD)
