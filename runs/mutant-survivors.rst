@@ -48,20 +48,79 @@ mutants survive, both in ``qce_eng_tx``:
 
    * - mutant
      - change
-     - reading of the RTL
+     - reading of the RTL and what covers it
    * - engine 12, all draw
      - ``qce_eng_tx.sv:387``, ``rst`` stuck at 0 in ``rst ? '0 : mask_data_q``
-     - An entry's mask register then takes the mask input register's value in reset instead of zero. A mask register
-       is read only for an entry whose mask has arrived, and the arrival writes it first, so the reset value does not
-       reach a result.
+     - An entry's mask register then takes the mask input register's value in reset instead of zero. The mask
+       registers are read only through the head of the masked order, and an entry joins that order in the cycle in
+       which its mask is stored, so the reset value reaches no output. ``tb/formal/eng_tx_mask_reset.sby`` states
+       this as port equivalence of the unit and the mutated copy, but the proof is still undecided, so this survivor
+       has no finished check.
    * - engine 31, all draw
      - ``qce_eng_tx.sv:374``, ``wait_take`` stuck at 0 in ``tx_free``
      - The free count offered to issue is one lower in a cycle in which a waiting masked result enters the result
-       queue. A transmit that needed exactly that entry issues a cycle later. Masked results wait only while the
-       result channel is the limit, so the delay moves no result and changes no rate that the bench measures.
+       queue. When that entry is the last one free, the transmit at the head of the engine issues one cycle later, or
+       two when the SRAM port is taken in the next cycle. Masked results also wait on a ready channel, behind the
+       engine's own ordered results, so the lost cycles lower the engine rate. The ``engine_rate`` run now measures
+       that case.
 
-Neither reading was run through the bench with the mutant in place, and neither has a test yet. The second is a
-one-cycle delay, which only a cycle-exact trace of issue under a stalled channel could show.
+The first mutant should be equivalent at the ports, and the miter is meant to show it. It holds reset for two
+cycles, well inside the 48 of the interface, lets it rise again in any later cycle and leaves every other input free.
+Both units start from the same state but for their mask registers. Two tasks were run, each as ``make -C tb/formal`` runs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - units
+     - engine
+     - result
+   * - ``equal``
+     - ``qce_eng_tx`` and the mutated copy
+     - abc pdr
+     - undecided, stopped after 40 min with 3 of the 11 port comparisons proved (``tx_free``, ``mask_seen``,
+       ``idle``); the task now has a 2 h time-out, after which ``make formal`` fails
+   * - ``order_kept``
+     - both with the masked order leaving reset on entry 0, so that a mask register is read before any store
+     - abc bmc3
+     - FAIL at step 6 on ``masked_beat``, as required
+
+A reset shorter than the rule is no bad input for this mutant, because two cycles already clear the order. A run
+without any reset did fail, but through the order heads and the sample register rather than the mask registers, so
+it shows nothing about this mutant and is not kept. A k-induction of the same miter (smtbmc z3, depth 4) with the
+equality of every other register and of the mask registers of the masked order written out as invariants was also
+tried outside the repository. Its base case passed, but the induction failed on the equality of the order rings,
+which the miter reads as memories through hierarchical names, so it decided nothing either. The same doubt applies
+to the miter's start-state ties on the rings, which matter only before the first reset.
+
+The second mutant only moves timing that the interface leaves free, except for the rate. The new case in
+``engine_rate`` runs transmits with 5% ACKRX on the 256 connections of engine 0 in turn, both channels offering in
+every cycle, both result channels ready, and masks back 31 and 30 cycles after their samples in turn. An entry is free
+once the result queue has taken its masked result, so the engine must take one event every two cycles, less one
+event at each end of the window. Each run below used the bench built with Verilator, once on the RTL and once on a
+copy of it with the mutant applied by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - RTL, events in 4,000 cycles
+     - mutant
+   * - 14 (the bench's run)
+     - 2,000
+     - 1,994, ``BENCH FAIL``
+   * - 1 to 5
+     - 2,000 each
+     - 1,988 to 1,992, ``BENCH FAIL`` each
+
+The failing line on the mutant, seed 14::
+
+    BENCH FAIL [24792] engine_rate: transmits with waiting masked results on engine 0, 1994 events in 4000 cycles, under one every two cycles
+
+With the mutant in place the other eleven runs still pass. ``signoff run signoff/qce_engine.toml --only bench``
+passes with the new case (15 of 15 items), but the twelve runs
+now take 41 s in all, 1 s over the bench's budget. Not run: the whole mutant check, so the draw has not been
+repeated on this bench.
 
 The own checks' faults
 ----------------------
