@@ -152,15 +152,31 @@ if {![llength $channel_rows]} {
 }
 set channel_rows [lsort -integer $channel_rows]
 set channel_y [lindex $channel_rows [expr {[llength $channel_rows] / 2}]]
-set channel_middle [trunk_buffer clock_channel_middle BUFx16f_ASAP7_75t_L $channel_x $channel_y $clock_net]
-set trunk [trunk_buffer clock_channel BUFx16f_ASAP7_75t_L $channel_x [expr {$spine_bottom + $dbu}] $channel_middle]
-set engine_root [trunk_buffer clock_engine_root BUFx16f_ASAP7_75t_L $centre $spine_middle $trunk]
-set west [trunk_buffer clock_engine_west BUFx16f_ASAP7_75t_L $west_branch $spine_middle $engine_root]
-set east [trunk_buffer clock_engine_east BUFx16f_ASAP7_75t_L $east_branch $spine_middle $engine_root]
+
+# The buffers from the pin to the engines are SLVT, and the first stands
+# beside the pin. With LVT and no pin buffer the engines' pins took about
+# 312 ps at SS, which left 283 ps of the 595 ps insertion limit to the
+# engine's own tree (up to 311 ps after the engine's tree stage). On the
+# placement's estimate SLVT took 41 ps off and the pin buffer 25 ps more.
+set pin_rows {}
+foreach row [$block getRows] {
+  if {[string match clock_pin_row_* [$row getName]]} {
+    lappend pin_rows [lindex [$row getOrigin] 1]
+  }
+}
+if {![llength $pin_rows]} {
+  error "cts: the floorplan has no clock pin rows"
+}
+set pin_buffer [trunk_buffer clock_pin BUFx12_ASAP7_75t_SL $channel_x [lindex [lsort -integer $pin_rows] 0] $clock_net]
+set channel_middle [trunk_buffer clock_channel_middle BUFx16f_ASAP7_75t_SL $channel_x $channel_y $pin_buffer]
+set trunk [trunk_buffer clock_channel BUFx16f_ASAP7_75t_SL $channel_x [expr {$spine_bottom + $dbu}] $channel_middle]
+set engine_root [trunk_buffer clock_engine_root BUFx16f_ASAP7_75t_SL $centre $spine_middle $trunk]
+set west [trunk_buffer clock_engine_west BUFx16f_ASAP7_75t_SL $west_branch $spine_middle $engine_root]
+set east [trunk_buffer clock_engine_east BUFx16f_ASAP7_75t_SL $east_branch $spine_middle $engine_root]
 set column 0
 dict for {x iterms} $columns {
   set side [expr {$column < 2 ? $west : $east}]
-  set pair [trunk_buffer clock_engine_pair_$column BUFx12_ASAP7_75t_L $x $spine_middle $side]
+  set pair [trunk_buffer clock_engine_pair_$column BUFx12_ASAP7_75t_SL $x $spine_middle $side]
   foreach iterm $iterms {
     $iterm connect $pair
   }

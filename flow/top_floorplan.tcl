@@ -109,6 +109,22 @@ for {set index 0} {$index < 24} {incr index} {
 }
 puts [format "top: 24 channel rows from %.3f to %.3f um" [expr {$row_left / double($dbu)}] [expr {$row_right / double($dbu)}]]
 
+# CLOCK PIN ROWS
+# Four short rows at the foot of the same channel take the clock's first
+# buffer beside the clk pin. The pin's driver then sees a short wire and one
+# buffer input, where it drove 100 um of wire to the repeater rows above
+# (61 ps at SS on the tree's estimate).
+for {set index 0} {$index < 4} {incr index} {
+  set y [expr {$core_bottom + $index * $row_dbu}]
+  set flip [expr {(($y - $template_y) / $row_dbu) % 2}]
+  set orient [$template getOrient]
+  if {$flip} {
+    set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+  }
+  odb::dbRow_create $block clock_pin_row_$index [$template getSite] $row_left $y $orient HORIZONTAL \
+    [expr {($row_right - $row_left) / $site_dbu}] $site_dbu
+}
+
 # PINS
 # Events and results on the west edge, the cipher on the east edge, and the
 # clocks, resets, APB and scan at the centre of the south edge. The south
