@@ -86,7 +86,7 @@ $(eval $(call stage,stitch,stitched.odb,flow/engine_stitch.tcl $(ENGINE)/resized
 $(eval $(call stage,cts,cts.odb,flow/engine_cts.tcl flow/clock_leaves.tcl $(ENGINE)/stitched.odb))
 $(eval $(call stage,groute,grouted.odb,flow/engine_groute.tcl flow/trunk_guides.tcl $(ENGINE)/cts.odb))
 $(eval $(call stage,route,routed.odb,flow/engine_route.tcl flow/trunk_routing.tcl $(ENGINE)/grouted.odb))
-$(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl flow/clock_leaves.tcl flow/extract.tcl flow/vt_swap.tcl $(ENGINE)/routed.odb))
+$(eval $(call stage,eco,eco.odb,flow/engine_eco.tcl flow/clock_leaves.tcl flow/trunk_guides.tcl flow/trunk_routing.tcl flow/extract.tcl flow/vt_swap.tcl $(ENGINE)/routed.odb))
 $(eval $(call stage,final,final.odb,flow/engine_final.tcl $(ENGINE)/eco.odb))
 
 # The final stage writes the DEF, netlist and SPEF beside its database.

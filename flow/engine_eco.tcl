@@ -56,7 +56,41 @@ source $::env(QCE_ROOT)/flow/clock_leaves.tcl
 set far_leaves [far_clock_leaves]
 puts "eco: [llength $far_leaves] clock leaf nets with registers over 40 um from their driver"
 
-if {!($repair_setup || $repair_hold || $repair_rules || [llength $far_leaves])} {
+# SPLIT BUFFERS BELOW A LEAF BUFFER
+# The clock stage's split buffers hang on their leaf net, so their registers
+# sit one buffer and a long low-metal wire below the others (insertion up to
+# 380.8 ps at SS against 311.1 ps after the tree, engine-final-9). Each one
+# is driven from its leaf buffer's input net here, and takes over the leaf
+# net's registers that lie nearer to it than to the leaf buffer. Three such
+# registers stayed behind at 30 to 35 um and read 232 ps of clock slew at TT.
+proc leaf_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc nested_splits {block} {
+  set splits {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_(leaf|split)_[0-9]+$} [$inst getName]]} continue
+    if {[leaf_buffer [[$inst findITerm A] getNet]] ne "NULL"} {
+      lappend splits $inst
+    }
+  }
+  return $splits
+}
+# The rewiring is taken only on request (QCE_ECO_SIBLINGS=1) for now. Its
+# detailed route had not converged when it was stopped (37 violations after
+# six passes and 29 in the seventh, engine-eco-16), so by default the routed
+# database passes through.
+set siblings [info exists ::env(QCE_ECO_SIBLINGS)]
+set nested [expr {$siblings ? [nested_splits $block] : {}}]
+puts "eco: [llength $nested] split clock buffers below a leaf buffer to rewire"
+
+if {!($repair_setup || $repair_hold || $repair_rules || [llength $far_leaves] || [llength $nested])} {
   puts "eco: nothing to repair"
   exit
 }
@@ -147,7 +181,8 @@ foreach inst [$block getInsts] {
   lappend swaps "[$inst getName] [$new_master getName]"
 }
 puts "eco: [llength $swaps] cells to swap threshold voltage"
-if {[llength $swaps] && ![llength $far_leaves]} {
+set sibling_work [expr {[llength $far_leaves] || [llength $nested]}]
+if {[llength $swaps] && !$sibling_work} {
   set file [open $build/eco_swaps.txt w]
   puts $file [join $swaps \n]
   close $file
@@ -162,7 +197,7 @@ if {[llength $swaps] && ![llength $far_leaves]} {
 # The repair round is taken only on request for now. Its detailed route
 # after 2,937 rerouted nets reached 1.4 million violations in its first pass
 # and was stopped, so by default the routed database passes through.
-if {![info exists ::env(QCE_ECO_REPAIR)] && ![llength $far_leaves]} {
+if {![info exists ::env(QCE_ECO_REPAIR)] && !$sibling_work} {
   puts "eco: left as routed (set QCE_ECO_REPAIR=1 to repair)"
   exit
 }
@@ -178,8 +213,43 @@ foreach inst [$block getInsts] {
 # paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+set_routing_layers -signal M2-M6 -clock [join [list [lindex $clock_trunk_layers 0] [lindex $clock_trunk_layers end]] -]
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0
 global_route -start_incremental
 split_far_leaves $far_leaves clock_split
+
+set clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set clock_pins [sta::sta_to_db_pin $pin] 1
+}
+set rewired {}
+set moved_registers 0
+foreach split [expr {$siblings ? [nested_splits $block] : {}}] {
+  set input [$split findITerm A]
+  set leaf_net [$input getNet]
+  set leaf [leaf_buffer $leaf_net]
+  set parent_net [[$leaf findITerm A] getNet]
+  set split_net [[$split findITerm Y] getNet]
+  $input disconnect
+  $input connect $parent_net
+  lassign [[$split findITerm Y] getAvgXY] found split_x split_y
+  lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+  foreach iterm [$leaf_net getITerms] {
+    if {![dict exists $clock_pins $iterm]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $split_x) + abs($y - $split_y) < abs($x - $leaf_x) + abs($y - $leaf_y)} {
+      $iterm disconnect
+      $iterm connect $split_net
+      incr moved_registers
+    }
+  }
+  foreach net [list $leaf_net $parent_net $split_net] {
+    dict set rewired [$net getName] $net
+  }
+  puts "eco: [$split getName] from [$leaf_net getName] to [$parent_net getName]"
+}
+puts "eco: [dict size $rewired] clock nets rewired, $moved_registers registers moved to a split buffer"
 if {$repair_rules} {
   repair_design
 }
@@ -246,7 +316,7 @@ foreach inst $changed {
     }
   }
 }
-set touched {}
+set touched $rewired
 foreach inst [concat $changed [dict values $neighbours]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -269,17 +339,102 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted, $removed cells removed"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+set trunk_guide_layers $clock_trunk_layers
+source $::env(QCE_ROOT)/flow/trunk_guides.tcl
 unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED ROUTE
-utl::teeStringBegin
-detailed_route \
-  -output_drc $build/eco_drc.rpt \
-  -verbose 1
-set route_messages [utl::teeStringEnd]
-set counts [regexp -all -inline {Number of violations = (\d+)} $route_messages]
-puts "eco: [lindex $counts end] violations after detailed routing"
+# A plain detailed route of the whole block stopped halfway through its
+# first pass on a pin that the ECO had not touched (DRT-1231 on the scan
+# enable pin of u_tx.g_entry[9].mask_q[21], engine-eco-10 to engine-eco-12,
+# also with the route stage's access points kept). When the ECO only
+# rewires clock nets, every other net therefore stands in as special wires
+# without guides, and the router sees only the rewired nets. The trunk nets
+# keep their guides on the trunk layers but get no blockages below them:
+# routed first and alone, as in the route stage, they kept 26 violations
+# against the fixed wires from the fourth pass on (engine-eco-14).
+source $::env(QCE_ROOT)/flow/trunk_routing.tcl
+if {[llength $changed] == 0} {
+  set stand_ins {}
+  set other_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    lappend other_nets $net
+    set stand_in [stand_in $net]
+    if {$stand_in ne ""} {
+      dict set stand_ins [$net getName] $stand_in
+    }
+  }
+  set held {}
+  foreach entry [hold_guides $other_nets] {
+    dict lappend held [[lindex $entry 0] getName] $entry
+  }
+  puts "eco: [dict size $touched] nets routed, [dict size $stand_ins] nets held"
+  utl::teeStringBegin
+  detailed_route -output_drc $build/eco_drc.rpt -no_pin_access -droute_end_iter 8 -verbose 1
+  set violations [violation_count [utl::teeStringEnd] eco]
+
+  # The violations left were against held wires (38 after five passes,
+  # engine-eco-15). The held nets that a marker names or whose pins' box
+  # meets a marker's box, 0.5 um wider, are released with their wires and
+  # guides, and the router takes them and the rewired nets again.
+  if {$violations > 0} {
+    set markers {}
+    set file [open $build/eco_drc.rpt]
+    foreach line [split [read $file] \n] {
+      if {[regexp {srcs:\s*(.*)$} $line -> sources]} {
+        set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+      } elseif {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend markers [list $names [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * [$block getDefUnits])}}]]
+      }
+    }
+    close $file
+    set margin [expr {[$block getDefUnits] / 2}]
+    set released {}
+    foreach marker $markers {
+      lassign $marker names box
+      lassign $box x0 y0 x1 y1
+      foreach name $names {
+        if {[dict exists $stand_ins $name]} {
+          dict set released $name 1
+        }
+      }
+      dict for {name stand_in} $stand_ins {
+        set wire_box [[lindex $stand_in 0] getTermBBox]
+        if {[$wire_box xMax] < $x0 - $margin || [$wire_box xMin] > $x1 + $margin} continue
+        if {[$wire_box yMax] < $y0 - $margin || [$wire_box yMin] > $y1 + $margin} continue
+        dict set released $name 1
+      }
+    }
+    foreach name [dict keys $released] {
+      release_stand_in [dict get $stand_ins $name]
+      dict unset stand_ins $name
+      if {[dict exists $held $name]} {
+        restore_guides [dict get $held $name]
+        dict unset held $name
+      }
+    }
+    puts "eco: $violations violations against held wires, [llength $markers] markers, [dict size $released] held nets released"
+    utl::teeStringBegin
+    detailed_route -output_drc $build/eco_drc.rpt -no_pin_access -droute_end_iter 20 -verbose 1
+    set violations [violation_count [utl::teeStringEnd] eco]
+  }
+  dict for {name stand_in} $stand_ins {
+    release_stand_in $stand_in
+  }
+  dict for {name entries} $held {
+    restore_guides $entries
+  }
+} else {
+  utl::teeStringBegin
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  set violations [violation_count [utl::teeStringEnd] eco]
+}
+puts "eco: $violations violations after detailed routing"
+if {$violations > 0} {
+  error "eco: $violations violations after detailed routing, see $build/eco_drc.rpt"
+}
 
 write_db $build/eco.odb
 

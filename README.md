@@ -18,7 +18,7 @@ runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-th
 [runs/repair-rounds.rst](runs/repair-rounds.rst), [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst),
 [runs/top-grid-ir.rst](runs/top-grid-ir.rst), [runs/cipher-port-register.rst](runs/cipher-port-register.rst),
 [runs/top-hold-eco.rst](runs/top-hold-eco.rst), [runs/engine-views-derate.rst](runs/engine-views-derate.rst),
-[runs/engine-clock-trunk.rst](runs/engine-clock-trunk.rst), [runs/handoff-trial.rst](runs/handoff-trial.rst) and
+[runs/engine-clock-trunk.rst](runs/engine-clock-trunk.rst), [runs/engine-clock-leaves.rst](runs/engine-clock-leaves.rst), [runs/handoff-trial.rst](runs/handoff-trial.rst) and
 [runs/result-arbiter-room.rst](runs/result-arbiter-room.rst) and
 [runs/engine-rate-and-order.rst](runs/engine-rate-and-order.rst).
 
@@ -38,20 +38,20 @@ layout on the repaired engine's views yet.
 | one engine's event rate | one event every two cycles | 500 per 1,000 cycles with OPEN and with ACKRX, 497 with the plan's mix | `bench-repairs-1` (`engine_rate`) |
 | ACK ranges encoded per cycle | 4 planned, 2 to 6 accepted | 2 a cycle on frames back to back, ceil(r/2) + 1 cycles a frame (8.9 cycles at 16 ranges, 16.9 at 32) | `bench-repairs-1` (`ack_rate`) |
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-33` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 95%; engine draw passes with 2 survivors, both in `qce_eng_tx` (runs/mutant-survivors.rst) | `ci-33`, `signoff-engine-15` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 95%; engine draw passes with 2 survivors, both in `qce_eng_tx`: the bench's `engine_rate` run now fails the free count one (2,000 events in 4,000 cycles against 1,988 to 1,994), and the mask reset one has a port miter whose proof is undecided (runs/mutant-survivors.rst) | `ci-33`, `signoff-engine-15` |
 | engine setup and hold at global route | met | setup +11.1 ps at SS, hold +5.7 ps at FF, 0 overflow | `engine-route-9` |
 | engine setup and hold after routing, extracted | met | setup +1.5 ps at SS, hold +1.8 ps at FF, both modes, with no ECO change | `signoff-engine-16` |
 | engine slew | 0.32 ns | no pin over | `signoff-engine-15` |
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-10`, `signoff-engine-16` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; clock pin slew at TT open (row below); runs/signoff.csv holds the figures of `signoff-engine-15`, since this run was not recorded | `signoff-engine-16` |
-| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS over the flops; the SRAM clock pins, which the flat check now counts, were not in these figures (latest 558.9 ps in `own-scripts-3`), and the check has not run on a layout since | `own-scripts-4` |
+| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS over the flops; the SRAM clock pins, which the flat check now counts, were not in these figures (latest 558.9 ps in `own-scripts-3`), and the check has not run on a layout since; `engine-final-9` alone spreads 130.8 ps (row below), and the top's tree now brings the engines' clk pins to about 251.5 ps at its estimate against 312 ps (runs/engine-clock-leaves.rst) | `own-scripts-4`, `top-route-21` |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.36% on VSS with the M5 pairs at the row ends (`signoff-engine-16`; 0.503% in `signoff-engine-15`); top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-16`, `signoff-top-7` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
-| top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns); on the repaired engine's views -0.2 ps after repair (TNS -0.0004 ns), hold +20.5 ps at FF, on the west result port's ready into a room register and two result bus paths (top-gr-24: -2.8 ps) | `top-route-17`, `top-gr-26` |
+| top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns); on the repaired engine's views -0.2 ps after repair (TNS -0.0004 ns), hold +20.5 ps at FF, on the west result port's ready into a room register and two result bus paths (top-gr-24: -2.8 ps); on engine-final-9's views with SLVT trunk buffers and a clk pin buffer -12.8 ps after repair (TNS -0.018 ns, into `u_engine0/msk_valid`), hold +16.0 ps at FF | `top-route-17`, `top-gr-26`, `top-route-21` |
 | top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass | `top-route-17`, `signoff-top-7` |
 | top setup and hold after routing, extracted | met | setup +2.3 ps at SS and hold +19.8 ps at FF in both modes, after 170 threshold voltage swaps (signoff-top-6: -20.1 ps and -3.5 ps) | `signoff-top-7` |
 | top slew | 0.32 ns | 1 pin at 0.3277 ns at SS, a repeater at the end of a 218 um wire (signoff-top-6: 16 scan enable pins) | `signoff-top-7` |
-| clock pin slew at TT | 60 ps | engine 232.09 ps on 5 of 9,480 clock pins, mask registers of one entry 35 um from their leaf buffer (`signoff-engine-16`; 69.8 ps on 37 pins in `signoff-engine-15`); top 82.3 ps on 3 of 3,003 clock pins, a 105 um leaf net | `signoff-engine-16`, `signoff-top-7` |
+| clock pin slew at TT | 60 ps | engine 232.09 ps on 5 of 9,480 clock pins, mask registers of one entry 35 um from their leaf buffer (`signoff-engine-16`; 69.8 ps on 37 pins in `signoff-engine-15`), with insertion 250.1 to 380.8 ps at SS; the ECO's rewiring of the split buffers did not route (runs/engine-clock-leaves.rst); top 82.3 ps on 3 of 3,003 clock pins, a 105 um leaf net | `signoff-engine-16`, `signoff-top-7` |
 | flat timing, both modes | met | met in both modes at SS and FF: func setup +8.1 ps at SS, hold +3.1 ps at FF (inside an engine) | `own-scripts-4` |
 | SLVT share of cells | at most 35% | engine 20.53% (`engine-final-8`), top 9.29% (`own-scripts-4`), final netlists | `engine-final-8`, `own-scripts-4` |
 | engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), 64,739 placed, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-8` |
@@ -122,7 +122,7 @@ The design is not signed off. What stands:
 - The whole RTL at full size, the reference model and a twelve-run self-checking testbench that passes on the
   current RTL, with
   coverage and mutants through `signoff`, two Murphi models that pass (`make model`), and induction proofs of the
-  last RTL changes (`make formal`). The surviving mutants are read from the RTL as changing no result (runs/mutant-survivors.rst).
+  last RTL changes (`make formal`). Of the engine's two surviving mutants, one now fails a bench case, and the other is read from the RTL as changing no result, with its proof undecided (runs/mutant-survivors.rst).
 - Constraints for both levels and both modes, and the flow of both levels from synthesis through scan stitching,
   clock tree, routing, ECO, extraction and GDS, with the engine's views written one corner and mode a session.
   The top's ECO stage meets setup and hold by threshold voltage swaps alone (runs/top-hold-eco.rst).
@@ -147,14 +147,19 @@ The design is not signed off. What stands:
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The repaired engine misses two sign-off items (`signoff-engine-15`): clock pin slew at TT (69.8 ps on 37 pins)
-  and the VSS drop (0.503% against 0.5%). The ECO stage now adds leaf buffers beside far registers for the first.
-  On engine-final-8 it routed clean (`engine-eco-9`, setup +4.9 ps, hold +0.1 ps at FF, worst register clock pin
-  slew 40.8 ps at TT by an own STA read), but its final database, views and sign-off were not made.
-- The top on the repaired engine's views misses setup by 0.2 ps at global route on the west result port of row 1 (`top-gr-26`), so the top of the current RTL has no routed layout or sign-off, and the flat clock check that now
-  counts the 48 SRAM clock pins has not run on a layout.
-- The engine's mutant run leaves two survivors in `qce_eng_tx` that no bench run catches yet: the reset value of the
-  mask input and the waiting masked result's term in the free entry count (runs/mutant-survivors.rst).
+- The repaired engine (`engine-final-9`) misses one sign-off item (`signoff-engine-16`): five clock pins of one
+  pending entry's mask registers read 232.09 ps of slew at TT against 60 ps, and the split buffers that the tree
+  stage gives far registers hang them one buffer deeper, so the engine's own insertion spreads over 130.8 ps at SS.
+  The ECO stage can rewire the split buffers as siblings of their leaf buffers (`QCE_ECO_SIBLINGS=1`), but its
+  detailed route did not converge (runs/engine-clock-leaves.rst), so it is off by default. The same change in the
+  tree stage needs a new engine layout.
+- The top on the repaired engine's views has no routed layout or sign-off. On engine-final-9's views, with SLVT
+  trunk buffers and a clk pin buffer in the tree, it missed setup by 12.8 ps at global route after repair and routed
+  its clock trunk alone with no violation (`top-route-21`); the detailed route of its other nets was not finished.
+  The flat clock check that now counts the 48 SRAM clock pins has not run on a layout.
+- The engine's mutant run (`signoff-engine-15`) leaves two survivors in `qce_eng_tx`. The bench now catches the
+  waiting masked result's term in the free entry count. For the reset value of the mask input, a port miter against
+  the mutated unit has an undecided proof (`make formal`, runs/mutant-survivors.rst).
 - ACK frames of more than two ranges miss the 12-cycle latency: 11 + ceil(r/2) cycles for r ranges, 27 at 32 ranges.
   The header carries the frame's range and byte counts, so it leaves with the last group, and the encoder finds two
   ranges a cycle.
