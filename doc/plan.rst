@@ -584,7 +584,7 @@ The channels between partitions carry power and, in the central one, the vertica
 has 277 M3, 208 M5 and 117 free M7 tracks (a quarter of its 156 M7 tracks is reserved), 602 in all.
 
 The central channel has no rows of its own except 24 short ones halfway up the south row, 5.9 um wide and 2 um clear
-of the engines. Each wire from a south pin takes a repeater there and a second one where the channel meets the
+of the engines, and four at its foot for the clock's first buffer. Each wire from a south pin takes a repeater there and a second one where the channel meets the
 spine, so that no part of it runs more than about 100 um. With the one repeater at the spine, the 205 um from the pin
 had up to 0.74 ns of slew at the slow corner against 0.32 ns (``signoff-top-2``). Every other port of the top meets
 a buffer of its own beside its pin, so that no gate takes an outside net directly.
@@ -626,12 +626,17 @@ Clocking
 
 The core clock enters at the centre of the south edge, rises on M7 through the central channel to the spine's centre
 and splits there in a balanced tree on M6 and M7 to the eight partition clock pins and the top's register groups.
-Inside a partition a trunk on M5 and M6 runs from the pin to the cluster buffers. The top's register groups are
+Inside a partition a trunk on M5 and M6 runs from the pin to the cluster buffers. Where the tree builder leaves
+registers over 40 um from their cluster buffer, the tree stage gives them a cluster buffer of their own beside the
+first, on the same trunk net, so they stay at the same depth. The top's register groups are
 balanced against the partitions' mean leaf arrival, and the SRAM clock pins hang on the register tree.
 
-At the top the partition trunk is an H-tree built by the clock stage itself: a buffer where the central channel meets
+At the top the partition trunk is an H-tree built by the clock stage itself: a buffer beside the clk pin in four short
+rows at the foot of the central channel, one in the channel rows halfway up, a buffer where the central channel meets
 the spine, a root between the outer pin columns, one branch buffer in the middle of each half and one buffer between
-each north and south pin pair, so every partition pin sees the same buffers and wire lengths. The top's registers
+each north and south pin pair, so every partition pin sees the same buffers and wire lengths. These buffers are SLVT, because the pin alone
+charged 100 um of channel wire and LVT buffers took the partition pins to about 312 ps, well over the top's budget
+below. The top's registers
 form four groups by x, one for each pin column. Each group's tap hangs from its half's branch, the tree builder makes
 the tree below it, and delay buffers ahead of the tap bring the group's mean arrival to the partitions' mean leaf
 arrival. The four room registers of the result rows take one more buffer each (about 30 ps at SS). Their input crosses

@@ -45,10 +45,22 @@ proc far_clock_leaves {} {
   return $far_leaves
 }
 
-# Each buffer is placed at the centre of its registers and legalized later
-# with the rest of the stage.
+# Each new buffer is a sibling of the leaf buffer: it takes the leaf
+# buffer's input net, so that its registers stay at the same depth of the
+# tree. Hung on the leaf net instead, such buffers put their registers one
+# buffer and about 50 um of low-metal wire deeper, up to 380.8 ps at SS
+# against 311.1 ps for the rest (engine-final-9). It stands at the centre
+# of the far registers and takes them, with every register of the leaf net
+# that lies nearer to it than to the leaf buffer, since three registers at
+# 30 to 35 um that stayed read 232 ps of slew at TT (signoff-engine-16). It
+# is legalized later with the rest of the stage.
 proc split_far_leaves {far_leaves prefix} {
-  set dbu [[ord::get_db_block] getDefUnits]
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set clock_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set clock_pins [sta::sta_to_db_pin $pin] 1
+  }
   set split 0
   foreach leaf $far_leaves {
     lassign $leaf net driver loads
@@ -59,10 +71,36 @@ proc split_far_leaves {far_leaves prefix} {
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
     }
-    set location [list [expr {$x / double([llength $loads]) / $dbu}] [expr {$y / double([llength $loads]) / $dbu}]]
-    insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $loads -location $location \
-      -buffer_name ${prefix}_$split -net_name ${prefix}_net_$split
-    puts "clock leaves: ${prefix}_$split on [$net getName] for [llength $loads] registers at $location"
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+
+    set leaf_buffer [$driver getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${prefix}_$split]
+    set output [odb::dbNet_create $block ${prefix}_net_$split]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    set far {}
+    foreach pin $loads {
+      dict set far [sta::sta_to_db_pin $pin] 1
+    }
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $clock_pins $iterm]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {[dict exists $far $iterm] ||
+          abs($pin_x - $x) + abs($pin_y - $y) < abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)} {
+        $iterm disconnect
+        $iterm connect $output
+        incr moved
+      }
+    }
+    puts [format "clock leaves: %s_%d beside [$leaf_buffer getName] for %d registers at (%.1f, %.1f)" \
+      $prefix $split $moved [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr split
   }
 }

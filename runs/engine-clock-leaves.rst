@@ -63,9 +63,31 @@ wires) stay. The plain incremental route had worked for the far-leaf buffers of 
 ``engine-final-8``, and why it now stops on an untouched pin is not known.
 
 The rewiring therefore stays in the ECO stage only on request (``QCE_ECO_SIBLINGS=1``), and by default the stage
-passes the routed database through as before, so ``make`` still builds ``engine-final-9``. The engine's clocks item
-stays open in ``signoff/pending``. The same rewiring done in the tree stage, before any wire exists, needs no
-ECO route, but it means a new layout of the engine from the tree on (about four hours), which did not fit this pass.
+passes a routed database through as before.
+
+The tree stage now builds its split buffers as siblings in the first place (``flow/clock_leaves.tcl``), before any
+wire exists, so no ECO route is needed. Run alone on ``engine-final-9``'s stitched database (``engine-cts-4``, a
+scratch folder, 4 threads), it made the same 24 split buffers and read, at its placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the tree stage's estimate
+     - split on the leaf net (``engine-final-9``)
+     - sibling split (``engine-cts-4``)
+   * - insertion at SS
+     - 261.8 to 311.1 ps, spread 49.4 ps
+     - 261.8 to 303.1 ps, spread 41.4 ps
+   * - insertion at FF
+     - 159.7 to 194.7 ps, spread 35.0 ps
+     - 159.7 to 192.4 ps, spread 32.7 ps
+   * - setup at SS and hold at FF after the stage's repair
+     - -27.6 ps (TNS -0.601 ns), +8.3 ps
+     - -27.6 ps (TNS -0.598 ns), +8.3 ps
+
+The estimate reads the split registers' low-metal leaf wire as short (311.1 ps here against 380.8 ps extracted), so
+the gain shows fully only on a routed layout. No layout has been made from this tree yet, and ``make`` now rebuilds
+the engine from the tree stage on (about four hours to the routed database).
 
 The top's share of the insertion
 --------------------------------

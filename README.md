@@ -151,8 +151,10 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   pending entry's mask registers read 232.09 ps of slew at TT against 60 ps, and the split buffers that the tree
   stage gives far registers hang them one buffer deeper, so the engine's own insertion spreads over 130.8 ps at SS.
   The ECO stage can rewire the split buffers as siblings of their leaf buffers (`QCE_ECO_SIBLINGS=1`), but its
-  detailed route did not converge (runs/engine-clock-leaves.rst), so it is off by default. The same change in the
-  tree stage needs a new engine layout.
+  detailed route did not converge (runs/engine-clock-leaves.rst), so it is off by default. The tree stage now
+  builds the split buffers as siblings from the start (`engine-cts-4`, run alone: insertion 261.8 to 303.1 ps at
+  its estimate against 311.1 ps), so `make` rebuilds the engine from the tree stage on; that layout has not been
+  made.
 - The top on the repaired engine's views has no routed layout or sign-off. On engine-final-9's views, with SLVT
   trunk buffers and a clk pin buffer in the tree, it missed setup by 12.8 ps at global route after repair and routed
   its clock trunk alone with no violation (`top-route-21`); the detailed route of its other nets was not finished.
