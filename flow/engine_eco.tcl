@@ -82,10 +82,10 @@ proc nested_splits {block} {
   }
   return $splits
 }
-# The rewiring is taken only on request (QCE_ECO_SIBLINGS=1) for now. Its
-# detailed route had not converged when it was stopped (37 violations after
-# six passes and 29 in the seventh, engine-eco-16), so by default the routed
-# database passes through.
+# The rewiring is taken only on request (QCE_ECO_SIBLINGS=1), for a routed
+# database from before the tree stage made its split buffers siblings. Its
+# detailed route did not converge (17 violations after eight passes, then
+# 33 with the nets at the markers released, engine-eco-16).
 set siblings [info exists ::env(QCE_ECO_SIBLINGS)]
 set nested [expr {$siblings ? [nested_splits $block] : {}}]
 puts "eco: [llength $nested] split clock buffers below a leaf buffer to rewire"

@@ -54,8 +54,8 @@ The detailed route of the change took several tries:
    * - ``engine-eco-16``
      - as ``engine-eco-15`` with at most 8 passes, then the held nets that a violation marker names, or whose pins'
        box meets a marker, released with their wires and guides for a second route
-     - first route 741, 128, 76, 41, 38, 37, 37 violations in seven passes, the later passes 15 to 20 minutes each
-       (see below)
+     - first route 741, 128, 76, 41, 38, 37, 37, 18 violations in eight passes (the later ones 15 to 20 minutes
+       each), 17 at its end; 854 held nets released; second route 33 and 33 in two passes, stopped
 
 The held wires are fixed for the router, and the rewired nets' guides from the incremental global route cross
 gcells whose tracks those wires already fill, so the last violations (spacing and shorts on M3 and M5, against held
