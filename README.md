@@ -153,8 +153,9 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   The ECO stage can rewire the split buffers as siblings of their leaf buffers (`QCE_ECO_SIBLINGS=1`), but its
   detailed route did not converge (runs/engine-clock-leaves.rst), so it is off by default. The tree stage now
   builds the split buffers as siblings from the start (`engine-cts-4`, run alone: insertion 261.8 to 303.1 ps at
-  its estimate against 311.1 ps), so `make` rebuilds the engine from the tree stage on; that layout has not been
-  made.
+  its estimate against 311.1 ps), so `make` rebuilds the engine from the tree stage on. That layout was started
+  (`engine-route-11`: -23.5 ps at global route after repair, on one output port whose register stands 115 um from
+  its pin) and has not been finished.
 - The top on the repaired engine's views has no routed layout or sign-off. On engine-final-9's views, with SLVT
   trunk buffers and a clk pin buffer in the tree, it missed setup by 12.8 ps at global route after repair and routed
   its clock trunk alone with no violation (`top-route-21`); the detailed route of its other nets was not finished.
