@@ -163,6 +163,9 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
 - The engine's mutant run (`signoff-engine-15`) leaves two survivors in `qce_eng_tx`. The bench now catches the
   waiting masked result's term in the free entry count. For the reset value of the mask input, a port miter against
   the mutated unit has an undecided proof (`make formal`, runs/mutant-survivors.rst).
+- The engine rate under transmit-heavy load rests on the bench's 1% allowance: the plan's mix on one engine gives 997
+  events in 2,000 cycles, and in runs made while the free-count test was written (95 to 97% TX, masks back after 31
+  and 32 cycles) the RTL gave 993 to 999. These load cases are not in the bench, and the cause was not read.
 - ACK frames of more than two ranges miss the 12-cycle latency: 11 + ceil(r/2) cycles for r ranges, 27 at 32 ranges.
   The header carries the frame's range and byte counts, so it leaves with the last group, and the encoder finds two
   ranges a cycle.
