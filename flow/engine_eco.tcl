@@ -102,14 +102,16 @@ if {!($repair_setup || $repair_hold || $repair_rules || [llength $far_leaves] ||
 # its nets' wires (five opens in signoff-engine-8), and without the
 # global router's incremental mode it crashed (signal 11 in addDirtyNet).
 # The swaps are therefore made again on the routed database in a session
-# of its own, where they keep the wires.
+# of its own, where they keep the wires. The resizer's last-gasp phase sizes
+# cells up even in a vt_swap sequence, and this kit's Liberty gives no cell
+# footprints to hold it to the same width, so that phase is skipped.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 if {$repair_setup} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 5
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100 -max_passes 5 -skip_last_gasp
   foreach inst [$block getInsts] {
     set old_master [dict get $masters [$inst getName]]
     set new_master [$inst getMaster]
