@@ -40,18 +40,18 @@ layout on the repaired engine's views yet.
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-33` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 95%; engine draw passes with 2 survivors, both in `qce_eng_tx`: the bench's `engine_rate` run now fails the free count one (2,000 events in 4,000 cycles against 1,988 to 1,994), and the mask reset one has a port miter whose proof is undecided (runs/mutant-survivors.rst) | `ci-33`, `signoff-engine-15` |
 | engine setup and hold at global route | met | setup +11.1 ps at SS, hold +5.7 ps at FF, 0 overflow | `engine-route-9` |
-| engine setup and hold after routing, extracted | met | setup +1.5 ps at SS, hold +1.8 ps at FF, both modes, with no ECO change | `signoff-engine-16` |
-| engine slew | 0.32 ns | no pin over | `signoff-engine-15` |
-| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations; DRC and LVS pass | `engine-route-10`, `signoff-engine-16` |
+| engine setup and hold after routing, extracted | met | setup +3.3 ps at SS; hold -22.6 ps at FF in both modes on 61 scan stitches between pending table entries, a miss (in signoff/pending); engine-final-9 met +1.5 ps and +1.8 ps | `whole-run-4`, `signoff-engine-16` |
+| engine slew | 0.32 ns | no pin over (worst 0.3039 ns at SS) | `whole-run-4` |
+| engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations after six passes; DRC and LVS pass | `whole-run-4` |
 | engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; clock pin slew at TT open (row below); runs/signoff.csv holds the figures of `signoff-engine-15`, since this run was not recorded | `signoff-engine-16` |
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS over the flops; the SRAM clock pins, which the flat check now counts, were not in these figures (latest 558.9 ps in `own-scripts-3`), and the check has not run on a layout since; `engine-final-9` alone spreads 130.8 ps (row below), and the top's tree now brings the engines' clk pins to about 251.5 ps at its estimate against 312 ps (runs/engine-clock-leaves.rst) | `own-scripts-4`, `top-route-21` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.36% on VSS with the M5 pairs at the row ends (`signoff-engine-16`; 0.503% in `signoff-engine-15`); top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `signoff-engine-16`, `signoff-top-7` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.358% on VSS with the M5 pairs at the row ends (`whole-run-4`; 0.503% in `signoff-engine-15`); top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `whole-run-4`, `signoff-top-7` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
 | top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns); on the repaired engine's views -0.2 ps after repair (TNS -0.0004 ns), hold +20.5 ps at FF, on the west result port's ready into a room register and two result bus paths (top-gr-24: -2.8 ps); on engine-final-9's views with SLVT trunk buffers and a clk pin buffer -12.8 ps after repair (TNS -0.018 ns, into `u_engine0/msk_valid`), hold +16.0 ps at FF | `top-route-17`, `top-gr-26`, `top-route-21` |
 | top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass | `top-route-17`, `signoff-top-7` |
 | top setup and hold after routing, extracted | met | setup +2.3 ps at SS and hold +19.8 ps at FF in both modes, after 170 threshold voltage swaps (signoff-top-6: -20.1 ps and -3.5 ps) | `signoff-top-7` |
 | top slew | 0.32 ns | 1 pin at 0.3277 ns at SS, a repeater at the end of a 218 um wire (signoff-top-6: 16 scan enable pins) | `signoff-top-7` |
-| clock pin slew at TT | 60 ps | engine 232.09 ps on 5 of 9,480 clock pins, mask registers of one entry 35 um from their leaf buffer (`signoff-engine-16`; 69.8 ps on 37 pins in `signoff-engine-15`), with insertion 250.1 to 380.8 ps at SS; the ECO's rewiring of the split buffers did not route (runs/engine-clock-leaves.rst); top 82.3 ps on 3 of 3,003 clock pins, a 105 um leaf net | `signoff-engine-16`, `signoff-top-7` |
+| clock pin slew at TT | 60 ps | engine 45.5 ps, no pin over, with insertion 278.0 to 343.9 ps at SS; top 87.2 ps on 3 of 3,003 clock pins (`u_cph_if.drop_delay`), a miss | `whole-run-4` |
 | flat timing, both modes | met | met in both modes at SS and FF: func setup +8.1 ps at SS, hold +3.1 ps at FF (inside an engine) | `own-scripts-4` |
 | SLVT share of cells | at most 35% | engine 20.53% (`engine-final-8`), top 9.29% (`own-scripts-4`), final netlists | `engine-final-8`, `own-scripts-4` |
 | engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), 64,739 placed, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-8` |
@@ -59,7 +59,7 @@ layout on the repaired engine's views yet.
 | engine starting utilization | 52% | 55.4% of the frozen engine core at the floorplan, a miss (in signoff/pending): the repaired RTL has 54,292 cells after synthesis against 46,981 when the outline froze; 60.8% after routing | `engine-final-8` |
 | clock trunk wire below the allowed layers | 0 um | engine 219.4 um (`engine-final-8`; 99.8 um before the repairs), a miss; the route stage now routes the trunk first: 95.1 um on the routed `engine-route-10` (93.3 um after the trunk alone), under the 99.8 um listed before the repairs but not 0; top 50.0 um (`own-scripts-4`) | `engine-final-8`, `engine-route-10`, `own-scripts-4` |
 | block signal shapes on reserved tracks | 0 | engine 0 (`engine-final-8`), top 0 (`own-scripts-4`) | `engine-final-8`, `own-scripts-4` |
-| engine power, workload run | | 56.5 mW (estimate: typical-only SRAM views) | `signoff-engine-15` |
+| engine power, workload run | | 56.6 mW (estimate: typical-only SRAM views) | `whole-run-4` |
 
 The engine's figures of `engine-final-8` and `signoff-engine-15` come from the main build folder, where make rebuilt
 the engine from synthesis of the current RTL; they are not from a whole run in a clean clone. The top's figures of `top-route-17`, `top-final-7` and `signoff-top-7`
@@ -147,19 +147,17 @@ The design is not signed off. What stands:
 
 What is open (each item with its figure in [signoff/pending](signoff/pending)):
 
-- The repaired engine (`engine-final-9`) misses one sign-off item (`signoff-engine-16`): five clock pins of one
-  pending entry's mask registers read 232.09 ps of slew at TT against 60 ps, and the split buffers that the tree
-  stage gives far registers hang them one buffer deeper, so the engine's own insertion spreads over 130.8 ps at SS.
-  The ECO stage can rewire the split buffers as siblings of their leaf buffers (`QCE_ECO_SIBLINGS=1`), but its
-  detailed route did not converge (runs/engine-clock-leaves.rst), so it is off by default. The tree stage now
-  builds the split buffers as siblings from the start (`engine-cts-4`, run alone: insertion 261.8 to 303.1 ps at
-  its estimate against 311.1 ps), so `make` rebuilds the engine from the tree stage on. That layout was started
-  (`engine-route-11`: -23.5 ps at global route after repair, on one output port whose register stands 115 um from
-  its pin) and has not been finished.
-- The top on the repaired engine's views has no routed layout or sign-off. On engine-final-9's views, with SLVT
-  trunk buffers and a clk pin buffer in the tree, it missed setup by 12.8 ps at global route after repair and routed
-  its clock trunk alone with no violation (`top-route-21`); the detailed route of its other nets was not finished.
-  The flat clock check that now counts the 48 SRAM clock pins has not run on a layout.
+- The engine of `whole-run-4` (`make -j2 signoff` from an empty build folder) misses hold: -22.6 ps at FF, -15.0 ps
+  at TT and -2.3 ps at SS in both modes, on 61 scan stitches between pending table entries, where one register's
+  QN drives the next one's SI with no cell between and the capture clock comes 56.6 ps late through one header
+  clock buffer. The global route stage's last estimate already read -26.4 ps at FF, and the ECO's hold step swaps
+  only cells between registers, so it found none (runs/whole-run-4.rst). Its clock pin slew (45.5 ps at TT) and
+  every other check pass, with the tree stage's sibling split buffers.
+- The top of `whole-run-4`, on that engine's views, meets setup and hold in both modes at every corner, and misses
+  three items: 9 pins over the 0.32 ns slew limit (worst 0.5619 ns at SS, a repeater input), port skew 58.8 ps
+  against 55.55 ps on 2 of 1,803 port registers (`u_res_merge1.room_decided`), and clock pin slew 87.2 ps at TT on
+  3 of 3,003 pins. The committed hand-off views are still `top-final-8`'s, so the `rebuilt` check fails on them.
+  The flat clock check that now counts the 48 SRAM clock pins had not run on this layout when this was written.
 - The engine's mutant run (`signoff-engine-15`) leaves two survivors in `qce_eng_tx`. The bench now catches the
   waiting masked result's term in the free entry count. For the reset value of the mask input, a port miter against
   the mutated unit has an undecided proof (`make formal`, runs/mutant-survivors.rst).
@@ -170,10 +168,6 @@ What is open (each item with its figure in [signoff/pending](signoff/pending)):
   The header carries the frame's range and byte counts, so it leaves with the last group, and the encoder finds two
   ranges a cycle.
 
-- Three clock pins of the top read up to 82.3 ps of slew at TT against 60 ps, and one repeater input 0.3277 ns
-  against 0.32 ns at SS (`signoff-top-7`). With the tree stage's far-sink step and the ECO's slew swaps, the timing
-  checks of `top-final-8` pass (`timing-top-8`: worst clock pin slew 24.4 ps, no slew miss, setup +1.8 ps, hold
-  +19.1 ps); its whole sign-off run was not finished.
 - Clock trunk wire runs below its layers: 219.4 um in the repaired engine (`engine-final-8`; 99.8 um before the
   repairs) and 50.0 um in the top. In the engine it lies mostly on M4 under the M6 guides of the pending table's header trees, where the detailed router left the guides
   (runs/engine-clock-trunk.rst). A stage that routes the straying trunk nets again with M2 to M4 blocked away from
