@@ -27,9 +27,9 @@ runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-th
 Figures name the run that gave them; the runs are in [runs/runs.rst](runs/runs.rst). Timing is at the slow corner
 with scan flops, clock gates, 5% OCV and 33 ps setup uncertainty. The SRAMs have a typical view only, so every figure
 that passes through them is an estimate. The bench rows and the engine's layout rows are of the current RTL
-(`engine-final-9`, `signoff-engine-16`, and `engine-final-8` where a row says so). The top's layout rows, the flat rows and the IR figure of the top are of the
-RTL before the engine repairs of runs/engine-rate-and-order.rst (ec945db's engine), because the top has no routed
-layout on the repaired engine's views yet.
+(`whole-run-4`, and `engine-final-8` or `engine-final-9` where a row says so). Rows of the top that name
+`whole-run-4` are of the current RTL too. Its other layout rows, the flat rows and the IR figure of the top are of
+the RTL before the engine repairs of runs/engine-rate-and-order.rst (ec945db's engine).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,26 +39,26 @@ layout on the repaired engine's views yet.
 | ACK ranges encoded per cycle | 4 planned, 2 to 6 accepted | 2 a cycle on frames back to back, ceil(r/2) + 1 cycles a frame (8.9 cycles at 16 ranges, 16.9 at 32) | `bench-repairs-1` (`ack_rate`) |
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-33` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top draw 96.7% and 95%; engine draw passes with 2 survivors, both in `qce_eng_tx`: the bench's `engine_rate` run now fails the free count one (2,000 events in 4,000 cycles against 1,988 to 1,994), and the mask reset one has a port miter whose proof is undecided (runs/mutant-survivors.rst) | `ci-33`, `signoff-engine-15` |
-| engine setup and hold at global route | met | setup +11.1 ps at SS, hold +5.7 ps at FF, 0 overflow | `engine-route-9` |
+| engine setup and hold at global route | met | setup -81.5 ps at SS and hold -26.4 ps at FF on the estimate after the repair rounds (-2.5 ps on the repair's own estimate), 0 overflow; `engine-route-9` met +11.1 ps and +5.7 ps | `whole-run-4` |
 | engine setup and hold after routing, extracted | met | setup +3.3 ps at SS; hold -22.6 ps at FF in both modes on 61 scan stitches between pending table entries, a miss (in signoff/pending); engine-final-9 met +1.5 ps and +1.8 ps | `whole-run-4`, `signoff-engine-16` |
 | engine slew | 0.32 ns | no pin over (worst 0.3039 ns at SS) | `whole-run-4` |
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations after six passes; DRC and LVS pass | `whole-run-4` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; clock pin slew at TT open (row below); runs/signoff.csv holds the figures of `signoff-engine-15`, since this run was not recorded | `signoff-engine-16` |
-| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 65.1 ps and 588.9 ps at SS over the flops; the SRAM clock pins, which the flat check now counts, were not in these figures (latest 558.9 ps in `own-scripts-3`), and the check has not run on a layout since; `engine-final-9` alone spreads 130.8 ps (row below), and the top's tree now brings the engines' clk pins to about 251.5 ps at its estimate against 312 ps (runs/engine-clock-leaves.rst) | `own-scripts-4`, `top-route-21` |
-| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.358% on VSS with the M5 pairs at the row ends (`whole-run-4`; 0.503% in `signoff-engine-15`); top 1.48% on the worse rail with the wider M8 and M9 straps and the engine pin centre straps (signoff-top-6 read 2.21%, see runs/top-grid-ir.rst) | `whole-run-4`, `signoff-top-7` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL in the make, 27 checks pass; hold fails (row above), and so does the record check, whose file held `signoff-engine-15`'s figures | `whole-run-4` |
+| clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 104.0 ps and 608.0 ps at SS over every clock pin, SRAMs included, both misses; the latest pin is a top register (`u_res_merge1.room_decided`), and the 48 SRAM clock pins read 26.3 ps and 553.7 ps | `whole-run-4` |
+| static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.358% on VSS with the M5 pairs at the row ends; top 1.54% on the worse rail | `whole-run-4` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
 | top setup and hold at global route | met | setup -0.007 ns (TNS -0.012 ns, the west event port into the distributor), hold +19.6 ps at FF, 0 overflow (top-route-13: -0.034 ns); on the repaired engine's views -0.2 ps after repair (TNS -0.0004 ns), hold +20.5 ps at FF, on the west result port's ready into a room register and two result bus paths (top-gr-24: -2.8 ps); on engine-final-9's views with SLVT trunk buffers and a clk pin buffer -12.8 ps after repair (TNS -0.018 ns, into `u_engine0/msk_valid`), hold +16.0 ps at FF | `top-route-17`, `top-gr-26`, `top-route-21` |
-| top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass | `top-route-17`, `signoff-top-7` |
-| top setup and hold after routing, extracted | met | setup +2.3 ps at SS and hold +19.8 ps at FF in both modes, after 170 threshold voltage swaps (signoff-top-6: -20.1 ps and -3.5 ps) | `signoff-top-7` |
-| top slew | 0.32 ns | 1 pin at 0.3277 ns at SS, a repeater at the end of a 218 um wire (signoff-top-6: 16 scan enable pins) | `signoff-top-7` |
+| top routing | no overflow, no DRC | global route 0 overflow, 0 router violations; routing, DRC and LVS pass | `whole-run-4` |
+| top setup and hold after routing, extracted | met | setup +19.8 ps at SS and hold +12.1 ps in both modes at every corner, after threshold voltage swaps (-35.6 ps before the ECO) | `whole-run-4` |
+| top slew | 0.32 ns | 9 pins over at SS, worst 0.5619 ns at a repeater input, a miss | `whole-run-4` |
 | clock pin slew at TT | 60 ps | engine 45.5 ps, no pin over, with insertion 278.0 to 343.9 ps at SS; top 87.2 ps on 3 of 3,003 clock pins (`u_cph_if.drop_delay`), a miss | `whole-run-4` |
-| flat timing, both modes | met | met in both modes at SS and FF: func setup +8.1 ps at SS, hold +3.1 ps at FF (inside an engine) | `own-scripts-4` |
-| SLVT share of cells | at most 35% | engine 20.53% (`engine-final-8`), top 9.29% (`own-scripts-4`), final netlists | `engine-final-8`, `own-scripts-4` |
+| flat timing, both modes | met | func mode: setup +3.3 ps at SS, hold -2.3 ps at SS and -22.6 ps at FF, the engines' scan stitch misses; shift mode not finished when this was written | `whole-run-4` |
+| SLVT share of cells | at most 35% | engine 19.73%, top 9.07%, final netlists | `whole-run-4` |
 | engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), 64,739 placed, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-8` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
 | engine starting utilization | 52% | 55.4% of the frozen engine core at the floorplan, a miss (in signoff/pending): the repaired RTL has 54,292 cells after synthesis against 46,981 when the outline froze; 60.8% after routing | `engine-final-8` |
-| clock trunk wire below the allowed layers | 0 um | engine 219.4 um (`engine-final-8`; 99.8 um before the repairs), a miss; the route stage now routes the trunk first: 95.1 um on the routed `engine-route-10` (93.3 um after the trunk alone), under the 99.8 um listed before the repairs but not 0; top 50.0 um (`own-scripts-4`) | `engine-final-8`, `engine-route-10`, `own-scripts-4` |
-| block signal shapes on reserved tracks | 0 | engine 0 (`engine-final-8`), top 0 (`own-scripts-4`) | `engine-final-8`, `own-scripts-4` |
+| clock trunk wire below the allowed layers | 0 um | engine 94.4 um, top 56.0 um, both misses (219.4 um in `engine-final-8` before the route stage routed the trunk first) | `whole-run-4` |
+| block signal shapes on reserved tracks | 0 | engine 0, top 0 | `whole-run-4` |
 | engine power, workload run | | 56.6 mW (estimate: typical-only SRAM views) | `whole-run-4` |
 
 The engine's figures of `engine-final-8` and `signoff-engine-15` come from the main build folder, where make rebuilt
