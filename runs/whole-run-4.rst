@@ -101,3 +101,34 @@ simulation, crossings, IR, routing and LVS, and failed these::
 
 The last one is the ``rebuilt`` check: the committed hand-off views are ``top-final-8``'s, of the engine before its
 repairs.
+
+The top's sign-off passed DRC, LVS, IR (1.54%) and every slack item, with setup +19.8 ps and hold +12.1 ps::
+
+  SIGNOFF FAIL qce_top (not signed off): 27 passed; failed: clocks, electrical, rebuilt, levels; open: record
+
+The ``levels`` check reads the engine's report, which says FAIL. The old pending row ``qce_top:*`` did not cover the
+top's checks, since a check name takes no wildcard, so each miss now has a row of its own.
+
+Record and the project's scripts
+--------------------------------
+
+``signoff run signoff/qce_engine.toml --record`` on the same engine wrote its figures to ``runs/signoff.csv``
+(setup +3.3 ps, hold -22.6 ps, 56.62 mW, 536,431 um), which held ``signoff-engine-15``'s until then. It read the
+pending list before the ``qce_engine:clocks`` row was removed, so it also failed on that row.
+
+The make's own scripts gave, before this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - figures
+   * - slvt_share
+     - engine 19.73%, top 9.07%: pass
+   * - check_layout
+     - reserved track shapes 0 at both levels; clock trunk wire 94.4 um in the engine and 56.0 um in the top: misses
+   * - flat_timing, func mode
+     - setup +3.3 ps at SS; hold -2.3 ps at SS and -22.6 ps at FF (the engine's stitches); skew 104.0 ps and
+       insertion 608.0 ps at SS (at ``u_res_merge1.room_decided``), against 100 and 595 ps: misses
+
+Shift-mode flat timing, the scan shift and four-state simulations and the abstract check were still running.

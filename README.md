@@ -8,19 +8,19 @@ Registers are reached over APB. The target is ASAP7 at 900 MHz (SS, 0.63 V, 100 
 
 ![routed top](runs/top_final.png)
 
-The picture is the routed top of `top-final-7` (main build folder, rebuilt from synthesis on 8614d0b's scripts): the eight engines in two rows around
-the spine, the event and result port registers in the west end column, the cipher port registers in the east end
-column, and the APB and clock wires rising through the central channel from the south pins, with a short stack of
-repeater rows halfway up. It shows the engine before the RTL repairs below. The routed engine of the repaired RTL on
-its frozen outline, `engine-final-9` (written by the engine's final stage), is in [runs/engine_final.png](runs/engine_final.png). The
+The picture is the routed top of `whole-run-4`: the eight engines in two rows around the spine, the event and
+result port registers in the west end column, the cipher port registers in the east end column, and the APB and
+clock wires rising through the central channel from the south pins. The routed engine of the same run is in
+[runs/engine_final.png](runs/engine_final.png). The
 runs are described in [runs/second-pass.rst](runs/second-pass.rst), [runs/top-third-pass.rst](runs/top-third-pass.rst),
 [runs/top-fourth-pass.rst](runs/top-fourth-pass.rst), [runs/release-2.rst](runs/release-2.rst),
 [runs/repair-rounds.rst](runs/repair-rounds.rst), [runs/bus-taps-and-top-eco.rst](runs/bus-taps-and-top-eco.rst),
 [runs/top-grid-ir.rst](runs/top-grid-ir.rst), [runs/cipher-port-register.rst](runs/cipher-port-register.rst),
 [runs/top-hold-eco.rst](runs/top-hold-eco.rst), [runs/engine-views-derate.rst](runs/engine-views-derate.rst),
-[runs/engine-clock-trunk.rst](runs/engine-clock-trunk.rst), [runs/engine-clock-leaves.rst](runs/engine-clock-leaves.rst), [runs/handoff-trial.rst](runs/handoff-trial.rst) and
+[runs/engine-clock-trunk.rst](runs/engine-clock-trunk.rst), [runs/engine-clock-leaves.rst](runs/engine-clock-leaves.rst), [runs/handoff-trial.rst](runs/handoff-trial.rst),
 [runs/result-arbiter-room.rst](runs/result-arbiter-room.rst) and
-[runs/engine-rate-and-order.rst](runs/engine-rate-and-order.rst).
+[runs/engine-rate-and-order.rst](runs/engine-rate-and-order.rst), and the latest whole run in
+[runs/whole-run-4.rst](runs/whole-run-4.rst).
 
 ## Targets and results
 
@@ -112,8 +112,14 @@ outlines:
   functional hold ahead of shift-mode hold (-13.7 ps in `top-gr-21`), the hold repairs kept a setup margin and the
   room registers took one more clock buffer (-2.8 ps in `top-gr-24`). Its detailed route was not run, and it has no
   routed database or sign-off.
+- `whole-run-4` is `make -j2 signoff` on the current scripts from an empty build folder, with the tree stage's
+  sibling split buffers in the engine, SLVT trunk buffers and a clk pin buffer in the top, and the ECO's threshold
+  voltage swap without the resizer's last-gasp phase, which had resized a cell and stopped the ECO on its footprint
+  check. The engine's clock pin slew is met, and its hold is missed by 22.6 ps at FF on scan stitches. The top meets
+  setup and hold and misses slew, port skew and clock pin slew. Both sign-off runs, the project's scripts and their
+  figures are in [runs/whole-run-4.rst](runs/whole-run-4.rst).
 
-So the top's layout rows, the flat rows and the hand-off views are of the engine before the repairs.
+The hand-off views are of the engine before the repairs.
 The scripts of earlier ECOs and metal changes that no current layout uses stay in the tree outside the build and CI:
 `flow/engine_trunk.tcl` runs at 9b0a401.
 
