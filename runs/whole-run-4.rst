@@ -131,4 +131,10 @@ The make's own scripts gave, before this record was written:
      - setup +3.3 ps at SS; hold -2.3 ps at SS and -22.6 ps at FF (the engine's stitches); skew 104.0 ps and
        insertion 608.0 ps at SS (at ``u_res_merge1.room_decided``), against 100 and 595 ps: misses
 
-Shift-mode flat timing, the scan shift and four-state simulations and the abstract check were still running.
+   * - flat_timing, shift mode
+     - the same hold misses (-2.3 ps at SS, -22.6 ps at FF), setup +175.5 ps at SS
+   * - scan_shift
+     - all 52 chains flushed in 3,224 shift cycles; the engine's 48 chains of 1,580 flops are over the limit of 1,500:
+       a miss
+
+The four-state simulation and the abstract check were still running when this record was written.

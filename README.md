@@ -52,7 +52,7 @@ the RTL before the engine repairs of runs/engine-rate-and-order.rst (ec945db's e
 | top setup and hold after routing, extracted | met | setup +19.8 ps at SS and hold +12.1 ps in both modes at every corner, after threshold voltage swaps (-35.6 ps before the ECO) | `whole-run-4` |
 | top slew | 0.32 ns | 9 pins over at SS, worst 0.5619 ns at a repeater input, a miss | `whole-run-4` |
 | clock pin slew at TT | 60 ps | engine 45.5 ps, no pin over, with insertion 278.0 to 343.9 ps at SS; top 87.2 ps on 3 of 3,003 clock pins (`u_cph_if.drop_delay`), a miss | `whole-run-4` |
-| flat timing, both modes | met | func mode: setup +3.3 ps at SS, hold -2.3 ps at SS and -22.6 ps at FF, the engines' scan stitch misses; shift mode not finished when this was written | `whole-run-4` |
+| flat timing, both modes | met | func mode: setup +3.3 ps at SS, hold -2.3 ps at SS and -22.6 ps at FF, the engines' scan stitch misses; shift mode reads the same hold misses | `whole-run-4` |
 | SLVT share of cells | at most 35% | engine 19.73%, top 9.07%, final netlists | `whole-run-4` |
 | engine size | about 26,000 cells (estimate) | 54,292 cells and 9,480 flops after synthesis of the current RTL (46,981 and 8,446 before the repairs), 64,739 placed, at `ACK_RANGES_PER_CYCLE` = 2 | `engine-final-8` |
 | outlines (frozen) | engine 3:2, top 4:3 | engine 129.384 x 194.130 um; top 597.564 x 448.200 um | `engine-place-12`, `top-place-6` |
