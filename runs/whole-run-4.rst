@@ -137,4 +137,10 @@ The make's own scripts gave, before this record was written:
      - all 52 chains flushed in 3,224 shift cycles; the engine's 48 chains of 1,580 flops are over the limit of 1,500:
        a miss
 
-The four-state simulation and the abstract check were still running when this record was written.
+   * - four_state, check_abstract
+     - pass
+
+The make ended with ``SIGN-OFF FAIL`` and exit 2. Both sign-off runs had read the pending list as it stood before
+this run's rows, and the scan chain row came after the summary. With the rows now in signoff/pending, ``make
+signoff-summary`` reads every script's miss as open and still fails on the two sign-off runs' own verdicts, which a
+new run of each must renew.
