@@ -144,3 +144,10 @@ The make ended with ``SIGN-OFF FAIL`` and exit 2. Both sign-off runs had read th
 this run's rows, and the scan chain row came after the summary. With the rows now in signoff/pending, ``make
 signoff-summary`` reads every script's miss as open and still fails on the two sign-off runs' own verdicts, which a
 new run of each must renew.
+
+Both sign-off runs were then made again on the same files with the new rows (``make -j2 signoff-engine signoff-top
+ENGINE_SIGNOFF_JOBS=6``, then ``make signoff-summary``), and the summary exited 0::
+
+  SIGNOFF OPEN qce_engine (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF OPEN qce_top (not signed off): 27 passed; open: clocks, electrical, rebuilt, levels, record; not applicable: frozen, antenna
+  SIGN-OFF OPEN

@@ -43,7 +43,7 @@ the RTL before the engine repairs of runs/engine-rate-and-order.rst (ec945db's e
 | engine setup and hold after routing, extracted | met | setup +3.3 ps at SS; hold -22.6 ps at FF in both modes on 61 scan stitches between pending table entries, a miss (in signoff/pending); engine-final-9 met +1.5 ps and +1.8 ps | `whole-run-4`, `signoff-engine-16` |
 | engine slew | 0.32 ns | no pin over (worst 0.3039 ns at SS) | `whole-run-4` |
 | engine routing, DRC and LVS | no overflow, no DRC | global route 0 overflow, 0 router violations after six passes; DRC and LVS pass | `whole-run-4` |
-| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL in the make, 27 checks pass; hold fails (row above), and so does the record check, whose file held `signoff-engine-15`'s figures | `whole-run-4` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, hold open (row above); the whole run's summary reads SIGN-OFF OPEN, with the top's run OPEN on 27 checks (runs/whole-run-4.rst) | `whole-run-4` |
 | clock skew and insertion, flat | skew within 100 ps, insertion within 595 ps | 104.0 ps and 608.0 ps at SS over every clock pin, SRAMs included, both misses; the latest pin is a top register (`u_res_merge1.room_decided`), and the 48 SRAM clock pins read 26.3 ps and 553.7 ps | `whole-run-4` |
 | static IR drop | 3% a rail (2.5% top, 0.5% partition) | engine 0.358% on VSS with the M5 pairs at the row ends; top 1.54% on the worse rail | `whole-run-4` |
 | top setup at placement | within 5% of the period (-0.055 ns) | -0.007 ns, with the result arbiter's room registers (top-place-35: -0.022 ns) | `top-route-17` |
