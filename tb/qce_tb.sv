@@ -229,12 +229,14 @@ module qce_tb;
   int unsigned mix_ackrx;
   int unsigned ack_now_pct;
   int unsigned pn_style;
+  int unsigned tx_len_min;
   int unsigned tx_len_max;
   bit [10:0]   pool [$];
   bit [31:0]   rx_next [2048];
   bit          random_inputs;
   int unsigned accepted_on [2];          // events accepted on each channel
   int unsigned accept_cycle_on [2];      // cycle of each channel's last acceptance
+  int unsigned accepted_by [8];          // events accepted for each engine
   bit [1:0]    tx_space_force;           // 0 random, else force space - 1
   bit          pool_in_turn;             // take the pool's handles in order instead of at random
   int unsigned pool_next;
@@ -442,7 +444,8 @@ module qce_tb;
     if (r < mix_rx) begin
       return make_rx(handle, next_rx_pn(handle), chance(ack_now_pct));
     end else if (r < mix_rx + mix_tx) begin
-      return make_tx(handle, space, 16'(1 + below(tx_len_max)), rnd() % 2 == 0, 14'(rnd()), rnd() % 2 == 0);
+      return make_tx(handle, space, 16'(tx_len_min + below(tx_len_max + 1 - tx_len_min)), rnd() % 2 == 0, 14'(rnd()),
+                     rnd() % 2 == 0);
     end else if (r < mix_rx + mix_tx + mix_ackrx) begin
       return make_ackrx(handle, space, chance(50) ? 32'(below(300)) : rnd(), 16'(below(3000)),
                         chance(15) ? 16'(below(2000)) : 16'd0, chance(5));
@@ -518,6 +521,7 @@ module qce_tb;
         switch_count++;
       end
       model.process(ev, engine, beats, has_sample, sample);
+      accepted_by[engine]++;
       foreach (beats[i]) begin
         rec.beat = beats[i];
         rec.accept_cycle = cyc;
@@ -1377,6 +1381,7 @@ module qce_tb;
     mix_ackrx = 28;
     ack_now_pct = 10;
     pn_style = 0;
+    tx_len_min = 1;
     tx_len_max = 1200;
     tx_space_force = 0;
     pool.delete();
@@ -2948,6 +2953,55 @@ module qce_tb;
                      engine, taken, cycles));
   endtask
 
+  // Transmits of length 0 or 1 with a few ACKRX on open connections of one engine, each event on a
+  // slot drawn at random, so that events for one connection sometimes meet in the pipeline. Each mask
+  // is back 31 or 32 cycles after its sample at random, late in its window, so most pending entries
+  // stay taken and masked results reach the result queue unevenly. The result channel is always ready,
+  // so the engine must still take one event every two cycles. The window may cut one event at each end.
+  task automatic random_transmit_rate_check(int unsigned engine);
+    int unsigned start_events;
+    int unsigned start_cycle;
+    int unsigned taken;
+    int unsigned cycles;
+    configure_all(11'h0B4, 5'd0, 4'd15, 6'd32, 24'hFFFFFF);
+
+    // Open every slot
+    pool.delete();
+    for (int slot = 0; slot < 256; slot++) begin
+      pool.push_back(model.handle_of(engine, slot));
+      push_event(slot % 2, make_open(pool[slot], 24'hFFFFFF), 0);
+    end
+    drain();
+
+    // Both channels offer in every cycle
+    pool_in_turn = 1'b0;
+    mix_rx = 0;
+    mix_tx = 96;
+    mix_ackrx = 4;
+    tx_len_min = 0;
+    tx_len_max = 1;
+    mask_mode = 1;
+    mask_min = 31;
+    traffic_on = 1'b1;
+    clk_cycles(500);
+    start_events = accepted_by[engine];
+    start_cycle = cyc;
+    clk_cycles(20000);
+    taken = accepted_by[engine] - start_events;
+    cycles = cyc - start_cycle;
+    traffic_on = 1'b0;
+    drain();
+    mask_mode = 0;
+    mask_min = 1;
+    tx_len_min = 1;
+
+    $display("engine_rate: transmits on random slots with masks after 31 or 32 cycles on engine %0d, %0d events in %0d cycles",
+             engine, taken, cycles);
+    if (2 * taken + 4 < cycles)
+      fail($sformatf("engine_rate: transmits on random slots with masks after 31 or 32 cycles on engine %0d, %0d events in %0d cycles, under one every two cycles",
+                     engine, taken, cycles));
+  endtask
+
   task automatic test_engine_rate();
     reset_both();
     configure_all(11'h0B4, 5'd0, 4'd1, 6'd1, RESET_INIT_CWND);
@@ -2955,6 +3009,7 @@ module qce_tb;
     engine_rate_check("ACKRX", 6, 0, 0, 100);
     engine_rate_check("40% RX, 30% TX, 30% ACKRX", 3, 40, 30, 30);
     transmit_rate_check(0);
+    random_transmit_rate_check(5);
     check_counters("engine_rate", 0);
   endtask
 
@@ -3104,6 +3159,7 @@ module qce_tb;
     random_inputs = 1'b0;
     for (int i = 0; i < 8; i++) begin
       kind_count[i] = 0;
+      accepted_by[i] = 0;
       ordered_started[i] = 0;
       max_tags_busy[i] = 0;
       stored_peak[i] = 0;
