@@ -63,7 +63,7 @@ Testbench runs are named by their plusarg (``+test=NAME``).
        transmit finds none of 16 entries free. The engine either overwrites a live header or falls to 0.44 events a
        cycle.
      - medium
-     - 20 pending entries, transmit issue stalls while none is free, and the tag grows to 8 bits.
+     - 22 pending entries, transmit issue stalls while none is free, and the tag grows to 8 bits.
      - ``test=cipher`` (transmits on one engine at full rate, masks at 32 cycles, one event every two cycles checked)
    * - R7
      - The seed changes while idle and handle 0x028 moves from engine 0, slot 5 to engine 1, slot 5, where it finds

@@ -48,7 +48,7 @@ Transmit: pipeline to transmit unit
    * - ``tx_free``
      - tx
      - 5
-     - free pending entries, 0 to 20; counts an entry as used from the cycle ``txp_valid`` is seen
+     - free pending entries, 0 to 22; counts an entry as used from the cycle ``txp_valid`` is seen
    * - ``txp_valid``
      - ctx
      - 1

@@ -85,13 +85,13 @@ the budgets of `Resets and port budgets`_. The windows are measured on the hand-
      - -4.7 to 361.2 ps
      - 178.3 ps
      - APB input hold
-     - ``scan_out[51]`` hold in shift
+     - ``scan_out[59]`` hold in shift
    * - ``pclk``
      - FF
      - 8.8 to 223.0 ps
      - 115.9 ps
      - APB input hold
-     - ``scan_out[51]`` hold in shift
+     - ``scan_out[59]`` hold in shift
 
 Each edge can be balanced on its own. For ``clk`` the west edge closes from 348.7 to 579.4 ps at SS and from 250.3 to
 361.3 ps at FF, the east edge from 360.8 to 551.6 ps and from 244.0 to 373.6 ps, and the scan ports (shift only) from
@@ -165,13 +165,13 @@ is 0, so hold at the ports is checked as if the chip's side added no delay and n
      - 4 ns
      - an APB master in the ``pclk`` domain at 100 MHz
    * - south
-     - ``scan_en``, ``scan_in[50:0]``, ``scan_out[50:0]``
+     - ``scan_en``, ``scan_in[58:0]``, ``scan_out[58:0]``
      - ``clk``
      - 4 ns
      - 4 ns
      - 40% of the 10 ns shift period, in shift mode only
    * - south
-     - ``scan_in[51]``, ``scan_out[51]``
+     - ``scan_in[59]``, ``scan_out[59]``
      - ``pclk``
      - 4 ns
      - 4 ns

@@ -128,12 +128,12 @@ asynchronous to ``clk``.
      - scan shift enable; 0 in functional mode
    * - ``scan_in``
      - in
-     - 52
-     - scan chain inputs: chains 0 to 47 run through the engines (engine ``e`` holds chains ``6e`` to ``6e+5``),
-       chains 48 to 50 through the top's ``clk`` registers and chain 51 through its ``pclk`` registers
+     - 60
+     - scan chain inputs: chains 0 to 55 run through the engines (engine ``e`` holds chains ``7e`` to ``7e+6``),
+       chains 56 to 58 through the top's ``clk`` registers and chain 59 through its ``pclk`` registers
    * - ``scan_out``
      - out
-     - 52
+     - 60
      - scan chain outputs
 
 Connections and engines
@@ -492,7 +492,7 @@ freely, but never inside a result.
 Cipher interface
 ----------------
 
-Each admitted TX sends one sample with tag ``{engine, entry}``, where the entry (0 to 19) is a pending-table slot of the
+Each admitted TX sends one sample with tag ``{engine, entry}``, where the entry (0 to 21) is a pending-table slot of the
 engine. The cipher block must return exactly one mask for each sample, from 1 to 32 cycles after the sample's
 handshake cycle, in any order. A mask whose tag is not pending is dropped and counted in ``MASKS_DROPPED``. A tag is
 pending from the cycle after its sample's handshake at the port until its mask arrives, so a mask in the handshake

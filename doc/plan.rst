@@ -265,10 +265,12 @@ The cipher block's contract and the handling of masks whose tag is not pending a
 ``doc/interface.rst`` (Cipher interface). The drain that a register transfer waits for is specified in
 ``doc/interface.rst`` (Transfers to the core) and its handshake in ``doc/top.rst`` (Transfer).
 
-The mask input has no ready because each outstanding sample owns a pending entry. Each engine has 20 entries and
-stops issuing TX events while none is free. An entry lives from the update stage to the masked result, about 36 cycles
-with a turnaround of 32 cycles at the east port. One transmit every two cycles needs 18 entries for that, which leaves
-two spare.
+The mask input has no ready because each outstanding sample owns a pending entry. Each engine has 22 entries and
+stops issuing TX events while none is free. An entry is taken in the update stage and is free again when the result
+queue takes its masked result, 35 to 37 cycles later with a turnaround of 32 cycles at the east port, so one transmit
+every two cycles keeps 19 entries busy. Issue also counts the TX events in the address, select and update cycles as
+holding an entry, which is two more at that rate. The last entry covers a masked result that waits for the result
+queue, as one does when two masks arrive in consecutive cycles.
 
 The core reports itself drained when the west skid buffers, the event buses, each engine's queue, pipeline, encoder,
 snapshot registers, pending table and result register, the sample and mask registers at the east edge, the row buses
@@ -516,10 +518,10 @@ cipher pins toward the east. ``clk`` sits at the middle of the edge. Signal port
      - 41
    * - status (drained, mask dropped)
      - 2
-   * - scan (``scan_en``, six inputs, six outputs)
-     - 13
+   * - scan (``scan_en``, seven inputs, seven outputs)
+     - 15
    * - total
-     - 634
+     - 636
 
 The pins share about 75 um of edge between the two context SRAMs (112 um less two 16.72 um columns and their halos),
 one pin every 0.12 um. They alternate between M3 and M5, so pins on the same layer are 0.24 um apart: 6.6 M3 tracks
@@ -580,7 +582,7 @@ narrow the spine. Only wider channels or end columns add to it. The outline free
   cells.
 
 The channels between partitions carry power and, in the central one, the vertical wires from the south pins. These are
-``clk``, ``rst_n``, ``pclk``, ``presetn``, 81 APB signals, ``scan_en`` and 104 scan wires, 190 in all. A 10 um channel
+``clk``, ``rst_n``, ``pclk``, ``presetn``, 81 APB signals, ``scan_en`` and 120 scan wires, 206 in all. A 10 um channel
 has 277 M3, 208 M5 and 117 free M7 tracks (a quarter of its 156 M7 tracks is reserved), 602 in all.
 
 The central channel has no rows of its own except 24 short ones halfway up the south row, 5.9 um wide and 2 um clear
@@ -612,10 +614,10 @@ The spine's densest point is just east or west of its centre. Counting the wires
      - 4
    * - configuration, and the drained and mask-dropped flags of four engines
      - 49
-   * - scan (24 chains in and out, ``scan_en``) and reset
-     - 50
+   * - scan (28 chains in and out, ``scan_en``) and reset
+     - 58
    * - total
-     - 835
+     - 843
 
 The spine runs horizontally on M4 (0.048 um pitch) and M6 (0.064 um pitch), which give 1,041 and 781 tracks across
 50 um, 1,822 in all. The wires take 46% of them, before power stacks and the spine's own cells. This is the margin
@@ -801,8 +803,8 @@ a QN output, so each flop inverts and a chain inverts the data once for each flo
 output from the chain's length.
 
 - Chains keep to one clock domain and are at most about 1,500 flops long. The plan gave an engine of about 5,500
-  flops four chains. The placed engine has 8,446 flops, so it has six chains of about 1,400, and the top
-  connects the 48 engine chains to top-level ports next to its three ``clk`` chains and its ``pclk`` chain. The chain
+  flops four chains. The engine has about 9,800 flops, so it has seven chains of about 1,400, and the top
+  connects the 56 engine chains to top-level ports next to its three ``clk`` chains and its ``pclk`` chain. The chain
   numbering is in ``doc/interface.rst`` (Ports).
 - In shift mode both clocks run at 10 ns and ``scan_en`` is 1. In functional mode ``scan_en`` is held at 0 by the
   constraints, so shift paths are timed only in shift mode.

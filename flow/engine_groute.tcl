@@ -80,6 +80,35 @@ foreach repair_tns {50 100} {
   puts "route: after the repair round with repair_tns $repair_tns"
   puts [corner_summary]
 }
+
+# HOLD ROUNDS
+# Each incremental route also reroutes clock wires, so the skew between the
+# pending table's gated branches moves after the repair has judged it. After
+# the second round the stitches between entries lost up to 36 ps at FF
+# (+10 ps on the repair's estimate, -26.4 ps on the new route). Hold alone
+# is repaired again until the route after it leaves no miss at FF, and the
+# stage stops otherwise, since the ECO adds no hold buffers.
+proc fast_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+}
+set hold_rounds 0
+while {[fast_hold] < 0 && $hold_rounds < 3} {
+  incr hold_rounds
+  unset_case_analysis [get_ports scan_en]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt -allow_congestion -verbose
+  append route_messages [utl::teeStringEnd]
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+  puts "route: after hold round $hold_rounds"
+  puts [corner_summary]
+}
+if {[fast_hold] < 0} {
+  error "route: hold [format %.1f [fast_hold]] ps at FF after $hold_rounds hold rounds"
+}
 check_placement
 global_connect
 

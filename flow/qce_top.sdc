@@ -97,7 +97,7 @@ port_budget {cph_*} $core $east $east
 # south: scan
 # The last chain holds the register file's pclk flops, so its two ports are
 # budgeted on pclk.
-set apb_chain {scan_in[51] scan_out[51]}
+set apb_chain {scan_in[59] scan_out[59]}
 set core_chains {}
 foreach port [get_ports {scan_en scan_in* scan_out*}] {
   if {[get_full_name $port] ni $apb_chain} {

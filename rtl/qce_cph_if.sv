@@ -30,7 +30,7 @@ module qce_cph_if (
 );
 
   localparam int STORE = 3;
-  localparam int ENTRIES = 20;
+  localparam int ENTRIES = 22;
 
   // REQUESTS
   // One request per sample. Engines learn of a grant a cycle after their slot, so an engine never

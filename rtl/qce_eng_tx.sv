@@ -30,7 +30,7 @@ module qce_eng_tx (
   output logic         idle
 );
 
-  localparam int ENTRIES = 20;
+  localparam int ENTRIES = 22;
 
   typedef enum logic [1:0] {
     FREE   = 2'd0,
@@ -68,11 +68,11 @@ module qce_eng_tx (
 
   // FREE ENTRY SEARCH
   // A new TX takes the lowest free entry as a one-hot vector, from a prefix OR tree whose levels are
-  // kept. Without the keep, synthesis folds such a tree and the wide muxes below into 20-stage ripple
+  // kept. Without the keep, synthesis folds such a tree and the wide muxes below into long ripple
   // chains, which its own delay target allows but placement does not.
   localparam int LEVELS = $clog2(ENTRIES);
   localparam int GROUP = 4;                // entries in each kept part of a mux
-  localparam int PARTS = ENTRIES / GROUP;
+  localparam int PARTS = (ENTRIES + GROUP - 1) / GROUP;
 
   logic [ENTRIES-1:0] is_free;
   logic [ENTRIES-1:0] is_wait;
@@ -108,7 +108,7 @@ module qce_eng_tx (
     alloc_index = '0;
     for (int part = 0; part < PARTS; part++) begin
       alloc_index_part[part] = '0;
-      for (int j = 0; j < GROUP; j++) begin
+      for (int j = 0; j < GROUP && GROUP*part + j < ENTRIES; j++) begin
         alloc_index_part[part] = alloc_index_part[part]
                                  | (alloc_select[GROUP*part + j] ? 5'(GROUP*part + j) : 5'd0);
       end
@@ -119,8 +119,8 @@ module qce_eng_tx (
   // ENTRY ORDER
   // Entries waiting for the sample register, and masked entries waiting for the result queue, are
   // each served in the order in which they entered that state. Each order is a ring of entry indices
-  // behind a head register, so the header muxes start from flops. The ring holds at most 19 indices in
-  // 20 slots, so it is empty exactly when its pointers are equal. The slot at the write pointer takes
+  // behind a head register, so the header muxes start from flops. The ring holds at most ENTRIES - 1
+  // indices in ENTRIES slots, so it is empty exactly when its pointers are equal. The slot at the write pointer takes
   // the incoming index in every cycle, pushed or not, so that the late push decision reaches only the
   // write pointer and the head's valid bit.
   localparam int ORDERS = 2;               // sample, masked
@@ -257,7 +257,7 @@ module qce_eng_tx (
   // The header of the sample head is read a cycle ahead, and the beat of an entry that starts to wait
   // in that cycle is held beside it. The register never loads in two consecutive cycles, so when it
   // loads, the head is the entry read a cycle ago, or the entry just entered if the order was empty.
-  // The 20-way header mux then ends in flops next to the entries instead of at the port register.
+  // The wide header mux then ends in flops next to the entries instead of at the port register.
   logic [127:0]       sample_header;
   logic               candidate_valid;
   logic [127:0]       candidate_header;
@@ -271,7 +271,7 @@ module qce_eng_tx (
     sample_header = '0;
     for (int part = 0; part < PARTS; part++) begin
       sample_part[part] = '0;
-      for (int j = 0; j < GROUP; j++) begin
+      for (int j = 0; j < GROUP && GROUP*part + j < ENTRIES; j++) begin
         sample_part[part] = sample_part[part]
                             | (head_select[0][GROUP*part + j] ? header[GROUP*part + j] : 128'd0);
       end
@@ -305,7 +305,7 @@ module qce_eng_tx (
   end
 
   // MASK CHECK
-  // A tag of 20 or more selects no entry, so it is never pending.
+  // A tag of ENTRIES or more selects no entry, so it is never pending.
   logic in_sample_register;
   logic waiting;
   logic pending;
@@ -317,7 +317,10 @@ module qce_eng_tx (
   always_comb begin
     waiting = 1'b0;
     for (int part = 0; part < PARTS; part++) begin
-      waiting_part[part] = |(mask_select[GROUP*part +: GROUP] & is_wait[GROUP*part +: GROUP]);
+      waiting_part[part] = 1'b0;
+      for (int j = 0; j < GROUP && GROUP*part + j < ENTRIES; j++) begin
+        waiting_part[part] = waiting_part[part] || (mask_select[GROUP*part + j] && is_wait[GROUP*part + j]);
+      end
       waiting = waiting || waiting_part[part];
     end
   end
@@ -442,7 +445,7 @@ module qce_eng_tx (
     for (int part = 0; part < PARTS; part++) begin
       plain_part[part] = '0;
       wait_mask_part[part] = '0;
-      for (int j = 0; j < GROUP; j++) begin
+      for (int j = 0; j < GROUP && GROUP*part + j < ENTRIES; j++) begin
         plain_part[part] = plain_part[part]
                            | (plain_select[GROUP*part + j] ? header[GROUP*part + j] : 128'd0);
         wait_mask_part[part] = wait_mask_part[part]

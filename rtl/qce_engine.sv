@@ -41,9 +41,9 @@ module qce_engine (
 
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [5:0]   scan_in,
+  input  logic [6:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [5:0]   scan_out
+  output logic [6:0]   scan_out
 );
 
   localparam int ACK_RANGES_PER_CYCLE = 2;  // of 2 to 6, the nearest to 26,000 engine cells

@@ -42,9 +42,9 @@ module qce_top (
 
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [51:0]  scan_in,
+  input  logic [59:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [51:0]  scan_out
+  output logic [59:0]  scan_out
 );
 
   // RESETS
@@ -247,8 +247,8 @@ module qce_top (
     .sts_idle           (engine_idle[0]),
     .sts_mask_drop      (engine_mask_drop[0]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[5:0]),
-    .scan_out           (scan_out[5:0])
+    .scan_in            (scan_in[6:0]),
+    .scan_out           (scan_out[6:0])
   );
 
   qce_engine u_engine1 (
@@ -285,8 +285,8 @@ module qce_top (
     .sts_idle           (engine_idle[1]),
     .sts_mask_drop      (engine_mask_drop[1]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[11:6]),
-    .scan_out           (scan_out[11:6])
+    .scan_in            (scan_in[13:7]),
+    .scan_out           (scan_out[13:7])
   );
 
   qce_engine u_engine2 (
@@ -323,8 +323,8 @@ module qce_top (
     .sts_idle           (engine_idle[2]),
     .sts_mask_drop      (engine_mask_drop[2]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[17:12]),
-    .scan_out           (scan_out[17:12])
+    .scan_in            (scan_in[20:14]),
+    .scan_out           (scan_out[20:14])
   );
 
   qce_engine u_engine3 (
@@ -361,8 +361,8 @@ module qce_top (
     .sts_idle           (engine_idle[3]),
     .sts_mask_drop      (engine_mask_drop[3]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[23:18]),
-    .scan_out           (scan_out[23:18])
+    .scan_in            (scan_in[27:21]),
+    .scan_out           (scan_out[27:21])
   );
 
   qce_engine u_engine4 (
@@ -399,8 +399,8 @@ module qce_top (
     .sts_idle           (engine_idle[4]),
     .sts_mask_drop      (engine_mask_drop[4]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[29:24]),
-    .scan_out           (scan_out[29:24])
+    .scan_in            (scan_in[34:28]),
+    .scan_out           (scan_out[34:28])
   );
 
   qce_engine u_engine5 (
@@ -437,8 +437,8 @@ module qce_top (
     .sts_idle           (engine_idle[5]),
     .sts_mask_drop      (engine_mask_drop[5]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[35:30]),
-    .scan_out           (scan_out[35:30])
+    .scan_in            (scan_in[41:35]),
+    .scan_out           (scan_out[41:35])
   );
 
   qce_engine u_engine6 (
@@ -475,8 +475,8 @@ module qce_top (
     .sts_idle           (engine_idle[6]),
     .sts_mask_drop      (engine_mask_drop[6]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[41:36]),
-    .scan_out           (scan_out[41:36])
+    .scan_in            (scan_in[48:42]),
+    .scan_out           (scan_out[48:42])
   );
 
   qce_engine u_engine7 (
@@ -513,8 +513,8 @@ module qce_top (
     .sts_idle           (engine_idle[7]),
     .sts_mask_drop      (engine_mask_drop[7]),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[47:42]),
-    .scan_out           (scan_out[47:42])
+    .scan_in            (scan_in[55:49]),
+    .scan_out           (scan_out[55:49])
   );
 
   // RESULT MERGE
@@ -613,6 +613,6 @@ module qce_top (
 
   // SCAN
   // Chains 32 to 35 belong to the top's own registers and are stitched by the flow.
-  assign scan_out[51:48] = '0;
+  assign scan_out[59:56] = '0;
 
 endmodule

@@ -67,11 +67,11 @@ budget chip_clk {cph_*} $east $east
 if {$::trial_mode eq "shift"} {
   set scan [expr {0.4 * $clk_period}]
   set core_chains [list scan_en]
-  for {set chain 0} {$chain < 51} {incr chain} {
+  for {set chain 0} {$chain < 59} {incr chain} {
     lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   budget chip_clk $core_chains $scan $scan
-  budget chip_pclk {scan_in[51] scan_out[51]} $scan $scan
+  budget chip_pclk {scan_in[59] scan_out[59]} $scan $scan
 }
 
 # south: APB

@@ -184,10 +184,10 @@ set interfaces [dict create \
   "APB in" {chip_pclk {psel penable pwrite paddr* pwdata*}} \
   "APB out" {chip_pclk {prdata* pready pslverr}}]
 if {$mode eq "shift"} {
-  dict set interfaces "scan in" [list chip_clk [lsearch -all -inline -not [lmap port [get_ports scan_in*] {get_full_name $port}] {scan_in\[51\]}]]
-  dict set interfaces "scan out" [list chip_clk [lsearch -all -inline -not [lmap port [get_ports scan_out*] {get_full_name $port}] {scan_out\[51\]}]]
-  dict set interfaces "APB scan in" {chip_pclk {scan_in[51]}}
-  dict set interfaces "APB scan out" {chip_pclk {scan_out[51]}}
+  dict set interfaces "scan in" [list chip_clk [lsearch -all -inline -not [lmap port [get_ports scan_in*] {get_full_name $port}] {scan_in\[59\]}]]
+  dict set interfaces "scan out" [list chip_clk [lsearch -all -inline -not [lmap port [get_ports scan_out*] {get_full_name $port}] {scan_out\[59\]}]]
+  dict set interfaces "APB scan in" {chip_pclk {scan_in[59]}}
+  dict set interfaces "APB scan out" {chip_pclk {scan_out[59]}}
 }
 set macro_clock [dict create chip_clk clk chip_pclk pclk]
 

@@ -22,7 +22,7 @@ module qce_tb;
 
   // RULES OF THE INTERFACE
   localparam int LATENCY_LIMIT = 12;     // cycles, also bounds each half of a transmit's path
-  localparam int PENDING_ENTRIES = 20;
+  localparam int PENDING_ENTRIES = 22;
   localparam int ACK_RANGES_PER_CYCLE = 2;
   localparam int ENGINE_RATE = 500;      // events per 1,000 cycles, one every two cycles
 
@@ -76,8 +76,8 @@ module qce_tb;
   wire          pready;
   wire          pslverr;
   logic         scan_en;
-  logic [51:0]  scan_in;
-  wire  [51:0]  scan_out;
+  logic [59:0]  scan_in;
+  wire  [59:0]  scan_out;
 
   // The result channels are never ready while the core reset is asserted.
   assign res_ready[0] = res_ready_policy[0] & rst_n;
@@ -698,7 +698,7 @@ module qce_tb;
     bit stale = !rst_n || rst_low != 0;
     samples_seen++;
     pn_length_seen[data[114:113]]++;
-    if (!start_state_free && tag[4:0] >= 20) fail($sformatf("sample tag %h names entry %0d", tag, tag[4:0]));
+    if (!start_state_free && tag[4:0] >= PENDING_ENTRIES) fail($sformatf("sample tag %h names entry %0d", tag, tag[4:0]));
     if (!start_state_free && tag_busy[tag]) fail($sformatf("sample tag %h reused while its mask is outstanding", tag));
     if (!stale) begin
       foreach (exp_smp[engine][i]) begin
@@ -2151,7 +2151,7 @@ module qce_tb;
       clk_cycles(30);
       push_event(1, make_tx(model.handle_of(e, 199), 2'd2, 16'd25, 1'b1, 14'd3, 1'b0), 0);
       clk_cycles(30);
-      for (int entry = 0; entry < 20; entry++) begin
+      for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
         inject_q.push_back({3'(e), 5'(entry)});
         dropped++;
       end
@@ -2232,7 +2232,7 @@ module qce_tb;
     for (int i = 0; i < 3; i++)
       push_event(1, make_tx(model.handle_of(1, 194 + i), 2'd2, 16'(40 + i), 1'b0, 14'(i), 1'b1), 0);
     clk_cycles(30);
-    for (int entry = 0; entry < 20; entry++) begin
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
       if (!(cph_sample_valid && cph_sample_tag == {3'd1, 5'(entry)})) begin
         inject_q.push_back({3'd1, 5'(entry)});
         dropped++;
