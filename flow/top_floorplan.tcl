@@ -131,12 +131,14 @@ for {set index 0} {$index < 4} {incr index} {
 # pins stay within the central channel, so that each of their wires runs
 # straight up the channel and no repeater lands over an engine. M3 and M5
 # both take pins there, since M5 alone has too few tracks in the channel.
+# The 206 pins need 9 um of the 10 um channel: the 8 um of a 1 um margin
+# gave 194 pin slots.
 set centre [expr {$width / 2}]
 set_io_pin_constraint -pin_names [get_ports {ev0_* ev1_* res0_* res1_*}] -region left:*
 set_io_pin_constraint -pin_names [get_ports {cph_*}] -region right:*
 set_io_pin_constraint \
   -pin_names [get_ports {clk rst_n pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_*}] \
-  -region bottom:[expr {$centre - $channel / 2 + 1}]-[expr {$centre + $channel / 2 - 1}]
+  -region bottom:[expr {$centre - $channel / 2 + 0.5}]-[expr {$centre + $channel / 2 - 0.5}]
 place_pins -hor_layers M4 -ver_layers {M3 M5}
 
 # The pin placer packed the 530 west pins into the 50 um beside the spine,
