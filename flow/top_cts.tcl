@@ -277,7 +277,10 @@ puts "cts: $branch_sinks registers on branch nets took a leaf buffer"
 # 105 um, from u_res_merge1.room_decided to u_cph_if.pending[0][2], 69 um
 # from its driver, which had 82.3 ps of clock slew at TT against 60 ps
 # (signoff-top-7). A register more than 30 um from its leaf driver moves to
-# the nearest leaf driver of the same tap's tree within 30 um.
+# the nearest leaf driver of the same tap's tree within 30 um, or else to a
+# leaf buffer beside it. Where its own driver is the nearest, it still takes
+# a leaf buffer: u_cph_if.drop_delay stood 84 um from its only near driver
+# and read 87.2 ps at TT (whole-run-4).
 set reach [expr {30 * $dbu}]
 set leaf_drivers {}
 foreach inst [$block getInsts] {
@@ -299,6 +302,9 @@ proc tap_of {net_name} {
 }
 set far_sinks 0
 set far_buffers 0
+set far_shared 0
+set far_leaves {}
+set far_branches {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
@@ -328,29 +334,67 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
-  if {$best eq $net} continue
   $clock_pin disconnect
-  if {$best ne "NULL" && $best_distance <= $reach} {
+  if {$best ne "NULL" && $best ne $net && $best_distance <= $reach} {
     $clock_pin connect $best
     puts [format "cts: %s from %s to %s, %.1f um from its driver" [$inst getName] [$net getName] [$best getName] \
       [expr {$best_distance / double($dbu)}]]
     incr far_sinks
     continue
   }
-  # No leaf driver of the tree stands near, so the register gets a leaf
-  # buffer of its own beside it, on the branch that feeds its old driver.
+  # No other leaf driver of the tree stands near, so the register gets a
+  # leaf buffer beside it. Far registers within 10 um of such a buffer on
+  # the same branch share it. The leaf buffers of a branch hang from a copy
+  # of the branch's driver beside it, so that the wire out to them does not
+  # load the branch: hung on the branch itself, they made its other leaves
+  # 8 to 14 ps later.
+  set branch [[$driver findITerm A] getNet]
+  set branch_driver NULL
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set branch_driver [$iterm getInst]
+    }
+  }
+  if {$branch_driver ne "NULL" && [string match BUF* [[$branch_driver getMaster] getName]]} {
+    if {![dict exists $far_branches [$branch getName]]} {
+      set sibling [odb::dbInst_create $block [$branch_driver getMaster] clock_far_branch_[dict size $far_branches]]
+      set sibling_net [odb::dbNet_create $block clock_far_branch_net_[dict size $far_branches]]
+      $sibling_net setSigType CLOCK
+      [$sibling findITerm A] connect [[$branch_driver findITerm A] getNet]
+      [$sibling findITerm Y] connect $sibling_net
+      $sibling setLocation {*}[$branch_driver getLocation]
+      $sibling setPlacementStatus PLACED
+      dict set far_branches [$branch getName] $sibling_net
+    }
+    set branch [dict get $far_branches [$branch getName]]
+  }
+  set shared NULL
+  foreach entry $far_leaves {
+    lassign $entry far_branch far_x far_y far_leaf
+    if {$far_branch eq $branch && abs($x - $far_x) + abs($y - $far_y) <= 10 * $dbu} {
+      set shared $far_leaf
+      break
+    }
+  }
+  if {$shared ne "NULL"} {
+    $clock_pin connect $shared
+    puts "cts: [$inst getName] from [$net getName] to the far leaf [$shared getName]"
+    incr far_shared
+    continue
+  }
   set buffer [odb::dbInst_create $block $leaf_master clock_far_buffer_$far_buffers]
   set leaf [odb::dbNet_create $block clock_far_net_$far_buffers]
   $leaf setSigType CLOCK
   $clock_pin connect $leaf
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $leaf
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "cts: [$inst getName] from [$net getName] to a leaf buffer of its own on [[[$driver findITerm A] getNet] getName]"
+  lappend far_leaves [list $branch $x $y $leaf]
+  puts "cts: [$inst getName] from [$net getName] to a leaf buffer of its own on [$branch getName]"
   incr far_buffers
 }
-puts "cts: $far_sinks registers moved to a nearer leaf driver, $far_buffers took a leaf buffer of their own"
+puts "cts: $far_sinks registers moved to a nearer leaf driver, [expr {$far_buffers + $far_shared}] to $far_buffers far leaf buffers on [dict size $far_branches] branch copies"
 
 detailed_placement -max_displacement {300 300}
 check_placement
