@@ -459,41 +459,6 @@ dict for {group pins} $group_sinks {
   }
 }
 
-# ROOM REGISTER CLOCK
-# Each result row's room registers take their clock through one more buffer
-# beside them, about 25 ps at SS. Their input runs from res*_ready through
-# the store's count compare by the west pins and 300 um of spine to the
-# arbiter, and missed by 0.5 ps at global route, while their output to the
-# arbiter kept 285 ps (top-gr-24). Moved halfway to the store instead, they
-# left their compare logic behind and both sides missed (top-gr-25). At
-# global route they are clocked 22 to 33 ps after the mean arrival at SS,
-# within the 5% of the period that sign-off allows a port register.
-set room_leaves {}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_res_merge[01]\.room_(un)?decided\$} [$inst getName]]} continue
-  dict lappend room_leaves [[[$inst findITerm CLK] getNet] getName] $inst
-}
-set room_buffers 0
-set room_pins {}
-dict for {leaf insts} $room_leaves {
-  set pins {}
-  foreach inst $insts {
-    lappend pins [get_pins "[$inst getName]/CLK"]
-  }
-  lappend room_pins {*}$pins
-  lassign [[lindex $insts 0] getLocation] x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name room_clock_delay_$room_buffers -net_name room_clock_delay_net_$room_buffers
-  incr room_buffers
-}
-if {[llength $room_pins] != 4} {
-  error "cts: expected 4 room register clock pins, found [llength $room_pins]"
-}
-estimate_parasitics -placement
-puts [format "cts: %d room register clock buffers, room registers at %.1f ps against the engines' %.1f ps" \
-  $room_buffers [mean_arrival $room_pins] $engine_mean]
-
 detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 report_corner_slack "cts balanced"
@@ -511,6 +476,50 @@ detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 report_corner_slack "cts functional before repair"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+
+# ROOM REGISTER INPUTS
+# Each result row's room registers take res*_ready through the store's
+# count compare by the west pins and 300 um of spine to the arbiter, which
+# leaves the path little setup. The cells of the worst path into each room
+# register go to SLVT, in place, until it keeps 25 ps at SS. A clock buffer
+# ahead of the registers would take them past the port skew limit and the
+# insertion target.
+set room_inputs {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_res_merge[01]\.room_(un)?decided\$} [$inst getName]]} {
+    lappend room_inputs [get_pins "[$inst getName]/D"]
+  }
+}
+if {[llength $room_inputs] != 4} {
+  error "cts: expected 4 room registers, found [llength $room_inputs]"
+}
+set room_swaps 0
+foreach pin $room_inputs {
+  for {set round 0} {$round < 5} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
+    if {$path eq "" || [get_property $path slack] >= 25} break
+    set swapped 0
+    foreach point [get_property $path points] {
+      set output [get_property $point pin]
+      if {[get_property $output direction] ne "output"} continue
+      set cell [get_cells -of_objects $output]
+      set lib_cell [get_property $cell ref_name]
+      if {[regexp {^(S?DFF|SDF|ICG)} $lib_cell]} continue
+      if {![regexp {^(.*_ASAP7_75t)_(R|L)$} $lib_cell -> stem]} continue
+      replace_cell $cell ${stem}_SL
+      incr swapped
+    }
+    if {!$swapped} break
+    incr room_swaps $swapped
+  }
+}
+foreach pin $room_inputs {
+  set clock_pin [get_pins "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+  puts [format "cts: %s setup %.1f ps, clocked at %.1f ps against the mean %.1f ps" [get_full_name $pin] \
+    [get_property $pin slack_max] [mean_arrival [list $clock_pin]] [mean_clock_arrival clk slow]]
+}
+puts "cts: $room_swaps cells on the room registers' inputs to SLVT"
+
 # Hold buffers keep 20 ps of setup on this estimate. Kept at 0, the repair
 # put its buffers on the hash inputs' own nets, ahead of the port buffer,
 # which delays the hash as much as the short path that needed them:
