@@ -244,15 +244,15 @@ source $::env(QCE_ROOT)/flow/qce_top.sdc
 report_corner_slack "global route before repair"
 
 # REPAIR AT GLOBAL ROUTE
-# Slew and capacitance keep 20% in hand, as in the engine: release-2's top
-# met the slew limit on this estimate, and four pins read 0.337 ns once
-# extracted, at the end of a 186 um wire.
+# Slew keeps 40% in hand and capacitance 20%. Extracted slews read up to
+# twice this estimate on long nets: wire2559/A, at the end of 95 um of M3
+# from an OR4x1, read 200 ps here and 321 ps once extracted (whole-run-4).
 # repair_design skips a net under case analysis, so scan_en is released
 # for it, as in the scan stitch. Held, its buffer tree kept 16 SE pins at
 # 0.326 ns at SS after extraction (signoff-top-6).
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 source $::env(QCE_ROOT)/flow/qce_top.sdc
 detailed_placement -max_displacement {300 300}
 utl::teeStringBegin
