@@ -481,7 +481,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer
 # Each result row's room registers take res*_ready through the store's
 # count compare by the west pins and 300 um of spine to the arbiter, which
 # leaves the path little setup. The cells of the worst path into each room
-# register go to SLVT, in place, until it keeps 25 ps at SS. A clock buffer
+# register go to SLVT, in place, until it keeps 40 ps at SS. A clock buffer
 # ahead of the registers would take them past the port skew limit and the
 # insertion target.
 set room_inputs {}
@@ -497,7 +497,7 @@ set room_swaps 0
 foreach pin $room_inputs {
   for {set round 0} {$round < 5} {incr round} {
     set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
-    if {$path eq "" || [get_property $path slack] >= 25} break
+    if {$path eq "" || [get_property $path slack] >= 40} break
     set swapped 0
     foreach point [get_property $path points] {
       set output [get_property $point pin]
