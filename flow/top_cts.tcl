@@ -277,7 +277,10 @@ puts "cts: $branch_sinks registers on branch nets took a leaf buffer"
 # 105 um, from u_res_merge1.room_decided to u_cph_if.pending[0][2], 69 um
 # from its driver, which had 82.3 ps of clock slew at TT against 60 ps
 # (signoff-top-7). A register more than 30 um from its leaf driver moves to
-# the nearest leaf driver of the same tap's tree within 30 um.
+# the nearest leaf driver of the same tap's tree within 30 um, or else to a
+# leaf buffer beside it. Where its own driver is the nearest, it still takes
+# a leaf buffer: u_cph_if.drop_delay stood 84 um from its only near driver
+# and read 87.2 ps at TT (whole-run-4).
 set reach [expr {30 * $dbu}]
 set leaf_drivers {}
 foreach inst [$block getInsts] {
@@ -299,6 +302,9 @@ proc tap_of {net_name} {
 }
 set far_sinks 0
 set far_buffers 0
+set far_shared 0
+set far_leaves {}
+set far_branches {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
@@ -328,29 +334,67 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
-  if {$best eq $net} continue
   $clock_pin disconnect
-  if {$best ne "NULL" && $best_distance <= $reach} {
+  if {$best ne "NULL" && $best ne $net && $best_distance <= $reach} {
     $clock_pin connect $best
     puts [format "cts: %s from %s to %s, %.1f um from its driver" [$inst getName] [$net getName] [$best getName] \
       [expr {$best_distance / double($dbu)}]]
     incr far_sinks
     continue
   }
-  # No leaf driver of the tree stands near, so the register gets a leaf
-  # buffer of its own beside it, on the branch that feeds its old driver.
+  # No other leaf driver of the tree stands near, so the register gets a
+  # leaf buffer beside it. Far registers within 10 um of such a buffer on
+  # the same branch share it. The leaf buffers of a branch hang from a copy
+  # of the branch's driver beside it, so that the wire out to them does not
+  # load the branch: hung on the branch itself, they made its other leaves
+  # 8 to 14 ps later.
+  set branch [[$driver findITerm A] getNet]
+  set branch_driver NULL
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set branch_driver [$iterm getInst]
+    }
+  }
+  if {$branch_driver ne "NULL" && [string match BUF* [[$branch_driver getMaster] getName]]} {
+    if {![dict exists $far_branches [$branch getName]]} {
+      set sibling [odb::dbInst_create $block [$branch_driver getMaster] clock_far_branch_[dict size $far_branches]]
+      set sibling_net [odb::dbNet_create $block clock_far_branch_net_[dict size $far_branches]]
+      $sibling_net setSigType CLOCK
+      [$sibling findITerm A] connect [[$branch_driver findITerm A] getNet]
+      [$sibling findITerm Y] connect $sibling_net
+      $sibling setLocation {*}[$branch_driver getLocation]
+      $sibling setPlacementStatus PLACED
+      dict set far_branches [$branch getName] $sibling_net
+    }
+    set branch [dict get $far_branches [$branch getName]]
+  }
+  set shared NULL
+  foreach entry $far_leaves {
+    lassign $entry far_branch far_x far_y far_leaf
+    if {$far_branch eq $branch && abs($x - $far_x) + abs($y - $far_y) <= 10 * $dbu} {
+      set shared $far_leaf
+      break
+    }
+  }
+  if {$shared ne "NULL"} {
+    $clock_pin connect $shared
+    puts "cts: [$inst getName] from [$net getName] to the far leaf [$shared getName]"
+    incr far_shared
+    continue
+  }
   set buffer [odb::dbInst_create $block $leaf_master clock_far_buffer_$far_buffers]
   set leaf [odb::dbNet_create $block clock_far_net_$far_buffers]
   $leaf setSigType CLOCK
   $clock_pin connect $leaf
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $leaf
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "cts: [$inst getName] from [$net getName] to a leaf buffer of its own on [[[$driver findITerm A] getNet] getName]"
+  lappend far_leaves [list $branch $x $y $leaf]
+  puts "cts: [$inst getName] from [$net getName] to a leaf buffer of its own on [$branch getName]"
   incr far_buffers
 }
-puts "cts: $far_sinks registers moved to a nearer leaf driver, $far_buffers took a leaf buffer of their own"
+puts "cts: $far_sinks registers moved to a nearer leaf driver, [expr {$far_buffers + $far_shared}] to $far_buffers far leaf buffers on [dict size $far_branches] branch copies"
 
 detailed_placement -max_displacement {300 300}
 check_placement
@@ -415,41 +459,6 @@ dict for {group pins} $group_sinks {
   }
 }
 
-# ROOM REGISTER CLOCK
-# Each result row's room registers take their clock through one more buffer
-# beside them, about 25 ps at SS. Their input runs from res*_ready through
-# the store's count compare by the west pins and 300 um of spine to the
-# arbiter, and missed by 0.5 ps at global route, while their output to the
-# arbiter kept 285 ps (top-gr-24). Moved halfway to the store instead, they
-# left their compare logic behind and both sides missed (top-gr-25). At
-# global route they are clocked 22 to 33 ps after the mean arrival at SS,
-# within the 5% of the period that sign-off allows a port register.
-set room_leaves {}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_res_merge[01]\.room_(un)?decided\$} [$inst getName]]} continue
-  dict lappend room_leaves [[[$inst findITerm CLK] getNet] getName] $inst
-}
-set room_buffers 0
-set room_pins {}
-dict for {leaf insts} $room_leaves {
-  set pins {}
-  foreach inst $insts {
-    lappend pins [get_pins "[$inst getName]/CLK"]
-  }
-  lappend room_pins {*}$pins
-  lassign [[lindex $insts 0] getLocation] x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name room_clock_delay_$room_buffers -net_name room_clock_delay_net_$room_buffers
-  incr room_buffers
-}
-if {[llength $room_pins] != 4} {
-  error "cts: expected 4 room register clock pins, found [llength $room_pins]"
-}
-estimate_parasitics -placement
-puts [format "cts: %d room register clock buffers, room registers at %.1f ps against the engines' %.1f ps" \
-  $room_buffers [mean_arrival $room_pins] $engine_mean]
-
 detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 report_corner_slack "cts balanced"
@@ -467,6 +476,50 @@ detailed_placement -max_displacement {300 300}
 estimate_parasitics -placement
 report_corner_slack "cts functional before repair"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+
+# ROOM REGISTER INPUTS
+# Each result row's room registers take res*_ready through the store's
+# count compare by the west pins and 300 um of spine to the arbiter, which
+# leaves the path little setup. The cells of the worst path into each room
+# register go to SLVT, in place, until it keeps 40 ps at SS. A clock buffer
+# ahead of the registers would take them past the port skew limit and the
+# insertion target.
+set room_inputs {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_res_merge[01]\.room_(un)?decided\$} [$inst getName]]} {
+    lappend room_inputs [get_pins "[$inst getName]/D"]
+  }
+}
+if {[llength $room_inputs] != 4} {
+  error "cts: expected 4 room registers, found [llength $room_inputs]"
+}
+set room_swaps 0
+foreach pin $room_inputs {
+  for {set round 0} {$round < 5} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
+    if {$path eq "" || [get_property $path slack] >= 40} break
+    set swapped 0
+    foreach point [get_property $path points] {
+      set output [get_property $point pin]
+      if {[get_property $output direction] ne "output"} continue
+      set cell [get_cells -of_objects $output]
+      set lib_cell [get_property $cell ref_name]
+      if {[regexp {^(S?DFF|SDF|ICG)} $lib_cell]} continue
+      if {![regexp {^(.*_ASAP7_75t)_(R|L)$} $lib_cell -> stem]} continue
+      replace_cell $cell ${stem}_SL
+      incr swapped
+    }
+    if {!$swapped} break
+    incr room_swaps $swapped
+  }
+}
+foreach pin $room_inputs {
+  set clock_pin [get_pins "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+  puts [format "cts: %s setup %.1f ps, clocked at %.1f ps against the mean %.1f ps" [get_full_name $pin] \
+    [get_property $pin slack_max] [mean_arrival [list $clock_pin]] [mean_clock_arrival clk slow]]
+}
+puts "cts: $room_swaps cells on the room registers' inputs to SLVT"
+
 # Hold buffers keep 20 ps of setup on this estimate. Kept at 0, the repair
 # put its buffers on the hash inputs' own nets, ahead of the port buffer,
 # which delays the hash as much as the short path that needed them:
