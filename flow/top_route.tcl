@@ -341,14 +341,58 @@ foreach net [$block getNets] {
   if {[dict exists $trunk_ids [$net getId]]} continue
   lappend other_nets $net
 }
-# Pin access is computed once, for the cells that the repairs added as
-# well, and both detailed routes take it.
-pin_access
 set held [hold_guides $other_nets]
+
+# TRUNK KEEP-OUT
+# The detailed router reads blockages when pin access is computed, not when
+# it routes, so the blockages that route_trunk_alone adds below the trunk
+# layers after the pin access do not hold. With them unread, the engine
+# trunk ran on the M6 track beside a rail and passed each M7 strap's via
+# stack pad on M4, 30.8 um of clock_engine_root_net below M6 (whole-run-4).
+# The same keep-out is therefore put on M2 to M5 ahead of the pin access:
+# everywhere but within 1 um of a trunk pin and 2 um of an engine. Pin
+# access is computed again once it is gone, for the other nets.
+set keepout_layers [lmap name {M2 M3 M4 M5} {$tech findLayer $name}]
+set window [$block getDefUnits]
+set open {}
+foreach net $trunk_nets {
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  foreach term [$net getBTerms] {
+    foreach pin [$term getBPins] {
+      lappend boxes [$pin getBBox]
+    }
+  }
+  foreach box $boxes {
+    lappend open [odb::newSetFromRect [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend open [odb::newSetFromRect [expr {[$box xMin] - 2 * $window}] [expr {[$box yMin] - 2 * $window}] \
+    [expr {[$box xMax] + 2 * $window}] [expr {[$box yMax] + 2 * $window}]]
+}
+set die_area [$block getDieArea]
+set keepout [odb::subtractSet [odb::newSetFromRect [$die_area xMin] [$die_area yMin] [$die_area xMax] [$die_area yMax]] \
+  [odb::orSets $open]]
+set keepout_blockages {}
+foreach rect [odb::getRectangles $keepout] {
+  foreach layer $keepout_layers {
+    lappend keepout_blockages [odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+}
+puts "route: [llength $keepout_blockages] blockages on M2 to M5 outside [llength $open] trunk pin and engine windows"
+
+pin_access
 set trunk_violations [route_trunk_alone $trunk_nets $trunk_guide_layers $build/route_trunk_drc.rpt]
 puts "route: [llength $trunk_nets] trunk nets, $trunk_violations violations after their detailed route"
+foreach blockage $keepout_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 write_db $build/trunk_routed.odb
 restore_guides $held
+pin_access
 
 # DETAILED ROUTE
 # The router's late passes can circle a few markers for hours: whole-run-3's
