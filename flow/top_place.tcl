@@ -293,7 +293,12 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# The placer stops at 25% overflow and leaves the rest to legalization. Its
+# last steps toward the default 10% are unstable here, where the top's cells
+# are 1% of a core filled by the engines: one run reverted to its snapshot
+# at 24% overflow (762,000 um of HPWL), and the next ended on a jump from
+# 926,000 to 1,180,000 um, which gave 25,559 of global route overflow.
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -overflow 0.25
 foreach row $kept_rows {
   lassign $row name site x y orientation count spacing
   odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $count $spacing
