@@ -2119,7 +2119,7 @@ module qce_tb;
     traffic_on = 1'b1;
     for (int i = 0; i < 10; i++) begin
       clk_cycles(250);
-      inject_q.push_back({3'(below(8)), 5'(20 + below(12))});
+      inject_q.push_back({3'(below(8)), 5'(PENDING_ENTRIES + below(32 - PENDING_ENTRIES))});
       dropped++;
     end
     drain();
@@ -2133,7 +2133,7 @@ module qce_tb;
 
     // Masks for entries that are not pending on an idle block
     for (int i = 0; i < 10; i++) begin
-      inject_q.push_back({3'(below(8)), 5'(below(20))});
+      inject_q.push_back({3'(below(8)), 5'(below(PENDING_ENTRIES))});
       dropped++;
     end
     clk_cycles(40);
@@ -2147,14 +2147,16 @@ module qce_tb;
 
     case_pn_length_boundaries();
 
-    // Samples held back: three of another engine fill the east side and a fourth, of engine e, waits
-    // inside its engine. No sample of engine e has been sent, so masks for all its tags are dropped.
+    // Samples held back: three of another engine fill the east side, and three of engine e wait inside
+    // it, one in its sample register and two in their pending entries. No sample of engine e has been
+    // sent, so masks for all its tags are dropped.
     for (int e = 0; e < 8; e++) begin
       sample_ready_pct = 0;
       for (int i = 0; i < 3; i++)
         push_event(0, make_tx(model.handle_of((e + 1) % 8, 190 + i), 2'd2, 16'(20 + i), 1'b0, 14'(i), 1'b0), 0);
       clk_cycles(30);
-      push_event(1, make_tx(model.handle_of(e, 199), 2'd2, 16'd25, 1'b1, 14'd3, 1'b0), 0);
+      for (int i = 0; i < 3; i++)
+        push_event(1, make_tx(model.handle_of(e, 197 + i), 2'd2, 16'(25 + i), 1'b1, 14'(3 + i), 1'b0), 0);
       clk_cycles(30);
       for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
         inject_q.push_back({3'(e), 5'(entry)});
