@@ -429,6 +429,7 @@ module qce_tb;
   endfunction
 
   function automatic bit [127:0] gen_event();
+    bit [127:0] ev;
     bit [10:0] handle;
     int unsigned r;
     bit [1:0] space;
@@ -442,16 +443,48 @@ module qce_tb;
     if (tx_space_force != 0) space = tx_space_force - 1;
     else space = chance(70) ? 2'(2 + below(2)) : 2'(below(2));
     if (r < mix_rx) begin
-      return make_rx(handle, next_rx_pn(handle), chance(ack_now_pct));
+      ev = make_rx(handle, next_rx_pn(handle), chance(ack_now_pct));
     end else if (r < mix_rx + mix_tx) begin
-      return make_tx(handle, space, 16'(tx_len_min + below(tx_len_max + 1 - tx_len_min)), rnd() % 2 == 0, 14'(rnd()),
-                     rnd() % 2 == 0);
+      ev = make_tx(handle, space, 16'(tx_len_min + below(tx_len_max + 1 - tx_len_min)), rnd() % 2 == 0, 14'(rnd()),
+                   rnd() % 2 == 0);
     end else if (r < mix_rx + mix_tx + mix_ackrx) begin
-      return make_ackrx(handle, space, chance(50) ? 32'(below(300)) : rnd(), 16'(below(3000)),
-                        chance(15) ? 16'(below(2000)) : 16'd0, chance(5));
+      ev = make_ackrx(handle, space, chance(50) ? 32'(below(300)) : rnd(), 16'(below(3000)),
+                      chance(15) ? 16'(below(2000)) : 16'd0, chance(5));
     end else begin
-      return make_open(handle, chance(50) ? 24'd0 : 24'(2400 + below(200000)));
+      ev = make_open(handle, chance(50) ? 24'd0 : 24'(2400 + below(200000)));
     end
+    return ev | (unused_bits(ev[127:126]) & unused_fill(ev));
+  endfunction
+
+  // The fill is a hash of the event rather than drawn from rnd(), so each seed keeps its traffic.
+  function automatic bit [127:0] unused_fill(bit [127:0] ev);
+    bit [63:0] x = ev[127:64] ^ 64'h9E37_79B9_7F4A_7C15;
+    bit [63:0] y;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    x = x ^ (x >> 31);
+    y = (x ^ ev[63:0]) * 64'hBF58_476D_1CE4_E5B9;
+    y = (y ^ (y >> 27)) * 64'h94D0_49BB_1331_11EB;
+    y = y ^ (y >> 31);
+    return {x, y};
+  endfunction
+
+  // Bits that no field of the type uses, which the block must ignore
+  function automatic bit [127:0] unused_bits(bit [1:0] kind);
+    bit [127:0] unused = '0;
+    case (kind)
+      EV_RX: begin
+        unused[114:113] = '1;
+        unused[79:0] = '1;
+      end
+      EV_TX: unused[80:0] = '1;
+      EV_ACKRX: unused[47:0] = '1;
+      default: begin
+        unused[114:112] = '1;
+        unused[87:0] = '1;
+      end
+    endcase
+    return unused;
   endfunction
 
   function automatic void set_pool_engines(int unsigned engine_mask, int unsigned per_engine);
