@@ -429,6 +429,7 @@ module qce_tb;
   endfunction
 
   function automatic bit [127:0] gen_event();
+    bit [127:0] ev;
     bit [10:0] handle;
     int unsigned r;
     bit [1:0] space;
@@ -442,16 +443,48 @@ module qce_tb;
     if (tx_space_force != 0) space = tx_space_force - 1;
     else space = chance(70) ? 2'(2 + below(2)) : 2'(below(2));
     if (r < mix_rx) begin
-      return make_rx(handle, next_rx_pn(handle), chance(ack_now_pct));
+      ev = make_rx(handle, next_rx_pn(handle), chance(ack_now_pct));
     end else if (r < mix_rx + mix_tx) begin
-      return make_tx(handle, space, 16'(tx_len_min + below(tx_len_max + 1 - tx_len_min)), rnd() % 2 == 0, 14'(rnd()),
-                     rnd() % 2 == 0);
+      ev = make_tx(handle, space, 16'(tx_len_min + below(tx_len_max + 1 - tx_len_min)), rnd() % 2 == 0, 14'(rnd()),
+                   rnd() % 2 == 0);
     end else if (r < mix_rx + mix_tx + mix_ackrx) begin
-      return make_ackrx(handle, space, chance(50) ? 32'(below(300)) : rnd(), 16'(below(3000)),
-                        chance(15) ? 16'(below(2000)) : 16'd0, chance(5));
+      ev = make_ackrx(handle, space, chance(50) ? 32'(below(300)) : rnd(), 16'(below(3000)),
+                      chance(15) ? 16'(below(2000)) : 16'd0, chance(5));
     end else begin
-      return make_open(handle, chance(50) ? 24'd0 : 24'(2400 + below(200000)));
+      ev = make_open(handle, chance(50) ? 24'd0 : 24'(2400 + below(200000)));
     end
+    return ev | (unused_bits(ev[127:126]) & unused_fill(ev));
+  endfunction
+
+  // The fill is a hash of the event rather than drawn from rnd(), so each seed keeps its traffic.
+  function automatic bit [127:0] unused_fill(bit [127:0] ev);
+    bit [63:0] x = ev[127:64] ^ 64'h9E37_79B9_7F4A_7C15;
+    bit [63:0] y;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    x = x ^ (x >> 31);
+    y = (x ^ ev[63:0]) * 64'hBF58_476D_1CE4_E5B9;
+    y = (y ^ (y >> 27)) * 64'h94D0_49BB_1331_11EB;
+    y = y ^ (y >> 31);
+    return {x, y};
+  endfunction
+
+  // Bits that no field of the type uses, which the block must ignore
+  function automatic bit [127:0] unused_bits(bit [1:0] kind);
+    bit [127:0] unused = '0;
+    case (kind)
+      EV_RX: begin
+        unused[114:113] = '1;
+        unused[79:0] = '1;
+      end
+      EV_TX: unused[80:0] = '1;
+      EV_ACKRX: unused[47:0] = '1;
+      default: begin
+        unused[114:112] = '1;
+        unused[87:0] = '1;
+      end
+    endcase
+    return unused;
   endfunction
 
   function automatic void set_pool_engines(int unsigned engine_mask, int unsigned per_engine);
@@ -2119,7 +2152,7 @@ module qce_tb;
     traffic_on = 1'b1;
     for (int i = 0; i < 10; i++) begin
       clk_cycles(250);
-      inject_q.push_back({3'(below(8)), 5'(20 + below(12))});
+      inject_q.push_back({3'(below(8)), 5'(PENDING_ENTRIES + below(32 - PENDING_ENTRIES))});
       dropped++;
     end
     drain();
@@ -2133,7 +2166,7 @@ module qce_tb;
 
     // Masks for entries that are not pending on an idle block
     for (int i = 0; i < 10; i++) begin
-      inject_q.push_back({3'(below(8)), 5'(below(20))});
+      inject_q.push_back({3'(below(8)), 5'(below(PENDING_ENTRIES))});
       dropped++;
     end
     clk_cycles(40);
@@ -2147,14 +2180,16 @@ module qce_tb;
 
     case_pn_length_boundaries();
 
-    // Samples held back: three of another engine fill the east side and a fourth, of engine e, waits
-    // inside its engine. No sample of engine e has been sent, so masks for all its tags are dropped.
+    // Samples held back: three of another engine fill the east side, and three of engine e wait inside
+    // it, one in its sample register and two in their pending entries. No sample of engine e has been
+    // sent, so masks for all its tags are dropped.
     for (int e = 0; e < 8; e++) begin
       sample_ready_pct = 0;
       for (int i = 0; i < 3; i++)
         push_event(0, make_tx(model.handle_of((e + 1) % 8, 190 + i), 2'd2, 16'(20 + i), 1'b0, 14'(i), 1'b0), 0);
       clk_cycles(30);
-      push_event(1, make_tx(model.handle_of(e, 199), 2'd2, 16'd25, 1'b1, 14'd3, 1'b0), 0);
+      for (int i = 0; i < 3; i++)
+        push_event(1, make_tx(model.handle_of(e, 197 + i), 2'd2, 16'(25 + i), 1'b1, 14'(3 + i), 1'b0), 0);
       clk_cycles(30);
       for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
         inject_q.push_back({3'(e), 5'(entry)});
