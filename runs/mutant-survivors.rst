@@ -122,6 +122,36 @@ passes with the new case (15 of 15 items), but the twelve runs
 now take 41 s in all, 1 s over the bench's budget. Not run: the whole mutant check, so the draw has not been
 repeated on this bench.
 
+The draw of 22 pending entries
+------------------------------
+
+CI's run on 0712639 (``ci-42``) drew a new set of mutants from the RTL with 22 pending entries and caught 93.3% of
+the top's draw (90% of its control draw). Four survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``qce_eng_tx.sv:328``, the compare of the sample register's tag stuck at 0
+     - ``qce_cph_if`` passes a mask to an engine only after that tag's sample was handed over at the port and before
+       its first mask, so the entry is always waiting and never in the sample register
+   * - ``qce_eng_tx.sv:322``, the waiting term of one entry stuck at 1
+     - the same filter in ``qce_cph_if``
+   * - ``qce_eng_ctx.sv:334``, the saturated received count 15 read as 13
+     - a count of 15 is at or above every ACK_EVERY (1 to 15), so an ACK is already due whatever the count is
+   * - bit 46 of a stored event stuck at 1 in one engine's input queue
+     - bit 46 belongs to no field, and the context pipeline keeps only bits 127 to 48
+
+Each was applied by hand to a copy of the RTL in all eight engines and run through the bench, which passed. A probe
+over the old bench counted 48,977 masks that reached an engine, none of them for an entry out of the waiting state,
+and 1,688 received packets that met a count of 15, all with an ACK already due. The bench was still widened where
+these mutants pointed (bce43bd, 3c404a1): the dropped-mask cases now use all 22 entries, with each engine holding one
+sample in its sample register and two entries waiting for it while every tag gets a mask, and random events carry
+random values in the bits that their type leaves unused. The second change was seen to fail on an RTL copy that read
+one such bit of a received packet as its ACK request. No RTL copy was found on which the first one fails, since the
+filter in ``qce_cph_if`` stands in front of every such fault.
+
 The own checks' faults
 ----------------------
 
