@@ -31,7 +31,7 @@ whose engine had 20 pending entries and six scan chains.
 | one engine's event rate | one event every two cycles | 10,000 per 20,000 cycles with 96% TX and 4% ACKRX, masks at 31 or 32 cycles; 500 per 1,000 with OPEN and with ACKRX; 9,929 to 9,946 per 20,000 with 50% TX and 50% ACKRX and masks at 1 to 32 cycles (a miss, outside the bench) | `bench-rate-22` |
 | ACK ranges encoded per cycle | 4 planned, 2 to 6 accepted | 2 a cycle on frames back to back, ceil(r/2) + 1 cycles a frame | `ci-42` (`ack_rate`) |
 | coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-42` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | engine draw 93.3% (28 of 30) and 100% (`whole-run-5`); top draw 93.3% and 90%, with four survivors in the engine's units (`ci-42`) | |
+| mutants caught | 85% of 30, 70% of 20 in control logic | engine draw 93.3% (28 of 30) and 100% (`whole-run-5`); top draw 93.3% and 90%, with four survivors in the engine's units that no port shows (`ci-42`, runs/mutant-survivors.rst) | |
 | engine setup and hold, extracted | met | setup -4.0 ps at SS on 2 of 20,234 endpoints (a miss); hold +4.7 ps at FF in both modes | `whole-run-5` |
 | engine slew | 0.32 ns | 8 pins over at SS, worst 0.3316 ns (a miss) | `whole-run-5` |
 | engine clocks | skew within 100 ps, insertion within 595 ps, clock pin slew 60 ps at TT | skew 59.0 ps, mean insertion 296.7 ps at SS, clock pin slew 44.6 ps, port skew 11.9 ps | `whole-run-5` |
