@@ -76,3 +76,18 @@ Global placement ended its last steps on a jump of its wirelength::
 The legalized wirelength was 1,246,411 um against 835,534 um, and global route took 55 minutes and ended with
 25,559 of overflow, most of it in the spine beside engines 1 and 5. The route stage was stopped there. Global
 placement now stops at 25% overflow and leaves the rest to legalization (1,246,411 um to 913,799 um legalized).
+
+Top, second attempt
+-------------------
+
+With placement stopped at 25% overflow the top's tree met setup on its estimate again (+0.1 ps at SS, hold +21.8 ps),
+with the room registers 3.6 to 15.4 ps after the mean arrival. Global route had no overflow (1,096,487 um of wire,
+86 seconds) but missed setup more than ``whole-run-4`` did after its repair (-12.9 ps there)::
+
+  global route before repair slow: setup WNS -153.8 TNS -45249.9, hold WNS -0.9 TNS -0.9 (ps)
+  global route slow: setup WNS -54.3 TNS -5875.2, hold WNS 28.9 TNS 0.0 (ps)
+
+The worst paths run from ``cph_sample_ready`` into the sample data registers of ``u_cph_if``, as in earlier tops. The
+trunk, routed alone with the keep-out in place ahead of pin access, ended with 0 violations after four passes
+(202, 19, 7, 0). The detailed route of the other nets read 27,381 and 5,658 violations after its first two passes
+when this record was written; its end, the ECO and the top's sign-off are not part of this record.
