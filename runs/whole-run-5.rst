@@ -56,8 +56,14 @@ miss is left after the swaps. It stopped in ``repair_design``::
 
   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_76426_/Y' and net '_11805_' at grid (101175, 29355): found route to 1 pins, expected 2
 
-It stopped in the same way after a fresh global route of the whole block ahead of the repair. The engine's setup
-and slew misses therefore stand in signoff/pending.
+It stopped in the same way after a fresh global route of the whole block ahead of the repair. With the repair on
+placement parasitics instead, it put 26 buffers on the 14 nets over the slew limit and found no setup miss on that
+estimate. The detailed route of the 1,342 nets around them then stopped at 70% of its first pass on a pin that the
+ECO had not touched, as in ``engine-eco-10`` to ``engine-eco-12``::
+
+  [ERROR DRT-1231] Pin u_ctx.u_space\[0\]$_DFFE_PP_/SI does not have access point
+
+The engine's setup and slew misses therefore stand in signoff/pending.
 
 Top, first attempt
 ------------------
