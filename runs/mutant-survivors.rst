@@ -152,6 +152,10 @@ random values in the bits that their type leaves unused. The second change was s
 one such bit of a received packet as its ACK request. No RTL copy was found on which the first one fails, since the
 filter in ``qce_cph_if`` stands in front of every such fault.
 
+From 3c404a1 on, the coverage build of the ``random_start,registers`` run (seed 8) fails the bench's check that
+``pready`` stays low while ``presetn`` is asserted, while the plain bench run of the same test passes (``ci-43``; the
+coverage check passed at bce43bd). Its cause was not read, and it stands in signoff/pending.
+
 The own checks' faults
 ----------------------
 

@@ -30,7 +30,7 @@ whose engine had 20 pending entries and six scan chains.
 | event-to-result latency, no contention | at most 12 cycles | 12 for every result except ACK frames of more than two ranges, which take 11 + ceil(r/2) cycles for r ranges: 13 at 3 and 4 ranges, 27 at 31 and 32 (a miss) | `ci-42` (`ack_latency`) |
 | one engine's event rate | one event every two cycles | 10,000 per 20,000 cycles with 96% TX and 4% ACKRX, masks at 31 or 32 cycles; 500 per 1,000 with OPEN and with ACKRX; 9,929 to 9,946 per 20,000 with 50% TX and 50% ACKRX and masks at 1 to 32 cycles (a miss, outside the bench) | `bench-rate-22` |
 | ACK ranges encoded per cycle | 4 planned, 2 to 6 accepted | 2 a cycle on frames back to back, ceil(r/2) + 1 cycles a frame | `ci-42` (`ack_rate`) |
-| coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) | `ci-42` |
+| coverage of lines and branches | 90% each | 100% and 100% (three points excluded with reasons) at 0712639; since 3c404a1 the coverage build of the `random_start,registers` run fails the bench's APB reset check (a miss, in signoff/pending) | `ci-42`, `ci-43` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | engine draw 93.3% (28 of 30) and 100% (`whole-run-5`); top draw 93.3% and 90%, with four survivors in the engine's units that no port shows (`ci-42`, runs/mutant-survivors.rst) | |
 | engine setup and hold, extracted | met | setup -4.0 ps at SS on 2 of 20,234 endpoints (a miss); hold +4.7 ps at FF in both modes | `whole-run-5` |
 | engine slew | 0.32 ns | 8 pins over at SS, worst 0.3316 ns (a miss) | `whole-run-5` |
@@ -57,10 +57,12 @@ whose engine had 20 pending entries and six scan chains.
 
 The design is not signed off. Every miss stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-- The RTL, its reference model and a 16-run self-checking testbench pass in CI, with coverage and mutants through
+- The RTL, its reference model and a 16-run self-checking testbench pass in CI, except the coverage build of one run (below), with coverage and mutants through
   `signoff`, two Murphi models (`make model`) and the induction proofs of `make formal`. One engine falls short of
   one event every two cycles under mixed TX and ACKRX load (found with a copy of the bench, not yet a bench check,
-  and not mended). ACK frames of more than two ranges miss the 12-cycle latency.
+  and not mended). ACK frames of more than two ranges miss the 12-cycle latency. The coverage build of the `random_start,registers`
+  run sees `pready` high while `presetn` is asserted since the bench's events carry random values in their unused bits;
+  its cause was not read.
 - The engine of `whole-run-5` meets hold, clocks, IR, DRC, LVS, gate simulation and mutants, and misses setup by
   4.0 ps and slew on 8 pins. The ECO stage has no repair for either on the routed database, since its threshold
   voltage swap finds only SLVT cells on the path and its repair round stops in the resizer (runs/whole-run-5.rst).
